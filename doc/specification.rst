@@ -1,0 +1,344 @@
+tarawa-pnc specification
+========================
+
+tarawa-pnc corrects IQ imbalance and phase noise in the receive path of a 60 GHz
+single-carrier receiver. It sits between the frequency-domain equalizer and the
+demapper, takes two equalized samples per cycle of ``clk`` (1.0625 GHz) and returns
+two corrected samples per cycle at a constant latency of 320 cycles. The block is
+one flat ASAP7 hard macro, ``tarawa_pnc``. Ports, the stream format, the register
+map and the behaviour seen at the ports are given in the interface description
+(doc/interface.rst). This document gives the function bit by bit, the pipeline,
+the clocking and the floorplan.
+
+The reference model (model/) implements this document and is the source of every
+expected value in the testbench.
+
+Units
+-----
+
+=====================  =========================  ===========================================
+unit                   instance                   function
+=====================  =========================  ===========================================
+IQ corrector           ``u_iq_corrector_0``, _1   y = x + w·conj(x) for one lane
+IQ adaptation          ``u_iq_adapt``             sign-error LMS update of w
+pilot estimator        ``u_pilot_estimator``      guard-interval correlation and its angle
+ring buffer            ``u_ring_buffer``          delay line of D cycles in four SRAMs
+phase interpolator     ``u_phase_interp``         phase of each symbol between guard intervals
+tracking path          ``u_tracking_0``, _1       derotation, slicer, phase error, LMS error
+tracking loop          ``u_tracking_loop``        second-order loop shared by both lanes
+registers              ``u_registers``            AHB-Lite slave and the crossings to clk
+=====================  =========================  ===========================================
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``C`` is the parameter ``COEF_WIDTH`` (12).
+
+==================  ======  ===============================  =========================
+quantity            bits    value                            note
+==================  ======  ===============================  =========================
+sample I or Q       12      n / 2048                         x, y and z
+phase               16      n · 2π / 65536, modulo 2π        unsigned, wraps
+w (re, im)          C       n / 2^(C-1)                      limited to ±(2^(C-1) - 1)
+w accumulator       28      n / 2^27                         saturates
+sine, cosine        C+1     n / 2^(C-1)                      0 to ±2^(C-1)
+loop phase P        32      n · 2π / 2^32                    top 16 bits are the phase
+loop integrator I   32      same scale as P                  saturates
+==================  ======  ===============================  =========================
+
+Two operators are used throughout:
+
+- ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``, rounding half up, for s ≥ 1.
+- ``sat12(v)`` limits v to -2048 … 2047. ``satN`` limits to N-bit two's complement.
+- ``sgn(v)`` is +1 for v ≥ 0 and -1 otherwise.
+- ``>>>`` is an arithmetic right shift, which rounds toward minus infinity.
+
+Samples are written as complex numbers, ``x = xi + j·xq``.
+
+Pipeline and latency
+--------------------
+
+Every stage takes a beat on every cycle. A beat's valid bit travels with it and is
+never behind a clock gate. A beat accepted at ``s_axis`` on clock edge E is taken
+from ``m_axis`` on edge E + 320. The stages, counted by the edge at which their
+register captures the beat, are:
+
+===========  ===========================================  ==============
+edge         register                                     unit
+===========  ===========================================  ==============
+E            input register                               top
+E+1 … E+3    products, sums, round and saturate: y         IQ corrector
+E+4          buffer write register                        ring buffer
+E+5          SRAM write                                   ring buffer
+E+5+D        SRAM read register, bank select              ring buffer
+E+6+D        read register (the beat leaves the buffer)    ring buffer
+E+7+D        phase sum ψ                                  tracking path
+E+8+D        table lookup                                 tracking path
+E+9+D        quadrant fold and sign: cos ψ, sin ψ          tracking path
+E+10+D       partial products                             tracking path
+E+11+D       product sums                                 tracking path
+E+12+D       round and saturate: z                        tracking path
+E+13+D       output register                              top
+===========  ===========================================  ==============
+
+The output register is stage 14 + D, so the latency is 14 + D = 320 and
+**D = 306**. Writing ``X = E + 313`` for a beat's phase-sum edge, the loop's own
+stages follow it: slicer at X+6, phase error summed over both lanes at X+7, and
+the loop registers at X+8. The beat at the phase sum on edge X therefore uses a
+loop phase that contains the errors of all beats whose phase sum was at or before
+edge X-9, and none later. The loop's round trip is 9 cycles.
+
+IQ corrector
+------------
+
+Both lanes use the same w. The beat accepted on edge E is corrected with w as it
+stands after edge E::
+
+    yi = sat12(rnd((2^(C-1) + w_re)·xi + w_im·xq, C-1))
+    yq = sat12(rnd(w_im·xi + (2^(C-1) - w_re)·xq, C-1))
+
+This is y = x + w·conj(x) written as two sums of two products, so that synthesis
+builds one partial-product array and one compression tree per output. With w = 0
+the corrector passes x unchanged.
+
+IQ adaptation
+-------------
+
+w is adapted by sign-error LMS against the decisions of both lanes. For a beat at
+the phase sum on edge X, with lane samples y_l (as read from the buffer),
+derotated samples z_l, decisions d_l and the lane's cosine and sine (c_l, s_l)
+from the phase sum, the tracking path forms the decision error and turns it back
+into the y domain, where only its signs are kept::
+
+    er = zr - A·dr,  ei = zi - A·di
+    sr = sgn(er·c - ei·s),  si = sgn(er·s + ei·c)
+
+A is the nominal amplitude of a decision unit (table below). The adaptation then
+forms, over both lanes::
+
+    Δr = Σ_l (sr·yr - si·yi)
+    Δi = Σ_l (sr·yi + si·yr)
+    acc_re ← sat28(acc_re - ((Δr · 2^8) >>> STEP))
+    acc_im ← sat28(acc_im - ((Δi · 2^8) >>> STEP))
+
+which is a step of μ = 2^-(8+STEP). The update is made on edge X+10. w follows its
+accumulator on the same edge::
+
+    w = limit(rnd(acc, 28-C)),  limit to ±(2^(C-1) - 1)
+
+The update is skipped, and w holds, when the beat is not valid, when the beat's
+FREEZE_IQ is set, or when no block start has left the buffer since the last clk
+reset.
+
+Pilot estimator
+---------------
+
+Every block opens with a 64-symbol guard interval, the Golay sequence a_k
+(k = 0 … 63) sent as pi/2-BPSK, g_k = a_k · j^k. The sequence is the Golay
+complementary sequence of length 64 built by the recursive construction of
+IEEE Std 802.11ad-2012, section 21.11 (Golay sequences), with delays
+2, 1, 4, 8, 16, 32 and weights +1, +1, -1, -1, +1, -1. Written from a_0 to a_63::
+
+    ---++-++ +++-+-++ ---++-++ ---+-+-- +++--+-- ---+-+-- ---++-++ ---+-+--
+
+Spaces are for reading only. The equalizer must send this guard interval.
+
+The estimator counts the beats of a guard interval. A beat with ``tuser[0]`` set
+starts a new guard interval as its beat 0, whatever came before. Each following
+beat with ``tuser[1]`` set is the next beat of that interval. A beat with
+``tuser[1]`` clear ends the interval, and an interval ended before 32 beats gives no
+estimate. Beat c of the interval holds symbols 2c and 2c+1 and adds to the
+correlation::
+
+    acc += y_0·conj(g_2c) + y_1·conj(g_2c+1)
+
+where y_0 and y_1 are the beat's lane samples after the IQ corrector. Multiplying
+by conj(g) only swaps and negates parts, and the sum fits 19 bits.
+
+When the 32nd beat has been added, the angle θ of acc is found by CORDIC in
+vectoring mode, bit-exact as follows, with x, y of 21 bits and z of 16::
+
+    if acc_re < 0:  x = -acc_re, y = -acc_im, z = 32768
+    else:           x =  acc_re, y =  acc_im, z = 0
+    for i in 0 … 15:
+        if y ≥ 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + atan_i
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - atan_i
+    θ = z modulo 2^16
+
+with atan_i = round(atan(2^-i) · 32768 / π) = 8192, 4836, 2555, 1297, 651, 326, 163,
+81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+θ is pushed into a queue of two entries. Its timing is part of the late test
+below. A push into a full queue is dropped and sets the sticky bit QUEUE.
+
+Ring buffer
+-----------
+
+Four ``fakeregfile_128x64`` SRAMs form one 512 x 64 circular buffer. The write
+address advances on every cycle, idle or not, and the read address is the write
+address less D, so the buffer delays everything by D cycles. Address bits 8:7
+choose the bank and bits 6:0 the row. Since 128 < D < 384, the written and the read
+bank always differ. A word holds the two samples (bits 47:0), ``tuser`` (49:48)
+and the valid bit (50). Bits 63:51 are written as zero and every mask bit is
+set.
+
+After a clk reset the buffer holds old or unknown words, so the read side takes
+every word as not valid until D cycles have passed since the reset ended.
+
+Phase interpolation
+-------------------
+
+The interpolator follows the beats that leave the buffer (edge E+6+D) and gives
+each one a phase per lane, φ_l, that the phase sum adds to the loop phase.
+
+It keeps the current guard phase θ_cur and the slope Δ, both zero after a clk
+reset, and counts the valid beats since the last block start as b (b = 0 on the
+block start). A stored block start (``tuser[0]``) pops the queue's head into θ_cur
+and clears Δ. If the queue is empty, θ_cur is kept and LATE is set.
+
+The first beat after a block start that has ``tuser[1]`` clear is the block's first
+data beat, and the late test is made on it. The next guard interval's estimate is
+in time when its last beat was accepted no more than 298 cycles after the first
+data beat was accepted (E_guard - E_data ≤ 298). At full rate the distance is 255
+cycles, so 43 idle cycles can fall between them. If the estimate is in time,
+``Δ = head - θ_cur`` as a signed 16-bit number and the head stays in the queue for
+the next block start. Otherwise Δ = 0 for the whole block and LATE is set.
+
+The phase of symbol s = 2b + l of a beat is then::
+
+    guard beat (tuser[1] set):  φ_l = θ_cur
+    data beat:                  φ_l = (θ_cur·1024 + Δ·(2s - 63) + 512) >>> 10, modulo 2^16
+
+This is the straight line through the centres of the two guard intervals, 512
+symbols apart. Beats before the first block start after a clk reset have φ = 0,
+and the loop and w hold for them, so they leave with no phase correction.
+
+Tracking path
+-------------
+
+Each lane derotates its sample by ψ_l = φ_l + L (modulo 2^16), where L is the top
+16 bits of the loop phase P.
+
+Sine and cosine come from a quarter-wave table of 257 entries,
+T[i] = round(2^(C-1) · sin(π·i / 512)), i = 0 … 256. With p = ((ψ + 32) >> 6)
+modulo 1024, q = p >> 8 and i = p modulo 256:
+
+=====  ============  ============
+q      c             s
+=====  ============  ============
+0      T[256 - i]    T[i]
+1      -T[i]         T[256 - i]
+2      -T[256 - i]   -T[i]
+3      T[i]          -T[256 - i]
+=====  ============  ============
+
+The derotated sample is z = y · (c - j·s)::
+
+    zr = sat12(rnd(yr·c + yi·s, C-1))
+    zi = sat12(rnd(yi·c - yr·s, C-1))
+
+With ψ = 0, z equals y. z is the output sample.
+
+Slicer
+~~~~~~
+
+The decision d is a pair of small integers. k = 2b + l is the symbol's index in
+its block.
+
+=================  ==============================================  ======
+beat or mode       decision                                        A
+=================  ==============================================  ======
+guard beat         the known symbol g_k = a_k · j^k                1024
+pi/2-BPSK (0)      d = sgn(Re(z · (-j)^k)) · j^k                   1024
+QPSK (1)           d = (sgn(zr), sgn(zi))                          724
+16QAM (2 and 3)    each part: -3 below -648, -1 below 0,           324
+                   +1 below 648, +3 from 648 up
+=================  ==============================================  ======
+
+A is the nominal amplitude of one decision unit, so the equalizer's constellations
+are expected at unit power = 1024 (half of full scale). Beats before the first
+block start after a clk reset count from b = 0 at the reset.
+
+Phase error
+~~~~~~~~~~~
+
+Each lane forms ``pe_l = zi·dr - zr·di``, which is |d|²·|z|·sin of the residual
+angle. The loop takes ``e = pe_0 + pe_1``.
+
+Tracking loop
+-------------
+
+For each valid beat, on edge X+8, unless the beat's FREEZE_LOOP is set or no block
+start has left the buffer since the last clk reset::
+
+    I_new = sat32(I + ((e · 2^16) >>> KI))
+    P_new = (P + ((e · 2^16) >>> KP) + I) modulo 2^32
+
+P uses the integrator's value from before the same edge. L = P[31:16] is the loop
+phase, which both lanes' phase sums read. The loop holds on idle cycles and while
+frozen.
+
+Configuration
+-------------
+
+The registers (doc/interface.rst) live on hclk. Their values reach clk through a
+toggle handshake that repeats continuously, and the clk side keeps the last copy
+delivered. Each beat is processed with the configuration in force when it left the
+buffer (modulation at its slicer, KP, KI and FREEZE_LOOP at its loop update, STEP
+and FREEZE_IQ at its LMS update). The configuration in force changes only when a
+stored block start leaves the buffer, to the clk copy as it stands then, so that a
+whole block is sliced and tracked with one setting. After a clk reset the
+configuration in force is loaded directly from the first copy delivered.
+
+Resets
+------
+
+``rst_n`` is sampled by a two-stage synchronizer without asynchronous clear, so
+the internal reset asserts and releases on clk edges. ``test_mode`` holds the
+internal reset inactive. ``rst_n`` must be low for at least three clk cycles.
+``hresetn`` is used directly as a synchronous reset of the hclk domain.
+
+A clk reset clears the datapath's valid bits, the loop, w, the interpolator, the
+estimator, the status bits and the configuration copy, and drops
+``s_axis_tready`` until the first configuration after the reset has been
+delivered. An hclk reset returns the registers to their defaults, which the
+tracking path adopts at the next stored block start, and the stream keeps
+running.
+
+Registers and crossings
+-----------------------
+
+The AHB-Lite slave has no wait states and always answers OKAY. Registers are
+32 bits wide at word addresses. ``hsize`` is not decoded, so every write updates a
+whole register. Unmapped addresses read as zero and ignore writes.
+
+=======  =========  ======  ====================================================  =========
+address  name       access  fields                                                reset
+=======  =========  ======  ====================================================  =========
+0x00     CTRL       rw      1:0 MODULATION (0 pi/2-BPSK, 1 QPSK, 2 and 3 16QAM),   0x0000_0001
+                            4 FREEZE_LOOP, 5 FREEZE_IQ
+0x04     GAIN       rw      4:0 KP, 12:8 KI                                       0x0000_0C06
+0x08     STEP       rw      3:0 STEP                                              0x0000_0008
+0x0C     STATUS     r, w1c  0 LATE, 1 DROP, 2 QUEUE (sticky, set on clk)           0
+0x10     IQ_W       r       15:0 w_re, 31:16 w_im (sign-extended)                 0
+0x14     PHASE      r       15:0 loop phase L, 31:16 guard phase θ_cur            0
+=======  =========  ======  ====================================================  =========
+
+A read in the cycle after a write to the same register returns the new value.
+
+Configuration (hclk to clk). The hclk side keeps a snapshot of MODULATION, the
+freeze bits, KP, KI, STEP and three clear toggles. When its request toggle equals
+the synchronized acknowledge, it loads the snapshot from the registers and inverts
+the request. The clk side synchronizes the request in two stages, and when it
+differs from its acknowledge, it copies the snapshot and inverts the acknowledge.
+The snapshot's data registers have no reset, only the toggles do. Writing STATUS
+with a bit set inverts that bit's clear toggle. The clk side clears a sticky bit
+when its delivered clear toggle changes; a bit set on the same edge stays set.
+
+Readback (clk to hclk). The clk side keeps a snapshot of w, L, θ_cur and the
+status bits, loaded and handed over by the same kind of handshake in the other
+direction, and hclk reads IQ_W, PHASE and STATUS from its own copy. An AHB read
+never waits on clk. After a clk reset ends, the clk side waits 24 clk cycles
+before it loads its first snapshot, so that a capture that hclk had already begun
+ends first. Only the toggles of the readback snapshot are reset, so a clk reset
+never changes a snapshot while hclk captures it.
