@@ -6,8 +6,8 @@ single-carrier receiver. It sits between the frequency-domain equalizer and the
 demapper, takes two equalized samples per cycle of ``clk`` (1.0625 GHz) and returns
 two corrected samples per cycle at a constant latency of 320 cycles. The block is
 one flat ASAP7 hard macro, ``tarawa_pnc``. Ports, the stream format, the register
-map and the behaviour seen at the ports are given in the interface description
-(doc/interface.rst). This document gives the function bit by bit, the pipeline,
+map and the behaviour seen at the ports are given in the interface description.
+This document gives the function bit by bit, the pipeline,
 the clocking and the floorplan.
 
 The reference model (model/) implements this document and is the source of every
@@ -46,7 +46,7 @@ loop phase P        32      n · 2π / 2^32                    top 16 bits are t
 loop integrator I   32      same scale as P                  saturates
 ==================  ======  ===============================  =========================
 
-Two operators are used throughout:
+These operators are used throughout:
 
 - ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``, rounding half up, for s ≥ 1.
 - ``sat12(v)`` limits v to -2048 … 2047. ``satN`` limits to N-bit two's complement.
@@ -168,8 +168,12 @@ vectoring mode, bit-exact as follows, with x, y of 21 bits and z of 16::
 with atan_i = round(atan(2^-i) · 32768 / π) = 8192, 4836, 2555, 1297, 651, 326, 163,
 81, 41, 20, 10, 5, 3, 1, 1, 0.
 
-θ is pushed into a queue of two entries. Its timing is part of the late test
-below. A push into a full queue is dropped and sets the sticky bit QUEUE.
+The estimator numbers the accepted block starts (``tuser[0]``) modulo 4, the first
+after a clk reset being number 0, and each estimate carries the number of the block start that
+opened its guard interval. θ and its number are pushed into a queue of two
+entries. The numbers keep estimates paired with their own blocks when a guard
+interval is missing. A push into a full queue is dropped and sets the sticky bit
+QUEUE. The push's timing is part of the late test below.
 
 Ring buffer
 -----------
@@ -193,16 +197,22 @@ each one a phase per lane, φ_l, that the phase sum adds to the loop phase.
 
 It keeps the current guard phase θ_cur and the slope Δ, both zero after a clk
 reset, and counts the valid beats since the last block start as b (b = 0 on the
-block start). A stored block start (``tuser[0]``) pops the queue's head into θ_cur
-and clears Δ. If the queue is empty, θ_cur is kept and LATE is set.
+block start). Stored block starts are numbered modulo 4 in the same way as at the
+estimator. A stored block start numbered n pops the queue's head into θ_cur, and
+clears Δ, if the head is numbered n. Otherwise θ_cur is kept and LATE is set. An
+estimate always enters the queue before its own block start leaves the buffer, so
+the head is never older than the block that reaches it. On an edge with both a
+push and a block start, the push comes first.
 
 The first beat after a block start that has ``tuser[1]`` clear is the block's first
-data beat, and the late test is made on it. The next guard interval's estimate is
-in time when its last beat was accepted no more than 298 cycles after the first
-data beat was accepted (E_guard - E_data ≤ 298). At full rate the distance is 255
-cycles, so 43 idle cycles can fall between them. If the estimate is in time,
-``Δ = head - θ_cur`` as a signed 16-bit number and the head stays in the queue for
-the next block start. Otherwise Δ = 0 for the whole block and LATE is set.
+data beat, and the late test is made on it. The estimate numbered n+1 is in time
+when it is then at the head of the queue, which holds when its guard interval's
+last beat was accepted no more than 298 cycles after the first data beat was
+accepted (E_guard - E_data ≤ 298). At full rate the distance
+is 255 cycles, so 43 idle cycles can fall between them. If the estimate is in
+time, ``Δ = θ(n+1) - θ_cur`` as a signed 16-bit number, and the estimate stays in
+the queue for the next block start. Otherwise Δ = 0 for the whole block and LATE
+is set.
 
 The phase of symbol s = 2b + l of a beat is then::
 
@@ -248,7 +258,7 @@ its block.
 =================  ==============================================  ======
 beat or mode       decision                                        A
 =================  ==============================================  ======
-guard beat         the known symbol g_k = a_k · j^k                1024
+guard beat         the known symbol g_k = a_(k mod 64) · j^k       1024
 pi/2-BPSK (0)      d = sgn(Re(z · (-j)^k)) · j^k                   1024
 QPSK (1)           d = (sgn(zr), sgn(zi))                          724
 16QAM (2 and 3)    each part: -3 below -648, -1 below 0,           324
@@ -281,14 +291,15 @@ frozen.
 Configuration
 -------------
 
-The registers (doc/interface.rst) live on hclk. Their values reach clk through a
+The registers live on hclk. Their values reach clk through a
 toggle handshake that repeats continuously, and the clk side keeps the last copy
 delivered. Each beat is processed with the configuration in force when it left the
 buffer (modulation at its slicer, KP, KI and FREEZE_LOOP at its loop update, STEP
 and FREEZE_IQ at its LMS update). The configuration in force changes only when a
 stored block start leaves the buffer, to the clk copy as it stands then, so that a
-whole block is sliced and tracked with one setting. After a clk reset the
-configuration in force is loaded directly from the first copy delivered.
+whole block is sliced and tracked with one setting. Before the first stored block
+start after a clk reset no configuration is in force, which cannot be seen,
+because the loop and w hold and decisions are not used until then.
 
 Resets
 ------

@@ -1,0 +1,158 @@
+tarawa-pnc design review
+========================
+
+The plan was reviewed before design work, and the revised plan once more (rows
+R2), by reviewers who had no part in it and who reported only faults that they
+could show with a concrete case. Each row gives that case, its severity, the fix
+now in the design and the testbench run, sign-off check or flow run that covers
+it, where "planned" marks a testbench run that is not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - Guard beats went through the data slicer. In QPSK each guard symbol gave a
+       45 degree kick of random sign, 64 of them a block outweighed the data, and
+       the blind slicers could hold a 90 degree slip for good.
+     - On guard beats the known Golay symbol is the decision, for the phase error
+       and for the LMS error.
+     - testbench run with QPSK and 16QAM under phase noise and a 90 degree phase
+       step, against the model (planned)
+   * - DR-2
+     - high
+     - A register behind a clock gate that is closed during reset never saw the
+       synchronous reset. An hclk reset without writes left the old register
+       values, and an all-ones start left the frozen loop and w at all ones.
+     - The clock-gate wrapper ORs its domain's reset into the enable.
+     - sign-off check gatesim (random and all-ones starts), the four-state reset
+       simulation, testbench run with an hclk reset and no writes followed by
+       reads of the reset values (planned)
+   * - DR-3
+     - high
+     - A two-stage synchronizer on ``hresetn`` kept the slave in reset for two hclk
+       edges after the bus left reset, so a first NONSEQ was answered OKAY and
+       lost.
+     - ``hresetn`` is used directly as a synchronous reset.
+     - testbench run with an AHB write and read in the first hclk cycle after
+       ``hresetn`` rises (planned)
+   * - DR-4
+     - high
+     - Gating the estimator outside guard intervals stopped its pipeline before
+       the estimate was out, so every block was late. A gated valid bit repeats a
+       beat.
+     - Each estimator stage is enabled by its own valid bit, and valid bits are
+       not gated.
+     - testbench runs at full rate and with 100 idle cycles after a guard
+       interval, with no LATE and constant latency (planned), ``+test=workload``
+   * - DR-5
+     - medium
+     - Configuration taken at the input's block start reached the slicer 319
+       cycles later, so parts of two blocks were sliced with the wrong modulation.
+     - The copy is put in force where a stored block start leaves the ring
+       buffer, and directly after a clk reset.
+     - testbench run changing modulation, gains and freeze in mid-block, against
+       the model (planned)
+   * - DR-6
+     - medium
+     - A clk reset could clear the readback snapshot on the edge at which hclk
+       captured it, and the read returned a mix of old bits and zeros.
+     - The snapshot's data registers have no reset, only its toggle has.
+     - testbench run reading IQ_W and PHASE continuously across a clk reset
+       (planned), sign-off check crossings
+   * - DR-7
+     - medium
+     - At the 1.76 GS/s cadence at least 21 idle cycles follow each guard
+       interval, and interpolating the guard beats toward the next guard interval
+       needed a phase 10 to 42 cycles too late for every block.
+     - Guard beats are derotated with their own guard phase held, and the late
+       test is made at the first data beat.
+     - testbench run at the 1.76 GS/s cadence with 53 idle cycles a block, with no
+       LATE (planned)
+   * - DR-8
+     - medium
+     - The SRAM has 210 signal pins including the 64-bit ``wmask_in``, not 146. A
+       model without it fails the macro check and leaves 256 macro inputs
+       floating.
+     - The model and the wrapper carry ``wmask_in``, driven from cells outside the
+       pin channel, and channels are sized for 210 pins a macro.
+     - sign-off check macros, the floorplan check in CI
+   * - DR-9
+     - medium
+     - Channels of 6 to 10 um between mirrored SRAMs hold rows shorter than 14 um,
+       which get no tap cells, so hold buffers there broke the tap rule.
+     - A pin edge faces open core or a channel whose rows are at least 14 um long.
+     - early sign-off run in CI (tap rule), sign-off check placement
+   * - DR-10
+     - medium
+     - The outline was sized from the die, while utilization is measured over the
+       core with taps. The plan's figures gave 55.7% instead of 53%.
+     - The core is (cells + taps + SRAMs) / 0.53 at 3:2, with the margin outside
+       it.
+     - utilization in the floorplan check in CI
+   * - DR-11
+     - medium
+     - With ``scan_en`` held at 1 by case analysis, no clock edge passes the
+       clock gates, so the flow left the gated scan links without hold repair,
+       with 7 to 14 ps of margin at FF before skew.
+     - The flow's constraints leave ``scan_en`` free. The case analysis stays in
+       the sign-off mode shift.
+     - sign-off check slack, mode shift at the fast corner
+   * - DR-12
+     - medium
+     - The loops close in cycles, so moving one idle cycle changes the output
+       bits, and a model indexed by sample cannot be bit-exact.
+     - The reference model steps cycle by cycle with the valid pattern and the
+       reset timing.
+     - testbench runs with the same samples under two idle patterns, both against
+       the model (planned)
+   * - DR-13
+     - medium
+     - The configuration round trip is up to 4 hclk + 3 clk cycles (about 25 clk
+       cycles), not about 10, so ``s_axis_tready`` stays low longer after a clk
+       reset than the plan said.
+     - The bounds BOUND_READY_CYCLES and BOUND_WRITE_CYCLES are derived and stated
+       in the interface description. The testbench waits on ``s_axis_tready``.
+     - testbench run measuring the time ``s_axis_tready`` is low after a clk reset
+       and the write-to-effect time against those bounds (planned)
+   * - DR-14
+     - low
+     - After a clk reset ``m_axis_tuser`` came from unwritten SRAM words for D
+       cycles and was unknown in a four-state simulation.
+     - ``m_axis_tuser`` and ``m_axis_tdata`` are zero while ``m_axis_tvalid`` is
+       low.
+     - the four-state reset simulation, testbench check on every idle output cycle
+       (planned)
+   * - R2-1
+     - high
+     - After a clk reset in mid-block, beats whose opening guard interval was never
+       received let the loop and w adapt on data that had no guard phase.
+     - The loop and w hold, and the interpolator gives a phase of zero, until the
+       first stored block start after the reset leaves the ring buffer.
+     - testbench run with a clk reset in mid-block under traffic, against the
+       model (planned)
+   * - R2-2
+     - high
+     - Asynchronous assertion of ``rst_n`` reached ``s_axis_tready`` and the
+       synchronously reset registers within a clk cycle, so the equalizer could
+       see tready change in its setup window and the demapper a half-reset beat.
+     - ``rst_n`` is sampled as data by a two-stage synchronizer without
+       asynchronous clear. The internal reset asserts and releases on clk edges,
+       and ``s_axis_tready`` is a function of registers only.
+     - sign-off check crossings (``rst_n`` listed with its synchronizer), the
+       four-state reset simulation, testbench run with a clk reset in mid-traffic
+       (planned)
+   * - R2-3
+     - medium
+     - A short clk reset could make the first readback snapshot load after the
+       reset coincide with a capture that hclk had begun before it.
+     - The clk side waits 24 clk cycles after a clk reset before its first
+       snapshot load.
+     - testbench run with a three-cycle clk reset during continuous reads of IQ_W
+       and PHASE (planned)

@@ -1,0 +1,522 @@
+tarawa-pnc interface
+====================
+
+``tarawa_pnc`` takes equalized samples from the frequency-domain equalizer on one
+AXI4-Stream and returns corrected samples to the demapper on another, two samples
+in each cycle of ``clk`` at a constant latency. It does not stall. An AHB-Lite
+slave on ``hclk`` sets the tracking and adaptation parameters and reads back the
+IQ coefficient, the phases and the status. The function of the samples is given
+bit by bit in the specification, and the reference model gives the expected
+output for any input, idle pattern and reset timing.
+
+Ports
+-----
+
+All clk-domain ports are sampled or driven on the rising edge of ``clk``, and all
+AHB ports on the rising edge of ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 6 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - stream and datapath clock, 1.0625 GHz (941 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - west
+     - clk domain reset, active low, sampled as data
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - west
+     - register clock, 200 MHz, asynchronous to clk
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - west
+     - hclk domain reset, active low, released synchronously to hclk
+   * - ``s_axis_tdata``
+     - in
+     - 48
+     - clk
+     - south
+     - two equalized samples
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - clk
+     - south
+     - block start (bit 0) and guard interval (bit 1)
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - south
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - south
+     - the block accepts beats
+   * - ``m_axis_tdata``
+     - out
+     - 48
+     - clk
+     - south
+     - two corrected samples, zero while ``m_axis_tvalid`` is low
+   * - ``m_axis_tuser``
+     - out
+     - 2
+     - clk
+     - south
+     - the beat's ``s_axis_tuser``, zero while ``m_axis_tvalid`` is low
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - south
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - south
+     - demapper ready, must be held high
+   * - ``hsel``
+     - in
+     - 1
+     - hclk
+     - west
+     - slave select
+   * - ``haddr``
+     - in
+     - 8
+     - hclk
+     - west
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - west
+     - transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - hclk
+     - west
+     - write when high
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - west
+     - transfer size, not decoded
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - west
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - hclk
+     - west
+     - bus ready
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - west
+     - read data
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - west
+     - always high
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - west
+     - always low (OKAY)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - scan shift enable, low in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - holds the internal clk reset inactive, low in functional operation
+   * - ``scan_in``
+     - in
+     - 9
+     - clk, hclk
+     - west
+     - scan chain inputs, bits 7:0 on clk and bit 8 on hclk
+   * - ``scan_out``
+     - out
+     - 9
+     - clk, hclk
+     - west
+     - scan chain outputs, bits 7:0 on clk and bit 8 on hclk
+
+Stream format
+-------------
+
+Both streams use the same beat. A beat carries two consecutive samples of 12-bit
+two's complement I and Q, each of value n / 2048. Lane 0 is the earlier sample.
+
+=======  ================
+bits     content
+=======  ================
+11:0     lane 0, I
+23:12    lane 0, Q
+35:24    lane 1, I
+47:36    lane 1, Q
+=======  ================
+
+A block is 256 beats (512 symbols). Its first 32 beats (64 symbols) are the guard
+interval, which must carry the Golay sequence given in the specification, section
+Pilot estimator. ``tuser`` marks the beats as follows, and the value 01 is not
+used.
+
+==========  ===========================================
+tuser[1:0]  beat
+==========  ===========================================
+11          first beat of a block and of its guard interval
+10          the other 31 beats of the guard interval
+00          data beat
+==========  ===========================================
+
+The slicer expects the equalizer's constellations at unit power, which is an rms
+amplitude of 1024 (half of full scale).
+
+=====================  ==========================
+symbols                levels of each part
+=====================  ==========================
+guard and pi/2-BPSK    ±1024 on one part
+QPSK                   ±724
+16QAM                  ±324 and ±972
+=====================  ==========================
+
+Handshake, latency and throughput
+---------------------------------
+
+A beat is accepted on a clk edge at which ``s_axis_tvalid`` and ``s_axis_tready``
+are both high. ``s_axis_tready`` is high at all times except during a clk reset and
+the configuration transfer that follows it (section Resets), so the equalizer
+can send one beat in each cycle, which is 2.125 GS/s. A cycle in which no beat is
+accepted is an idle cycle.
+
+A beat accepted on edge E is presented on ``m_axis`` from edge E + 319 and taken
+on edge E + 320. The latency is 320 cycles for all beats, so ``m_axis_tvalid``
+repeats the input's pattern of accepted beats and idle cycles 320 cycles later.
+``m_axis_tuser`` carries the beat's input ``tuser``.
+
+The block cannot hold a beat back. The demapper must hold ``m_axis_tready`` high.
+A beat presented while ``m_axis_tready`` is low is lost and sets DROP, and the
+beats that follow it are not delayed. While ``m_axis_tvalid`` is low,
+``m_axis_tdata`` and ``m_axis_tuser`` are zero.
+
+Guard intervals and idle cycles
+-------------------------------
+
+The data of a block is derotated with a phase interpolated between the guard
+interval that opens it and the next one, so the next guard interval's estimate
+must be ready when the block's first data beat leaves the ring buffer. Let E_d be
+the edge at which a block's first data beat is accepted and E_g the edge at which
+the 32nd beat of the following guard interval is accepted. The estimate is in
+time when E_g - E_d ≤ 298. At full rate E_g - E_d is 255, so 43 idle cycles in
+that window are absorbed and the 44th makes the estimate late.
+
+The equalizer must deliver each block's data and the following guard interval
+(one FFT window) with at most G = 32 idle cycles inside, which leaves a margin of
+11 cycles. Idle cycles between a guard interval and the data that follows it are
+not limited, and they do not count against G. At the 1.76 GS/s symbol rate there
+are about 53 idle cycles a block, which must therefore be placed after the guard
+interval.
+
+When an estimate is late, LATE is set and the whole block's data is derotated with
+the guard phase of its block held (a slope of zero). The loop tracks as usual.
+The late estimate still enters the queue and becomes the guard phase of the next
+block, which its guard interval opens.
+
+A guard interval that ends before its 32nd beat, or a block without one, gives no
+estimate. Every estimate carries the number (modulo 4) of the block start that
+opened it, and stored block starts are numbered the same way, so an estimate is
+only ever used by its own block. The block before a missing guard interval is late
+as above. The block itself keeps the previous guard phase, sets LATE, and takes its
+slope toward the following guard interval if that estimate is in time. From the
+next block on, pairing is normal again.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. ``haddr[7:2]`` selects the register
+and ``haddr[1:0]`` is not decoded. Bits not listed read as zero and ignore writes.
+Unmapped addresses read as zero and ignore writes.
+
+=======  =========  ==========  =============
+address  register   access      reset
+=======  =========  ==========  =============
+0x00     CTRL       rw          0x0000_0001
+0x04     GAIN       rw          0x0000_0C06
+0x08     STEP       rw          0x0000_0008
+0x0C     STATUS     r, w1c      0x0000_0000
+0x10     IQ_W       r           0x0000_0000
+0x14     PHASE      r           0x0000_0000
+=======  =========  ==========  =============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 16 64
+
+   * - register
+     - bits
+     - field
+     - function
+   * - CTRL
+     - 1:0
+     - MODULATION
+     - Slicer for data beats: 0 pi/2-BPSK, 1 QPSK, 2 and 3 16QAM. Guard beats always
+       take the known Golay symbol as the decision.
+   * - CTRL
+     - 4
+     - FREEZE_LOOP
+     - The loop phase P and integrator I hold. Derotation continues with the held
+       loop phase.
+   * - CTRL
+     - 5
+     - FREEZE_IQ
+     - w and its accumulator hold. IQ correction continues with the held w.
+   * - GAIN
+     - 4:0
+     - KP
+     - Proportional gain. The loop phase P takes (e · 2^16) >>> KP plus the
+       integrator on each loop update.
+   * - GAIN
+     - 12:8
+     - KI
+     - Integral gain. The integrator I takes (e · 2^16) >>> KI on each loop
+       update.
+   * - STEP
+     - 3:0
+     - STEP
+     - LMS step of w, μ = 2^-(8+STEP).
+   * - STATUS
+     - 0
+     - LATE
+     - Set when a block's next guard estimate was late or missing, or when a stored
+       block start found the estimate queue empty.
+   * - STATUS
+     - 1
+     - DROP
+     - Set when a valid output beat was presented while ``m_axis_tready`` was low.
+   * - STATUS
+     - 2
+     - QUEUE
+     - Set when a guard estimate was dropped because the queue already held two.
+   * - IQ_W
+     - 15:0
+     - w_re
+     - Real part of w, n / 2^(C-1) with C = ``COEF_WIDTH`` (12), sign-extended.
+   * - IQ_W
+     - 31:16
+     - w_im
+     - Imaginary part of w, same format.
+   * - PHASE
+     - 15:0
+     - L
+     - Loop phase, the top 16 bits of P, n · 2π / 65536.
+   * - PHASE
+     - 31:16
+     - θ_cur
+     - Guard phase of the block now leaving the ring buffer, same format.
+
+The STATUS bits are sticky. They are set in the clk domain and cleared by writing
+STATUS with the bit set. Writing a zero bit has no effect.
+
+AHB-Lite slave
+--------------
+
+The slave inserts no wait states and always answers OKAY. A transfer is taken when
+``hsel`` and ``hready`` are high and ``htrans`` is NONSEQ or SEQ. ``hsize`` is not
+decoded, so a write updates the whole register. A read in the cycle after a
+write to the same register returns the new value. This holds for CTRL, GAIN and
+STEP. IQ_W, PHASE and STATUS are read from the readback copy described below.
+
+Configuration and readback
+--------------------------
+
+The hclk side keeps a snapshot of MODULATION, FREEZE_LOOP, FREEZE_IQ, KP, KI, STEP
+and one clear toggle for each status bit. The snapshot is handed to clk by a toggle
+handshake that repeats without pause, and the clk side keeps the last copy
+delivered. A write is in the clk copy at most BOUND_WRITE_CYCLES clk cycles after
+the hclk edge that ends its data phase. Every copy is a whole snapshot loaded on
+one hclk edge.
+
+The copy is put in force where a stored block start leaves the ring buffer. For a
+block start accepted on edge E_s this is edge E_s + 312, and the configuration in
+force becomes the clk copy as it stood before that edge. It then applies to the
+block start and all beats up to the next stored block start: the modulation at
+the slicer, KP, KI and FREEZE_LOOP at the loop update, and STEP and FREEZE_IQ at
+the LMS update. A write whose data phase ends more than BOUND_WRITE_CYCLES clk
+cycles before edge E_s + 312 is in force for that block. A later write is in force
+for that block or the next one.
+
+The clk side keeps a snapshot of w, L, θ_cur and the three status bits, loaded on
+one clk edge, and hands it to hclk by the same kind of handshake. hclk answers
+reads of IQ_W, PHASE and STATUS from a copy in the hclk domain, so a read does
+not wait on clk and is answered while clk is in reset. A read returns a snapshot
+that is at most BOUND_READBACK_CYCLES clk cycles old.
+
+A status clear reaches the clk domain with the configuration and shows in a read
+once a snapshot taken after it has reached hclk. A read soon after a STATUS write
+can therefore still show the bit set. The clear shows at the latest
+BOUND_WRITE_CYCLES + BOUND_READBACK_CYCLES clk cycles after the write.
+
+Resets
+------
+
+Both resets must be applied at power-up. ``s_axis_tready`` rises only after both
+domains are out of reset and a configuration has been delivered, so the stream
+cannot start while hclk is stopped or held in reset.
+
+clk reset
+~~~~~~~~~
+
+``rst_n`` is sampled by two flip-flops on clk with no asynchronous clear, so the
+internal reset asserts and releases on clk edges. When ``rst_n`` is first sampled
+low on edge R, the internal reset is asserted after edge R + 1 and clears the
+registers from edge R + 2. It is released the same way, two edges after ``rst_n``
+is first sampled high. ``rst_n`` must be low for at least three clk cycles.
+``test_mode`` holds the internal reset inactive and must be low in functional
+operation.
+
+``s_axis_tready`` is low after edge R + 1, so no beat is accepted on an edge at
+which the reset is applied. ``m_axis_tvalid`` is low after edge R + 2, and any
+beat that has not yet been taken from ``m_axis`` by then is lost. The reset clears
+the loop (P and I), w and its accumulator, the interpolator's guard phase and
+slope, the estimator and its queue, the status bits and the configuration copy.
+
+``s_axis_tready`` rises once the first configuration after the reset has been
+delivered, at most BOUND_READY_CYCLES clk cycles after ``rst_n`` is first sampled
+high. That configuration is put in force directly. The first beat accepted after
+the reset leaves 320 cycles later.
+
+Beats accepted before the first block start after the reset leave with no phase
+correction. The loop and w hold until that block start leaves the ring buffer, and
+the interpolator gives these beats a phase of zero. Because w and the loop phase
+are zero after the reset, such a beat leaves equal to the beat that entered.
+
+After the reset ends the clk side waits 24 clk cycles before it loads its first
+readback snapshot, so that a capture that hclk had begun before the reset ends
+first. Until that snapshot reaches hclk, reads of IQ_W, PHASE and STATUS return
+the last snapshot taken before the reset. An AHB access is answered as usual
+during and after a clk reset.
+
+hclk reset
+~~~~~~~~~~
+
+``hresetn`` is used directly as a synchronous reset of the hclk domain, so the
+slave takes a transfer in the first hclk cycle after ``hresetn`` rises. The
+registers return to their reset values, which reach the clk copy like a write and
+are put in force at the next stored block start. The stream keeps running and no
+beat is lost.
+
+The clear toggles return to zero. A toggle that stood at one is seen by clk as a
+clear, so an hclk reset can clear any status bit, depending on how many clears
+came before it. Until the first snapshot after the reset reaches hclk, reads of
+IQ_W, PHASE and STATUS return zero.
+
+Scan
+----
+
+In scan shift ``test_mode`` and ``scan_en`` are high, both clocks run at 10 ns,
+and ``hresetn`` must be held high. Eight chains run on clk from ``scan_in[7:0]``
+to ``scan_out[7:0]`` and one runs on hclk from ``scan_in[8]`` to ``scan_out[8]``,
+each of at most 500 flip-flops. The two flip-flops that sample ``rst_n`` are in no
+chain. Clock gates are open while ``scan_en`` is high. After scan the block must be
+reset in both domains before functional use.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - AHB write, then read of the same register in the next cycle
+     - The read returns the written value (CTRL, GAIN, STEP). Writes to IQ_W and
+       PHASE are ignored. A STATUS read follows the readback rule above.
+   * - AHB write on the hclk edge at which the configuration snapshot is loaded
+     - The snapshot takes the register as it stood before that edge. The write
+       crosses with the next snapshot, within BOUND_WRITE_CYCLES.
+   * - Two writes within one handshake round trip
+     - Both can arrive in one copy. A value overwritten before the next snapshot
+       load never reaches clk.
+   * - Write in the clk copy and a stored block start leaving the ring buffer
+     - A copy delivered before edge E_s + 312 is in force for that block. A copy
+       delivered on that edge or later is in force from the next block start.
+   * - Sticky status event and its clear on the same clk edge
+     - The set wins and the bit stays set.
+   * - Sticky status event and a readback snapshot load on the same clk edge
+     - The snapshot holds the bit as it stood before the edge. The event shows in
+       the next snapshot.
+   * - clk reset during an AHB read of IQ_W, PHASE or STATUS
+     - The read returns one whole snapshot, either the old one or the new one,
+       not a mix of the two.
+   * - clk reset while a configuration transfer is under way
+     - ``s_axis_tready`` waits for a transfer that starts after the reset. That
+       first copy can combine fields from before and after a write made in the same
+       round trip. This is not visible at the ports, because the loop and w hold
+       until the first stored block start, which takes the copy as it stands then.
+   * - SRAM write and read in the same cycle
+     - The written and the read bank always differ and the addresses never meet, so
+       the order is free.
+   * - Estimator push into a queue that holds two estimates
+     - The estimate is dropped and QUEUE is set. With blocks of 256 beats the queue
+       holds at most two, so this needs short or extra blocks.
+   * - Stored block start and an estimate push on the same edge
+     - The push comes first. The block start then takes the head if it belongs to
+       its own block. A push into a full queue is dropped and sets QUEUE.
+   * - First data beat and a late estimate of the next guard interval
+     - E_g - E_d ≤ 298 is in time and 299 is late. A late block is derotated with
+       its guard phase held and sets LATE.
+   * - Valid output beat while ``m_axis_tready`` is low
+     - The beat is lost and DROP is set. Later beats keep their timing.
+   * - Beat offered while ``s_axis_tready`` is low
+     - The beat is not accepted and no status bit is set.
+   * - Beat offered in the first cycle after a clk reset ends
+     - Not accepted, because ``s_axis_tready`` is still low until the configuration
+       has been delivered.
+   * - AHB transfer in the first hclk cycle after ``hresetn`` rises
+     - Taken and answered as usual.
+   * - Scan shift and functional requests
+     - No functional request is served while ``scan_en`` is high. ``hresetn``
+       must be held high while shifting, and both domains must be reset
+       afterwards.
