@@ -282,7 +282,7 @@ Unmapped addresses read as zero and ignore writes.
 address  register   access      reset
 =======  =========  ==========  =============
 0x00     CTRL       rw          0x0000_0001
-0x04     GAIN       rw          0x0000_0C06
+0x04     GAIN       rw          0x0000_0C02
 0x08     STEP       rw          0x0000_0008
 0x0C     STATUS     r, w1c      0x0000_0000
 0x10     IQ_W       r           0x0000_0000

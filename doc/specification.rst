@@ -328,7 +328,7 @@ address  name       access  fields                                              
 =======  =========  ======  ====================================================  =========
 0x00     CTRL       rw      1:0 MODULATION (0 pi/2-BPSK, 1 QPSK, 2 and 3 16QAM),   0x0000_0001
                             4 FREEZE_LOOP, 5 FREEZE_IQ
-0x04     GAIN       rw      4:0 KP, 12:8 KI                                       0x0000_0C06
+0x04     GAIN       rw      4:0 KP, 12:8 KI                                       0x0000_0C02
 0x08     STEP       rw      3:0 STEP                                              0x0000_0008
 0x0C     STATUS     r, w1c  0 LATE, 1 DROP, 2 QUEUE (sticky, set on clk)           0
 0x10     IQ_W       r       15:0 w_re, 31:16 w_im (sign-extended)                 0
