@@ -1,0 +1,66 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis
+SYNTHESIS_THREADS ?= 4
+SYNTHESIS_EFFORT ?= medium
+
+# SLVT may take at most 28% of the cells, and repair after placement adds some. A price of 0.3
+# on the leaky twins left 25% after placement, where 0.15 left 29%.
+SYNTHESIS_LEAK_PRICE ?= 0.3
+
+define synthesize
+	mkdir -p $(1)
+	SYNTH_TOP='$(DESIGN)' SYNTH_OUT='$(abspath $(1))' SYNTH_THREADS='$(SYNTHESIS_THREADS)' \
+	SYNTH_EFFORT='$(SYNTHESIS_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTHESIS_LEAK_PRICE)' \
+	SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
+	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synthesis.log 2>&1
+endef
+
+# the flow runs the router's binary in place of its own
+PNR_EXE := $(shell command -v $(LAYPNR))
+PNR_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# simulation
+SIMULATE = $(POPPY) sim
+
+# the equivalence check takes the scan outputs off the reference and the netlist, and holds scan_en low
+EQUIVALENCE_BUDGET ?= 1500
+EQUIVALENCE_THREADS ?= 4
+
+define equivalence_check
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(1)/inputs/findings.txt \
+		-o $(1)/inputs/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
+	python3 flow/remove_port.py scan_out $(2) > $(1)/inputs/netlist.v
+	cp -r $(3) $(1)/inputs/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+		"  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+		"verilog_design1_top: '$(DESIGN)'" \
+		"verilog_design2_top: '$(DESIGN)'" \
+		"liberty_files: [$(call quoted_list,$(SLOW_LIBS))]" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [clk, hclk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['inputs/stages']" \
+		"threads: $(EQUIVALENCE_THREADS)" \
+		"budget_wall_s: $(EQUIVALENCE_BUDGET)" \
+		"report_json: report.json" \
+		> $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > equivalence.log 2>&1
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+quoted_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
