@@ -1,0 +1,182 @@
+DESIGN := tarawa_pnc
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+SIGNOFF_HOME := /opt/signoff
+FLOW_THREADS ?= 8
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := flow/constraints/tarawa_pnc_flow.sdc
+CONSTRAINTS := $(FLOW_SDC) flow/constraints/tarawa_pnc_func.sdc flow/constraints/tarawa_pnc_shift.sdc
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(LIB_DIR)/fakeregfile_128x64.lib
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# flow
+SYNTHESIZED_NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	SYNTHESIZED_NETLIST=$(CURDIR)/$(SYNTHESIZED_NETLIST) NUM_CORES=$(FLOW_THREADS) $(PNR_ARGS)
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_clock.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/config.mk flow/slices.tcl flow/slice_registers.txt flow/scan_clock.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl
+ROUTE_SCRIPTS := flow/config.mk
+FINISH_SCRIPTS := flow/config.mk flow/power_layers_rc.tcl
+
+FLOORPLAN_VIEW := $(BUILD)/floorplan/$(DESIGN).def
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
+
+.PHONY: all synth floorplan place cts grt route finish signoff equivalence clean FORCE
+.PHONY: ci ci-bench ci-early ci-floorplan
+
+all: place
+
+# a stage runs again only when the content of its inputs changes. Each stamp is a hash of the
+# stage's input files, its settings and the command line's variables, and is rewritten only when
+# that hash changes.
+define input_hash
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2) $(MAKEOVERRIDES))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# synthesis
+synth: $(SYNTHESIZED_NETLIST)
+
+$(STAMPS)/synth.sum: FORCE
+	$(call input_hash,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(DONT_USE))
+
+$(SYNTHESIZED_NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$(BUILD)/synth)
+	@grep -h "FLOW-040" $(BUILD)/synth/synthesis.log
+
+# floorplan, macros, taps, power grid, pins and scan swap
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sum: $(SYNTHESIZED_NETLIST) FORCE
+	$(call input_hash,$(SYNTHESIZED_NETLIST) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	mkdir -p $(RESULTS)
+	cp $(SYNTHESIZED_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	mkdir -p $(dir $(FLOORPLAN_VIEW))
+	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+		ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(CURDIR)/$(FLOORPLAN_VIEW)
+
+# slices, global placement, scan stitching, repair, detailed placement and the flow checks
+place: $(PLACED_DEF)
+
+$(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call input_hash,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_SCRIPTS))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(FLOW) do-place
+
+$(STAMPS)/checks.sum: $(RESULTS)/3_place.odb FORCE
+	$(call input_hash,$(RESULTS)/3_place.odb $(CONSTRAINTS) flow/checks.tcl)
+
+$(PLACED_DEF): $(STAMPS)/checks.sum
+	mkdir -p $(@D)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks \
+		CHECK_DEF=$(CURDIR)/$(PLACED_DEF).new CHECK_NETLIST=$(CURDIR)/$(PLACED_NETLIST)
+	grep -q "^FLOW CHECKS PASSED" $(LOGS)/3_checks.log
+	mv $(PLACED_DEF).new $(PLACED_DEF)
+
+# clock tree, then timing repair against the constraints read again
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call input_hash,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_SCRIPTS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(FLOW) do-cts
+
+# global route
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call input_hash,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_SCRIPTS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(FLOW) do-5_1_grt
+
+# detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call input_hash,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_SCRIPTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, final report and GDS
+finish: $(RESULTS)/6_final.gds
+
+$(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
+	$(call input_hash,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINISH_SCRIPTS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+	$(FLOW) do-finish do-gds
+
+# equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/equivalence/passed
+
+$(STAMPS)/equivalence.sum: $(PLACED_DEF) FORCE
+	$(call input_hash,$(PLACED_NETLIST) $(RTL_FILES) tools/tools.mk)
+
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
+	$(call equivalence_check,$(BUILD)/equivalence/run,$(PLACED_NETLIST),$(BUILD)/synth/stages)
+	touch $@
+
+# sign-off runs outside CI, and the hand-off views follow once the layout closes
+signoff: finish
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff
+
+# continuous integration runs every step and counts them on its last line
+CI_STEPS := ci-bench place equivalence ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff_ci
+
+ci-early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACED_DEF) --out build/signoff_early
+
+ci-floorplan: $(PLACED_DEF)
+	python3 signoff/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOORPLAN_VIEW)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

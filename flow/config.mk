@@ -1,0 +1,62 @@
+export DESIGN_NAME = tarawa_pnc
+export DESIGN_NICKNAME = tarawa_pnc
+export PLATFORM = asap7
+
+export DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# netlist and constraints
+export VERILOG_FILES = $(DESIGN_DIR)/../rtl/tarawa_pnc.v
+export SYNTH_NETLIST_FILES = $(SYNTHESIZED_NETLIST)
+export SDC_FILE = $(DESIGN_DIR)/constraints/tarawa_pnc_flow.sdc
+export TARAWA_FLOW_SDC = $(SDC_FILE)
+
+# cells
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# DFFHQx4 has no scan twin, so flops must stay DFFHQN. The platform assigns this list after the
+# design's configuration is read, and only an override survives that.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+export DONT_USE_CELLS
+
+# SRAM
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# timing corners, in which the SRAM's one typical view serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# one site-row pitch of halo keeps the SRAM channels at two macro widths and the rows west
+# and east of the macro row longer than 14 um, so that every row beside a macro gets taps
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/slices.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# port delays follow the built tree, so timing is repaired only once the SDC has been read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+
+# repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/power_layers_rc.tcl

@@ -1,0 +1,59 @@
+source /opt/signoff/sdc.tcl
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# hclk
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 28 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM has only a typical view, so its own delays carry a wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# shift holds every flop on its scan input and the internal clk reset inactive
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# clk-domain ports and chains
+set clk_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid m_axis_tready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_outputs [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tvalid s_axis_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set clk_outside [at_mean_arrival clk]
+set_input_delay {*}$clk_outside -max 3000 $clk_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -max 3000 $clk_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# hclk-domain ports and chain
+set hclk_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn scan_in[8]}]
+set hclk_outputs [get_ports {hrdata* hreadyout hresp scan_out[8]}]
+set hclk_outside [at_mean_arrival hclk]
+set_input_delay {*}$hclk_outside -max 3000 $hclk_inputs
+set_input_delay {*}$hclk_outside -min 0 $hclk_inputs
+set_output_delay {*}$hclk_outside -max 3000 $hclk_outputs
+set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
+
+# rst_n is asynchronous and is sampled as data by a two-stage synchronizer, so only its path to the
+# first stage is bounded. The zero input delay gives that bound a start point.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# the chains never cross between the clocks, and functional crossings keep the bound of the func mode
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,87 @@
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+
+# the ring buffer's banks, in bank order
+set srams {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
+    if { ![regexp {u_sram_([0-9]+)} [$inst getName] -> bank] } {
+      utl::error FLW 301 "cannot tell the bank of [$inst getName]"
+    }
+    lappend srams [list $bank $inst]
+  }
+}
+set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
+if { [llength $srams] != 4 } {
+  utl::error FLW 302 "expected four fakeregfile_128x64, found [llength $srams]"
+}
+
+set master [[lindex $srams 0] getMaster]
+set sram_width [ord::dbu_to_microns [$master getWidth]]
+set sram_height [ord::dbu_to_microns [$master getHeight]]
+
+# channel between facing pin edges
+# Its width is a whole number of macro widths, so that the M9 straps, whose pitch divides
+# the macro width, cross every macro at the same place and reach its M4 supply pins.
+set row_halo_x $::env(MACRO_ROWS_HALO_X)
+set min_channel_row 14.0
+set channel [expr { ceil(($min_channel_row + 2 * $row_halo_x) / $sram_width) * $sram_width }]
+utl::info FLW 303 [format "channel %.2f um, rows in it %.2f um long" \
+  $channel [expr { $channel - 2 * $row_halo_x }]]
+
+# hold buffers at the pins, each taken as a BUFx2 of 0.27 x 0.27 um
+set input_pins 0
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" } {
+    incr input_pins
+  }
+}
+set hold_area [expr { 2 * 5 * $input_pins * 0.27 * 0.27 }]
+set channel_area [expr { ($channel - 2 * $row_halo_x) * $sram_height }]
+utl::info FLW 304 [format "five hold buffers for each of 2 x %d inputs take %.0f of %.0f um2 in a channel" \
+  $input_pins $hold_area $channel_area]
+
+# mirrored pairs, pins facing each channel, backs of banks 1 and 2 abutting
+set group_width [expr { 4 * $sram_width + 2 * $channel }]
+set core_center [expr { ([ord::dbu_to_microns [$core xMin]] + [ord::dbu_to_microns [$core xMax]]) / 2 }]
+set x0 [expr { round(($core_center - $group_width / 2) / 0.054) * 0.054 }]
+set offsets [list 0 [expr { $sram_width + $channel }] \
+  [expr { 2 * $sram_width + $channel }] [expr { 3 * $sram_width + 2 * $channel }]]
+set orientations {MY R0 MY R0}
+foreach side_row [list [expr { $x0 - [ord::dbu_to_microns [$core xMin]] - $row_halo_x }] \
+    [expr { [ord::dbu_to_microns [$core xMax]] - $x0 - $group_width - $row_halo_x }]] {
+  if { $side_row < $min_channel_row } {
+    utl::warn FLW 306 [format "rows beside the outer macros are only %.2f um long" $side_row]
+  }
+}
+
+# flush with the north edge, with the pins on M4 tracks
+set pin_box [[lindex [[$master findMTerm "rdata_out\[0\]"] getMPins] 0] getBBox]
+set pin_offset [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_step [expr { [lindex $tracks 1] - $track_origin }]
+set top [expr { [$core yMax] - [$master getHeight] + $pin_offset }]
+set y [expr { $track_origin + int(floor(($top - $track_origin) / double($track_step))) * $track_step \
+  - $pin_offset }]
+set y [ord::dbu_to_microns $y]
+
+foreach inst $srams offset $offsets orientation $orientations {
+  set x [format %.3f [expr { $x0 + $offset }]]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  utl::info FLW 305 [format "%s %s at (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] $orientation \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# keep logic out of the channels, but let repair put its buffers there
+foreach left {0 2} {
+  set west_box [[lindex $srams $left] getBBox]
+  set east_box [[lindex $srams [expr { $left + 1 }]] getBBox]
+  create_blockage -soft -region [list [ord::dbu_to_microns [$west_box xMax]] \
+    [ord::dbu_to_microns [$west_box yMin]] [ord::dbu_to_microns [$east_box xMin]] \
+    [ord::dbu_to_microns [$core yMax]]]
+}

@@ -1,0 +1,70 @@
+include = "signoff/tarawa_pnc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tarawa_pnc/synth/tarawa_pnc.v"
+def = "build/tarawa_pnc/flow/results/asap7/tarawa_pnc/base/6_final.def"
+gds = "build/tarawa_pnc/flow/results/asap7/tarawa_pnc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tarawa_pnc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tarawa_pnc_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties the scan outputs low"
+
+# clk reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and is sampled as data by the two-stage reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the internal clk reset inactive while shifting, so rst_n reaches only the reset synchronizer, which is kept out of the chains"
+
+# configuration, hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_crossing.request"]
+reason = "request toggle of the configuration handshake, taken by u_config_crossing.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_crossing.acknowledge"]
+reason = "acknowledge toggle of the configuration handshake, taken by u_config_crossing.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_crossing.snapshot"]
+reason = "the snapshot holds still from its load until the acknowledge returns, and clk copies it only on a synchronized request edge"
+
+# readback, clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_readback_crossing.request"]
+reason = "request toggle of the readback handshake, taken by u_readback_crossing.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_readback_crossing.acknowledge"]
+reason = "acknowledge toggle of the readback handshake, taken by u_readback_crossing.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_readback_crossing.snapshot"]
+reason = "the snapshot holds still from its load until the acknowledge returns, and hclk captures it only on a synchronized request edge"
