@@ -117,7 +117,7 @@ it, where "planned" marks a testbench run that is not yet written.
      - The configuration round trip is up to 4 hclk + 3 clk cycles (about 25 clk
        cycles), not about 10, so ``s_axis_tready`` stays low longer after a clk
        reset than the plan said.
-     - The bounds BOUND_READY_CYCLES and BOUND_WRITE_CYCLES are derived and stated
+     - The bounds (26 clk cycles to ready, 30 from write to the clk copy) are derived and stated
        in the interface description. The testbench waits on ``s_axis_tready``.
      - testbench run measuring the time ``s_axis_tready`` is low after a clk reset
        and the write-to-effect time against those bounds (planned)

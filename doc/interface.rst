@@ -373,7 +373,7 @@ Configuration and readback
 The hclk side keeps a snapshot of MODULATION, FREEZE_LOOP, FREEZE_IQ, KP, KI, STEP
 and one clear toggle for each status bit. The snapshot is handed to clk by a toggle
 handshake that repeats without pause, and the clk side keeps the last copy
-delivered. A write is in the clk copy at most BOUND_WRITE_CYCLES clk cycles after
+delivered. A write is in the clk copy at most 30 clk cycles after
 the hclk edge that ends its data phase. Every copy is a whole snapshot loaded on
 one hclk edge.
 
@@ -382,7 +382,7 @@ block start accepted on edge E_s this is edge E_s + 312, and the configuration i
 force becomes the clk copy as it stood before that edge. It then applies to the
 block start and all beats up to the next stored block start: the modulation at
 the slicer, KP, KI and FREEZE_LOOP at the loop update, and STEP and FREEZE_IQ at
-the LMS update. A write whose data phase ends more than BOUND_WRITE_CYCLES clk
+the LMS update. A write whose data phase ends more than 30 clk
 cycles before edge E_s + 312 is in force for that block. A later write is in force
 for that block or the next one.
 
@@ -390,12 +390,21 @@ The clk side keeps a snapshot of w, L, θ_cur and the three status bits, loaded 
 one clk edge, and hands it to hclk by the same kind of handshake. hclk answers
 reads of IQ_W, PHASE and STATUS from a copy in the hclk domain, so a read does
 not wait on clk and is answered while clk is in reset. A read returns a snapshot
-that is at most BOUND_READBACK_CYCLES clk cycles old.
+that is at most 47 clk cycles old.
+
+The bounds follow from the handshake. A toggle is acted on at most four periods
+of the receiving clock after it changes (two synchronizer stages, the capture
+edge and one period of phase), so one round trip takes at most
+4·Th + 4·Tc = 23.8 ns, or 25.3 clk cycles, with Th = 5 ns and Tc = 0.941 ns. A
+write that just misses a snapshot load waits for one round trip and is then
+delivered within four clk periods, 4·Th + 8·Tc = 27.5 ns (29.3 clk cycles, stated
+as 30). A readback snapshot is at most two hclk round trips old,
+8·Th + 4·Tc = 43.8 ns (46.5 clk cycles, stated as 47).
 
 A status clear reaches the clk domain with the configuration and shows in a read
 once a snapshot taken after it has reached hclk. A read soon after a STATUS write
 can therefore still show the bit set. The clear shows at the latest
-BOUND_WRITE_CYCLES + BOUND_READBACK_CYCLES clk cycles after the write.
+77 clk cycles after the write (30 + 47).
 
 Resets
 ------
@@ -422,7 +431,7 @@ the loop (P and I), w and its accumulator, the interpolator's guard phase and
 slope, the estimator and its queue, the status bits and the configuration copy.
 
 ``s_axis_tready`` rises once the first configuration after the reset has been
-delivered, at most BOUND_READY_CYCLES clk cycles after ``rst_n`` is first sampled
+delivered, at most 26 clk cycles after ``rst_n`` is first sampled
 high. That configuration is put in force directly. The first beat accepted after
 the reset leaves 320 cycles later.
 
@@ -475,7 +484,7 @@ Ordering where requests meet
        PHASE are ignored. A STATUS read follows the readback rule above.
    * - AHB write on the hclk edge at which the configuration snapshot is loaded
      - The snapshot takes the register as it stood before that edge. The write
-       crosses with the next snapshot, within BOUND_WRITE_CYCLES.
+       crosses with the next snapshot, within 30.
    * - Two writes within one handshake round trip
      - Both can arrive in one copy. A value overwritten before the next snapshot
        load never reaches clk.
