@@ -47,6 +47,7 @@ define equivalence_check
 		"verilog_design1_top: '$(DESIGN)'" \
 		"verilog_design2_top: '$(DESIGN)'" \
 		"liberty_files: [$(call quoted_list,$(SLOW_LIBS))]" \
+		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
 		"clock: [clk, hclk]" \
