@@ -353,3 +353,77 @@ never waits on clk. After a clk reset ends, the clk side waits 24 clk cycles
 before it loads its first snapshot, so that a capture that hclk had already begun
 ends first. Only the toggles of the readback snapshot are reset, so a clk reset
 never changes a snapshot while hclk captures it.
+
+Sizing
+------
+
+The first synthesis, with scan-capable flip-flops and every register kept, gave
+these counts (SS corner, 941 ps):
+
+===========  =========  =========  =========
+COEF_WIDTH   cells      registers  area µm²
+===========  =========  =========  =========
+10           19,846     2,720      3,847
+12           21,616     2,788      4,082
+14           23,050     2,856      4,256
+===========  =========  =========  =========
+
+COEF_WIDTH is set to 14, the width nearest the planned 50,000 placed cells. The
+design is still about half that size, because the planned figure counted about
+4,000 flip-flops and larger sine tables than the pipeline needs. The planned size
+is therefore corrected to about 25,000 placed cells (23,050 synthesized, plus
+taps, clock tree and repair buffers), with neither padding nor function removed.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist with its flip-flops taken as scan
+flip-flops: cells 3,364 µm², taps 49 µm² and the four SRAMs 1,124 µm², together
+4,537 µm². At 53% utilization this needs 8,560 µm², which at 3:2 gives a core of
+113.40 x 75.60 µm (280 rows of 0.27 µm). The die adds 3.24 µm on the west and
+east and 2.16 µm on the south and north, 119.88 x 79.92 µm. The outline is fixed
+at RTL freeze.
+
+The SRAMs stand in one row flush with the north edge, near the middle, as
+SRAM0 (MY), SRAM1 (R0), SRAM2 (MY) and SRAM3 (R0). SRAM0 and SRAM1 face each
+other across a channel of 16.72 µm, as do SRAM2 and SRAM3, and SRAM1 and SRAM2
+stand back to back. The rows in each channel are 14.56 µm long, so they get
+tap cells, and five hold buffers for each of the 144 inputs of the two facing
+macros take 105 of the channel's 489 µm². The rows west and east of the macro
+row are longer than 14 µm. A halo of one site-row pitch (1.08 x 0.54 µm) keeps
+cells off the macro edges.
+
+The input stream's 52 pins take the west half of the south edge and the output
+stream's 52 pins the east half, each in the order written in flow/pin_order.txt
+(valid, tuser, ready, then data bits ascending from west to east). The AHB,
+clock, reset and scan pins are on the west edge. The lane registers are placed
+in bit slices above their pins before global placement: the input register and
+the IQ corrector outputs above s_axis, and the buffer read register, the
+derotator outputs and the output register above m_axis. Alternate bits go on
+alternate rows, because a scan flip-flop (1.35 µm) is wider than the pin pitch.
+
+Power
+-----
+
+The cell rails are on M1 and M2. Horizontal straps on M8 and vertical straps on
+M9 form the grid, and the M9 straps are the block's supply pins. Via stacks join
+the straps to the rails and to the SRAMs' M4 supply pins. Signals are routed on
+M2 to M7. The static drop must stay within 3% on each rail with each SRAM taken
+at 2.5 mW.
+
+Clocking and test
+-----------------
+
+clk drives about 2,700 flip-flops, 50 clock gates and the eight SRAM clock pins,
+and hclk about 120 flip-flops. The two clocks are asynchronous, and every path
+between them is a handshake toggle into a two-stage synchronizer or data held
+stable by that handshake. Each crossing path is bounded to one clk period and has
+no hold check.
+
+Every flip-flop but the reset synchronizer's two is replaced by its scan twin
+after the floorplan and stitched by location after the first global placement,
+into eight clk chains and one hclk chain. Because the ASAP7 scan flip-flop has
+only an inverted output, the chains invert at every stage. In the sign-off mode
+shift, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run
+at 10 ns. The flow's own constraints leave ``scan_en`` free, so that the scan
+links get hold repair.
