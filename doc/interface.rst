@@ -458,7 +458,9 @@ beat is lost.
 The clear toggles return to zero. A toggle that stood at one is seen by clk as a
 clear, so an hclk reset can clear any status bit, depending on how many clears
 came before it. Until the first snapshot after the reset reaches hclk, reads of
-IQ_W, PHASE and STATUS return zero.
+IQ_W, PHASE and STATUS return zero. A snapshot can arrive on the first hclk edge
+after the reset, so a read in the first cycles returns either zero or that
+snapshot. ``hresetn`` must be low for at least three hclk cycles while clk runs.
 
 Scan
 ----

@@ -1,0 +1,7 @@
+run,commit,stage reached,wns_ps,tns_ps,hold_ws_ps,overflow,drc,std_cells,cell_area_um2,record
+synth-coef-10,2f5fd6f,synthesis,,,,,,19846,3847,synth-coef-width.rst
+synth-coef-12,2f5fd6f,synthesis,,,,,,21616,4082,synth-coef-width.rst
+synth-coef-14,2f5fd6f,synthesis,,,,,,23050,4256,synth-coef-width.rst
+place-halo-2um,15f65c5,global placement,-9.3,-33.1,,,,24560,3527,place-first.rst
+place-halo-1um,9f579d0,detailed placement,-21.0,-89.1,-1.7,,,24560,3527,place-first.rst
+route-first,e810ab0,detailed route,11.4 (global route),0.0 (global route),20.0 (global route),11,41,30009,3855,route-first.rst
