@@ -27,6 +27,17 @@ PNR_ARGS = OPENROAD_EXE=$(PNR_EXE)
 
 # simulation
 SIMULATE = $(POPPY) sim
+GATE_SIMULATION_THREADS ?= 4
+
+# gate-level run in four states from X, without the cells' timing: $(1) file list, $(2) top, $(3) log
+define gate_simulation
+	$(POPPY) sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --seed 1 \
+		--threads $(GATE_SIMULATION_THREADS) --build-threads $(GATE_SIMULATION_THREADS) > $(3) 2>&1
+endef
+
+# an OpenROAD script run by the router, with its settings in the environment
+ROUTER_SCRIPT_THREADS ?= 4
+ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -threads $(ROUTER_SCRIPT_THREADS)
 
 # the equivalence check takes the scan outputs off the reference and the netlist, and holds scan_en low
 EQUIVALENCE_BUDGET ?= 1500
