@@ -168,7 +168,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACED_DEF) --out build/signoff_early
@@ -180,3 +180,89 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the project's own checks, for what the sign-off command does not measure
+OWN := $(BUILD)/own_checks
+FINAL_NETLIST := $(RESULTS)/6_final.v
+SCAN_CHAINS := $(RESULTS)/scan_chains.txt
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DEF ?= $(PLACED_DEF)
+CLOCK_TREE_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_TREE_PARASITICS ?= extract
+OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks
+
+.PHONY: own-checks own-checks-damaged $(OWN_CHECKS)
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-loop:
+	python3 signoff/check_loop.py $(CHECK_NETLIST)
+
+check-vt:
+	python3 signoff/check_vt.py $(CHECK_DEF)
+
+check-scan:
+	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan
+	$(call gate_simulation,$(OWN)/scan/files.f,scan_shift_tb,$(OWN)/scan/simulation.log) \
+		|| { tail -n 20 $(OWN)/scan/simulation.log; exit 1; }
+	grep -h "^chain\|^scan shift" $(OWN)/scan/simulation.log
+	grep -q "^scan shift PASS" $(OWN)/scan/simulation.log
+
+# four-state reset check, on the synthesized netlist and on the final one once it exists
+define reset_check
+	python3 signoff/gate_cells.py $(1) $(2) signoff/reset_check_tb.sv
+	$(call gate_simulation,$(2)/files.f,reset_check_tb,$(2)/simulation.log) \
+		|| { tail -n 30 $(2)/simulation.log; exit 1; }
+	grep -h "^read\|samples\|^reset check" $(2)/simulation.log
+	grep -q "^reset check PASS" $(2)/simulation.log
+endef
+
+check-reset:
+	$(call reset_check,$(SYNTHESIZED_NETLIST),$(OWN)/reset/synth)
+	$(if $(wildcard $(FINAL_NETLIST)),$(call reset_check,$(FINAL_NETLIST),$(OWN)/reset/final),@echo "no final netlist, so the reset check ran on the synthesized one only")
+
+check-clocks:
+	@test -s $(CLOCK_TREE_DB) || { echo "clock tree FAIL: no database $(CLOCK_TREE_DB)"; exit 1; }
+	mkdir -p $(OWN)/clocks
+	for corner in SS FF; do \
+		CLOCK_TREE_DB=$(abspath $(CLOCK_TREE_DB)) CLOCK_TREE_CORNER=$$corner CLOCK_TREE_PARASITICS=$(CLOCK_TREE_PARASITICS) \
+		CLOCK_TREE_SDC=$(CURDIR)/flow/constraints/tarawa_pnc_func.sdc \
+		$(ROUTER_SCRIPT) signoff/check_clock_tree.tcl > $(OWN)/clocks/$$corner.log 2>&1; \
+		grep -q "^clock tree DONE" $(OWN)/clocks/$$corner.log \
+			|| { grep -h "FAIL\|rror" $(OWN)/clocks/$$corner.log; echo "clock tree FAIL at $$corner"; exit 1; }; \
+	done
+	grep -h "^clock tree of\|^figures" $(OWN)/clocks/SS.log
+	grep -h "^corner" $(OWN)/clocks/SS.log
+	grep -h "^SS \|^FF " $(OWN)/clocks/SS.log $(OWN)/clocks/FF.log
+
+# each check must fail on a damaged copy of its input, made under build and never kept
+DAMAGED := $(OWN)/damaged
+
+own-checks-damaged:
+	rm -rf $(DAMAGED)
+	mkdir -p $(DAMAGED)
+	head -n 20000 $(CHECK_NETLIST) > $(DAMAGED)/truncated.v
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(DAMAGED)/all_slvt.def
+	awk '/^chain 2 /{ $$NF = $$NF - 1; print; skip = 1; next } skip { skip = 0; next } { print }' \
+		$(SCAN_CHAINS) > $(DAMAGED)/scan_chains.txt
+	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
+	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
+	@failed=0; \
+	for check in "check-loop CHECK_NETLIST=$(DAMAGED)/truncated.v" \
+		"check-vt CHECK_DEF=$(DAMAGED)/all_slvt.def" \
+		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
+		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
+		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run"; do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then failed=$$((failed + 1)); echo "== passed on a damaged input"; \
+		else echo "== failed as it must"; fi; \
+	done; \
+	test $$failed -eq 0

@@ -86,7 +86,9 @@ The output register is stage 14 + D, so the latency is 14 + D = 320 and
 stages follow it: slicer at X+6, phase error summed over both lanes at X+7, and
 the loop registers at X+8. The beat at the phase sum on edge X therefore uses a
 loop phase that contains the errors of all beats whose phase sum was at or before
-edge X-9, and none later. The loop's round trip is 9 cycles.
+edge X-9, and none later. The loop's round trip is 9 cycles through the
+proportional path and 10 through the integrator, because P adds the integrator's
+value from before the same edge. Both are within the 11 allowed.
 
 IQ corrector
 ------------

@@ -1,0 +1,96 @@
+# the sign-off command holds the port registers' skew to its own limit, so these are figures only
+set database $::env(CLOCK_TREE_DB)
+set corner $::env(CLOCK_TREE_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# libraries of the corner
+set libraries [glob -nocomplain $lib_dir/asap7sc7p5t_*_LVT_${corner}_nldm_2*.lib* $lib_dir/asap7sc7p5t_*_SLVT_${corner}_nldm_2*.lib*]
+if { [llength $libraries] == 0 } {
+  puts "clock tree FAIL: no $corner libraries in $lib_dir"
+  exit 1
+}
+foreach library $libraries {
+  read_liberty $library
+}
+# the SRAM has a typical view only
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+read_db $database
+read_sdc $::env(CLOCK_TREE_SDC)
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# parasitics, extracted from a routed database unless placement estimates are asked for
+source $platform/setRC.tcl
+set routed [regexp {(route|final)} [file tail $database]]
+if { [info exists ::env(CLOCK_TREE_PARASITICS)] && $::env(CLOCK_TREE_PARASITICS) eq "placement" } {
+  set routed 0
+}
+if { $routed } {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+proc clock_pins_of { pins clock_pins } {
+  set names {}
+  foreach pin $pins {
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set selected {}
+  foreach pin $clock_pins {
+    if { [dict exists $names [get_full_name [get_cells -of_objects $pin]]] } {
+      lappend selected $pin
+    }
+  }
+  return $selected
+}
+
+proc latency_row { corner clock group pins } {
+  if { [llength $pins] == 0 } {
+    puts "clock tree FAIL: no registers in group $group of $clock"
+    exit 1
+  }
+  set low 1e30
+  set high -1e30
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      puts "clock tree FAIL: no clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  puts [format "%-4s %-5s %-22s %7d %9.1f %9.1f %7.1f" $corner $clock $group [llength $pins] $low $high \
+    [expr { $high - $low }]]
+}
+
+# port register groups
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid}]
+set stream_outputs [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tvalid s_axis_tready}]
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
+
+puts "clock tree of $database at $corner, parasitics $parasitics, no derate (ps)"
+puts "figures only: skew at the port registers is checked by the sign-off command"
+puts [format "%-4s %-5s %-22s %7s %9s %9s %7s" corner clock group flops "min ins" "max ins" skew]
+foreach clock {clk hclk} {
+  set clock_pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock"]
+  if { $clock eq "clk" } {
+    latency_row $corner $clock "s_axis input registers" \
+      [clock_pins_of [get_fanout -from $stream_inputs -endpoints_only] $clock_pins]
+    latency_row $corner $clock "m_axis output registers" \
+      [clock_pins_of [get_fanin -to $stream_outputs -startpoints_only] $clock_pins]
+  } else {
+    latency_row $corner $clock "AHB input registers" \
+      [clock_pins_of [get_fanout -from $ahb_inputs -endpoints_only] $clock_pins]
+    latency_row $corner $clock "AHB output registers" \
+      [clock_pins_of [get_fanin -to $ahb_outputs -startpoints_only] $clock_pins]
+  }
+  latency_row $corner $clock "all registers" $clock_pins
+}
+puts "clock tree DONE"

@@ -1,0 +1,133 @@
+`timescale 1ns/1ps
+
+module reset_check_tb;
+
+  reg         clk = 1'b0;
+  reg         hclk = 1'b0;
+  reg         rst_n = 1'b0;
+  reg         hresetn = 1'b0;
+  reg         hsel = 1'b0;
+  reg  [7:0]  haddr = 8'd0;
+  reg  [1:0]  htrans = 2'd0;
+  wire        s_axis_tready;
+  wire [47:0] m_axis_tdata;
+  wire [1:0]  m_axis_tuser;
+  wire        m_axis_tvalid;
+  wire [31:0] hrdata;
+  wire        hreadyout;
+  wire        hresp;
+
+  tarawa_pnc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (48'd0),
+    .s_axis_tuser  (2'd0),
+    .s_axis_tvalid (1'b0),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (1'b1),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (1'b0),
+    .hsize         (3'd2),
+    .hwdata        (32'd0),
+    .hready        (1'b1),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      ()
+  );
+
+  // clk at 941 ps, hclk at 5 ns
+  always begin
+    #0.470 clk = 1'b1;
+    #0.471 clk = 1'b0;
+  end
+
+  always #2.5 hclk = ~hclk;
+
+  // the specified minimums are 3 clk cycles of rst_n and one hclk edge of hresetn; each gets 2 more
+  localparam int RST_N_CYCLES = 5;
+  localparam int HRESETN_CYCLES = 3;
+  localparam int RUN_CYCLES = 400;
+
+  bit clk_checks = 1'b0;
+  bit hclk_checks = 1'b0;
+  int faults = 0;
+  int clk_samples = 0;
+  int hclk_samples = 0;
+
+  task automatic report(input string signal, input string value);
+    faults++;
+    if (faults <= 20) begin
+      $display("%0.3f ns: %s is %s", $realtime, signal, value);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (clk_checks) begin
+      clk_samples++;
+      if (^s_axis_tready === 1'bx) report("s_axis_tready", $sformatf("%b", s_axis_tready));
+      if (^m_axis_tvalid === 1'bx) report("m_axis_tvalid", $sformatf("%b", m_axis_tvalid));
+      if (^m_axis_tuser === 1'bx) report("m_axis_tuser", $sformatf("%b", m_axis_tuser));
+      if (m_axis_tvalid === 1'b0 && m_axis_tdata !== 48'd0) report("m_axis_tdata while m_axis_tvalid is low", $sformatf("%h", m_axis_tdata));
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (hclk_checks) begin
+      hclk_samples++;
+      if (^hreadyout === 1'bx) report("hreadyout", $sformatf("%b", hreadyout));
+      if (^hresp === 1'bx) report("hresp", $sformatf("%b", hresp));
+    end
+  end
+
+  // reads of every register and one unmapped address, back to back
+  task automatic read_all(input string when);
+    bit [7:0] addresses [7] = '{8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14, 8'h40};
+    foreach (addresses[index]) begin
+      hsel <= 1'b1;
+      haddr <= addresses[index];
+      htrans <= 2'b10;
+      @(posedge hclk);
+      @(negedge hclk);
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      $display("read %s: 0x%h = %h", when, addresses[index], hrdata);
+      if (^hrdata === 1'bx) report($sformatf("hrdata of 0x%h", addresses[index]), $sformatf("%h", hrdata));
+    end
+  endtask
+
+  initial begin
+    repeat (RST_N_CYCLES) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+    clk_checks = 1'b1;
+  end
+
+  initial begin
+    repeat (HRESETN_CYCLES) @(posedge hclk);
+    #0.1 hresetn = 1'b1;
+    hclk_checks = 1'b1;
+    read_all("in the first hclk cycle after reset");
+    wait (clk_checks);
+    repeat (RUN_CYCLES) @(posedge clk);
+    @(posedge hclk);
+    #0.1 read_all($sformatf("after %0d clk cycles", RUN_CYCLES));
+    $display("%0d clk and %0d hclk samples checked", clk_samples, hclk_samples);
+    if (faults != 0 || clk_samples < RUN_CYCLES) begin
+      $error("reset check FAIL: %0d unknown or wrong values", faults);
+    end else begin
+      $display("reset check PASS: no X or Z on the control outputs after reset");
+    end
+    $finish;
+  end
+
+endmodule
