@@ -393,7 +393,9 @@ stand back to back. The rows in each channel are 14.56 µm long, so they get
 tap cells, and five hold buffers for each of the 144 inputs of the two facing
 macros take 105 of the channel's 489 µm². The rows west and east of the macro
 row are longer than 14 µm. A halo of one site-row pitch (1.08 x 0.54 µm) keeps
-cells off the macro edges.
+cells off the macro edges. An M5 obstruction over the first 0.1 µm inside each
+pin edge keeps the router from dropping vias onto the pins there, because such a
+via's M4 pad would come within 7 nm of the macro's own M4 supply rects.
 
 The input stream's 52 pins take the west half of the south edge and the output
 stream's 52 pins the east half, each in the order written in flow/pin_order.txt

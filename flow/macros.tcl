@@ -77,6 +77,25 @@ foreach inst $srams offset $offsets orientation $orientations {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+# keep access vias off the inner side of the pin column
+# The macro's M4 supply rects begin 0.048 um inside the pin edge, level with some pins, and a
+# via from an M5 track more than 0.001 um inside the edge brings its M4 enclosure within
+# 0.024 um of them. With the M5 spacing, an obstruction from 0.037 um inside the edge takes
+# exactly those tracks away.
+set m5 [$tech findLayer M5]
+foreach inst $srams {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm "rdata_out\[0\]"] getBBox]
+  if { [$pin_box xMin] == [$box xMin] } {
+    set west [expr { [$box xMin] + [ord::microns_to_dbu 0.037] }]
+    set east [expr { [$box xMin] + [ord::microns_to_dbu 0.1] }]
+  } else {
+    set west [expr { [$box xMax] - [ord::microns_to_dbu 0.1] }]
+    set east [expr { [$box xMax] - [ord::microns_to_dbu 0.037] }]
+  }
+  odb::dbObstruction_create $block $m5 $west [$box yMin] $east [$box yMax]
+}
+
 # keep logic out of the channels, but let repair put its buffers there
 foreach left {0 2} {
   set west_box [[lindex $srams $left] getBBox]

@@ -5,3 +5,4 @@ synth-coef-14,2f5fd6f,synthesis,,,,,,23050,4256,synth-coef-width.rst
 place-halo-2um,15f65c5,global placement,-9.3,-33.1,,,,24560,3527,place-first.rst
 place-halo-1um,9f579d0,detailed placement,-21.0,-89.1,-1.7,,,24560,3527,place-first.rst
 route-first,e810ab0,detailed route,11.4 (global route),0.0 (global route),20.0 (global route),11,41,30009,3855,route-first.rst
+route-pin-edges,,GDS,10.6,0.0,18.2,10,0,30036,3856,route-sram-pin-edges.rst
