@@ -150,9 +150,32 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 	$(call equivalence_check,$(BUILD)/equivalence/run,$(PLACED_NETLIST),$(BUILD)/synth/stages)
 	touch $@
 
-# sign-off runs outside CI, and the hand-off views follow once the layout closes
+# sign-off runs outside CI: the command on the final layout, then the project's own checks on
+# the final netlist and layout, each counted on the last line
+FINAL_DEF := $(RESULTS)/6_final.def
+SIGNOFF_STEPS := signoff-run own-checks-final check-slices
+
+.PHONY: signoff signoff-run own-checks-final check-slices
+
 signoff: finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff
+
+own-checks-final:
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
+		CLOCK_TREE_DB=$(RESULTS)/6_final.odb
+
+check-slices:
+	python3 signoff/check_slices.py $(FINAL_DEF)
 
 # continuous integration runs every step and counts them on its last line
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan

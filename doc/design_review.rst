@@ -5,7 +5,7 @@ The plan was reviewed before design work, and the revised plan once more (rows
 R2), by reviewers who had no part in it and who reported only faults that they
 could show with a concrete case. Each row gives that case, its severity, the fix
 now in the design and the testbench run, sign-off check or flow run that covers
-it, where "planned" marks a testbench run that is not yet written.
+it.
 
 .. list-table::
    :header-rows: 1
@@ -23,25 +23,25 @@ it, where "planned" marks a testbench run that is not yet written.
        the blind slicers could hold a 90 degree slip for good.
      - On guard beats the known Golay symbol is the decision, for the phase error
        and for the LMS error.
-     - testbench run with QPSK and 16QAM under phase noise and a 90 degree phase
-       step, against the model (planned)
+     - ``+test=qpsk_step_a``, ``+test=qpsk_step_b`` and ``+test=qam16_step``: a 90
+       degree step under phase noise, against the model
    * - DR-2
      - high
      - A register behind a clock gate that is closed during reset never saw the
        synchronous reset. An hclk reset without writes left the old register
        values, and an all-ones start left the frozen loop and w at all ones.
      - The clock-gate wrapper ORs its domain's reset into the enable.
-     - sign-off check gatesim (random and all-ones starts), the four-state reset
-       simulation, testbench run with an hclk reset and no writes followed by
-       reads of the reset values (planned)
+     - ``+test=hclk_reset`` (an hclk reset with no writes, then reads of the reset
+       values), the four-state reset check (``make check-reset``), sign-off check
+       gatesim (random and all-ones starts)
    * - DR-3
      - high
      - A two-stage synchronizer on ``hresetn`` kept the slave in reset for two hclk
        edges after the bus left reset, so a first NONSEQ was answered OKAY and
        lost.
      - ``hresetn`` is used directly as a synchronous reset.
-     - testbench run with an AHB write and read in the first hclk cycle after
-       ``hresetn`` rises (planned)
+     - ``+test=hclk_reset``: a write and a read in the first hclk cycle after
+       ``hresetn`` rises
    * - DR-4
      - high
      - Gating the estimator outside guard intervals stopped its pipeline before
@@ -49,23 +49,23 @@ it, where "planned" marks a testbench run that is not yet written.
        beat.
      - Each estimator stage is enabled by its own valid bit, and valid bits are
        not gated.
-     - testbench runs at full rate and with 100 idle cycles after a guard
-       interval, with no LATE and constant latency (planned), ``+test=workload``
+     - ``+test=late`` (100 idle cycles after a guard interval, no LATE, constant
+       latency) and ``+test=workload``
    * - DR-5
      - medium
      - Configuration taken at the input's block start reached the slicer 319
        cycles later, so parts of two blocks were sliced with the wrong modulation.
      - The copy is put in force where a stored block start leaves the ring
        buffer, and directly after a clk reset.
-     - testbench run changing modulation, gains and freeze in mid-block, against
-       the model (planned)
+     - ``+test=config``: modulation, gains and freeze changed in mid-block, against
+       the model
    * - DR-6
      - medium
      - A clk reset could clear the readback snapshot on the edge at which hclk
        captured it, and the read returned a mix of old bits and zeros.
      - The snapshot's data registers have no reset, only its toggle has.
-     - testbench run reading IQ_W and PHASE continuously across a clk reset
-       (planned), sign-off check crossings
+     - ``+test=clk_reset``: IQ_W and PHASE read continuously across clk resets,
+       each read a whole snapshot
    * - DR-7
      - medium
      - At the 1.76 GS/s cadence at least 21 idle cycles follow each guard
@@ -73,8 +73,8 @@ it, where "planned" marks a testbench run that is not yet written.
        needed a phase 10 to 42 cycles too late for every block.
      - Guard beats are derotated with their own guard phase held, and the late
        test is made at the first data beat.
-     - testbench run at the 1.76 GS/s cadence with 53 idle cycles a block, with no
-       LATE (planned)
+     - ``+test=bpsk_cadence``: the 1.76 GS/s cadence with 53 idle cycles after each
+       guard interval, no LATE
    * - DR-8
      - medium
      - The SRAM has 210 signal pins including the 64-bit ``wmask_in``, not 146. A
@@ -82,20 +82,21 @@ it, where "planned" marks a testbench run that is not yet written.
        floating.
      - The model and the wrapper carry ``wmask_in``, driven from cells outside the
        pin channel, and channels are sized for 210 pins a macro.
-     - sign-off check macros, the floorplan check in CI
+     - sign-off check macros, the floorplan check (``signoff/check_floorplan.py``)
+       in CI
    * - DR-9
      - medium
      - Channels of 6 to 10 um between mirrored SRAMs hold rows shorter than 14 um,
        which get no tap cells, so hold buffers there broke the tap rule.
      - A pin edge faces open core or a channel whose rows are at least 14 um long.
-     - early sign-off run in CI (tap rule), sign-off check placement
+     - the tap rule of ``signoff run --early`` in CI, sign-off check placement
    * - DR-10
      - medium
      - The outline was sized from the die, while utilization is measured over the
        core with taps. The plan's figures gave 55.7% instead of 53%.
      - The core is (cells + taps + SRAMs) / 0.53 at 3:2, with the margin outside
        it.
-     - utilization in the floorplan check in CI
+     - the floorplan check's utilization item in CI (53.13% at the floorplan)
    * - DR-11
      - medium
      - With ``scan_en`` held at 1 by case analysis, no clock edge passes the
@@ -103,15 +104,15 @@ it, where "planned" marks a testbench run that is not yet written.
        with 7 to 14 ps of margin at FF before skew.
      - The flow's constraints leave ``scan_en`` free. The case analysis stays in
        the sign-off mode shift.
-     - sign-off check slack, mode shift at the fast corner
+     - sign-off check slack in mode shift at the fast corner
    * - DR-12
      - medium
      - The loops close in cycles, so moving one idle cycle changes the output
        bits, and a model indexed by sample cannot be bit-exact.
      - The reference model steps cycle by cycle with the valid pattern and the
        reset timing.
-     - testbench runs with the same samples under two idle patterns, both against
-       the model (planned)
+     - ``+test=qpsk_step_a`` and ``+test=qpsk_step_b``: the same samples with two
+       idle patterns, both against the model
    * - DR-13
      - medium
      - The configuration round trip is up to 4 hclk + 3 clk cycles (about 25 clk
@@ -119,24 +120,25 @@ it, where "planned" marks a testbench run that is not yet written.
        reset than the plan said.
      - The bounds (26 clk cycles to ready, 30 from write to the clk copy) are derived and stated
        in the interface description. The testbench waits on ``s_axis_tready``.
-     - testbench run measuring the time ``s_axis_tready`` is low after a clk reset
-       and the write-to-effect time against those bounds (planned)
+     - ``+test=clk_reset`` (tready within 26 cycles of a clk reset) and
+       ``+test=config`` (writes in force for the block whose start leaves at least
+       30 cycles later)
    * - DR-14
      - low
      - After a clk reset ``m_axis_tuser`` came from unwritten SRAM words for D
        cycles and was unknown in a four-state simulation.
      - ``m_axis_tuser`` and ``m_axis_tdata`` are zero while ``m_axis_tvalid`` is
        low.
-     - the four-state reset simulation, testbench check on every idle output cycle
-       (planned)
+     - every run checks ``m_axis_tuser`` and ``m_axis_tdata`` zero while
+       ``m_axis_tvalid`` is low, the four-state reset check
    * - R2-1
      - high
      - After a clk reset in mid-block, beats whose opening guard interval was never
        received let the loop and w adapt on data that had no guard phase.
      - The loop and w hold, and the interpolator gives a phase of zero, until the
        first stored block start after the reset leaves the ring buffer.
-     - testbench run with a clk reset in mid-block under traffic, against the
-       model (planned)
+     - ``+test=clk_reset``: 120 16QAM beats at 40 degrees with no guard interval
+       after a clk reset, against the model
    * - R2-2
      - high
      - Asynchronous assertion of ``rst_n`` reached ``s_axis_tready`` and the
@@ -145,14 +147,13 @@ it, where "planned" marks a testbench run that is not yet written.
      - ``rst_n`` is sampled as data by a two-stage synchronizer without
        asynchronous clear. The internal reset asserts and releases on clk edges,
        and ``s_axis_tready`` is a function of registers only.
-     - sign-off check crossings (``rst_n`` listed with its synchronizer), the
-       four-state reset simulation, testbench run with a clk reset in mid-traffic
-       (planned)
+     - ``+test=clk_reset``: ``rst_n`` driven off the clock edge, outputs checked to
+       change only on clk edges, tready and tvalid low at the stated edges
    * - R2-3
      - medium
      - A short clk reset could make the first readback snapshot load after the
        reset coincide with a capture that hclk had begun before it.
      - The clk side waits 24 clk cycles after a clk reset before its first
        snapshot load.
-     - testbench run with a three-cycle clk reset during continuous reads of IQ_W
-       and PHASE (planned)
+     - ``+test=clk_reset``: eight resets of 3 or 4 cycles during continuous
+       readback at eight hclk phases

@@ -32,7 +32,7 @@ registers              ``u_registers``            AHB-Lite slave and the crossin
 Number formats
 --------------
 
-All arithmetic is two's complement. ``C`` is the parameter ``COEF_WIDTH`` (12).
+All arithmetic is two's complement. ``C`` is the parameter ``COEF_WIDTH`` (14).
 
 ==================  ======  ===============================  =========================
 quantity            bits    value                            note
