@@ -341,7 +341,7 @@ address  register   access      reset
    * - IQ_W
      - 15:0
      - w_re
-     - Real part of w, n / 2^(C-1) with C = ``COEF_WIDTH`` (12), sign-extended.
+     - Real part of w, n / 2^(C-1) with C = ``COEF_WIDTH`` (14), sign-extended.
    * - IQ_W
      - 31:16
      - w_im

@@ -55,7 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
 # repair
-export HOLD_SLACK_MARGIN = 20
+# 20 ps of margin took 3,229 hold buffers, 2,213 of them on the scan links; 5 ps took
+# 1,085 and left 7 ps of hold at global route (run hold-margin-5)
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # final report
