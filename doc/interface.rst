@@ -460,7 +460,11 @@ clear, so an hclk reset can clear any status bit, depending on how many clears
 came before it. Until the first snapshot after the reset reaches hclk, reads of
 IQ_W, PHASE and STATUS return zero. A snapshot can arrive on the first hclk edge
 after the reset, so a read in the first cycles returns either zero or that
-snapshot. ``hresetn`` must be low for at least three hclk cycles while clk runs.
+snapshot. While clk is in reset no snapshot is handed over once four hclk cycles
+have passed since the clk reset took effect (edge R + 2), so after an hclk reset
+that begins later, IQ_W, PHASE and STATUS read zero until clk has left reset and
+its first snapshot has reached hclk. ``hresetn`` must be low for at least three
+hclk cycles while clk runs.
 
 Scan
 ----
@@ -527,6 +531,9 @@ Ordering where requests meet
        has been delivered.
    * - AHB transfer in the first hclk cycle after ``hresetn`` rises
      - Taken and answered as usual.
+   * - hclk reset while clk is held in reset
+     - The readback copy is cleared and stays clear until clk has left reset, as
+       given in section hclk reset.
    * - Scan shift and functional requests
      - No functional request is served while ``scan_en`` is high. ``hresetn``
        must be held high while shifting, and both domains must be reset
