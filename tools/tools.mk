@@ -7,9 +7,10 @@ EQCHECK ?= eqcheck
 SYNTHESIS_THREADS ?= 4
 SYNTHESIS_EFFORT ?= medium
 
-# SLVT may take at most 28% of the cells, and repair after placement adds some. A price of 0.3
-# on the leaky twins left 25% after placement, where 0.15 left 29%.
-SYNTHESIS_LEAK_PRICE ?= 0.3
+# SLVT may take at most 28% of the cells, and repair after the clock tree adds some. A price
+# of 0.3 on the leaky twins left 25% after placement but 29% in the final layout; 0.45 left 22%
+# there, with setup 7 ps better (run slvt-leak-price)
+SYNTHESIS_LEAK_PRICE ?= 0.45
 
 define synthesize
 	mkdir -p $(1)
