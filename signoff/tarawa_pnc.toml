@@ -68,3 +68,14 @@ reason = "acknowledge toggle of the readback handshake, taken by u_readback_cros
 scheme = "qualified"
 from = ["u_registers.u_readback_crossing.snapshot"]
 reason = "the snapshot holds still from its load until the acknowledge returns, and hclk captures it only on a synchronized request edge"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave has no wait states and answers every transfer OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are word-wide at word addresses, so haddr[1:0] and hsize are not decoded, htrans[0] does not tell NONSEQ from SEQ for a slave without bursts, and these hwdata bits belong to no register field"
