@@ -46,7 +46,7 @@ FLOORPLAN_VIEW := $(BUILD)/floorplan/$(DESIGN).def
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 
-.PHONY: all synth floorplan place cts grt route finish signoff equivalence clean FORCE
+.PHONY: all synth floorplan place cts grt route finish signoff equivalence clean picture FORCE
 .PHONY: ci ci-bench ci-early ci-floorplan
 
 all: place
@@ -168,7 +168,7 @@ signoff: finish
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff_full
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
@@ -289,3 +289,63 @@ own-checks-damaged:
 		else echo "== failed as it must"; fi; \
 	done; \
 	test $$failed -eq 0
+
+# layout picture for the README, drawn from the final layout
+picture: $(RESULTS)/6_final.gds
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/tarawa_pnc.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# hand-off views of the final layout
+VIEWS := $(BUILD)/views
+VIEWS_LOGS := $(BUILD)/views_logs
+VIEW_CORNERS := SS TT FF
+FUNC_SDC := flow/constraints/tarawa_pnc_func.sdc
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
+	$(VIEWS)/pin_order.txt
+view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+	$(LIB_DIR)/fakeregfile_128x64.lib
+
+.PHONY: views
+
+views: $(VIEWS_LOGS)/checked
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS)/$(DESIGN).sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(RESULTS)/6_final.gds flow/views_abstract.tcl
+	mkdir -p $(VIEWS) $(VIEWS_LOGS)
+	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_LEF=$(VIEWS)/$(DESIGN).lef VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef \
+	VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		$(ROUTER_SCRIPT) flow/views_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1
+	grep -q "^views abstract DONE" $(VIEWS_LOGS)/abstract.log
+
+# the timing views are written from the func constraints without set_driving_cell, so that no arc
+# carries the driver of the clock port
+$(VIEWS_LOGS)/$(DESIGN)_views.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.sdc flow/views_timing.tcl
+	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_CORNER=$* VIEWS_LIBS='$(call view_libs,$*)' \
+	VIEWS_SDC=$(VIEWS_LOGS)/$(DESIGN)_views.sdc VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef \
+	VIEWS_CELL=$(DESIGN) VIEWS_LIB=$@ \
+		$(ROUTER_SCRIPT) flow/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1
+	grep -q "^views timing $* DONE" $(VIEWS_LOGS)/timing_$*.log
+
+$(VIEWS_LOGS)/checked: $(VIEW_FILES) signoff/check_views.py
+	python3 signoff/check_views.py $(VIEWS) --def $(FINAL_DEF) --gds $(RESULTS)/6_final.gds \
+		--sdc $(FUNC_SDC) --pin-order flow/pin_order.txt | tee $(VIEWS_LOGS)/check.log
+	touch $@

@@ -1,28 +1,42 @@
 tarawa-pnc integration notes
 ============================
 
-``tarawa_pnc`` is delivered as one flat ASAP7 hard macro of RUN_FIGURE_DIE_WIDTH_UM
-by RUN_FIGURE_DIE_HEIGHT_UM um, a 3:2 rectangle with its long edge south. It sits
+``tarawa_pnc`` is delivered as one flat ASAP7 hard macro of 119.88
+by 79.92 um, a 3:2 rectangle with its long edge south. It sits
 between the frequency-domain equalizer and the demapper, which abut its south edge.
 Behaviour at the ports and registers is given in the interface description.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views/``. None of them is committed.
+``make views`` builds the hand-off views from the final layout into
+``build/tarawa_pnc/views/``. None of them is committed.
 
-=================  ====================================================
-view               content
-=================  ====================================================
-GDS                merged layout with the four SRAMs
-LEF                abstract with pins, supply straps and obstructions
-Liberty            timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-                   and FF (0.77 V, 0 C)
-netlist            routed Verilog netlist with scan
-SPEF               parasitics extracted from the routed layout
-SDC                constraints of the modes func and shift
-=================  ====================================================
+=============================  ==============================================
+file                           content
+=============================  ==============================================
+``tarawa_pnc.gds``             merged layout with the four SRAMs
+``tarawa_pnc.lef``             abstract with the signal pins, the M9 supply
+                               straps as pins and obstructions
+``tarawa_pnc_SS.lib``          timing model at SS (0.63 V, 100 C)
+``tarawa_pnc_TT.lib``          timing model at TT (0.7 V, 25 C)
+``tarawa_pnc_FF.lib``          timing model at FF (0.77 V, 0 C)
+``tarawa_pnc.v``               routed Verilog netlist with scan
+``tarawa_pnc.spef``            parasitics extracted from the routed layout
+``tarawa_pnc.sdc``             func-mode constraints, as signed off
+``pin_order.txt``              pin order of both edges
+=============================  ==============================================
+
+Each timing model is written in a session of its own with only that corner's
+LVT and SLVT libraries and the SRAM's typical view, and from the func-mode
+constraints without ``set_driving_cell``, so that the clock pins carry no
+driver delay. The kit's extraction rules hold one RC model, so one SPEF serves
+all three corners. The area in the Liberty files is the area of the placed
+cells, not of the outline. The target ends with a check that the LEF and
+Liberty pins equal the netlist's ports, that the LEF's size equals the die,
+that every stream input has setup and hold and every stream output a
+clock-to-output arc on ``clk``, and that clock-to-output falls from SS to TT
+to FF.
 
 Pins
 ----
@@ -53,8 +67,8 @@ every port                                     shift      3 ns of 10 ns
 
 Budgets are taken from the mean clock arrival at the block's port registers, with
 a BUFx4_ASAP7_75t_L driver and a 10 fF load. The insertion delay from the ``clk``
-pin to those registers is RUN_FIGURE_CLK_INSERTION_PS ps and their skew is
-RUN_FIGURE_CLK_PORT_SKEW_PS ps. The budgets assume that the chip's clock reaches
+pin to those registers averages 177 ps at SS, 128 ps at TT and 101 ps at FF, and
+their skew is 10 ps at SS. The budgets assume that the chip's clock reaches
 the equalizer's and the demapper's stream registers at the same arrival as the
 block's port registers.
 
@@ -77,8 +91,8 @@ horizontal M8 straps and cell rails on M1 and M2, and its signals route on M2 to
 M7.
 
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
-measured from its M9 pins at RUN_FIGURE_POWER_MW mW with each SRAM taken at
-2.5 mW, is RUN_FIGURE_IR_DROP_VDD_PCT % on VDD and RUN_FIGURE_IR_DROP_VSS_PCT % on
+measured from its M9 pins at 44.5 mW with each SRAM taken at
+2.5 mW, is 0.38 % on VDD and 0.38 % on
 VSS. The chip's drop to those pins adds to it, so the chip's grid may lose no more
 than the rest of the 3% on each rail.
 
@@ -88,7 +102,7 @@ Test
 The block has full scan with separate chains for the two clocks, so no lockup
 latch is needed inside it. Eight chains run on ``clk`` from ``scan_in[7:0]`` to
 ``scan_out[7:0]`` and one runs on ``hclk`` from ``scan_in[8]`` to ``scan_out[8]``,
-each of at most 500 flip-flops (RUN_FIGURE_SCAN_CHAIN_LENGTHS). Shift runs with
+each of at most 500 flip-flops (eight of 342 and one of 118). Shift runs with
 ``scan_en`` and ``test_mode`` high, both clocks at 10 ns and ``hresetn`` held high.
 ``test_mode`` holds the internal clk reset inactive, and the two flip-flops that
 sample ``rst_n`` are in no chain. A chip that joins a clk chain to an hclk chain
@@ -106,11 +120,14 @@ are therefore estimates.
 Figures
 -------
 
+The figures are those of the sign-off run recorded in runs/signoff.csv
+(run signoff-pass in the run table).
+
 =========================  ==================================
 figure                     value
 =========================  ==================================
-placed cells               RUN_FIGURE_CELLS
-core utilization           RUN_FIGURE_UTILIZATION_PCT %
-setup slack at SS          RUN_FIGURE_WNS_SS_PS ps
-hold slack at FF           RUN_FIGURE_HOLD_FF_PS ps
+placed cells               25,964
+core utilization           55.8 %
+setup slack at SS          +26.1 ps
+hold slack at FF           +7.0 ps
 =========================  ==================================

@@ -1,0 +1,326 @@
+#!/usr/bin/env python3
+import argparse
+import filecmp
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import Netlist, NetlistError
+
+parser = argparse.ArgumentParser(description="Hold the hand-off views to the final layout and to each other.")
+parser.add_argument("views", help="folder of the hand-off views")
+parser.add_argument("--design", default="tarawa_pnc")
+parser.add_argument("--def", dest="layout_def", required=True, help="final DEF, for the die")
+parser.add_argument("--gds", required=True, help="final GDS that the view copies")
+parser.add_argument("--sdc", required=True, help="func-mode constraints that the view copies")
+parser.add_argument("--pin-order", required=True)
+arguments = parser.parse_args()
+
+# library conditions of the kit's corners (volts, degrees)
+CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
+CLOCKS = {"clk", "hclk"}
+INPUT_STREAM = re.compile(r"^s_axis_(tdata|tuser|tvalid)\b")
+OUTPUT_STREAM = re.compile(r"^m_axis_(tdata|tuser|tvalid)\b")
+SIZE_TOLERANCE = 0.001
+
+results = []
+
+
+def report(name, passed, detail):
+    results.append(passed)
+    print("%-14s %s  %s" % (name, "PASS" if passed else "FAIL", detail))
+
+
+def view(name):
+    return os.path.join(arguments.views, name)
+
+
+class Group:
+    def __init__(self, kind, names):
+        self.kind = kind
+        self.names = names
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+LIBERTY_TOKEN = re.compile(r'\s+|\\\n|/\*.*?\*/|("(?:[^"\\]|\\.)*")|([^\s(){}:;,"]+)|([(){}:;,])', re.S)
+
+
+def read_liberty(path):
+    with open(path) as handle:
+        text = handle.read()
+    tokens = []
+    position = 0
+    while position < len(text):
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise ValueError("unreadable text at offset %d" % position)
+        position = match.end()
+        string, word, mark = match.groups()
+        if string is not None:
+            tokens.append(("value", string[1:-1]))
+        elif word is not None:
+            tokens.append(("value", word))
+        elif mark is not None:
+            tokens.append(("mark", mark))
+    index = 0
+
+    def peek():
+        if index >= len(tokens):
+            raise ValueError("unexpected end")
+        return tokens[index]
+
+    def take(kind=None, value=None):
+        nonlocal index
+        token = peek()
+        if (kind and token[0] != kind) or (value and token[1] != value):
+            raise ValueError("expected %s, found '%s' at token %d" % (value or kind, token[1], index))
+        index += 1
+        return token[1]
+
+    def statements(group, closing):
+        while True:
+            if closing and peek() == ("mark", "}"):
+                take("mark", "}")
+                return
+            if not closing and index >= len(tokens):
+                return
+            name = take("value")
+            mark = take("mark")
+            if mark == ":":
+                group.attributes.setdefault(name, []).append(take("value"))
+                if index < len(tokens) and tokens[index] == ("mark", ";"):
+                    take("mark", ";")
+                continue
+            if mark != "(":
+                raise ValueError("unparsed statement '%s %s'" % (name, mark))
+            values = []
+            while peek() != ("mark", ")"):
+                values.append(take("value"))
+                if peek() == ("mark", ","):
+                    take("mark", ",")
+            take("mark", ")")
+            if index < len(tokens) and tokens[index] == ("mark", "{"):
+                take("mark", "{")
+                child = Group(name, values)
+                group.groups.append(child)
+                statements(child, True)
+            else:
+                group.attributes.setdefault(name, []).append(values)
+                take("mark", ";")
+
+    top = Group("file", [])
+    statements(top, False)
+    libraries = top.find("library")
+    if len(libraries) != 1:
+        raise ValueError("%d library groups" % len(libraries))
+    return libraries[0]
+
+
+def first_value(table):
+    rows = table.attributes.get("values")
+    if not rows:
+        return None
+    return float(rows[0][0].split(",")[0])
+
+
+def liberty_pins(cell):
+    pins = {}
+    for pin in cell.find("pin"):
+        pins[pin.names[0]] = pin
+    for bus in cell.find("bus"):
+        for pin in bus.find("pin"):
+            pins[pin.names[0]] = pin
+        if not bus.find("pin"):
+            pins[bus.names[0]] = bus
+    return pins
+
+
+def arcs(pin, timing_type):
+    found = []
+    for timing in pin.find("timing"):
+        if timing.attributes.get("timing_type", [""])[0] == timing_type:
+            found.append(timing)
+    return found
+
+
+def related_to(timings, clock):
+    return [timing for timing in timings if timing.attributes.get("related_pin", [""])[0] == clock]
+
+
+def late_delay(pin):
+    # the groups with an sdf_cond carry the early times, the others the late ones
+    values = []
+    for timing in related_to(arcs(pin, "rising_edge"), "clk"):
+        if "sdf_cond" in timing.attributes:
+            continue
+        for table in timing.groups:
+            if table.kind in ("cell_rise", "cell_fall"):
+                value = first_value(table)
+                if value is not None:
+                    values.append(value)
+    return max(values) if values else None
+
+
+def constraint(pin, timing_type):
+    values = []
+    for timing in related_to(arcs(pin, timing_type), "clk"):
+        for table in timing.groups:
+            if table.kind in ("rise_constraint", "fall_constraint"):
+                value = first_value(table)
+                if value is not None:
+                    values.append(value)
+    return max(values) if values else None
+
+
+# top ports
+try:
+    netlist = Netlist(view(arguments.design + ".v"))
+    ports = {}
+    for name, direction in netlist.ports.items():
+        for bit in netlist.expand(name):
+            ports[bit] = direction
+    report("netlist", netlist.top == arguments.design and len(ports) > 0,
+           "module %s with %d port bits" % (netlist.top, len(ports)))
+except (OSError, NetlistError) as error:
+    report("netlist", False, str(error))
+    ports = {}
+
+# die of the final layout
+die = None
+try:
+    with open(arguments.layout_def) as handle:
+        header = handle.read(1 << 20)
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", header, re.M).group(1))
+    numbers = [int(value) for value in re.search(r"^DIEAREA ([^;]*);", header, re.M).group(1).replace("(", " ").replace(")", " ").split()]
+    die = ((max(numbers[0::2]) - min(numbers[0::2])) / units, (max(numbers[1::2]) - min(numbers[1::2])) / units)
+except (OSError, AttributeError, ValueError) as error:
+    report("die", False, "%s: %s" % (arguments.layout_def, error))
+
+# abstract
+try:
+    with open(view(arguments.design + ".lef")) as handle:
+        lef = handle.read()
+    macros = re.findall(r"^MACRO (\S+)", lef, re.M)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.M)
+    width, height = float(size.group(1)), float(size.group(2))
+    size_ok = die is not None and abs(width - die[0]) < SIZE_TOLERANCE and abs(height - die[1]) < SIZE_TOLERANCE
+    report("lef size", macros == [arguments.design] and size_ok,
+           "macro %s %.3f x %.3f um, die %s" % (" ".join(macros), width, height,
+                                                "%.3f x %.3f um" % die if die else "unknown"))
+    signal = {}
+    supply = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", lef, re.M | re.S):
+        use = re.search(r"USE (\w+) ;", body)
+        direction = re.search(r"DIRECTION (\w+) ;", body)
+        layers = set(re.findall(r"LAYER (\w+) ;", body))
+        rects = len(re.findall(r"RECT ", body))
+        entry = (direction.group(1).lower() if direction else "", layers, rects)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            supply[name] = (use.group(1),) + entry
+        else:
+            signal[name] = entry
+    missing = sorted(set(ports) - set(signal))
+    extra = sorted(set(signal) - set(ports))
+    wrong = sorted(name for name in set(ports) & set(signal) if signal[name][0] != ports[name])
+    bare = sorted(name for name, entry in signal.items() if entry[2] == 0)
+    report("lef pins", bool(ports) and not (missing or extra or wrong or bare),
+           "%d signal pins for %d ports; missing %s, extra %s, wrong direction %s, without shape %s"
+           % (len(signal), len(ports), missing[:4] or "none", extra[:4] or "none", wrong[:4] or "none", bare[:4] or "none"))
+    supply_ok = (set(supply) == {"VDD", "VSS"} and supply["VDD"][0] == "POWER" and supply["VSS"][0] == "GROUND"
+                 and all(entry[2] == {"M9"} and entry[3] > 0 for entry in supply.values()))
+    report("lef supply", supply_ok, "; ".join("%s %s on %s, %d straps" % (name, entry[0], " ".join(sorted(entry[2])), entry[3])
+                                             for name, entry in sorted(supply.items())) or "no supply pins")
+except (OSError, AttributeError) as error:
+    report("lef", False, str(error))
+
+# timing models
+delays = {}
+for corner, (voltage, temperature) in CONDITIONS.items():
+    path = view("%s_%s.lib" % (arguments.design, corner))
+    try:
+        library = read_liberty(path)
+        cells = library.find("cell")
+        if [cell.names[0] for cell in cells] != [arguments.design]:
+            raise ValueError("cells %s" % [cell.names[0] for cell in cells])
+        cell = cells[0]
+        lib_voltage = float(library.attributes["nom_voltage"][0])
+        lib_temperature = float(library.attributes["nom_temperature"][0])
+        area = float(cell.attributes["area"][0])
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        report("lib " + corner, False, "%s: %s" % (path, error))
+        continue
+    report("lib %s" % corner, abs(lib_voltage - voltage) < 1e-3 and abs(lib_temperature - temperature) < 1e-3,
+           "%s, %.2f V, %.0f C, area %.1f um2" % (library.names[0], lib_voltage, lib_temperature, area))
+
+    pins = liberty_pins(cell)
+    directions = {name: pin.attributes.get("direction", [""])[0] for name, pin in pins.items()}
+    missing = sorted(set(ports) - set(pins))
+    extra = sorted(set(pins) - set(ports))
+    wrong = sorted(name for name in set(ports) & set(pins) if directions[name] != ports[name])
+    report("lib %s pins" % corner, bool(ports) and not (missing or extra or wrong),
+           "%d pins; missing %s, extra %s, wrong direction %s"
+           % (len(pins), missing[:4] or "none", extra[:4] or "none", wrong[:4] or "none"))
+
+    clocks = {name for name, pin in pins.items() if pin.attributes.get("clock", [""])[0] == "true"}
+    report("lib %s clocks" % corner, clocks == CLOCKS, "clock pins %s" % (" ".join(sorted(clocks)) or "none"))
+
+    inputs = sorted(name for name in pins if INPUT_STREAM.match(name))
+    unchecked = [name for name in inputs
+                 if not related_to(arcs(pins[name], "setup_rising"), "clk") or not related_to(arcs(pins[name], "hold_rising"), "clk")]
+    setup = constraint(pins["s_axis_tdata[0]"], "setup_rising") if "s_axis_tdata[0]" in pins else None
+    hold = constraint(pins["s_axis_tdata[0]"], "hold_rising") if "s_axis_tdata[0]" in pins else None
+    report("lib %s inputs" % corner, len(inputs) == 51 and not unchecked and setup is not None and hold is not None,
+           "%d s_axis inputs, %d without setup and hold to clk; s_axis_tdata[0] setup %s ps, hold %s ps"
+           % (len(inputs), len(unchecked), setup, hold))
+
+    outputs = sorted(name for name in pins if OUTPUT_STREAM.match(name))
+    delays[corner] = {name: late_delay(pins[name]) for name in outputs}
+    untimed = [name for name, delay in delays[corner].items() if delay is None]
+    report("lib %s outputs" % corner, len(outputs) == 51 and not untimed,
+           "%d m_axis outputs, %d without clock-to-output from clk; m_axis_tdata[0] %s ps, slowest %s ps"
+           % (len(outputs), len(untimed), delays[corner].get("m_axis_tdata[0]"),
+              max([delay for delay in delays[corner].values() if delay is not None], default=None)))
+
+# a fast view with slow delays would hide hold at the top
+if set(delays) == set(CONDITIONS) and all(delays.values()):
+    names = sorted(delays["SS"])
+    ordered = [name for name in names
+               if None not in (delays["FF"].get(name), delays["TT"].get(name), delays["SS"].get(name))
+               and delays["FF"][name] < delays["TT"][name] < delays["SS"][name]]
+    report("corner order", len(ordered) == len(names),
+           "clock-to-output FF < TT < SS on %d of %d m_axis outputs" % (len(ordered), len(names)))
+else:
+    report("corner order", False, "not every corner's view was read")
+
+# parasitics
+try:
+    with open(view(arguments.design + ".spef")) as handle:
+        text = handle.read()
+    design = re.search(r'^\*DESIGN "([^"]*)"', text, re.M)
+    nets = len(re.findall(r"^\*D_NET ", text, re.M))
+    section = re.search(r"^\*PORTS\n(.*?)\n\n", text, re.M | re.S)
+    spef_ports = {line.split()[0] for line in section.group(1).splitlines()} if section else set()
+    report("spef", design is not None and design.group(1) == arguments.design and nets > 0 and spef_ports == set(ports),
+           "design %s, %d nets, %d of %d ports" % (design.group(1) if design else "none", nets,
+                                                   len(spef_ports & set(ports)), len(ports)))
+except OSError as error:
+    report("spef", False, str(error))
+
+# copies
+for name, source in ((arguments.design + ".gds", arguments.gds), (arguments.design + ".sdc", arguments.sdc),
+                     ("pin_order.txt", arguments.pin_order)):
+    try:
+        same = filecmp.cmp(view(name), source, shallow=False)
+        report("copy", same, "%s %s %s" % (name, "equals" if same else "differs from", source))
+    except OSError as error:
+        report("copy", False, str(error))
+
+if not results or not all(results):
+    print("views FAIL")
+    sys.exit(1)
+print("views PASS")
