@@ -431,3 +431,11 @@ only an inverted output, the chains invert at every stage. In the sign-off mode
 shift, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run
 at 10 ns. The flow's own constraints leave ``scan_en`` free, so that the scan
 links get hold repair.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 15f65c5, the last change to rtl/. The outline is
+fixed with it at a die of 119.88 x 79.92 µm and a core of 113.40 x 75.60 µm, where
+the frozen netlist fills 53.3% of the core at the floorplan. A later change to
+the RTL needs a reason from a report, a review or a failing test.

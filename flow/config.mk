@@ -30,6 +30,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
+# The outline is fixed at RTL freeze. It is the 53% core that flow/floorplan.tcl derived from the
+# frozen netlist (3,397 um2 of cells with scan flops, 49 um2 of taps and 1,124 um2 of SRAMs),
+# which that script now only reports against.
+export CORE_AREA = 3.240 2.160 116.640 77.760
+export DIE_AREA = 0.000 0.000 119.880 79.920
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

@@ -7,7 +7,7 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
 # the upper straps would hide the cells, and fill and taps the logic
-save_image -width 1600 \
+save_image -width 900 \
   -display_option {Layers/M8 false} \
   -display_option {Layers/M9 false} \
   -display_option {Layers/V8 false} \

@@ -1,0 +1,72 @@
+# tarawa-pnc
+
+tarawa-pnc is the phase-noise and IQ-imbalance compensator of a 60 GHz
+single-carrier receiver. It takes two equalized samples per cycle from the
+frequency-domain equalizer on a 48-bit AXI4-Stream, corrects IQ imbalance with an
+adaptive w, derotates every symbol by a phase interpolated between the Golay
+guard intervals on either side plus the output of a second-order tracking loop,
+and hands two corrected samples per cycle to the demapper, 320 cycles later. It
+is one flat ASAP7 hard macro clocked at 1.0625 GHz, with four 128 x 64 SRAMs that
+hold two blocks of samples.
+
+![tarawa_pnc layout](doc/images/tarawa_pnc.png)
+
+**Status: not signed off.** FIGURE_STATUS
+
+## Targets and results
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.1 ps | signoff-pass |
+| hold at FF | hold uncertainty 8 ps | hold slack +7.0 ps | signoff-pass |
+| hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | signoff-pass |
+| scan shift mode | 100 MHz, every port 3 ns | setup +799.8 ps, hold +7.0 ps | signoff-pass |
+| stream ports | 376 ps in and out | met from the mean clock arrival | signoff-pass |
+| AHB-Lite ports | 2.5 ns in and out | met | signoff-pass |
+| throughput | 2 samples a cycle, no stall | 2.0 | signoff-pass (`+test=workload`) |
+| latency | constant, at most 320 cycles | 320 for every beat | signoff-pass (`+test=workload`) |
+| tracking loop round trip | at most 11 cycles | 9 (proportional), 10 (integrator) | signoff-pass (`make check-loop`) |
+| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm, core 113.40 x 75.60 µm, 53.30% | signoff-pass (`check_floorplan.py`) |
+| pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | signoff-pass (`check_floorplan.py`) |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | signoff-pass |
+| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.38% on VDD and VSS (estimate) | signoff-pass |
+| SLVT share | at most 28% of cells | 22.2% | signoff-pass (`make check-vt`) |
+| bit slices | every lane register in its column and bit order after routing | 240 of 240 | signoff-pass (`check_slices.py`) |
+| scan | full scan, chains of at most 500 | 8 clk chains of 342, 1 hclk chain of 118, shift simulated | signoff-pass (`make check-scan`) |
+| size | about 50,000 cells planned, corrected to 25,000 | 25,964 placed, 23,392 synthesized | signoff-pass |
+| DRC, LVS | no error beyond a stock block's | 0 and pass | signoff-pass |
+
+Figures from the flow's own timing after global routing are estimates before
+extraction; every SRAM timing figure rests on the macro's typical-only view and
+is an estimate.
+
+The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
+119.88 x 79.92 µm.
+
+## Building and testing
+
+The flow needs the machine's synthesis, place-and-route, simulation and
+equivalence tools (named in [tools/README.rst](tools/README.rst)),
+OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, KLayout, Verilator and
+the `signoff` command, which is the project's sign-off.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS; each stage reruns only when the content of its inputs changes |
+| `make signoff` | the whole flow and the sign-off command on the result |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure |
+
+Build output goes to `build/`. `.ci/run` installs what CI needs and runs
+`make ci`.
+
+## Documents
+
+| document | content |
+| --- | --- |
+| [doc/specification.rst](doc/specification.rst) | the function bit by bit, pipeline, clocking, floorplan and sizing |
+| [doc/interface.rst](doc/interface.rst) | ports, stream format, registers, resets and orderings, as seen at the ports |
+| [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, pins, budgets, power and test |
+| [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
+| [runs/](runs/) | the run table and a record of each run that decided something |
+| [signoff/pending](signoff/pending) | what is not met yet, with its figure |
