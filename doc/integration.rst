@@ -38,6 +38,10 @@ that every stream input has setup and hold and every stream output a
 clock-to-output arc on ``clk``, and that clock-to-output falls from SS to TT
 to FF.
 
+The SDC is the file the block was signed off with. It sources the sign-off
+command's helper for the mean clock arrival (``at_mean_arrival``), so a tool
+without that helper needs the port delays written out with ``write_sdc`` first.
+
 Pins
 ----
 

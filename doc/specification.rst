@@ -100,7 +100,12 @@ stands after edge E::
     yq = sat12(rnd(w_im·xi + (2^(C-1) - w_re)·xq, C-1))
 
 This is y = x + w·conj(x) written as two sums of two products, so that synthesis
-builds one partial-product array and one compression tree per output. With w = 0
+builds one Booth partial-product array and one compression tree per output, as
+sections three and four of the note "Datapath operator implementation: how
+synthesis selects adders, multipliers and comparators, and when to intervene"
+describe. The derotator and the error rotation use the same form, with sine and
+cosine split into a high and a low half whose sums of products are joined in the
+next stage, so that each stage fits the cycle. With w = 0
 the corrector passes x unchanged.
 
 IQ adaptation
