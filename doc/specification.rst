@@ -429,6 +429,14 @@ between them is a handshake toggle into a two-stage synchronizer or data held
 stable by that handshake. Each crossing path is bounded to one clk period and has
 no hold check.
 
+The flow's tree builder takes the flip-flops, the clock gates and the eight SRAM
+clock pins as sinks of one clk tree, with a non-default rule on its root nets.
+In run signoff-pass the registers' clock arrives between 150 and 198 ps at SS
+(derated) and the SRAM clock pins between 184 and 189 ps, inside that range, so
+the SRAMs need no tree of their own. The skew over all registers is 19 ps and at
+the port registers 10 ps. The sign-off constraints are read again after the tree,
+so that the port budgets count from the built tree's mean arrival.
+
 Every flip-flop but the reset synchronizer's two is replaced by its scan twin
 after the floorplan and stitched by location after the first global placement,
 into eight clk chains and one hclk chain. Because the ASAP7 scan flip-flop has

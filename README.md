@@ -11,7 +11,12 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: not signed off.** FIGURE_STATUS
+**Status: signed off.** `make signoff` from a clean checkout of commit 234aeeb
+rebuilt the layout to GDS, and the sign-off command gave SIGNOFF PASS (29 checks
+passed, none pending); the project's own checks and the slice check passed on the
+same layout. No item of the command is pending. The one row in signoff/pending is the
+project's own note that the locked planned size of 100,000 cells misstates the
+requirements' 50,000.
 
 ## Targets and results
 
@@ -42,6 +47,24 @@ is an estimate.
 
 The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
 119.88 x 79.92 µm.
+
+## What the checks leave out
+
+- SRAM timing, power and IR drop rest on the macro's typical-only views and are
+  estimates. The IR drop is the block's own, fed at its M9 strap pins; the chip's
+  grid adds to it.
+- The DRC deck ran on 36 of the die's 96 windows, as the command draws them, and
+  LVS traced metal and vias to the cells' pins with no device extracted, because
+  the kit has no LVS deck.
+- One mutant survives: an SRAM's write clock inverted. The write register holds
+  still for the whole cycle and the read bank never equals the written one, so no
+  port shows it in a simulation without delays.
+- Simulation has no delays, so the crossing tests check the handshake protocol,
+  not metastability. An hclk reset within the first four hclk cycles of a clk
+  reset has no directed test.
+- Hold at the fast corner has 7 ps of slack after sign-off extraction.
+- The only branch never taken is the default of the generated sine table's case,
+  which no index reaches.
 
 ## Building and testing
 
