@@ -20,6 +20,7 @@ define synthesize
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
 	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synthesis.log 2>&1
+	@grep -h "FLOW-040" $(1)/synthesis.log
 endef
 
 # the flow runs the router's binary in place of its own
