@@ -51,6 +51,19 @@ PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 all: place
 
+# runs each step whatever the others do, and counts them on its last line
+define count_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+
 # a stage runs again only when the content of its inputs changes. Each stamp is a hash of the
 # stage's input files, its settings and the command line's variables, and is rewritten only when
 # that hash changes.
@@ -68,7 +81,6 @@ $(STAMPS)/synth.sum: FORCE
 
 $(SYNTHESIZED_NETLIST): $(STAMPS)/synth.sum
 	$(call synthesize,$(BUILD)/synth)
-	@grep -h "FLOW-040" $(BUILD)/synth/synthesis.log
 
 # floorplan, macros, taps, power grid, pins and scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -158,14 +170,7 @@ SIGNOFF_STEPS := signoff-run own-checks-final check-slices
 .PHONY: signoff signoff-run own-checks-final check-slices
 
 signoff: finish
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call count_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff_full
@@ -181,14 +186,7 @@ check-slices:
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call count_steps,$(CI_STEPS))
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -217,14 +215,7 @@ OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks
 .PHONY: own-checks own-checks-damaged $(OWN_CHECKS)
 
 own-checks:
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-		echo "== $$check"; \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call count_steps,$(OWN_CHECKS))
 
 check-loop:
 	python3 signoff/check_loop.py $(CHECK_NETLIST)

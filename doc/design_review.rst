@@ -96,7 +96,8 @@ it.
        core with taps. The plan's figures gave 55.7% instead of 53%.
      - The core is (cells + taps + SRAMs) / 0.53 at 3:2, with the margin outside
        it.
-     - the floorplan check's utilization item in CI (53.13% at the floorplan)
+     - the floorplan check's utilization item in CI (53.52% at the floorplan on
+       commit 234aeeb)
    * - DR-11
      - medium
      - With ``scan_en`` held at 1 by case analysis, no clock edge passes the

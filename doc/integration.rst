@@ -65,9 +65,14 @@ ports                                          mode       external delay each wa
 =============================================  =========  ==========================
 ``s_axis_*``, ``m_axis_*``                     func       376 ps of 941 ps
 ``h*`` (AHB and ``hresetn``)                   func       2.5 ns of 5 ns
-``rst_n``, ``scan_en``, ``test_mode``, scan    func       376 ps of 941 ps
-every port                                     shift      3 ns of 10 ns
+``scan_en``, ``test_mode``, scan bits 7:0      func       376 ps of 941 ps
+``scan_in[8]``, ``scan_out[8]``                func       376 ps of 5 ns (hclk)
+every port but ``rst_n``                       shift      3 ns of 10 ns
 =============================================  =========  ==========================
+
+``rst_n`` is asynchronous and has no external delay. Its path from the pin to the
+first flip-flop of the reset synchronizer is bounded to 941 ps in func and 3 ns
+in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers, with
 a BUFx4_ASAP7_75t_L driver and a 10 fF load. The insertion delay from the ``clk``

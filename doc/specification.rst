@@ -279,7 +279,7 @@ block start after a clk reset count from b = 0 at the reset.
 Phase error
 ~~~~~~~~~~~
 
-Each lane forms ``pe_l = zi·dr - zr·di``, which is |d|²·|z|·sin of the residual
+Each lane forms ``pe_l = zi·dr - zr·di``, which is ``|d|²·|z|·sin`` of the residual
 angle. The loop takes ``e = pe_0 + pe_1``.
 
 Tracking loop
@@ -342,16 +342,18 @@ address  name       access  fields                                              
 0x14     PHASE      r       15:0 loop phase L, 31:16 guard phase θ_cur            0
 =======  =========  ======  ====================================================  =========
 
-A read in the cycle after a write to the same register returns the new value.
+A read of CTRL, GAIN or STEP in the cycle after a write to it returns the new
+value. STATUS, IQ_W and PHASE are read from the readback copy below.
 
 Configuration (hclk to clk). The hclk side keeps a snapshot of MODULATION, the
 freeze bits, KP, KI, STEP and three clear toggles. When its request toggle equals
 the synchronized acknowledge, it loads the snapshot from the registers and inverts
 the request. The clk side synchronizes the request in two stages, and when it
 differs from its acknowledge, it copies the snapshot and inverts the acknowledge.
-The snapshot's data registers have no reset, only the toggles do. Writing STATUS
+The snapshot's data registers have no reset. The request toggle is reset, and the
+acknowledge follows the synchronized request, in a reset as well. Writing STATUS
 with a bit set inverts that bit's clear toggle. The clk side clears a sticky bit
-when its delivered clear toggle changes; a bit set on the same edge stays set.
+when its delivered clear toggle changes. A bit set on the same edge stays set.
 
 Readback (clk to hclk). The clk side keeps a snapshot of w, L, θ_cur and the
 status bits, loaded and handed over by the same kind of handshake in the other
@@ -365,7 +367,8 @@ Sizing
 ------
 
 The first synthesis, with scan-capable flip-flops and every register kept, gave
-these counts (SS corner, 941 ps):
+these counts (SS corner, 941 ps, runs synth-coef-10, synth-coef-12 and
+synth-coef-14). The area includes the four SRAMs.
 
 ===========  =========  =========  =========
 COEF_WIDTH   cells      registers  area µm²
@@ -379,17 +382,19 @@ COEF_WIDTH is set to 14, the width nearest the planned 50,000 placed cells. The
 design is still about half that size, because the planned figure counted about
 4,000 flip-flops and larger sine tables than the pipeline needs. The planned size
 is therefore corrected to about 25,000 placed cells (23,050 synthesized, plus
-taps, clock tree and repair buffers), with neither padding nor function removed.
+clock tree and repair buffers, without the tap cells), with neither padding nor
+function removed.
 
 Floorplan
 ---------
 
 The core is sized from the synthesized netlist with its flip-flops taken as scan
-flip-flops: cells 3,364 µm², taps 49 µm² and the four SRAMs 1,124 µm², together
-4,537 µm². At 53% utilization this needs 8,560 µm², which at 3:2 gives a core of
-113.40 x 75.60 µm (280 rows of 0.27 µm). The die adds 3.24 µm on the west and
-east and 2.16 µm on the south and north, 119.88 x 79.92 µm. The outline is fixed
-at RTL freeze.
+flip-flops. For the frozen netlist the floorplan script counts cells of 3,397 µm²,
+taps of 49 µm² and the four SRAMs at 1,124 µm², together 4,570 µm². At 53%
+utilization this needs 8,623 µm². At 3:2 with an even number of 0.27 µm rows the
+nearest core is 113.40 x 75.60 µm (280 rows, 8,573 µm²). The die adds 3.24 µm
+on the west and east and 2.16 µm on the south and north, 119.88 x 79.92 µm. The
+outline is fixed at RTL freeze.
 
 The SRAMs stand in one row flush with the north edge, near the middle, as
 SRAM0 (MY), SRAM1 (R0), SRAM2 (MY) and SRAM3 (R0). SRAM0 and SRAM1 face each
@@ -398,7 +403,7 @@ stand back to back. The rows in each channel are 14.56 µm long, so they get
 tap cells, and five hold buffers for each of the 144 inputs of the two facing
 macros take 105 of the channel's 489 µm². The rows west and east of the macro
 row are longer than 14 µm. A halo of one site-row pitch (1.08 x 0.54 µm) keeps
-cells off the macro edges. An M5 obstruction over the first 0.1 µm inside each
+cells off the macro edges. An M5 obstruction from 0.037 µm to 0.1 µm inside each
 pin edge keeps the router from dropping vias onto the pins there, because such a
 via's M4 pad would come within 7 nm of the macro's own M4 supply rects.
 
@@ -431,11 +436,14 @@ no hold check.
 
 The flow's tree builder takes the flip-flops, the clock gates and the eight SRAM
 clock pins as sinks of one clk tree, with a non-default rule on its root nets.
-In run signoff-pass the registers' clock arrives between 150 and 198 ps at SS
-(derated) and the SRAM clock pins between 184 and 189 ps, inside that range, so
-the SRAMs need no tree of their own. The skew over all registers is 19 ps and at
-the port registers 10 ps. The sign-off constraints are read again after the tree,
-so that the port budgets count from the built tree's mean arrival.
+On the final layout of run signoff-pass the project's clock-tree check
+(``make check-clocks``, SS, no derate) gives the registers' clock between 168 and
+189 ps and the SRAM clock pins between 176 and 180 ps, inside that range, so the
+SRAMs need no tree of their own. The skew over all registers is 21 ps and at the
+stream port registers 17 ps, and the sign-off command, with its derates, gives a
+mean arrival of 177 ps and a skew of 10 ps at the port registers. The sign-off
+constraints are read again after the tree, so that the port budgets count from
+the built tree's mean arrival.
 
 Every flip-flop but the reset synchronizer's two is replaced by its scan twin
 after the floorplan and stitched by location after the first global placement,
@@ -450,5 +458,7 @@ RTL freeze
 
 The RTL is frozen at commit 15f65c5, the last change to rtl/. The outline is
 fixed with it at a die of 119.88 x 79.92 µm and a core of 113.40 x 75.60 µm, where
-the frozen netlist fills 53.3% of the core at the floorplan. A later change to
-the RTL needs a reason from a report, a review or a failing test.
+the frozen netlist fills 53.3% of the core by the floorplan script's count and
+53.52% by the floorplan check, which counts the cells of the floorplan itself
+(CI on commit 234aeeb). A later change to the RTL needs a reason from a report,
+a review or a failing test.

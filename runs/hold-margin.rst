@@ -20,7 +20,7 @@ and the 5% derates in place.
 figure                       margin 20 ps    margin 5 ps
 ===========================  ==============  ==============
 hold buffers (tree, route)   2,952 + 277     716 + 369
-standard cells after route   30,036          27,864
+standard cells with taps     30,036          27,864
 setup WNS at SS, final       +10.6 ps        +10.7 ps
 hold WNS at FF, final        +18.2 ps        +6.6 ps
 router violations            0               0

@@ -7,9 +7,20 @@ tracks on 11 gcell edges east of SRAM3. Hold repair added 2,952 buffers after
 the tree and 277 more at global routing.
 
 Detailed routing stopped after four rounds with 41 violations left, none of
-which the last rounds removed: 15 metal spacing and 9 end-of-line spacing markers
-on M4, 3 cut spacing markers each on V4 and V5, 2 end-of-line keep-out markers
-each on M4 and M5, 2 shorts on M5 and 1 cut spacing marker on V3.
+which the last rounds removed. The router's table counts them by layer:
+
+=============  ==  ==  ==  ==  ==  ==
+marker         V3  M4  V4  M5  V5  M6
+=============  ==  ==  ==  ==  ==  ==
+cut spacing    1       3       3
+EOL keep-out       2       2
+end of line        9       1
+metal spacing      15      1
+short              1       2       1
+=============  ==  ==  ==  ==  ==  ==
+
+The router's own summary line leaves out the four single markers (the end of
+line and metal spacing markers on M5 and the shorts on M4 and M6).
 
 Every marker lies at one of the four SRAMs' pin edges (x = 34.9, 51.6, 68.3 and
 85.0 µm). The final report then stopped in extraction, because seven nets

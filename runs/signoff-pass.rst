@@ -2,7 +2,8 @@ Whole sign-off runs
 ===================
 
 The sign-off command was run whole twice on the full-size layout, in both modes
-(func and shift) at the slow, typical and fast corners.
+(func and shift) at the slow, typical and fast corners, and once more by
+``make signoff`` from a clean checkout.
 
 First run
 ---------
@@ -94,6 +95,11 @@ coverage                   99.9% of lines, 99.8% of branches
 mutants                    29 of 30, 20 of 20 in control logic
 =========================  ============================
 
+The sign-off command counts cells without the 1,632 tap cells and the
+synthesized cells without the four SRAMs, so its 25,964 placed cells and
+3,615 µm² are the flow's 27,596 cells and 3,662 µm² of run slvt-leak-price, and
+its 23,392 synthesized cells are the synthesis report's 23,396.
+
 The IR drop is the block's own, fed at its 54 M9 strap pins on each net, and the
 SRAM timing and power rest on the macro's typical-only views, so those figures
 are estimates. The one surviving mutant inverts an SRAM's write clock, which
@@ -108,3 +114,18 @@ no LVS deck. The project's own checks ran on the same final layout
 DEF with all 240 lane registers in their columns and bit order. The frozen
 outline, set in the flow's configuration after these runs, rebuilt a
 byte-identical final DEF.
+
+Clean checkout
+--------------
+
+Run signoff-clean is ``make signoff`` from a clean checkout of commit 234aeeb,
+with the frozen outline. It rebuilt the flow from synthesis to GDS, and its
+final DEF is byte-identical to the one above. The sign-off command passed with
+one check more than the second run, because the record check now compared the 15
+figures with runs/signoff.csv and found each within its tolerance::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tarawa_pnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks (5 passed) and the slice check (240 registers) passed
+on the same layout, and every figure in the table above is unchanged.

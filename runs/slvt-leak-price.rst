@@ -21,7 +21,7 @@ synthesized cells                23,050      23,396
 SLVT share, final layout         29.1%       22.2%
 setup WNS at SS, final (flow)    +10.7 ps    +18.2 ps
 hold WNS at FF, final (flow)     +6.6 ps     +7.7 ps
-standard cells, final            27,864      27,596
+standard cells with taps, final  27,864      27,596
 router violations                0           0
 ===============================  ==========  ==========
 

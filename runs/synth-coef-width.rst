@@ -5,6 +5,7 @@ The first synthesis of the full RTL gave 21,616 cells at COEF_WIDTH 12, far
 below the planned 50,000 placed cells. The width was tried at both ends of the
 accepted range with the same script, libraries and constraints (SS corner,
 941 ps, registers kept one to one, flip-flops mapped to scan-capable DFFHQN).
+The area includes the four SRAMs.
 
 ===========  ======  =========  =========  ===============================
 COEF_WIDTH   cells   registers  area µm²   estimate at 941 ps

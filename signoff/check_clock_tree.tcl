@@ -21,15 +21,22 @@ read_sdc $::env(CLOCK_TREE_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# parasitics, extracted from a routed database unless placement estimates are asked for
+# parasitics of a routed database come from the flow's SPEF beside it
+# An extraction in this session gave clock arrivals about 55 ps below those of the flow's SPEF
+# and of the sign-off command's own extraction, so it is not used.
 source $platform/setRC.tcl
 set routed [regexp {(route|final)} [file tail $database]]
 if { [info exists ::env(CLOCK_TREE_PARASITICS)] && $::env(CLOCK_TREE_PARASITICS) eq "placement" } {
   set routed 0
 }
 if { $routed } {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set parasitics extracted
+  set spef [file rootname $database].spef
+  if { ![file exists $spef] } {
+    puts "clock tree FAIL: no parasitics $spef beside the routed database"
+    exit 1
+  }
+  read_spef $spef
+  set parasitics "read from [file tail $spef]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -90,6 +97,10 @@ foreach clock {clk hclk} {
       [clock_pins_of [get_fanout -from $ahb_inputs -endpoints_only] $clock_pins]
     latency_row $corner $clock "AHB output registers" \
       [clock_pins_of [get_fanin -to $ahb_outputs -startpoints_only] $clock_pins]
+  }
+  if { $clock eq "clk" } {
+    latency_row $corner $clock "SRAM clock pins" \
+      [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "is_clock"]
   }
   latency_row $corner $clock "all registers" $clock_pins
 }

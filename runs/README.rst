@@ -1,0 +1,12 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run that decided something, and each row
+names its record in this folder. ``signoff.csv`` holds the figures that the
+sign-off command recorded, against which later runs are compared.
+
+In ``runs.csv`` the slacks are in ps at SS (setup) and FF (hold). They are the
+flow's own figures with its parasitic estimates, except in the sign-off rows,
+where they are the sign-off command's. Cells and cell area count standard cells
+only, without the tap cells and the four SRAMs, and without fill and decap cells
+in the routed rows. The commit is the one whose files made the run.

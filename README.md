@@ -12,11 +12,11 @@ hold two blocks of samples.
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
 **Status: signed off.** `make signoff` from a clean checkout of commit 234aeeb
-rebuilt the layout to GDS, and the sign-off command gave SIGNOFF PASS (29 checks
-passed, none pending); the project's own checks and the slice check passed on the
-same layout. No item of the command is pending. The one row in signoff/pending is the
-project's own note that the locked planned size of 100,000 cells misstates the
-requirements' 50,000.
+(run signoff-clean) rebuilt the layout to GDS, and the sign-off command gave
+SIGNOFF PASS (29 checks passed, none pending). The project's own checks and the
+slice check passed on the same layout. No item of the command is pending. The one
+row in signoff/pending is the project's own note that the locked planned size of
+100,000 cells misstates the requirements' 50,000.
 
 ## Targets and results
 
@@ -31,8 +31,8 @@ requirements' 50,000.
 | throughput | 2 samples a cycle, no stall | 2.0 | signoff-pass (`+test=workload`) |
 | latency | constant, at most 320 cycles | 320 for every beat | signoff-pass (`+test=workload`) |
 | tracking loop round trip | at most 11 cycles | 9 (proportional), 10 (integrator) | signoff-pass (`make check-loop`) |
-| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm, core 113.40 x 75.60 µm, 53.30% | signoff-pass (`check_floorplan.py`) |
-| pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | signoff-pass (`check_floorplan.py`) |
+| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm, core 113.40 x 75.60 µm, 53.52% | CI on commit 234aeeb (`check_floorplan.py`) |
+| pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | CI on commit 234aeeb (`check_floorplan.py`) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | signoff-pass |
 | static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.38% on VDD and VSS (estimate) | signoff-pass |
 | SLVT share | at most 28% of cells | 22.2% | signoff-pass (`make check-vt`) |
@@ -42,7 +42,7 @@ requirements' 50,000.
 | DRC, LVS | no error beyond a stock block's | 0 and pass | signoff-pass |
 
 Figures from the flow's own timing after global routing are estimates before
-extraction; every SRAM timing figure rests on the macro's typical-only view and
+extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
 
 The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
@@ -51,8 +51,8 @@ The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
 ## What the checks leave out
 
 - SRAM timing, power and IR drop rest on the macro's typical-only views and are
-  estimates. The IR drop is the block's own, fed at its M9 strap pins; the chip's
-  grid adds to it.
+  estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
+  chip's grid adds to it.
 - The DRC deck ran on 36 of the die's 96 windows, as the command draws them, and
   LVS traced metal and vias to the cells' pins with no device extracted, because
   the kit has no LVS deck.
@@ -76,8 +76,9 @@ the `signoff` command, which is the project's sign-off.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
-| `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS; each stage reruns only when the content of its inputs changes |
-| `make signoff` | the whole flow and the sign-off command on the result |
+| `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
+| `make signoff` | the whole flow, then the sign-off command, the project's own checks and the slice check on the result |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order) |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
