@@ -11,3 +11,4 @@ route-hold5,c627310,GDS,10.7,0.0,6.6,1,0,26232,3632,hold-margin.rst
 slvt-leak-price,1251448,GDS,18.2,0.0,7.7,,0,25964,3614,slvt-leak-price.rst
 signoff-pass,317c7bb,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean,234aeeb,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
+signoff-clean-2,d9b57cc,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst

@@ -129,3 +129,9 @@ figures with runs/signoff.csv and found each within its tolerance::
 
 The project's own checks (5 passed) and the slice check (240 registers) passed
 on the same layout, and every figure in the table above is unchanged.
+
+The same was repeated from a clean checkout of commit d9b57cc (run
+signoff-clean-2), after the clock-tree check was changed to read the flow's
+parasitics and the documents were corrected. It gave the same verdict, 29 checks
+passed, with the own checks (5 passed) and the slice check passing, in 7 minutes
+39 seconds on 8 threads from synthesis to the last check.

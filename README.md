@@ -11,7 +11,7 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit 234aeeb
+**Status: signed off.** `make signoff` from a clean checkout of commit d9b57cc
 (run signoff-clean) rebuilt the layout to GDS, and the sign-off command gave
 SIGNOFF PASS (29 checks passed, none pending). The project's own checks and the
 slice check passed on the same layout. No item of the command is pending. The one
