@@ -12,7 +12,7 @@ hold two blocks of samples.
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
 **Status: signed off.** `make signoff` from a clean checkout of commit d9b57cc
-(run signoff-clean) rebuilt the layout to GDS, and the sign-off command gave
+(run signoff-clean-2) rebuilt the layout to GDS, and the sign-off command gave
 SIGNOFF PASS (29 checks passed, none pending). The project's own checks and the
 slice check passed on the same layout. No item of the command is pending. The one
 row in signoff/pending is the project's own note that the locked planned size of
