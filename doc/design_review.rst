@@ -139,7 +139,9 @@ it.
      - The loop and w hold, and the interpolator gives a phase of zero, until the
        first stored block start after the reset leaves the ring buffer.
      - ``+test=clk_reset``: 120 16QAM beats at 40 degrees with no guard interval
-       after a clk reset, against the model
+       after a clk reset, against the model. The sign-off fault
+       ``loop_runs_before_block_start`` plants the fault and the testbench catches
+       it.
    * - R2-2
      - high
      - Asynchronous assertion of ``rst_n`` reached ``s_axis_tready`` and the
@@ -149,7 +151,9 @@ it.
        asynchronous clear. The internal reset asserts and releases on clk edges,
        and ``s_axis_tready`` is a function of registers only.
      - ``+test=clk_reset``: ``rst_n`` driven off the clock edge, outputs checked to
-       change only on clk edges, tready and tvalid low at the stated edges
+       change only on clk edges, tready and tvalid low at the stated edges. The
+       sign-off fault ``reset_asserts_asynchronously`` plants the fault and the
+       testbench catches it.
    * - R2-3
      - medium
      - A short clk reset could make the first readback snapshot load after the
@@ -157,4 +161,5 @@ it.
      - The clk side waits 24 clk cycles after a clk reset before its first
        snapshot load.
      - ``+test=clk_reset``: eight resets of 3 or 4 cycles during continuous
-       readback at eight hclk phases
+       readback at eight hclk phases. The sign-off fault ``readback_no_wait``
+       plants the fault and the testbench catches it.

@@ -79,3 +79,16 @@ reason = "the AHB-Lite slave has no wait states and answers every transfer OKAY"
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "registers are word-wide at word addresses, so haddr[1:0] and hsize are not decoded, htrans[0] does not tell NONSEQ from SEQ for a slave without bursts, and these hwdata bits belong to no register field"
+
+# faults of the design review's second round, each of which the testbench must catch
+[[fault]]
+patch = "tests/faults/readback_no_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/loop_runs_before_block_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_asserts_asynchronously.patch"
+fails = "bench"
