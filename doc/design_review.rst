@@ -49,8 +49,9 @@ it.
        beat.
      - Each estimator stage is enabled by its own valid bit, and valid bits are
        not gated.
-     - ``+test=late`` (100 idle cycles after a guard interval, no LATE, constant
-       latency) and ``+test=workload``
+     - ``+test=late``, where LATE reads clear after the block with 100 idle
+       cycles after its guard interval and the latency stays constant, and
+       ``+test=workload``
    * - DR-5
      - medium
      - Configuration taken at the input's block start reached the slicer 319
