@@ -12,3 +12,4 @@ slvt-leak-price,1251448,GDS,18.2,0.0,7.7,,0,25964,3614,slvt-leak-price.rst
 signoff-pass,317c7bb,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean,234aeeb,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean-2,d9b57cc,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
+signoff-clean-3,ea545ee,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst

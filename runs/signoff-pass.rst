@@ -135,3 +135,9 @@ signoff-clean-2), after the clock-tree check was changed to read the flow's
 parasitics and the documents were corrected. It gave the same verdict, 29 checks
 passed, with the own checks (5 passed) and the slice check passing, in 7 minutes
 39 seconds on 8 threads from synthesis to the last check.
+
+Once the project's faults were listed (three patches that plant the second
+review's faults, each caught by the testbench), the run was repeated from a
+clean checkout of commit ea545ee (run signoff-clean-3): SIGNOFF PASS with 30
+checks, the faults check among them, and the own checks and the slice check
+passing, in 7 minutes 6 seconds.

@@ -11,9 +11,9 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit d9b57cc
-(run signoff-clean-2) rebuilt the layout to GDS, and the sign-off command gave
-SIGNOFF PASS (29 checks passed, none pending). The project's own checks and the
+**Status: signed off.** `make signoff` from a clean checkout of commit ea545ee
+(run signoff-clean-3) rebuilt the layout to GDS, and the sign-off command gave
+SIGNOFF PASS (30 checks passed, none pending). The project's own checks and the
 slice check passed on the same layout. No item of the command is pending. The one
 row in signoff/pending is the project's own note that the locked planned size of
 100,000 cells misstates the requirements' 50,000.
