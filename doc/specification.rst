@@ -383,7 +383,9 @@ design is still about half that size, because the planned figure counted about
 4,000 flip-flops and larger sine tables than the pipeline needs. The planned size
 is therefore corrected to about 25,000 placed cells (23,050 synthesized, plus
 clock tree and repair buffers, without the tap cells), with neither padding nor
-function removed.
+function removed. The limits' size of 50,000 cells is the corrected size doubled,
+so the synthesis ceiling that the sign-off command derives from it is 75,000
+cells.
 
 Floorplan
 ---------
