@@ -290,15 +290,29 @@ picture: $(RESULTS)/6_final.gds
 VIEWS := $(BUILD)/views
 VIEWS_LOGS := $(BUILD)/views_logs
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 FUNC_SDC := flow/constraints/tarawa_pnc_func.sdc
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
-	$(VIEWS)/pin_order.txt
+SLICE_FILES := flow/slices.tcl flow/slice_registers.txt signoff/check_slices.py signoff/layout_def.py
+VIEW_NAMES := $(addprefix $(DESIGN),.gds .lef .v .spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
+	pin_order.txt $(addprefix slices/,$(SLICE_FILES))
+VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_NAMES))
 view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: views
+# the run that the manifest names: by default the checkout's commit and whether its tree was clean
+VIEWS_RUN ?= $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown commit), $(if $(shell git status --porcelain 2>/dev/null),modified,clean) tree
 
-views: $(VIEWS_LOGS)/checked
+# the sign-off run whose figures the read-back must repeat
+SIGNOFF_REPORT ?= build/signoff_full/report.json
+SIGNOFF_RECORD := runs/signoff.csv
+
+# the timer that reads the views back, as the chip's flow would
+STA ?= sta
+STA_THREADS ?= 4
+
+.PHONY: views views-damaged
+
+views: $(VIEWS_LOGS)/checked $(VIEWS_LOGS)/timing_checked
 
 $(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -308,11 +322,11 @@ $(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
 
-$(VIEWS)/$(DESIGN).sdc: $(FUNC_SDC)
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/pin_order.txt: flow/pin_order.txt
+$(VIEWS)/slices/%: %
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -322,6 +336,17 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(RESULTS)/6_final.gds flow/vi
 	VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		$(ROUTER_SCRIPT) flow/views_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1
 	grep -q "^views abstract DONE" $(VIEWS_LOGS)/abstract.log
+
+# each mode's constraints with the port delays resolved against the slow corner's tree, so that
+# the hand-off file needs no sign-off helper
+SDC_CORNER := SS
+
+$(VIEWS)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).spef flow/views_sdc.tcl
+	mkdir -p $(VIEWS_LOGS)
+	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_LIBS='$(call view_libs,$(SDC_CORNER))' VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef \
+	VIEWS_MODE=$* VIEWS_MODE_SDC=$< VIEWS_OUT=$@ \
+		$(ROUTER_SCRIPT) flow/views_sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1
+	grep -q "^views sdc $* DONE" $(VIEWS_LOGS)/sdc_$*.log
 
 # the timing views are written from the func constraints without set_driving_cell, so that no arc
 # carries the driver of the clock port
@@ -336,7 +361,96 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.
 		$(ROUTER_SCRIPT) flow/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1
 	grep -q "^views timing $* DONE" $(VIEWS_LOGS)/timing_$*.log
 
-$(VIEWS_LOGS)/checked: $(VIEW_FILES) signoff/check_views.py
+# manifest, rewritten only when its text changes
+# Files of an earlier set are removed first, so that the folder holds exactly the listed views.
+manifest_line = printf '%-38s %-40s %s\n' '$(1)' '$(2)' '$(3)' >> $@.new;
+
+$(VIEWS)/MANIFEST.txt: FORCE
+	mkdir -p $(@D)
+	@for file in $$(cd $(VIEWS) && find . -type f ! -name MANIFEST.txt | sed 's|^\./||'); do \
+		case " $(VIEW_NAMES) " in *" $$file "*) ;; \
+		*) echo "removed $$file, which is no view of this set"; rm -f $(VIEWS)/$$file ;; esac; \
+	done
+	@printf '%s\n\n' 'run: $(VIEWS_RUN)' > $@.new
+	@$(call manifest_line,file,built by,from)
+	@$(call manifest_line,$(DESIGN).gds,make finish (copy),6_final.gds)
+	@$(call manifest_line,$(DESIGN).v,make finish (copy),6_final.v)
+	@$(call manifest_line,$(DESIGN).lef,flow/views_abstract.tcl,6_final.odb)
+	@$(call manifest_line,$(DESIGN).spef,flow/views_abstract.tcl,6_final.odb and rcx_patterns.rules)
+	@$(foreach corner,$(VIEW_CORNERS),$(call manifest_line,$(DESIGN)_$(corner).lib,flow/views_timing.tcl at $(corner),6_final.odb$(comma) $(DESIGN).spef and $(FUNC_SDC)))
+	@$(foreach mode,$(VIEW_MODES),$(call manifest_line,$(DESIGN)_$(mode).sdc,flow/views_sdc.tcl at $(SDC_CORNER),6_final.odb$(comma) $(DESIGN).spef and flow/constraints/$(DESIGN)_$(mode).sdc))
+	@$(call manifest_line,pin_order.txt,copy,flow/pin_order.txt)
+	@$(foreach file,$(SLICE_FILES),$(call manifest_line,slices/$(file),copy,$(file)))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_LOGS)/checked: $(VIEW_FILES) $(VIEWS)/MANIFEST.txt signoff/check_views.py
 	python3 signoff/check_views.py $(VIEWS) --def $(FINAL_DEF) --gds $(RESULTS)/6_final.gds \
-		--sdc $(FUNC_SDC) --pin-order flow/pin_order.txt | tee $(VIEWS_LOGS)/check.log
+		$(foreach mode,$(VIEW_MODES),--sdc $(mode)=flow/constraints/$(DESIGN)_$(mode).sdc) \
+		--pin-order flow/pin_order.txt $(foreach file,$(SLICE_FILES),--slice-file $(file)) \
+		| tee $(VIEWS_LOGS)/check.log
 	touch $@
+
+# read-back: each mode's hand-off SDC in a fresh timing session per corner, on the final netlist
+# and the views' SPEF, held to the sign-off run's figures
+READBACKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_LOGS)/readback_$(mode)_$(corner).log))
+
+# The kit's ICG cells give their clock arc a 'when' condition, and with scan_en holding SE high the
+# timer passed no clock through them, which left 5,035 endpoints untimed in shift mode. The
+# read-back takes copies of the sequential libraries without that condition on the clock arc.
+seq_libs = $(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_*.lib))
+readback_libs = $(filter-out $(call seq_libs,$(1)),$(call view_libs,$(1))) \
+	$(addprefix $(VIEWS_LOGS)/liberty/,$(notdir $(call seq_libs,$(1))))
+READBACK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_LOGS)/liberty/,$(notdir $(call seq_libs,$(corner)))))
+
+$(VIEWS_LOGS)/liberty/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	awk '/^ *(timing|internal_power) *\(/ { type = "" } /timing_type :/ { type = $$3 } \
+		/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ && type ~ /^combinational/ { next } { print }' $< > $@
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $<) -gt $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $@)
+
+readback_run = VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS='$(call readback_libs,$(2))' \
+	VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v VIEWS_CELL=$(DESIGN) VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef VIEWS_SDC=$(3) \
+	$(STA) -no_init -no_splash -threads $(STA_THREADS) -exit flow/views_readback.tcl > $(4) 2>&1
+
+$(VIEWS_LOGS)/readback_%.log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).v \
+		$(VIEWS)/$(DESIGN).spef $(READBACK_LIBS) flow/views_readback.tcl
+	$(call readback_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS)/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc,$@.new) \
+		|| { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) \
+	--def $(FINAL_DEF) $(foreach mode,$(VIEW_MODES),--sdc flow/constraints/$(DESIGN)_$(mode).sdc)
+
+$(VIEWS_LOGS)/timing_checked: $(READBACKS) signoff/check_views_timing.py $(SIGNOFF_RECORD) $(wildcard $(SIGNOFF_REPORT))
+	$(call timing_check,$(READBACKS),$(SIGNOFF_REPORT)) | tee $(VIEWS_LOGS)/timing_check.log
+	touch $@
+
+# The read-back comparison must fail on a moved port delay, an unconstrained endpoint, an unparsed
+# figure, a missing read-back and a missing report. The damaged files are made under build and
+# removed afterwards.
+VIEWS_DAMAGED := $(VIEWS_LOGS)/damaged
+
+views-damaged: $(VIEWS_LOGS)/timing_checked
+	rm -rf $(VIEWS_DAMAGED)
+	mkdir -p $(VIEWS_DAMAGED)
+	sed 's/^set_input_delay 0\.0000 \(-clock \[get_clocks {hclk}\] -min\)/set_input_delay -25.0000 \1/' \
+		$(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS_DAMAGED)/$(DESIGN)_func.sdc
+	grep -c '^set_input_delay -25' $(VIEWS_DAMAGED)/$(DESIGN)_func.sdc | sed 's/$$/ hclk input delays moved from 0 to -25 ps/'
+	$(call readback_run,func,FF,$(VIEWS_DAMAGED)/$(DESIGN)_func.sdc,$(VIEWS_DAMAGED)/readback_func_FF.log)
+	grep -v '^set_output_delay .*\[get_ports {m_axis_tdata\[0\]}\]$$' $(VIEWS)/$(DESIGN)_func.sdc > $(VIEWS_DAMAGED)/unconstrained.sdc
+	$(call readback_run,func,SS,$(VIEWS_DAMAGED)/unconstrained.sdc,$(VIEWS_DAMAGED)/readback_func_SS.log)
+	sed 's/setup_slack_ns [^ ]*/setup_slack_ns unknown/' $(VIEWS_LOGS)/readback_shift_FF.log > $(VIEWS_DAMAGED)/readback_shift_FF.log
+	@failed=0; \
+	for case in "damaged SDC|$(filter-out %/readback_func_FF.log,$(READBACKS)) $(VIEWS_DAMAGED)/readback_func_FF.log|$(SIGNOFF_REPORT)" \
+		"unconstrained endpoint|$(filter-out %/readback_func_SS.log,$(READBACKS)) $(VIEWS_DAMAGED)/readback_func_SS.log|$(SIGNOFF_REPORT)" \
+		"unparsed figure|$(filter-out %/readback_shift_FF.log,$(READBACKS)) $(VIEWS_DAMAGED)/readback_shift_FF.log|$(SIGNOFF_REPORT)" \
+		"missing read-back|$(filter-out %/readback_shift_TT.log,$(READBACKS))|$(SIGNOFF_REPORT)" \
+		"missing report|$(READBACKS)|$(VIEWS_DAMAGED)/report.json"; do \
+		IFS='|' read -r name logs report <<< "$$case"; \
+		echo "== $$name"; \
+		if $(call timing_check,$$logs,$$report) > $(VIEWS_DAMAGED)/check.log 2>&1; then \
+			failed=$$((failed + 1)); echo "== passed on a damaged input"; \
+		else grep "FAIL" $(VIEWS_DAMAGED)/check.log; echo "== failed as it must"; fi; \
+	done; \
+	rm -rf $(VIEWS_DAMAGED); \
+	test $$failed -eq 0

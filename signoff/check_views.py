@@ -3,6 +3,7 @@ import argparse
 import filecmp
 import os
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -13,8 +14,10 @@ parser.add_argument("views", help="folder of the hand-off views")
 parser.add_argument("--design", default="tarawa_pnc")
 parser.add_argument("--def", dest="layout_def", required=True, help="final DEF, for the die")
 parser.add_argument("--gds", required=True, help="final GDS that the view copies")
-parser.add_argument("--sdc", required=True, help="func-mode constraints that the view copies")
+parser.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH",
+                    help="a mode's own constraints, from which its hand-off SDC was written")
 parser.add_argument("--pin-order", required=True)
+parser.add_argument("--slice-file", action="append", default=[], help="slice script or check, copied under slices/")
 arguments = parser.parse_args()
 
 # library conditions of the kit's corners (volts, degrees)
@@ -312,13 +315,115 @@ except OSError as error:
     report("spef", False, str(error))
 
 # copies
-for name, source in ((arguments.design + ".gds", arguments.gds), (arguments.design + ".sdc", arguments.sdc),
-                     ("pin_order.txt", arguments.pin_order)):
+copies = [(arguments.design + ".gds", arguments.gds), ("pin_order.txt", arguments.pin_order)]
+copies += [(os.path.join("slices", path), path) for path in arguments.slice_file]
+for name, source in copies:
     try:
         same = filecmp.cmp(view(name), source, shallow=False)
         report("copy", same, "%s %s %s" % (name, "equals" if same else "differs from", source))
     except OSError as error:
         report("copy", False, str(error))
+
+# the shipped slice check, run from the views on the final layout
+check = view(os.path.join("slices", "signoff", "check_slices.py"))
+try:
+    done = subprocess.run([sys.executable, "-B", check, arguments.layout_def], capture_output=True, text=True, timeout=600)
+    verdict = [line for line in done.stdout.splitlines() if line.startswith("slices ")]
+    report("slice check", done.returncode == 0 and bool(verdict) and verdict[-1].startswith("slices PASS"),
+           verdict[-1] if verdict else "no verdict, exit %d: %s" % (done.returncode, done.stderr.strip()[-200:]))
+except (OSError, subprocess.TimeoutExpired) as error:
+    report("slice check", False, str(error))
+
+
+# stand-alone constraints: resolved port delays, nothing that needs the sign-off helper or this machine
+def commands(text):
+    joined = re.sub(r"\\\n", " ", text)
+    return [line.strip() for line in joined.splitlines() if line.strip() and not line.strip().startswith("#")]
+
+
+def count(lines, name):
+    return len([line for line in lines if line.split()[0] == name])
+
+
+# (target, early or late, delay kind, factor); a derate without a kind applies to cell and net delays
+def derate_set(lines):
+    found = set()
+    for line in lines:
+        words = line.replace("[", " [ ").replace("]", " ] ").replace("{", " ").replace("}", " ").split()
+        if not words or words[0] != "set_timing_derate":
+            continue
+        cells = re.search(r"get_lib_cells\s+([^\]]+)\]", line.replace("{", "").replace("}", ""))
+        target = cells.group(1).strip().split("/")[-1] if cells else "design"
+        side = "early" if "-early" in words else "late" if "-late" in words else "both"
+        kinds = [kind for kind in ("cell_delay", "net_delay", "cell_check") if "-" + kind in words] or ["cell_delay", "net_delay"]
+        factor = float([word for word in words[1:] if re.match(r"^[0-9.]+$", word)][0])
+        for kind in kinds:
+            found.add((target, side, kind, factor))
+    return sorted(found)
+
+
+for entry in arguments.sdc:
+    mode, _, source = entry.partition("=")
+    name = "%s_%s.sdc" % (arguments.design, mode)
+    try:
+        with open(view(name)) as handle:
+            written = handle.read()
+        with open(source) as handle:
+            own = commands(handle.read())
+    except OSError as error:
+        report("sdc " + mode, False, str(error))
+        continue
+    lines = commands(written)
+    build = os.path.realpath(os.path.join(arguments.views, os.pardir, os.pardir))
+    foreign = [line for line in written.splitlines()
+               if re.search(r"(^|[\s{\"'\[])(source|proc|namespace)\s|at_mean_arrival|/opt/|(^|[\s{\"'])/[A-Za-z]|build/", line)
+               or build in line]
+    report("sdc %s alone" % mode, not foreign and bool(lines),
+           "%d commands; %s" % (len(lines), "no source, proc, helper or path" if not foreign else "first offender: " + foreign[0][:100]))
+
+    clocks = re.findall(r"^create_clock -name (\S+) ", written, re.M)
+    propagated = re.findall(r"^set_propagated_clock \[get_clocks \{(\S+)\}\]", written, re.M)
+    report("sdc %s clocks" % mode, sorted(clocks) == sorted(CLOCKS) and sorted(propagated) == sorted(CLOCKS),
+           "created %s, propagated %s" % (" ".join(sorted(clocks)) or "none", " ".join(sorted(propagated)) or "none"))
+
+    delays = [line for line in lines if line.split()[0] in ("set_input_delay", "set_output_delay")]
+    unreferenced = [line for line in delays if "-reference_pin" not in line]
+    report("sdc %s delays" % mode, bool(delays) and not unreferenced,
+           "%d port delays, %d without a reference pin" % (len(delays), len(unreferenced)))
+
+    cases = sorted(re.findall(r"^set_case_analysis (\S+) \[get_ports \{?([^}\]]+)\}?\]", written, re.M))
+    own_cases = sorted((value, port.strip()) for value, port in
+                       (re.match(r"set_case_analysis (\S+) \[get_ports \{?([^}\]]+)\}?\]", line).groups()
+                        for line in own if line.startswith("set_case_analysis")))
+    report("sdc %s cases" % mode, cases == own_cases and bool(cases),
+           "%s; the mode sets %s" % (", ".join("%s=%s" % (port, value) for value, port in cases) or "none",
+                                     ", ".join("%s=%s" % (port, value) for value, port in own_cases) or "none"))
+
+    exceptions = {kind: (count(lines, kind), count(own, kind)) for kind in ("set_max_delay", "set_false_path", "set_multicycle_path")}
+    report("sdc %s exceptions" % mode, all(written_count == own_count for written_count, own_count in exceptions.values()),
+           ", ".join("%s %d of %d" % (kind, counts[0], counts[1]) for kind, counts in exceptions.items()))
+
+    derates = derate_set(lines)
+    own_derates = derate_set(own)
+    report("sdc %s derates" % mode, derates == own_derates and any(target != "design" for target, *_ in derates),
+           "%s; the mode sets %s" % (", ".join("%s %s %s %.2f" % entry for entry in derates) or "none",
+                                     "the same" if derates == own_derates else
+                                     ", ".join("%s %s %s %.2f" % entry for entry in own_derates) or "none"))
+
+# manifest: every view listed once, and nothing else in the folder
+try:
+    with open(view("MANIFEST.txt")) as handle:
+        manifest = handle.read().splitlines()
+    run = [line for line in manifest if line.startswith("run: ")]
+    listed = [line.split()[0] for line in manifest[2:] if line.strip()][1:]
+    present = sorted(os.path.relpath(os.path.join(folder, file), arguments.views)
+                     for folder, _, files in os.walk(arguments.views) for file in files if file != "MANIFEST.txt")
+    report("manifest", len(run) == 1 and len(run[0]) > 5 and sorted(listed) == present and len(set(listed)) == len(listed),
+           "%s; %d files listed, %d in the folder%s" % (run[0] if run else "no run line", len(listed), len(present),
+                                                       "" if sorted(listed) == present else ", unlisted %s, missing %s"
+                                                       % (sorted(set(present) - set(listed))[:3], sorted(set(listed) - set(present))[:3])))
+except OSError as error:
+    report("manifest", False, str(error))
 
 if not results or not all(results):
     print("views FAIL")
