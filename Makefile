@@ -67,9 +67,12 @@ endef
 # a stage runs again only when the content of its inputs changes. Each stamp is a hash of the
 # stage's input files, its settings and the command line's variables, and is rewritten only when
 # that hash changes.
+# Variables that never reach the flow are left out, so that naming a run for the hand-off views
+# does not start the flow again.
+STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT STA STA_THREADS
 define input_hash
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(strip $(2) $(MAKEOVERRIDES))'; sha256sum $(1); } | sha256sum > $@.new
+	@{ printf '%s\n' '$(strip $(2) $(filter-out $(addsuffix =%,$(STAMP_FREE)),$(MAKEOVERRIDES)))'; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
