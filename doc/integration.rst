@@ -1,64 +1,245 @@
 tarawa-pnc integration notes
 ============================
 
-``tarawa_pnc`` is delivered as one flat ASAP7 hard macro of 119.88
-by 79.92 um, a 3:2 rectangle with its long edge south. It sits
-between the frequency-domain equalizer and the demapper, which abut its south edge.
-Behaviour at the ports and registers is given in the interface description.
+``tarawa_pnc`` is delivered as one flat ASAP7 hard macro of 119.88 by 79.92 um, a
+3:2 rectangle with its long edge south. It sits between the frequency-domain
+equalizer and the demapper, which abut its south edge. Behaviour at the ports and
+registers is given in the interface description, and the function, clocking and
+floorplan in the specification.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final layout into
-``build/tarawa_pnc/views/``. None of them is committed.
+``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
+layout. None of them is committed.
 
-=============================  ==============================================
-file                           content
-=============================  ==============================================
-``tarawa_pnc.gds``             merged layout with the four SRAMs
-``tarawa_pnc.lef``             abstract with the signal pins, the M9 supply
-                               straps as pins and obstructions
-``tarawa_pnc_SS.lib``          timing model at SS (0.63 V, 100 C)
-``tarawa_pnc_TT.lib``          timing model at TT (0.7 V, 25 C)
-``tarawa_pnc_FF.lib``          timing model at FF (0.77 V, 0 C)
-``tarawa_pnc.v``               routed Verilog netlist with scan
-``tarawa_pnc.spef``            parasitics extracted from the routed layout
-``tarawa_pnc.sdc``             func-mode constraints, as signed off
-``pin_order.txt``              pin order of both edges
-=============================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-Each timing model is written in a session of its own with only that corner's
-LVT and SLVT libraries and the SRAM's typical view, and from the func-mode
-constraints without ``set_driving_cell``, so that the clock pins carry no
-driver delay. The kit's extraction rules hold one RC model, so one SPEF serves
-all three corners. The area in the Liberty files is the area of the placed
-cells, not of the outline. The target ends with a check that the LEF and
-Liberty pins equal the netlist's ports, that the LEF's size equals the die,
-that every stream input has setup and hold and every stream output a
-clock-to-output arc on ``clk``, and that clock-to-output falls from SS to TT
-to FF.
+   * - file
+     - content
+   * - ``tarawa_pnc.gds``
+     - final layout, with the four SRAM instances as empty cells
+   * - ``tarawa_pnc.lef``
+     - abstract with the signal pins, the M9 supply straps as pins and
+       obstructions
+   * - ``tarawa_pnc_SS.lib``
+     - timing model at SS (0.63 V, 100 C)
+   * - ``tarawa_pnc_TT.lib``
+     - timing model at TT (0.7 V, 25 C)
+   * - ``tarawa_pnc_FF.lib``
+     - timing model at FF (0.77 V, 0 C)
+   * - ``tarawa_pnc.v``
+     - routed Verilog netlist with scan
+   * - ``tarawa_pnc.spef``
+     - parasitics extracted from the routed layout
+   * - ``tarawa_pnc_func.sdc``
+     - func-mode constraints, stand-alone
+   * - ``tarawa_pnc_shift.sdc``
+     - shift-mode constraints, stand-alone
+   * - ``pin_order.txt``
+     - pin order of both edges
+   * - ``slices/flow/slices.tcl``
+     - bit-slice placement script, with ``slice_registers.txt`` beside it
+   * - ``slices/signoff/check_slices.py``
+     - slice check, with ``layout_def.py``, which it imports
+   * - ``MANIFEST.txt``
+     - each file, what built it and from what, and the run
 
-The SDC is the file the block was signed off with. It sources the sign-off
-command's helper for the mean clock arrival (``at_mean_arrival``), so a tool
-without that helper needs the port delays written out with ``write_sdc`` first.
+The manifest names the run in its first line. By default this is the checkout's
+commit and whether its tree was clean when the views were made. A run can be
+named instead with ``make views VIEWS_RUN=NAME``, which does not start the flow
+again. The target removes files of an earlier set that are no longer views.
+
+Each timing model is written in a session of its own with only that corner's LVT
+and SLVT libraries and the SRAM's typical view, from the func-mode constraints
+without ``set_driving_cell``, so that the clock pins carry no driver delay. The
+models are of the func mode only. The kit's extraction rules hold one RC model, so
+one SPEF serves all three corners. The area in the Liberty files is the area of
+the placed cells, not of the outline.
+
+What each view rests on
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four ``fakeregfile_128x64`` SRAMs have a typical Liberty view, an abstract LEF
+and no layout. Timing at SS and FF uses the typical view with a 10% derate on the
+macro's own delays, and power and IR drop take each SRAM at 2.5 mW. Slack on paths
+to and from the SRAMs, the block's power and its IR drop are therefore estimates,
+and the SRAM instances in the GDS are empty cells that the chip's memories must
+fill.
+
+The SPEF comes from the router's extraction with the kit's rules. It gives 12%
+more wire capacitance than the sign-off command's own extraction of the same
+layout (19.8 pF against 17.7 pF over the nets that both contain, with the
+resistance 2% lower), so paths timed with it are slightly slower. The timing
+models are written from this SPEF too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - view
+     - run on it
+     - not run
+   * - GDS
+     - Sign-off DRC with the kit's deck on 36 of the die's 96 windows, with no
+       violation judged and 101,101 markers in 17 rules that stock blocks also
+       break. Sign-off comparison of every wire, via, pin and cell with the
+       database, and a trace of metal and vias to the cells' pins with no short
+       and no open.
+     - DRC on the other 60 windows. LVS with devices, because the kit has no LVS
+       deck. Any check of the SRAMs, which are empty cells.
+   * - LEF
+     - ``make views`` holds its size to the die, finds one pin with a shape and
+       the netlist's direction for every port bit, and VDD and VSS on M9 with 54
+       straps each.
+     - Pin shapes compared with the GDS.
+   * - Liberty
+     - ``make views`` checks the pins and clock pins, setup and hold to ``clk`` on
+       every stream input, clock-to-output on every stream output, and that
+       clock-to-output falls from SS to TT to FF.
+     - Comparison of the models with flat timing of the block in a chip. The shift
+       mode has no model.
+   * - netlist
+     - Sign-off equivalence with the synthesized netlist and gate-level
+       simulation of the testbench. The scan-shift simulation and the four-state
+       reset check of ``make signoff``. Read back with the SDCs below.
+     - Nothing beyond these.
+   * - SPEF
+     - Read back with the netlist and the SDCs below. Its ports are held to the
+       netlist's.
+     - Correlation with the sign-off extraction beyond the totals above.
+   * - SDC
+     - ``make views`` reads each back per corner and holds it to the sign-off run,
+       as given in section Constraints.
+     - The timing models' arcs against the SDC.
+   * - slices
+     - ``make views`` holds the copies to the project's files and runs the shipped
+       check on the final layout, which finds 240 registers in their columns and
+       bit order.
+     - Nothing beyond this.
+
+Constraints
+-----------
+
+The project's own constraints source the sign-off command's helper for the mean
+clock arrival, which no integration tool has. The hand-off SDCs are written
+without it. For each mode a router session reads the SS libraries, the final
+database and the views' SPEF, marks the clock tree as built, reads the mode's
+constraints, so that every port delay is resolved to ``-reference_pin`` on the
+register nearest the mean clock arrival, and writes them with ``write_sdc``.
+
+The written files keep the clocks with their uncertainty and propagation, every
+port delay with its reference pin, the driving cell and load of each port, the
+case analysis, the max delays and the hold false paths, and the 5% derates,
+early and late, on cells and nets together with the 10% derates on the SRAM's
+library cell. The comments are lost, so the reasons for the exceptions are given
+here. Times are in ps and loads in fF, the units of the kit's libraries, and the
+files set no units of their own, so they must be read after the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - exception
+     - reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - 0 in func, 1 in shift
+   * - max delay of 941 ps between clk and hclk in both directions and both
+       modes, ignoring clock latency, with no hold check
+     - every crossing goes through a toggle handshake whose data is held for
+       several cycles
+   * - max delay from ``rst_n`` of 941 ps in func and 3 ns in shift, with a zero
+       input delay and no hold check
+     - ``rst_n`` is asynchronous and is sampled as data by a two-stage
+       synchronizer
+
+The reference pins are chosen at SS, one register for clk and one for hclk, and
+serve at every corner. The sign-off command chooses the register nearest the mean
+at each corner on its own. With the sign-off run's own parasitics, the func SDC
+read back at SS and at FF gave the signed-off setup slack to 0.001 ps and the hold
+slack within 0.2 ps, and without the SRAM derates the FF setup slack rose by
+4.9 ps. That session was run apart from ``make views``.
+
+Timing the shift mode needs a copy of the kit's sequential libraries in which the
+ICG cells' clock arc has no ``when`` condition. With the stock libraries OpenSTA
+passes no clock through the clock gates while ``scan_en`` holds their test enable
+high, and 5,035 endpoints behind them are unconstrained in shift mode. The
+read-back makes such a copy at run time.
+
+Read-back
+~~~~~~~~~
+
+``make views`` reads each hand-off SDC into a fresh OpenSTA session per corner,
+with that corner's libraries alone, the final netlist (``read_verilog`` and
+``link_design``) and the views' SPEF, and with no helper sourced. A check then
+holds each worst setup and hold slack to the sign-off run's figure for that mode
+and corner, and the worst of all to runs/signoff.csv, each within 2% of the mode's
+clk period (18.8 ps in func, 200 ps in shift). It fails on any unconstrained
+endpoint, on a warning or error in the session, on a missing or unparsed figure,
+and on a sign-off report that is missing or that read another DEF or other
+constraints. The report is ``build/signoff_full/report.json`` unless
+``SIGNOFF_REPORT`` names another. ``make views-damaged`` shows the check failing
+on a hand-off SDC with 50 hclk input delays moved from 0 to -25 ps, on an
+unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
+missing report.
+
+For the layout of run signoff-pass the read-back gave the following (slack in ps).
+
+======  ======  ==============  ===============  =============  ==============
+mode    corner  setup read      setup signed     hold read      hold signed
+                back            off              back           off
+======  ======  ==============  ===============  =============  ==============
+func    SS      18.5            26.1             20.2           20.5
+func    TT      263.4           266.0            12.4           12.4
+func    FF      376.8           379.4            7.7            7.0
+shift   SS      799.0           799.8            20.2           20.5
+shift   TT      845.3           845.9            12.4           12.4
+shift   FF      871.0           871.3            7.7            7.0
+======  ======  ==============  ===============  =============  ==============
+
+No endpoint was unconstrained. The setup slack at SS is 7.6 ps lower than
+signed off because of the SPEF's larger wire capacitance. Read back with the
+sign-off run's own SPEF it is 26.1 ps.
 
 Pins
 ----
 
-The streams have their pins on the south edge, ``s_axis_*`` on the west part and
-``m_axis_*`` on the east part. AHB, clocks, resets and scan are on the west edge.
-There are no pins on the north or east edge. The pin order is in
-``flow/pin_order.txt``, one line per pin in edge and position order. The tdata bits
-of each stream ascend from west to east, with the stream's control pins beside
-them. The equalizer and the demapper must place their pins in the same order so
-that the 96 stream wires run straight.
+The streams have their pins on the south edge on M5, at a pitch of 1.056 um,
+``s_axis_*`` on the west part and ``m_axis_*`` on the east part. AHB, clocks,
+resets and scan have their pins on the west edge on M4. There are no pins on the
+north or east edge. The pin order is in ``pin_order.txt``, one line per pin in
+edge and position order. The tdata bits of each stream ascend from west to east,
+with the stream's control pins to their west. The equalizer and the demapper must
+place their pins in the same order so that the 96 stream wires run straight.
+
+The LEF obstructs M1 to M9 over the whole die, so no chip wiring may cross the
+block.
+
+Supplies
+--------
+
+The supply nets are VDD and VSS. The block's supply pins are its vertical M9
+straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
+SRAM width) across the core, 54 of each. They run the height of the core, from
+2.15 to 77.77 um. Below them the block has horizontal M8 straps 0.12 um wide every
+1.08 um, cell rails on M1 and M2, and via stacks down to the SRAMs' M4 supply
+pins. Its signals route on M2 to M7. The chip's grid must reach every M9 strap of
+both nets.
+
+The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
+measured with ideal supplies on its M9 pins at 44.5 mW with each SRAM taken at
+2.5 mW, is 0.38% on VDD and 0.38% on VSS. The chip's drop to those pins adds to
+it, so the chip's grid may lose no more than 2.62% on each rail up to the pins.
 
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 941 ps and ``hclk`` at 5 ns. The two are asynchronous, and every
-crossing between them is inside the block. Uncertainty is 28 ps for setup and
-8 ps for hold.
+``clk`` runs at 941 ps and ``hclk`` at 5 ns in func, and both at 10 ns in shift.
+The two are asynchronous, and every crossing between them is inside the block.
+Uncertainty is 28 ps for setup and 8 ps for hold.
 
 =============================================  =========  ==========================
 ports                                          mode       external delay each way
@@ -70,67 +251,90 @@ ports                                          mode       external delay each wa
 every port but ``rst_n``                       shift      3 ns of 10 ns
 =============================================  =========  ==========================
 
-``rst_n`` is asynchronous and has no external delay. Its path from the pin to the
-first flip-flop of the reset synchronizer is bounded to 941 ps in func and 3 ns
-in shift, with no hold check.
+Each budget is the largest external delay, and the smallest is 0 on every port.
+``rst_n`` is asynchronous and has no external delay. Its path from the
+pin to the first flip-flop of the reset synchronizer is bounded to 941 ps in func
+and 3 ns in shift, with no hold check.
 
-Budgets are taken from the mean clock arrival at the block's port registers, with
-a BUFx4_ASAP7_75t_L driver and a 10 fF load. The insertion delay from the ``clk``
-pin to those registers averages 177 ps at SS, 128 ps at TT and 101 ps at FF, and
-their skew is 10 ps at SS. The budgets assume that the chip's clock reaches
-the equalizer's and the demapper's stream registers at the same arrival as the
-block's port registers.
+Budgets are taken from the mean clock arrival at the block's port registers,
+with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
+The sign-off run gives that arrival on clk as 177 ps at SS, 128 ps at TT and
+101 ps at FF, with a skew of 10 ps at SS, and on hclk as 88, 64 and 50 ps. The
+budgets assume that the chip's clock reaches the equalizer's and the demapper's
+stream registers at the same arrival as the block's port registers.
 
 Resets
 ------
 
-``rst_n`` can assert and release at any time. It is sampled by two flip-flops on
-``clk`` and must be low for at least three clk cycles. ``hresetn`` must be
-released synchronously to ``hclk``, as AHB requires. Both resets must be applied at
-power-up. ``s_axis_tready`` waits for a configuration transfer from the hclk
-domain after a clk reset, so ``hclk`` must run with ``hresetn`` high before the
-stream can start.
+Both resets must be applied at power-up, and ``scan_en`` and ``test_mode`` must be
+low in functional operation. The block is brought out of reset as follows.
 
-Power
------
+1. ``rst_n`` is held low for at least three clk cycles, and ``hresetn`` for at
+   least three hclk cycles while ``clk`` runs.
+2. Both are released. ``hresetn`` must be released synchronously to ``hclk``, as
+   AHB requires. It is a synchronous reset of the hclk domain, so the slave takes
+   a transfer in the first hclk cycle after it rises. ``rst_n`` is sampled by two
+   flip-flops on ``clk`` with no asynchronous clear, so it can assert and release
+   at any time, and the internal reset is released two clk edges after ``rst_n``
+   is first sampled high.
+3. ``s_axis_tready`` rises once both domains are out of reset and the first
+   configuration after the clk reset has been delivered from the hclk domain, at
+   most 26 clk cycles after ``rst_n`` is first sampled high when ``hclk`` runs
+   with ``hresetn`` high. The stream cannot start while hclk is stopped or held
+   in reset.
 
-The supply nets are VDD and VSS. The block's supply pins are its vertical M9
-straps, which the chip's grid must reach at every strap. Below them the block has
-horizontal M8 straps and cell rails on M1 and M2, and its signals route on M2 to
-M7.
-
-The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
-measured from its M9 pins at 44.5 mW with each SRAM taken at
-2.5 mW, is 0.38 % on VDD and 0.38 % on
-VSS. The chip's drop to those pins adds to it, so the chip's grid may lose no more
-than the rest of the 3% on each rail.
+When ``rst_n`` is first sampled low on edge R, the internal reset is asserted
+after edge R + 1 and clears the registers from edge R + 2. A clk reset alone
+drops ``s_axis_tready`` after edge R + 1 and ``m_axis_tvalid`` after edge R + 2,
+and loses any beat not yet taken from ``m_axis``. An hclk reset alone returns the
+registers to their reset values, which the tracking path takes at the next stored
+block start, and the stream keeps running. The interface description, section
+Resets, gives the readback registers' values around either reset.
 
 Test
 ----
 
 The block has full scan with separate chains for the two clocks, so no lockup
-latch is needed inside it. Eight chains run on ``clk`` from ``scan_in[7:0]`` to
-``scan_out[7:0]`` and one runs on ``hclk`` from ``scan_in[8]`` to ``scan_out[8]``,
-each of at most 500 flip-flops (eight of 342 and one of 118). Shift runs with
-``scan_en`` and ``test_mode`` high, both clocks at 10 ns and ``hresetn`` held high.
-``test_mode`` holds the internal clk reset inactive, and the two flip-flops that
-sample ``rst_n`` are in no chain. A chip that joins a clk chain to an hclk chain
-must add its own lockup latch. ``scan_en`` and ``test_mode`` must be low in
-functional operation.
+latch is needed inside it. Every flip-flop but the two that sample ``rst_n`` is a
+scan flip-flop.
 
-SRAM estimates
---------------
+======  ========  ==================  ===================  ======
+chains  clock     in                  out                  length
+======  ========  ==================  ===================  ======
+8       ``clk``   ``scan_in[7:0]``    ``scan_out[7:0]``    342
+1       ``hclk``  ``scan_in[8]``      ``scan_out[8]``      118
+======  ========  ==================  ===================  ======
 
-The four ``fakeregfile_128x64`` macros have a typical view only. Timing at SS and
-FF uses that view with a 10% derate, and power and IR drop take each SRAM at
-2.5 mW. Slack on paths to and from the SRAMs, the block's power and its IR drop
-are therefore estimates.
+The ASAP7 scan flip-flop has only an inverted output, so every chain inverts at
+each stage. Shift runs with ``scan_en`` and ``test_mode`` high, both clocks at
+10 ns and ``hresetn`` held high. ``test_mode`` holds the internal clk reset
+inactive, and the clock gates are open while ``scan_en`` is high. After scan both
+domains must be reset before functional use. A chip that joins a clk chain to an
+hclk chain must add its own lockup latch. The order of the flip-flops in each
+chain is written by the flow to ``scan_chains.txt`` beside the final database,
+which is not one of the views.
+
+Chip-level checks
+-----------------
+
+The block was signed off alone. At chip level the integrator must still check
+the following.
+
+- IR drop with the chip's grid, package and the memories' real power, against the
+  3% per rail that the block's own 0.38% shares.
+- DRC over the whole block, because the deck ran on 36 of its 96 windows, and
+  over the memories' layout once it fills the empty SRAM cells.
+- LVS with devices, because the kit has no LVS deck and the sign-off command
+  only traced metal and vias to the cells' pins.
+- Timing of the stream and AHB interfaces with the chip's clock tree, against
+  the assumption on the clock arrival given above.
+- SRAM timing and power with the memories' own corner views.
 
 Figures
 -------
 
-The figures are those of the sign-off run recorded in runs/signoff.csv
-(run signoff-pass in the run table).
+The figures are those of the sign-off run recorded in runs/signoff.csv (run
+signoff-pass in the run table).
 
 =========================  ==================================
 figure                     value
