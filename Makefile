@@ -333,12 +333,19 @@ $(VIEWS)/slices/%: %
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(RESULTS)/6_final.gds flow/views_abstract.tcl
+$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.gds flow/views_abstract.tcl
 	mkdir -p $(VIEWS) $(VIEWS_LOGS)
-	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_LEF=$(VIEWS)/$(DESIGN).lef VIEWS_SPEF=$(VIEWS)/$(DESIGN).spef \
-	VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_LEF=$@ \
 		$(ROUTER_SCRIPT) flow/views_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1
 	grep -q "^views abstract DONE" $(VIEWS_LOGS)/abstract.log
+
+# The router's own extraction gave 12% more wire capacitance than the sign-off extraction of the
+# same layout, so the hand-off SPEF is extracted by OpenROAD from the final DEF, as sign-off does.
+$(VIEWS)/$(DESIGN).spef: $(RESULTS)/6_final.gds flow/views_spef.tcl
+	mkdir -p $(VIEWS) $(VIEWS_LOGS)
+	VIEWS_LEFS='$(LEFS)' VIEWS_DEF=$(FINAL_DEF) VIEWS_SPEF=$@ VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		openroad -exit -no_init -no_splash -threads 4 flow/views_spef.tcl > $(VIEWS_LOGS)/spef.log 2>&1
+	grep -q "^views spef DONE" $(VIEWS_LOGS)/spef.log
 
 # each mode's constraints with the port delays resolved against the slow corner's tree, so that
 # the hand-off file needs no sign-off helper
@@ -379,7 +386,7 @@ $(VIEWS)/MANIFEST.txt: FORCE
 	@$(call manifest_line,$(DESIGN).gds,make finish (copy),6_final.gds)
 	@$(call manifest_line,$(DESIGN).v,make finish (copy),6_final.v)
 	@$(call manifest_line,$(DESIGN).lef,flow/views_abstract.tcl,6_final.odb)
-	@$(call manifest_line,$(DESIGN).spef,flow/views_abstract.tcl,6_final.odb and rcx_patterns.rules)
+	@$(call manifest_line,$(DESIGN).spef,flow/views_spef.tcl,6_final.def and rcx_patterns.rules)
 	@$(foreach corner,$(VIEW_CORNERS),$(call manifest_line,$(DESIGN)_$(corner).lib,flow/views_timing.tcl at $(corner),6_final.odb$(comma) $(DESIGN).spef and $(FUNC_SDC)))
 	@$(foreach mode,$(VIEW_MODES),$(call manifest_line,$(DESIGN)_$(mode).sdc,flow/views_sdc.tcl at $(SDC_CORNER),6_final.odb$(comma) $(DESIGN).spef and flow/constraints/$(DESIGN)_$(mode).sdc))
 	@$(call manifest_line,pin_order.txt,copy,flow/pin_order.txt)

@@ -70,11 +70,11 @@ to and from the SRAMs, the block's power and its IR drop are therefore estimates
 and the SRAM instances in the GDS are empty cells that the chip's memories must
 fill.
 
-The SPEF comes from the router's extraction with the kit's rules. It gives 12%
-more wire capacitance than the sign-off command's own extraction of the same
-layout (19.8 pF against 17.7 pF over the nets that both contain, with the
-resistance 2% lower), so paths timed with it are slightly slower. The timing
-models are written from this SPEF too.
+The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and the
+platform's via resistances, as the sign-off command extracts it, and the two
+files are equal but for their headers. The router's own extraction of the same
+layout gave 12% more wire capacitance (19.8 pF against 17.7 pF), so it is not
+used for the views. The timing models are written from this SPEF too.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,8 @@ models are written from this SPEF too.
    * - SPEF
      - Read back with the netlist and the SDCs below. Its ports are held to the
        netlist's.
-     - Correlation with the sign-off extraction beyond the totals above.
+     - Nothing beyond this. It was compared with the sign-off run's own
+       extraction once, apart from ``make views``.
    * - SDC
      - ``make views`` reads each back per corner and holds it to the sign-off run,
        as given in section Constraints.
@@ -158,10 +159,9 @@ files set no units of their own, so they must be read after the kit's libraries.
 
 The reference pins are chosen at SS, one register for clk and one for hclk, and
 serve at every corner. The sign-off command chooses the register nearest the mean
-at each corner on its own. With the sign-off run's own parasitics, the func SDC
-read back at SS and at FF gave the signed-off setup slack to 0.001 ps and the hold
-slack within 0.2 ps, and without the SRAM derates the FF setup slack rose by
-4.9 ps. That session was run apart from ``make views``.
+at each corner on its own, which moves the hold slack at TT by 0.1 ps. Without
+the SRAM derates the FF setup slack rose by 4.9 ps, in a session run apart from
+``make views``.
 
 Timing the shift mode needs a copy of the kit's sequential libraries in which the
 ICG cells' clock arc has no ``when`` condition. With the stock libraries OpenSTA
@@ -186,23 +186,21 @@ on a hand-off SDC with 50 hclk input delays moved from 0 to -25 ps, on an
 unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
 missing report.
 
-For the layout of run signoff-pass the read-back gave the following (slack in ps).
+On the layout of the sign-off run the read-back gave the following (slack in ps).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
                 back            off              back           off
 ======  ======  ==============  ===============  =============  ==============
-func    SS      18.5            26.1             20.2           20.5
-func    TT      263.4           266.0            12.4           12.4
-func    FF      376.8           379.4            7.7            7.0
-shift   SS      799.0           799.8            20.2           20.5
-shift   TT      845.3           845.9            12.4           12.4
-shift   FF      871.0           871.3            7.7            7.0
+func    SS      26.1            26.1             20.5           20.5
+func    TT      266.0           266.0            12.5           12.4
+func    FF      379.4           379.4            7.0            7.0
+shift   SS      799.8           799.8            20.5           20.5
+shift   TT      845.9           845.9            12.5           12.4
+shift   FF      871.3           871.3            7.0            7.0
 ======  ======  ==============  ===============  =============  ==============
 
-No endpoint was unconstrained. The setup slack at SS is 7.6 ps lower than
-signed off because of the SPEF's larger wire capacitance. Read back with the
-sign-off run's own SPEF it is 26.1 ps.
+No endpoint was unconstrained.
 
 Pins
 ----
