@@ -297,7 +297,7 @@ VIEW_MODES := func shift
 FUNC_SDC := flow/constraints/tarawa_pnc_func.sdc
 SLICE_FILES := flow/slices.tcl flow/slice_registers.txt signoff/check_slices.py signoff/layout_def.py
 VIEW_NAMES := $(addprefix $(DESIGN),.gds .lef .v .spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
-	pin_order.txt $(addprefix slices/,$(SLICE_FILES))
+	pin_order.txt scan_chains.txt $(addprefix slices/,$(SLICE_FILES))
 VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_NAMES))
 view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib
@@ -328,6 +328,10 @@ $(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.gds
 $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	mkdir -p $(@D)
 	cp $< $@
+
+$(VIEWS)/scan_chains.txt: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(SCAN_CHAINS) $@
 
 $(VIEWS)/slices/%: %
 	mkdir -p $(@D)
@@ -390,6 +394,7 @@ $(VIEWS)/MANIFEST.txt: FORCE
 	@$(foreach corner,$(VIEW_CORNERS),$(call manifest_line,$(DESIGN)_$(corner).lib,flow/views_timing.tcl at $(corner),6_final.odb$(comma) $(DESIGN).spef and $(FUNC_SDC)))
 	@$(foreach mode,$(VIEW_MODES),$(call manifest_line,$(DESIGN)_$(mode).sdc,flow/views_sdc.tcl at $(SDC_CORNER),6_final.odb$(comma) $(DESIGN).spef and flow/constraints/$(DESIGN)_$(mode).sdc))
 	@$(call manifest_line,pin_order.txt,copy,flow/pin_order.txt)
+	@$(call manifest_line,scan_chains.txt,flow/scan_stitch.tcl (copy),scan_chains.txt)
 	@$(foreach file,$(SLICE_FILES),$(call manifest_line,slices/$(file),copy,$(file)))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

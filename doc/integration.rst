@@ -41,6 +41,8 @@ layout. None of them is committed.
      - shift-mode constraints, stand-alone
    * - ``pin_order.txt``
      - pin order of both edges
+   * - ``scan_chains.txt``
+     - each scan chain's clock, ports, length and flip-flops in shift order
    * - ``slices/flow/slices.tcl``
      - bit-slice placement script, with ``slice_registers.txt`` beside it
    * - ``slices/signoff/check_slices.py``
@@ -309,8 +311,9 @@ each stage. Shift runs with ``scan_en`` and ``test_mode`` high, both clocks at
 inactive, and the clock gates are open while ``scan_en`` is high. After scan both
 domains must be reset before functional use. A chip that joins a clk chain to an
 hclk chain must add its own lockup latch. The order of the flip-flops in each
-chain is written by the flow to ``scan_chains.txt`` beside the final database,
-which is not one of the views.
+chain, from scan input to scan output, is in ``scan_chains.txt``. The scan-shift
+simulation of ``make signoff`` shifts a pattern through every chain of the final
+netlist in that order.
 
 Chip-level checks
 -----------------
