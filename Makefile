@@ -69,7 +69,7 @@ endef
 # that hash changes.
 # Variables that never reach the flow are left out, so that naming a run for the hand-off views
 # does not start the flow again.
-STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT STA STA_THREADS
+STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS
 define input_hash
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2) $(filter-out $(addsuffix =%,$(STAMP_FREE)),$(MAKEOVERRIDES)))'; sha256sum $(1); } | sha256sum > $@.new
@@ -170,13 +170,18 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 FINAL_DEF := $(RESULTS)/6_final.def
 SIGNOFF_STEPS := signoff-run own-checks-final check-slices
 
-.PHONY: signoff signoff-run own-checks-final check-slices
+.PHONY: signoff signoff-run own-checks-final check-slices release
+
+# a release is signed off against the release bars, with nothing pending, and then handed off
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory views
 
 signoff: finish
 	$(call count_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --out build/signoff_full
+	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
