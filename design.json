@@ -65,7 +65,8 @@
       "+test=config",
       "+test=saturate",
       "+test=clk_reset",
-      "+test=hclk_reset"
+      "+test=hclk_reset",
+      "+test=overlap_reset"
     ]
   },
   "spec": "doc/specification.rst",
