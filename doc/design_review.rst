@@ -3,9 +3,9 @@ tarawa-pnc design review
 
 The plan was reviewed before design work, and the revised plan once more (rows
 R2), by reviewers who had no part in it and who reported only faults that they
-could show with a concrete case. Each row gives that case, its severity, the fix
-now in the design and the testbench run, sign-off check or flow run that covers
-it.
+could show with a concrete case. Rows V record faults that verification showed
+after RTL freeze. Each row gives that case, its severity, the fix now in the
+design and the testbench run, sign-off check or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +164,34 @@ it.
      - ``+test=clk_reset``: eight resets of 3 or 4 cycles during continuous
        readback at eight hclk phases. The sign-off fault ``readback_no_wait``
        plants the fault and the testbench catches it.
+   * - V-1
+     - medium
+     - With the write clock of one SRAM inverted (the sign-off mutant at
+       ``wclk`` of SRAM 1), its writes moved to the falling clk edge. Every word
+       is read D cycles after it is written, so at zero delay no port showed it
+       and the mutant survived.
+     - The SRAM model raises an error for a write that does not land in the time
+       step of a rising ``rclk``. Each write is judged at the next rising edge of
+       either clock, so the order in which the two clocks wake in one time step
+       does not matter.
+     - every testbench run and every gate-level simulation through the SRAM
+       model. The sign-off check mutants catches 30 of 30, and ``make
+       check-reset`` and ``make check-scan`` pass with the model.
+   * - V-2
+     - medium
+     - The specification gave each reset alone. A clk reset that ended while hclk
+       was still in reset left ``s_axis_tready`` low past the stated 26 cycles. An
+       hclk reset that took effect as a clk reset ended handed clk the snapshot
+       from before it and raised ``s_axis_tready`` with ``hresetn`` low, and one
+       that ended within four hclk cycles after edge R + 2 refilled the readback
+       copy with a snapshot from before the clk reset.
+     - None in the frozen RTL. The outcomes for either end order and for both
+       ending together, the bound of 10 clk cycles after ``hresetn`` rises and
+       the two timings are stated in the interface description, section Both
+       resets.
+     - ``+test=overlap_reset``: seven overlapping resets in mid-traffic, which
+       are both start orders with all three end orders and one hclk reset that
+       ends within four hclk cycles after edge R + 2. After each, a transfer in
+       the first hclk cycle and a beat at the first ``s_axis_tready`` are checked
+       against the model. The run fails when ``s_axis_tready`` rises with
+       ``hresetn`` low, so its resets keep clear of that timing.

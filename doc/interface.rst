@@ -411,7 +411,8 @@ Resets
 
 Both resets must be applied at power-up. ``s_axis_tready`` rises only after both
 domains are out of reset and a configuration has been delivered, so the stream
-cannot start while hclk is stopped or held in reset.
+cannot start while hclk is stopped or held in reset. Section Both resets gives
+the one exception.
 
 clk reset
 ~~~~~~~~~
@@ -431,9 +432,10 @@ the loop (P and I), w and its accumulator, the interpolator's guard phase and
 slope, the estimator and its queue, the status bits and the configuration copy.
 
 ``s_axis_tready`` rises once the first configuration after the reset has been
-delivered, at most 26 clk cycles after ``rst_n`` is first sampled
-high. That configuration is put in force directly. The first beat accepted after
-the reset leaves 320 cycles later.
+delivered, at most 26 clk cycles after ``rst_n`` is first sampled high, or at
+most 10 clk cycles after ``hresetn`` rises where an hclk reset ends later
+(section Both resets). That configuration is put in force directly. The first
+beat accepted after the reset leaves 320 cycles later.
 
 Beats accepted before the first block start after the reset leave with no phase
 correction. The loop and w hold until that block start leaves the ring buffer, and
@@ -465,6 +467,72 @@ have passed since the clk reset took effect (edge R + 2), so after an hclk reset
 that begins later, IQ_W, PHASE and STATUS read zero until clk has left reset and
 its first snapshot has reached hclk. ``hresetn`` must be low for at least three
 hclk cycles while clk runs.
+
+Both resets
+~~~~~~~~~~~
+
+The two resets can overlap in either order and end in either order. Each domain
+does what its own reset does, and the outcome at the ports depends on which reset
+ends last. R' is the clk edge at which ``rst_n`` is first sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - resets end
+     - ``s_axis_tready``
+     - reads of IQ_W, PHASE and STATUS
+   * - hclk reset first
+     - Rises at most 26 clk cycles after ``rst_n`` is first sampled high, as
+       after a clk reset alone.
+     - Zero until the first stored block start leaves the ring buffer.
+   * - together, ``rst_n`` and ``hresetn`` rising at one time
+     - Rises at most 10 clk cycles after ``hresetn`` rises.
+     - Zero until the first stored block start leaves the ring buffer.
+   * - clk reset first
+     - Stays low while ``hresetn`` is low and rises at most 10 clk cycles after
+       ``hresetn`` rises.
+     - Zero until the first stored block start leaves the ring buffer.
+
+The configuration request toggle stays at zero while hclk is in reset, so the
+clk side delivers no configuration and ``s_axis_tready`` waits for the hclk
+reset to end. The handshake starts again on the first hclk edge after
+``hresetn`` rises, where the snapshot is loaded with the reset values, and the
+clk side takes it three clk edges later. ``s_axis_tready`` therefore rises at
+most Th + 4·Tc = 8.8 ns (9.3 clk cycles, stated as 10) after ``hresetn`` rises,
+provided that ``hresetn`` was low for at least three hclk cycles and the clk
+reset has ended by then.
+
+The registers hold their reset values, and the slave takes a transfer in the
+first hclk cycle after ``hresetn`` rises. A write made in that cycle is in force
+from the first stored block start after the resets, because that block start
+leaves the ring buffer at least 312 clk cycles after ``s_axis_tready`` rises.
+Beats accepted before it leave unchanged, and the loop and w hold, as after a
+clk reset alone.
+
+The hclk reset clears the readback copy, and the clk side loads no snapshot
+until 24 clk cycles after its own reset ends. The snapshots after a clk reset
+hold zero for w, L, θ_cur and the status bits until the first stored block
+start leaves the ring buffer, so IQ_W, PHASE and STATUS read zero whichever
+reset ends first.
+
+Two timings give other outcomes:
+
+- The clk reset returns the readback request toggle to zero on edge R + 2, and
+  where it stood at one, hclk takes that change as one more handover. An hclk
+  reset that begins before edge R + 2 and ends within four hclk cycles after it
+  can end before that handover has reached hclk. hclk then captures the last
+  snapshot from before the clk reset, and reads of IQ_W, PHASE and STATUS return
+  it while clk is still in reset, until the first snapshot after the clk reset
+  has reached hclk.
+- The hclk reset returns the configuration request toggle to zero, and where it
+  stood at one, the clk side takes that change as one more copy of the last
+  snapshot from before the hclk reset. Where the first hclk edge that samples
+  ``hresetn`` low comes after clk edge R' - 1 and before ``s_axis_tready`` has
+  risen, that copy is delivered, and ``s_axis_tready`` rises while ``hresetn``
+  is still low. The stream then starts with the configuration from before the
+  hclk reset, and the reset values follow like a write once ``hresetn`` has
+  risen.
 
 Scan
 ----
@@ -533,7 +601,18 @@ Ordering where requests meet
      - Taken and answered as usual.
    * - hclk reset while clk is held in reset
      - The readback copy is cleared and stays clear until clk has left reset, as
-       given in section hclk reset.
+       given in section hclk reset. An hclk reset that begins before the clk
+       reset and ends within four hclk cycles after edge R + 2 can refill it
+       with the last snapshot from before the clk reset (section Both resets).
+   * - clk and hclk resets ending in either order or together
+     - The registers hold their reset values and IQ_W, PHASE and STATUS read
+       zero. ``s_axis_tready`` rises after the later of the two, at most 26 clk
+       cycles after ``rst_n`` is first sampled high or 10 after ``hresetn``
+       rises, as given in section Both resets.
+   * - hclk reset taking effect as a clk reset ends
+     - Where the configuration request toggle stood at one, the clk side can take
+       the last snapshot from before the hclk reset, and ``s_axis_tready`` rises
+       while ``hresetn`` is low (section Both resets).
    * - Scan shift and functional requests
      - No functional request is served while ``scan_en`` is high. ``hresetn``
        must be held high while shifting, and both domains must be reset
