@@ -3,8 +3,8 @@ tarawa-pnc design review
 
 The plan was reviewed before design work, and the revised plan once more (rows
 R2), by reviewers who had no part in it and who reported only faults that they
-could show with a concrete case. Rows V record faults that verification showed
-after RTL freeze. Each row gives that case, its severity, the fix now in the
+could show with a concrete case. Rows V record what verification and the
+sign-off runs showed after RTL freeze. Each row gives that case, its severity, the fix now in the
 design and the testbench run, sign-off check or flow run that covers it.
 
 .. list-table::
@@ -195,3 +195,14 @@ design and the testbench run, sign-off check or flow run that covers it.
        the first hclk cycle and a beat at the first ``s_axis_tready`` are checked
        against the model. The run fails when ``s_axis_tready`` rises with
        ``hresetn`` low, so its resets keep clear of that timing.
+   * - V-3
+     - low
+     - Hold slack at FF was +7.0 ps after the 8 ps hold uncertainty, with the
+       flow repairing hold to a margin of 5 ps. The worst paths are short
+       register-to-register hops (``u_phase_interp.gain_word``) and AHB inputs to
+       the configuration registers, each repaired to that margin.
+     - None needed while the slack stays positive. A rebuild that moved it below
+       +5 ps would be mended in the flow's hold repair, never in the limits.
+     - sign-off check slack, item hold/func/FF, and the record check on every
+       whole run. The release run gave +7.0 ps on a layout byte-identical to the
+       one signed off before.

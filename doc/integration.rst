@@ -280,8 +280,12 @@ low in functional operation. The block is brought out of reset as follows.
 3. ``s_axis_tready`` rises once both domains are out of reset and the first
    configuration after the clk reset has been delivered from the hclk domain, at
    most 26 clk cycles after ``rst_n`` is first sampled high when ``hclk`` runs
-   with ``hresetn`` high. The stream cannot start while hclk is stopped or held
-   in reset.
+   with ``hresetn`` high, or at most 10 clk cycles after ``hresetn`` rises where
+   the hclk reset ends later. The stream cannot start while hclk is stopped or
+   held in reset, with one exception that the interface description gives in
+   section Both resets: an hclk reset that takes effect as the clk reset ends can
+   deliver the configuration from before it, and ``s_axis_tready`` then rises
+   with ``hresetn`` low.
 
 When ``rst_n`` is first sampled low on edge R, the internal reset is asserted
 after edge R + 1 and clears the registers from edge R + 2. A clk reset alone

@@ -321,7 +321,9 @@ estimator, the status bits and the configuration copy, and drops
 ``s_axis_tready`` until the first configuration after the reset has been
 delivered. An hclk reset returns the registers to their defaults, which the
 tracking path adopts at the next stored block start, and the stream keeps
-running.
+running. Where the two resets overlap, each domain does what its own reset does.
+The interface description, section Both resets, gives the outcome for each end
+order and the two timings at which a snapshot from before a reset is handed over.
 
 Registers and crossings
 -----------------------
