@@ -204,5 +204,5 @@ design and the testbench run, sign-off check or flow run that covers it.
      - None needed while the slack stays positive. A rebuild that moved it below
        +5 ps would be mended in the flow's hold repair, never in the limits.
      - sign-off check slack, item hold/func/FF, and the record check on every
-       whole run. The release run gave +7.0 ps on a layout byte-identical to the
-       one signed off before.
+       whole run. Run release-1.0 gave +7.0 ps, as every sign-off run of this
+       layout before it.

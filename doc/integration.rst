@@ -188,7 +188,7 @@ on a hand-off SDC with 50 hclk input delays moved from 0 to -25 ps, on an
 unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
 missing report.
 
-On the layout of the sign-off run the read-back gave the following (slack in ps).
+In run release-1.0 the read-back gave the following (slack in ps).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
@@ -338,8 +338,8 @@ the following.
 Figures
 -------
 
-The figures are those of the sign-off run recorded in runs/signoff.csv (run
-signoff-pass in the run table).
+The figures are those of run release-1.0 on commit 1dff256, which equal the
+ones recorded in runs/signoff.csv.
 
 =========================  ==================================
 figure                     value

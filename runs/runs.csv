@@ -13,3 +13,4 @@ signoff-pass,317c7bb,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean,234aeeb,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean-2,d9b57cc,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean-3,ea545ee,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
+release-1.0,1dff256,sign-off,26.1,0.0,7.0,,0,25964,3615,release-1.0.rst

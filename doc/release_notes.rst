@@ -1,0 +1,61 @@
+tarawa-pnc release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the ``tarawa_pnc`` hard macro at commit 1dff256, signed off
+by run release-1.0. ``make release`` from a clean checkout of that commit rebuilt
+the layout from synthesis to GDS, and the sign-off command gave SIGNOFF PASS with
+its release bars (``signoff run signoff/tarawa_pnc.toml --release``) and nothing
+pending. The project's own checks and the slice check passed on the same layout,
+and ``make views`` built and checked the hand-off views. The run is recorded in
+runs/release-1.0.rst. The commit that adds these notes changes only documents,
+the layout picture of that run and the run records, none of which the build
+reads.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make views`` writes these into ``build/tarawa_pnc/views/``, with a manifest
+that names the run and what built each file. None of them is committed. The
+integration notes say what each rests on and what was run on it.
+
+=====================================  ==========================================
+file                                   content
+=====================================  ==========================================
+``tarawa_pnc.gds``                     final layout, SRAMs as empty cells
+``tarawa_pnc.lef``                     abstract, supply pins on M9
+``tarawa_pnc_SS.lib``                  timing model at SS
+``tarawa_pnc_TT.lib``                  timing model at TT
+``tarawa_pnc_FF.lib``                  timing model at FF
+``tarawa_pnc.v``                       final netlist with scan
+``tarawa_pnc.spef``                    parasitics of the final layout
+``tarawa_pnc_func.sdc``                func-mode constraints, stand-alone
+``tarawa_pnc_shift.sdc``               shift-mode constraints, stand-alone
+``pin_order.txt``                      pin order of the south and west edges
+``scan_chains.txt``                    order of the nine scan chains
+``slices/``                            bit-slice script and its check
+``MANIFEST.txt``                       the run and the origin of each file
+=====================================  ==========================================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- SRAM timing, power and IR drop rest on the macro's typical-only views and are
+  estimates. The SRAM cells in the GDS are empty.
+- The DRC deck ran on 36 of the die's 96 windows, as the sign-off command draws
+  them.
+- LVS traced metal and vias to the cells' pins with no device extracted, because
+  the kit has no LVS deck.
+- Simulation has no delays, so the clock-domain crossings are tested for their
+  protocol only, not for metastability.
+- Two timings of overlapping resets hand over a snapshot from before a reset. An
+  hclk reset that takes effect as a clk reset ends can deliver the configuration
+  from before it, so that ``s_axis_tready`` rises with ``hresetn`` low. An hclk
+  reset that ends within four hclk cycles after a clk reset takes effect can
+  return the readback values from before the clk reset. The interface
+  description, section Both resets, gives both.
+- Hold slack at FF is 7.0 ps.
+- The SRAM model's write-timing check assumes clocks without delay, as in every
+  simulation of the project.

@@ -11,44 +11,53 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit ea545ee
-(run signoff-clean-3) rebuilt the layout to GDS, and the sign-off command gave
-SIGNOFF PASS (30 checks passed, none pending). The project's own checks and the
-slice check passed on the same layout. No item of the command is pending. The one
-row in signoff/pending is the project's own note that the locked planned size of
-100,000 cells misstates the requirements' 50,000.
+**Status: signed off, release 1.0.** `make release` from a clean checkout of
+commit 1dff256 (run release-1.0) rebuilt the layout from synthesis to GDS, and the
+sign-off command gave SIGNOFF PASS with its release bars and nothing pending (30
+checks passed). The project's own checks and the slice check passed on the same
+layout, and `make views` built the hand-off views and read their constraints back
+to the signed-off slacks. signoff/pending is empty. The release note is
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Targets and results
 
-| target | specification | measured | run |
+Every figure is from run release-1.0 on commit 1dff256.
+
+| target | specification | measured | check |
 | --- | --- | --- | --- |
-| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.1 ps | signoff-pass |
-| hold at FF | hold uncertainty 8 ps | hold slack +7.0 ps | signoff-pass |
-| hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | signoff-pass |
-| scan shift mode | 100 MHz, every port 3 ns | setup +799.8 ps, hold +7.0 ps | signoff-pass |
-| stream ports | 376 ps in and out | met from the mean clock arrival | signoff-pass |
-| AHB-Lite ports | 2.5 ns in and out | met | signoff-pass |
-| throughput | 2 samples a cycle, no stall | 2.0 | signoff-pass (`+test=workload`) |
-| latency | constant, at most 320 cycles | 320 for every beat | signoff-pass (`+test=workload`) |
-| tracking loop round trip | at most 11 cycles | 9 (proportional), 10 (integrator) | signoff-pass (`make check-loop`) |
-| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm, core 113.40 x 75.60 µm, 53.52% | CI on commit 234aeeb (`check_floorplan.py`) |
-| pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | CI on commit 234aeeb (`check_floorplan.py`) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | signoff-pass |
-| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.38% on VDD and VSS (estimate) | signoff-pass |
-| SLVT share | at most 28% of cells | 22.2% | signoff-pass (`make check-vt`) |
-| bit slices | every lane register in its column and bit order after routing | 240 of 240 | signoff-pass (`check_slices.py`) |
-| scan | full scan, chains of at most 500 | 8 clk chains of 342, 1 hclk chain of 118, shift simulated | signoff-pass (`make check-scan`) |
-| size | about 50,000 cells planned, corrected to 25,000 | 25,964 placed, 23,392 synthesized | signoff-pass |
-| DRC, LVS | no error beyond a stock block's | 0 and pass | signoff-pass |
+| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.1 ps | sign-off slack |
+| hold at FF | hold uncertainty 8 ps | hold slack +7.0 ps | sign-off slack |
+| hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | sign-off slack, crossings |
+| scan shift mode | 100 MHz, every port 3 ns | setup +799.8 ps, hold +7.0 ps | sign-off slack |
+| stream ports | 376 ps in and out | met from the mean clock arrival | sign-off slack, clocks |
+| AHB-Lite ports | 2.5 ns in and out | met | sign-off slack |
+| throughput | 2 samples a cycle, no stall | 2.0 | sign-off bench (`+test=workload`) |
+| latency | constant, at most 320 cycles | 320 for every beat | sign-off bench (`+test=workload`) |
+| tracking loop round trip | at most 11 cycles | 9 (proportional), 10 (integrator) | `make check-loop` |
+| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.52% | sign-off goals, `check_floorplan.py` |
+| pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | `check_floorplan.py` |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | sign-off routing |
+| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.38% on VDD and VSS (estimate) | sign-off ir |
+| SLVT share | at most 28% of cells | 22.2% | `make check-vt` |
+| bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
+| scan | full scan, chains of at most 500 | 8 clk chains of 342, 1 hclk chain of 118, shift simulated | `make check-scan` |
+| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 25,964 placed, 23,392 synthesized | sign-off size |
+| DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
+| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 30 of 30 and 20 of 20 | sign-off coverage, mutants |
+| hand-off SDCs | stand-alone, read back to the signed-off slacks | every mode and corner within 0.1 ps, no unconstrained endpoint | `make views` |
 
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
 
 The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
-119.88 x 79.92 µm.
+119.88 x 79.92 µm. Since then only the SRAM's simulation model has changed, to
+check the time of every write, and synthesis does not read it.
 
-## What the checks leave out
+## What is closed and what is open
+
+Every target of the specification is met and signed off, and nothing is pending.
+These limits of the checks stand:
 
 - SRAM timing, power and IR drop rest on the macro's typical-only views and are
   estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
@@ -56,12 +65,15 @@ The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
 - The DRC deck ran on 36 of the die's 96 windows, as the command draws them, and
   LVS traced metal and vias to the cells' pins with no device extracted, because
   the kit has no LVS deck.
-- One mutant survives: an SRAM's write clock inverted. The write register holds
-  still for the whole cycle and the read bank never equals the written one, so no
-  port shows it in a simulation without delays.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
-  not metastability. An hclk reset within the first four hclk cycles of a clk
-  reset has no directed test.
+  not metastability. The SRAM model's write-timing check also assumes clocks
+  without delay.
+- Two timings of overlapping resets hand over a snapshot from before a reset:
+  an hclk reset that takes effect as a clk reset ends can raise `s_axis_tready`
+  with `hresetn` low and the configuration from before it, and an hclk reset that
+  ends just after a clk reset takes effect can return readback values from before
+  it. doc/interface.rst, section Both resets, gives both. The testbench avoids
+  the first timing, since it fails on `s_axis_tready` rising with `hresetn` low.
 - Hold at the fast corner has 7 ps of slack after sign-off extraction.
 - The only branch never taken is the default of the generated sine table's case,
   which no index reaches.
@@ -78,7 +90,8 @@ the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make signoff` | the whole flow, then the sign-off command, the project's own checks and the slice check on the result |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order) |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
+| `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
@@ -92,5 +105,6 @@ Build output goes to `build/`. `.ci/run` installs what CI needs and runs
 | [doc/interface.rst](doc/interface.rst) | ports, stream format, registers, resets and orderings, as seen at the ports |
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: views, pins, budgets, power and test |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and the test or run that covers each |
+| [doc/release_notes.rst](doc/release_notes.rst) | releases, their hand-off files and known limitations |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | what is not met yet, with its figure |
