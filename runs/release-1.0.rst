@@ -68,3 +68,12 @@ which ``s_axis_tready`` rises with ``hresetn`` low, so that outcome is stated in
 the interface description but not simulated. The same run from a clean checkout
 elsewhere gave the same verdict with the lock check not applicable, since no
 locked limits lay beside it.
+
+Release commit
+--------------
+
+Commit b621ad0 adds the release note, this record and the picture to 1dff256.
+``make release`` from a clean checkout of b621ad0, beside the locked limits (run
+release-1.0-commit), gave the same verdict, SIGNOFF PASS with 30 checks, with the
+own checks, the slice check and the views passing, and its final DEF is
+byte-identical to that of run release-1.0. It took 9 minutes 31 seconds.
