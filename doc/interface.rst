@@ -409,10 +409,11 @@ can therefore still show the bit set. The clear shows at the latest
 Resets
 ------
 
-Both resets must be applied at power-up. ``s_axis_tready`` rises only after both
-domains are out of reset and a configuration has been delivered, so the stream
-cannot start while hclk is stopped or held in reset. Section Both resets gives
-the one exception.
+Both resets must be applied at power-up and after scan, and ``hresetn`` must be
+sampled low before ``rst_n`` is released. Otherwise the clk side can deliver the
+registers' contents from before the hclk reset. ``s_axis_tready`` rises only
+after both domains are out of reset and a configuration has been delivered, so
+the stream cannot start while hclk is stopped or held in reset.
 
 clk reset
 ~~~~~~~~~
@@ -433,9 +434,9 @@ slope, the estimator and its queue, the status bits and the configuration copy.
 
 ``s_axis_tready`` rises once the first configuration after the reset has been
 delivered, at most 26 clk cycles after ``rst_n`` is first sampled high, or at
-most 10 clk cycles after ``hresetn`` rises where an hclk reset ends later
-(section Both resets). That configuration is put in force directly. The first
-beat accepted after the reset leaves 320 cycles later.
+most 15 clk cycles after ``hresetn`` rises where an hclk reset ends later
+(section Both resets). The first beat accepted after the reset leaves 320 cycles
+later.
 
 Beats accepted before the first block start after the reset leave with no phase
 correction. The loop and w hold until that block start leaves the ring buffer, and
@@ -445,35 +446,48 @@ are zero after the reset, such a beat leaves equal to the beat that entered.
 After the reset ends the clk side waits 24 clk cycles before it loads its first
 readback snapshot, so that a capture that hclk had begun before the reset ends
 first. Until that snapshot reaches hclk, reads of IQ_W, PHASE and STATUS return
-the last snapshot taken before the reset. An AHB access is answered as usual
-during and after a clk reset.
+the last snapshot that reached hclk before the reset. From the fourth hclk edge
+after edge R + 3 at the latest until the end of the wait has reached hclk, hclk
+captures no snapshot. A handover that meets the change of that flag is
+acknowledged without a capture, so the last snapshot loaded before the reset and
+the first loaded after the wait may never be read. Reads return a snapshot
+loaded after the reset at the latest 85 clk cycles after ``rst_n`` is first
+sampled high. That is the wait of 26 cycles, one round trip for a handover
+acknowledged without a capture, at most four hclk cycles for the next capture
+and one for the read, 26 + 25.3 + 21.3 + 5.3 = 78 clk cycles, stated as 85. An AHB access is answered as usual during and after a
+clk reset.
 
 hclk reset
 ~~~~~~~~~~
 
 ``hresetn`` is used directly as a synchronous reset of the hclk domain, so the
-slave takes a transfer in the first hclk cycle after ``hresetn`` rises. The
-registers return to their reset values, which reach the clk copy like a write and
-are put in force at the next stored block start. The stream keeps running and no
-beat is lost.
+slave takes a transfer in the first hclk cycle after ``hresetn`` rises. H is the
+first hclk edge that samples ``hresetn`` low and H' the first that samples it
+high. The registers return to their reset values on edge H. These values are
+loaded into the configuration snapshot on edge H' + 1, reach the clk copy like a
+write and are put in force at the next stored block start. The stream keeps
+running and no beat is lost.
+
+The configuration handshake stops for the reset. Its request toggle returns to
+zero on edge H + 1, one hclk cycle after the clk side has been told that hclk is
+in reset, so the clk side acknowledges that change without taking a copy. From
+edge H until the snapshot of edge H' + 1 has been delivered, the clk copy does
+not change and ``s_axis_tready`` does not rise.
 
 The clear toggles return to zero. A toggle that stood at one is seen by clk as a
 clear, so an hclk reset can clear any status bit, depending on how many clears
 came before it. Until the first snapshot after the reset reaches hclk, reads of
-IQ_W, PHASE and STATUS return zero. A snapshot can arrive on the first hclk edge
-after the reset, so a read in the first cycles returns either zero or that
-snapshot. While clk is in reset no snapshot is handed over once four hclk cycles
-have passed since the clk reset took effect (edge R + 2), so after an hclk reset
-that begins later, IQ_W, PHASE and STATUS read zero until clk has left reset and
-its first snapshot has reached hclk. ``hresetn`` must be low for at least three
-hclk cycles while clk runs.
+IQ_W, PHASE and STATUS return zero. hclk captures no snapshot on edges H' to
+H' + 3, so reads whose address phase is sampled on those edges return zero, and
+later reads return zero or the first snapshot after the reset. ``hresetn`` must be low for at
+least three hclk cycles while clk runs.
 
 Both resets
 ~~~~~~~~~~~
 
 The two resets can overlap in either order and end in either order. Each domain
-does what its own reset does, and the outcome at the ports depends on which reset
-ends last. R' is the clk edge at which ``rst_n`` is first sampled high.
+does what its own reset does, and the outcome at the ports depends only on which
+reset ends last. R' is the clk edge at which ``rst_n`` is first sampled high.
 
 .. list-table::
    :header-rows: 1
@@ -487,21 +501,35 @@ ends last. R' is the clk edge at which ``rst_n`` is first sampled high.
        after a clk reset alone.
      - Zero until the first stored block start leaves the ring buffer.
    * - together, ``rst_n`` and ``hresetn`` rising at one time
-     - Rises at most 10 clk cycles after ``hresetn`` rises.
+     - Rises at most 15 clk cycles after ``hresetn`` rises.
      - Zero until the first stored block start leaves the ring buffer.
    * - clk reset first
-     - Stays low while ``hresetn`` is low and rises at most 10 clk cycles after
+     - Stays low while ``hresetn`` is low and rises at most 15 clk cycles after
        ``hresetn`` rises.
      - Zero until the first stored block start leaves the ring buffer.
 
-The configuration request toggle stays at zero while hclk is in reset, so the
-clk side delivers no configuration and ``s_axis_tready`` waits for the hclk
-reset to end. The handshake starts again on the first hclk edge after
-``hresetn`` rises, where the snapshot is loaded with the reset values, and the
-clk side takes it three clk edges later. ``s_axis_tready`` therefore rises at
-most Th + 4·Tc = 8.8 ns (9.3 clk cycles, stated as 10) after ``hresetn`` rises,
-provided that ``hresetn`` was low for at least three hclk cycles and the clk
-reset has ended by then.
+The table holds for every overlap, that is whenever ``hresetn`` rises after
+``rst_n`` falls and ``rst_n`` rises after edge H. In every order the first
+configuration that the stream uses after the resets is the registers' reset
+values or a later write, and no read after the resets returns a value from
+before either reset.
+
+``s_axis_tready`` does not rise from edge H until the configuration snapshot of
+edge H' + 1 has been delivered, so it never rises while ``hresetn`` is sampled
+low. Because ``hresetn`` is a synchronous reset, ``s_axis_tready`` can still
+rise between the fall of ``hresetn`` and edge H, within four clk cycles of the
+fall, with the configuration then in the registers. The clk side is told that hclk is in reset on edge H, before the request
+toggle returns to zero on edge H + 1, and takes no copy until the handshake
+starts again. A copy that hclk sent before edge H reaches clk within four clk
+cycles, before edge H, and is either taken then or, while clk is in reset,
+acknowledged without a copy. The snapshot of edge H' + 1 holds the reset values,
+since a write made in the first hclk cycle after ``hresetn`` rises changes its
+register on that edge and goes with the next snapshot. ``s_axis_tready``
+therefore rises at most 2·Th + 4·Tc = 13.8 ns (14.6 clk cycles, stated as 15)
+after ``hresetn`` rises, provided that ``hresetn`` was low for at least three
+hclk cycles and the clk reset has ended by then. Where ``s_axis_tready`` had
+already risen before edge H, the hclk reset is one during traffic, as in
+section hclk reset.
 
 The registers hold their reset values, and the slave takes a transfer in the
 first hclk cycle after ``hresetn`` rises. A write made in that cycle is in force
@@ -510,29 +538,19 @@ leaves the ring buffer at least 312 clk cycles after ``s_axis_tready`` rises.
 Beats accepted before it leave unchanged, and the loop and w hold, as after a
 clk reset alone.
 
-The hclk reset clears the readback copy, and the clk side loads no snapshot
-until 24 clk cycles after its own reset ends. The snapshots after a clk reset
-hold zero for w, L, θ_cur and the status bits until the first stored block
-start leaves the ring buffer, so IQ_W, PHASE and STATUS read zero whichever
-reset ends first.
+The hclk reset clears the readback copy. From the fourth hclk edge after edge
+R + 3 at the latest until the end of the clk side's 24-cycle wait has reached
+hclk, hclk captures no snapshot. A handover that clk began before edge R + 2,
+and the return of the clk side's request toggle to zero on edge R + 2, are
+captured or acknowledged by the fourth hclk edge after edge R + 2 at the latest.
+hclk captures nothing on edges H' to H' + 3, so where ``hresetn`` rises after
+``rst_n`` falls, no snapshot from before the clk reset is captured after the
+hclk reset. The snapshots after a clk reset hold zero for w, L, θ_cur and the
+status bits until the first stored block start leaves the ring buffer, so IQ_W,
+PHASE and STATUS read zero whichever reset ends first.
 
-Two timings give other outcomes:
-
-- The clk reset returns the readback request toggle to zero on edge R + 2, and
-  where it stood at one, hclk takes that change as one more handover. An hclk
-  reset that begins before edge R + 2 and ends within four hclk cycles after it
-  can end before that handover has reached hclk. hclk then captures the last
-  snapshot from before the clk reset, and reads of IQ_W, PHASE and STATUS return
-  it while clk is still in reset, until the first snapshot after the clk reset
-  has reached hclk.
-- The hclk reset returns the configuration request toggle to zero, and where it
-  stood at one, the clk side takes that change as one more copy of the last
-  snapshot from before the hclk reset. Where the first hclk edge that samples
-  ``hresetn`` low comes after clk edge R' - 1 and before ``s_axis_tready`` has
-  risen, that copy is delivered, and ``s_axis_tready`` rises while ``hresetn``
-  is still low. The stream then starts with the configuration from before the
-  hclk reset, and the reset values follow like a write once ``hresetn`` has
-  risen.
+Where ``hresetn`` rises before ``rst_n`` falls, the two resets do not overlap
+and each gives the outcome of its own section.
 
 Scan
 ----
@@ -600,19 +618,17 @@ Ordering where requests meet
    * - AHB transfer in the first hclk cycle after ``hresetn`` rises
      - Taken and answered as usual.
    * - hclk reset while clk is held in reset
-     - The readback copy is cleared and stays clear until clk has left reset, as
-       given in section hclk reset. An hclk reset that begins before the clk
-       reset and ends within four hclk cycles after edge R + 2 can refill it
-       with the last snapshot from before the clk reset (section Both resets).
+     - The readback copy is cleared and stays clear until the first snapshot
+       loaded after the clk reset's wait has reached hclk (section Both resets).
    * - clk and hclk resets ending in either order or together
      - The registers hold their reset values and IQ_W, PHASE and STATUS read
        zero. ``s_axis_tready`` rises after the later of the two, at most 26 clk
-       cycles after ``rst_n`` is first sampled high or 10 after ``hresetn``
+       cycles after ``rst_n`` is first sampled high or 15 after ``hresetn``
        rises, as given in section Both resets.
-   * - hclk reset taking effect as a clk reset ends
-     - Where the configuration request toggle stood at one, the clk side can take
-       the last snapshot from before the hclk reset, and ``s_axis_tready`` rises
-       while ``hresetn`` is low (section Both resets).
+   * - hclk reset taking effect as a clk reset ends, before ``s_axis_tready``
+       has risen
+     - ``s_axis_tready`` stays low until the reset values loaded on edge H' + 1
+       have been delivered (section Both resets).
    * - Scan shift and functional requests
      - No functional request is served while ``scan_en`` is high. ``hresetn``
        must be held high while shifting, and both domains must be reset

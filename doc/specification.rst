@@ -321,9 +321,10 @@ estimator, the status bits and the configuration copy, and drops
 ``s_axis_tready`` until the first configuration after the reset has been
 delivered. An hclk reset returns the registers to their defaults, which the
 tracking path adopts at the next stored block start, and the stream keeps
-running. Where the two resets overlap, each domain does what its own reset does.
-The interface description, section Both resets, gives the outcome for each end
-order and the two timings at which a snapshot from before a reset is handed over.
+running. Where the two resets overlap, each domain does what its own reset does,
+and neither handshake hands over a snapshot from before a reset once the other
+side has been told of it. The interface description, section Both resets, gives
+the outcome for each end order.
 
 Registers and crossings
 -----------------------
@@ -352,8 +353,13 @@ freeze bits, KP, KI, STEP and three clear toggles. When its request toggle equal
 the synchronized acknowledge, it loads the snapshot from the registers and inverts
 the request. The clk side synchronizes the request in two stages, and when it
 differs from its acknowledge, it copies the snapshot and inverts the acknowledge.
-The snapshot's data registers have no reset. The request toggle is reset, and the
-acknowledge follows the synchronized request, in a reset as well. Writing STATUS
+The snapshot's data registers have no reset. The acknowledge follows the
+synchronized request, in a reset as well. A flag on hclk (running) follows
+``hresetn`` one edge late and is synchronized to clk in two stages. The request
+toggle returns to zero one hclk edge after the flag falls, and the clk side copies
+nothing while the synchronized flag is low, so the change of the toggle in a reset
+is acknowledged without a copy. The snapshot is loaded again from the second hclk
+edge after ``hresetn`` rises. Writing STATUS
 with a bit set inverts that bit's clear toggle. The clk side clears a sticky bit
 when its delivered clear toggle changes. A bit set on the same edge stays set.
 
@@ -363,7 +369,12 @@ direction, and hclk reads IQ_W, PHASE and STATUS from its own copy. An AHB read
 never waits on clk. After a clk reset ends, the clk side waits 24 clk cycles
 before it loads its first snapshot, so that a capture that hclk had already begun
 ends first. Only the toggles of the readback snapshot are reset, so a clk reset
-never changes a snapshot while hclk captures it.
+never changes a snapshot while hclk captures it. A registered copy of the end of
+the wait (settled_flag) is synchronized to hclk, which captures nothing while it
+is low. hclk also captures nothing on the first four hclk edges after
+``hresetn`` rises, by which time a handover that clk began before its own reset,
+and the return of its request toggle to zero in that reset, have been captured
+or acknowledged.
 
 Sizing
 ------

@@ -220,7 +220,8 @@ def scan_loads(net):
             master = placed.components[component]["master"]
             if pin == "SI" and master.startswith("SDF"):
                 found.append((component, pin))
-            elif pin == "A" and master.startswith(("BUF", "HB")):
+            # repair after placement can put buffers or inverter pairs into a link
+            elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
                 output = net_of.get((component, "Y"))
                 if output:
                     pending.append(output)

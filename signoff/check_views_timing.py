@@ -12,6 +12,7 @@ parser.add_argument("logs", nargs="*", help="read-back logs, one a mode and corn
 parser.add_argument("--report", required=True, help="report.json of the sign-off run")
 parser.add_argument("--record", required=True, help="runs/signoff.csv")
 parser.add_argument("--design", default="tarawa_pnc")
+parser.add_argument("--record-name", help="the configuration's name in the record, by default the design's")
 parser.add_argument("--def", dest="layout_def", required=True, help="final DEF that the views were made from")
 parser.add_argument("--sdc", action="append", default=[], help="a mode's own constraints, named DESIGN_MODE.sdc")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
@@ -109,7 +110,7 @@ record = {}
 try:
     with open(arguments.record) as handle:
         for row in csv.DictReader(handle):
-            if row["name"] == arguments.design:
+            if row["name"] == (arguments.record_name or arguments.design):
                 record[row["figure"]] = float(row["value"])
 except (OSError, KeyError, ValueError) as error:
     report("record", False, "%s: %s" % (arguments.record, error))
