@@ -215,7 +215,7 @@ ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # the ECO's patched copy must still be made, and its testbench pass
-ci-eco: $(ECO_DESIGN)
+ci-eco: $(ECO_DESIGN) eco-fault-check
 	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff_ci_eco
 
 ci-early: $(PLACED_DEF)
@@ -248,7 +248,7 @@ FAST_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LI
 	$(LIB_DIR)/fakeregfile_128x64.lib
 FILL_MASTERS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
-.PHONY: eco-src eco-synth eco-edits eco-layout eco
+.PHONY: eco-src eco-synth eco-edits eco-layout eco eco-fault-check
 
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -256,7 +256,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 eco-src: $(ECO_DESIGN)
 
 $(STAMPS)/eco_src.sum: FORCE
-	$(call input_hash,$(ECO_PATCH) eco/faults/fix_removed.patch eco/fault_patch.py eco/design_json.py $(shell find $(ECO_COPIED) -type f | sort))
+	$(call input_hash,$(ECO_PATCH) eco/design_json.py $(shell find $(ECO_COPIED) -type f | sort))
 
 $(ECO_DESIGN): $(STAMPS)/eco_src.sum
 	rm -rf $(ECO_SRC)
@@ -264,10 +264,13 @@ $(ECO_DESIGN): $(STAMPS)/eco_src.sum
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO)/patch.log \
 		|| { cat $(ECO)/patch.log; echo "the ECO patch no longer applies"; exit 1; }
+	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+# The fault of the ECO's sign-off takes the RTL part out of the release patch, and must follow it.
+eco-fault-check:
 	python3 eco/fault_patch.py $(ECO_PATCH) $(ECO)/fix_removed.patch
 	cmp $(ECO)/fix_removed.patch eco/faults/fix_removed.patch \
 		|| { echo "eco/faults/fix_removed.patch does not match the release patch"; exit 1; }
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
 
 # resynthesis of the patched sources, with the release's own script
 eco-synth: $(ECO_SYNTH)

@@ -4,7 +4,11 @@ tarawa-pnc design review
 The plan was reviewed before design work, and the revised plan once more (rows
 R2), by reviewers who had no part in it and who reported only faults that they
 could show with a concrete case. Rows V record what verification and the
-sign-off runs showed after RTL freeze. Each row gives that case, its severity, the fix now in the
+sign-off runs showed after RTL freeze. Rows E record the review of the release 1.1
+change to the two handshakes, which a reviewer with no part in it worked through
+clock edge by clock edge, each reset alone, both orders, both end orders, the two
+timings of row V-2, accesses in the first cycle after each reset, power-up from an
+unknown state and scan. Each row gives that case, its severity, the fix now in the
 design and the testbench run, sign-off check or flow run that covers it.
 
 .. list-table::
@@ -185,10 +189,10 @@ design and the testbench run, sign-off check or flow run that covers it.
        from before it and raised ``s_axis_tready`` with ``hresetn`` low, and one
        that ended within four hclk cycles after edge R + 2 refilled the readback
        copy with a snapshot from before the clk reset.
-     - None in the frozen RTL. The outcomes for either end order and for both
-       ending together, the bound of 10 clk cycles after ``hresetn`` rises and
-       the two timings are stated in the interface description, section Both
-       resets.
+     - None in the frozen RTL of 1.0, whose interface description stated the
+       outcomes for either end order, the bound of 10 clk cycles after
+       ``hresetn`` rises and the two timings. Release 1.1 removes the two
+       timings (row E-0).
      - ``+test=overlap_reset``: seven overlapping resets in mid-traffic, which
        are both start orders with all three end orders and one hclk reset that
        ends within four hclk cycles after edge R + 2. After each, a transfer in
@@ -206,3 +210,96 @@ design and the testbench run, sign-off check or flow run that covers it.
      - sign-off check slack, item hold/func/FF, and the record check on every
        whole run. Run release-1.0 gave +7.0 ps, as every sign-off run of this
        layout before it.
+   * - E-0
+     - medium
+     - The two timings of row V-2. An hclk reset that took effect just after a
+       clk reset ended, with the configuration request toggle at one, raised
+       ``s_axis_tready`` with ``hresetn`` low and the snapshot from before the
+       hclk reset. An hclk reset that began before edge R + 2 and ended within
+       four hclk cycles after it refilled the readback copy with a snapshot from
+       before the clk reset.
+     - Release 1.1. A flag (running) tells clk of the hclk reset one hclk edge
+       before the request toggle returns to zero, and clk copies nothing while
+       it is low. hclk captures no readback snapshot on the first four edges
+       after ``hresetn`` rises, nor while the registered end of clk's wait
+       (``settled_flag``) is low.
+     - ``+test=reset_timings``: six hclk resets just after a clk reset ends and
+       seven that end within four hclk cycles after edge R + 2, in mid-traffic,
+       against the model. It fails on the 1.0 RTL, which the sign-off fault
+       ``eco/faults/fix_removed.patch`` shows on every run of the ECO's
+       configuration.
+   * - E-1
+     - medium
+     - In the first draft of the
+       fix the readback request toggle was no longer reset, but cleared in the
+       ninth cycle of the 24-cycle wait. In a four-state netlist the first load
+       after power-up, on edge R' + 26, then found the toggle still unknown, and
+       the handshake stayed X (11 of 28 power-up timings).
+     - The toggle is reset by the clk reset, as in 1.0. The return to zero in
+       the reset is covered like a handover begun before it, by the four-edge
+       wait on hclk and by ``settled_flag``.
+     - ``make check-reset`` on the synthesized and final 1.1 netlists, and the
+       sign-off check gatesim from random and all-ones starts
+   * - E-2
+     - medium
+     - With ``rst_n`` released before an hclk reset takes effect, as at power-up
+       or after scan, the clk side delivers the registers' unreset contents and
+       ``s_axis_tready`` rises with them (also so in 1.0).
+     - The interface description requires ``hresetn`` to be sampled low before
+       ``rst_n`` is released, at power-up and after scan.
+     - the interface description, section Resets. No run makes the other order,
+       whose outcome is not specified.
+   * - E-3
+     - low
+     - ``hresetn`` is a synchronous reset, so a copy that hclk sent on the edge
+       before edge H can still raise ``s_axis_tready`` up to four clk cycles
+       after ``hresetn`` falls at the port. No design can keep it low from the
+       fall itself.
+     - The rule is stated from edge H, the first hclk edge that samples
+       ``hresetn`` low, to the delivery of the snapshot of edge H' + 1.
+     - ``+test=reset_timings`` and every run with an hclk reset check that
+       ``s_axis_tready`` does not rise from edge H to edge H' + 1
+   * - E-4
+     - low
+     - An hclk reset that ends shortly before ``rst_n`` falls can leave a read
+       after both resets returning a snapshot from before the clk reset.
+     - The resets do not overlap there, and each gives the outcome of its own
+       section. The interface description says so in section Both resets.
+     - the interface description. ``+test=reset_timings`` makes only overlapping
+       timings.
+   * - E-5
+     - low
+     - The text did not say which snapshot a read returns around a clk reset. A
+       handover that meets the change of ``settled_flag`` is acknowledged
+       without a capture, so the last snapshot before the reset or the first
+       after the wait may never reach hclk, and no bound was given.
+     - The interface description states this and bounds the return of a
+       snapshot loaded after the reset to 85 clk cycles after ``rst_n`` is
+       first sampled high.
+     - ``+test=clk_reset``, ``+test=overlap_reset`` and ``+test=reset_timings``
+       hold reads to that window against the model
+   * - E-6
+     - low
+     - The interface description said that the first configuration after a clk
+       reset is put in force directly. It is put in force at the first stored
+       block start, as the specification gives (also so in 1.0).
+     - The sentence is removed.
+     - ``+test=clk_reset``: beats before the first block start leave unchanged
+   * - E-7
+     - low
+     - Found by reasoning. ``settled`` is a compare of the wait counter, and on
+       its step from 15 to 16 the counter's bits can pass through 24, so the
+       compare could glitch into the hclk synchronizer.
+     - The compare is registered (``settled_flag``) before it crosses.
+     - the sign-off check crossings, with ``settled_flag`` listed as the
+       synchronizer's source
+   * - E-8
+     - low
+     - In the ECO layout, six new hclk registers joined the one ungated hclk
+       leaf beside them. Its latency rose, and hold from ``haddr[4]`` to
+       ``read_index[2]`` at FF fell from above +7 ps to +4.3 ps.
+     - The new registers of each leaf hang on a new leaf buffer of the same
+       kind, fed from that leaf's own driver, so the start registers keep their
+       latency.
+     - the sign-off check slack on the ECO layout, item hold/func/FF (+6.6 ps,
+       run release-1.1)

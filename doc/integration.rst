@@ -7,10 +7,58 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
+These notes describe release 1.1, whose layout is the 1.0 layout changed by a
+functional ECO. Section Changes in release 1.1 lists what an integrator holding
+1.0 must take over.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the two clock-domain handshakes so that overlapping clk and
+hclk resets hand over no snapshot from before a reset. Ports, pin shapes, pin
+order, outline, supply pins and every placed cell of 1.0 are unchanged. The ECO
+added 47 cells in free sites (9 registers, 32 gates, 3 clock leaf buffers and 3
+hold buffers), removed 7 gates that fed only the changed logic, and rerouted 94
+nets (run release-1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - seen at
+     - release 1.0
+     - release 1.1
+   * - ``s_axis_tready`` after an hclk reset that ends with or after a clk reset
+     - at most 10 clk cycles after ``hresetn`` rises
+     - at most 15 clk cycles after ``hresetn`` rises
+   * - ``s_axis_tready`` during an hclk reset that takes effect before it has
+       risen after a clk reset
+     - could rise with ``hresetn`` low, with the configuration from before the
+       hclk reset
+     - stays low until the reset values loaded on the second hclk edge after
+       ``hresetn`` rises have been delivered
+   * - reads of IQ_W, PHASE and STATUS after overlapping resets
+     - could return a snapshot from before the clk reset
+     - zero until a snapshot loaded after the clk reset arrives
+   * - reads of IQ_W, PHASE and STATUS in the first four hclk cycles after
+       ``hresetn`` rises
+     - zero or the first snapshot after the reset
+     - zero
+   * - order of the resets at power-up and after scan
+     - not stated
+     - ``hresetn`` must be sampled low before ``rst_n`` is released
+   * - scan chains
+     - eight clk chains of 342, one hclk chain of 118
+     - clk chains of 342 to 344, hclk chain of 124 (``scan_chains.txt``)
+
+The interface description, section Both resets, gives the new behaviour in full.
+The timing views and SDCs of 1.1 replace those of 1.0. The port budgets are met
+as before, and each figure of run release-1.1 is in the README.
+
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout into
+``make views`` builds the hand-off views from the final layout of release 1.1 into
 ``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
 layout. None of them is committed.
 
@@ -305,8 +353,8 @@ scan flip-flop.
 ======  ========  ==================  ===================  ======
 chains  clock     in                  out                  length
 ======  ========  ==================  ===================  ======
-8       ``clk``   ``scan_in[7:0]``    ``scan_out[7:0]``    342
-1       ``hclk``  ``scan_in[8]``      ``scan_out[8]``      118
+8       ``clk``   ``scan_in[7:0]``    ``scan_out[7:0]``    342 to 344
+1       ``hclk``  ``scan_in[8]``      ``scan_out[8]``      124
 ======  ========  ==================  ===================  ======
 
 The ASAP7 scan flip-flop has only an inverted output, so every chain inverts at
@@ -315,9 +363,10 @@ each stage. Shift runs with ``scan_en`` and ``test_mode`` high, both clocks at
 inactive, and the clock gates are open while ``scan_en`` is high. After scan both
 domains must be reset before functional use. A chip that joins a clk chain to an
 hclk chain must add its own lockup latch. The order of the flip-flops in each
-chain, from scan input to scan output, is in ``scan_chains.txt``. The scan-shift
-simulation of ``make signoff`` shifts a pattern through every chain of the final
-netlist in that order.
+chain, from scan input to scan output, is in ``scan_chains.txt``. The nine registers that release 1.1 added sit in
+the chain of their clock, each after the nearest chained register. The
+scan-shift simulation of ``make signoff`` shifts a pattern through every chain of
+the final netlist of each release in that order.
 
 Chip-level checks
 -----------------

@@ -1,6 +1,43 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of release 1.0 at commit COMMIT11, signed off by
+run release-1.1. It changes the configuration and readback handshakes so that
+overlapping clk and hclk resets no longer hand over a snapshot from before a
+reset, which removes the two timings that 1.0 listed under its known limitations.
+The integration notes, section Changes in release 1.1, give what changed at the
+ports.
+
+The released RTL, testbench and flow scripts are those of 1.0, and ``make``
+still builds the 1.0 layout from them. The change is a patch in ``eco/`` that
+``make eco`` applies to a copy of the sources under ``build/``. The copy is
+synthesized again, and ``eco/eco.tcl`` edits the routed 1.0 database by the cones
+that differ between the two synthesized netlists, legalizes the new cells in free
+sites, puts the new registers into the scan chains, routes the touched nets and
+writes the layout as the flow variant ``eco``. ``make release`` from a clean
+checkout rebuilt both layouts, and the sign-off command gave SIGNOFF PASS with its
+release bars for ``signoff/tarawa_pnc.toml`` and for
+``signoff/tarawa_pnc_eco.toml``, with nothing pending. The project's own checks
+passed on both layouts, and ``make views`` built and checked the hand-off views
+of the 1.1 layout. The run is recorded in runs/release-1.1.rst.
+
+The hand-off files are those of 1.0, made from the 1.1 layout. The known
+limitations of 1.0 stand, but for the two timings of overlapping resets and the
+hold slack, which is now as given below.
+
+- Hold slack at FF is 6.6 ps. The port budgets are set from the register nearest
+  the mean clock arrival, and the registers that 1.1 added moved that reference
+  on hclk (run release-1.1).
+- Two parts of the change matter only where a synchronizer takes one more edge,
+  which simulation without delays cannot show: the one hclk edge by which the
+  running flag leads the return of the configuration request toggle, and the
+  block of readback captures by the synchronized ``settled_flag``. Mutants that
+  remove either survive the testbench, and the design review's rows E-0 and E-1
+  give the reasoning that covers them.
+
 Release 1.0
 -----------
 

@@ -104,6 +104,22 @@ build = "make eco-src"
 fails = "bench"
 
 
+# faults of the 1.0 design review's second round, planted in the sources that the patched copy is made from
+[[fault]]
+patch = "tests/faults/readback_no_wait.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/loop_runs_before_block_start.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_asserts_asynchronously.patch"
+build = "make eco-src"
+fails = "bench"
+
 # the ECO's own targets, derived in its run record from the patch
 [[goal]]
 figure = "cells_added"

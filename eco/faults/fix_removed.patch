@@ -2,7 +2,10 @@ deliberate test bug: the release patch without its RTL part, so that the 1.1 tes
 
 --- a/eco/release-1.1.patch
 +++ b/eco/release-1.1.patch
-@@ -1,105 +0,0 @@
+@@ -232,111 +232,6 @@
+          built = build()
+          cases += built if isinstance(built, list) else [built]
+      total = 0
 ---- a/rtl/tarawa_config_crossing.v
 -+++ b/rtl/tarawa_config_crossing.v
 -@@ -12,14 +12,22 @@
@@ -108,3 +111,6 @@ deliberate test bug: the release patch without its RTL part, so that the 1.1 tes
 - 
 -   tarawa_sync u_acknowledge_sync (
 -     .clk      (clk),
+ --- a/tb/tarawa_pnc_tb.sv
+ +++ b/tb/tarawa_pnc_tb.sv
+ @@ -1,5 +1,9 @@
