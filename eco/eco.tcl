@@ -522,7 +522,7 @@ foreach name [lsort -unique $touched_nets] {
     incr rerouted
   }
 }
-puts "eco wires removed from $rerouted nets"
+puts "eco wires removed from $rerouted nets, of [llength [lsort -unique $touched_nets]] nets touched"
 
 detailed_route -output_drc $::env(ECO_OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(ECO_OUT_DIR)/antennas.rpt

@@ -11,17 +11,27 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off, release 1.0.** `make release` from a clean checkout of
-commit 1dff256 (run release-1.0) rebuilt the layout from synthesis to GDS, and the
-sign-off command gave SIGNOFF PASS with its release bars and nothing pending (30
-checks passed). The project's own checks and the slice check passed on the same
-layout, and `make views` built the hand-off views and read their constraints back
-to the signed-off slacks. signoff/pending is empty. The release note is
+**Status: signed off, release 1.1.** Release 1.1 is a functional ECO of release
+1.0 that changes the two clock-domain handshakes, so that overlapping clk and
+hclk resets hand over no snapshot from before a reset. `make release` from a
+clean checkout of commit COMMIT11 (run release-1.1) rebuilt the 1.0 layout from
+synthesis to GDS and then the 1.1 layout by the ECO on it, and the sign-off
+command gave SIGNOFF PASS with its release bars and nothing pending for both
+(`signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_eco.toml`). The project's own
+checks passed on both layouts, and `make views` built the hand-off views from
+the 1.1 layout and read their constraints back to its signed-off slacks.
+signoff/pending is empty. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst).
+
+Both releases build. `make finish` builds 1.0 from the committed RTL, testbench
+and flow scripts, which are those of 1.0. `make eco` applies the patch in `eco/`
+to a copy of the sources under `build/`, synthesizes that copy and changes the
+routed 1.0 database by the logic that differs (`eco/eco.tcl`), which gives 1.1.
+The hand-off views are made from 1.1.
 
 ## Targets and results
 
-Every figure is from run release-1.0 on commit 1dff256.
+Every figure is of the 1.1 layout, from run release-1.1 on commit COMMIT11, unless it names 1.0.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
