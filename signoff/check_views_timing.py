@@ -58,7 +58,8 @@ try:
     inputs = run["inputs"]
     report("sign-off run", isinstance(figures, dict), "%s, verdict %s" % (arguments.report, run["verdict"]))
     for path in [arguments.layout_def] + [path for mode, path in modes]:
-        recorded = [digest for name, digest in inputs.items() if os.path.basename(name) == os.path.basename(path)]
+        # the ECO's run reads the start layout too, which has the same file name
+        recorded = [digest for name, digest in inputs.items() if os.path.realpath(name) == os.path.realpath(path)]
         same = len(recorded) == 1 and recorded[0] == sha256(path)
         report("sign-off input", same, "%s %s" % (path, "is the file that sign-off read" if same
                                                    else "differs from the file that sign-off read" if recorded
