@@ -215,7 +215,7 @@ ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # the ECO's patched copy must still be made, and its testbench pass
-ci-eco: $(ECO_DESIGN) eco-fault-check
+ci-eco: eco-src eco-fault-check
 	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff_ci_eco
 
 ci-early: $(PLACED_DEF)
