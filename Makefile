@@ -391,9 +391,9 @@ own-checks-damaged:
 	done; \
 	test $$failed -eq 0
 
-# layout picture for the README, drawn from the final layout
-picture: $(RESULTS)/6_final.gds
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/tarawa_pnc.png QT_QPA_PLATFORM=offscreen \
+# layout picture for the README, drawn from the final layout of release 1.1
+picture: $(ECO_RESULTS)/6_final.gds
+	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/tarawa_pnc.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # hand-off views of the final layout, which is release 1.1's
