@@ -446,16 +446,17 @@ are zero after the reset, such a beat leaves equal to the beat that entered.
 After the reset ends the clk side waits 24 clk cycles before it loads its first
 readback snapshot, so that a capture that hclk had begun before the reset ends
 first. Until that snapshot reaches hclk, reads of IQ_W, PHASE and STATUS return
-the last snapshot that reached hclk before the reset. From the fourth hclk edge
-after edge R + 3 at the latest until the end of the wait has reached hclk, hclk
-captures no snapshot. A handover that meets the change of that flag is
-acknowledged without a capture, so the last snapshot loaded before the reset and
-the first loaded after the wait may never be read. Reads return a snapshot
-loaded after the reset at the latest 85 clk cycles after ``rst_n`` is first
-sampled high. That is the wait of 26 cycles, one round trip for a handover
-acknowledged without a capture, at most four hclk cycles for the next capture
-and one for the read, 26 + 25.3 + 21.3 + 5.3 = 78 clk cycles, stated as 85. An AHB access is answered as usual during and after a
-clk reset.
+the last snapshot that reached hclk before the reset. A registered flag marks
+the end of the wait to hclk. From the fourth hclk edge after edge R + 3 at the
+latest, until the flag's rise at the end of the wait has reached hclk, hclk
+captures no snapshot. A handover that meets a change of the flag is acknowledged
+without a capture, so the last snapshot loaded before the reset and the first
+loaded after the wait may never be read. Reads return a snapshot loaded after
+the reset at the latest 85 clk cycles after ``rst_n`` is first sampled high.
+That bound is the wait of 26 cycles, one round trip of 25.3 for a handover
+acknowledged without a capture, 21.3 for the next capture and 5.3 for the read,
+78 clk cycles in all, stated as 85. An AHB access is answered as usual during
+and after a clk reset.
 
 hclk reset
 ~~~~~~~~~~
@@ -479,8 +480,8 @@ clear, so an hclk reset can clear any status bit, depending on how many clears
 came before it. Until the first snapshot after the reset reaches hclk, reads of
 IQ_W, PHASE and STATUS return zero. hclk captures no snapshot on edges H' to
 H' + 3, so reads whose address phase is sampled on those edges return zero, and
-later reads return zero or the first snapshot after the reset. ``hresetn`` must be low for at
-least three hclk cycles while clk runs.
+later reads return zero or the first snapshot after the reset. ``hresetn`` must
+be low for at least three hclk cycles while clk runs.
 
 Both resets
 ~~~~~~~~~~~
@@ -516,20 +517,20 @@ before either reset.
 
 ``s_axis_tready`` does not rise from edge H until the configuration snapshot of
 edge H' + 1 has been delivered, so it never rises while ``hresetn`` is sampled
-low. Because ``hresetn`` is a synchronous reset, ``s_axis_tready`` can still
-rise between the fall of ``hresetn`` and edge H, within four clk cycles of the
-fall, with the configuration then in the registers. The clk side is told that hclk is in reset on edge H, before the request
-toggle returns to zero on edge H + 1, and takes no copy until the handshake
-starts again. A copy that hclk sent before edge H reaches clk within four clk
-cycles, before edge H, and is either taken then or, while clk is in reset,
-acknowledged without a copy. The snapshot of edge H' + 1 holds the reset values,
-since a write made in the first hclk cycle after ``hresetn`` rises changes its
-register on that edge and goes with the next snapshot. ``s_axis_tready``
-therefore rises at most 2·Th + 4·Tc = 13.8 ns (14.6 clk cycles, stated as 15)
-after ``hresetn`` rises, provided that ``hresetn`` was low for at least three
-hclk cycles and the clk reset has ended by then. Where ``s_axis_tready`` had
-already risen before edge H, the hclk reset is one during traffic, as in
-section hclk reset.
+low. Because ``hresetn`` is a synchronous reset, ``s_axis_tready`` can still rise
+between the fall of ``hresetn`` and edge H, within four clk cycles of the fall,
+with the configuration then in the registers. The clk side is told that hclk is in
+reset on edge H, before the request toggle returns to zero on edge H + 1, and
+takes no copy until the handshake starts again. A copy that hclk sent before edge
+H reaches clk within four clk cycles, before edge H, and is either taken then or,
+while clk is in reset, acknowledged without a copy. The snapshot of edge H' + 1
+holds the reset values, since a write made in the first hclk cycle after
+``hresetn`` rises changes its register on that edge and goes with the next
+snapshot. ``s_axis_tready`` therefore rises at most 2·Th + 4·Tc = 13.8 ns (14.6
+clk cycles, stated as 15) after ``hresetn`` rises, provided that ``hresetn`` was
+low for at least three hclk cycles and the clk reset has ended by then. Where
+``s_axis_tready`` had already risen before edge H, the hclk reset is one during
+traffic, as in section hclk reset.
 
 The registers hold their reset values, and the slave takes a transfer in the
 first hclk cycle after ``hresetn`` rises. A write made in that cycle is in force

@@ -4,7 +4,7 @@ tarawa-pnc release notes
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO of release 1.0 at commit COMMIT11, signed off by
+Release 1.1 is a functional ECO of release 1.0 at commit 18502f5, signed off by
 run release-1.1. It changes the configuration and readback handshakes so that
 overlapping clk and hclk resets no longer hand over a snapshot from before a
 reset, which removes the two timings that 1.0 listed under its known limitations.

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Run release-1.1 is ``make release`` from a clean checkout of commit COMMIT11,
+Run release-1.1 is ``make release`` from a clean checkout of commit 18502f5,
 beside the locked limits, on 8 threads. It rebuilt the 1.0 layout from synthesis
 to GDS, made the patched copy of the sources, synthesized it, ran the ECO on the
 routed 1.0 database, and ran the sign-off command with its release bars on both
@@ -50,8 +50,8 @@ gates and ports: 7 gates.
 
 Every start cell is held in place while the new cells are legalized, from the
 centre of the pins that each connects to, into the free sites that the fill had
-taken. 64 of the 29,790 fill cells lay under a new cell and were removed; every
-other one was put back under its own name and at its own place, and 66 new fill
+taken. 66 of the 29,790 fill cells lay under a new cell and were removed; every
+other one was put back under its own name and at its own place, and 62 new fill
 cells closed the remaining gaps. No start cell moved.
 
 Each new register takes its clock from a new leaf buffer of the same type as
@@ -88,9 +88,9 @@ cells_added      41-53  the 41 cells of the edit list, at most three clock leaf
                         buffers (one for each leaf that new registers join) and at
                         most one hold buffer for each of the nine new registers
 cells_removed    ≤ 7    the gates of 1.0 that fed only the 5 changed inputs
-nets_rerouted    ≤ 120  the nets of the new cells' pins (about 80 with their
-                        leaves), with a quarter more for the neighbours that the
-                        router moves
+nets_rerouted    ≤ 120  the 89 nets that the edits touch (pins of the new and
+                        removed cells, the changed inputs and the scan links),
+                        with a third more for neighbours that the router moves
 ===============  =====  ===========================================================
 
 VERDICTS

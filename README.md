@@ -14,7 +14,7 @@ hold two blocks of samples.
 **Status: signed off, release 1.1.** Release 1.1 is a functional ECO of release
 1.0 that changes the two clock-domain handshakes, so that overlapping clk and
 hclk resets hand over no snapshot from before a reset. `make release` from a
-clean checkout of commit COMMIT11 (run release-1.1) rebuilt the 1.0 layout from
+clean checkout of commit 18502f5 (run release-1.1) rebuilt the 1.0 layout from
 synthesis to GDS and then the 1.1 layout by the ECO on it, and the sign-off
 command gave SIGNOFF PASS with its release bars and nothing pending for both
 (`signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_eco.toml`). The project's own
@@ -31,14 +31,14 @@ The hand-off views are made from 1.1.
 
 ## Targets and results
 
-Every figure is of the 1.1 layout, from run release-1.1 on commit COMMIT11, unless it names 1.0.
+Every figure is of the 1.1 layout, from run release-1.1 on commit 18502f5, unless it names 1.0.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
 | clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.1 ps | sign-off slack |
-| hold at FF | hold uncertainty 8 ps | hold slack +7.0 ps | sign-off slack |
+| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +6.6 ps (1.0: +7.0 ps) | sign-off slack |
 | hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | sign-off slack, crossings |
-| scan shift mode | 100 MHz, every port 3 ns | setup +799.8 ps, hold +7.0 ps | sign-off slack |
+| scan shift mode | 100 MHz, every port 3 ns | setup +802.5 ps, hold +6.6 ps | sign-off slack |
 | stream ports | 376 ps in and out | met from the mean clock arrival | sign-off slack, clocks |
 | AHB-Lite ports | 2.5 ns in and out | met | sign-off slack |
 | throughput | 2 samples a cycle, no stall | 2.0 | sign-off bench (`+test=workload`) |
@@ -48,21 +48,23 @@ Every figure is of the 1.1 layout, from run release-1.1 on commit COMMIT11, unle
 | pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | `check_floorplan.py` |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | sign-off routing |
 | static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.38% on VDD and VSS (estimate) | sign-off ir |
-| SLVT share | at most 28% of cells | 22.2% | `make check-vt` |
+| SLVT share | at most 28% of cells | 22.1% | `make check-vt` |
 | bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
-| scan | full scan, chains of at most 500 | 8 clk chains of 342, 1 hclk chain of 118, shift simulated | `make check-scan` |
-| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 25,964 placed, 23,392 synthesized | sign-off size |
+| scan | full scan, chains of at most 500 | 8 clk chains of 342 to 344, 1 hclk chain of 124, shift simulated | `make check-scan` |
+| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 26,004 placed, 23,623 synthesized (1.0: 25,964 and 23,392) | sign-off size |
 | DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
-| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 30 of 30 and 20 of 20 | sign-off coverage, mutants |
+| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 30 of 30 and 19 of 20 | sign-off coverage, mutants |
+| ECO | ports, pins, pin order, outline and placement of 1.0 kept | 47 cells added, 7 removed, none moved or resized, 94 nets rerouted | sign-off frozen, goals |
 | hand-off SDCs | stand-alone, read back to the signed-off slacks | every mode and corner within 0.1 ps, no unconstrained endpoint | `make views` |
 
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
 
-The RTL is frozen at commit 15f65c5, with the outline fixed at a die of
+The 1.0 RTL is frozen at commit 15f65c5, with the outline fixed at a die of
 119.88 x 79.92 µm. Since then only the SRAM's simulation model has changed, to
-check the time of every write, and synthesis does not read it.
+check the time of every write, and synthesis does not read it. The RTL change of
+1.1 is only in `eco/release-1.1.patch`.
 
 ## What is closed and what is open
 
@@ -78,13 +80,14 @@ These limits of the checks stand:
 - Simulation has no delays, so the crossing tests check the handshake protocol,
   not metastability. The SRAM model's write-timing check also assumes clocks
   without delay.
-- Two timings of overlapping resets hand over a snapshot from before a reset:
-  an hclk reset that takes effect as a clk reset ends can raise `s_axis_tready`
-  with `hresetn` low and the configuration from before it, and an hclk reset that
-  ends just after a clk reset takes effect can return readback values from before
-  it. doc/interface.rst, section Both resets, gives both. The testbench avoids
-  the first timing, since it fails on `s_axis_tready` rising with `hresetn` low.
-- Hold at the fast corner has 7 ps of slack after sign-off extraction.
+- Hold at the fast corner has 6.6 ps of slack after sign-off extraction (7.0 ps
+  in 1.0). The registers that 1.1 added moved the reference of the hclk port
+  budgets.
+- Two parts of the 1.1 change matter only where a synchronizer takes one more
+  edge, which simulation cannot show, and mutants that remove them survive the
+  testbench (doc/design_review.rst, rows E-0 and E-1). In the sign-off draw of
+  1.1, one control mutant survives: the clock gate `u_tracking_1.gate[0]` held
+  open.
 - The only branch never taken is the default of the generated sine table's case,
   which no index reaches.
 
@@ -97,9 +100,10 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
-| `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
-| `make signoff` | the whole flow, then the sign-off command, the project's own checks and the slice check on the result |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the patched copy and the testbench of release 1.1, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make synth`, `make place`, `make finish` | the flow of release 1.0 up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
+| `make eco` | release 1.1: the patched copy, its synthesis, the edit list and the ECO on the routed 1.0 database, to GDS |
+| `make signoff` | the whole flow and the ECO, then the sign-off command, the project's own checks, the slice check and the floorplan check on both layouts |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
