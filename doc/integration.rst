@@ -209,7 +209,9 @@ files set no units of their own, so they must be read after the kit's libraries.
 
 The reference pins are chosen at SS, one register for clk and one for hclk, and
 serve at every corner. The sign-off command chooses the register nearest the mean
-at each corner on its own, which moves the hold slack at TT by 0.1 ps. Without
+at each corner on its own. On the 1.1 layout that register differs on hclk at TT
+and FF, and the hold slack read back there is 0.4 to 0.5 ps above the signed-off
+one (run release-1.1; 0.1 ps at TT on 1.0). Without
 the SRAM derates the FF setup slack rose by 4.9 ps, in a session run apart from
 ``make views``.
 

@@ -4,7 +4,7 @@ tarawa-pnc release notes
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO of release 1.0 at commit 18502f5, signed off by
+Release 1.1 is a functional ECO of release 1.0 at commit 14971a6, signed off by
 run release-1.1. It changes the configuration and readback handshakes so that
 overlapping clk and hclk resets no longer hand over a snapshot from before a
 reset, which removes the two timings that 1.0 listed under its known limitations.
@@ -22,7 +22,9 @@ checkout rebuilt both layouts, and the sign-off command gave SIGNOFF PASS with i
 release bars for ``signoff/tarawa_pnc.toml`` and for
 ``signoff/tarawa_pnc_eco.toml``, with nothing pending. The project's own checks
 passed on both layouts, and ``make views`` built and checked the hand-off views
-of the 1.1 layout. The run is recorded in runs/release-1.1.rst.
+of the 1.1 layout. The run is recorded in runs/release-1.1.rst. The commit that
+records it changes only documents and run records, which the build does not
+read.
 
 The hand-off files are those of 1.0, made from the 1.1 layout. The known
 limitations of 1.0 stand, but for the two timings of overlapping resets and the
@@ -31,6 +33,12 @@ hold slack, which is now as given below.
 - Hold slack at FF is 6.6 ps. The port budgets are set from the register nearest
   the mean clock arrival, and the registers that 1.1 added moved that reference
   on hclk (run release-1.1).
+- At power-up and after scan, ``hresetn`` must be sampled low before ``rst_n`` is
+  released. 1.0 did not state this, and behaves the same (design review row E-2).
+- In the sign-off draw of mutants for 1.1, one of the 20 control mutants
+  survives. It holds the clock gate of the first stage of ``u_tracking_1`` open,
+  which no port can show, since the second stage copies the first only on the
+  edge after a valid beat.
 - Two parts of the change matter only where a synchronizer takes one more edge,
   which simulation without delays cannot show: the one hclk edge by which the
   running flag leads the return of the configuration request toggle, and the

@@ -3,7 +3,9 @@ Runs
 
 ``runs.csv`` holds one row for each run that decided something, and each row
 names its record in this folder. ``signoff.csv`` holds the figures that the
-sign-off command recorded, against which later runs are compared.
+sign-off command recorded, against which later runs are compared, under the
+name of each configuration (``tarawa_pnc`` for the 1.0 layout and
+``tarawa_pnc_eco`` for the 1.1 layout).
 
 In ``runs.csv`` the slacks are in ps at SS (setup) and FF (hold). They are the
 flow's own figures with its parasitic estimates, except in the sign-off rows,

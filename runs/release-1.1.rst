@@ -1,12 +1,15 @@
 Release 1.1
 ===========
 
-Run release-1.1 is ``make release`` from a clean checkout of commit 18502f5,
+Run release-1.1 is ``make release`` from a clean checkout of commit 14971a6,
 beside the locked limits, on 8 threads. It rebuilt the 1.0 layout from synthesis
 to GDS, made the patched copy of the sources, synthesized it, ran the ECO on the
 routed 1.0 database, and ran the sign-off command with its release bars on both
 configurations, the project's own checks on both layouts and ``make views`` on
-the 1.1 layout. It took DURATION.
+the 1.1 layout. It took 16 minutes 9 seconds. Its 1.0 layout equals that of
+run release-1.0 (final DEF md5 36def667…), and its 1.1 final DEF has md5
+e6dfc463…. The views' manifest says "modified tree" because the run's own logs
+lay untracked in the checkout.
 
 The change
 ----------
@@ -27,7 +30,8 @@ input                                          change
 ``u_config_crossing.delivered``                takes a copy only with ``running_sync``
 ``u_config_crossing.u_copy_gate`` enable       the same
 ``u_config_crossing.u_snapshot_gate`` enable   loads only with ``running``
-``u_readback_crossing.u_copy_gate`` enable     captures after the wait and with
+``u_readback_crossing.u_copy_gate`` enable     captures only from the fifth hclk
+                                               edge out of reset, and with
                                                ``settled_sync``
 ``running``, ``u_running_sync`` (2)            new registers on hclk and clk
 ``settled_flag``                               new register on clk
@@ -93,16 +97,55 @@ nets_rerouted    ≤ 120  the 89 nets that the edits touch (pins of the new and
                         with a third more for neighbours that the router moves
 ===============  =====  ===========================================================
 
-VERDICTS
+The verdicts of the two configurations, and the own checks on the 1.1 layout::
+
+    SIGNOFF PASS tarawa_pnc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS tarawa_pnc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    loop PASS: round trip at most 10 stages, limit 11
+    vt PASS: SLVT 22.1% of 26004 cells, limit 28%
+    scan shift PASS: 9 chains
+    reset check PASS: no X or Z on the control outputs after reset
+    slices PASS: 240 registers in their columns and in bit order
+    floorplan PASS
+    views PASS
+    views timing PASS
+
+The frozen check found no port, pin shape, pin order or outline changed and no
+start cell moved, and its figures were 47 cells added, 7 removed, none resized
+or moved, and 94 nets rerouted. The sign-off draw of mutants caught 30 of 30 and
+19 of 20. The survivor holds the clock gate ``u_tracking_1.gate[0]`` open, so
+that the lane's first stage also loads on idle cycles. The second stage copies
+the first only on the edge after a valid beat, when the first still holds that
+beat, so no port can show it; the proof of that did not finish in the check's
+time. The 1.0 draw did not include it. Coverage is 99.9% of lines and 99.8% of
+branches, and gatesim passed 24 of 24.
 
 Figures
 -------
 
-=======================  ==============  ==============
-figure                   1.0             1.1
-=======================  ==============  ==============
-FIGURES
-=======================  ==============  ==============
+============================  ==========  ============
+figure                        1.0         1.1
+============================  ==========  ============
+setup slack, func SS (ps)     +26.1       +26.1
+hold slack, func FF (ps)      +7.0        +6.6
+setup slack, shift SS (ps)    +799.8      +802.5
+hold slack, shift FF (ps)     +7.0        +6.6
+IR drop, VDD and VSS          0.38%       0.38%
+synthesized cells             23,392      23,623
+placed cells                  25,964      26,004
+SLVT share                    22.2%       22.1%
+cell area (µm²)               3,614.8     3,620.5
+wire length (µm)              118,042     118,291
+power (mW)                    44.46       44.46
+timed endpoints               12,246      12,282
+scan chain lengths, clk       342         342 to 344
+scan chain length, hclk       118         124
+============================  ==========  ============
 
 Setup slack is unchanged, since no new path comes near the clk period. Hold at
 FF fell from +7.0 to +6.6 ps. The worst path is now the input ``haddr[3]`` to
@@ -117,12 +160,28 @@ What failed or went unchecked
 
 - The first whole sign-off run of the ECO's configuration failed faults, because
   the build of the fault's copy checked that the fault matched the release patch,
-  which it never does in that copy. The check moved to ``make eco-fault-check``
-  in CI. The same run had no row for the record yet.
+  which it never does in that copy. That check moved to ``make eco-fault-check``,
+  which CI runs. The same run had no row for the record yet, and the next whole
+  run wrote it (``--record``).
+- The read-back of the hand-off SDCs first failed on 1.1, because it looked up
+  the sign-off input by file name, and the ECO's run also reads the 1.0 layout of
+  the same name. It now matches the path.
+- CI first failed on ``ci-eco``, whose rule named the patched copy by a variable
+  that the Makefile defines further down. It now names the phony target.
+- ``make release`` ran whole once before, on commit 18502f5, and passed with the
+  same layouts (1.0 DEF md5 36def667…, 1.1 DEF md5 e6dfc463…). The two commits
+  that followed changed the CI rule above, the source of the layout picture and
+  documents.
+- The project's new checks were each seen to fail on a damaged input: the patch
+  with one context line changed (``the ECO patch no longer applies``), the fault
+  patch with a line appended, the edit list with one gate's size changed, and a
+  final DEF with one scan link cut (``check_floorplan.py``, which now follows
+  inverter pairs in the links of the final layouts).
 - The DRC deck ran on 36 of the die's 96 windows. LVS traced metal without
   devices.
-- The hold repair of the ECO judged placement estimates. The sign-off figure
-  above is from the extracted layout.
+- The hold repair of the ECO judged placement estimates. The sign-off figures
+  above are from the extracted layout.
 - Mutants of the one-edge lead of ``running`` and of the capture block by
-  ``settled_sync`` survive the testbench, because they matter only where a
-  synchronizer takes one more edge.
+  ``settled_sync`` survive the testbench (tried by hand on copies of the RTL),
+  because they matter only where a synchronizer takes one more edge. The
+  design review's rows E-0 and E-1 give the reasoning for both.

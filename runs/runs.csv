@@ -15,3 +15,5 @@ signoff-clean-2,d9b57cc,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 signoff-clean-3,ea545ee,sign-off,26.1,0.0,7.0,,0,25964,3615,signoff-pass.rst
 release-1.0,1dff256,sign-off,26.1,0.0,7.0,,0,25964,3615,release-1.0.rst
 release-1.0-commit,b621ad0,sign-off,26.1,0.0,7.0,,0,25964,3615,release-1.0.rst
+release-1.1-first,18502f5,sign-off,26.1,0.0,6.6,,0,26004,3621,release-1.1.rst
+release-1.1,14971a6,sign-off,26.1,0.0,6.6,,0,26004,3621,release-1.1.rst

@@ -14,7 +14,7 @@ hold two blocks of samples.
 **Status: signed off, release 1.1.** Release 1.1 is a functional ECO of release
 1.0 that changes the two clock-domain handshakes, so that overlapping clk and
 hclk resets hand over no snapshot from before a reset. `make release` from a
-clean checkout of commit 18502f5 (run release-1.1) rebuilt the 1.0 layout from
+clean checkout of commit 14971a6 (run release-1.1) rebuilt the 1.0 layout from
 synthesis to GDS and then the 1.1 layout by the ECO on it, and the sign-off
 command gave SIGNOFF PASS with its release bars and nothing pending for both
 (`signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_eco.toml`). The project's own
@@ -31,7 +31,7 @@ The hand-off views are made from 1.1.
 
 ## Targets and results
 
-Every figure is of the 1.1 layout, from run release-1.1 on commit 18502f5, unless it names 1.0.
+Every figure is of the 1.1 layout, from run release-1.1 on commit 14971a6, unless it names 1.0.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
@@ -55,7 +55,7 @@ Every figure is of the 1.1 layout, from run release-1.1 on commit 18502f5, unles
 | DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 30 of 30 and 19 of 20 | sign-off coverage, mutants |
 | ECO | ports, pins, pin order, outline and placement of 1.0 kept | 47 cells added, 7 removed, none moved or resized, 94 nets rerouted | sign-off frozen, goals |
-| hand-off SDCs | stand-alone, read back to the signed-off slacks | every mode and corner within 0.1 ps, no unconstrained endpoint | `make views` |
+| hand-off SDCs | stand-alone, read back to the signed-off slacks | setup equal in every mode and corner, hold up to 0.5 ps above at TT and FF (reference register chosen at SS), no unconstrained endpoint | `make views` |
 
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
