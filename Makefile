@@ -1,4 +1,5 @@
 DESIGN := tarawa_pnc
+RELEASE := 1.2
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 SIGNOFF_HOME := /opt/signoff
@@ -47,7 +48,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 .PHONY: all synth floorplan place cts grt route finish signoff equivalence clean picture FORCE
-.PHONY: ci ci-bench ci-eco ci-early ci-floorplan
+.PHONY: ci ci-bench ci-early ci-floorplan
 
 all: place
 
@@ -168,16 +169,16 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 # sign-off runs outside CI: the command on the final layout, then the project's own checks on
 # the final netlist and layout, each counted on the last line
 FINAL_DEF := $(RESULTS)/6_final.def
-SIGNOFF_STEPS := signoff-run own-checks-final check-slices signoff-run-eco own-checks-eco check-slices-eco check-floorplan-eco
+SIGNOFF_STEPS := signoff-run own-checks-final check-slices check-floorplan-final
 
-.PHONY: signoff signoff-run own-checks-final check-slices release signoff-run-eco own-checks-eco check-slices-eco check-floorplan-eco
+.PHONY: signoff signoff-run own-checks-final check-slices check-floorplan-final release
 
 # a release is signed off against the release bars, with nothing pending, and then handed off
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory views
 
-signoff: finish eco
+signoff: finish
 	$(call count_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
@@ -190,33 +191,17 @@ own-checks-final:
 check-slices:
 	python3 signoff/check_slices.py $(FINAL_DEF)
 
-# the same on the ECO layout of release 1.1
-signoff-run-eco:
-	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff_eco
-
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_FINAL_NETLIST) CHECK_DEF=$(ECO_FINAL_DEF) \
-		CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb SCAN_CHAINS=$(ECO_SCAN_CHAINS) \
-		SYNTHESIZED_NETLIST=$(ECO_SYNTH) FINAL_NETLIST=$(ECO_FINAL_NETLIST) OWN=$(BUILD)/own_checks_eco
-
-check-slices-eco:
-	python3 signoff/check_slices.py $(ECO_FINAL_DEF)
-
-check-floorplan-eco:
-	python3 signoff/check_floorplan.py $(ECO_FINAL_DEF) --floorplan $(FLOORPLAN_VIEW)
+check-floorplan-final:
+	python3 signoff/check_floorplan.py $(FINAL_DEF) --floorplan $(FLOORPLAN_VIEW)
 
 # continuous integration runs every step and counts them on its last line
-CI_STEPS := ci-bench ci-eco place equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench place equivalence ci-early ci-floorplan
 
 ci:
 	$(call count_steps,$(CI_STEPS))
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-
-# the ECO's patched copy must still be made, and its testbench pass
-ci-eco: eco-src eco-fault-check
-	signoff run signoff/$(DESIGN)_eco.toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff_ci_eco
 
 ci-early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACED_DEF) --out build/signoff_early
@@ -229,64 +214,36 @@ clean:
 
 FORCE:
 
-# release 1.1, a functional ECO on the routed 1.0 database
-# The patch changes a copy of the sources under build. The released sources, testbench and flow
-# scripts stay as they are, so that the stages above still build the 1.0 layout.
+# ECO stage: a functional change made on the routed database of this checkout, as release 1.1 was
+# made on that of release 1.0. ECO_DESIGN names the design.json of the changed sources, with their
+# paths from the project's root. The changed RTL is synthesized, eco/netlist_cones.py lists the
+# registers whose input logic differs and writes the edits, and eco/eco.tcl makes them on the
+# routed database and writes the flow variant eco.
 ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/release-1.1.patch
-ECO_COPIED := rtl tb tests model design.json
-ECO_DESIGN := $(ECO)/design.json
+ECO_DESIGN ?=
 ECO_SYNTH := $(ECO)/synth/$(DESIGN).v
-ECO_EDITS := eco/edits.tcl
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
-ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
-ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
-ECO_SCAN_CHAINS := $(ECO_RESULTS)/scan_chains.txt
 FAST_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
 	$(LIB_DIR)/fakeregfile_128x64.lib
 FILL_MASTERS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
-.PHONY: eco-src eco-synth eco-edits eco-layout eco eco-fault-check
+.PHONY: eco eco-synth eco-edits eco-layout
 
 eco: $(ECO_RESULTS)/6_final.gds
 
-# patched copy of the sources
-eco-src: $(ECO_DESIGN)
-
-$(STAMPS)/eco_src.sum: FORCE
-	$(call input_hash,$(ECO_PATCH) eco/design_json.py $(shell find $(ECO_COPIED) -type f | sort))
-
-$(ECO_DESIGN): $(STAMPS)/eco_src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO)/patch.log \
-		|| { cat $(ECO)/patch.log; echo "the ECO patch no longer applies"; exit 1; }
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
-
-# The fault of the ECO's sign-off takes the RTL part out of the release patch, and must follow it.
-eco-fault-check:
-	python3 eco/fault_patch.py $(ECO_PATCH) $(ECO)/fix_removed.patch
-	cmp $(ECO)/fix_removed.patch eco/faults/fix_removed.patch \
-		|| { echo "eco/faults/fix_removed.patch does not match the release patch"; exit 1; }
-
-# resynthesis of the patched sources, with the release's own script
 eco-synth: $(ECO_SYNTH)
 
-$(ECO_SYNTH): RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+$(ECO_SYNTH): RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 $(ECO_SYNTH): $(ECO_DESIGN) tools/synth.tcl tools/tools.mk
+	@test -n "$(ECO_DESIGN)" || { echo "the ECO stage needs ECO_DESIGN, the design.json of the changed sources"; exit 1; }
 	$(call synthesize,$(ECO)/synth)
 
-# The edit list is committed, and must equal the one made from the two synthesized netlists, so that
-# a change of either shows here before it reaches the layout.
 eco-edits: $(ECO)/edits.tcl
 
-$(ECO)/edits.tcl: $(SYNTHESIZED_NETLIST) $(ECO_SYNTH) eco/netlist_cones.py $(ECO_EDITS)
+$(ECO)/edits.tcl: $(SYNTHESIZED_NETLIST) $(ECO_SYNTH) eco/netlist_cones.py
 	python3 eco/netlist_cones.py $(SYNTHESIZED_NETLIST) $(ECO_SYNTH) $@.new $(SLOW_LIBS) > $(ECO)/changed.txt
 	cat $(ECO)/changed.txt
-	cmp $@.new $(ECO_EDITS) || { echo "eco/edits.tcl differs from the edit list of the synthesized netlists"; exit 1; }
 	mv $@.new $@
 
 # the edits on the routed database, then the flow's final report and GDS as the variant eco
@@ -301,7 +258,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.sum
 	ECO_START_DB=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc ECO_START_CHAINS=$(SCAN_CHAINS) \
 	ECO_SLOW_LIBS='$(SLOW_LIBS)' ECO_FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
-	ECO_EDITS=$(ECO)/edits.tcl ECO_CHAINS=$(ECO_SCAN_CHAINS) ECO_OUT_DIR=$(ECO_LOGS) ECO_DB=$@.new \
+	ECO_EDITS=$(ECO)/edits.tcl ECO_CHAINS=$(ECO_RESULTS)/scan_chains.txt ECO_OUT_DIR=$(ECO_LOGS) ECO_DB=$@.new \
 	ECO_HOLD_TARGET=10 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L ECO_FILL_CELLS='$(FILL_MASTERS)' \
 		$(ROUTER_SCRIPT) eco/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
@@ -391,15 +348,15 @@ own-checks-damaged:
 	done; \
 	test $$failed -eq 0
 
-# layout picture for the README, drawn from the final layout of release 1.1
-picture: $(ECO_RESULTS)/6_final.gds
-	PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/tarawa_pnc.png QT_QPA_PLATFORM=offscreen \
+# layout picture for the README, drawn from the final layout
+picture: $(RESULTS)/6_final.gds
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/tarawa_pnc.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-# hand-off views of the final layout, which is release 1.1's
-VIEW_RESULTS := $(ECO_RESULTS)
+# hand-off views of the final layout
+VIEW_RESULTS := $(RESULTS)
 VIEW_DEF := $(VIEW_RESULTS)/6_final.def
-VIEW_CHAINS := $(ECO_SCAN_CHAINS)
+VIEW_CHAINS := $(SCAN_CHAINS)
 VIEWS := $(BUILD)/views
 VIEWS_LOGS := $(BUILD)/views_logs
 VIEW_CORNERS := SS TT FF
@@ -416,7 +373,7 @@ view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB
 VIEWS_RUN ?= $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown commit), $(if $(shell git status --porcelain 2>/dev/null),modified,clean) tree
 
 # the sign-off run whose figures the read-back must repeat
-SIGNOFF_REPORT ?= build/signoff_eco/report.json
+SIGNOFF_REPORT ?= build/signoff_full/report.json
 SIGNOFF_RECORD := runs/signoff.csv
 
 # the timer that reads the views back, as the chip's flow would
@@ -495,10 +452,10 @@ $(VIEWS)/MANIFEST.txt: FORCE
 		case " $(VIEW_NAMES) " in *" $$file "*) ;; \
 		*) echo "removed $$file, which is no view of this set"; rm -f $(VIEWS)/$$file ;; esac; \
 	done
-	@printf '%s\n\n' 'run: $(VIEWS_RUN), release 1.1 (ECO layout, flow variant eco)' > $@.new
+	@printf '%s\n\n' 'run: $(VIEWS_RUN), release $(RELEASE)' > $@.new
 	@$(call manifest_line,file,built by,from)
-	@$(call manifest_line,$(DESIGN).gds,make eco (copy),eco/6_final.gds)
-	@$(call manifest_line,$(DESIGN).v,make eco (copy),eco/6_final.v)
+	@$(call manifest_line,$(DESIGN).gds,make finish (copy),base/6_final.gds)
+	@$(call manifest_line,$(DESIGN).v,make finish (copy),base/6_final.v)
 	@$(call manifest_line,$(DESIGN).lef,flow/views_abstract.tcl,6_final.odb)
 	@$(call manifest_line,$(DESIGN).spef,flow/views_spef.tcl,6_final.def and rcx_patterns.rules)
 	@$(foreach corner,$(VIEW_CORNERS),$(call manifest_line,$(DESIGN)_$(corner).lib,flow/views_timing.tcl at $(corner),6_final.odb$(comma) $(DESIGN).spef and $(FUNC_SDC)))
@@ -543,7 +500,7 @@ $(VIEWS_LOGS)/readback_%.log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(
 		|| { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
-timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) --record-name $(DESIGN)_eco \
+timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) --record-name $(DESIGN) \
 	--def $(VIEW_DEF) $(foreach mode,$(VIEW_MODES),--sdc flow/constraints/$(DESIGN)_$(mode).sdc)
 
 $(VIEWS_LOGS)/timing_checked: $(READBACKS) signoff/check_views_timing.py $(SIGNOFF_RECORD) $(wildcard $(SIGNOFF_REPORT))

@@ -57,8 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bpsk_cadence",
-      "+test=qpsk_step_a",
-      "+test=qpsk_step_b",
+      "+test=qpsk_step",
       "+test=qam16_step",
       "+test=late",
       "+test=drop_freeze",
@@ -66,7 +65,8 @@
       "+test=saturate",
       "+test=clk_reset",
       "+test=hclk_reset",
-      "+test=overlap_reset"
+      "+test=overlap_reset",
+      "+test=reset_timings"
     ]
   },
   "spec": "doc/specification.rst",

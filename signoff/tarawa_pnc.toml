@@ -92,3 +92,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/reset_asserts_asynchronously.patch"
 fails = "bench"
+
+# the defect that release 1.1 fixed: the reset handshakes as release 1.0 had them
+[[fault]]
+patch = "tests/faults/handshake_fix_removed.patch"
+fails = "bench"

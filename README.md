@@ -11,27 +11,27 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off, release 1.1.** Release 1.1 is a functional ECO of release
-1.0 that changes the two clock-domain handshakes, so that overlapping clk and
-hclk resets hand over no snapshot from before a reset. `make release` from a
-clean checkout of commit 14971a6 (run release-1.1) rebuilt the 1.0 layout from
-synthesis to GDS and then the 1.1 layout by the ECO on it, and the sign-off
-command gave SIGNOFF PASS with its release bars and nothing pending for both
-(`signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_eco.toml`). The project's own
-checks passed on both layouts, and `make views` built the hand-off views from
-the 1.1 layout and read their constraints back to its signed-off slacks.
-signoff/pending is empty. The release notes are
+**Status: release 1.1 is signed off; main is working towards release 1.2.**
+Release 1.1 is a functional ECO of release 1.0 that changed the two clock-domain
+handshakes, so that overlapping clk and hclk resets hand over no snapshot from
+before a reset. `make release` from a clean checkout of commit 14971a6 (run
+release-1.1) gave SIGNOFF PASS with the sign-off command's release bars and
+nothing pending for both layouts. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst).
 
-Both releases build. `make finish` builds 1.0 from the committed RTL, testbench
-and flow scripts, which are those of 1.0. `make eco` applies the patch in `eco/`
-to a copy of the sources under `build/`, synthesizes that copy and changes the
-routed 1.0 database by the logic that differs (`eco/eco.tcl`), which gives 1.1.
-The hand-off views are made from 1.1.
+Releases 1.0 and 1.1 build from commit 2a96212: `make release` there builds the
+1.0 layout from synthesis and the 1.1 layout by the ECO on it, signs both off and
+makes the 1.1 views. On main, the RTL, testbench, model and cases are those of
+1.1, and `make finish` builds them from synthesis on the floorplan, pins and
+slices of 1.0. Release 1.2 recovers power on the same ports.
+
+The ECO stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and
+`eco/eco.tcl`) was last run for release 1.1, at commit 2a96212; it is kept for
+the next change on a routed database, and has not been run on main since.
 
 ## Targets and results
 
-Every figure is of the 1.1 layout, from run release-1.1 on commit 14971a6, unless it names 1.0.
+Every figure is of the 1.1 layout, from run release-1.1 on commit 14971a6, unless it names 1.0. Release 1.2 will replace them.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
@@ -61,10 +61,9 @@ Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
 
-The 1.0 RTL is frozen at commit 15f65c5, with the outline fixed at a die of
-119.88 x 79.92 µm. Since then only the SRAM's simulation model has changed, to
-check the time of every write, and synthesis does not read it. The RTL change of
-1.1 is only in `eco/release-1.1.patch`.
+The outline is fixed at a die of 119.88 x 79.92 µm since the 1.0 RTL freeze
+(commit 15f65c5). The 1.1 RTL change was made as a patch at commit 2a96212 and
+is applied to rtl/ on main.
 
 ## What is closed and what is open
 
@@ -100,10 +99,10 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the patched copy and the testbench of release 1.1, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
-| `make synth`, `make place`, `make finish` | the flow of release 1.0 up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
-| `make eco` | release 1.1: the patched copy, its synthesis, the edit list and the ECO on the routed 1.0 database, to GDS |
-| `make signoff` | the whole flow and the ECO, then the sign-off command, the project's own checks, the slice check and the floorplan check on both layouts |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
+| `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco` (last run for release 1.1) |
+| `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check and the floorplan check on the final layout |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure |
