@@ -560,8 +560,12 @@ In scan shift ``test_mode`` and ``scan_en`` are high, both clocks run at 10 ns,
 and ``hresetn`` must be held high. Eight chains run on clk from ``scan_in[7:0]``
 to ``scan_out[7:0]`` and one runs on hclk from ``scan_in[8]`` to ``scan_out[8]``,
 each of at most 500 flip-flops. The two flip-flops that sample ``rst_n`` are in no
-chain. Clock gates are open while ``scan_en`` is high. After scan the block must be
-reset in both domains before functional use.
+chain. Clock gates are open while ``scan_en`` is high, those of the SRAM clocks
+included, so the SRAMs are written on shift edges and their contents after scan
+are not defined; the ring buffer marks its words not valid for D cycles after
+the clk reset, as after any clk reset. After scan the block must be reset in both
+domains before functional use. In capture, with ``scan_en`` low, each SRAM clock
+runs only on edges that read or write that bank.
 
 Ordering where requests meet
 ----------------------------

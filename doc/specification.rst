@@ -196,6 +196,17 @@ set.
 After a clk reset the buffer holds old or unknown words, so the read side takes
 every word as not valid until D cycles have passed since the reset ended.
 
+Each SRAM's read clock and write clock pass through a clock gate of their own (the
+clock-gate wrapper, an ICG cell), enabled by that bank's read select and write
+select, the same signals that drive ``ren_in`` and ``wen_in``. The selects are
+decoded from the write address register and from the write address less D, so on
+every clk edge, reset included, exactly one bank is read and another written:
+two of the eight SRAM clock pins rise and six rest. Since no SRAM access happens
+with its enable low, the gated SRAMs hold and return the same words as with
+free-running clocks. The gates do not open in reset: the SRAMs have no reset, and
+the selects are defined there (bank 0 is written and bank 1 read while the write
+address is held at 0). ``scan_en`` opens all eight gates while shifting.
+
 Phase interpolation
 -------------------
 
@@ -440,25 +451,54 @@ the straps to the rails and to the SRAMs' M4 supply pins. Signals are routed on
 M2 to M7. The static drop must stay within 3% on each rail with each SRAM taken
 at 2.5 mW.
 
+The block's power is the sign-off command's figure ``power_mw`` on the workload
+run, with the SRAMs' Liberty energies and 2.5 mW for each SRAM on top. In release
+1.1 it was 44.46 mW, of which 23.39 mW was the SRAMs' Liberty power, nearly all
+of it clock-pin energy (1.345 pJ for each edge of ``rclk`` and of ``wclk``, 2.86 mW
+a pin at 1.0625 GHz), and 10 mW the allowance. Gating each SRAM clock pin by its
+bank select stops six of the eight pins on every edge, about 17.2 mW. The
+block's power must be at most 29.0 mW on the sign-off workload, a goal of the
+project's sign-off configuration; the run record of release 1.1's power gives its
+derivation.
+
 Clocking and test
 -----------------
 
-clk drives about 2,700 flip-flops, 50 clock gates and the eight SRAM clock pins,
-and hclk about 120 flip-flops. The two clocks are asynchronous, and every path
+clk drives about 2,700 flip-flops and 58 clock gates, and hclk about 120
+flip-flops. Eight of the clock gates, two in each SRAM wrapper, drive the eight
+SRAM clock pins and nothing else. The two clocks are asynchronous, and every path
 between them is a handshake toggle into a two-stage synchronizer or data held
 stable by that handshake. Each crossing path is bounded to one clk period and has
 no hold check.
 
-The flow's tree builder takes the flip-flops, the clock gates and the eight SRAM
-clock pins as sinks of one clk tree, with a non-default rule on its root nets.
-On the final layout of run signoff-pass the project's clock-tree check
-(``make check-clocks``, SS, no derate) gives the registers' clock between 168 and
-189 ps and the SRAM clock pins between 176 and 180 ps, inside that range, so the
-SRAMs need no tree of their own. The skew over all registers is 21 ps and at the
-stream port registers 17 ps, and the sign-off command, with its derates, gives a
-mean arrival of 177 ps and a skew of 10 ps at the port registers. The sign-off
-constraints are read again after the tree, so that the port budgets count from
-the built tree's mean arrival.
+The flow's tree builder takes the flip-flops and the clock gates as sinks of one
+clk tree, with a non-default rule on its root nets. An SRAM clock pin is the only
+load of its gate, so it is reached one gate delay after the gate's clock pin. The
+SRAM pins are held to the registers' arrivals: at SS, on the final layout, each
+SRAM clock pin must arrive within the range of the registers' clock arrivals,
+which the project's clock-tree check (``make check-clocks``) tests together with
+the rule that every SRAM clock pin is driven by a clock gate. In release 1.1,
+whose tree took the SRAM pins as sinks themselves, the check gave the registers'
+clock between 168 and 189 ps and the SRAM pins between 176 and 180 ps (run
+signoff-pass). The sign-off constraints are read again after the tree, so that
+the port budgets count from the built tree's mean arrival.
+
+The SRAM gates' enables are launched by the write address register at the
+registers' clock arrival, and the gate samples them at its own clock pin, which
+is reached a gate delay earlier than the registers, so that its SRAM pin is
+balanced with them. The enable therefore has one period less the gate's delay, the
+gate's setup and the uncertainty, about 850 ps at SS, for the address register's
+clock-to-output, the subtraction of D from the address and the bank decode. The
+gate's latch is transparent while clk is low, and its hold is checked against the
+rising edge, where the enable only changes after the register's clock-to-output.
+The sign-off command times these checks in every mode.
+
+In scan shift (``scan_en`` at 1) all eight gates are open and the SRAMs are
+clocked on every shift edge, with their selects taken from whatever the chains
+hold, as they were with free-running clocks; their contents after scan are not
+defined, which the reset order after scan already covers. In capture
+(``scan_en`` at 0) the gates follow the selects decoded from the scanned-in write
+address. The SRAMs are not on a chain.
 
 Every flip-flop but the reset synchronizer's two is replaced by its scan twin
 after the floorplan and stitched by location after the first global placement,
