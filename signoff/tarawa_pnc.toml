@@ -53,6 +53,11 @@ scheme = "qualified"
 from = ["u_registers.u_config_crossing.snapshot"]
 reason = "the snapshot holds still from its load until the acknowledge returns, and clk copies it only on a synchronized request edge"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_crossing.running"]
+reason = "hclk reset flag of the configuration handshake, taken by u_config_crossing.u_running_sync"
+
 # readback, clk to hclk
 [[crossing]]
 scheme = "synchroniser"
@@ -68,6 +73,11 @@ reason = "acknowledge toggle of the readback handshake, taken by u_readback_cros
 scheme = "qualified"
 from = ["u_registers.u_readback_crossing.snapshot"]
 reason = "the snapshot holds still from its load until the acknowledge returns, and hclk captures it only on a synchronized request edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_readback_crossing.settled_flag"]
+reason = "registered end of the clk side's wait after a clk reset, taken by u_readback_crossing.u_settled_sync"
 
 # structure
 [[allow]]
