@@ -17,3 +17,4 @@ release-1.0,1dff256,sign-off,26.1,0.0,7.0,,0,25964,3615,release-1.0.rst
 release-1.0-commit,b621ad0,sign-off,26.1,0.0,7.0,,0,25964,3615,release-1.0.rst
 release-1.1-first,18502f5,sign-off,26.1,0.0,6.6,,0,26004,3621,release-1.1.rst
 release-1.1,14971a6,sign-off,26.1,0.0,6.6,,0,26004,3621,release-1.1.rst
+power-1.1-rebuilt,41b0398,sign-off,26.8,0.0,5.1,,0,26254,3633,power-1.1.rst

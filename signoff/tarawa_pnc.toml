@@ -107,3 +107,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/handshake_fix_removed.patch"
 fails = "bench"
+
+# the block's power on the sign-off workload, derived in the run record "Power of release 1.1"
+[[goal]]
+figure = "power_mw"
+max = 29.0
