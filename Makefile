@@ -336,12 +336,16 @@ own-checks-damaged:
 		$(SCAN_CHAINS) > $(DAMAGED)/scan_chains.txt
 	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
 	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
+	DAMAGE_DB=$(abspath $(CLOCK_TREE_DB)) DAMAGE_OUT=$(abspath $(DAMAGED))/sram_ungated.odb \
+		$(ROUTER_SCRIPT) signoff/damage_sram_clock.tcl > $(DAMAGED)/sram_ungated.log 2>&1
+	grep -q "^damage DONE" $(DAMAGED)/sram_ungated.log
 	@failed=0; \
 	for check in "check-loop CHECK_NETLIST=$(DAMAGED)/truncated.v" \
 		"check-vt CHECK_DEF=$(DAMAGED)/all_slvt.def" \
 		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
-		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run"; do \
+		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run" \
+		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/sram_ungated.odb CLOCK_TREE_PARASITICS=placement OWN=$(DAMAGED)/run"; do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then failed=$$((failed + 1)); echo "== passed on a damaged input"; \
 		else echo "== failed as it must"; fi; \

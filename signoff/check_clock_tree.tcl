@@ -1,4 +1,4 @@
-# the sign-off command holds the port registers' skew to its own limit, so these are figures only
+# the sign-off command holds the port registers' skew to its own limit, so those rows are figures only
 set database $::env(CLOCK_TREE_DB)
 set corner $::env(CLOCK_TREE_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -74,6 +74,7 @@ proc latency_row { corner clock group pins } {
   }
   puts [format "%-4s %-5s %-22s %7d %9.1f %9.1f %7.1f" $corner $clock $group [llength $pins] $low $high \
     [expr { $high - $low }]]
+  return [list $low $high]
 }
 
 # port register groups
@@ -83,7 +84,7 @@ set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
 
 puts "clock tree of $database at $corner, parasitics $parasitics, no derate (ps)"
-puts "figures only: skew at the port registers is checked by the sign-off command"
+puts "figures only: skew at the port registers is checked by the sign-off command; the SRAM pin rule is checked here"
 puts [format "%-4s %-5s %-22s %7s %9s %9s %7s" corner clock group flops "min ins" "max ins" skew]
 foreach clock {clk hclk} {
   set clock_pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock"]
@@ -99,9 +100,93 @@ foreach clock {clk hclk} {
       [clock_pins_of [get_fanin -to $ahb_outputs -startpoints_only] $clock_pins]
   }
   if { $clock eq "clk" } {
-    latency_row $corner $clock "SRAM clock pins" \
-      [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "is_clock"]
+    set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] \
+      -filter "is_clock"]
+    latency_row $corner $clock "SRAM clock pins" $sram_pins
+    set flop_pins {}
+    foreach pin $clock_pins {
+      if { [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+        lappend flop_pins $pin
+      }
+    }
+    set flop_range [latency_row $corner $clock "flip-flops" $flop_pins]
   }
   latency_row $corner $clock "all registers" $clock_pins
+}
+
+# gated SRAM clock pins
+# Each SRAM clock pin must be reached from a clock gate through buffers only, be that gate's only
+# load, and arrive within the range of the clk flip-flops' arrivals at the same corner, so that the
+# SRAMs are balanced with the registers that launch their inputs and capture their outputs.
+proc driver_of { pin } {
+  set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { [llength $drivers] != 1 } {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+
+proc is_buffer { cell } {
+  return [regexp {^(BUF|HB)} [get_property $cell ref_name]]
+}
+
+proc source_gate { pin } {
+  set driver [driver_of $pin]
+  while { $driver ne "" && [is_buffer [get_cells -of_objects $driver]] } {
+    set driver [driver_of [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+  if { $driver eq "" || ![regexp {^ICG} [get_property [get_cells -of_objects $driver] ref_name]] } {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc gate_loads { gate } {
+  set loads {}
+  set outputs [get_pins -of_objects $gate -filter "direction == output"]
+  while { [llength $outputs] > 0 } {
+    set outputs [lassign $outputs output]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if { [is_buffer $cell] } {
+        lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+if { [llength $sram_pins] != 8 } {
+  puts "clock tree FAIL: [llength $sram_pins] SRAM clock pins, not 8"
+  exit 1
+}
+lassign $flop_range flop_low flop_high
+set misses 0
+foreach pin $sram_pins {
+  set gate [source_gate $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  set verdict PASS
+  if { $gate eq "" } {
+    set verdict "FAIL (no clock gate ahead of it)"
+  } elseif { [llength [gate_loads $gate]] != 1 } {
+    set verdict "FAIL ([llength [gate_loads $gate]] loads behind its gate)"
+  } elseif { ![string is double -strict $arrival] } {
+    set verdict "FAIL (no clock arrival)"
+  } elseif { $arrival < $flop_low || $arrival > $flop_high } {
+    set verdict "FAIL (outside the flip-flops' arrivals)"
+  }
+  if { $verdict ne "PASS" } {
+    incr misses
+  }
+  set gate_name [expr { $gate eq "" ? "none" : [get_full_name $gate] }]
+  set arrival_text [expr { [string is double -strict $arrival] ? [format %.1f $arrival] : "none" }]
+  puts [format "SRAM pin %-36s gate %-36s %s ps, flip-flops %.1f to %.1f ps: %s" [get_full_name $pin] \
+    $gate_name $arrival_text $flop_low $flop_high $verdict]
+}
+if { $misses > 0 } {
+  puts "clock tree FAIL: $misses of 8 SRAM clock pins break the gated-pin rule at $corner"
+  exit 1
 }
 puts "clock tree DONE"
