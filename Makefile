@@ -323,6 +323,7 @@ check-clocks:
 	grep -h "^clock tree of\|^figures" $(OWN)/clocks/SS.log
 	grep -h "^corner" $(OWN)/clocks/SS.log
 	grep -h "^SS \|^FF " $(OWN)/clocks/SS.log $(OWN)/clocks/FF.log
+	grep -h "^SRAM pin" $(OWN)/clocks/SS.log $(OWN)/clocks/FF.log
 
 # each check must fail on a damaged copy of its input, made under build and never kept
 DAMAGED := $(OWN)/damaged

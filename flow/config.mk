@@ -61,8 +61,11 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
 # repair
 # 20 ps of margin took 3,229 hold buffers, 2,213 of them on the scan links; 5 ps took
-# 1,085 and left 7 ps of hold at global route (run hold-margin-5)
-export HOLD_SLACK_MARGIN = 5
+# 1,085 and left 7 ps of hold at global route (run hold-margin-5). Rebuilt from synthesis,
+# 5 ps left 5.1 ps after sign-off extraction (run power-1.1-rebuilt) and 4.9 ps with the
+# SRAM clocks gated (run sram-gated-draft), below the 5 ps that the specification asks;
+# 7 ps left 7.6 ps with no more hold buffers (run settings-gated-draft)
+export HOLD_SLACK_MARGIN = 7
 export SETUP_SLACK_MARGIN = 0
 
 # final report
