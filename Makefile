@@ -48,7 +48,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 .PHONY: all synth floorplan place cts grt route finish signoff equivalence clean picture FORCE
-.PHONY: ci ci-bench ci-early ci-floorplan
+.PHONY: ci ci-bench ci-early ci-floorplan ci-sram-gates
 
 all: place
 
@@ -195,7 +195,7 @@ check-floorplan-final:
 	python3 signoff/check_floorplan.py $(FINAL_DEF) --floorplan $(FLOORPLAN_VIEW)
 
 # continuous integration runs every step and counts them on its last line
-CI_STEPS := ci-bench place equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates
 
 ci:
 	$(call count_steps,$(CI_STEPS))
@@ -208,6 +208,10 @@ ci-early: $(PLACED_DEF)
 
 ci-floorplan: $(PLACED_DEF)
 	python3 signoff/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOORPLAN_VIEW)
+
+ci-sram-gates: $(PLACED_DEF)
+	python3 signoff/check_sram_gates.py $(SYNTHESIZED_NETLIST)
+	python3 signoff/check_sram_gates.py $(PLACED_NETLIST)
 
 clean:
 	rm -rf $(BUILD)
@@ -277,7 +281,7 @@ CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
 CLOCK_TREE_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_TREE_PARASITICS ?= extract
-OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks
+OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks check-sram-gates
 
 .PHONY: own-checks own-checks-damaged $(OWN_CHECKS)
 
@@ -289,6 +293,9 @@ check-loop:
 
 check-vt:
 	python3 signoff/check_vt.py $(CHECK_DEF)
+
+check-sram-gates:
+	python3 signoff/check_sram_gates.py $(CHECK_NETLIST)
 
 check-scan:
 	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan
@@ -336,6 +343,8 @@ own-checks-damaged:
 	awk '/^chain 2 /{ $$NF = $$NF - 1; print; skip = 1; next } skip { skip = 0; next } { print }' \
 		$(SCAN_CHAINS) > $(DAMAGED)/scan_chains.txt
 	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
+	sed '/u_sram_0\.u_read_gate\.u_icg/,/);/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $(CHECK_NETLIST) > $(DAMAGED)/sram_gate_open.v
+	! cmp -s $(CHECK_NETLIST) $(DAMAGED)/sram_gate_open.v
 	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
 	DAMAGE_DB=$(abspath $(CLOCK_TREE_DB)) DAMAGE_OUT=$(abspath $(DAMAGED))/sram_ungated.odb \
 		$(ROUTER_SCRIPT) signoff/damage_sram_clock.tcl > $(DAMAGED)/sram_ungated.log 2>&1
@@ -343,6 +352,7 @@ own-checks-damaged:
 	@failed=0; \
 	for check in "check-loop CHECK_NETLIST=$(DAMAGED)/truncated.v" \
 		"check-vt CHECK_DEF=$(DAMAGED)/all_slvt.def" \
+		"check-sram-gates CHECK_NETLIST=$(DAMAGED)/sram_gate_open.v" \
 		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run" \

@@ -8,8 +8,17 @@ sign-off runs showed after RTL freeze. Rows E record the review of the release 1
 change to the two handshakes, which a reviewer with no part in it worked through
 clock edge by clock edge, each reset alone, both orders, both end orders, the two
 timings of row V-2, accesses in the first cycle after each reset, power-up from an
-unknown state and scan. Each row gives that case, its severity, the fix now in the
-design and the testbench run, sign-off check or flow run that covers it.
+unknown state and scan. Rows P record the review of the release 1.2 change, the
+SRAM clocks gated by their bank selects, which a reviewer with no part in it
+worked through before the RTL was committed: every bank changeover for read and
+for write, the read bank 306 words behind the write bank, a clk reset in
+mid-traffic and the first access after it, scan shift and capture, and a gate
+held open or held closed. The reviewer simulated the ring buffer alone from
+random and all-ones starts, in two and four states, the SRAM model alone with
+distorted clocks, and the locked testbench on copies of the RTL with a gate held
+open, held closed or inverted. No fault changed the function. Each row gives that
+case, its severity, the fix now in the design and the testbench run, sign-off
+check or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +312,74 @@ design and the testbench run, sign-off check or flow run that covers it.
        latency.
      - the sign-off check slack on the ECO layout, item hold/func/FF (+6.6 ps,
        run release-1.1)
+   * - P-1
+     - medium
+     - With all eight SRAM gate enables tied high, the locked testbench still
+       passes 16 of 16 runs and the SRAM model says nothing, since every access
+       is still enabled by ``ren_in`` and ``wen_in``. The power saving would be
+       lost with no check in CI failing.
+     - A project check (``signoff/check_sram_gates.py``) requires each SRAM clock
+       pin to be reached from a clock gate of its own, through buffers only, with
+       the gate's enable taken from the same source as the port's ``ren_in`` or
+       ``wen_in`` and its test enable from ``scan_en``. It runs in CI on the
+       synthesized and placed netlists and in the own checks on the final one. It
+       fails on a copy of the netlist with one gate's enable tied high.
+     - ``make ci`` (step ci-sram-gates), ``make check-sram-gates``,
+       ``make own-checks-damaged``, and the sign-off goal on ``power_mw``
+   * - P-2
+     - low
+     - The first draft of the SRAM model's clock check judged a rise off the
+       grid at 0.1% of the period, below the simulation's 1 ps precision, so
+       1 ps of skew between the two pins gave an error. A glitch set a wrong
+       period, and the check used it from then on.
+     - The check allows 2% of the period and takes the period only from two
+       equal intervals in a row on one pin. A change of clock period within one
+       simulation gives one error at the change, which the model's comment
+       states. No simulation of the project changes its period.
+     - a stand-alone run of the model with the review's distorted clocks, not
+       kept in the repository: 1 ps and 5 ps of skew pass, an inverted port and a
+       glitch fail; the sign-off check bench (a port on the falling edge fails
+       the runs)
+   * - P-3
+     - low
+     - The clock check cannot see both pins of one SRAM inverted, or a pin a
+       whole cycle late, because it relates the two pins only to each other.
+     - None in the model; its comment says that phase and gating are left to the
+       testbench. The locked testbench fails every run with both pins of bank 0
+       on the falling edge, and with a gate held closed.
+     - the sign-off checks bench and mutants (a mutant inverting
+       ``u_sram_1``'s write clock is caught)
+   * - P-4
+     - low
+     - The enable timing text rested on unstated conditions: the tree reaching
+       each gate early, the edge rate at the SRAM pin, whether the enable checks
+       are timed in shift, and the ``scan_en`` change between shift and capture,
+       which no mode times.
+     - The specification's Clocking and test section states that the tree builder
+       puts one buffer behind each gate, that the enable checks are timed in mode
+       func, and that the run record gives their slack and the pins' edge rate
+       and pulse width. The interface's Scan section asks for ``scan_en`` to be
+       settled one clk period around the capture edge.
+     - the sign-off checks slack and electrical, ``make check-clocks`` (SRAM pin
+       rule), run release-1.2
+   * - P-5
+     - low
+     - "On every clk edge, reset included, exactly one bank is read and another
+       written" did not hold before the reset has acted, when the selects are
+       unknown, or in scan shift, when all eight pins rise.
+     - The text now says from the first reset edge on, outside scan shift. In a
+       four-state run, no SRAM clock pin is unknown after the first reset edge.
+     - ``make check-reset`` on the synthesized and final netlists
+   * - P-6
+     - low
+     - The saving of 17.2 mW was a subtraction that left out the eight new gates
+       and the buffers that the tree adds behind them.
+     - The run record of release 1.2 gives the measured ``power_mw`` and the
+       gates' and buffers' own power.
+     - the sign-off check power, run release-1.2
+   * - P-7
+     - low
+     - The count of clock gates in the specification (58) was not the netlist's.
+     - The final netlist has 62 clock gates: 53 of release 1.1, the eight SRAM
+       gates and the gate of the settings delay lines.
+     - the final netlist of run release-1.2

@@ -565,7 +565,9 @@ included, so the SRAMs are written on shift edges and their contents after scan
 are not defined; the ring buffer marks its words not valid for D cycles after
 the clk reset, as after any clk reset. After scan the block must be reset in both
 domains before functional use. In capture, with ``scan_en`` low, each SRAM clock
-runs only on edges that read or write that bank.
+runs only on edges that read or write that bank. ``scan_en`` is timed in neither
+mode, so it must be settled for at least one clk period before the capture edge
+and after it.
 
 Ordering where requests meet
 ----------------------------

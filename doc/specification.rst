@@ -199,9 +199,10 @@ every word as not valid until D cycles have passed since the reset ended.
 Each SRAM's read clock and write clock pass through a clock gate of their own (the
 clock-gate wrapper, an ICG cell), enabled by that bank's read select and write
 select, the same signals that drive ``ren_in`` and ``wen_in``. The selects are
-decoded from the write address register and from the write address less D, so on
-every clk edge, reset included, exactly one bank is read and another written:
-two of the eight SRAM clock pins rise and six rest. Since no SRAM access happens
+decoded from the write address register and from the write address less D, so
+from the first reset edge on, outside scan shift, exactly one bank is read and
+another written on every clk edge: two of the eight SRAM clock pins rise and six
+rest. The two pins of one SRAM never rise on the same edge. Since no SRAM access happens
 with its enable low, the gated SRAMs hold and return the same words as with
 free-running clocks. The gates do not open in reset: the SRAMs have no reset, and
 the selects are defined there (bank 0 is written and bank 1 read while the write
@@ -318,6 +319,12 @@ stored block start leaves the buffer, to the clk copy as it stands then, so that
 whole block is sliced and tracked with one setting. Before the first stored block
 start after a clk reset no configuration is in force, which cannot be seen,
 because the loop and w hold and decisions are not used until then.
+
+KP and KI travel with the beats through a delay line of seven stages to the
+loop update, and STEP through nine stages to the LMS update. The settings in
+force change only on the edges that load them, a stored block start leaving the
+buffer or a clk reset, so these lines are clocked through a clock gate only on
+the nine edges that follow such a load, and hold their words otherwise.
 
 Resets
 ------
@@ -464,7 +471,7 @@ derivation.
 Clocking and test
 -----------------
 
-clk drives about 2,700 flip-flops and 58 clock gates, and hclk about 120
+clk drives about 2,750 flip-flops and 62 clock gates, and hclk about 120
 flip-flops. Eight of the clock gates, two in each SRAM wrapper, drive the eight
 SRAM clock pins and nothing else. The two clocks are asynchronous, and every path
 between them is a handshake toggle into a two-stage synchronizer or data held
@@ -484,14 +491,19 @@ signoff-pass). The sign-off constraints are read again after the tree, so that
 the port budgets count from the built tree's mean arrival.
 
 The SRAM gates' enables are launched by the write address register at the
-registers' clock arrival, and the gate samples them at its own clock pin, which
-is reached a gate delay earlier than the registers, so that its SRAM pin is
-balanced with them. The enable therefore has one period less the gate's delay, the
-gate's setup and the uncertainty, about 850 ps at SS, for the address register's
+registers' clock arrival, and the gate samples them at its own clock pin. The tree
+builder drives each SRAM pin from its gate through one buffer and reaches the
+gate's clock pin that much earlier than the registers, so that the SRAM pin is
+balanced with them. The enable therefore has one period less the gate and
+buffer delays, the gate's setup and the uncertainty for the address register's
 clock-to-output, the subtraction of D from the address and the bank decode. The
 gate's latch is transparent while clk is low, and its hold is checked against the
-rising edge, where the enable only changes after the register's clock-to-output.
-The sign-off command times these checks in every mode.
+rising edge, where the enable only changes after the register's clock-to-output,
+so the gated clock cannot glitch. The sign-off command times the gates' enable
+checks in mode func; in mode shift ``scan_en`` holds every gate open. The run
+record of release 1.2 gives the slack of these checks, and the edge rate and
+pulse width at the SRAM pins, which the sign-off command holds to the
+Liberty limits.
 
 In scan shift (``scan_en`` at 1) all eight gates are open and the SRAMs are
 clocked on every shift edge, with their selects taken from whatever the chains
