@@ -353,6 +353,7 @@ own-checks-damaged:
 	for check in "check-loop CHECK_NETLIST=$(DAMAGED)/truncated.v" \
 		"check-vt CHECK_DEF=$(DAMAGED)/all_slvt.def" \
 		"check-sram-gates CHECK_NETLIST=$(DAMAGED)/sram_gate_open.v" \
+		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/sram_gate_open.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run" \

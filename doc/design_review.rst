@@ -322,10 +322,13 @@ check or flow run that covers it.
        pin to be reached from a clock gate of its own, through buffers only, with
        the gate's enable taken from the same source as the port's ``ren_in`` or
        ``wen_in`` and its test enable from ``scan_en``. It runs in CI on the
-       synthesized and placed netlists and in the own checks on the final one. It
-       fails on a copy of the netlist with one gate's enable tied high.
+       synthesized and placed netlists and in the own checks on the final one.
+       The four-state reset check now also requires, on every clk edge after
+       reset, exactly one read clock and one write clock running, on different
+       SRAMs. Both fail on a copy of the netlist with one gate's enable tied high.
      - ``make ci`` (step ci-sram-gates), ``make check-sram-gates``,
-       ``make own-checks-damaged``, and the sign-off goal on ``power_mw``
+       ``make check-reset``, ``make own-checks-damaged``, and the sign-off goal
+       on ``power_mw``
    * - P-2
      - low
      - The first draft of the SRAM model's clock check judged a rise off the
@@ -367,8 +370,9 @@ check or flow run that covers it.
      - "On every clk edge, reset included, exactly one bank is read and another
        written" did not hold before the reset has acted, when the selects are
        unknown, or in scan shift, when all eight pins rise.
-     - The text now says from the first reset edge on, outside scan shift. In a
-       four-state run, no SRAM clock pin is unknown after the first reset edge.
+     - The text now says from the first reset edge on, outside scan shift. The
+       four-state reset check now samples the eight SRAM clock pins while clk is
+       high on every edge after reset, and fails on an unknown pin.
      - ``make check-reset`` on the synthesized and final netlists
    * - P-6
      - low

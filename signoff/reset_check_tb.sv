@@ -82,6 +82,26 @@ module reset_check_tb;
     end
   end
 
+  // SRAM clock pins while clk is high: known, with one read clock and one write clock running
+  wire [3:0] sram_read_clocks = {dut.\u_ring_buffer.u_sram_3.u_macro .rclk, dut.\u_ring_buffer.u_sram_2.u_macro .rclk,
+                                 dut.\u_ring_buffer.u_sram_1.u_macro .rclk, dut.\u_ring_buffer.u_sram_0.u_macro .rclk};
+  wire [3:0] sram_write_clocks = {dut.\u_ring_buffer.u_sram_3.u_macro .wclk, dut.\u_ring_buffer.u_sram_2.u_macro .wclk,
+                                  dut.\u_ring_buffer.u_sram_1.u_macro .wclk, dut.\u_ring_buffer.u_sram_0.u_macro .wclk};
+  int sram_samples = 0;
+
+  always @(posedge clk) begin
+    if (clk_checks) begin
+      #0.1;
+      sram_samples++;
+      if (^{sram_read_clocks, sram_write_clocks} === 1'bx) begin
+        report("SRAM clock pins", $sformatf("%b %b", sram_read_clocks, sram_write_clocks));
+      end else if ($countones(sram_read_clocks) != 1 || $countones(sram_write_clocks) != 1
+                   || (sram_read_clocks & sram_write_clocks) != 4'd0) begin
+        report("SRAM clocks running (read, write)", $sformatf("%b %b", sram_read_clocks, sram_write_clocks));
+      end
+    end
+  end
+
   always @(negedge hclk) begin
     if (hclk_checks) begin
       hclk_samples++;
@@ -121,11 +141,11 @@ module reset_check_tb;
     repeat (RUN_CYCLES) @(posedge clk);
     @(posedge hclk);
     #0.1 read_all($sformatf("after %0d clk cycles", RUN_CYCLES));
-    $display("%0d clk and %0d hclk samples checked", clk_samples, hclk_samples);
-    if (faults != 0 || clk_samples < RUN_CYCLES) begin
+    $display("%0d clk, %0d SRAM clock and %0d hclk samples checked", clk_samples, sram_samples, hclk_samples);
+    if (faults != 0 || clk_samples < RUN_CYCLES || sram_samples < RUN_CYCLES) begin
       $error("reset check FAIL: %0d unknown or wrong values", faults);
     end else begin
-      $display("reset check PASS: no X or Z on the control outputs after reset");
+      $display("reset check PASS: no X or Z on the control outputs after reset, one read and one write SRAM clock running");
     end
     $finish;
   end
