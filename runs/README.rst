@@ -3,9 +3,10 @@ Runs
 
 ``runs.csv`` holds one row for each run that decided something, and each row
 names its record in this folder. ``signoff.csv`` holds the figures that the
-sign-off command recorded, against which later runs are compared, under the
-name of each configuration (``tarawa_pnc`` for the 1.0 layout and
-``tarawa_pnc_eco`` for the 1.1 layout).
+sign-off command recorded, against which later runs are compared, for the
+configuration ``tarawa_pnc``. Up to release 1.1 it also held ``tarawa_pnc_eco``,
+the 1.1 layout, whose configuration is at commit 2a96212. ``power_breakdown.py``
+breaks a sign-off run's power down by kind of cell and by unit for the records.
 
 In ``runs.csv`` the slacks are in ps at SS (setup) and FF (hold). They are the
 flow's own figures with its parasitic estimates, except in the sign-off rows,
