@@ -186,7 +186,9 @@ check or flow run that covers it.
      - The SRAM model raises an error for a write that does not land in the time
        step of a rising ``rclk``. Each write is judged at the next rising edge of
        either clock, so the order in which the two clocks wake in one time step
-       does not matter.
+       does not matter. In release 1.2, whose SRAM ports run on separate gated
+       clocks, a check that both pins rise on one clock grid replaces it (row
+       P-2).
      - every testbench run and every gate-level simulation through the SRAM
        model. The sign-off check mutants catches 30 of 30, and ``make
        check-reset`` and ``make check-scan`` pass with the model.
@@ -218,7 +220,18 @@ check or flow run that covers it.
        +5 ps would be mended in the flow's hold repair, never in the limits.
      - sign-off check slack, item hold/func/FF, and the record check on every
        whole run. Run release-1.0 gave +7.0 ps, as every sign-off run of this
-       layout before it.
+       layout before it. For release 1.2 a draft rebuilt from synthesis gave
+       +4.9 ps, and the flow's hold margin was raised to 7 ps, which gave +7.6 ps
+       (run spin-1).
+   * - V-4
+     - low
+     - In the sign-off draw of release 1.2, the mutant that holds bit 3 of the
+       settings delay lines' load history at 1 survives. It clocks the KP, KI
+       and STEP lines on every edge, as release 1.1 did, so the lines hold the
+       same words and no port can show it. Only power changes (0.12 mW).
+     - None. The draw and the design stay as they are, and the mutant is listed
+       as a survivor. The bars are met with 29 of 30 and 19 of 20.
+     - the sign-off check mutants, run spin-1
    * - E-0
      - medium
      - The two timings of row V-2. An hclk reset that took effect just after a
@@ -364,7 +377,7 @@ check or flow run that covers it.
        and pulse width. The interface's Scan section asks for ``scan_en`` to be
        settled one clk period around the capture edge.
      - the sign-off checks slack and electrical, ``make check-clocks`` (SRAM pin
-       rule), run release-1.2
+       rule), run spin-1
    * - P-5
      - low
      - "On every clk edge, reset included, exactly one bank is read and another
@@ -380,10 +393,10 @@ check or flow run that covers it.
        and the buffers that the tree adds behind them.
      - The run record of release 1.2 gives the measured ``power_mw`` and the
        gates' and buffers' own power.
-     - the sign-off check power, run release-1.2
+     - the sign-off check power, run spin-1
    * - P-7
      - low
      - The count of clock gates in the specification (58) was not the netlist's.
      - The final netlist has 62 clock gates: 53 of release 1.1, the eight SRAM
        gates and the gate of the settings delay lines.
-     - the final netlist of run release-1.2
+     - the final netlist of run spin-1

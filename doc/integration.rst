@@ -7,9 +7,49 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.1, whose layout is the 1.0 layout changed by a
-functional ECO. Section Changes in release 1.1 lists what an integrator holding
-1.0 must take over.
+These notes describe release 1.2. Section Changes in release 1.2 lists what an
+integrator holding 1.1 must take over, and section Changes in release 1.1 what
+1.1 changed from 1.0.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 recovers power. Nothing changed at the ports: port names, pin
+shapes, pin order, outline, supply pins, the function at the ports and every
+port budget are those of 1.1. The layout was built again from synthesis on the
+same floorplan, pins and slices, so placement, clock tree, scan chains and
+timing are new, and every hand-off view must be replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power on the sign-off workload, SRAMs at their Liberty power plus 2.5 mW
+       each
+     - 44.46 mW
+     - 27.14 mW
+   * - SRAMs' own power (four macros)
+     - 23.39 mW
+     - 6.24 mW
+   * - static IR drop of the block
+     - 0.38%
+     - 0.19%
+   * - setup slack at SS, hold slack at FF
+     - +26.1 ps, +6.6 ps
+     - +26.7 ps, +7.6 ps
+   * - clk arrival at the port registers, SS (mean)
+     - 177 ps
+     - 169 ps
+   * - scan chains
+     - clk chains of 342 to 344, hclk chain of 124
+     - clk chains of 343 to 344, hclk chain of 124 (``scan_chains.txt``)
+
+Each SRAM clock pin now runs only on the edges that read or write its bank. With
+``scan_en`` high every SRAM clock runs, as before. ``scan_en`` is timed in neither
+sign-off mode, so a tester must settle it one clk period around the capture edge.
 
 Changes in release 1.1
 ----------------------
@@ -58,7 +98,7 @@ as before, and each figure of run release-1.1 is in the README.
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout of release 1.1 into
+``make views`` builds the hand-off views from the final layout of release 1.2 into
 ``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
 layout. None of them is committed.
 
@@ -209,9 +249,9 @@ files set no units of their own, so they must be read after the kit's libraries.
 
 The reference pins are chosen at SS, one register for clk and one for hclk, and
 serve at every corner. The sign-off command chooses the register nearest the mean
-at each corner on its own. On the 1.1 layout that register differs on hclk at TT
-and FF, and the hold slack read back there is 0.4 to 0.5 ps above the signed-off
-one (run release-1.1; 0.1 ps at TT on 1.0). Without
+at each corner on its own. On the 1.2 layout the hold slack read back at TT is
+0.2 ps above the signed-off one, and the setup slack at FF 0.3 ps below it (0.4
+to 0.5 ps of hold at TT and FF on the 1.1 layout, run release-1.1). Without
 the SRAM derates the FF setup slack rose by 4.9 ps, in a session run apart from
 ``make views``.
 
@@ -238,18 +278,18 @@ on a hand-off SDC with 50 hclk input delays moved from 0 to -25 ps, on an
 unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
 missing report.
 
-In run release-1.0 the read-back gave the following (slack in ps).
+On the 1.2 layout the read-back gave the following (slack in ps, run spin-1).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
                 back            off              back           off
 ======  ======  ==============  ===============  =============  ==============
-func    SS      26.1            26.1             20.5           20.5
-func    TT      266.0           266.0            12.5           12.4
-func    FF      379.4           379.4            7.0            7.0
-shift   SS      799.8           799.8            20.5           20.5
-shift   TT      845.9           845.9            12.5           12.4
-shift   FF      871.3           871.3            7.0            7.0
+func    SS      26.7            26.7             20.1           20.1
+func    TT      273.0           273.0            12.1           11.9
+func    FF      359.2           359.5            7.6            7.6
+shift   SS      794.2           794.2            20.1           20.1
+shift   TT      841.7           841.7            12.1           11.9
+shift   FF      868.2           868.2            7.6            7.6
 ======  ======  ==============  ===============  =============  ==============
 
 No endpoint was unconstrained.
@@ -280,9 +320,10 @@ pins. Its signals route on M2 to M7. The chip's grid must reach every M9 strap o
 both nets.
 
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
-measured with ideal supplies on its M9 pins at 44.5 mW with each SRAM taken at
-2.5 mW, is 0.38% on VDD and 0.38% on VSS. The chip's drop to those pins adds to
-it, so the chip's grid may lose no more than 2.62% on each rail up to the pins.
+measured with ideal supplies on its M9 pins at 27.1 mW with each SRAM taken at
+its Liberty power plus 2.5 mW, is 0.19% on VDD and 0.19% on VSS (run
+spin-1). The chip's drop to those pins adds to it, so the chip's grid may
+lose no more than 2.81% on each rail up to the pins.
 
 Clocks and port budgets
 -----------------------
@@ -308,8 +349,8 @@ and 3 ns in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers,
 with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
-The sign-off run gives that arrival on clk as 177 ps at SS, 128 ps at TT and
-101 ps at FF, with a skew of 10 ps at SS, and on hclk as 88, 64 and 50 ps. The
+Run spin-1 gives that arrival on clk as 169 ps at SS, 123 ps at TT and
+97 ps at FF, with a skew of 5.5 ps at SS, and on hclk as 90, 65 and 51 ps. The
 budgets assume that the chip's clock reaches the equalizer's and the demapper's
 stream registers at the same arrival as the block's port registers.
 
@@ -355,7 +396,7 @@ scan flip-flop.
 ======  ========  ==================  ===================  ======
 chains  clock     in                  out                  length
 ======  ========  ==================  ===================  ======
-8       ``clk``   ``scan_in[7:0]``    ``scan_out[7:0]``    342 to 344
+8       ``clk``   ``scan_in[7:0]``    ``scan_out[7:0]``    343 to 344
 1       ``hclk``  ``scan_in[8]``      ``scan_out[8]``      124
 ======  ========  ==================  ===================  ======
 
@@ -365,10 +406,11 @@ each stage. Shift runs with ``scan_en`` and ``test_mode`` high, both clocks at
 inactive, and the clock gates are open while ``scan_en`` is high. After scan both
 domains must be reset before functional use. A chip that joins a clk chain to an
 hclk chain must add its own lockup latch. The order of the flip-flops in each
-chain, from scan input to scan output, is in ``scan_chains.txt``. The nine registers that release 1.1 added sit in
-the chain of their clock, each after the nearest chained register. The
+chain, from scan input to scan output, is in ``scan_chains.txt``. The
 scan-shift simulation of ``make signoff`` shifts a pattern through every chain of
-the final netlist of each release in that order.
+the final netlist in that order. The SRAMs are on no chain, and their clock
+gates are open while ``scan_en`` is high, so their contents after scan are not
+defined.
 
 Chip-level checks
 -----------------
@@ -377,7 +419,7 @@ The block was signed off alone. At chip level the integrator must still check
 the following.
 
 - IR drop with the chip's grid, package and the memories' real power, against the
-  3% per rail that the block's own 0.38% shares.
+  3% per rail that the block's own 0.19% shares.
 - DRC over the whole block, because the deck ran on 36 of its 96 windows, and
   over the memories' layout once it fills the empty SRAM cells.
 - LVS with devices, because the kit has no LVS deck and the sign-off command
@@ -389,14 +431,15 @@ the following.
 Figures
 -------
 
-The figures are those of run release-1.0 on commit 1dff256, which equal the
-ones recorded in runs/signoff.csv.
+The figures are those of run spin-1 on commit ce2649a, which equal the ones
+recorded in runs/signoff.csv.
 
 =========================  ==================================
 figure                     value
 =========================  ==================================
-placed cells               25,964
-core utilization           55.8 %
-setup slack at SS          +26.1 ps
-hold slack at FF           +7.0 ps
+placed cells               26,142
+core utilization           56.0 %
+setup slack at SS          +26.7 ps
+hold slack at FF           +7.6 ps
+power                      27.14 mW
 =========================  ==================================

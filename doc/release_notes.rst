@@ -1,6 +1,46 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the ``tarawa_pnc`` hard macro built from the commit that adds
+this entry, signed off by run spin-1 on commit ce2649a, whose build inputs it
+keeps. It recovers power with the function, ports, pins, pin order,
+outline and slices of release 1.1 unchanged. Each SRAM's read and write clock
+runs through a clock gate of its own, enabled by the bank select of that port,
+so six of the eight SRAM clock pins rest on every edge. The phase interpolator's
+KP, KI and STEP delay lines are clocked only on the nine edges after a load of
+the settings. The block takes 27.14 mW on the sign-off workload, against
+44.46 mW in release 1.1, and the goal was 29.0 mW.
+
+The 1.1 sources, which 1.1 kept as a patch, are now the sources on main, and the
+layout was built again from synthesis on the same floorplan, pins and slices.
+The sign-off command gave SIGNOFF PASS with nothing pending. The project's own
+checks passed on the final layout, among them two new ones: every SRAM clock pin
+is behind its own gate, enabled by its port's select, and arrives within the
+flip-flops' clock arrivals. ``make views`` built and checked the hand-off views.
+The run record "Release 1.2" gives its figures. Releases 1.0 and 1.1 build from
+commit 2a96212.
+
+Nothing changed at the ports. An integrator holding 1.1 must replace every
+hand-off view, since the placement, the clock tree, the scan chains and the
+timing are new. The integration notes, section Changes in release 1.2, give the
+figures that moved.
+
+Known limitations, beyond those of 1.0 and 1.1 that still stand:
+
+- In the sign-off draw of mutants, one of the 30 drawn over all modules survives:
+  the settings delay lines clocked on every edge, which no port can show (design
+  review, row V-4).
+- A gate held open on an SRAM clock changes only power, and the testbench cannot
+  see it. The project's SRAM gate check and four-state reset check catch it
+  (design review, row P-1).
+- ``scan_en`` is timed in neither sign-off mode, and must be settled one clk
+  period around the capture edge (interface description, section Scan).
+- The SLVT share rose to 25.5% (limit 28%) as timing repair placed more SLVT
+  cells on a new placement of the same paths.
+
 Release 1.1
 -----------
 

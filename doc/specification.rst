@@ -465,8 +465,10 @@ of it clock-pin energy (1.345 pJ for each edge of ``rclk`` and of ``wclk``, 2.86
 a pin at 1.0625 GHz), and 10 mW the allowance. Gating each SRAM clock pin by its
 bank select stops six of the eight pins on every edge, about 17.2 mW. The
 block's power must be at most 29.0 mW on the sign-off workload, a goal of the
-project's sign-off configuration; the run record of release 1.1's power gives its
-derivation.
+project's sign-off configuration, which the run record "Power of release 1.1"
+derives. With the SRAM clocks gated and the settings delay lines clocked only
+after a load, run spin-1 gave 27.14 mW, of which the SRAMs' Liberty power is
+6.24 mW.
 
 Clocking and test
 -----------------
@@ -523,9 +525,13 @@ links get hold repair.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 15f65c5, the last change to rtl/. The outline is
+The RTL of release 1.0 was frozen at commit 15f65c5. The outline is
 fixed with it at a die of 119.88 x 79.92 µm and a core of 113.40 x 75.60 µm, where
 the frozen netlist fills 53.3% of the core by the floorplan script's count and
 53.52% by the floorplan check, which counts the cells of the floorplan itself
 (CI on commit 234aeeb). A later change to the RTL needs a reason from a report,
-a review or a failing test.
+a review or a failing test. Release 1.1 changed the two handshakes, for the
+timings of overlapping resets that verification found, and release 1.2 the SRAM
+clocks and the settings delay lines, for the power that the sign-off report
+showed. The outline stayed, and the 1.2 netlist fills 53.51% of the core by the
+floorplan check.

@@ -11,51 +11,53 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: release 1.1 is signed off; main is working towards release 1.2.**
-Release 1.1 is a functional ECO of release 1.0 that changed the two clock-domain
-handshakes, so that overlapping clk and hclk resets hand over no snapshot from
-before a reset. `make release` from a clean checkout of commit 14971a6 (run
-release-1.1) gave SIGNOFF PASS with the sign-off command's release bars and
-nothing pending for both layouts. The release notes are
-[doc/release_notes.rst](doc/release_notes.rst).
+**Status: release 1.2.** Release 1.2 recovers power on the ports, outline, pins
+and slices of release 1.1: each SRAM clock pin is gated by the bank select of its
+port, and the phase interpolator's settings delay lines are clocked only after a
+load. The block takes 27.14 mW on the sign-off workload, against 44.46 mW in
+release 1.1. Run spin-1 on commit ce2649a built the layout from synthesis to GDS,
+and the sign-off command gave SIGNOFF PASS on it with nothing pending. The
+project's own checks passed on the final layout, and `make views` built the
+hand-off views and read their constraints back to the signed-off slacks.
+signoff/pending is empty. The release run, `make release` from a clean checkout
+with the sign-off command's release bars, is recorded in runs/. The release
+notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-Releases 1.0 and 1.1 build from commit 2a96212: `make release` there builds the
-1.0 layout from synthesis and the 1.1 layout by the ECO on it, signs both off and
-makes the 1.1 views. On main, the RTL, testbench, model and cases are those of
-1.1, and `make finish` builds them from synthesis on the floorplan, pins and
-slices of 1.0. Release 1.2 recovers power on the same ports.
-
-The ECO stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and
-`eco/eco.tcl`) was last run for release 1.1, at commit 2a96212; it is kept for
-the next change on a routed database, and has not been run on main since.
+Each release builds from its own commit with `make release`: release 1.2 from
+this line of main, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
+layout is the 1.0 layout changed by a functional ECO. The ECO stage
+(`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and `eco/eco.tcl`) was
+last run for release 1.1, at commit 2a96212, and is kept for the next change on
+a routed database.
 
 ## Targets and results
 
-Every figure is of the 1.1 layout, from run release-1.1 on commit 14971a6, unless it names 1.0. Release 1.2 will replace them.
+Every figure is of the 1.2 layout, from run spin-1 on commit ce2649a, unless it names an earlier release.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
-| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.1 ps | sign-off slack |
-| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +6.6 ps (1.0: +7.0 ps) | sign-off slack |
+| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.7 ps | sign-off slack |
+| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +7.6 ps (1.1: +6.6 ps) | sign-off slack |
 | hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | sign-off slack, crossings |
-| scan shift mode | 100 MHz, every port 3 ns | setup +802.5 ps, hold +6.6 ps | sign-off slack |
+| scan shift mode | 100 MHz, every port 3 ns | setup +794.2 ps, hold +7.6 ps | sign-off slack |
 | stream ports | 376 ps in and out | met from the mean clock arrival | sign-off slack, clocks |
 | AHB-Lite ports | 2.5 ns in and out | met | sign-off slack |
 | throughput | 2 samples a cycle, no stall | 2.0 | sign-off bench (`+test=workload`) |
 | latency | constant, at most 320 cycles | 320 for every beat | sign-off bench (`+test=workload`) |
 | tracking loop round trip | at most 11 cycles | 9 (proportional), 10 (integrator) | `make check-loop` |
-| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.52% | sign-off goals, `check_floorplan.py` |
+| outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.51% | sign-off goals, `check_floorplan.py` |
 | pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | `check_floorplan.py` |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | sign-off routing |
-| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.38% on VDD and VSS (estimate) | sign-off ir |
-| SLVT share | at most 28% of cells | 22.1% | `make check-vt` |
+| power | at most 29.0 mW on the sign-off workload (goal of release 1.2) | 27.14 mW (1.1: 44.46 mW), of which the SRAMs 6.24 mW and their allowance 10 mW | sign-off power, goals |
+| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.19% on VDD and VSS (estimate) | sign-off ir |
+| SLVT share | at most 28% of cells | 25.5% (1.1: 22.1%) | `make check-vt` |
 | bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
-| scan | full scan, chains of at most 500 | 8 clk chains of 342 to 344, 1 hclk chain of 124, shift simulated | `make check-scan` |
-| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 26,004 placed, 23,623 synthesized (1.0: 25,964 and 23,392) | sign-off size |
+| scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated | `make check-scan` |
+| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 26,142 placed, 23,310 synthesized (1.1: 26,004 and 23,623) | sign-off size |
 | DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
-| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 30 of 30 and 19 of 20 | sign-off coverage, mutants |
-| ECO | ports, pins, pin order, outline and placement of 1.0 kept | 47 cells added, 7 removed, none moved or resized, 94 nets rerouted | sign-off frozen, goals |
-| hand-off SDCs | stand-alone, read back to the signed-off slacks | setup equal in every mode and corner, hold up to 0.5 ps above at TT and FF (reference register chosen at SS), no unconstrained endpoint | `make views` |
+| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
+| SRAM clocks | each pin behind its own gate, enabled by its port's select, within the flip-flops' arrivals | 8 of 8; SRAM pins 176.4 to 180.4 ps, flip-flops 165.9 to 181.5 ps at SS | `make check-sram-gates`, `make check-clocks` |
+| hand-off SDCs | stand-alone, read back to the signed-off slacks | within 0.3 ps in every mode and corner (hold 0.2 ps above at TT, reference register chosen at SS), no unconstrained endpoint | `make views` |
 
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
@@ -63,7 +65,8 @@ is an estimate.
 
 The outline is fixed at a die of 119.88 x 79.92 µm since the 1.0 RTL freeze
 (commit 15f65c5). The 1.1 RTL change was made as a patch at commit 2a96212 and
-is applied to rtl/ on main.
+is applied to rtl/ on main. The 1.2 RTL change, the SRAM clock gates and the
+settings delay lines' gate, is commit bd63326, made after its design review.
 
 ## What is closed and what is open
 
@@ -77,16 +80,23 @@ These limits of the checks stand:
   LVS traced metal and vias to the cells' pins with no device extracted, because
   the kit has no LVS deck.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
-  not metastability. The SRAM model's write-timing check also assumes clocks
-  without delay.
-- Hold at the fast corner has 6.6 ps of slack after sign-off extraction (7.0 ps
-  in 1.0). The registers that 1.1 added moved the reference of the hclk port
-  budgets.
-- Two parts of the 1.1 change matter only where a synchronizer takes one more
-  edge, which simulation cannot show, and mutants that remove them survive the
-  testbench (doc/design_review.rst, rows E-0 and E-1). In the sign-off draw of
-  1.1, one control mutant survives: the clock gate `u_tracking_1.gate[0]` held
-  open.
+  not metastability. The SRAM model's clock check allows 2% of a period and
+  assumes one clock period in each simulation, and sign-off power counts no
+  glitches.
+- The power figure takes each SRAM's clock-pin energy from its typical view and
+  adds the specification's 2.5 mW for each SRAM whatever it does, which is
+  10 mW of the 27.14 mW.
+- Hold at the fast corner has 7.6 ps of slack after sign-off extraction. The
+  flow repairs hold to a margin of 7 ps, since 5 ps left 4.9 ps on a draft of
+  the change.
+- In the sign-off draw, two mutants survive, and no port can show either: the
+  settings delay lines clocked on every edge (`settings_moving[3]` stuck at 1),
+  and the clock gate `u_tracking_1.gate[0]` held open (design review, row
+  V-4 and the release notes of 1.1). A gate held open on an SRAM clock is caught
+  by the project's SRAM gate check and the four-state reset check, not by the
+  testbench (design review, row P-1). Two parts of the 1.1 change matter only
+  where a synchronizer takes one more edge, which simulation cannot show
+  (design review, rows E-0 and E-1).
 - The only branch never taken is the default of the generated sine table's case,
   which no index reaches.
 
@@ -99,13 +109,13 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check and the SRAM gate check |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco` (last run for release 1.1) |
 | `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check and the floorplan check on the final layout |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
-| `make own-checks` | the project's own checks of what the sign-off command does not measure |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`) |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
 `make ci`.
