@@ -431,8 +431,8 @@ the following.
 Figures
 -------
 
-The figures are those of run spin-1 on commit ce2649a, which equal the ones
-recorded in runs/signoff.csv.
+The figures are those of run release-1.2 on commit 1187f6d, which equal the
+ones recorded in runs/signoff.csv.
 
 =========================  ==================================
 figure                     value

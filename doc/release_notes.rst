@@ -4,9 +4,8 @@ tarawa-pnc release notes
 Release 1.2
 -----------
 
-Release 1.2 is the ``tarawa_pnc`` hard macro built from the commit that adds
-this entry, signed off by run spin-1 on commit ce2649a, whose build inputs it
-keeps. It recovers power with the function, ports, pins, pin order,
+Release 1.2 is the ``tarawa_pnc`` hard macro at commit 1187f6d, signed off by
+run release-1.2. It recovers power with the function, ports, pins, pin order,
 outline and slices of release 1.1 unchanged. Each SRAM's read and write clock
 runs through a clock gate of its own, enabled by the bank select of that port,
 so six of the eight SRAM clock pins rest on every edge. The phase interpolator's
@@ -16,12 +15,14 @@ the settings. The block takes 27.14 mW on the sign-off workload, against
 
 The 1.1 sources, which 1.1 kept as a patch, are now the sources on main, and the
 layout was built again from synthesis on the same floorplan, pins and slices.
-The sign-off command gave SIGNOFF PASS with nothing pending. The project's own
+``make release`` from a clean checkout rebuilt it to GDS, and the sign-off command
+gave SIGNOFF PASS with its release bars and nothing pending. The project's own
 checks passed on the final layout, among them two new ones: every SRAM clock pin
 is behind its own gate, enabled by its port's select, and arrives within the
 flip-flops' clock arrivals. ``make views`` built and checked the hand-off views.
-The run record "Release 1.2" gives its figures. Releases 1.0 and 1.1 build from
-commit 2a96212.
+The run record "Release 1.2" gives its figures. The commit that records the run
+changes only documents and run records, which the build does not read. Releases
+1.0 and 1.1 build from commit 2a96212.
 
 Nothing changed at the ports. An integrator holding 1.1 must replace every
 hand-off view, since the placement, the clock tree, the scan chains and the

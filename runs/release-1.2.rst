@@ -7,6 +7,14 @@ the phase interpolator's settings delay lines only after a load. The layout was
 built again from synthesis. The run record "Power of release 1.1" gives where the
 power went before the change.
 
+Run release-1.2 is ``make release`` from a clean checkout of commit 1187f6d,
+beside the lock, at 8 threads. It took 7 minutes 52 seconds. The sign-off
+command gave SIGNOFF PASS with its release bars and nothing pending (30 checks,
+record included). The project's own checks (6 of 6), the slice check and the
+floorplan check passed on the final layout, and ``make views`` built the hand-off
+views and read their constraints back. The final DEF has md5 6f59f7b4cc97…, the
+same as that of run spin-1, and every figure below is the same in both.
+
 Run spin-1 built the change on main (commit ce2649a) from synthesis to GDS at 8
 threads with ``make signoff``, and then ran the sign-off command again with
 ``--record`` to renew runs/signoff.csv, which gave SIGNOFF PASS with nothing
@@ -22,7 +30,7 @@ Power
 ``power_mw`` fell from 44.46 mW to 27.14 mW, against the goal of 29.0 mW.
 
 =====================================  ============  ============
-part (mW)                              release-1.1   spin-1
+part (mW)                              release-1.1   release-1.2
 =====================================  ============  ============
 SRAMs, Liberty power                   23.39         6.24
 SRAMs, allowance of 2.5 mW each        10.00         10.00
@@ -37,7 +45,7 @@ leakage                                0.59          0.59
 =====================================  ============  ============
 
 =====================================  ============  ============
-unit (mW)                              release-1.1   spin-1
+unit (mW)                              release-1.1   release-1.2
 =====================================  ============  ============
 u_ring_buffer with the SRAMs           23.92         6.80
 u_tracking_0                           2.84          2.83
@@ -62,11 +70,22 @@ one placement to the next (the 1.1 sources rebuilt from synthesis gave 44.53 mW,
 run power-1.1-rebuilt). The tables come from ``runs/power_breakdown.py`` on each
 run's ``power/instances.tsv`` and final netlist.
 
+Causes that were looked at and left alone
+-----------------------------------------
+
+After both changes the report shows no further cause that justifies a change.
+The 149 flip-flops still clocked on every edge while their data holds take
+0.20 mW together, in groups of at most 24 (the slice word, valid and update
+lines), each of which would need a gate of its own to save at most 32 µW. Standard cells
+leak 0.07 mW at the typical corner. The tracking lanes and IQ correctors, which
+take 7.3 mW, switch with data that changes on every cycle of a
+full-rate workload.
+
 Timing, size and clocks
 -----------------------
 
 =====================================  ============  ============
-figure                                 release-1.1   spin-1
+figure                                 release-1.1   release-1.2
 =====================================  ============  ============
 setup slack, func, SS                  +26.1 ps      +26.7 ps
 hold slack, func, FF                   +6.6 ps       +7.6 ps

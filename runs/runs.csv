@@ -21,3 +21,4 @@ power-1.1-rebuilt,41b0398,sign-off,26.8,0.0,5.1,,0,26254,3633,power-1.1.rst
 sram-gated-draft,5897a6e with the draft SRAM gating,sign-off,24.1,0.0,4.9,,0,26199,3640,release-1.2.rst
 settings-gated-draft,5897a6e with the draft SRAM and settings gating and a hold margin of 7 ps,sign-off,26.7,0.0,7.6,,0,26142,3633,release-1.2.rst
 spin-1,ce2649a,sign-off,26.7,0.0,7.6,,0,26142,3633,release-1.2.rst
+release-1.2,1187f6d,sign-off,26.7,0.0,7.6,,0,26142,3633,release-1.2.rst

@@ -11,28 +11,30 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: release 1.2.** Release 1.2 recovers power on the ports, outline, pins
-and slices of release 1.1: each SRAM clock pin is gated by the bank select of its
-port, and the phase interpolator's settings delay lines are clocked only after a
-load. The block takes 27.14 mW on the sign-off workload, against 44.46 mW in
-release 1.1. Run spin-1 on commit ce2649a built the layout from synthesis to GDS,
-and the sign-off command gave SIGNOFF PASS on it with nothing pending. The
+**Status: signed off, release 1.2.** Release 1.2 recovers power on the ports,
+outline, pins and slices of release 1.1: each SRAM clock pin is gated by the bank
+select of its port, and the phase interpolator's settings delay lines are clocked
+only after a load. The block takes 27.14 mW on the sign-off workload, against
+44.46 mW in release 1.1. `make release` from a clean checkout of commit 1187f6d
+(run release-1.2) built the layout from synthesis to GDS, and the sign-off
+command gave SIGNOFF PASS with its release bars and nothing pending. The
 project's own checks passed on the final layout, and `make views` built the
 hand-off views and read their constraints back to the signed-off slacks.
-signoff/pending is empty. The release run, `make release` from a clean checkout
-with the sign-off command's release bars, is recorded in runs/. The release
-notes are [doc/release_notes.rst](doc/release_notes.rst).
+signoff/pending is empty. The release notes are
+[doc/release_notes.rst](doc/release_notes.rst).
 
 Each release builds from its own commit with `make release`: release 1.2 from
-this line of main, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
-layout is the 1.0 layout changed by a functional ECO. The ECO stage
+commit 1187f6d, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
+layout is the 1.0 layout changed by a functional ECO. At 2a96212 the sign-off
+command's lock check now fails, since the lock holds the 1.1 testbench, which
+that commit keeps as a patch. The ECO stage
 (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and `eco/eco.tcl`) was
 last run for release 1.1, at commit 2a96212, and is kept for the next change on
 a routed database.
 
 ## Targets and results
 
-Every figure is of the 1.2 layout, from run spin-1 on commit ce2649a, unless it names an earlier release.
+Every figure is of the 1.2 layout, from run release-1.2 on commit 1187f6d, unless it names an earlier release.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
