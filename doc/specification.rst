@@ -482,15 +482,16 @@ no hold check.
 
 The flow's tree builder takes the flip-flops and the clock gates as sinks of one
 clk tree, with a non-default rule on its root nets. An SRAM clock pin is the only
-load of its gate, so it is reached one gate delay after the gate's clock pin. The
-SRAM pins are held to the registers' arrivals: at SS, on the final layout, each
-SRAM clock pin must arrive within the range of the registers' clock arrivals,
-which the project's clock-tree check (``make check-clocks``) tests together with
-the rule that every SRAM clock pin is driven by a clock gate. In release 1.1,
-whose tree took the SRAM pins as sinks themselves, the check gave the registers'
-clock between 168 and 189 ps and the SRAM pins between 176 and 180 ps (run
-signoff-pass). The sign-off constraints are read again after the tree, so that
-the port budgets count from the built tree's mean arrival.
+load of its gate, reached through one buffer that the tree builder adds behind the
+gate. The SRAM pins are held to the registers' arrivals: on the final layout, at
+SS and at FF, each SRAM clock pin must arrive within the range of the clk
+flip-flops' clock arrivals. The project's clock-tree check (``make
+check-clocks``) tests this, together with the rule that every SRAM clock pin is
+reached from a clock gate of its own through buffers only. On the 1.2 layout it
+gives the flip-flops between 165.9 and 181.5 ps at SS and the SRAM pins between
+176.4 and 180.4 ps, and at FF 93.8 to 105.0 ps and 101.3 to 103.6 ps (run
+release-1.2). The sign-off constraints are read again after the tree, so that the
+port budgets count from the built tree's mean arrival.
 
 The SRAM gates' enables are launched by the write address register at the
 registers' clock arrival, and the gate samples them at its own clock pin. The tree
@@ -503,9 +504,9 @@ gate's latch is transparent while clk is low, and its hold is checked against th
 rising edge, where the enable only changes after the register's clock-to-output,
 so the gated clock cannot glitch. The sign-off command times the gates' enable
 checks in mode func; in mode shift ``scan_en`` holds every gate open. The run
-record of release 1.2 gives the slack of these checks, and the edge rate and
-pulse width at the SRAM pins, which the sign-off command holds to the
-Liberty limits.
+record of release 1.2 gives the slack of these checks and the edge rate at the
+SRAM pins, and the sign-off command holds the pins' edge rate and pulse width to
+the Liberty limits.
 
 In scan shift (``scan_en`` at 1) all eight gates are open and the SRAMs are
 clocked on every shift edge, with their selects taken from whatever the chains
