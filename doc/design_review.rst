@@ -373,8 +373,9 @@ check or flow run that covers it.
        which no mode times.
      - The specification's Clocking and test section states that the tree builder
        puts one buffer behind each gate, that the enable checks are timed in mode
-       func, and that the run record gives their slack and the pins' edge rate
-       and pulse width. The interface's Scan section asks for ``scan_en`` to be
+       func, and that the run record gives their slack and the pins' edge rate,
+       which the sign-off command holds, with the pulse width, to the Liberty
+       limits. The interface's Scan section asks for ``scan_en`` to be
        settled one clk period around the capture edge.
      - the sign-off checks slack and electrical, ``make check-clocks`` (SRAM pin
        rule), run spin-1
