@@ -503,7 +503,8 @@ clock-to-output, the subtraction of D from the address and the bank decode. The
 gate's latch is transparent while clk is low, and its hold is checked against the
 rising edge, where the enable only changes after the register's clock-to-output,
 so the gated clock cannot glitch. The sign-off command times the gates' enable
-checks in mode func; in mode shift ``scan_en`` holds every gate open. The run
+checks in mode func, and in mode shift their enables and test enables at the
+shift period. The run
 record of release 1.2 gives the slack of these checks and the edge rate at the
 SRAM pins, and the sign-off command holds the pins' edge rate and pulse width to
 the Liberty limits.
@@ -518,10 +519,151 @@ address. The SRAMs are not on a chain.
 Every flip-flop but the reset synchronizer's two is replaced by its scan twin
 after the floorplan and stitched by location after the first global placement,
 into eight clk chains and one hclk chain. Because the ASAP7 scan flip-flop has
-only an inverted output, the chains invert at every stage. In the sign-off mode
-shift, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run
-at 10 ns. The flow's own constraints leave ``scan_en`` free, so that the scan
-links get hold repair.
+only an inverted output, the chains invert at every stage. The spare
+flip-flops are in no chain. In the sign-off mode shift, ``test_mode`` is 1 by
+case analysis and both clocks run at 10 ns, in phase, as the tester's shift
+clock drives them. ``scan_en`` is free in that mode (from release 1.3): it is
+timed like the other clk-domain inputs, with an input delay of 0 to 3 ns from
+clk's mean arrival, into the scan enable of every chained flip-flop and the
+test enable of every clock gate, at SS and FF, for its fall into capture and its
+rise back into shift. The bounds on the crossings between the clocks are set
+between the two clocks' registers, so that ``scan_en``, whose budget counts from
+clk, is timed into the hclk chain at the shift period too. The functional paths
+that a free ``scan_en`` opens in shift are timed at 10 ns, with no exception of
+their own. In mode func ``scan_en`` is 0. The flow's own constraints leave
+``scan_en`` free at the func budget, so that the scan links and the enable tree
+get hold repair.
+
+Spare cells
+-----------
+
+A change found after the masks are made must be made in the metal layers alone.
+The block therefore carries spare cells in its base layers: clusters of unused
+gates and flip-flops, each input tied, whose outputs a metal change can connect.
+Release 1.3 adds them. This section is the plan; the flow, the checks and the
+hand-off views follow it.
+
+**Mix.** The mix is derived from three sources.
+
+* The 1.1 change, the largest functional change so far, added 9 registers and 32
+  gates in the register unit: 17 inverters and 15 others (an AO221, three
+  OA211, two OA331, two NAND2, an XOR2, an OR4, an OR2, an AND5, an AND3, an AND2
+  and an AOI21). Written with two-input gates and AOI/OAI cells, the 15 others
+  take about 30 cells.
+* The netlist's own mix (the 1.2 layout, 26,142 cells): inverters 21%, scan
+  flip-flops 11%, full adders 11%, buffers 7.5%, AND-OR and OR-AND gates about
+  27%, two-input AND, OR, NAND and NOR gates 12%, XOR and XNOR 5%, clock gates
+  0.2%. 2,514 of the 2,872 scan flip-flops are SDFHx1 in LVT, and all 62 clock
+  gates are ICGx1.
+* The distance below, which sets the number of clusters. A 1.1-sized change in
+  the smallest unit, the tracking loop, must find its 9 registers and 17
+  inverters among the clusters within that distance of the unit's registers.
+  The clusters that the placement script puts on the 1.2 floorplan, held
+  against the registers of the 1.2 layout, leave 6 clusters wholly within
+  reach of the tracking loop's registers, and 7 to 22 for the other units.
+
+Each cluster therefore holds 14 spares and one tie cell, all LVT:
+
+==========  =====  ==========================================================
+cell        count  why
+==========  =====  ==========================================================
+SDFHx1      2      the design's own scan flip-flop, so that an added register
+                   joins a chain by its SI and SE pins; two, so that the 6
+                   clusters near the tracking loop hold 12 for 9
+ICGx1       1      the design's own clock gate, at least one in each cluster
+INVx2       3      the largest share of the netlist and of the 1.1 change (18
+                   near the tracking loop for 17); the scan flip-flop has only
+                   an inverted output
+BUFx4       1      a driver for a longer new wire
+NAND2x2     1      two-input gates
+NOR2x2      1
+AOI21x1     1      the AOI/OAI pair; x1 is the kit's largest AOI21 and OAI21
+OAI21x1     1
+XOR2x2      1      XOR/XNOR, also the parts of a changed adder bit
+XNOR2x2     1
+AO22x2      1      the 2:1 mux: the kit has no mux cell, and AO22 with one of
+                   the cluster's inverters on the select makes one
+TIELOx1     1      the cluster's tie cell
+==========  =====  ==========================================================
+
+The gates are x2 where the kit has them, for the distance below. Full adders
+are not spared: a changed adder bit is made of XOR, XNOR and AOI/OAI cells.
+
+**Distance.** A spare within D of the register that a new gate drives makes the
+net from the old driver to the spare at most D longer than the net that it
+replaces, and the spare's own net at most D long (Manhattan distance, triangle
+inequality). The two added lengths must fit in the design's worst setup slack,
++26.7 ps at SS (run release-1.2), with the late derate of 1.05.
+``runs/spare_distance.py`` computes the added delay from the kit's SS Liberty
+tables and the platform's wire resistance and capacitance per µm (generated
+table, derated, in ps):
+
+=========================================  ======  ======  ======  ======  ======
+old driver + spare, D in µm                 11      12      13      15      16
+=========================================  ======  ======  ======  ======  ======
+scan flip-flop + AOI21x1 (weakest spare)    26.4    28.7    31.0    35.4    37.5
+scan flip-flop + INVx2 (weakest x2 spare)   22.1    24.1    26.1    29.6    31.4
+INVx1 + AOI21x1                             22.7    24.7    26.8    30.8    32.9
+INVx1 + INVx2                               18.5    20.2    21.9    25.1    26.7
+scan flip-flop alone (one hop)              15.3    16.6    17.9    20.3    21.5
+=========================================  ======  ======  ======  ======  ======
+
+Near the datapath slices and the tracking loop, where a change is most likely
+and where the design's worst paths lie, D is 11 µm, within which every pairing
+fits. Elsewhere D is 15 µm, within which a new flip-flop's own net and a unit
+gate feeding an x2 spare fit; a weak driver into an AOI/OAI spare that far away
+does not, and such a change takes a spare nearer to it or a path with slack to
+spare. The near zone is every row below the highest slice register row plus
+4 µm (y < 35.32 µm). The largest distance is measured from the centre of each
+register to the centre of the nearest spare of each kind.
+
+**Count.** The clusters sit on a diamond lattice whose points are 2r apart along
+a row and r apart between rows, every other row shifted by r, with r the zone's
+D less the reach of the cluster's cells from its centre (1.73 µm) and 0.5 µm for
+a room that lies off its lattice point. Where the lattice leaves a point of the
+rows farther than D, a cluster is added; clusters that the others make
+redundant are dropped; of sixteen phases of the lattice, the one with the fewest
+clusters is kept. On the 1.2 floorplan this gives 52 clusters: 728 spares and 52
+tie cells, 780 cells and 119.8 µm², about 2.9% of the placed cells and 3.3% of
+the cell area, and 1.4 points of core utilization. The share is above the usual
+1 to 2% because of the two distances, which the slack sets.
+
+**Tie-offs.** Every spare input, clock, data, scan and enable pins included, is
+on the net of its cluster's TIELOx1, so that a metal change can lift one input
+from it. A TIELOx1 has no load limit in Liberty; a cluster's 33 inputs load it
+with 32 fF. Spare outputs are left open. The spare flip-flops and clock gates
+take no clock from the tree and join no scan chain. Gates, tie cells and tie
+nets are marked so that repair may neither remove, resize nor buffer them; the
+flip-flops and clock gates are not, because the tree builder stops on a
+flip-flop so marked, and nothing else touches a cell whose pins are all tied.
+
+**Placement.** ``flow/spares.tcl`` places the clusters before global placement,
+after the slice registers, and fixes them. It finds free room by querying the
+rows, less the placed cells and these keep-outs:
+
+* the rows of the slice registers, over each stage's width;
+* each SRAM with 2 µm beyond its edge, wider than its keep-out of
+  1.08 x 0.54 µm, and the SRAM channels' placement blockages;
+* the pin access: the four rows along the south edge below the first slice
+  row, which the slice script keeps for the port buffers, and 1 µm along the
+  west edge.
+
+A cluster is 2.92 x 0.81 µm, three rows of cells. The flow's checks list the
+spare flip-flops' clock pins as unclocked and count them apart.
+
+**Checks.** ``signoff/check_spares.py`` holds a placed or final layout to this
+plan: the count and kinds of every cluster, every input on its cluster's tie,
+no output loaded, no spare in a chain or on a clock tree, every spare cell
+fixed, and the largest distance from a register to the nearest spare of each
+kind in each zone. CI runs it on the placed design and the own checks on the
+final one. The scan checks count the spare flip-flops apart from the chained
+ones.
+
+**Use.** A metal-only change connects spares by new wires on the signal layers
+and lifts their inputs from the tie; the base layers stay. Equivalence of the
+changed netlist with the changed RTL is then proved as for any netlist, and the
+unused spares stay as they are. The integration notes describe the method,
+which has not been run on this block.
 
 RTL freeze
 ----------
