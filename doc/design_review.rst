@@ -16,9 +16,21 @@ mid-traffic and the first access after it, scan shift and capture, and a gate
 held open or held closed. The reviewer simulated the ring buffer alone from
 random and all-ones starts, in two and four states, the SRAM model alone with
 distorted clocks, and the locked testbench on copies of the RTL with a gate held
-open, held closed or inverted. No fault changed the function. Each row gives that
-case, its severity, the fix now in the design and the testbench run, sign-off
-check or flow run that covers it.
+open, held closed or inverted. No fault changed the function. Rows Q record the
+review of release 1.2 as built, and rows S the review of the spare-cell plan of
+release 1.3, which a reviewer with no part in it worked before the flow was
+changed, on a trial build of the plan: a 1.1-sized change mapped onto the spares
+within reach of each unit's registers, a register added to a lane, a spare
+flip-flop in scan shift, and the equivalence, LVS, grid, IR, power and flow
+checks with the spares in. The reviewer decomposed the 1.1 change's gates into
+the cluster's kinds, with every decomposition checked by truth table, searched
+the fits exhaustively over those alternatives, recomputed the distance table,
+moved lane registers onto spares in copies of the trial layout and ran the slice
+check on them, and ran the scan preparation on a chain list with a spare in it.
+The reviewer did not run a metal-only change, the flow or the sign-off command.
+Each row gives
+that case, its severity, the fix now in the design and the testbench run,
+sign-off check or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +413,111 @@ check or flow run that covers it.
      - The final netlist has 62 clock gates: 53 of release 1.1, the eight SRAM
        gates and the gate of the settings delay lines.
      - the final netlist of run spin-1
+   * - Q-1
+     - medium
+     - ``scan_en`` was held constant in both sign-off modes, by case analysis in
+       the func and shift constraints. Its tree to the scan enables of the 2,872
+       chained flip-flops and the 62 clock gates was timed in no mode, and
+       neither was its fall from shift into capture or its rise back.
+     - In mode shift ``scan_en`` is free and ``test_mode`` stays constant. The
+       shift budget of 3 ns at 10 ns times it at SS and FF into every scan
+       enable and every clock gate's test enable. The crossing bounds between
+       clk and hclk are set between the two clocks' registers, so that they do
+       not cover ``scan_en``'s paths into the hclk chain. The functional paths
+       that this opens in shift meet at 10 ns with no exception of their own.
+       The interface's Scan section states the budget, and the hand-off SDC of
+       mode shift carries it.
+     - the sign-off check slack in mode shift, and the ``scan_en`` lines of the
+       views' read-back, run release-1.3
+   * - Q-2
+     - low
+     - No release had a spare cell, so any fix after the masks are made would
+       need new base layers, however small. The 1.1 change needed 9 registers
+       and 32 gates in one unit.
+     - 52 clusters of 14 spares and a tie cell, placed and fixed before global
+       placement by the plan of the specification's section Spare cells, with
+       their map among the hand-off views.
+     - ``make ci`` (step ci-spares), ``make check-spares``,
+       ``make own-checks-damaged``, the spare map of ``make views``, run
+       release-1.3
+   * - S-1
+     - high
+     - With three inverters and one AO22 a cluster, a 1.1-sized change did not
+       fit around the tracking loop: 5 clusters lay within reach of its
+       registers on the trial layout, with 15 inverters for 17 and 50 logic cells
+       where the decomposed gates need 56. Six clusters did not fit either.
+     - The cluster now holds four INVx2 and two AO22x2 (17 cells). On the
+       rebuilt trial the change fits in every unit's neighbourhood, the tracking
+       loop's included, by the review's search. The share rises to 3.3% of the
+       placed cells, for which the specification gives the reason.
+     - the review's fit search on run spares-mix, ``make check-spares`` (count
+       and kinds), run release-1.3
+   * - S-2
+     - high
+     - The distance table mixed rise and fall edges, ignored the slower edge into
+       the spare and the spare's own input capacitance, and so underestimated
+       the added delay: a scan flip-flop into a NAND2x2 at 11 µm adds 38.0 ps,
+       not about 26 ps, and every pairing fits within 5.5 µm at +26.7 ps.
+     - ``runs/spare_distance.py`` pairs the edges, carries the slew and loads the
+       spare's input. The specification no longer claims that every pairing fits
+       at D. It gives the slack that a path needs to take a spare at each
+       distance (38.0 ps at 11 µm and 46.6 ps at 15 µm from a scan flip-flop),
+       and the flow repairs setup to a 10 ps margin, so that more paths have it.
+     - ``runs/spare_distance.py``, the sign-off check slack, run release-1.3
+   * - S-3
+     - medium
+     - Far-zone endpoints just above the zone line had +22.4 ps, less than a
+       15 µm spare needs.
+     - The near zone is set before placement, when no slack is known, so the line
+       stays. The specification states that a change on a path with less slack
+       than the table asks for takes a nearer or stronger spare. With the setup
+       margin the worst slack of the release is +34.5 ps.
+     - the sign-off check slack, run release-1.3
+   * - S-4
+     - medium
+     - A spare flip-flop cannot serve a lane register: only 6 to 16 of a stage's
+       bits have one in their own column, and a lane register moved onto its
+       nearest spare failed the slice check in both cases tried.
+     - None in the layout: the spares keep out of the slice rows, as the slice
+       placement requires. The specification states that a register added to a
+       lane needs new base layers.
+     - the slice check, run release-1.3
+   * - S-5
+     - medium
+     - The checks recognised spares by name only, so a spare taken by a change and
+       put into a chain failed the scan checks, while a taken spare left out of a
+       chain passed.
+     - A change lists the spares that it takes in ``flow/spares_used.txt``. The
+       spare check leaves those out of its tie, output, scan and distance rules,
+       and both scan checks require a listed flip-flop to be in a chain. The
+       integration notes name the cluster's BUFx4 as the clock buffer of a new
+       register where a leaf's latency must not change.
+     - ``signoff/scan_shift.py`` fails on a list that names a spare left out of
+       the chains (seen once), ``make check-spares``
+   * - S-6
+     - low
+     - The plan gave no capacity for several changes at once. With the first mix
+       the block held at most 9 changes of the 1.1 size.
+     - The specification states the capacity of the new mix: 106 spare
+       flip-flops, enough for 11 changes of 9 registers, logic for at most 12,
+       and one change near the tracking loop.
+     - the specification, section Spare cells
+   * - S-7
+     - low
+     - The sign-off record failed on cell area, since the spares add 119.8 µm²,
+       and the plan's shares were taken against the area without the spares.
+     - The record is renewed with the spares in, and the shares are given with
+       the spares counted in.
+     - the sign-off check record, run release-1.3
+   * - S-8
+     - low
+     - The cell reach in the plan (1.73 µm) was not the script's (1.593 µm).
+     - The specification quotes the reach that the placement script prints for
+       the new cluster, 1.67 µm.
+     - the flow log of the placement, run release-1.3
+   * - S-9
+     - low
+     - The plan gave no reason for cells that serve no function.
+     - The specification states that the spares are there so that a later fix
+       needs no new base layers, and the size and area figures count them apart.
+     - the specification, section Spare cells; ``runs/layout_figures.py``

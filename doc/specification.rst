@@ -556,24 +556,25 @@ hand-off views follow it.
   0.2%. 2,514 of the 2,872 scan flip-flops are SDFHx1 in LVT, and all 62 clock
   gates are ICGx1.
 * The distance below, which sets the number of clusters. A 1.1-sized change in
-  the smallest unit, the tracking loop, must find its 9 registers and 17
-  inverters among the clusters within that distance of the unit's registers.
-  The clusters that the placement script puts on the 1.2 floorplan, held
-  against the registers of the 1.2 layout, leave 6 clusters wholly within
-  reach of the tracking loop's registers, and 7 to 22 for the other units.
+  the smallest unit, the tracking loop, must find its 9 registers, its 17
+  inverters and the gates that its 15 others take among the spares within that
+  distance of the unit's registers. On the trial layouts 5 or 6 clusters lay
+  wholly within reach of the tracking loop's registers, and 7 to 22 for the
+  other units. With three inverters and one AO22 a cluster, 5 clusters did not
+  hold the change (design review, row S-1); with four and two they do.
 
-Each cluster therefore holds 14 spares and one tie cell, all LVT:
+Each cluster therefore holds 16 spares and one tie cell, all LVT:
 
 ==========  =====  ==========================================================
 cell        count  why
 ==========  =====  ==========================================================
 SDFHx1      2      the design's own scan flip-flop, so that an added register
-                   joins a chain by its SI and SE pins; two, so that the 6
-                   clusters near the tracking loop hold 12 for 9
+                   joins a chain by its SI and SE pins; two, so that 5
+                   clusters near the tracking loop hold 10 for 9
 ICGx1       1      the design's own clock gate, at least one in each cluster
-INVx2       3      the largest share of the netlist and of the 1.1 change (18
-                   near the tracking loop for 17); the scan flip-flop has only
-                   an inverted output
+INVx2       4      the largest share of the netlist and of the 1.1 change (20
+                   in 5 clusters for 17); the scan flip-flop has only an
+                   inverted output
 BUFx4       1      a driver for a longer new wire
 NAND2x2     1      two-input gates
 NOR2x2      1
@@ -581,8 +582,10 @@ AOI21x1     1      the AOI/OAI pair; x1 is the kit's largest AOI21 and OAI21
 OAI21x1     1
 XOR2x2      1      XOR/XNOR, also the parts of a changed adder bit
 XNOR2x2     1
-AO22x2      1      the 2:1 mux: the kit has no mux cell, and AO22 with one of
-                   the cluster's inverters on the select makes one
+AO22x2      2      the 2:1 mux: the kit has no mux cell, and AO22 with one of
+                   the cluster's inverters on the select makes one; also an
+                   AND2 or OR2 with inputs tied, and two of them make the
+                   AO221, OA211 and AND3 of a change like 1.1's
 TIELOx1     1      the cluster's tie cell
 ==========  =====  ==========================================================
 
@@ -592,46 +595,55 @@ are not spared: a changed adder bit is made of XOR, XNOR and AOI/OAI cells.
 **Distance.** A spare within D of the register that a new gate drives makes the
 net from the old driver to the spare at most D longer than the net that it
 replaces, and the spare's own net at most D long (Manhattan distance, triangle
-inequality). The two added lengths must fit in the design's worst setup slack,
-+26.7 ps at SS (run release-1.2), with the late derate of 1.05.
-``runs/spare_distance.py`` computes the added delay from the kit's SS Liberty
-tables and the platform's wire resistance and capacitance per µm (generated
-table, derated, in ps):
+inequality). ``runs/spare_distance.py`` computes the delay that this adds at SS
+from the kit's Liberty tables, with each arc's own edges, the old driver's
+slower output edge carried into the spare, the spare's input capacitance, the
+platform's wire resistance and capacitance per µm and the late derate of 1.05.
+The setup slack that a path needs to take any spare gate at D is then (generated
+table, in ps):
 
-=========================================  ======  ======  ======  ======  ======
-old driver + spare, D in µm                 11      12      13      15      16
-=========================================  ======  ======  ======  ======  ======
-scan flip-flop + AOI21x1 (weakest spare)    26.4    28.7    31.0    35.4    37.5
-scan flip-flop + INVx2 (weakest x2 spare)   22.1    24.1    26.1    29.6    31.4
-INVx1 + AOI21x1                             22.7    24.7    26.8    30.8    32.9
-INVx1 + INVx2                               18.5    20.2    21.9    25.1    26.7
-scan flip-flop alone (one hop)              15.3    16.6    17.9    20.3    21.5
-=========================================  ======  ======  ======  ======  ======
+==============================  ======  ======  ======  ======  ======
+old driver, D in µm              3       7       9       11      15
+==============================  ======  ======  ======  ======  ======
+scan flip-flop (SDFHx1)          20.9    29.6    33.7    38.0    46.6
+unit inverter (INVx1)            14.5    22.2    26.1    30.1    38.2
+==============================  ======  ======  ======  ======  ======
 
-Near the datapath slices and the tracking loop, where a change is most likely
-and where the design's worst paths lie, D is 11 µm, within which every pairing
-fits. Elsewhere D is 15 µm, within which a new flip-flop's own net and a unit
-gate feeding an x2 spare fit; a weak driver into an AOI/OAI spare that far away
-does not, and such a change takes a spare nearer to it or a path with slack to
-spare. The near zone is every row below the highest slice register row plus
-4 µm (y < 35.32 µm). The largest distance is measured from the centre of each
-register to the centre of the nearest spare of each kind.
+The worst pairings are the two-input NAND and NOR, whose x2 inputs load the old
+driver, and the x1 AOI/OAI. A spare flip-flop's own net adds 15.3 ps at 11 µm and
+20.3 ps at 15 µm. No cluster pitch that the block can afford puts every kind
+within reach of the design's most critical paths: at the worst setup slack of
+about +35 ps every pairing fits only within 9 µm, and at +21 ps within 3 µm.
+D is therefore a
+distance for changes on paths with slack to spare: 11 µm near the datapath
+slices and the tracking loop, where a change is most likely, and 15 µm
+elsewhere. A change on a path with less slack than the table asks for must take
+a nearer spare, a stronger one (the BUFx4, the AO22 or the XOR/XNOR), or an
+arrangement that moves the new gate off the critical path. The flow repairs
+setup to a margin of 10 ps, so that more paths have that slack. The near zone is
+every row below the highest slice register row plus 4 µm (y < 35.32 µm); it is
+set before placement, when no path's slack is known. The largest distance is
+measured from the centre of each register to the centre of the nearest spare of
+each kind.
 
 **Count.** The clusters sit on a diamond lattice whose points are 2r apart along
 a row and r apart between rows, every other row shifted by r, with r the zone's
-D less the reach of the cluster's cells from its centre (1.73 µm) and 0.5 µm for
+D less the reach of the cluster's cells from its centre (1.67 µm) and 0.5 µm for
 a room that lies off its lattice point. Where the lattice leaves a point of the
 rows farther than D, a cluster is added; clusters that the others make
 redundant are dropped; of sixteen phases of the lattice, the one with the fewest
-clusters is kept. On the 1.2 floorplan this gives 52 clusters: 728 spares and 52
-tie cells, 780 cells and 119.8 µm², about 2.9% of the placed cells and 3.3% of
-the cell area, and 1.4 points of core utilization. The share is above the usual
-1 to 2% because of the two distances, which the slack sets.
+clusters is kept. On the 1.2 floorplan this gives 53 clusters: 848 spares and 53
+tie cells, 901 cells and 132.9 µm², 3.3% of the placed cells and 3.5% of the
+cell area with the spares counted in (run spares-mix), and 1.55 points of core
+utilization. The share is above the
+usual 1 to 2%, and above 3%, for two reasons: the two distances, which the
+slack sets, and a 1.1-sized change in the tracking loop, which needs the fourth
+inverter and the second AO22 in each of the 5 clusters near it.
 
 **Tie-offs.** Every spare input, clock, data, scan and enable pins included, is
 on the net of its cluster's TIELOx1, so that a metal change can lift one input
-from it. A TIELOx1 has no load limit in Liberty; a cluster's 33 inputs load it
-with 32 fF. Spare outputs are left open. The spare flip-flops and clock gates
+from it. A TIELOx1 has no load limit in Liberty; a cluster's 38 inputs load it
+with 36 fF. Spare outputs are left open. The spare flip-flops and clock gates
 take no clock from the tree and join no scan chain. Gates, tie cells and tie
 nets are marked so that repair may neither remove, resize nor buffer them; the
 flip-flops and clock gates are not, because the tree builder stops on a
@@ -648,7 +660,7 @@ rows, less the placed cells and these keep-outs:
   row, which the slice script keeps for the port buffers, and 1 µm along the
   west edge.
 
-A cluster is 2.92 x 0.81 µm, three rows of cells. The flow's checks list the
+A cluster is 3.13 x 0.81 µm, three rows of cells. The flow's checks list the
 spare flip-flops' clock pins as unclocked and count them apart.
 
 **Checks.** ``signoff/check_spares.py`` holds a placed or final layout to this
@@ -662,8 +674,24 @@ ones.
 **Use.** A metal-only change connects spares by new wires on the signal layers
 and lifts their inputs from the tie; the base layers stay. Equivalence of the
 changed netlist with the changed RTL is then proved as for any netlist, and the
-unused spares stay as they are. The integration notes describe the method,
-which has not been run on this block.
+unused spares stay as they are. The change lists every spare that it takes in
+``flow/spares_used.txt``: the spare check then leaves those out of its tie,
+output, scan and distance rules, and the scan checks treat a listed flip-flop as
+an ordinary one, which must be in a chain. The integration notes describe the
+method, which has not been run on this block.
+
+The spares keep out of the slice rows, so a register added to a lane lands
+outside its bit column and fails the slice check. Such a change, like a new lane
+stage, needs new base layers. The spares serve the control and datapath logic
+around the slices and registers added outside the lanes.
+
+The block holds 106 spare flip-flops, enough for 11 changes of 9 registers at
+once, and the logic for at most 12 changes of the 1.1 change's gates (each needs
+60 cells less one for each AO22 that it uses). Near the tracking loop, one such
+change fits.
+
+The spares serve no function of this release. They are there so that a later
+fix needs no new base layers, and the size and area figures count them apart.
 
 RTL freeze
 ----------

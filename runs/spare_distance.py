@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Delay that a wire to a spare cell adds at the slow corner, and the distances that follow.
+"""Delay that a spare cell at a distance adds to a path at the slow corner.
 
 A metal-only change that takes a gate from a spare cluster lengthens the wiring of the path that
 it joins. If the spare is within D of the register that the new gate drives, the net from the
 old driver to the spare is at most D longer than the net it replaces, and the spare's own net is
-at most D long (triangle inequality, Manhattan distance). The added delay is the delay that D um
-of wire adds to the old driver plus what it adds to the spare, with the late derate of the
-sign-off constraints. The specification's section Spare cells takes the distance from this
-table: it must fit in the design's worst setup slack.
+at most D long (triangle inequality, Manhattan distance). The added delay is what those two
+wires and the spare's input pin add to the old driver, plus what the wire and the slower input
+edge add to the spare, with the late derate of the sign-off constraints. A spare flip-flop starts
+and ends paths of its own, so its own net is one hop.
 
-Delays come from the kit's SS LVT Liberty tables (cell rise and fall, the worse of the two, at an
-input slew of 20 ps), with a wire of the platform's signal RC per um (setRC.tcl) as a lumped load
-plus its Elmore delay into a 0.6 fF pin. Only the kit's files are read.
+Delays come from the kit's SS LVT Liberty tables. Each arc is taken with its own edges: the old
+driver's rise or fall at its loaded output, its output slew into the spare, and the spare's edge
+that follows from the arc's timing sense. The wire has the platform's signal RC per um
+(setRC.tcl), as a lumped load plus its Elmore delay into the pin. The reference is the same
+cells with no wire, a 0.6 fF load on the old driver and a 20 ps input slew. Only the kit's files
+are read.
 """
 import glob
 import gzip
@@ -24,15 +27,14 @@ PLATFORM = os.path.join(FLOW_HOME, "platforms", "asap7")
 LIBS = os.path.join(PLATFORM, "lib", "NLDM")
 SLEW_PS = 20.0
 PIN_FF = 0.6
+REGISTER_PIN_FF = 0.533
 LATE_DERATE = 1.05
-DISTANCES = (8, 10, 11, 12, 13, 14, 16, 18, 20)
+DISTANCES = tuple(range(3, 17))
 
-# old drivers: the design's own scan flip-flop (its only output is QN) and a unit-size gate;
-# spares: the cluster's kinds
 OLD = [("SDFHx1", "SEQ"), ("INVx1", "INVBUF")]
 SPARE = [("INVx2", "INVBUF"), ("BUFx4", "INVBUF"), ("NAND2x2", "SIMPLE"), ("NOR2x2", "SIMPLE"),
          ("XOR2x2", "SIMPLE"), ("XNOR2x2", "SIMPLE"), ("AO22x2", "AO"), ("AOI21x1", "AO"),
-         ("OAI21x1", "OA"), ("ICGx1", "SEQ"), ("SDFHx1", "SEQ")]
+         ("OAI21x1", "OA")]
 
 
 def fail(message):
@@ -46,28 +48,33 @@ def read(path):
         return handle.read()
 
 
-def cell_text(text, name):
-    start = text.find("cell (%s)" % name)
-    if start < 0:
-        fail("no cell %s" % name)
-    depth = 0
+def block(text, start):
+    """The text between the brace that follows start and its match."""
     index = text.index("{", start)
-    begin = index
-    while True:
-        if text[index] == "{":
+    depth = 0
+    for end in range(index, len(text)):
+        if text[end] == "{":
             depth += 1
-        elif text[index] == "}":
+        elif text[end] == "}":
             depth -= 1
             if depth == 0:
-                return text[begin:index]
-        index += 1
+                return text[index + 1:end]
+    fail("unbalanced braces")
 
 
-def table(text, kind):
+def groups(text, keyword):
+    """Each group 'keyword (name) { ... }' directly in text, as (name, body)."""
+    found = []
+    for match in re.finditer(r"\b%s\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{" % keyword, text):
+        found.append((match.group(1), block(text, match.start())))
+    return found
+
+
+def table(body, kind):
     match = re.search(kind + r'\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);'
-                      r'\s*values\s*\(([^;]*)\);', text, re.S)
+                      r'\s*values\s*\(([^;]*)\);', body, re.S)
     if not match:
-        fail("no %s table" % kind)
+        return None
     slews = [float(value) for value in match.group(1).split(",")]
     loads = [float(value) for value in match.group(2).split(",")]
     values = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match.group(3))]
@@ -91,7 +98,48 @@ def lookup(data, slew, load):
             + values[i][j + 1] * (1 - fx) * fy + values[i + 1][j + 1] * fx * fy)
 
 
-def wire_rc():
+cells = {}
+
+
+def cell(name, group):
+    """Input capacitances and output arcs of a cell: {related pin: (sense, tables)}."""
+    if name in cells:
+        return cells[name]
+    paths = glob.glob(os.path.join(LIBS, "asap7sc7p5t_%s_LVT_SS_nldm_*.lib*" % group))
+    if len(paths) != 1:
+        fail("%d Liberty files for %s" % (len(paths), group))
+    text = read(paths[0])
+    start = text.find("cell (%s_ASAP7_75t_L)" % name)
+    if start < 0:
+        fail("no cell %s" % name)
+    body = block(text, start)
+    capacitance = {}
+    arcs = {}
+    for pin, pin_body in groups(body, "pin"):
+        direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
+        if direction and direction.group(1) == "input":
+            value = re.search(r"\bcapacitance\s*:\s*([\d.]+)", pin_body)
+            if value:
+                capacitance[pin] = float(value.group(1))
+        elif direction and direction.group(1) == "output":
+            for _, timing in groups(pin_body, "timing"):
+                related = re.search(r'related_pin\s*:\s*"?(\w+)"?', timing).group(1)
+                sense = re.search(r"timing_sense\s*:\s*(\w+)", timing)
+                tables = {kind: table(timing, kind) for kind in
+                          ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+                if all(tables.values()):
+                    arcs[related] = (sense.group(1) if sense else "non_unate", tables)
+    if not arcs:
+        fail("no arcs in %s" % name)
+    cells[name] = (capacitance, arcs)
+    return cells[name]
+
+
+def wire(resistance, capacitance, length, pin):
+    return resistance * length * (capacitance * length / 2 + pin)
+
+
+def rc():
     text = read(os.path.join(PLATFORM, "setRC.tcl"))
     match = re.search(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", text)
     if not match:
@@ -99,53 +147,72 @@ def wire_rc():
     return float(match.group(1)), float(match.group(2))
 
 
-resistance, capacitance = wire_rc()
-cache = {}
+resistance, capacitance = rc()
+OTHER = {"rise": "fall", "fall": "rise"}
 
 
-def added(cell, group, length):
-    if (cell, group) not in cache:
-        paths = glob.glob(os.path.join(LIBS, "asap7sc7p5t_%s_LVT_SS_nldm_*.lib*" % group))
-        if len(paths) != 1:
-            fail("%d Liberty files for %s" % (len(paths), group))
-        text = cell_text(read(paths[0]), cell + "_ASAP7_75t_L")
-        cache[(cell, group)] = (table(text, "cell_rise"), table(text, "cell_fall"))
-    rise, fall = cache[(cell, group)]
-    base = max(lookup(rise, SLEW_PS, PIN_FF), lookup(fall, SLEW_PS, PIN_FF))
-    wire_c = capacitance * length
-    wire_r = resistance * length
-    loaded = max(lookup(rise, SLEW_PS, PIN_FF + wire_c), lookup(fall, SLEW_PS, PIN_FF + wire_c))
-    return loaded - base + wire_r * (wire_c / 2 + PIN_FF)
+def old_hop(old, length, load):
+    """Added delay and output slew of the old driver's worst arc and edge, by its output edge."""
+    _, arcs = cell(*old)
+    result = {}
+    for related, (sense, tables) in arcs.items():
+        for edge in ("rise", "fall"):
+            delay = (lookup(tables["cell_" + edge], SLEW_PS, load + capacitance * length)
+                     - lookup(tables["cell_" + edge], SLEW_PS, PIN_FF) + wire(resistance, capacitance, length, load))
+            slew = lookup(tables[edge + "_transition"], SLEW_PS, load + capacitance * length)
+            if edge not in result or delay > result[edge][0]:
+                result[edge] = (delay, slew)
+    return result
+
+
+def two_hops(old, spare, length):
+    """Worst derated added delay of old driver, wire, spare gate and wire, edges paired."""
+    capacitance_in, arcs = cell(*spare)
+    worst = 0.0
+    for related, (sense, tables) in arcs.items():
+        first = old_hop(old, length, capacitance_in[related])
+        for edge_in, (delay_in, slew_in) in first.items():
+            if sense == "negative_unate":
+                edges = [OTHER[edge_in]]
+            elif sense == "positive_unate":
+                edges = [edge_in]
+            else:
+                edges = ["rise", "fall"]
+            for edge in edges:
+                delay = (lookup(tables["cell_" + edge], slew_in, REGISTER_PIN_FF + capacitance * length)
+                         - lookup(tables["cell_" + edge], SLEW_PS, PIN_FF)
+                         + wire(resistance, capacitance, length, REGISTER_PIN_FF))
+                worst = max(worst, LATE_DERATE * (delay_in + delay))
+    return worst
+
+
+def one_hop(old, length):
+    return LATE_DERATE * max(delay for delay, _ in old_hop(old, length, REGISTER_PIN_FF).values())
 
 
 slack = float(sys.argv[1]) if len(sys.argv) > 1 else None
-DISTANCES = tuple(range(8, 21))
 print("# generated by runs/spare_distance.py from the kit's SS LVT Liberty and setRC.tcl")
-print("# wire: %.4f kohm/um, %.4f fF/um; input slew %.0f ps; pin %.1f fF; late derate %.2f"
-      % (resistance, capacitance, SLEW_PS, PIN_FF, LATE_DERATE))
+print("# wire: %.4f kohm/um, %.4f fF/um; input slew %.0f ps; late derate %.2f; edges paired, slew "
+      "carried into the spare, the spare's own input capacitance" % (resistance, capacitance, SLEW_PS, LATE_DERATE))
 print()
-print("ps added by D um of wire at SS, not derated")
-print("%-10s" % "D um" + "".join("%6d" % d for d in DISTANCES))
-for cell, group in OLD + [entry for entry in SPARE if entry not in OLD]:
-    print("%-10s" % cell + "".join("%6.1f" % added(cell, group, d) for d in DISTANCES))
-print()
-
-# a spare gate joins two nets (two hops); a spare flip-flop starts and ends a path, one hop each
-x1_gates = [entry for entry in SPARE if entry[0].startswith(("AOI21", "OAI21"))]
-x2_gates = [entry for entry in SPARE if not entry[0].startswith(("AOI21", "OAI21", "ICG", "SDFH"))]
-weakest_x1 = max(x1_gates, key=lambda entry: added(entry[0], entry[1], 12))
-weakest_x2 = max(x2_gates, key=lambda entry: added(entry[0], entry[1], 12))
+print("derated added delay, ps: two hops (old driver + spare gate), or one hop (a flip-flop's own net)")
+header = "%-22s" % "D um" + "".join("%6d" % d for d in DISTANCES)
+if slack:
+    header += "   largest D within %.1f ps" % slack
+print(header)
 rows = []
 for old in OLD:
-    for spare in (weakest_x1, weakest_x2):
-        rows.append(("%s + %s" % (old[0], spare[0]),
-                     [LATE_DERATE * (added(old[0], old[1], d) + added(spare[0], spare[1], d)) for d in DISTANCES]))
-rows.append(("%s alone" % OLD[0][0], [LATE_DERATE * added(OLD[0][0], OLD[0][1], d) for d in DISTANCES]))
-print("derated added delay, ps: two hops (old driver + spare gate), or one hop (a flip-flop's own net)")
-print("%-24s" % "D um" + "".join("%6d" % d for d in DISTANCES) + ("   largest D within %.1f ps" % slack if slack else ""))
+    for spare in SPARE:
+        rows.append(("%s + %s" % (old[0], spare[0]), [two_hops(old, spare, d) for d in DISTANCES]))
+rows.append(("%s alone" % OLD[0][0], [one_hop(OLD[0], d) for d in DISTANCES]))
 for label, values in rows:
-    line = "%-24s" % label + "".join("%6.1f" % value for value in values)
+    line = "%-22s" % label + "".join("%6.1f" % value for value in values)
     if slack:
         within = [d for d, value in zip(DISTANCES, values) if value <= slack]
         line += "   %s" % (("%d um" % max(within)) if within else "none")
     print(line)
+print()
+print("setup slack that a path needs to take any spare gate at D, ps (worst of the rows above)")
+for old in OLD:
+    worst = [max(two_hops(old, spare, d) for spare in SPARE) for d in DISTANCES]
+    print("%-22s" % ("from " + old[0]) + "".join("%6.1f" % value for value in worst))
