@@ -565,9 +565,15 @@ included, so the SRAMs are written on shift edges and their contents after scan
 are not defined; the ring buffer marks its words not valid for D cycles after
 the clk reset, as after any clk reset. After scan the block must be reset in both
 domains before functional use. In capture, with ``scan_en`` low, each SRAM clock
-runs only on edges that read or write that bank. ``scan_en`` is timed in neither
-mode, so it must be settled for at least one clk period before the capture edge
-and after it.
+runs only on edges that read or write that bank.
+
+In shift and capture both clocks come from the tester's shift clock, in phase.
+``scan_en`` is an input of the clk domain there. It may change from the mean
+clk arrival at the port registers up to 3 ns after it, and must then hold until
+the next clk edge, both when it falls before a capture edge and when it rises
+after it. The same window, counted from clk, holds for the hclk chain. The
+scan chains' ports have the same 3 ns budget. Spare flip-flops in the layout
+are on no chain.
 
 Ordering where requests meet
 ----------------------------

@@ -20,8 +20,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# shift holds every flop on its scan input and the internal clk reset inactive
-set_case_analysis 1 [get_ports scan_en]
+# test_mode holds the internal clk reset inactive. scan_en is left free, so that its tree to the
+# scan enable of every chained flip-flop and the test enable of every clock gate is timed at the
+# shift clock, with the port budget below, for its fall into capture and its rise back into shift.
+# The functional paths that this opens in shift are timed at the same 10 ns.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -52,8 +54,13 @@ set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# the chains never cross between the clocks, and functional crossings keep the bound of the func mode
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set clk_registers [all_registers -clock clk]
+set hclk_registers [all_registers -clock hclk]
+
+# The chains never cross between the clocks, and functional crossings keep the bound of the func
+# mode. The bound is set between the two clocks' registers, so that scan_en, whose budget counts
+# from clk, is timed into the hclk chain's scan enables and clock gates at the shift period.
+set_max_delay 941 -ignore_clock_latency -from $clk_registers -to $hclk_registers
+set_false_path -hold -from $clk_registers -to $hclk_registers
+set_max_delay 941 -ignore_clock_latency -from $hclk_registers -to $clk_registers
+set_false_path -hold -from $hclk_registers -to $clk_registers
