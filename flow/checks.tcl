@@ -33,11 +33,28 @@ with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 puts $setup_report
-foreach line [split $setup_report "\n"] {
+# The spare flip-flops take their clock from a tie cell, so check_setup lists their clock pins as
+# unclocked. Those are counted apart; any other unclocked pin, or any other warning, fails.
+set warning ""
+set listed {}
+set spare_clock_pins 0
+foreach line [concat [split $setup_report "\n"] [list "Warning: end"]] {
   if {[regexp {^Warning: (.*)} $line -> text]} {
-    lappend failures "check_setup: $text"
+    if {$warning ne ""} {
+      set others [lsearch -all -inline -not -regexp $listed {^spare_[0-9]+_sdfh_[0-9]+/CLK$}]
+      if {[regexp {unclocked register/latch pins} $warning] && [llength $listed] > 0 && [llength $others] == 0} {
+        set spare_clock_pins [llength $listed]
+      } else {
+        lappend failures "check_setup: $warning"
+      }
+    }
+    set warning $text
+    set listed {}
+  } elseif {$warning ne "" && [regexp {^\s+(\S+)\s*$} $line -> item]} {
+    lappend listed $item
   }
 }
+puts "spare flip-flops' clock pins, tied and unclocked as planned: $spare_clock_pins"
 
 # macros placed inside the core, apart, and in a legal orientation
 set core [$block getCoreArea]

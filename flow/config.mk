@@ -52,7 +52,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
-export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/slices.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_fixed.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # port delays follow the built tree, so timing is repaired only once the SDC has been read again
@@ -66,7 +66,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 # SRAM clocks gated (run sram-gated-draft), below the 5 ps that the specification asks;
 # 7 ps left 7.6 ps with no more hold buffers (run settings-gated-draft)
 export HOLD_SLACK_MARGIN = 7
-export SETUP_SLACK_MARGIN = 0
+# A change on a spare cell needs setup slack on its path (specification, section Spare cells).
+# With the spares in, repair to zero left 21.8 ps after sign-off extraction (run spares-trim),
+# and a margin of 10 ps left 35.6 ps for 0.08 mW more (run spares-margin)
+export SETUP_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/power_layers_rc.tcl

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source $::env(TARAWA_FLOW_SDC)
 
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_clock_trim.tcl]
 repair_timing_helper
 
 detailed_placement

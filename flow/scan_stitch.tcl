@@ -13,6 +13,10 @@ foreach inst [$block getInsts] {
   if { ![regexp {^SDFH.*(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> vt_suffix] } {
     continue
   }
+  # spare flip-flops join no chain: their clock, data and scan inputs are tied
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [$inst getPlacementStatus] in {NONE UNPLACED} } {
     utl::error FLW 701 "[$inst getName] is not placed, so it cannot be stitched by location"
   }

@@ -1,0 +1,61 @@
+# SRAM clock pins into the flip-flops' arrivals
+# The tree builder reaches each SRAM clock pin through its ICGx1 gate and one large buffer, and
+# leaves the pin at the late end of the flip-flops' arrivals. With the spare cells in, routing
+# then moved two pins past the latest flip-flop at SS (run spares-draft). A gate whose pin
+# arrives in the latest quarter of the flip-flops' range is therefore upsized, which brings the
+# pin 3.5 to 5 ps earlier.
+set flop_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
+  if { [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+if { [llength $flop_arrivals] == 0 } {
+  utl::error FLW 901 "no flip-flop clock arrivals on clk"
+}
+set flop_low [tcl::mathfunc::min {*}$flop_arrivals]
+set flop_high [tcl::mathfunc::max {*}$flop_arrivals]
+set trim_limit [expr { $flop_high - ($flop_high - $flop_low) / 4.0 }]
+
+proc sram_pin_gate { block pin } {
+  set macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set net [[$macro findITerm [get_property $pin lib_pin_name]] getNet]
+  for { set depth 0 } { $depth < 4 && $net ne "NULL" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    if { [regexp {^ICG} [[$driver getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set trimmed 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  set gate [sram_pin_gate $block $pin]
+  if { $gate eq "" } {
+    utl::error FLW 902 "no clock gate behind [get_full_name $pin]"
+  }
+  set master [[$gate getMaster] getName]
+  set action "kept"
+  if { $arrival > $trim_limit && [regsub {^ICGx1_} $master ICGx2_ stronger] } {
+    $gate swapMaster [[ord::get_db] findMaster $stronger]
+    set action "gate upsized to $stronger"
+    incr trimmed
+  }
+  utl::info FLW 903 [format "SRAM pin %s at %.1f ps, flip-flops %.1f to %.1f ps, limit %.1f ps: %s" \
+    [get_full_name $pin] $arrival $flop_low $flop_high $trim_limit $action]
+}
+if { $trimmed > 0 } {
+  estimate_parasitics -placement
+}
