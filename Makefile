@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.2
+RELEASE := 1.3
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 SIGNOFF_HOME := /opt/signoff
@@ -38,8 +38,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTHESIZED_NETLIST=$(CURDIR)/$(SYNTHESIZED_NETLIST) NUM_CORES=$(FLOW_THREADS) $(PNR_ARGS)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_clock.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/slices.tcl flow/slice_registers.txt flow/scan_clock.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl
+PLACE_SCRIPTS := flow/config.mk flow/place_fixed.tcl flow/slices.tcl flow/slice_registers.txt flow/spares.tcl \
+	flow/scan_clock.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl flow/sram_clock_trim.tcl
 ROUTE_SCRIPTS := flow/config.mk
 FINISH_SCRIPTS := flow/config.mk flow/power_layers_rc.tcl
 
@@ -48,7 +49,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 .PHONY: all synth floorplan place cts grt route finish signoff equivalence clean picture FORCE
-.PHONY: ci ci-bench ci-early ci-floorplan ci-sram-gates
+.PHONY: ci ci-bench ci-early ci-floorplan ci-sram-gates ci-spares
 
 all: place
 
@@ -195,7 +196,7 @@ check-floorplan-final:
 	python3 signoff/check_floorplan.py $(FINAL_DEF) --floorplan $(FLOORPLAN_VIEW)
 
 # continuous integration runs every step and counts them on its last line
-CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates
+CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares
 
 ci:
 	$(call count_steps,$(CI_STEPS))
@@ -212,6 +213,9 @@ ci-floorplan: $(PLACED_DEF)
 ci-sram-gates: $(PLACED_DEF)
 	python3 signoff/check_sram_gates.py $(SYNTHESIZED_NETLIST)
 	python3 signoff/check_sram_gates.py $(PLACED_NETLIST)
+
+ci-spares: $(PLACED_DEF)
+	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS)
 
 clean:
 	rm -rf $(BUILD)
@@ -281,7 +285,7 @@ CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
 CLOCK_TREE_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_TREE_PARASITICS ?= extract
-OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks check-sram-gates
+OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks check-sram-gates check-spares
 
 .PHONY: own-checks own-checks-damaged $(OWN_CHECKS)
 
@@ -296,6 +300,9 @@ check-vt:
 
 check-sram-gates:
 	python3 signoff/check_sram_gates.py $(CHECK_NETLIST)
+
+check-spares:
+	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS)
 
 check-scan:
 	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan
@@ -345,6 +352,10 @@ own-checks-damaged:
 	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
 	sed '/u_sram_0\.u_read_gate\.u_icg/,/);/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $(CHECK_NETLIST) > $(DAMAGED)/sram_gate_open.v
 	! cmp -s $(CHECK_NETLIST) $(DAMAGED)/sram_gate_open.v
+	sed 's/ ( spare_03_nand2_0 A )//' $(CHECK_DEF) > $(DAMAGED)/spare_floating.def
+	! cmp -s $(CHECK_DEF) $(DAMAGED)/spare_floating.def
+	sed '/^ *- spare_05_[a-z0-9_]* [A-Za-z0-9_]* + FIXED /d' $(CHECK_DEF) > $(DAMAGED)/spare_cluster_removed.def
+	! cmp -s $(CHECK_DEF) $(DAMAGED)/spare_cluster_removed.def
 	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
 	DAMAGE_DB=$(abspath $(CLOCK_TREE_DB)) DAMAGE_OUT=$(abspath $(DAMAGED))/sram_ungated.odb \
 		$(ROUTER_SCRIPT) signoff/damage_sram_clock.tcl > $(DAMAGED)/sram_ungated.log 2>&1
@@ -353,6 +364,8 @@ own-checks-damaged:
 	for check in "check-loop CHECK_NETLIST=$(DAMAGED)/truncated.v" \
 		"check-vt CHECK_DEF=$(DAMAGED)/all_slvt.def" \
 		"check-sram-gates CHECK_NETLIST=$(DAMAGED)/sram_gate_open.v" \
+		"check-spares CHECK_DEF=$(DAMAGED)/spare_floating.def" \
+		"check-spares CHECK_DEF=$(DAMAGED)/spare_cluster_removed.def" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/sram_gate_open.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
@@ -379,7 +392,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 FUNC_SDC := flow/constraints/tarawa_pnc_func.sdc
 SLICE_FILES := flow/slices.tcl flow/slice_registers.txt signoff/check_slices.py signoff/layout_def.py
-VIEW_NAMES := $(addprefix $(DESIGN),.gds .lef .v .spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
+VIEW_NAMES := $(addprefix $(DESIGN),.gds .lef .v .spef _spares.txt $(foreach mode,$(VIEW_MODES),_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)) \
 	pin_order.txt scan_chains.txt $(addprefix slices/,$(SLICE_FILES))
 VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_NAMES))
 view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
@@ -407,6 +420,11 @@ $(VIEWS)/$(DESIGN).gds: $(VIEW_RESULTS)/6_final.gds
 $(VIEWS)/$(DESIGN).v: $(VIEW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(VIEW_RESULTS)/6_final.v $@
+
+$(VIEWS)/$(DESIGN)_spares.txt: $(VIEW_RESULTS)/6_final.gds flow/views_spares.py signoff/layout_def.py
+	mkdir -p $(@D)
+	python3 flow/views_spares.py $(VIEW_DEF) --design $(DESIGN) > $@.new
+	mv $@.new $@
 
 $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	mkdir -p $(@D)
@@ -476,15 +494,16 @@ $(VIEWS)/MANIFEST.txt: FORCE
 	@$(call manifest_line,$(DESIGN).spef,flow/views_spef.tcl,6_final.def and rcx_patterns.rules)
 	@$(foreach corner,$(VIEW_CORNERS),$(call manifest_line,$(DESIGN)_$(corner).lib,flow/views_timing.tcl at $(corner),6_final.odb$(comma) $(DESIGN).spef and $(FUNC_SDC)))
 	@$(foreach mode,$(VIEW_MODES),$(call manifest_line,$(DESIGN)_$(mode).sdc,flow/views_sdc.tcl at $(SDC_CORNER),6_final.odb$(comma) $(DESIGN).spef and flow/constraints/$(DESIGN)_$(mode).sdc))
+	@$(call manifest_line,$(DESIGN)_spares.txt,flow/views_spares.py,6_final.def)
 	@$(call manifest_line,pin_order.txt,copy,flow/pin_order.txt)
 	@$(call manifest_line,scan_chains.txt,flow/scan_stitch.tcl (copy),scan_chains.txt)
 	@$(foreach file,$(SLICE_FILES),$(call manifest_line,slices/$(file),copy,$(file)))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEWS_LOGS)/checked: $(VIEW_FILES) $(VIEWS)/MANIFEST.txt signoff/check_views.py
+$(VIEWS_LOGS)/checked: $(VIEW_FILES) $(VIEWS)/MANIFEST.txt signoff/check_views.py signoff/layout_def.py
 	python3 signoff/check_views.py $(VIEWS) --def $(VIEW_DEF) --gds $(VIEW_RESULTS)/6_final.gds \
 		$(foreach mode,$(VIEW_MODES),--sdc $(mode)=flow/constraints/$(DESIGN)_$(mode).sdc) \
-		--pin-order flow/pin_order.txt $(foreach file,$(SLICE_FILES),--slice-file $(file)) \
+		--pin-order flow/pin_order.txt $(foreach file,$(SLICE_FILES),--slice-file $(file)) --spare-map $(DESIGN)_spares.txt \
 		| tee $(VIEWS_LOGS)/check.log
 	touch $@
 

@@ -35,3 +35,18 @@ set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
 set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
 puts [format "readback %s %s period_ns %.6f setup_slack_ns %.6f hold_slack_ns %.6f unconstrained %d" \
   $mode $corner $period $setup $hold $unconstrained]
+
+# scan_en, timed in shift only
+if { $mode eq "shift" } {
+  foreach {kind delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if { [llength $ends] == 0 } {
+      error "no $kind path from scan_en"
+    }
+    set end [lindex $ends 0]
+    puts [format "scan_en %s %s %s slack_ns %.6f to %s" $mode $corner $kind [expr { [$end slack] * 1e9 }] \
+      [get_full_name [[$end vertex] pin]]]
+  }
+  puts [format "scan_en %s %s endpoints %d" $mode $corner \
+    [llength [get_fanout -from [get_ports scan_en] -endpoints_only]]]
+}

@@ -14,6 +14,8 @@ parser.add_argument("placed_def", help="DEF after global placement or later")
 parser.add_argument("--floorplan", required=True, help="DEF at the end of the floorplan, for utilization")
 parser.add_argument("--config", default=os.path.join(flow, "config.mk"))
 parser.add_argument("--pin-order", default=os.path.join(flow, "pin_order.txt"))
+parser.add_argument("--used-spares", default=os.path.join(flow, "spares_used.txt"),
+                    help="spare cells that a metal-only change has taken, one a line")
 arguments = parser.parse_args()
 
 TARGET_UTILIZATION = 53.0
@@ -265,11 +267,18 @@ for domain, indices in CHAINS.items():
             faults.append("chain %d has %d flops" % (index, length))
         if last and re.search(r"\.stage_1(\[\d+\]|_\d+_)?(\$.*)?$", plain_name(last)):
             faults.append("chain %d ends on the synchronizer stage %s" % (index, last))
-unchained = scan_flops - stitched
+# the unused spare flip-flops are counted apart, and none may be in a chain
+with open(arguments.used_spares) as handle:
+    used_spares = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+spare_flops = {name for name in scan_flops if name.startswith("spare_") and name not in used_spares}
+unchained = scan_flops - stitched - spare_flops
 if unchained:
     faults.append("%d scan flops in no chain, such as %s" % (len(unchained), sorted(unchained)[0]))
+for name in sorted(spare_flops & stitched):
+    faults.append("spare %s is in a chain" % name)
 report("scan", not faults, "; ".join(faults[:10]) if faults else
-       "%d chains, lengths %s" % (len(lengths), " ".join(str(lengths[index]) for index in sorted(lengths))))
+       "%d chains, lengths %s; %d spare flip-flops apart"
+       % (len(lengths), " ".join(str(lengths[index]) for index in sorted(lengths)), len(spare_flops)))
 
 # routing and supply layers
 faults = []

@@ -12,6 +12,8 @@ parser = argparse.ArgumentParser(description="Prepare the scan shift simulation 
 parser.add_argument("netlist", help="placed or final netlist with the chains stitched")
 parser.add_argument("chains", help="scan_chains.txt of the same run")
 parser.add_argument("folder", help="build folder for the generated files")
+parser.add_argument("--used", default=os.path.join(here, os.pardir, "flow", "spares_used.txt"),
+                    help="spare cells that a metal-only change has taken, one a line")
 arguments = parser.parse_args()
 
 
@@ -46,6 +48,19 @@ scan_flops = {name.replace("\\", "") for name in re.findall(r"^\s*SDF\w+\s+(\S+)
 ports = re.search(r"^\s*output\s+\[(\d+):0\]\s+scan_out\s*;", text, re.M)
 if not ports or int(ports.group(1)) + 1 != len(chains):
     fail("the netlist has %s scan outputs for %d chains" % (int(ports.group(1)) + 1 if ports else "no", len(chains)))
+# every scan flop is chained but the unused spares, which are counted apart
+try:
+    with open(arguments.used) as handle:
+        used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+except OSError as error:
+    fail(str(error))
+chained = {name for chain in chains for name in chain["members"]}
+spare_flops = {name for name in scan_flops if name.startswith("spare_") and name not in used}
+unchained = scan_flops - chained - spare_flops
+if unchained:
+    fail("%d scan flops of the netlist are in no chain, first %s" % (len(unchained), sorted(unchained)[0]))
+if spare_flops & chained:
+    fail("spare %s is in a chain" % sorted(spare_flops & chained)[0])
 for index, chain in enumerate(chains):
     if len(chain["members"]) != chain["length"]:
         fail("chain %d lists %d flops, its header says %d" % (index, len(chain["members"]), chain["length"]))
@@ -71,3 +86,4 @@ except (OSError, RuntimeError) as error:
     fail(str(error))
 for index, chain in enumerate(chains):
     print("chain %d on %s: %d flops" % (index, chain["clock"], chain["length"]))
+print("chains hold %d scan flops; %d spare flip-flops apart" % (len(chained), len(spare_flops)))
