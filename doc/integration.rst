@@ -7,9 +7,54 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.2. Section Changes in release 1.2 lists what an
-integrator holding 1.1 must take over, and section Changes in release 1.1 what
-1.1 changed from 1.0.
+These notes describe release 1.3. Section Changes in release 1.3 lists what an
+integrator holding 1.2 must take over, and the sections after it what 1.2 and
+1.1 changed.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds spare cells to the base layers and times ``scan_en`` in the
+shift mode. Port names, pin shapes, pin order, outline, supply pins, SRAM
+placement, slices, the function at the ports and every port budget are those of
+1.2. The layout was built again from synthesis on the same floorplan, so
+placement, clock tree, scan chains and timing are new, and every hand-off view
+must be replaced. The views add ``tarawa_pnc_spares.txt``, the spare-cell map
+(section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - spare and tie cells
+     - none
+     - 901 in 53 clusters, 132.9 µm²
+   * - placed cells, spares included
+     - 26,142
+     - 27,265
+   * - setup slack at SS, hold slack at FF
+     - +26.7 ps, +7.6 ps
+     - +34.5 ps, +7.2 ps
+   * - ``scan_en`` in shift, worst setup at SS and hold at FF
+     - not timed
+     - +6,614.8 ps, +51.6 ps
+   * - power on the sign-off workload
+     - 27.14 mW
+     - 27.35 mW
+   * - clk arrival at the port registers, SS (mean)
+     - 169 ps
+     - 180 ps
+   * - scan chains
+     - clk chains of 343 to 344, hclk chain of 124
+     - clk chains of 343 to 344, hclk chain of 124, spare flip-flops on no
+       chain
+
+A tester must now hold ``scan_en`` to the shift budget of section Test, which
+the sign-off run times, in place of the one clk period around the capture edge
+that 1.2 asked for.
 
 Changes in release 1.2
 ----------------------
@@ -48,8 +93,9 @@ timing are new, and every hand-off view must be replaced.
      - clk chains of 343 to 344, hclk chain of 124 (``scan_chains.txt``)
 
 Each SRAM clock pin now runs only on the edges that read or write its bank. With
-``scan_en`` high every SRAM clock runs, as before. ``scan_en`` is timed in neither
-sign-off mode, so a tester must settle it one clk period around the capture edge.
+``scan_en`` high every SRAM clock runs, as before. In 1.2 ``scan_en`` was timed in
+neither sign-off mode, so a tester had to settle it one clk period around the
+capture edge.
 
 Changes in release 1.1
 ----------------------
@@ -98,7 +144,7 @@ as before, and each figure of run release-1.1 is in the README.
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout of release 1.2 into
+``make views`` builds the hand-off views from the final layout of release 1.3 into
 ``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
 layout. None of them is committed.
 
@@ -131,6 +177,9 @@ layout. None of them is committed.
      - pin order of both edges
    * - ``scan_chains.txt``
      - each scan chain's clock, ports, length and flip-flops in shift order
+   * - ``tarawa_pnc_spares.txt``
+     - spare-cell map: each spare and tie cell, its cell, place and
+       orientation, and the tie cell on each input
    * - ``slices/flow/slices.tcl``
      - bit-slice placement script, with ``slice_registers.txt`` beside it
    * - ``slices/signoff/check_slices.py``
@@ -175,7 +224,7 @@ used for the views. The timing models are written from this SPEF too.
      - not run
    * - GDS
      - Sign-off DRC with the kit's deck on 36 of the die's 96 windows, with no
-       violation judged and 101,101 markers in 17 rules that stock blocks also
+       violation judged and 102,218 markers in 17 rules that stock blocks also
        break. Sign-off comparison of every wire, via, pin and cell with the
        database, and a trace of metal and vias to the cells' pins with no short
        and no open.
@@ -236,12 +285,14 @@ files set no units of their own, so they must be read after the kit's libraries.
 
    * - exception
      - reason
-   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
-     - 0 in func, 1 in shift
+   * - ``set_case_analysis`` on ``scan_en`` (func) and ``test_mode`` (both)
+     - both 0 in func; ``test_mode`` 1 in shift, where ``scan_en`` is timed
    * - max delay of 941 ps between clk and hclk in both directions and both
-       modes, ignoring clock latency, with no hold check
+       modes, ignoring clock latency, with no hold check; in shift between the
+       two clocks' registers
      - every crossing goes through a toggle handshake whose data is held for
-       several cycles
+       several cycles. In shift the bound leaves out the paths from
+       ``scan_en``, which are timed into the hclk chain at 10 ns
    * - max delay from ``rst_n`` of 941 ps in func and 3 ns in shift, with a zero
        input delay and no hold check
      - ``rst_n`` is asynchronous and is sampled as data by a two-stage
@@ -249,11 +300,10 @@ files set no units of their own, so they must be read after the kit's libraries.
 
 The reference pins are chosen at SS, one register for clk and one for hclk, and
 serve at every corner. The sign-off command chooses the register nearest the mean
-at each corner on its own. On the 1.2 layout the hold slack read back at TT is
-0.2 ps above the signed-off one, and the setup slack at FF 0.3 ps below it (0.4
-to 0.5 ps of hold at TT and FF on the 1.1 layout, run release-1.1). Without
-the SRAM derates the FF setup slack rose by 4.9 ps, in a session run apart from
-``make views``.
+at each corner on its own. On the 1.3 layout the setup slack read back at FF is
+0.9 ps above the signed-off one (0.2 ps of hold at TT and 0.3 ps of setup at FF
+on the 1.2 layout). Without the SRAM derates the FF setup slack rose by 4.9 ps
+on the 1.2 layout, in a session run apart from ``make views``.
 
 Timing the shift mode needs a copy of the kit's sequential libraries in which the
 ICG cells' clock arc has no ``when`` condition. With the stock libraries OpenSTA
@@ -278,19 +328,23 @@ on a hand-off SDC with 50 hclk input delays moved from 0 to -25 ps, on an
 unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
 missing report.
 
-On the 1.2 layout the read-back gave the following (slack in ps, run spin-1).
+On the 1.3 layout the read-back gave the following (slack in ps, run
+spin-1.3).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
                 back            off              back           off
 ======  ======  ==============  ===============  =============  ==============
-func    SS      26.7            26.7             20.1           20.1
-func    TT      273.0           273.0            12.1           11.9
-func    FF      359.2           359.5            7.6            7.6
-shift   SS      794.2           794.2            20.1           20.1
-shift   TT      841.7           841.7            12.1           11.9
-shift   FF      868.2           868.2            7.6            7.6
+func    SS      34.5            34.5             19.8           19.8
+func    TT      279.8           279.8            12.0           12.0
+func    FF      356.8           355.8            7.2            7.2
+shift   SS      796.8           796.8            19.8           19.8
+shift   TT      843.7           843.7            12.0           12.0
+shift   FF      869.3           869.3            7.2            7.2
 ======  ======  ==============  ===============  =============  ==============
+
+In mode shift the read-back also gives ``scan_en``'s worst slacks, into 2,965
+endpoints: setup +6,614.8 ps at SS and hold +51.6 ps at FF.
 
 No endpoint was unconstrained.
 
@@ -320,9 +374,9 @@ pins. Its signals route on M2 to M7. The chip's grid must reach every M9 strap o
 both nets.
 
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
-measured with ideal supplies on its M9 pins at 27.1 mW with each SRAM taken at
-its Liberty power plus 2.5 mW, is 0.19% on VDD and 0.19% on VSS (run
-spin-1). The chip's drop to those pins adds to it, so the chip's grid may
+measured with ideal supplies on its M9 pins at 27.35 mW with each SRAM taken at
+its Liberty power plus 2.5 mW, is 0.18% on VDD and 0.19% on VSS (run
+spin-1.3). The chip's drop to those pins adds to it, so the chip's grid may
 lose no more than 2.81% on each rail up to the pins.
 
 Clocks and port budgets
@@ -349,8 +403,8 @@ and 3 ns in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers,
 with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
-Run spin-1 gives that arrival on clk as 169 ps at SS, 123 ps at TT and
-97 ps at FF, with a skew of 5.5 ps at SS, and on hclk as 90, 65 and 51 ps. The
+Run spin-1.3 gives that arrival on clk as 180 ps at SS, 131 ps at TT and
+104 ps at FF, with a skew of 8.2 ps at SS, and on hclk as 89, 64 and 50 ps. The
 budgets assume that the chip's clock reaches the equalizer's and the demapper's
 stream registers at the same arrival as the block's port registers.
 
@@ -402,7 +456,17 @@ chains  clock     in                  out                  length
 
 The ASAP7 scan flip-flop has only an inverted output, so every chain inverts at
 each stage. Shift runs with ``scan_en`` and ``test_mode`` high, both clocks at
-10 ns and ``hresetn`` held high. ``test_mode`` holds the internal clk reset
+10 ns, in phase from the tester's shift clock, and ``hresetn`` held high.
+
+From release 1.3 the shift-mode SDC times ``scan_en``. It is a clk-domain input
+with the shift budget of every port: it may change from the mean clk arrival at
+the port registers up to 3 ns after it, and must hold from then to the next
+edge. That window holds for its fall before a capture edge and its rise after
+it, and it is timed at SS and FF into the scan enable of every chained
+flip-flop and the test enable of every clock gate, the hclk chain's included,
+with clk's edge as the reference there too. The bounds on the paths between the
+two clocks are set between their registers, so that they do not cover the paths
+from ``scan_en``. ``test_mode`` holds the internal clk reset
 inactive, and the clock gates are open while ``scan_en`` is high. After scan both
 domains must be reset before functional use. A chip that joins a clk chain to an
 hclk chain must add its own lockup latch. The order of the flip-flops in each
@@ -411,6 +475,48 @@ scan-shift simulation of ``make signoff`` shifts a pattern through every chain o
 the final netlist in that order. The SRAMs are on no chain, and their clock
 gates are open while ``scan_en`` is high, so their contents after scan are not
 defined.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 53 clusters of spare cells in its base
+layers, for a change made in the metal layers alone after the masks are made.
+Each cluster holds two SDFHx1 scan flip-flops, an ICGx1 clock gate, four INVx2,
+a BUFx4, a NAND2x2, a NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2, an XNOR2x2 and
+two AO22x2 (an AO22 with one of the inverters on the select makes a 2:1 mux),
+all LVT, and a TIELOx1. Every spare input, clock, scan and enable pins included, is
+on the net of its cluster's TIELOx1, and every spare output is open. The spare
+flip-flops take no clock and are on no chain. The spares are fixed in place and
+lie within 11 µm of every register in the rows below y = 35.32 µm, near the
+datapath slices and the tracking loop, and within 15 µm elsewhere (Manhattan,
+centre to centre). The specification's section Spare cells derives the mix, the
+count and the distances.
+
+``tarawa_pnc_spares.txt`` among the hand-off views is the map: each spare and
+tie cell with its cell, its place and orientation in the block, and the tie cell
+on each of its inputs. It is written from the final DEF, and ``make views``
+holds it to that DEF.
+
+A metal-only change would be made as follows. It has not been run on this
+block.
+
+1. Change the RTL and synthesize it. The changed registers' input cones, found
+   by comparing the two synthesized netlists as the ECO stage
+   (``eco/netlist_cones.py``) does, are the logic to build.
+2. Map that logic onto spare gates of the map within the distances above of the
+   registers that it joins, and write it as edits of the final database: lift
+   each used input from its tie net, connect the spares' inputs and outputs,
+   and leave every other spare as it is. Cells are neither added nor moved.
+3. A new register uses a spare SDFHx1. Its clock comes from the nearest clock
+   leaf of its domain, and it joins a chain after the nearest chained flip-flop:
+   its SI from that flip-flop's output, its SE from the ``scan_en`` tree, and the
+   next flip-flop's SI from its QN. ``scan_chains.txt`` and the chain lengths
+   change.
+4. Destroy the wiring of every touched net, route them again with the other
+   nets kept, and rebuild the final report, GDS and views.
+5. Prove the changed netlist equal to the changed RTL, run the sign-off command
+   with the base layers frozen (every cell in its place, fill included) and the
+   project's own checks, and run the scan-shift simulation on the new chains.
 
 Chip-level checks
 -----------------
@@ -431,15 +537,15 @@ the following.
 Figures
 -------
 
-The figures are those of run release-1.2 on commit 1187f6d, which equal the
+The figures are those of run spin-1.3 on commit 8f95614, which equal the
 ones recorded in runs/signoff.csv.
 
 =========================  ==================================
 figure                     value
 =========================  ==================================
-placed cells               26,142
-core utilization           56.0 %
-setup slack at SS          +26.7 ps
-hold slack at FF           +7.6 ps
-power                      27.14 mW
+placed cells               27,265, of which 901 spare and tie cells
+core utilization           57.8 %
+setup slack at SS          +34.5 ps
+hold slack at FF           +7.2 ps
+power                      27.35 mW
 =========================  ==================================

@@ -1,6 +1,57 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the ``tarawa_pnc`` hard macro of this commit, signed off by run
+spin-1.3 on commit 8f95614, whose flow it keeps. It adds spare cells to the base layers and times ``scan_en`` in
+the shift mode. The function, ports, pins, pin order, outline, SRAM placement
+and slices are those of release 1.2, and the layout was built again from
+synthesis on the same floorplan.
+
+- 53 clusters of spare cells, each of two scan flip-flops, a clock gate, four
+  inverters, a buffer, NAND2, NOR2, AOI21, OAI21, XOR2 and XNOR2 gates, two AO22
+  and a tie-low cell, are placed and fixed before global placement. They lie
+  within 11 µm of every register near the datapath slices and the tracking loop
+  and within 15 µm elsewhere, and take 3.3% of the placed cells. Every input is
+  tied, every output open, and no spare is on a chain or a clock tree. The
+  specification's section Spare cells gives the plan, which a review changed
+  before the flow (design review, rows S-1 to S-9), and the hand-off views add
+  ``tarawa_pnc_spares.txt``, the spare-cell map.
+- The shift-mode constraints leave ``scan_en`` free, so its tree into every scan
+  enable and clock gate is timed at SS and FF with the 3 ns budget, and the
+  interface states that budget.
+- The flow upsizes an SRAM clock gate whose pin arrives late among the
+  flip-flops, and repairs setup to a margin of 10 ps, which the spare distances
+  assume.
+
+``make signoff`` rebuilt the layout to GDS, and the sign-off command gave SIGNOFF
+PASS with nothing pending once its record was renewed. The project's own checks
+passed on the final layout, among them the new spare check. The run record
+"Release 1.3" gives the figures against release 1.2.
+
+An integrator holding 1.2 must replace every hand-off view, since the
+placement, the clock tree, the scan chains and the timing are new, and must
+drive ``scan_en`` within its shift budget. The integration notes, sections
+Changes in release 1.3 and Spare cells, give what moved and how a metal-only
+change would use the spares, a method not yet run on this block.
+
+Commit 3b0fa2d, named as a change of the tools folder, also removed the 1.1
+ECO's configuration, patch, edit list and fault patch, which are at commit
+2a96212, and added the 1.1 test cases to tests/cases.
+
+Known limitations, beyond those of 1.0 to 1.2 that still stand:
+
+- A change on a spare needs setup slack on its path: from a scan flip-flop,
+  38.0 ps for a spare 11 µm away and 46.6 ps for one 15 µm away. At the worst
+  slack of +34.5 ps every kind fits only within 9 µm (specification, section
+  Spare cells).
+- A register added to a lane cannot use a spare and keep the slice check.
+- The metal-only method has not been run on this block.
+- The SLVT share rose to 26.0% of the placed cells, 26.9% without the spares
+  (limit 28%), with setup repaired to a margin of 10 ps.
+
 Release 1.2
 -----------
 

@@ -22,3 +22,9 @@ sram-gated-draft,5897a6e with the draft SRAM gating,sign-off,24.1,0.0,4.9,,0,261
 settings-gated-draft,5897a6e with the draft SRAM and settings gating and a hold margin of 7 ps,sign-off,26.7,0.0,7.6,,0,26142,3633,release-1.2.rst
 spin-1,ce2649a,sign-off,26.7,0.0,7.6,,0,26142,3633,release-1.2.rst
 release-1.2,1187f6d,sign-off,26.7,0.0,7.6,,0,26142,3633,release-1.2.rst
+spares-draft,5a88c3a with the draft spare flow (52 clusters of 15 cells; setup margin 0; no SRAM clock trim),sign-off,28.6,0.0,6.9,,0,,3768,release-1.3.rst
+spares-trim,5a88c3a with the draft spare flow and the SRAM clock trim,sign-off,21.8,0.0,7.5,,0,27014,3765,release-1.3.rst
+setup-margin-draft,5a88c3a with the draft spare flow and a setup margin of 10 ps (slack and power only),sign-off,34.8,,6.9,,,,,release-1.3.rst
+spares-margin,5a88c3a with the draft spare flow and the SRAM clock trim and a setup margin of 10 ps,sign-off,35.6,0.0,7.0,,0,27081,3773,release-1.3.rst
+spares-mix,f23f023 with the flow of 8f95614 (53 clusters of 17 cells),sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst
+spin-1.3,8f95614,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst

@@ -1,16 +1,16 @@
 name,figure,value
 tarawa_pnc,bench_latency_cycles,320
 tarawa_pnc,bench_samples_per_cycle,2
-tarawa_pnc,cell_area_um2,3632.78
+tarawa_pnc,cell_area_um2,3784.92
 tarawa_pnc,core_area_um2,8573.04
 tarawa_pnc,die_area_um2,9580.81
 tarawa_pnc,excepted_endpoints,364
-tarawa_pnc,exceptions,16
-tarawa_pnc,hold_slack_ns,0.007644
+tarawa_pnc,exceptions,15
+tarawa_pnc,hold_slack_ns,0.007201
 tarawa_pnc,max_delays_ns,3.941
 tarawa_pnc,period_ns,0.941
-tarawa_pnc,power_mw,27.1365
-tarawa_pnc,setup_slack_ns,0.026656
+tarawa_pnc,power_mw,27.3545
+tarawa_pnc,setup_slack_ns,0.034463
 tarawa_pnc,synth_cells,23310
-tarawa_pnc,timed_endpoints,12336
-tarawa_pnc,wire_length_um,116784
+tarawa_pnc,timed_endpoints,15270
+tarawa_pnc,wire_length_um,120558

@@ -11,37 +11,37 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off, release 1.2.** Release 1.2 recovers power on the ports,
-outline, pins and slices of release 1.1: each SRAM clock pin is gated by the bank
-select of its port, and the phase interpolator's settings delay lines are clocked
-only after a load. The block takes 27.14 mW on the sign-off workload, against
-44.46 mW in release 1.1. `make release` from a clean checkout of commit 1187f6d
-(run release-1.2) built the layout from synthesis to GDS, and the sign-off
-command gave SIGNOFF PASS with its release bars and nothing pending. The
-project's own checks passed on the final layout, and `make views` built the
-hand-off views and read their constraints back to the signed-off slacks.
-signoff/pending is empty. The release notes are
+**Status: signed off, release 1.3.** Release 1.3 adds 52 clusters of spare
+cells to the base layers of release 1.2, for changes made in metal alone after
+the masks, and times `scan_en` in the shift mode. Function, ports, pins, pin
+order, outline, SRAM placement and slices are those of release 1.2.
+`make signoff` on commit 8f95614 (run spin-1.3) built the layout from synthesis
+to GDS, and the sign-off command gave SIGNOFF PASS with nothing pending once its
+record was renewed. The project's own checks passed on
+the final layout, the spare check among them, and `make views` built the
+hand-off views, the spare-cell map included, and read their constraints back to
+the signed-off slacks. signoff/pending is empty. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst).
 
-Each release builds from its own commit with `make release`: release 1.2 from
-commit 1187f6d, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
-layout is the 1.0 layout changed by a functional ECO. At 2a96212 the sign-off
-command's lock check now fails, since the lock holds the 1.1 testbench, which
-that commit keeps as a patch. The ECO stage
-(`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and `eco/eco.tcl`) was
-last run for release 1.1, at commit 2a96212, and is kept for the next change on
-a routed database.
+Each release builds from its own commit with `make release`: release 1.3 from
+the commit that carries these documents, release 1.2 from commit 1187f6d, and releases 1.0 and 1.1
+from commit 2a96212, where the 1.1 layout is the 1.0 layout changed by a
+functional ECO. At 2a96212 the sign-off command's lock check now fails, since
+the lock holds the 1.1 testbench, which that commit keeps as a patch. The ECO
+stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and `eco/eco.tcl`)
+was last run for release 1.1, at commit 2a96212, and is kept for the next change
+on a routed database. A metal-only change on the spare cells has not been run.
 
 ## Targets and results
 
-Every figure is of the 1.2 layout, from run release-1.2 on commit 1187f6d, unless it names an earlier release.
+Every figure is of the 1.3 layout, from run spin-1.3 on commit 8f95614, unless it names an earlier release.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
-| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +26.7 ps | sign-off slack |
-| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +7.6 ps (1.1: +6.6 ps) | sign-off slack |
+| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +34.5 ps (1.2: +26.7 ps) | sign-off slack |
+| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +7.2 ps (1.2: +7.6 ps) | sign-off slack |
 | hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | sign-off slack, crossings |
-| scan shift mode | 100 MHz, every port 3 ns | setup +794.2 ps, hold +7.6 ps | sign-off slack |
+| scan shift mode | 100 MHz, every port 3 ns, `scan_en` timed | setup +796.8 ps, hold +7.2 ps; `scan_en` setup +6,614.8 ps at SS, hold +51.6 ps at FF | sign-off slack, `make views` read-back |
 | stream ports | 376 ps in and out | met from the mean clock arrival | sign-off slack, clocks |
 | AHB-Lite ports | 2.5 ns in and out | met | sign-off slack |
 | throughput | 2 samples a cycle, no stall | 2.0 | sign-off bench (`+test=workload`) |
@@ -50,16 +50,17 @@ Every figure is of the 1.2 layout, from run release-1.2 on commit 1187f6d, unles
 | outline | 3:2, long edge south, 53% at the floorplan | die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.51% | sign-off goals, `check_floorplan.py` |
 | pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east | `check_floorplan.py` |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | sign-off routing |
-| power | at most 29.0 mW on the sign-off workload (goal of release 1.2) | 27.14 mW (1.1: 44.46 mW), of which the SRAMs 6.24 mW and their allowance 10 mW | sign-off power, goals |
+| power | at most 29.0 mW on the sign-off workload (goal of release 1.2) | 27.35 mW (1.2: 27.14 mW), of which the SRAMs 6.24 mW, their allowance 10 mW and the spares' leakage 1.4 µW | sign-off power, goals |
 | static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.19% on VDD and VSS (estimate) | sign-off ir |
-| SLVT share | at most 28% of cells | 25.5% (1.1: 22.1%) | `make check-vt` |
+| SLVT share | at most 28% of cells | 26.0% of the placed cells, 26.9% without the spares (1.2: 25.5%) | `make check-vt` |
 | bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
-| scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated | `make check-scan` |
-| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 26,142 placed, 23,310 synthesized (1.1: 26,004 and 23,623) | sign-off size |
+| scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106 spare flip-flops apart | `make check-scan` |
+| spare cells | the plan of the specification, section Spare cells | 53 clusters, 901 cells (3.3% of placed cells, 132.9 µm²); every register within 9.6 µm of each kind near the slices and 13.6 µm elsewhere (allowed 11 and 15) | `make check-spares`, spare map of `make views` |
+| size | 50,000 cells in the limits, the corrected plan of 25,000 doubled | 27,265 placed with the spares, 26,364 without, 23,310 synthesized | sign-off size |
 | DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
-| SRAM clocks | each pin behind its own gate, enabled by its port's select, within the flip-flops' arrivals | 8 of 8; SRAM pins 176.4 to 180.4 ps, flip-flops 165.9 to 181.5 ps at SS | `make check-sram-gates`, `make check-clocks` |
-| hand-off SDCs | stand-alone, read back to the signed-off slacks | within 0.3 ps in every mode and corner (hold 0.2 ps above at TT, reference register chosen at SS), no unconstrained endpoint | `make views` |
+| SRAM clocks | each pin behind its own gate, enabled by its port's select, within the flip-flops' arrivals | 8 of 8; SRAM pins 183.4 to 186.3 ps, flip-flops 177.2 to 191.1 ps at SS | `make check-sram-gates`, `make check-clocks` |
+| hand-off SDCs | stand-alone, read back to the signed-off slacks | within 0.9 ps in every mode and corner (setup at FF 0.9 ps above), no unconstrained endpoint | `make views` |
 
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
@@ -69,6 +70,7 @@ The outline is fixed at a die of 119.88 x 79.92 µm since the 1.0 RTL freeze
 (commit 15f65c5). The 1.1 RTL change was made as a patch at commit 2a96212 and
 is applied to rtl/ on main. The 1.2 RTL change, the SRAM clock gates and the
 settings delay lines' gate, is commit bd63326, made after its design review.
+Release 1.3 changed no RTL.
 
 ## What is closed and what is open
 
@@ -88,9 +90,14 @@ These limits of the checks stand:
 - The power figure takes each SRAM's clock-pin energy from its typical view and
   adds the specification's 2.5 mW for each SRAM whatever it does, which is
   10 mW of the 27.14 mW.
-- Hold at the fast corner has 7.6 ps of slack after sign-off extraction. The
+- Hold at the fast corner has 7.2 ps of slack after sign-off extraction. The
   flow repairs hold to a margin of 7 ps, since 5 ps left 4.9 ps on a draft of
-  the change.
+  the 1.2 change.
+- A change on the spare cells must take a spare near enough for its path's
+  setup slack, which the specification's section Spare cells tabulates; at the
+  worst slack of +34.5 ps every kind fits only within 9 µm. A register added to
+  a lane cannot use a spare and keep the slice check, and the metal-only method
+  has not been run (design review, rows S-2 to S-4).
 - In the sign-off draw, two mutants survive, and no port can show either: the
   settings delay lines clocked on every edge (`settings_moving[3]` stuck at 1),
   and the clock gate `u_tracking_1.gate[0]` held open (design review, row
@@ -111,13 +118,13 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check and the SRAM gate check |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco` (last run for release 1.1) |
 | `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check and the floorplan check on the final layout |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
+| `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains, spare-cell map and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
-| `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`) |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`) and the spare cells (`make check-spares`) |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
 `make ci`.
