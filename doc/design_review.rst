@@ -434,7 +434,7 @@ sign-off check or flow run that covers it.
      - No release had a spare cell, so any fix after the masks are made would
        need new base layers, however small. The 1.1 change needed 9 registers
        and 32 gates in one unit.
-     - 52 clusters of 14 spares and a tie cell, placed and fixed before global
+     - 53 clusters of 16 spares and a tie cell, placed and fixed before global
        placement by the plan of the specification's section Spare cells, with
        their map among the hand-off views.
      - ``make ci`` (step ci-spares), ``make check-spares``,

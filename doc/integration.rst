@@ -329,7 +329,7 @@ unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
 missing report.
 
 On the 1.3 layout the read-back gave the following (slack in ps, run
-spin-1.3).
+release-1.3, the same as run spin-1.3).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
@@ -376,7 +376,7 @@ both nets.
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
 measured with ideal supplies on its M9 pins at 27.35 mW with each SRAM taken at
 its Liberty power plus 2.5 mW, is 0.18% on VDD and 0.19% on VSS (run
-spin-1.3). The chip's drop to those pins adds to it, so the chip's grid may
+release-1.3). The chip's drop to those pins adds to it, so the chip's grid may
 lose no more than 2.81% on each rail up to the pins.
 
 Clocks and port budgets
@@ -403,7 +403,7 @@ and 3 ns in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers,
 with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
-Run spin-1.3 gives that arrival on clk as 180 ps at SS, 131 ps at TT and
+Run release-1.3 gives that arrival on clk as 180 ps at SS, 131 ps at TT and
 104 ps at FF, with a skew of 8.2 ps at SS, and on hclk as 89, 64 and 50 ps. The
 budgets assume that the chip's clock reaches the equalizer's and the demapper's
 stream registers at the same arrival as the block's port registers.
@@ -537,7 +537,7 @@ the following.
 Figures
 -------
 
-The figures are those of run spin-1.3 on commit 8f95614, which equal the
+The figures are those of run release-1.3 on commit 757dc88, which equal the
 ones recorded in runs/signoff.csv.
 
 =========================  ==================================

@@ -4,8 +4,8 @@ tarawa-pnc release notes
 Release 1.3
 -----------
 
-Release 1.3 is the ``tarawa_pnc`` hard macro of this commit, signed off by run
-spin-1.3 on commit 8f95614, whose flow it keeps. It adds spare cells to the base layers and times ``scan_en`` in
+Release 1.3 is the ``tarawa_pnc`` hard macro at commit 757dc88, signed off by
+run release-1.3. It adds spare cells to the base layers and times ``scan_en`` in
 the shift mode. The function, ports, pins, pin order, outline, SRAM placement
 and slices are those of release 1.2, and the layout was built again from
 synthesis on the same floorplan.
@@ -26,10 +26,13 @@ synthesis on the same floorplan.
   flip-flops, and repairs setup to a margin of 10 ps, which the spare distances
   assume.
 
-``make signoff`` rebuilt the layout to GDS, and the sign-off command gave SIGNOFF
-PASS with nothing pending once its record was renewed. The project's own checks
-passed on the final layout, among them the new spare check. The run record
-"Release 1.3" gives the figures against release 1.2.
+``make release`` from a clean checkout rebuilt the layout to GDS, and the
+sign-off command gave SIGNOFF PASS with its release bars and nothing pending.
+The project's own checks passed on the final layout, among them the new spare
+check, and ``make views`` built and checked the hand-off views, the spare-cell
+map among them. The run record "Release 1.3" gives the figures against release
+1.2. The commit that records the run changes only documents and run records,
+which the build does not read.
 
 An integrator holding 1.2 must replace every hand-off view, since the
 placement, the clock tree, the scan chains and the timing are new, and must

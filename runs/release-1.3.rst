@@ -6,6 +6,29 @@ Release 1.3 adds spare cells to the base layers of release 1.2 and times
 placement and slices are those of release 1.2, and the layout was built again
 from synthesis on the same floorplan.
 
+Run release-1.3 is ``make release`` from a clean checkout of commit 757dc88,
+beside the lock, at 8 threads. It took 7 minutes 26 seconds. The sign-off
+command gave SIGNOFF PASS with its release bars and nothing pending (30 checks,
+record included). The project's own checks (7 of 7), the slice check and the
+floorplan check passed on the final layout, and ``make views`` built the hand-off
+views, the spare-cell map among them, and read their constraints back within
+0.9 ps. The final DEF has md5 8d239727c3fe…, the same as that of run spin-1.3,
+and every figure below is the same in both.
+
+From the sign-off command's output of run release-1.3:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 39 s
+   PASS  clocks       16 of 16 items passed, 126 s
+   PASS  exceptions   3 of 3 items passed, 126 s
+   PASS  power        4 of 4 items passed, 135 s
+   PASS  lvs          7 of 7 items passed, 41 s
+   PASS  equiv        6 of 6 items passed, 48 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=3784.9 wire_length_um=1.2056e+05 power_mw=27.355 period_ns=0.941 setup_slack_ns=0.034463 hold_slack_ns=0.007201 timed_endpoints=15270 exceptions=15 excepted_endpoints=364 max_delays_ns=3.941
+   SIGNOFF PASS tarawa_pnc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Run spin-1.3 built the committed flow on main (commit 8f95614) from synthesis
 to GDS at 8 threads with ``make signoff`` in 6 minutes 46 seconds. The sign-off
 command passed every check but record, whose figures the spare cells and the
@@ -58,9 +81,10 @@ AO22x2   9.10        12.99
 =======  ==========  =========
 
 The check failed as it must on a copy of the layout with one spare input taken
-off its tie, and on one with cluster 5 removed (``make own-checks-damaged``).
-The scan preparation failed on a list of taken spares that names a spare left
-out of the chains.
+off its tie, and on one with cluster 5 removed. ``make own-checks-damaged`` on
+the final layout of run spin-1.3 saw all ten of its damaged cases fail, these two
+among them. The scan preparation failed on a list of taken spares that names a
+spare left out of the chains.
 
 Scan enable in shift
 --------------------
@@ -68,7 +92,7 @@ Scan enable in shift
 ``scan_en`` reaches 2,965 endpoints in the shift mode: the scan
 enable of every chained flip-flop, the test enable of every clock gate and the
 functional loads of the clock gates' enables. The read-back of the hand-off SDC
-gives its worst slacks (ps, run spin-1.3). The worst setup path ends at a
+gives its worst slacks (ps, runs spin-1.3 and release-1.3). The worst setup path ends at a
 clock gate's test enable in the tracking lane, and the worst hold paths at scan
 enables in the IQ correctors.
 

@@ -28,3 +28,4 @@ setup-margin-draft,5a88c3a with the draft spare flow and a setup margin of 10 ps
 spares-margin,5a88c3a with the draft spare flow and the SRAM clock trim and a setup margin of 10 ps,sign-off,35.6,0.0,7.0,,0,27081,3773,release-1.3.rst
 spares-mix,f23f023 with the flow of 8f95614 (53 clusters of 17 cells),sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst
 spin-1.3,8f95614,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst
+release-1.3,757dc88,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst

@@ -11,20 +11,20 @@ hold two blocks of samples.
 
 ![tarawa_pnc layout](doc/images/tarawa_pnc.png)
 
-**Status: signed off, release 1.3.** Release 1.3 adds 52 clusters of spare
+**Status: signed off, release 1.3.** Release 1.3 adds 53 clusters of spare
 cells to the base layers of release 1.2, for changes made in metal alone after
 the masks, and times `scan_en` in the shift mode. Function, ports, pins, pin
 order, outline, SRAM placement and slices are those of release 1.2.
-`make signoff` on commit 8f95614 (run spin-1.3) built the layout from synthesis
-to GDS, and the sign-off command gave SIGNOFF PASS with nothing pending once its
-record was renewed. The project's own checks passed on
+`make release` from a clean checkout of commit 757dc88 (run release-1.3) built
+the layout from synthesis to GDS, and the sign-off command gave SIGNOFF PASS
+with its release bars and nothing pending. The project's own checks passed on
 the final layout, the spare check among them, and `make views` built the
 hand-off views, the spare-cell map included, and read their constraints back to
 the signed-off slacks. signoff/pending is empty. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst).
 
 Each release builds from its own commit with `make release`: release 1.3 from
-the commit that carries these documents, release 1.2 from commit 1187f6d, and releases 1.0 and 1.1
+commit 757dc88, release 1.2 from commit 1187f6d, and releases 1.0 and 1.1
 from commit 2a96212, where the 1.1 layout is the 1.0 layout changed by a
 functional ECO. At 2a96212 the sign-off command's lock check now fails, since
 the lock holds the 1.1 testbench, which that commit keeps as a patch. The ECO
@@ -34,7 +34,7 @@ on a routed database. A metal-only change on the spare cells has not been run.
 
 ## Targets and results
 
-Every figure is of the 1.3 layout, from run spin-1.3 on commit 8f95614, unless it names an earlier release.
+Every figure is of the 1.3 layout, from run release-1.3 on commit 757dc88, unless it names an earlier release.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
@@ -89,7 +89,7 @@ These limits of the checks stand:
   glitches.
 - The power figure takes each SRAM's clock-pin energy from its typical view and
   adds the specification's 2.5 mW for each SRAM whatever it does, which is
-  10 mW of the 27.14 mW.
+  10 mW of the 27.35 mW.
 - Hold at the fast corner has 7.2 ps of slack after sign-off extraction. The
   flow repairs hold to a margin of 7 ps, since 5 ps left 4.9 ps on a draft of
   the 1.2 change.
