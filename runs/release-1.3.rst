@@ -15,6 +15,15 @@ views, the spare-cell map among them, and read their constraints back within
 0.9 ps. The final DEF has md5 8d239727c3fe…, the same as that of run spin-1.3,
 and every figure below is the same in both.
 
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit 757dc88:
+7 steps passed, none failed, in 1 minute 58 seconds, the new step ci-spares
+among them.
+
+The flow's placement check now counts the spare flip-flops' clock pins, which
+check_setup lists as unclocked, apart. Its parsing was run alone on three
+listings: it passed one that names only spare clock pins, and failed one that
+adds a register of the tracking loop and one with an unconstrained endpoint.
+
 From the sign-off command's output of run release-1.3:
 
 .. code-block:: text
