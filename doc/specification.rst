@@ -470,6 +470,14 @@ derives. With the SRAM clocks gated and the settings delay lines clocked only
 after a load, run spin-1 gave 27.14 mW, of which the SRAMs' Liberty power is
 6.24 mW.
 
+SLVT cells may make at most 28% of the placed standard cells, for leakage. The
+share is counted on the final layout over the standard cells that hold logic:
+fill, decap and tap cells and the SRAMs are left out of both numerator and
+denominator. It is held twice, and both figures must be at most 28%: once over
+all those cells, the spare cells included, and once over the function's own
+cells, without the spare cells and their tie cells. The spares are all LVT, so
+the second share is the higher one.
+
 Clocking and test
 -----------------
 
@@ -692,6 +700,121 @@ change fits.
 
 The spares serve no function of this release. They are there so that a later
 fix needs no new base layers, and the size and area figures count them apart.
+
+Compact outline
+---------------
+
+Release 1.4 adds an area-recovery derivative of the block: the same RTL,
+function, ports, pin order and SRAMs in a smaller outline. The block at the
+outline of section Floorplan stays the released block and is built as before;
+the derivative is built beside it from the same synthesized netlist
+(``make ... OUTLINE=compact``, in a build folder of its own). Every target but the
+outline is the block's: the clocks and their uncertainties, the port budgets,
+the pins and their order, the layers, the static drop, the SLVT share, the slice
+check, full scan, the power goal and the spare-cell plan. This section derives
+the derivative's floorplan from the block's figures in release 1.3 (run
+release-1.3) before any flow change.
+
+**Die and core.** The die is a 3:2 rectangle with its long edge south, of at
+most 90% of the block's 9,580.8 µm², 8,622.7 µm². Its height is a whole number
+of site rows and its width a whole number of 0.054 µm sites, so at 3:2 the
+height is an even number of 0.27 µm rows: H = 0.54·k µm and W = 0.81·k µm. The
+largest k with W·H at most 8,622.7 µm² is 140 (k = 141 gives 8,695.9 µm²):
+
+===========================  ======================  ======================
+figure                        block (1.3)             compact
+===========================  ======================  ======================
+die                           119.880 x 79.920 µm     113.400 x 75.600 µm
+die area                      9,580.8 µm²             8,573.0 µm² (89.5%)
+margins, west/east, south/n.  3.24 µm, 2.16 µm        the same
+core                          113.400 x 75.600 µm     106.920 x 71.280 µm
+core area                     8,573.0 µm²             7,621.3 µm² (88.9%)
+rows                          280                     264
+===========================  ======================  ======================
+
+The margins keep the block's pin-access bands and keep the core at 3:2 too.
+The outline is the flow configuration's input (``flow/config_compact.mk``); the
+floorplan, pin, grid, slice and spare scripts take it from the database and
+hold no figure of the block's outline.
+
+**Utilization.** At the floorplan the netlist's cells, counted with their scan
+twins, take 3,396.8 µm², the SRAMs 1,123.6 µm² and the taps about 46 µm² (six
+a row over 264 rows): 4,567 µm², or 59.9% of the compact core against 53.3% of
+the block's. The floorplan check, which counts the floorplan's own cells, holds
+it to 60% ± 1. In the final block of release 1.3 the standard cells take
+3,784.9 µm², the 132.9 µm² of spares included, and the core is 57.8% used.
+With the same growth from the floorplan to the final layout, the compact core
+ends at about 65% (4,955 µm² of 7,621 µm²). The SRAM row with its keep-outs and
+its channels takes 69.04 x 34.14 µm, 2,357 µm², in both outlines, so the logic's
+own density in the rest of the core rises from 61.6% (3,832 of 6,216 µm²) to
+72.8% (3,832 of 5,264 µm²). That is the derivative's main risk; it is judged at
+global placement and global route by the placer's overflow, the router's
+overflow and its most crowded region.
+
+**SRAMs and channels.** The SRAMs keep the block's arrangement: one row, flush
+with the north edge, centred, SRAM0 (MY), SRAM1 (R0), SRAM2 (MY), SRAM3 (R0),
+with a channel of two macro widths (16.72 µm, rows 14.56 µm long) between each
+facing pair. The channel width follows from the macro's width, the tap rule on
+row length and the keep-out, none of which the outline changes, and each
+channel keeps its 489 µm² for the hold buffers at 144 pins (105 µm² taken at
+five buffers a pin). The group is 66.88 µm wide. The rows west and east of it
+are 18.94 µm long (block: 22.18 µm), above the 14 µm that a row needs for taps.
+The SRAMs' south edge lies at y = 39.84 µm, and below the keep-out 37.14 µm of
+full rows remain (block: 41.46 µm). The M5 obstruction inside each pin edge
+stays.
+
+**Slice columns against the pin pitch.** The 104 stream pins share the south
+edge less 1.08 µm at each end: 104.76 µm, a pitch of 1.007 µm (block: 1.070 µm),
+21 tracks of M5 at its 0.048 µm pitch. A scan flip-flop is 1.35 µm wide, so
+alternate bits still go on alternate rows: two bits of one row are 2.015 µm
+apart, which leaves 0.66 µm between two flip-flops (block: 0.79 µm), more than
+a tap cell's 0.108 µm. A register's centre may lie half a pitch, 0.504 µm or
+nine sites, from its pin's column, and the slice script tries up to three
+sites either way and then the stage's other rows, as in the block. The gaps
+below the slice stages hold the logic between them at the script's density of
+0.6 over the narrower side, so they grow by the pitch ratio, from 50 to 54 rows
+in the input lane and from 92 to 98 rows in the output lane. The highest slice
+row then ends at y = 33.48 µm, 5.8 µm below the SRAMs' keep-out. The 106 west
+pins go on M4 at a pitch of 0.672 µm (block: 0.713 µm), 14 tracks.
+
+**Power grid against the drop limit.** The grid's pitches follow the SRAM, not
+the outline: an M9 pair every quarter of the macro width (2.09 µm) and an M8
+strap every 1.08 µm, so that every macro has the same straps over it. The block
+dropped 0.19% at 27.36 mW. The compact core draws the same current over 88.9%
+of the area, so each rail segment between two via stacks carries about 1.13
+times the current over the same length, and the drop should be about 0.21%,
+far inside the 3% limit. The pitches stay.
+
+**Routing demand.** The same nets in an outline 0.943 times as wide
+(√0.889) should need about 0.943 times the wire: 158,900 µm at global route
+against the block's 168,465 µm. The tracks of each layer scale with the core
+area, 0.889 times, so the global router's usage should rise from 22.81% to
+about 24.2% overall, from 31.7% to about 33.6% on M3 and from 27.6% to about
+29.3% on M4. The block's most crowded region, south of the back-to-back SRAM1
+and SRAM2 (94% of what detailed routing can fill), should be the compact one's
+as well. No layer or adjustment changes are planned.
+
+**Spare clusters.** The spare-cell plan's distances set a lattice of diamonds of
+radius 8.83 µm in the near zone (11 µm less the cells' reach of 1.67 µm and
+0.5 µm) and 12.83 µm elsewhere, one cluster to 156 µm² and to 329 µm². The
+near zone, the rows below the highest slice row plus 4 µm, reaches to
+y = 35.32 µm in the block and, with the taller slice gaps, to about 37 µm in the
+derivative. By area the block's core takes 24 near and 15 far
+lattice points, 39, against the 42 that the script placed; the compact core
+takes 24 and 12, 36, or about 39 at the block's ratio. The coverage pass added
+12 clusters in the block along the keep-outs and the edges, which the outline
+does not change, so the derivative should need about 50 clusters, some 850
+cells. The number is the placement script's, not a target: on this floorplan
+the script places 51 (42 from the lattice, 12 added, 3 dropped; run
+compact-trial), and the spare
+check holds each outline to its own count, 53 for the block and 51 for the
+derivative.
+
+**Timing.** The paths are the block's and the distances between the units a
+little shorter. The block's worst setup path at SS, in the pilot estimator
+(``stage_3_xy_q`` to ``stage_4_xy_q``), had +34.5 ps. The higher
+density can lengthen detailed placement's moves and the wires around the SRAM
+row's south edge. The flow's setup and hold margins stay.
 
 RTL freeze
 ----------
