@@ -347,6 +347,8 @@ own-checks-damaged:
 	mkdir -p $(DAMAGED)
 	head -n 20000 $(CHECK_NETLIST) > $(DAMAGED)/truncated.v
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(DAMAGED)/all_slvt.def
+	awk '/^ *- / && $$2 !~ /^spare_/ && $$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && n < 350 \
+		{ sub(/_ASAP7_75t_L$$/, "_ASAP7_75t_SL", $$3); n++ } { print }' $(CHECK_DEF) > $(DAMAGED)/slvt_beside_spares.def
 	awk '/^chain 2 /{ $$NF = $$NF - 1; print; skip = 1; next } skip { skip = 0; next } { print }' \
 		$(SCAN_CHAINS) > $(DAMAGED)/scan_chains.txt
 	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
@@ -363,6 +365,7 @@ own-checks-damaged:
 	@failed=0; \
 	for check in "check-loop CHECK_NETLIST=$(DAMAGED)/truncated.v" \
 		"check-vt CHECK_DEF=$(DAMAGED)/all_slvt.def" \
+		"check-vt CHECK_DEF=$(DAMAGED)/slvt_beside_spares.def" \
 		"check-sram-gates CHECK_NETLIST=$(DAMAGED)/sram_gate_open.v" \
 		"check-spares CHECK_DEF=$(DAMAGED)/spare_floating.def" \
 		"check-spares CHECK_DEF=$(DAMAGED)/spare_cluster_removed.def" \

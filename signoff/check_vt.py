@@ -4,9 +4,10 @@ import re
 import sys
 from collections import Counter
 
-parser = argparse.ArgumentParser(description="Share of SLVT cells among the placed standard cells of a DEF.")
+parser = argparse.ArgumentParser(description="Share of SLVT cells among the placed standard cells of a DEF, with and "
+                                             "without the spare cells (specification, section Power).")
 parser.add_argument("def_file", help="placed or routed DEF")
-parser.add_argument("--limit", type=float, default=28.0, help="largest SLVT share in percent")
+parser.add_argument("--limit", type=float, default=28.0, help="largest SLVT share in percent, of either count")
 arguments = parser.parse_args()
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
@@ -54,9 +55,13 @@ with handle:
 if declared != len(components):
     fail("COMPONENTS declares %s, %d read" % (declared, len(components)))
 
+# the spare cells (spare_NN_kind_i, each cluster's tie cell included) are counted apart
+SPARE = re.compile(r"^spare_\d+_")
+
 excluded = Counter()
 unplaced = []
 by_vt = Counter()
+function_vt = Counter()
 for name, master, status in components:
     match = CELL.match(master)
     if not match:
@@ -70,22 +75,36 @@ for name, master, status in components:
         unplaced.append(name)
         continue
     by_vt[match.group(2)] += 1
+    if not SPARE.match(name):
+        function_vt[match.group(2)] += 1
 
 total = sum(by_vt.values())
+function_total = sum(function_vt.values())
 print("%s: %d components" % (arguments.def_file, len(components)))
 print("excluded: " + ", ".join("%s %d" % (kind, number) for kind, number in sorted(excluded.items())))
 if unplaced:
     fail("%d standard cells not placed, first %s" % (len(unplaced), unplaced[0]))
-if total == 0:
+if total == 0 or function_total == 0:
     fail("no placed standard cells")
 
-print("%-6s %8s %8s" % ("vt", "cells", "share"))
+print("%-6s %8s %8s %10s %8s" % ("vt", "cells", "share", "no spares", "share"))
 for vt, label in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
-    print("%-6s %8d %7.1f%%" % (label, by_vt[vt], 100.0 * by_vt[vt] / total))
-print("%-6s %8d" % ("total", total))
+    print("%-6s %8d %7.1f%% %10d %7.1f%%" % (label, by_vt[vt], 100.0 * by_vt[vt] / total,
+                                           function_vt[vt], 100.0 * function_vt[vt] / function_total))
+print("%-6s %8d %8s %10d" % ("total", total, "", function_total))
 
-share = 100.0 * by_vt["SL"] / total
-if share > arguments.limit:
-    print("vt FAIL: SLVT %.1f%% of %d cells, limit %.0f%%" % (share, total, arguments.limit))
+shares = (("of all placed standard cells", by_vt, total),
+          ("of the function's own cells, without the %d spare cells" % (total - function_total), function_vt,
+           function_total))
+failed = False
+for label, counts, count in shares:
+    share = 100.0 * counts["SL"] / count
+    verdict = "FAIL" if share > arguments.limit else "ok"
+    failed = failed or share > arguments.limit
+    print("%-4s SLVT %.1f%% of %d cells, %s, limit %.0f%%" % (verdict, share, count, label, arguments.limit))
+if failed:
+    print("vt FAIL")
     sys.exit(1)
-print("vt PASS: SLVT %.1f%% of %d cells, limit %.0f%%" % (share, total, arguments.limit))
+print("vt PASS: SLVT %.1f%% of all %d placed cells and %.1f%% of the function's %d, limit %.0f%% each"
+      % (100.0 * by_vt["SL"] / total, total, 100.0 * function_vt["SL"] / function_total, function_total,
+         arguments.limit))
