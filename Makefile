@@ -1,10 +1,33 @@
 DESIGN := tarawa_pnc
 RELEASE := 1.3
-BUILD := build/$(DESIGN)
-STAMPS := $(BUILD)/stamps
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
+# the outline: block, the released block at the specification's outline, or compact, the
+# area-recovery derivative (specification, section Compact outline). Both share the synthesized
+# netlist; each has its own flow configuration, build folder, sign-off configuration and views.
+OUTLINE ?= block
+ifeq ($(OUTLINE),block)
+VARIANT := $(DESIGN)
+else ifeq ($(OUTLINE),compact)
+VARIANT := $(DESIGN)_compact
+else
+$(error OUTLINE is block or compact, not '$(OUTLINE)')
+endif
+BUILD := build/$(VARIANT)
+STAMPS := $(BUILD)/stamps
+FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
+FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
+SIGNOFF_CONFIG := signoff/$(VARIANT).toml
+SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
+# floorplan utilization that the floorplan check holds, from the specification's sections
+# Floorplan and Compact outline
+FLOORPLAN_UTILIZATION_block := 53
+FLOORPLAN_UTILIZATION_compact := 60
+# spare-cell clusters that the placement script's lattice gives in each outline (specification,
+# sections Spare cells and Compact outline)
+SPARE_CLUSTERS_block := 53
+SPARE_CLUSTERS_compact := 51
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -29,20 +52,21 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # flow
-SYNTHESIZED_NETLIST := $(BUILD)/synth/$(DESIGN).v
+SYNTH_BUILD := build/$(DESIGN)/synth
+SYNTHESIZED_NETLIST := $(SYNTH_BUILD)/$(DESIGN).v
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	SYNTHESIZED_NETLIST=$(CURDIR)/$(SYNTHESIZED_NETLIST) NUM_CORES=$(FLOW_THREADS) $(PNR_ARGS)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_clock.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt flow/scan_clock.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/place_fixed.tcl flow/slices.tcl flow/slice_registers.txt flow/spares.tcl \
+PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/place_fixed.tcl flow/slices.tcl flow/slice_registers.txt flow/spares.tcl \
 	flow/scan_clock.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/config.mk flow/post_cts.tcl flow/sram_clock_trim.tcl
-ROUTE_SCRIPTS := flow/config.mk
-FINISH_SCRIPTS := flow/config.mk flow/power_layers_rc.tcl
+CTS_SCRIPTS := $(FLOW_CONFIGS) flow/post_cts.tcl flow/sram_clock_trim.tcl
+ROUTE_SCRIPTS := $(FLOW_CONFIGS)
+FINISH_SCRIPTS := $(FLOW_CONFIGS) flow/power_layers_rc.tcl
 
 FLOORPLAN_VIEW := $(BUILD)/floorplan/$(DESIGN).def
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
@@ -50,6 +74,7 @@ PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 .PHONY: all synth floorplan place cts grt route finish signoff equivalence clean picture FORCE
 .PHONY: ci ci-bench ci-early ci-floorplan ci-sram-gates ci-spares
+.PHONY: ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares
 
 all: place
 
@@ -71,7 +96,7 @@ endef
 # that hash changes.
 # Variables that never reach the flow are left out, so that naming a run for the hand-off views
 # does not start the flow again.
-STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS
+STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE
 define input_hash
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2) $(filter-out $(addsuffix =%,$(STAMP_FREE)),$(MAKEOVERRIDES)))'; sha256sum $(1); } | sha256sum > $@.new
@@ -81,11 +106,13 @@ endef
 # synthesis
 synth: $(SYNTHESIZED_NETLIST)
 
-$(STAMPS)/synth.sum: FORCE
+SYNTH_STAMP := build/$(DESIGN)/stamps/synth.sum
+
+$(SYNTH_STAMP): FORCE
 	$(call input_hash,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(DONT_USE))
 
-$(SYNTHESIZED_NETLIST): $(STAMPS)/synth.sum
-	$(call synthesize,$(BUILD)/synth)
+$(SYNTHESIZED_NETLIST): $(SYNTH_STAMP)
+	$(call synthesize,$(SYNTH_BUILD))
 
 # floorplan, macros, taps, power grid, pins and scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -164,7 +191,7 @@ $(STAMPS)/equivalence.sum: $(PLACED_DEF) FORCE
 	$(call input_hash,$(PLACED_NETLIST) $(RTL_FILES) tools/tools.mk)
 
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
-	$(call equivalence_check,$(BUILD)/equivalence/run,$(PLACED_NETLIST),$(BUILD)/synth/stages)
+	$(call equivalence_check,$(BUILD)/equivalence/run,$(PLACED_NETLIST),$(SYNTH_BUILD)/stages)
 	touch $@
 
 # sign-off runs outside CI: the command on the final layout, then the project's own checks on
@@ -183,7 +210,7 @@ signoff: finish
 	$(call count_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out build/signoff_full
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_full
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
@@ -192,30 +219,41 @@ own-checks-final:
 check-slices:
 	python3 signoff/check_slices.py $(FINAL_DEF)
 
+floorplan_check = python3 signoff/check_floorplan.py $(1) --floorplan $(FLOORPLAN_VIEW) --config $(FLOW_CONFIG) \
+	--utilization $(FLOORPLAN_UTILIZATION_$(OUTLINE))
+
 check-floorplan-final:
-	python3 signoff/check_floorplan.py $(FINAL_DEF) --floorplan $(FLOORPLAN_VIEW)
+	$(call floorplan_check,$(FINAL_DEF))
 
 # continuous integration runs every step and counts them on its last line
-CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares
+CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares \
+	ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares
 
 ci:
 	$(call count_steps,$(CI_STEPS))
+
+# the derivative in the compact outline, through global placement, from the same netlist
+ci-compact-place:
+	$(MAKE) --no-print-directory place OUTLINE=compact
+
+ci-compact-early ci-compact-floorplan ci-compact-spares: ci-compact-%:
+	$(MAKE) --no-print-directory ci-$* OUTLINE=compact
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)_early
 
 ci-floorplan: $(PLACED_DEF)
-	python3 signoff/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOORPLAN_VIEW)
+	$(call floorplan_check,$(PLACED_DEF))
 
 ci-sram-gates: $(PLACED_DEF)
 	python3 signoff/check_sram_gates.py $(SYNTHESIZED_NETLIST)
 	python3 signoff/check_sram_gates.py $(PLACED_NETLIST)
 
 ci-spares: $(PLACED_DEF)
-	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS)
+	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(OUTLINE))
 
 clean:
 	rm -rf $(BUILD)
@@ -302,7 +340,7 @@ check-sram-gates:
 	python3 signoff/check_sram_gates.py $(CHECK_NETLIST)
 
 check-spares:
-	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS)
+	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(OUTLINE))
 
 check-scan:
 	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan
@@ -382,7 +420,7 @@ own-checks-damaged:
 
 # layout picture for the README, drawn from the final layout
 picture: $(RESULTS)/6_final.gds
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/tarawa_pnc.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/$(VARIANT).png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # hand-off views of the final layout
@@ -405,7 +443,7 @@ view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB
 VIEWS_RUN ?= $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown commit), $(if $(shell git status --porcelain 2>/dev/null),modified,clean) tree
 
 # the sign-off run whose figures the read-back must repeat
-SIGNOFF_REPORT ?= build/signoff_full/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)_full/report.json
 SIGNOFF_RECORD := runs/signoff.csv
 
 # the timer that reads the views back, as the chip's flow would
@@ -489,7 +527,7 @@ $(VIEWS)/MANIFEST.txt: FORCE
 		case " $(VIEW_NAMES) " in *" $$file "*) ;; \
 		*) echo "removed $$file, which is no view of this set"; rm -f $(VIEWS)/$$file ;; esac; \
 	done
-	@printf '%s\n\n' 'run: $(VIEWS_RUN), release $(RELEASE)' > $@.new
+	@printf '%s\n\n' 'run: $(VIEWS_RUN), release $(RELEASE), outline $(OUTLINE)' > $@.new
 	@$(call manifest_line,file,built by,from)
 	@$(call manifest_line,$(DESIGN).gds,make finish (copy),base/6_final.gds)
 	@$(call manifest_line,$(DESIGN).v,make finish (copy),base/6_final.v)
@@ -538,7 +576,7 @@ $(VIEWS_LOGS)/readback_%.log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(
 		|| { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
-timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) --record-name $(DESIGN) \
+timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) --record-name $(VARIANT) \
 	--def $(VIEW_DEF) $(foreach mode,$(VIEW_MODES),--sdc flow/constraints/$(DESIGN)_$(mode).sdc)
 
 $(VIEWS_LOGS)/timing_checked: $(READBACKS) signoff/check_views_timing.py $(SIGNOFF_RECORD) $(wildcard $(SIGNOFF_REPORT))

@@ -12,13 +12,17 @@ flow = os.path.join(here, "..", "flow")
 parser = argparse.ArgumentParser(description="Hold the floorplan and the placed design to the block's targets.")
 parser.add_argument("placed_def", help="DEF after global placement or later")
 parser.add_argument("--floorplan", required=True, help="DEF at the end of the floorplan, for utilization")
-parser.add_argument("--config", default=os.path.join(flow, "config.mk"))
+parser.add_argument("--config", default=os.path.join(flow, "config.mk"),
+                    help="the outline's flow configuration; an include in it is read first")
+parser.add_argument("--utilization", type=float, default=53.0,
+                    help="the outline's utilization at the floorplan in percent (specification, sections Floorplan "
+                         "and Compact outline)")
 parser.add_argument("--pin-order", default=os.path.join(flow, "pin_order.txt"))
 parser.add_argument("--used-spares", default=os.path.join(flow, "spares_used.txt"),
                     help="spare cells that a metal-only change has taken, one a line")
 arguments = parser.parse_args()
 
-TARGET_UTILIZATION = 53.0
+TARGET_UTILIZATION = arguments.utilization
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
 MIN_MACRO_ROW = 14.0
@@ -40,6 +44,12 @@ def make_settings(path, settings, keep):
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
     for line in text.splitlines():
+        include = re.match(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            make_settings(os.path.join(os.path.dirname(path), include.group(1)), settings, keep)
+            continue
+        if re.match(r"^\s*-?include\b", line):
+            sys.exit("floorplan FAIL: %s: cannot read the include '%s'" % (path, line.strip()))
         match = re.match(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*(\?=|:=|=|\+=)\s*(.*?)\s*(#.*)?$", line)
         if not match:
             continue
@@ -81,9 +91,23 @@ die = placed.die
 core = placed.core()
 die_aspect = (die[2] - die[0]) / (die[3] - die[1])
 core_aspect = (core[2] - core[0]) / (core[3] - core[1])
-report("outline", abs(die_aspect - ASPECT) < 0.01 and abs(core_aspect - ASPECT) < 0.01,
-       "die %.3f x %.3f um (%.3f), core %.3f x %.3f um (%.3f), long edge south"
-       % (die[2] - die[0], die[3] - die[1], die_aspect, core[2] - core[0], core[3] - core[1], core_aspect))
+# the outline is the configuration's input, and the layout must have it
+outline_faults = []
+for key, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+    try:
+        wanted = [float(value) for value in settings.get(key, "").split()]
+    except ValueError:
+        wanted = []
+    if len(wanted) != 4:
+        outline_faults.append("%s not set in %s" % (key, arguments.config))
+    elif max(abs(a - b) for a, b in zip(wanted, box)) > 0.0005:
+        outline_faults.append("%s is %s, the layout has %s" % (key, " ".join("%.3f" % v for v in wanted),
+                                                              " ".join("%.3f" % v for v in box)))
+report("outline", abs(die_aspect - ASPECT) < 0.01 and abs(core_aspect - ASPECT) < 0.01 and not outline_faults,
+       "die %.3f x %.3f um (%.3f, %.2f um2), core %.3f x %.3f um (%.3f), long edge south%s"
+       % (die[2] - die[0], die[3] - die[1], die_aspect, (die[2] - die[0]) * (die[3] - die[1]),
+          core[2] - core[0], core[3] - core[1], core_aspect,
+          "; " + "; ".join(outline_faults) if outline_faults else ", as configured"))
 
 # macros, their orientation and keep-outs
 halo_x = float(settings.get("MACRO_ROWS_HALO_X", "nan"))

@@ -13,7 +13,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_def import Layout, lef_library
 
-# the plan: one cluster's cells by kind, the number of clusters, and the distances in um
+# the plan: one cluster's cells by kind, and the distances in um. The number of clusters follows
+# from the distances and the outline, and is given for each outline.
 CLUSTER = {
     "sdfh_0": "SDFHx1_ASAP7_75t_L",
     "sdfh_1": "SDFHx1_ASAP7_75t_L",
@@ -35,7 +36,6 @@ CLUSTER = {
 }
 TIE = "tie_0"
 TIE_PIN = "L"
-CLUSTERS = 53
 REACH_NEAR = 11.0
 REACH_FAR = 15.0
 NEAR_MARGIN = 4.0
@@ -44,10 +44,13 @@ SUPPLY_PINS = {"VDD", "VSS"}
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("layout", help="placed or final DEF")
 parser.add_argument("--chains", help="scan_chains.txt of the same run")
+parser.add_argument("--clusters", type=int, required=True,
+                    help="the outline's number of clusters (specification, sections Spare cells and Compact outline)")
 parser.add_argument("--used", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow",
                                                    "spares_used.txt"),
                     help="spare cells that a metal-only change has taken, one a line")
 arguments = parser.parse_args()
+CLUSTERS = arguments.clusters
 
 results = []
 
