@@ -323,7 +323,7 @@ CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
 CLOCK_TREE_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_TREE_PARASITICS ?= extract
-OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks check-sram-gates check-spares
+OWN_CHECKS := check-loop check-vt check-scan check-reset check-clocks check-sram-gates check-spares check-sram-access
 
 .PHONY: own-checks own-checks-damaged $(OWN_CHECKS)
 
@@ -338,6 +338,9 @@ check-vt:
 
 check-sram-gates:
 	python3 signoff/check_sram_gates.py $(CHECK_NETLIST)
+
+check-sram-access:
+	python3 signoff/check_sram_access.py $(CHECK_DEF)
 
 check-spares:
 	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(OUTLINE))
@@ -396,6 +399,9 @@ own-checks-damaged:
 	! cmp -s $(CHECK_DEF) $(DAMAGED)/spare_floating.def
 	sed '/^ *- spare_05_[a-z0-9_]* [A-Za-z0-9_]* + FIXED /d' $(CHECK_DEF) > $(DAMAGED)/spare_cluster_removed.def
 	! cmp -s $(CHECK_DEF) $(DAMAGED)/spare_cluster_removed.def
+	awk '$$3 == "fakeregfile_128x64" && $$2 ~ /u_sram_1\./ { x = $$7 + 20; y = $$8 + 1212 } \
+		/^END NETS/ { print "- damaged_access ( PIN damaged ) + ROUTED M4 ( " x " " y " ) VIA45 ;" } { print }' \
+		$(CHECK_DEF) > $(DAMAGED)/sram_access.def
 	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
 	DAMAGE_DB=$(abspath $(CLOCK_TREE_DB)) DAMAGE_OUT=$(abspath $(DAMAGED))/sram_ungated.odb \
 		$(ROUTER_SCRIPT) signoff/damage_sram_clock.tcl > $(DAMAGED)/sram_ungated.log 2>&1
@@ -407,6 +413,7 @@ own-checks-damaged:
 		"check-sram-gates CHECK_NETLIST=$(DAMAGED)/sram_gate_open.v" \
 		"check-spares CHECK_DEF=$(DAMAGED)/spare_floating.def" \
 		"check-spares CHECK_DEF=$(DAMAGED)/spare_cluster_removed.def" \
+		"check-sram-access CHECK_DEF=$(DAMAGED)/sram_access.def" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/sram_gate_open.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
