@@ -28,6 +28,17 @@ the fits exhaustively over those alternatives, recomputed the distance table,
 moved lane registers onto spares in copies of the trial layout and ran the slice
 check on them, and ran the scan preparation on a chain list with a spare in it.
 The reviewer did not run a metal-only change, the flow or the sign-off command.
+Rows C record the review of the compact outline's derivation (specification,
+section Compact outline), which a reviewer with no part in it worked through
+with only the specification and the kit's files: the pin pitch against the slice
+columns, the taps and the site grid, the SRAM channels and the pin access at the
+M5 track phase, the grid's phase and strap count, the spare lattice and its
+room, the utilization and routing arithmetic and the 3:2 grid. The reviewer
+placed the four SRAMs alone in both outlines with the kit's tap command to
+measure the row cuts and tap columns, and did not run the project's flow; its
+figures from that toy floorplan differ from the project's placement by up to
+0.014 µm in x. The fixes were made after the derivation was committed and after
+the trial build, run compact-trial, and the rows say what that run measured.
 Each row gives
 that case, its severity, the fix now in the design and the testbench run,
 sign-off check or flow run that covers it.
@@ -521,3 +532,122 @@ sign-off check or flow run that covers it.
      - The specification states that the spares are there so that a later fix
        needs no new base layers, and the size and area figures count them apart.
      - the specification, section Spare cells; ``runs/layout_figures.py``
+   * - C-1
+     - high
+     - The most crowded region, south of SRAM1 and SRAM2 (94% in the block), was
+       only scaled with the averages. Its SRAM traffic does not shrink, and with
+       the logic's demand rising by about 1.08 it projects to 102 to 105%. The
+       derivation planned no relief.
+     - The derivation states the projection, a pass mark at global route (no
+       overflow after repair and the region at 100% or less) and the relief in
+       turn: a partial placement blockage over the band, smaller slice gaps and a
+       layer adjustment. At global route the trial's most crowded region was
+       south of SRAM1 and SRAM2 at 93%, and no edge was short of tracks, so none
+       was needed.
+     - the global route of run compact-trial and of the release run
+   * - C-2
+     - high
+     - The group moves 67.5 M5 pitches against the block, so the M5 tracks cross
+       the SRAM pin edges at other places, which the M5 obstruction (0.037 to
+       0.1 µm inside the edge) was not drawn for. A via on a pin more than
+       0.001 µm inside the edge brings its M4 pad within 0.024 µm of the macro's
+       M4 supply rects, on 77 of the 210 signal pins of each macro.
+     - A new own check, ``signoff/check_sram_access.py`` (``make
+       check-sram-access``), measures every M4 via pad and wire of the signal
+       nets at the pin edges against the macro's M4 supply rects and
+       obstructions. In both outlines no via landed on a pin inside the edge
+       (the M4-M5 vias at the pin edges lay 0.05 to 0.06 µm outside it), and the
+       nearest shape lay at the spacing, 0.024 µm. The check fails on a layout with one via added 0.02 µm inside an
+       SRAM1 pin (``make own-checks-damaged``). The group was not moved.
+     - ``make check-sram-access`` on the final layouts of run compact-trial, of
+       release 1.3 and of the release run
+   * - C-3
+     - medium
+     - The routing usage was scaled by the core area alone, but M2 to M4 have no
+       tracks over the macros: their capacity scales by 0.872, not 0.889, which
+       gives about 34.3% on M3 and 29.8% on M4.
+     - The derivation scales each layer with its own capacity. The trial used
+       24.48% overall, 33.65% on M3 and 30.28% on M4.
+     - the global route of run compact-trial
+   * - C-4
+     - medium
+     - The slice gaps are sized at the script's density of 0.6 while the core
+       averages about 73%, which narrows the band between the last slice stage
+       and the SRAM keep-out from 11.8 µm to 5.8 µm. The reviewer's count of the
+       top stage's rows differed from the script's by two rows.
+     - None in the flow: the gaps set the stages' spacing, and the placer fills
+       them at its own density. The derivation gives the row count of the last
+       stage (4 + 4 + 2 + 4 + 98 = 112, from the script's log), names the band
+       and judges it at global route, where the trial's most crowded region
+       reached 93%.
+     - the slice script's log and the global route of run compact-trial
+   * - C-5
+     - medium
+     - Tap columns meet four slice bits of one row parity in the compact outline
+       (two in the block), and the reviewer took a stage to have two rows.
+     - None in the flow: each stage has four rows, and a displaced bit takes the
+       stage's second row of its parity. The derivation says so. All 240 lane
+       registers were placed in their columns and passed the slice check after
+       routing.
+     - the slice check on the final layout of run compact-trial and of the
+       release run
+   * - C-6
+     - medium
+     - The M9 pairs would land 1.15 µm differently on each macro if their phase
+       were counted from the core edge, and the pair count falls from 54 to 51.
+     - The grid script takes the phase from SRAM0's place by query, and the
+       derivation says so and gives the counts (51 supply pins a rail against
+       54).
+     - the sign-off grid and ir checks of run compact-trial (51 pin shapes a
+       rail)
+   * - C-7
+     - medium
+     - The placer's target density was not derived; the placer counts 53 to 64%
+       in the compact core against the kit's default of 0.60.
+     - The derivation states that the density setting stays at the block's 0.62
+       and that the flow raises the placer's target to its own count where that
+       is higher (0.67 against a count of 66.4% in the trial).
+     - the global placement log of run compact-trial
+   * - C-8
+     - low
+     - The drop factor is 1.18, not 1.13, since the SRAMs' current stays and only
+       the logic's is drawn from a smaller area.
+     - Corrected to about 0.22%. The trial dropped 0.187%.
+     - the sign-off ir check of run compact-trial
+   * - C-9
+     - low
+     - The 72.8% counts the hold buffers in the channels but not the channels'
+       area, and the hold-buffer figure counts 144 inputs per macro of which 77
+       are tied.
+     - The derivation calls 72.8% an upper bound (about 68.8% without those
+       buffers) and the 105 µm² an upper bound.
+     - the specification, section Compact outline
+   * - C-10
+     - low
+     - No spare may stand in a channel, so a register in a channel above about
+       y = 52.7 µm would be more than 15 µm from every spare.
+     - The derivation states it. The channels' blockages keep the logic out, and
+       the spare check measures every register: the trial's largest distance
+       was 13.58 µm in the far zone.
+     - the spare check on the layouts of run compact-trial and of the release run
+   * - C-11
+     - low
+     - Figures: 36.99 µm of full rows below the keep-out, not 37.14; pins 20 or
+       21 M5 tracks apart; nine sites are 0.486 µm, not 0.504; the flip-flop gap
+       after snapping; the block's taps 47.6 µm², not 49.
+     - Corrected in the derivation, where they appear.
+     - the specification, section Compact outline
+   * - C-12
+     - low
+     - Counted with the spares, the floorplan utilization would read about 61.8%
+       and fail 60% ± 1; the derivation did not say what the check counts.
+     - The derivation states that the check reads the floorplan, before the
+       spares are placed. The trial read 60.16%.
+     - the floorplan check of run compact-trial
+   * - C-13
+     - low
+     - The derivation did not say which configuration holds the compact outline,
+       its 60% and its cluster count.
+     - The derivation names ``signoff/tarawa_pnc_compact.toml`` with its goals,
+       and the floorplan and spare checks' figures for each outline.
+     - the specification, section Compact outline

@@ -713,7 +713,12 @@ outline is the block's: the clocks and their uncertainties, the port budgets,
 the pins and their order, the layers, the static drop, the SLVT share, the slice
 check, full scan, the power goal and the spare-cell plan. This section derives
 the derivative's floorplan from the block's figures in release 1.3 (run
-release-1.3) before any flow change.
+release-1.3) before any flow change. The derivative's sign-off configuration,
+``signoff/tarawa_pnc_compact.toml``, includes the specification's limits without
+the block's die-area goal and adds the derivative's own goals: a die of at most
+8,622.7 µm² and at most 29.0 mW on the sign-off workload. The floorplan check
+holds the derivative to its outline and its 60% at the floorplan, and the spare
+check to its cluster count, as they hold the block to its own.
 
 **Die and core.** The die is a 3:2 rectangle with its long edge south, of at
 most 90% of the block's 9,580.8 µm², 8,622.7 µm². Its height is a whole number
@@ -741,58 +746,89 @@ hold no figure of the block's outline.
 twins, take 3,396.8 µm², the SRAMs 1,123.6 µm² and the taps about 46 µm² (six
 a row over 264 rows): 4,567 µm², or 59.9% of the compact core against 53.3% of
 the block's. The floorplan check, which counts the floorplan's own cells, holds
-it to 60% ± 1. In the final block of release 1.3 the standard cells take
+it to 60% ± 1; it reads the floorplan, before the spares are placed, so that
+their 127.9 µm² (1.68 points) stay out of the figure. In the final block of release 1.3 the standard cells take
 3,784.9 µm², the 132.9 µm² of spares included, and the core is 57.8% used.
 With the same growth from the floorplan to the final layout, the compact core
 ends at about 65% (4,955 µm² of 7,621 µm²). The SRAM row with its keep-outs and
 its channels takes 69.04 x 34.14 µm, 2,357 µm², in both outlines, so the logic's
-own density in the rest of the core rises from 61.6% (3,832 of 6,216 µm²) to
-72.8% (3,832 of 5,264 µm²). That is the derivative's main risk; it is judged at
-global placement and global route by the placer's overflow, the router's
-overflow and its most crowded region.
+own density in the rest of the core rises from 61.6% (3,832 of 6,216 µm²) to at
+most 72.8% (3,832 of 5,264 µm²). That is an upper bound, since the hold buffers
+that repair puts into the channels (up to about 210 µm²) count in the cells and
+not in the area; without them it is about 68.8%. The density is the derivative's
+main risk; it is judged at global placement and global route by the placer's
+overflow, the router's overflow and its most crowded region. The placer's
+density setting stays at the block's 0.62; the flow raises the placer's target
+to its own utilization count where that is higher.
 
 **SRAMs and channels.** The SRAMs keep the block's arrangement: one row, flush
 with the north edge, centred, SRAM0 (MY), SRAM1 (R0), SRAM2 (MY), SRAM3 (R0),
 with a channel of two macro widths (16.72 µm, rows 14.56 µm long) between each
 facing pair. The channel width follows from the macro's width, the tap rule on
 row length and the keep-out, none of which the outline changes, and each
-channel keeps its 489 µm² for the hold buffers at 144 pins (105 µm² taken at
-five buffers a pin). The group is 66.88 µm wide. The rows west and east of it
+channel keeps its 489 µm² for the hold buffers at the 2 x 144 inputs of its two
+macros (105 µm² at five BUFx2 an input, an upper bound, since 77 inputs of each
+macro are tied off). The group is 66.88 µm wide. The rows west and east of it
 are 18.94 µm long (block: 22.18 µm), above the 14 µm that a row needs for taps.
-The SRAMs' south edge lies at y = 39.84 µm, and below the keep-out 37.14 µm of
-full rows remain (block: 41.46 µm). The M5 obstruction inside each pin edge
-stays.
+The SRAMs' south edge lies at y = 39.84 µm, and below the keep-out 137 full rows,
+36.99 µm, remain (block: 153 rows, 41.31 µm). The M5 obstruction inside each pin edge
+stays. The group moves 3.24 µm against the M5 tracks, 67.5 of their 0.048 µm
+pitches, so the tracks cross the pin edges at other places than in the block.
+A via that lands on an SRAM pin more than 0.001 µm inside the edge brings its M4
+pad within the M4 spacing of the macro's supply rects, whatever the phase. The
+project's SRAM access check (``make check-sram-access``) measures every M4 via
+pad and wire of the signal nets at the pin edges of the final layout against the
+macro's M4 supply rects and obstructions, in both outlines.
 
 **Slice columns against the pin pitch.** The 104 stream pins share the south
 edge less 1.08 µm at each end: 104.76 µm, a pitch of 1.007 µm (block: 1.070 µm),
-21 tracks of M5 at its 0.048 µm pitch. A scan flip-flop is 1.35 µm wide, so
-alternate bits still go on alternate rows: two bits of one row are 2.015 µm
-apart, which leaves 0.66 µm between two flip-flops (block: 0.79 µm), more than
-a tap cell's 0.108 µm. A register's centre may lie half a pitch, 0.504 µm or
-nine sites, from its pin's column, and the slice script tries up to three
-sites either way and then the stage's other rows, as in the block. The gaps
+20 or 21 tracks of M5 at its 0.048 µm pitch once snapped. A scan flip-flop is
+1.35 µm wide, so alternate bits still go on alternate rows: two bits of one row
+are 2.015 µm apart, which leaves about 0.66 µm between two flip-flops before
+the pins snap to tracks and the cells to sites, and no less than a tap cell's
+0.108 µm after it (in run compact-trial the smallest such gap was 0.486 µm,
+block 0.594 µm). A register's centre may lie half a pitch, 0.504 µm, from
+its pin's column. The slice script tries up to three sites either way and then
+the stage's other rows; each stage has four rows, two for the even bits and two
+for the odd ones, so a bit that a tap displaces takes the stage's second row of
+its parity. The gaps
 below the slice stages hold the logic between them at the script's density of
 0.6 over the narrower side, so they grow by the pitch ratio, from 50 to 54 rows
-in the input lane and from 92 to 98 rows in the output lane. The highest slice
-row then ends at y = 33.48 µm, 5.8 µm below the SRAMs' keep-out. The 106 west
+in the input lane and from 92 to 98 rows in the output lane. The output lane's
+last stage then starts at row 4 + 4 + 2 + 4 + 98 = 112 and ends at y = 33.48 µm
+(block: row 106, 31.86 µm), 5.8 µm below the SRAMs' keep-out (block: 11.8 µm).
+The placer does not keep the gaps at 0.6; they set the stages' spacing, and the
+band between the last stage and the SRAM row, where the read data turns toward
+the output lane, is judged with the rest at global route. The 106 west
 pins go on M4 at a pitch of 0.672 µm (block: 0.713 µm), 14 tracks.
 
 **Power grid against the drop limit.** The grid's pitches follow the SRAM, not
 the outline: an M9 pair every quarter of the macro width (2.09 µm) and an M8
-strap every 1.08 µm, so that every macro has the same straps over it. The block
-dropped 0.19% at 27.36 mW. The compact core draws the same current over 88.9%
-of the area, so each rail segment between two via stacks carries about 1.13
-times the current over the same length, and the drop should be about 0.21%,
-far inside the 3% limit. The pitches stay.
+strap every 1.08 µm, so that every macro has the same straps over it. The grid
+script takes the M9 phase from SRAM0's place by query, so the straps keep their
+place on the macros although the group moves against the core. The narrower
+core holds 51 M9 pairs, and the block has 54 supply pins of each rail where the
+derivative has 51. The block dropped 0.19% at 27.36 mW. The SRAMs' current stays
+where it was, and the logic's current is drawn from 5,264 µm² instead of
+6,216 µm², so each rail segment between two via stacks carries up to 1.18 times
+the current over the same length, and the drop should be about 0.22%, far
+inside the 3% limit. The pitches stay.
 
 **Routing demand.** The same nets in an outline 0.943 times as wide
 (√0.889) should need about 0.943 times the wire: 158,900 µm at global route
-against the block's 168,465 µm. The tracks of each layer scale with the core
-area, 0.889 times, so the global router's usage should rise from 22.81% to
-about 24.2% overall, from 31.7% to about 33.6% on M3 and from 27.6% to about
-29.3% on M4. The block's most crowded region, south of the back-to-back SRAM1
-and SRAM2 (94% of what detailed routing can fill), should be the compact one's
-as well. No layer or adjustment changes are planned.
+against the block's 168,465 µm. M5 to M7 keep their tracks over the SRAMs and
+scale with the core area, 0.889 times; M2 to M4 have none over the macros and
+scale with the core less the macros, 0.872 times. The global router's usage
+should rise from 22.81% to about 24.4% overall, from 31.7% to about 34.3% on
+M3 and from 27.6% to about 29.8% on M4. The block's most crowded region, south
+of the back-to-back SRAM1 and SRAM2 (94% of what detailed routing can fill),
+should be the compact one's as well. Its traffic from the SRAM pins does not
+shrink with the outline, and with the logic's demand rising by about 1.08 it
+can reach 102%. The pass mark at global route is no overflow after repair and
+that region at 100% or less. Were it missed, the relief in turn would be a
+partial placement blockage over the band south of SRAM1 and SRAM2, smaller
+slice gaps, which give the band back up to 4.6 µm, and a routing-layer
+adjustment that moves the east-west SRAM traffic to M6.
 
 **Spare clusters.** The spare-cell plan's distances set a lattice of diamonds of
 radius 8.83 µm in the near zone (11 µm less the cells' reach of 1.67 µm and
@@ -808,13 +844,27 @@ cells. The number is the placement script's, not a target: on this floorplan
 the script places 51 (42 from the lattice, 12 added, 3 dropped; run
 compact-trial), and the spare
 check holds each outline to its own count, 53 for the block and 51 for the
-derivative.
+derivative. No spare can sit in a channel or within 2 µm of an SRAM, so a
+register in a channel above about y = 52.7 µm would be more than 15 µm from a
+spare. The channels' placement blockages keep the logic's registers out of
+them, and the spare check measures every register of the layout.
 
 **Timing.** The paths are the block's and the distances between the units a
 little shorter. The block's worst setup path at SS, in the pilot estimator
 (``stage_3_xy_q`` to ``stage_4_xy_q``), had +34.5 ps. The higher
 density can lengthen detailed placement's moves and the wires around the SRAM
 row's south edge. The flow's setup and hold margins stay.
+
+**Trial and review.** A trial build of this plan (run compact-trial) and an
+independent review of the derivation (design review, rows C-1 to C-13) followed
+it. The review corrected the routing scaling, the drop factor and several
+figures, and added the pass mark for the crowded region, the account of the
+M5 tracks at the SRAM pin edges and the SRAM access check, which this section
+now carries. At global route the trial used 24.48% of the tracks (M3 33.65%,
+M4 30.28%), its most crowded region lay south of SRAM1 and SRAM2 at 93%, and no
+edge was short of tracks after repair, so no relief was needed. The run record
+"Release 1.4" gives the trial's and the release's figures against this
+derivation.
 
 RTL freeze
 ----------
