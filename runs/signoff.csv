@@ -14,3 +14,18 @@ tarawa_pnc,setup_slack_ns,0.034463
 tarawa_pnc,synth_cells,23310
 tarawa_pnc,timed_endpoints,15270
 tarawa_pnc,wire_length_um,120558
+tarawa_pnc_compact,bench_latency_cycles,320
+tarawa_pnc_compact,bench_samples_per_cycle,2
+tarawa_pnc_compact,cell_area_um2,3775.08
+tarawa_pnc_compact,core_area_um2,7621.26
+tarawa_pnc_compact,die_area_um2,8573.04
+tarawa_pnc_compact,excepted_endpoints,364
+tarawa_pnc_compact,exceptions,15
+tarawa_pnc_compact,hold_slack_ns,0.006866
+tarawa_pnc_compact,max_delays_ns,3.941
+tarawa_pnc_compact,period_ns,0.941
+tarawa_pnc_compact,power_mw,27.1959
+tarawa_pnc_compact,setup_slack_ns,0.036214
+tarawa_pnc_compact,synth_cells,23310
+tarawa_pnc_compact,timed_endpoints,15270
+tarawa_pnc_compact,wire_length_um,115162
