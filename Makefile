@@ -194,12 +194,23 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 	$(call equivalence_check,$(BUILD)/equivalence/run,$(PLACED_NETLIST),$(SYNTH_BUILD)/stages)
 	touch $@
 
+# equivalence of the final netlist, the one signed off, with the RTL
+equivalence-final: $(BUILD)/equivalence_final/passed
+
+$(STAMPS)/equivalence_final.sum: $(RESULTS)/6_final.gds FORCE
+	$(call input_hash,$(FINAL_NETLIST) $(RTL_FILES) tools/tools.mk)
+
+$(BUILD)/equivalence_final/passed: $(STAMPS)/equivalence_final.sum
+	$(call equivalence_check,$(BUILD)/equivalence_final/run,$(FINAL_NETLIST),$(SYNTH_BUILD)/stages)
+	grep -h "Verdict" $(BUILD)/equivalence_final/run/equivalence.log
+	touch $@
+
 # sign-off runs outside CI: the command on the final layout, then the project's own checks on
 # the final netlist and layout, each counted on the last line
 FINAL_DEF := $(RESULTS)/6_final.def
-SIGNOFF_STEPS := signoff-run own-checks-final check-slices check-floorplan-final
+SIGNOFF_STEPS := signoff-run own-checks-final check-slices check-floorplan-final equivalence-final
 
-.PHONY: signoff signoff-run own-checks-final check-slices check-floorplan-final release
+.PHONY: signoff signoff-run own-checks-final check-slices check-floorplan-final equivalence-final release
 
 # a release is signed off against the release bars, with nothing pending, and then handed off
 release:
