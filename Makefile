@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.3
+RELEASE := 1.4
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
@@ -399,8 +399,11 @@ own-checks-damaged:
 	mkdir -p $(DAMAGED)
 	head -n 20000 $(CHECK_NETLIST) > $(DAMAGED)/truncated.v
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(DAMAGED)/all_slvt.def
-	awk '/^ *- / && $$2 !~ /^spare_/ && $$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && n < 350 \
-		{ sub(/_ASAP7_75t_L$$/, "_ASAP7_75t_SL", $$3); n++ } { print }' $(CHECK_DEF) > $(DAMAGED)/slvt_beside_spares.def
+	awk 'NR == FNR { if ($$1 == "-" && $$2 !~ /^spare_/ && $$3 ~ /_ASAP7_75t_(L|SL)$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/) \
+			{ cells++; if ($$3 ~ /_SL$$/) slvt++ } next } \
+		FNR == 1 { n = int(0.28 * cells) - slvt + 1; printf "%d of the function'"'"'s LVT cells made SLVT\n", n > "/dev/stderr" } \
+		$$1 == "-" && $$2 !~ /^spare_/ && $$3 ~ /_ASAP7_75t_L$$/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && n > 0 \
+		{ sub(/_ASAP7_75t_L$$/, "_ASAP7_75t_SL", $$3); n-- } { print }' $(CHECK_DEF) $(CHECK_DEF) > $(DAMAGED)/slvt_beside_spares.def
 	awk '/^chain 2 /{ $$NF = $$NF - 1; print; skip = 1; next } skip { skip = 0; next } { print }' \
 		$(SCAN_CHAINS) > $(DAMAGED)/scan_chains.txt
 	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
