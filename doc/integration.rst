@@ -7,9 +7,67 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.3. Section Changes in release 1.3 lists what an
-integrator holding 1.2 must take over, and the sections after it what 1.2 and
-1.1 changed.
+These notes describe release 1.4, which delivers the block in two outlines:
+the block above, and a compact derivative of 113.40 by 75.60 um (section
+Outlines). Where the notes give a size, a pitch, a count or a figure, it is the
+block's unless it says otherwise; section Outlines gives the derivative's.
+Section Changes in release 1.3 lists what an integrator holding 1.2 must take
+over, and the sections after it what 1.2 and 1.1 changed.
+
+Outlines
+--------
+
+Release 1.4 adds an area-recovery derivative: the same RTL, function, ports,
+pin order, SRAMs, constraints, port budgets, clocks, scan and spare-cell plan,
+in a 3:2 die of 113.40 by 75.60 um, 89.5% of the block's area. The block of
+release 1.3 is unchanged. Take the block where the floorplan has its room or
+where views of 1.3 are already in use, since its layout, views and figures are
+those of 1.3. Take the derivative where the area counts: it saves 1,007.8 um2,
+it met every target of the block (run spin-1.4-compact), and its views are new.
+Both are signed off. The cell is ``tarawa_pnc`` in both, so a chip takes one.
+
+``make views`` builds the block's views into ``build/tarawa_pnc/views`` and
+``make views OUTLINE=compact`` the derivative's into
+``build/tarawa_pnc_compact/views``, with the same file names; the manifest's
+first line names the outline. What differs at the boundary:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - block
+     - derivative
+   * - die
+     - 119.88 x 79.92 um, 9,580.8 um2
+     - 113.40 x 75.60 um, 8,573.0 um2
+   * - south pins (streams), M5
+     - 104, from x 4.860 to 115.020 um, 1.070 um apart on average
+     - 104, from x 4.812 to 108.588 um, 1.008 um apart on average
+   * - west pins, M4
+     - 106, from y 2.508 to 77.388 um, 0.713 um apart
+     - 106, from y 2.508 to 73.116 um, 0.672 um apart
+   * - M9 supply pins, each rail
+     - 54, from y 2.151 to 77.769 um
+     - 51, from y 2.151 to 73.449 um
+   * - setup at SS, hold at FF
+     - +34.5 ps, +7.2 ps
+     - +36.2 ps, +6.9 ps
+   * - power, IR drop
+     - 27.35 mW, 0.19%
+     - 27.20 mW, 0.19%
+   * - clk arrival at the port registers, SS (mean)
+     - 180 ps
+     - 172 ps
+   * - spare clusters
+     - 53
+     - 51
+
+The equalizer and the demapper must follow the pins of the outline taken: the
+derivative's stream pins are 6% closer together, so the stream wires run
+straight only if the neighbours' pins follow the derivative's LEF. The scan
+chains have the same lengths in both, with other flip-flops in them, so the
+tester's patterns belong to one outline.
 
 Changes in release 1.3
 ----------------------
@@ -144,9 +202,10 @@ as before, and each figure of run release-1.1 is in the README.
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout of release 1.3 into
+``make views`` builds the hand-off views from the final layout of the block into
 ``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
-layout. None of them is committed.
+layout, and ``make views OUTLINE=compact`` those of the derivative into
+``build/tarawa_pnc_compact/views/``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +410,8 @@ No endpoint was unconstrained.
 Pins
 ----
 
-The streams have their pins on the south edge on M5, at a pitch of 1.056 um,
+The streams have their pins on the south edge on M5, at a pitch of 1.070 um on
+average (the derivative: 1.008 um),
 ``s_axis_*`` on the west part and ``m_axis_*`` on the east part. AHB, clocks,
 resets and scan have their pins on the west edge on M4. There are no pins on the
 north or east edge. The pin order is in ``pin_order.txt``, one line per pin in
@@ -367,8 +427,8 @@ Supplies
 
 The supply nets are VDD and VSS. The block's supply pins are its vertical M9
 straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
-SRAM width) across the core, 54 of each. They run the height of the core, from
-2.15 to 77.77 um. Below them the block has horizontal M8 straps 0.12 um wide every
+SRAM width) across the core, 54 of each (the derivative: 51). They run the height
+of the core, from 2.15 to 77.77 um (the derivative: to 73.45 um). Below them the block has horizontal M8 straps 0.12 um wide every
 1.08 um, cell rails on M1 and M2, and via stacks down to the SRAMs' M4 supply
 pins. Its signals route on M2 to M7. The chip's grid must reach every M9 strap of
 both nets.
@@ -537,15 +597,17 @@ the following.
 Figures
 -------
 
-The figures are those of run release-1.3 on commit 757dc88, which equal the
+The block's figures are those of run release-1.3 on commit 757dc88, and the
+derivative's those of run spin-1.4-compact on commit b24ff87. Both equal the
 ones recorded in runs/signoff.csv.
 
-=========================  ==================================
-figure                     value
-=========================  ==================================
-placed cells               27,265, of which 901 spare and tie cells
-core utilization           57.8 %
-setup slack at SS          +34.5 ps
-hold slack at FF           +7.2 ps
-power                      27.35 mW
-=========================  ==================================
+=========================  =========================  ==========================
+figure                     block                      derivative
+=========================  =========================  ==========================
+placed cells               27,265, of which 901       27,124, of which 867 spare
+                           spare and tie cells        and tie cells
+core utilization           57.8 %                     64.9 %
+setup slack at SS          +34.5 ps                   +36.2 ps
+hold slack at FF           +7.2 ps                    +6.9 ps
+power                      27.35 mW                   27.20 mW
+=========================  =========================  ==========================

@@ -1,6 +1,76 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``tarawa_pnc`` in a compact outline, an area-recovery
+derivative of the block, signed off by run spin-1.4-compact on commit b24ff87.
+It has the block's RTL, function, ports, pin order, SRAMs, constraints and
+spare-cell plan in a 3:2 die of 113.40 x 75.60 µm, 8,573.0 µm², 89.5% of the
+block's 9,580.8 µm². The block of release 1.3 stays as it was: built from the
+same commit (run spin-1.4-block), its final layout is that of 1.3, file for
+file, and it was signed off again.
+
+- The specification's section Compact outline derives the floorplan from the
+  1.3 figures: the die and core, about 60% used at the floorplan and 65% at the
+  end, the SRAM row and channels as in the block, the slice columns at the
+  south edge's 1.007 µm pin pitch, the grid's pitches against the drop limit,
+  the routing demand and about 50 spare clusters. An independent review of the
+  derivation (design review, rows C-1 to C-13) corrected its routing and drop
+  scaling and added a pass mark for the most crowded region and a check of the
+  wiring at the SRAM pin edges.
+- ``make ... OUTLINE=compact`` builds the derivative from the block's
+  synthesized netlist with ``flow/config_compact.mk`` into a build folder of its
+  own, and signs it off with ``signoff/tarawa_pnc_compact.toml``, which
+  includes the derivative's locked limits and adds its goals: a die of at most
+  8,622.7 µm² and at most 29.0 mW. No flow script changed; the floorplan, pin,
+  grid, slice and spare scripts take the outline from the database.
+- The derivative meets every target with the block's flow settings: setup
+  +36.2 ps at SS, hold +6.9 ps at FF, 27.20 mW, a drop of 0.19%, SLVT 22.0% of
+  the placed logic cells and 22.7% without the spares, 51 spare clusters. The
+  run record "Release 1.4" compares it with the block.
+- Its hand-off views are in ``build/tarawa_pnc_compact/views``. The cell is
+  ``tarawa_pnc`` in both outlines, so a chip takes one of them.
+
+Changes that serve both outlines:
+
+- The SLVT check holds the share over all placed logic cells and over the
+  function's own cells without the spares, both to 28% (review finding R-5).
+  The specification's section Power states the denominator.
+- ``make signoff`` also proves the final netlist equivalent to the RTL
+  (``make equivalence-final``), and ``make check-sram-access`` measures the
+  wiring at the SRAM pin edges.
+- The sign-off configuration's design part moved to
+  ``signoff/tarawa_pnc.common.toml``, which both configurations include.
+
+The sign-off command's RTL check carries three notes that earlier releases did
+not list (review finding R-4):
+
+- "not a full proof": 474 of its 9,300 compare points on the block (493 on the
+  derivative), all of them next states of registers in the products, sums and
+  CORDIC steps of the datapath, rest on 64 random runs of 20,000 cycles, since
+  the check's proof ran out of time on them. The project's equivalence check
+  proves the final netlist equal to the RTL at the outputs and SRAM pins, with
+  the registers free, so these registers' next states stay an open limit (the
+  README's limits of the checks).
+- "compared only with scan_en = 0" and the nine scan outputs not compared: both
+  equivalence checks hold ``scan_en`` low and leave out the scan outputs, which
+  the RTL ties low; the scan path is tested by the scan shift simulation alone.
+
+At commit 757dc88, release 1.3, the sign-off command's lock check now fails
+beside the lock, since the lock holds the derivative's limits file, which that
+commit lacks. The block's layout at 757dc88 and at b24ff87 is the same.
+
+Known limitations of the derivative, beyond those of the block:
+
+- The band between the output lane's last slice stage and the SRAM row is
+  5.8 µm tall, against 11.8 µm in the block, and its region south of SRAM1 and
+  SRAM2 is the most crowded at global route (93%).
+- The derivative has 51 M9 supply pins a rail, against the block's 54, and a
+  pin pitch of 1.007 µm on the south edge, against 1.070 µm: the equalizer and
+  the demapper must follow the derivative's LEF.
+
 Release 1.3
 -----------
 

@@ -29,3 +29,11 @@ spares-margin,5a88c3a with the draft spare flow and the SRAM clock trim and a se
 spares-mix,f23f023 with the flow of 8f95614 (53 clusters of 17 cells),sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst
 spin-1.3,8f95614,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst
 release-1.3,757dc88,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.3.rst
+baseline-1.3,9fc736d,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.4.rst
+r4-equivalence,9fc736d (the layout of baseline-1.3),equivalence,,,,,,,,release-1.4.rst
+compact-trial-place,e5199b5 with flow/config_compact.mk of 38e817c,global placement,,,,0.099 (placer),,,,release-1.4.rst
+compact-trial-grt,e5199b5 with flow/config_compact.mk of 38e817c,global route,24.8,0.0,,0 short (9 edges above adjusted capacity),,,,release-1.4.rst
+compact-trial,e5199b5 with flow/config_compact.mk of 38e817c,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst
+compact-record,38e817c,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst
+spin-1.4-block,b24ff87,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.4.rst
+spin-1.4-compact,b24ff87,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst

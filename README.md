@@ -9,32 +9,48 @@ and hands two corrected samples per cycle to the demapper, 320 cycles later. It
 is one flat ASAP7 hard macro clocked at 1.0625 GHz, with four 128 x 64 SRAMs that
 hold two blocks of samples.
 
-![tarawa_pnc layout](doc/images/tarawa_pnc.png)
+| block, 119.88 x 79.92 µm | derivative, compact outline, 113.40 x 75.60 µm |
+| --- | --- |
+| ![tarawa_pnc layout](doc/images/tarawa_pnc.png) | ![tarawa_pnc_compact layout](doc/images/tarawa_pnc_compact.png) |
 
-**Status: signed off, release 1.3.** Release 1.3 adds 53 clusters of spare
-cells to the base layers of release 1.2, for changes made in metal alone after
-the masks, and times `scan_en` in the shift mode. Function, ports, pins, pin
-order, outline, SRAM placement and slices are those of release 1.2.
-`make release` from a clean checkout of commit 757dc88 (run release-1.3) built
-the layout from synthesis to GDS, and the sign-off command gave SIGNOFF PASS
-with its release bars and nothing pending. The project's own checks passed on
-the final layout, the spare check among them, and `make views` built the
-hand-off views, the spare-cell map included, and read their constraints back to
-the signed-off slacks. signoff/pending is empty. The release notes are
-[doc/release_notes.rst](doc/release_notes.rst).
+**Status: signed off, release 1.4.** Release 1.4 adds an area-recovery
+derivative of the block: the same RTL, function, ports, pin order and SRAMs in
+a 3:2 die of 113.40 x 75.60 µm, 8,573.0 µm², 89.5% of the block's 9,580.8 µm².
+The specification's section Compact outline derives its floorplan. The block at
+the specification's outline stays the released block of 1.3: built from the 1.4
+commit, its final layout is that of release 1.3, file for file. `make release`
+and `make release OUTLINE=compact` from a clean checkout of commit b24ff87
+(runs spin-1.4-block and spin-1.4-compact) built both layouts from
+synthesis to GDS, and the sign-off command gave SIGNOFF PASS with its release
+bars and nothing pending for each of its two configurations,
+`signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_compact.toml`. The project's
+own checks, the slice check, the floorplan check and the equivalence of the
+final netlist with the RTL passed on both final layouts, and `make views` built
+and checked the hand-off views of each. signoff/pending is empty. The release
+notes are [doc/release_notes.rst](doc/release_notes.rst), and the integration
+notes say which outline to take.
 
-Each release builds from its own commit with `make release`: release 1.3 from
-commit 757dc88, release 1.2 from commit 1187f6d, and releases 1.0 and 1.1
-from commit 2a96212, where the 1.1 layout is the 1.0 layout changed by a
-functional ECO. At 2a96212 the sign-off command's lock check now fails, since
-the lock holds the 1.1 testbench, which that commit keeps as a patch. The ECO
-stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py` and `eco/eco.tcl`)
-was last run for release 1.1, at commit 2a96212, and is kept for the next change
-on a routed database. A metal-only change on the spare cells has not been run.
+Each release builds from its own commit with `make release` (and the derivative
+with `make release OUTLINE=compact`): release 1.4 from commit b24ff87,
+release 1.3 from commit 757dc88, release 1.2 from commit 1187f6d, and releases
+1.0 and 1.1 from commit 2a96212, where the 1.1 layout is the 1.0 layout changed
+by a functional ECO. At 757dc88 the sign-off command's lock check now fails,
+since the lock holds the derivative's limits file, which that commit lacks; the
+block's layout is the same at 757dc88 and at b24ff87. At 2a96212 the lock check
+fails as well, since the lock holds the 1.1 testbench, which that commit keeps as
+a patch. The ECO stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py`
+and `eco/eco.tcl`) was last run for release 1.1, at commit 2a96212, and is kept
+for the next change on a routed database. A metal-only change on the spare cells
+has not been run.
 
 ## Targets and results
 
-Every figure is of the 1.3 layout, from run release-1.3 on commit 757dc88, unless it names an earlier release.
+### The block
+
+Every figure is of the block's layout from run release-1.3 on commit 757dc88,
+unless it names an earlier release. Run spin-1.4-block on commit b24ff87
+built the same final layout and repeated every figure of the sign-off command;
+the rows that name it hold checks new in 1.4.
 
 | target | specification | measured | check |
 | --- | --- | --- | --- |
@@ -52,7 +68,7 @@ Every figure is of the 1.3 layout, from run release-1.3 on commit 757dc88, unles
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9 | sign-off routing |
 | power | at most 29.0 mW on the sign-off workload (goal of release 1.2) | 27.35 mW (1.2: 27.14 mW), of which the SRAMs 6.24 mW, their allowance 10 mW and the spares' leakage 1.4 µW | sign-off power, goals |
 | static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.19% on VDD and VSS (estimate) | sign-off ir |
-| SLVT share | at most 28% of cells | 26.0% of the placed cells, 26.9% without the spares (1.2: 25.5%) | `make check-vt` |
+| SLVT share | at most 28% of the placed logic cells, counted with and without the spares | 26.0% with the spares, 26.9% without (1.2: 25.5%) | `make check-vt` (both shares from 1.4) |
 | bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
 | scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106 spare flip-flops apart | `make check-scan` |
 | spare cells | the plan of the specification, section Spare cells | 53 clusters, 901 cells (3.3% of placed cells, 132.9 µm²); every register within 9.6 µm of each kind near the slices and 13.6 µm elsewhere (allowed 11 and 15) | `make check-spares`, spare map of `make views` |
@@ -61,6 +77,39 @@ Every figure is of the 1.3 layout, from run release-1.3 on commit 757dc88, unles
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
 | SRAM clocks | each pin behind its own gate, enabled by its port's select, within the flip-flops' arrivals | 8 of 8; SRAM pins 183.4 to 186.3 ps, flip-flops 177.2 to 191.1 ps at SS | `make check-sram-gates`, `make check-clocks` |
 | hand-off SDCs | stand-alone, read back to the signed-off slacks | within 0.9 ps in every mode and corner (setup at FF 0.9 ps above), no unconstrained endpoint | `make views` |
+| SRAM pin access | no M4 shape of a signal net within the M4 spacing of an SRAM's supply rects | nearest 0.024 µm (spacing 0.024 µm), run spin-1.4-block | `make check-sram-access` |
+| equivalence with the RTL | the final netlist | no difference at the outputs and SRAM pins, with `scan_en` low (run spin-1.4-block) | `make equivalence-final` |
+
+### The derivative in the compact outline
+
+Every figure is of the derivative's layout from run spin-1.4-compact on
+commit b24ff87; the block's figure of run release-1.3 stands in brackets.
+Targets are the block's but for the outline.
+
+| target | specification | measured | check |
+| --- | --- | --- | --- |
+| outline | 3:2, long edge south, die at most 8,622.7 µm² (90% of the block's), 60% at the floorplan | die 113.40 x 75.60 µm (8,573.0 µm²), core 106.92 x 71.28 µm, 60.16% at the floorplan, 64.9% final (block: 57.8%) | sign-off goals, `check_floorplan.py` |
+| clk period at SS, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +36.2 ps (+34.5 ps) | sign-off slack |
+| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +6.9 ps (+7.2 ps) | sign-off slack |
+| hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | sign-off slack, crossings |
+| scan shift mode | 100 MHz, every port 3 ns, `scan_en` timed | setup +790.9 ps, hold +6.9 ps; `scan_en` setup +6,562.8 ps at SS, hold +23.6 ps (into 2,934 endpoints) at FF | sign-off slack, `make views` read-back |
+| stream and AHB ports | 376 ps and 2.5 ns in and out | met from the mean clock arrival; port skew at SS 10.4 ps (8.6 ps) | sign-off slack, clocks |
+| throughput, latency | 2 samples a cycle, 320 cycles | 2.0 and 320, the block's RTL | sign-off bench |
+| pins | streams south in pin order, the rest west | as flow/pin_order.txt, none north or east; south pitch 1.007 µm (1.070 µm) | `check_floorplan.py` |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps M8 and M9, 51 M9 pins a rail (54) | sign-off routing, grid |
+| global route | no overflow after repair, most crowded region at 100% or less (specification, section Compact outline) | 24.48% of the tracks (22.81%); 9 gcell edges above their adjusted capacity, none short of tracks; most crowded region 93%, south of SRAM1 and SRAM2 (94%, same place) | the router's report |
+| power | at most 29.0 mW on the sign-off workload | 27.20 mW (27.35 mW) | sign-off power, goals |
+| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.19% (0.19%), estimate | sign-off ir |
+| SLVT share | at most 28% of the placed logic cells, with and without the spares | 22.0% with the spares, 22.7% without | `make check-vt` |
+| bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
+| scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 102 spare flip-flops apart | `make check-scan` |
+| spare cells | the plan of the specification, section Spare cells, at the outline's count | 51 clusters (53), 867 cells, 127.9 µm²; every register within 9.6 µm of each kind near the slices and 13.6 µm elsewhere (allowed 11 and 15) | `make check-spares`, spare map of `make views` |
+| size | 50,000 cells in the limits | 27,124 placed with the spares (27,265), 26,257 without; cell area 3,775.1 µm² (3,784.9 µm²); wire 115,162 µm (120,558 µm) | sign-off size |
+| DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
+| SRAM clocks | each pin behind its own gate, within the flip-flops' arrivals | 8 of 8; SRAM pins 172.4 to 179.8 ps, flip-flops 168.6 to 188.2 ps at SS; clock latency 172 ps (180 ps), skew 18.8 ps (15.4 ps) | `make check-sram-gates`, `make check-clocks` |
+| SRAM pin access | no M4 shape of a signal net within the M4 spacing of an SRAM's supply rects | nearest 0.024 µm (spacing 0.024 µm) | `make check-sram-access` |
+| equivalence with the RTL | the final netlist | no difference at the outputs and SRAM pins, with `scan_en` low | `make equivalence-final` |
+| hand-off SDCs | stand-alone, read back to the signed-off slacks | within 1.4 ps in every mode and corner (setup at FF 1.4 ps above), no unconstrained endpoint | `make views OUTLINE=compact` |
 
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
@@ -74,9 +123,32 @@ Release 1.3 changed no RTL.
 
 ## What is closed and what is open
 
-Every target of the specification is met and signed off, and nothing is pending.
-These limits of the checks stand:
+Every target of the specification is met and signed off, for the block and for
+the derivative, and nothing is pending. These limits of the checks stand:
 
+- The sign-off command's RTL check does not prove every register. On the block
+  (run spin-1.4-block) it proves the next state of 2,408 of the 2,882 registers
+  of the final netlist equal to the RTL; on the derivative (run
+  spin-1.4-compact) it proves 2,389 and leaves 493. The others (474 on the
+  block) are the products, sums of products, multiply-adds and CORDIC steps of
+  the two tracking lanes (157 each), the phase interpolator (41), the pilot
+  estimator (34), the two IQ correctors (30 each) and the IQ adaptation (25),
+  listed in the run's `rtl/points.txt`. The check's second proof level, of 3,000
+  conflicts and 2 minutes, ran out of time on exactly these points, and they
+  rest on 64 random runs of 20,000 cycles, which found no difference; the same
+  proof given 600 s and 50,000 conflicts did not finish either (run
+  r4-equivalence). The command's netlist check proves every register of the
+  final netlist equal to the synthesized netlist. The project's own equivalence
+  check proves the placed and the final netlist equal to the RTL with nothing
+  open (run r4-equivalence on the 1.3 layout, and `make equivalence-final` in
+  runs spin-1.4-block and spin-1.4-compact), but with the registers free: it holds the 86 outputs and the 584 SRAM
+  input pins, and so everything that these registers feed where it can be
+  seen, not each register's next state. A register value that reaches no
+  output or SRAM pin is held by neither proof. The registers' next states are
+  therefore an open limit.
+- Both equivalence checks compare only with `scan_en` at 0, and leave out the
+  nine scan outputs, which the RTL ties low. The scan path is tested by the scan
+  shift simulation of `make check-scan` alone.
 - SRAM timing, power and IR drop rest on the macro's typical-only views and are
   estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
   chip's grid adds to it.
@@ -118,13 +190,14 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, and the derivative's placement, early sign-off, floorplan check and spare-cell check |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco` (last run for release 1.1) |
-| `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check and the floorplan check on the final layout |
+| `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check, the floorplan check and the equivalence of the final netlist with the RTL (`make equivalence-final`) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains, spare-cell map and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
-| `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`) and the spare cells (`make check-spares`) |
+| `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`), the spare cells (`make check-spares`) and the wiring at the SRAM pin edges (`make check-sram-access`) |
+| `make ... OUTLINE=compact` | any of these targets for the derivative in the compact outline, from the block's synthesized netlist, in `build/tarawa_pnc_compact` with its sign-off configuration `signoff/tarawa_pnc_compact.toml`; views in `build/tarawa_pnc_compact/views` |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
 `make ci`.
