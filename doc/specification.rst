@@ -726,16 +726,16 @@ of site rows and its width a whole number of 0.054 µm sites, so at 3:2 the
 height is an even number of 0.27 µm rows: H = 0.54·k µm and W = 0.81·k µm. The
 largest k with W·H at most 8,622.7 µm² is 140 (k = 141 gives 8,695.9 µm²):
 
-===========================  ======================  ======================
-figure                        block (1.3)             compact
-===========================  ======================  ======================
-die                           119.880 x 79.920 µm     113.400 x 75.600 µm
-die area                      9,580.8 µm²             8,573.0 µm² (89.5%)
-margins, west/east, south/n.  3.24 µm, 2.16 µm        the same
-core                          113.400 x 75.600 µm     106.920 x 71.280 µm
-core area                     8,573.0 µm²             7,621.3 µm² (88.9%)
-rows                          280                     264
-===========================  ======================  ======================
+=================================  ======================  ======================
+figure                             block (1.3)             compact
+=================================  ======================  ======================
+die                                119.880 x 79.920 µm     113.400 x 75.600 µm
+die area                           9,580.8 µm²             8,573.0 µm² (89.5%)
+margins, west/east, south/north    3.24 µm, 2.16 µm        the same
+core                               113.400 x 75.600 µm     106.920 x 71.280 µm
+core area                          8,573.0 µm²             7,621.3 µm² (88.9%)
+rows                               280                     264
+=================================  ======================  ======================
 
 The margins keep the block's pin-access bands and keep the core at 3:2 too.
 The outline is the flow configuration's input (``flow/config_compact.mk``); the
