@@ -23,7 +23,7 @@ in a 3:2 die of 113.40 by 75.60 um, 89.5% of the block's area. The block of
 release 1.3 is unchanged. Take the block where the floorplan has its room or
 where views of 1.3 are already in use, since its layout, views and figures are
 those of 1.3. Take the derivative where the area counts: it saves 1,007.8 um2,
-it met every target of the block (run spin-1.4-compact), and its views are new.
+it met every target of the block (run release-1.4-compact), and its views are new.
 Both are signed off. The cell is ``tarawa_pnc`` in both, so a chip takes one.
 
 ``make views`` builds the block's views into ``build/tarawa_pnc/views`` and
@@ -586,7 +586,9 @@ the following.
 
 - IR drop with the chip's grid, package and the memories' real power, against the
   3% per rail that the block's own 0.19% shares.
-- DRC over the whole block, because the deck ran on 36 of its 96 windows, and
+- DRC over the whole block, because the deck ran on 36 of its 96 windows in a
+  sign-off run (seven draws of 36 on each outline in release 1.4, all passing,
+  without a count of the windows that they covered together), and
   over the memories' layout once it fills the empty SRAM cells.
 - LVS with devices, because the kit has no LVS deck and the sign-off command
   only traced metal and vias to the cells' pins.
@@ -598,7 +600,7 @@ Figures
 -------
 
 The block's figures are those of run release-1.3 on commit 757dc88, and the
-derivative's those of run spin-1.4-compact on commit b24ff87. Both equal the
+derivative's those of run release-1.4-compact on commit 2caca9f. Both equal the
 ones recorded in runs/signoff.csv.
 
 =========================  =========================  ==========================

@@ -5,11 +5,11 @@ Release 1.4
 -----------
 
 Release 1.4 adds ``tarawa_pnc`` in a compact outline, an area-recovery
-derivative of the block, signed off by run spin-1.4-compact on commit b24ff87.
+derivative of the block, signed off by run release-1.4-compact on commit 2caca9f.
 It has the block's RTL, function, ports, pin order, SRAMs, constraints and
 spare-cell plan in a 3:2 die of 113.40 x 75.60 µm, 8,573.0 µm², 89.5% of the
 block's 9,580.8 µm². The block of release 1.3 stays as it was: built from the
-same commit (run spin-1.4-block), its final layout is that of 1.3, file for
+same commit (run release-1.4-block), its final layout is that of 1.3, file for
 file, and it was signed off again.
 
 - The specification's section Compact outline derives the floorplan from the
@@ -60,7 +60,7 @@ not list (review finding R-4):
 
 At commit 757dc88, release 1.3, the sign-off command's lock check now fails
 beside the lock, since the lock holds the derivative's limits file, which that
-commit lacks. The block's layout at 757dc88 and at b24ff87 is the same.
+commit lacks. The block's layout at 757dc88 and at 2caca9f is the same.
 
 Known limitations of the derivative, beyond those of the block:
 

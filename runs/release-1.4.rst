@@ -53,7 +53,24 @@ release 1.3 (md5 8d239727c3fe…), and its figures are those of run release-1.3.
 The derivative's final DEF has md5 a4a377bee7ab…, the file of run
 compact-trial.
 
-From the sign-off command's output of run spin-1.4-compact:
+Run release-1.4-block and run release-1.4-compact are the same two commands
+from a clean checkout of the release commit 2caca9f, beside the lock, at 8
+threads (7 minutes 50 seconds for the block, 7 minutes 36 seconds for the
+derivative). The release commit changes only documents, run records and the
+picture against b24ff87, and f99b240 before it a damaged-input case and the
+release number. Each gave SIGNOFF PASS with its release bars and nothing pending
+(30 checks), the own checks (8 of 8), the slice check, the floorplan check and
+the equivalence of the final netlist, and ``make views`` read the constraints
+back within the same 0.9 ps and 1.4 ps. Both final DEFs are the files of the
+spin runs (md5 8d239727c3fe… and a4a377bee7ab…), and every figure of the
+sign-off command is the same in both runs but the RTL simulation's time. The
+manifests read "run: 2caca9f3910c, clean tree, release 1.4, outline block" and
+"... outline compact". ``make own-checks-damaged`` on both final layouts then
+failed all 12 cases as they must, the SLVT case with 303 and 1,385 converted
+cells.
+
+From the sign-off command's output of run spin-1.4-compact, which run
+release-1.4-compact repeated:
 
 .. code-block:: text
 
@@ -215,10 +232,23 @@ full proof". Run r4-equivalence read the output of run baseline-1.3:
 On the derivative (run spin-1.4-compact) the RTL check proves 2,389 next states
 and leaves 493 to the random runs.
 
+DRC draws
+---------
+
+The sign-off command runs the DRC deck on 36 of the die's 96 windows of 10 µm,
+and ``--seed`` draws others. With ``--only drc`` and seeds 2 to 7 the deck ran
+six more times on the derivative's final layout (run compact-trial's, the
+release file) and six more on the block's (run spin-1.4-block's, the 1.3
+file), about 2.5 minutes a draw at 6 threads. All twelve draws passed. The
+command does not report which windows a draw took, so how many of the 96 the
+seven draws of each layout covered together is not stated here.
+
 CI
 --
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit 38e817c,
 the first with the derivative's steps: 11 steps passed, none failed, in 3
 minutes 31 seconds. The derivative's placement, early sign-off, floorplan check
-and spare check are four of them.
+and spare check are four of them. On a clean clone of commit b809ce6, the head
+after the release commit, it passed again: 11 passed, none failed, in 3 minutes
+53 seconds.

@@ -37,3 +37,5 @@ compact-trial,e5199b5 with flow/config_compact.mk of 38e817c,sign-off,36.2,0.0,6
 compact-record,38e817c,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst
 spin-1.4-block,b24ff87,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.4.rst
 spin-1.4-compact,b24ff87,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst
+release-1.4-block,2caca9f,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.4.rst
+release-1.4-compact,2caca9f,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst

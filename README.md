@@ -19,8 +19,8 @@ a 3:2 die of 113.40 x 75.60 µm, 8,573.0 µm², 89.5% of the block's 9,580.8 µm
 The specification's section Compact outline derives its floorplan. The block at
 the specification's outline stays the released block of 1.3: built from the 1.4
 commit, its final layout is that of release 1.3, file for file. `make release`
-and `make release OUTLINE=compact` from a clean checkout of commit b24ff87
-(runs spin-1.4-block and spin-1.4-compact) built both layouts from
+and `make release OUTLINE=compact` from a clean checkout of commit 2caca9f
+(runs release-1.4-block and release-1.4-compact) built both layouts from
 synthesis to GDS, and the sign-off command gave SIGNOFF PASS with its release
 bars and nothing pending for each of its two configurations,
 `signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_compact.toml`. The project's
@@ -31,12 +31,12 @@ notes are [doc/release_notes.rst](doc/release_notes.rst), and the integration
 notes say which outline to take.
 
 Each release builds from its own commit with `make release` (and the derivative
-with `make release OUTLINE=compact`): release 1.4 from commit b24ff87,
+with `make release OUTLINE=compact`): release 1.4 from commit 2caca9f,
 release 1.3 from commit 757dc88, release 1.2 from commit 1187f6d, and releases
 1.0 and 1.1 from commit 2a96212, where the 1.1 layout is the 1.0 layout changed
 by a functional ECO. At 757dc88 the sign-off command's lock check now fails,
 since the lock holds the derivative's limits file, which that commit lacks; the
-block's layout is the same at 757dc88 and at b24ff87. At 2a96212 the lock check
+block's layout is the same at 757dc88 and at 2caca9f. At 2a96212 the lock check
 fails as well, since the lock holds the 1.1 testbench, which that commit keeps as
 a patch. The ECO stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py`
 and `eco/eco.tcl`) was last run for release 1.1, at commit 2a96212, and is kept
@@ -48,7 +48,7 @@ has not been run.
 ### The block
 
 Every figure is of the block's layout from run release-1.3 on commit 757dc88,
-unless it names an earlier release. Run spin-1.4-block on commit b24ff87
+unless it names an earlier release. Run release-1.4-block on commit 2caca9f
 built the same final layout and repeated every figure of the sign-off command;
 the rows that name it hold checks new in 1.4.
 
@@ -77,13 +77,13 @@ the rows that name it hold checks new in 1.4.
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
 | SRAM clocks | each pin behind its own gate, enabled by its port's select, within the flip-flops' arrivals | 8 of 8; SRAM pins 183.4 to 186.3 ps, flip-flops 177.2 to 191.1 ps at SS | `make check-sram-gates`, `make check-clocks` |
 | hand-off SDCs | stand-alone, read back to the signed-off slacks | within 0.9 ps in every mode and corner (setup at FF 0.9 ps above), no unconstrained endpoint | `make views` |
-| SRAM pin access | no M4 shape of a signal net within the M4 spacing of an SRAM's supply rects | nearest 0.024 µm (spacing 0.024 µm), run spin-1.4-block | `make check-sram-access` |
-| equivalence with the RTL | the final netlist | no difference at the outputs and SRAM pins, with `scan_en` low (run spin-1.4-block) | `make equivalence-final` |
+| SRAM pin access | no M4 shape of a signal net within the M4 spacing of an SRAM's supply rects | nearest 0.024 µm (spacing 0.024 µm), run release-1.4-block | `make check-sram-access` |
+| equivalence with the RTL | the final netlist | no difference at the outputs and SRAM pins, with `scan_en` low (run release-1.4-block) | `make equivalence-final` |
 
 ### The derivative in the compact outline
 
-Every figure is of the derivative's layout from run spin-1.4-compact on
-commit b24ff87; the block's figure of run release-1.3 stands in brackets.
+Every figure is of the derivative's layout from run release-1.4-compact on
+commit 2caca9f; the block's figure of run release-1.3 stands in brackets.
 Targets are the block's but for the outline.
 
 | target | specification | measured | check |
@@ -127,9 +127,9 @@ Every target of the specification is met and signed off, for the block and for
 the derivative, and nothing is pending. These limits of the checks stand:
 
 - The sign-off command's RTL check does not prove every register. On the block
-  (run spin-1.4-block) it proves the next state of 2,408 of the 2,882 registers
+  (run release-1.4-block) it proves the next state of 2,408 of the 2,882 registers
   of the final netlist equal to the RTL; on the derivative (run
-  spin-1.4-compact) it proves 2,389 and leaves 493. The others (474 on the
+  release-1.4-compact) it proves 2,389 and leaves 493. The others (474 on the
   block) are the products, sums of products, multiply-adds and CORDIC steps of
   the two tracking lanes (157 each), the phase interpolator (41), the pilot
   estimator (34), the two IQ correctors (30 each) and the IQ adaptation (25),
@@ -141,7 +141,7 @@ the derivative, and nothing is pending. These limits of the checks stand:
   final netlist equal to the synthesized netlist. The project's own equivalence
   check proves the placed and the final netlist equal to the RTL with nothing
   open (run r4-equivalence on the 1.3 layout, and `make equivalence-final` in
-  runs spin-1.4-block and spin-1.4-compact), but with the registers free: it holds the 86 outputs and the 584 SRAM
+  runs release-1.4-block and release-1.4-compact), but with the registers free: it holds the 86 outputs and the 584 SRAM
   input pins, and so everything that these registers feed where it can be
   seen, not each register's next state. A register value that reaches no
   output or SRAM pin is held by neither proof. The registers' next states are
@@ -152,8 +152,10 @@ the derivative, and nothing is pending. These limits of the checks stand:
 - SRAM timing, power and IR drop rest on the macro's typical-only views and are
   estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
   chip's grid adds to it.
-- The DRC deck ran on 36 of the die's 96 windows, as the command draws them, and
-  LVS traced metal and vias to the cells' pins with no device extracted, because
+- The DRC deck ran on 36 of the die's 96 windows, as the command draws them; on
+  each outline's final layout it also ran with seeds 2 to 7, six more draws of
+  36, all passing, but which windows the draws took together is not reported
+  (run record "Release 1.4", section DRC draws). LVS traced metal and vias to the cells' pins with no device extracted, because
   the kit has no LVS deck.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
   not metastability. The SRAM model's clock check allows 2% of a period and
