@@ -19,8 +19,10 @@ equivalence check on its placed netlist and, by hand, on its final netlist
 (section Equivalence below).
 
 Run compact-trial built the block's flow with ``flow/config_compact.mk`` before
-it was committed, from the block's synthesized netlist, and the committed
-derivation's figures were taken before it. It was judged at each stage:
+it was committed, from the block's synthesized netlist. The derivation was
+written while this run went on: it computes its figures from the 1.3 figures
+and the kit, and quotes from this run only the placement script's cluster count
+(51). The run was judged at each stage:
 
 - Global placement: 51 spare clusters, the slices placed (240 registers), the
   placer's final overflow 0.0990 (block 0.0993), its utilization count 66.4%,
@@ -44,11 +46,13 @@ PASS with the record not compared and wrote the derivative's 15 figures.
 Run spin-1.4-block and run spin-1.4-compact are ``make release`` and ``make
 release OUTLINE=compact`` from a clean checkout of commit b24ff87, beside the
 lock, at 8 threads, one after the other (7 minutes 31 seconds for the block,
-7 minutes 39 seconds for the derivative, synthesis shared). Each gave SIGNOFF PASS with
-its release bars and nothing pending (30 checks, record included), the own
-checks (8 of 8), the slice check, the floorplan check and the equivalence of the
-final netlist, and ``make views`` built and checked the views and read their
-constraints back within 0.9 ps for the block and 1.4 ps for the derivative (in both, setup at FF read back above the signed-off figure). The block's final DEF is the file of
+7 minutes 39 seconds for the derivative, synthesis shared). Each gave SIGNOFF
+PASS with its release bars and nothing pending (30 checks, record included),
+the own checks (8 of 8), the slice check, the floorplan check and the
+equivalence of the final netlist, and ``make views`` built and checked the
+views and read their constraints back within 0.9 ps for the block and 1.4 ps
+for the derivative (in both, setup at FF read back above the signed-off
+figure). The block's final DEF is the file of
 release 1.3 (md5 8d239727c3fe…), and its figures are those of run release-1.3.
 The derivative's final DEF has md5 a4a377bee7ab…, the file of run
 compact-trial.
@@ -160,8 +164,8 @@ The worst setup path of the derivative at SS is in tracking lane 1
 (``u_tracking_1.sine_2[1]`` to ``u_tracking_1.real_low[12]``, +36.2 ps), and
 its worst hold path at FF a scan link in the same lane (``back_real_low[11]`` to
 ``error_real[5]``, SI, +6.9 ps). The block's were in the pilot estimator and in
-tracking lane 0. The SLVT share fell by four points: the derivative's shorter
-wires let repair meet timing with fewer SLVT swaps.
+tracking lane 0. The SLVT share fell by four points; its cause was not
+analysed, and the shorter wires of the smaller outline are only a likely one.
 
 SRAM pin access
 ---------------
