@@ -3,31 +3,45 @@ RELEASE := 1.4
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
-# the outline: block, the released block at the specification's outline, or compact, the
-# area-recovery derivative (specification, section Compact outline). Both share the synthesized
-# netlist; each has its own flow configuration, build folder, sign-off configuration and views.
+# the part: OUTLINE, block for the released block at the specification's outline or compact for
+# the area-recovery derivative (specification, section Compact outline), and GRADE, base for clk at
+# 941 ps or fast for the speed grade at 888 ps in the block's outline (specification, section Speed
+# grade). Each part has its own flow configuration, build folder, sign-off configuration and views.
+# Both outlines share the base grade's synthesized netlist; the speed grade has its own.
 OUTLINE ?= block
-ifeq ($(OUTLINE),block)
-VARIANT := $(DESIGN)
-else ifeq ($(OUTLINE),compact)
-VARIANT := $(DESIGN)_compact
+GRADE ?= base
+ifeq ($(OUTLINE)-$(GRADE),block-base)
+PART := block
+else ifeq ($(OUTLINE)-$(GRADE),compact-base)
+PART := compact
+else ifeq ($(OUTLINE)-$(GRADE),block-fast)
+PART := fast
 else
-$(error OUTLINE is block or compact, not '$(OUTLINE)')
+$(error the parts are OUTLINE=block or compact with GRADE=base, and OUTLINE=block with GRADE=fast, not '$(OUTLINE)' with '$(GRADE)')
 endif
+VARIANT := $(if $(filter block,$(PART)),$(DESIGN),$(DESIGN)_$(PART))
+SYNTH_VARIANT := $(if $(filter fast,$(GRADE)),$(DESIGN)_fast,$(DESIGN))
 BUILD := build/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 SIGNOFF_CONFIG := signoff/$(VARIANT).toml
 SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
+# clk's period in ps, which the constraints read from the environment (specification, sections
+# Clocking and test and Speed grade)
+CLK_PERIOD_PS_base := 941
+CLK_PERIOD_PS_fast := 888
+export TARAWA_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
 # floorplan utilization that the floorplan check holds, from the specification's sections
-# Floorplan and Compact outline
+# Floorplan, Compact outline and Speed grade
 FLOORPLAN_UTILIZATION_block := 53
 FLOORPLAN_UTILIZATION_compact := 60
+FLOORPLAN_UTILIZATION_fast := 53
 # spare-cell clusters that the placement script's lattice gives in each outline (specification,
-# sections Spare cells and Compact outline)
+# sections Spare cells, Compact outline and Speed grade)
 SPARE_CLUSTERS_block := 53
 SPARE_CLUSTERS_compact := 51
+SPARE_CLUSTERS_fast := 53
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -52,7 +66,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # flow
-SYNTH_BUILD := build/$(DESIGN)/synth
+SYNTH_BUILD := build/$(SYNTH_VARIANT)/synth
 SYNTHESIZED_NETLIST := $(SYNTH_BUILD)/$(DESIGN).v
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
@@ -96,7 +110,7 @@ endef
 # that hash changes.
 # Variables that never reach the flow are left out, so that naming a run for the hand-off views
 # does not start the flow again.
-STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE
+STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE GRADE
 define input_hash
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2) $(filter-out $(addsuffix =%,$(STAMP_FREE)),$(MAKEOVERRIDES)))'; sha256sum $(1); } | sha256sum > $@.new
@@ -106,10 +120,10 @@ endef
 # synthesis
 synth: $(SYNTHESIZED_NETLIST)
 
-SYNTH_STAMP := build/$(DESIGN)/stamps/synth.sum
+SYNTH_STAMP := build/$(SYNTH_VARIANT)/stamps/synth.sum
 
 $(SYNTH_STAMP): FORCE
-	$(call input_hash,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(DONT_USE))
+	$(call input_hash,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(DONT_USE) clk $(TARAWA_CLK_PERIOD_PS))
 
 $(SYNTHESIZED_NETLIST): $(SYNTH_STAMP)
 	$(call synthesize,$(SYNTH_BUILD))
@@ -231,7 +245,7 @@ check-slices:
 	python3 signoff/check_slices.py $(FINAL_DEF)
 
 floorplan_check = python3 signoff/check_floorplan.py $(1) --floorplan $(FLOORPLAN_VIEW) --config $(FLOW_CONFIG) \
-	--utilization $(FLOORPLAN_UTILIZATION_$(OUTLINE))
+	--utilization $(FLOORPLAN_UTILIZATION_$(PART))
 
 check-floorplan-final:
 	$(call floorplan_check,$(FINAL_DEF))
@@ -264,7 +278,7 @@ ci-sram-gates: $(PLACED_DEF)
 	python3 signoff/check_sram_gates.py $(PLACED_NETLIST)
 
 ci-spares: $(PLACED_DEF)
-	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(OUTLINE))
+	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(PART))
 
 clean:
 	rm -rf $(BUILD)
@@ -354,7 +368,7 @@ check-sram-access:
 	python3 signoff/check_sram_access.py $(CHECK_DEF)
 
 check-spares:
-	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(OUTLINE))
+	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(PART))
 
 check-scan:
 	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan

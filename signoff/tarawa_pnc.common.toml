@@ -1,15 +1,8 @@
-# The design's part of the sign-off configuration, shared by both outlines: the RTL, the modes
-# and their constraints, the SRAM, the scan ports, the crossings, the allowed structure and the
-# bench's faults. Each outline's configuration includes it beside its locked limits.
+# The design's part of the sign-off configuration, shared by every part: the RTL, the SRAM, the
+# scan ports, the crossings, the allowed structure and the bench's faults. Each part's
+# configuration includes it beside its locked limits and sets the modes, whose constraints take
+# clk's period from the part.
 design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/tarawa_pnc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/tarawa_pnc_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,5 +1,16 @@
 include = ["signoff/tarawa_pnc.limits.toml", "signoff/tarawa_pnc.common.toml"]
 
+# the modes, with clk at 941 ps (specification, section Clocking and test)
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tarawa_pnc_func.sdc"]
+vars = { TARAWA_CLK_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tarawa_pnc_shift.sdc"]
+vars = { TARAWA_CLK_PERIOD_PS = "941" }
+
 [files]
 synth = "build/tarawa_pnc/synth/tarawa_pnc.v"
 def = "build/tarawa_pnc/flow/results/asap7/tarawa_pnc/base/6_final.def"

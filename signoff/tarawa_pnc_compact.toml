@@ -3,6 +3,17 @@
 # derivative's own goals. The synthesized netlist is the block's.
 include = ["signoff/tarawa_pnc_compact.limits.toml", "signoff/tarawa_pnc.common.toml"]
 
+# the modes, with clk at 941 ps (specification, section Clocking and test)
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tarawa_pnc_func.sdc"]
+vars = { TARAWA_CLK_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tarawa_pnc_shift.sdc"]
+vars = { TARAWA_CLK_PERIOD_PS = "941" }
+
 [files]
 synth = "build/tarawa_pnc/synth/tarawa_pnc.v"
 def = "build/tarawa_pnc_compact/flow/results/asap7/tarawa_pnc/base/6_final.def"

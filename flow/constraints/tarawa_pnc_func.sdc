@@ -1,7 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# clk's period in ps is the part's: 941 for the block in either outline, 888 for the speed grade
+# (specification, section Speed grade). The make file and each sign-off configuration set it; the
+# crossings between clk and hclk are bounded to that period too.
+if {![info exists ::env(TARAWA_CLK_PERIOD_PS)]} {
+  error "TARAWA_CLK_PERIOD_PS, clk's period in ps, is not set"
+}
+set clk_period $::env(TARAWA_CLK_PERIOD_PS)
+
 # clk
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -55,12 +63,12 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[8]}]
 # rst_n is asynchronous and is sampled as data by a two-stage synchronizer, so only its path to the
 # first stage is bounded. The zero input delay gives that bound a start point.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous. Every crossing goes through a toggle handshake whose data is held for
 # several cycles, so a bound of one clk period keeps the held words short without timing them to an edge.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

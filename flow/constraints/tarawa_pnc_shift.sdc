@@ -1,5 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# clk's period in ps is the part's: 941 for the block in either outline, 888 for the speed grade
+# (specification, section Speed grade). The make file and each sign-off configuration set it; the
+# crossings between clk and hclk are bounded to that period too.
+if {![info exists ::env(TARAWA_CLK_PERIOD_PS)]} {
+  error "TARAWA_CLK_PERIOD_PS, clk's period in ps, is not set"
+}
+set clk_period $::env(TARAWA_CLK_PERIOD_PS)
+
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -60,7 +68,7 @@ set hclk_registers [all_registers -clock hclk]
 # The chains never cross between the clocks, and functional crossings keep the bound of the func
 # mode. The bound is set between the two clocks' registers, so that scan_en, whose budget counts
 # from clk, is timed into the hclk chain's scan enables and clock gates at the shift period.
-set_max_delay 941 -ignore_clock_latency -from $clk_registers -to $hclk_registers
+set_max_delay $clk_period -ignore_clock_latency -from $clk_registers -to $hclk_registers
 set_false_path -hold -from $clk_registers -to $hclk_registers
-set_max_delay 941 -ignore_clock_latency -from $hclk_registers -to $clk_registers
+set_max_delay $clk_period -ignore_clock_latency -from $hclk_registers -to $clk_registers
 set_false_path -hold -from $hclk_registers -to $clk_registers
