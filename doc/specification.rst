@@ -866,6 +866,165 @@ edge was short of tracks after repair, so no relief was needed. The run record
 "Release 1.4" gives the trial's and the release's figures against this
 derivation.
 
+Speed grade
+-----------
+
+Release 1.5 adds a speed grade of the block: the same RTL, function, ports, pin
+order, SRAMs, outline and pin positions, closed with ``clk`` at 1.125 GHz. The
+period is 888 ps, 1/1.125 GHz rounded down. A chip takes the grade in place of
+the block with no change to its floorplan or to its routing to the pins. Every
+other target is the block's: the uncertainties of 28 ps for setup and 8 ps for
+hold, the +5 ps hold margin at FF, ``hclk`` at 200 MHz, scan shift at 100 MHz
+with ``scan_en`` timed, the stream ports' 376 ps and the AHB-Lite ports' 2.5 ns
+in absolute terms, the die of 119.88 x 79.92 µm, the pins, layers and static
+drop, the SLVT share of at most 28% on both counts, the slice check, full scan
+with chains of at most 500, the spare-cell plan, 320 cycles of latency, two
+samples a cycle, a tracking loop of at most 11 cycles and at most 29.0 mW on the
+sign-off workload. The crossings between the clocks stay bounded to one ``clk``
+period, now 888 ps.
+
+The grade is built beside the block (``make ... GRADE=fast``, in a build folder of
+its own) from a netlist synthesized at 888 ps, with the block's floorplan, pin,
+grid, slice and spare scripts. The constraints take the period from the
+environment, which the make file and each sign-off configuration set: 941 ps for
+the block in either outline and 888 ps for the grade. The grade's sign-off
+configuration, ``signoff/tarawa_pnc_fast.toml``, includes the specification's
+limits with ``clk`` at 0.888 ns and the block's die-area goal, and adds the power
+goal. Its power workload runs the testbench's clock at 0.888 ns. The RTL,
+testbench, model and cases are the block's.
+
+This section derives the plan from the released 1.3 layout (final DEF md5
+8d239727c3fe…), retimed at 888 ps by the sign-off timer: the grade's sign-off
+configuration run on that layout (``-D part=tarawa_pnc``) with the slack, clock
+and power checks (run grade-retime). The tables of endpoints and paths come from
+``runs/grade_paths.tcl`` and ``runs/grade_paths.py``, an OpenSTA session on the
+sign-off run's slow-corner extraction, whose worst slack and endpoint count
+equal the sign-off run's.
+
+**Failing endpoints.** At 888 ps the 1.3 layout misses setup at SS on 79 of its
+6,075 endpoints, by -18.5 ps at worst and -526.2 ps in all. Every miss is a
+``clk`` register-to-register path inside the datapath; no port, SRAM or crossing
+path misses, and TT (+226.8 ps), FF (+302.8 ps) and shift (+743.8 ps) pass.
+Since the uncertainty and the port budgets are absolute, every ``clk`` path
+loses exactly the 53 ps by which the period shrinks.
+
+====================  ======  ========  =========  ===============
+unit                  missed  WNS ps    TNS ps     within 20 ps
+====================  ======  ========  =========  ===============
+u_pilot_estimator     31      -18.5     -272.0     91
+u_tracking_0          14      -13.7     -87.6      30
+u_tracking_1          15      -10.9     -85.0      27
+u_phase_interp        7       -8.5      -42.4      12
+u_iq_corrector_1      5       -7.3      -15.4      19
+u_iq_adapt            1       -6.0      -6.0       5
+u_iq_corrector_0      6       -4.5      -17.8      16
+u_tracking_loop       0       +1.3      0          6
+====================  ======  ========  =========  ===============
+
+The last column counts every endpoint under +20 ps, the misses included: 206
+in all.
+
+**Worst paths.** Each unit's worst path is an arithmetic cone between two
+pipeline registers: the pilot estimator's CORDIC stages, the tracking lanes'
+derotator products, the phase interpolator's phase accumulation and the IQ
+correctors' products. The paths are deep and made of cell delay. Wire delay is
+under 1% of each path, and the largest fanout on a worst path is 21.
+
+====================  =====  =========  ========  ========  ======  ============
+unit                  depth  clock-to-  cells ps  wires ps  fanout  SLVT cells
+                             output ps
+====================  =====  =========  ========  ========  ======  ============
+u_pilot_estimator     32     60.5       777.7     6.3       15      27 of 32
+u_tracking_0          23     67.7       758.9     4.0       20      12 of 23
+u_tracking_1          24     61.9       762.0     4.1       13      15 of 24
+u_phase_interp        26     72.4       767.7     4.2       11      13 of 26
+u_iq_corrector_1      28     61.7       761.3     6.8       13      16 of 28
+u_iq_adapt            22     99.2       707.1     2.5       6       9 of 22
+u_iq_corrector_0      24     69.2       754.0     7.0       21      15 of 24
+u_tracking_loop       31     80.0       739.7     4.3       20      25 of 31
+====================  =====  =========  ========  ========  ======  ============
+
+The worst path of all runs from ``stage_3_xy_q[20]`` to ``stage_4_xy_q[39]`` in
+the pilot estimator, where 27 of its 32 cells are SLVT already, so a change of
+threshold voltage on that path gains little. The SRAM paths keep a wide margin:
+the read data reaches the phase interpolator with +160.7 ps, and the write
+address reaches the SRAM enables with +234.4 ps. The tracking loop's own
+integrator path has +1.3 ps, so the loop's 11-cycle closure, a count of
+registers, needs no change.
+
+**SLVT headroom.** The 1.3 layout has 7,079 SLVT cells, 26.0% of its 27,265
+placed cells and 26.9% of the function's 26,364. Under 28% that leaves 555 and
+302 cells. At 888 ps, 989 of the SLVT cells are on paths that miss, 2,148 have
+0 to 20 ps, and 3,909 have 20 ps or more, 2,085 of them at least 40 ps
+(``runs/grade_paths.tcl``). Repair makes cells SLVT during timing-driven placement,
+where the estimate is pessimistic, and leaves them so once the path has slack
+to spare.
+
+**Power.** The sign-off workload at 0.888 ns gives 28.35 mW on the 1.3 layout,
+against 27.36 mW at 941 ps. The 10 mW of SRAM allowance does not scale with the
+clock and the rest does, nearly in full (leakage is 0.60 mW), so the grade has
+0.65 mW in hand under 29.0 mW for the cells that closure adds.
+
+**Hold and clock tree.** Hold does not depend on the period: +7.2 ps at FF, as in
+1.3. At SS the tree's mean latency is 180.2 ps, the skew 15.4 ps and the port
+skew 8.6 ps, and the clock slew 27.8 ps. Useful skew could serve most misses: 76
+of the 79 registers that miss have more setup slack on the paths that they
+start than they miss by, so a later edge there would cure them. The three that
+have not are ``stage_3_xy_q`` bits of the pilot estimator, whose next stage is
+also short of slack. The tree builds each clock gate's registers into one leaf,
+so a later edge moves a whole gated group.
+
+**Spare cells.** The delay that a spare at a distance adds depends on the cells
+and wires, not on the period, so the table of section Spare cells holds. What
+changes is the slack that paths have. On the retimed 1.3 layout the share of the
+5,878 ``clk`` setup endpoints with at least the slack that a spare at D needs is:
+
+======================  ======  ======  ======  ======  ======
+D (from a scan flop)    3       7       9       11      15
+======================  ======  ======  ======  ======  ======
+slack needed, ps        20.9    29.6    33.7    38.0    46.6
+share at 941 ps         100%    100%    100%    99.9%   99.4%
+share at 888 ps         96.5%   95.7%   95.2%   94.7%   94.0%
+======================  ======  ======  ======  ======  ======
+
+At the grade's worst slack, with the flow's 10 ps setup margin and about 10 ps
+more at sign-off, a change on the most critical paths can take a spare only
+within about 3 µm. The cluster lattice, the near zone and the count stay, and
+the spare check holds the grade to the block's 53 clusters.
+
+**Fixes.** Each cause gets its own fix:
+
+* Depth of the arithmetic cones. The grade has its own netlist, synthesized with
+  the constraints at 888 ps. On synthesis's own estimate the latest datapath
+  arrival falls from 952 ps (the block's netlist at 941 ps) to 912 ps, for 0.5%
+  more cell area (4,308.9 µm² against 4,288.1 µm²). The flow then repairs at
+  888 ps with the block's setup margin of 10 ps and hold margin of 7 ps.
+  Expected gain: about 40 ps of the 53 ps from synthesis, the rest from repair.
+* SLVT share. At global route, after timing repair, a recovery pass gives back
+  the slack above the setup margin for power: it turns SLVT cells to LVT and
+  downsizes cells where the path keeps at least 10 ps (``flow/recover_vt.tcl``,
+  the grade's only flow setting of its own). Expected gain: most of the 3,909
+  SLVT cells that end with more than 20 ps, enough to stay under 28% on both
+  counts.
+* Power. The recovery pass lowers leakage and switched capacitance. With no
+  other change, about 28.35 mW is expected.
+* Useful skew is not planned: the router's repair may move leaves of the tree on
+  its own, and a gated group moves as a whole. It is the next attempt if the
+  first leaves misses that the skew figures above can cure.
+
+The floorplan is the block's. The grade's netlist fills 53.76% of the core by the
+floorplan check (the block's 53.51%), which holds it to 53% ± 1.
+
+**Trials.** A netlist synthesized at 888 ps taken through the block's flow
+unchanged (run grade-trial) met setup at SS with +35.4 ps and hold with +7.3 ps
+at sign-off, at 28.35 mW, but its SLVT share was 30.6% of all cells and 31.7% of
+the function's: placement's repair had taken the share from 11.4% to 28.9% and
+the tree's repair to 31.1%. With the recovery pass at global route (run
+grade-trial-recovery) the share at global route fell to 26.4% and 27.3%, the
+flow's slack there from +25.9 ps to +16.3 ps, and sign-off gave +21.2 ps setup,
++7.5 ps hold and 28.30 mW. The run record "Release 1.5" gives these runs and
+the release's figures against this derivation.
+
 RTL freeze
 ----------
 
