@@ -91,6 +91,7 @@ PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 .PHONY: all synth floorplan place cts grt route finish signoff equivalence clean picture FORCE
 .PHONY: ci ci-bench ci-early ci-floorplan ci-sram-gates ci-spares
 .PHONY: ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares
+.PHONY: ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares
 
 all: place
 
@@ -110,9 +111,10 @@ endef
 # a stage runs again only when the content of its inputs changes. Each stamp is a hash of the
 # stage's input files, its settings and the command line's variables, and is rewritten only when
 # that hash changes.
-# Variables that never reach the flow are left out, so that naming a run for the hand-off views
-# does not start the flow again.
-STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE GRADE
+# Variables that never reach the flow are left out, so that naming a run for the hand-off views,
+# or pointing a check at another file, does not start the flow again.
+STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE GRADE \
+	CHECK_NETLIST CHECK_DEF CLOCK_TREE_DB CLOCK_TREE_PARASITICS OWN DROPIN_PART_LEF
 define input_hash
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2) $(filter-out $(addsuffix =%,$(STAMP_FREE)),$(MAKEOVERRIDES)))'; sha256sum $(1); } | sha256sum > $@.new
@@ -224,9 +226,11 @@ $(BUILD)/equivalence_final/passed: $(STAMPS)/equivalence_final.sum
 # sign-off runs outside CI: the command on the final layout, then the project's own checks on
 # the final netlist and layout, each counted on the last line
 FINAL_DEF := $(RESULTS)/6_final.def
-SIGNOFF_STEPS := signoff-run own-checks-final check-slices check-floorplan-final equivalence-final
+# the speed grade must also drop into the block's place (specification, section Speed grade)
+SIGNOFF_STEPS_fast := check-dropin
+SIGNOFF_STEPS := signoff-run own-checks-final check-slices check-floorplan-final equivalence-final $(SIGNOFF_STEPS_$(PART))
 
-.PHONY: signoff signoff-run own-checks-final check-slices check-floorplan-final equivalence-final release
+.PHONY: signoff signoff-run own-checks-final check-slices check-floorplan-final equivalence-final check-dropin release
 
 # a release is signed off against the release bars, with nothing pending, and then handed off
 release:
@@ -252,9 +256,19 @@ floorplan_check = python3 signoff/check_floorplan.py $(1) --floorplan $(FLOORPLA
 check-floorplan-final:
 	$(call floorplan_check,$(FINAL_DEF))
 
+# drop-in: the part's abstract against the released block's, each written from its final layout
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+DROPIN_REFERENCE := build/$(DESIGN)/views/$(DESIGN).lef
+DROPIN_PART_LEF ?= $(BUILD)/views/$(DESIGN).lef
+
+check-dropin: $(BUILD)/views/$(DESIGN).lef
+	$(MAKE) --no-print-directory $(DROPIN_REFERENCE) OUTLINE=block GRADE=base
+	python3 signoff/check_dropin.py $(DROPIN_PART_LEF) --reference $(DROPIN_REFERENCE) --tech $(TECH_LEF)
+
 # continuous integration runs every step and counts them on its last line
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares \
-	ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares
+	ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares \
+	ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares
 
 ci:
 	$(call count_steps,$(CI_STEPS))
@@ -265,6 +279,13 @@ ci-compact-place:
 
 ci-compact-early ci-compact-floorplan ci-compact-spares: ci-compact-%:
 	$(MAKE) --no-print-directory ci-$* OUTLINE=compact
+
+# the speed grade through global placement, from its own netlist synthesized at 888 ps
+ci-fast-place ci-fast-equivalence:
+	$(MAKE) --no-print-directory $(subst ci-fast-,,$@) GRADE=fast
+
+ci-fast-early ci-fast-floorplan ci-fast-spares: ci-fast-%:
+	$(MAKE) --no-print-directory ci-$* GRADE=fast
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -409,6 +430,8 @@ check-clocks:
 
 # each check must fail on a damaged copy of its input, made under build and never kept
 DAMAGED := $(OWN)/damaged
+# the speed grade's abstract with one stream pin moved by one M5 track
+DROPIN_DAMAGED_fast := "check-dropin DROPIN_PART_LEF=$(DAMAGED)/pin_moved.lef"
 
 own-checks-damaged:
 	rm -rf $(DAMAGED)
@@ -433,6 +456,10 @@ own-checks-damaged:
 		/^END NETS/ { print "- damaged_access ( PIN damaged ) + ROUTED M4 ( " x " " y " ) VIA45 ;" } { print }' \
 		$(CHECK_DEF) > $(DAMAGED)/sram_access.def
 	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
+	$(if $(DROPIN_DAMAGED_$(PART)),$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef)
+	$(if $(DROPIN_DAMAGED_$(PART)),awk -v pitch="$$(awk '$$1 == "LAYER" { m5 = ($$2 == "M5") } m5 && $$1 == "PITCH" { print $$2; exit }' $(TECH_LEF))" \
+		'$$1 == "PIN" || $$1 == "OBS" { moved = ($$2 == "m_axis_tdata[0]") } moved && $$1 == "RECT" { $$2 += pitch; $$4 += pitch } { print }' \
+		$(BUILD)/views/$(DESIGN).lef > $(DAMAGED)/pin_moved.lef)
 	DAMAGE_DB=$(abspath $(CLOCK_TREE_DB)) DAMAGE_OUT=$(abspath $(DAMAGED))/sram_ungated.odb \
 		$(ROUTER_SCRIPT) signoff/damage_sram_clock.tcl > $(DAMAGED)/sram_ungated.log 2>&1
 	grep -q "^damage DONE" $(DAMAGED)/sram_ungated.log
@@ -448,7 +475,8 @@ own-checks-damaged:
 		"check-scan SCAN_CHAINS=$(DAMAGED)/scan_chains.txt OWN=$(DAMAGED)/run" \
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run" \
-		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/sram_ungated.odb CLOCK_TREE_PARASITICS=placement OWN=$(DAMAGED)/run"; do \
+		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/sram_ungated.odb CLOCK_TREE_PARASITICS=placement OWN=$(DAMAGED)/run" \
+		$(DROPIN_DAMAGED_$(PART)); do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then failed=$$((failed + 1)); echo "== passed on a damaged input"; \
 		else echo "== failed as it must"; fi; \
@@ -555,17 +583,22 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.
 	grep -q "^views timing $* DONE" $(VIEWS_LOGS)/timing_$*.log
 
 # manifest, rewritten only when its text changes
-# Files of an earlier set are removed first, so that the folder holds exactly the listed views.
-manifest_line = printf '%-38s %-40s %s\n' '$(1)' '$(2)' '$(3)' >> $@.new;
+# Files of an earlier set are removed first, so that the folder holds exactly the listed views. The
+# parts share the cell name and the views' file names, so the manifest names the part and gives each
+# view's md5.
+PART_NAME_block := $(DESIGN), the block at $(CLK_PERIOD_PS_base) ps
+PART_NAME_compact := $(DESIGN)_compact, the compact outline at $(CLK_PERIOD_PS_base) ps
+PART_NAME_fast := $(DESIGN)_fast, the speed grade at $(CLK_PERIOD_PS_fast) ps
+manifest_line = printf '%-38s %-40s %-44s %s\n' '$(1)' '$(2)' '$(3)' "$$(md5sum < $(VIEWS)/$(1) | cut -d ' ' -f 1)" >> $@.new;
 
-$(VIEWS)/MANIFEST.txt: FORCE
+$(VIEWS)/MANIFEST.txt: $(VIEW_FILES) FORCE
 	mkdir -p $(@D)
 	@for file in $$(cd $(VIEWS) && find . -type f ! -name MANIFEST.txt | sed 's|^\./||'); do \
 		case " $(VIEW_NAMES) " in *" $$file "*) ;; \
 		*) echo "removed $$file, which is no view of this set"; rm -f $(VIEWS)/$$file ;; esac; \
 	done
-	@printf '%s\n\n' 'run: $(VIEWS_RUN), release $(RELEASE), outline $(OUTLINE)' > $@.new
-	@$(call manifest_line,file,built by,from)
+	@printf '%s\n%s\n\n' 'run: $(VIEWS_RUN), release $(RELEASE), outline $(OUTLINE)' 'part: $(PART_NAME_$(PART))' > $@.new
+	@printf '%-38s %-40s %-44s %s\n' file 'built by' from md5 >> $@.new
 	@$(call manifest_line,$(DESIGN).gds,make finish (copy),base/6_final.gds)
 	@$(call manifest_line,$(DESIGN).v,make finish (copy),base/6_final.v)
 	@$(call manifest_line,$(DESIGN).lef,flow/views_abstract.tcl,6_final.odb)
@@ -578,11 +611,13 @@ $(VIEWS)/MANIFEST.txt: FORCE
 	@$(foreach file,$(SLICE_FILES),$(call manifest_line,slices/$(file),copy,$(file)))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+views_check = python3 signoff/check_views.py $(1) --def $(VIEW_DEF) --gds $(VIEW_RESULTS)/6_final.gds \
+	$(foreach mode,$(VIEW_MODES),--sdc $(mode)=flow/constraints/$(DESIGN)_$(mode).sdc) \
+	--pin-order flow/pin_order.txt $(foreach file,$(SLICE_FILES),--slice-file $(file)) --spare-map $(DESIGN)_spares.txt \
+	--part $(VARIANT) --clk-period-ps $(TARAWA_CLK_PERIOD_PS)
+
 $(VIEWS_LOGS)/checked: $(VIEW_FILES) $(VIEWS)/MANIFEST.txt signoff/check_views.py signoff/layout_def.py
-	python3 signoff/check_views.py $(VIEWS) --def $(VIEW_DEF) --gds $(VIEW_RESULTS)/6_final.gds \
-		$(foreach mode,$(VIEW_MODES),--sdc $(mode)=flow/constraints/$(DESIGN)_$(mode).sdc) \
-		--pin-order flow/pin_order.txt $(foreach file,$(SLICE_FILES),--slice-file $(file)) --spare-map $(DESIGN)_spares.txt \
-		| tee $(VIEWS_LOGS)/check.log
+	$(call views_check,$(VIEWS)) | tee $(VIEWS_LOGS)/check.log
 	touch $@
 
 # read-back: each mode's hand-off SDC in a fresh timing session per corner, on the final netlist
@@ -621,7 +656,8 @@ $(VIEWS_LOGS)/timing_checked: $(READBACKS) signoff/check_views_timing.py $(SIGNO
 	touch $@
 
 # The read-back comparison must fail on a moved port delay, an unconstrained endpoint, an unparsed
-# figure, a missing read-back and a missing report. The damaged files are made under build and
+# figure, a missing read-back and a missing report, and the views check on a view that differs from
+# its md5, a manifest of another part and a func SDC at another period. The damaged files are made under build and
 # removed afterwards.
 VIEWS_DAMAGED := $(VIEWS_LOGS)/damaged
 
@@ -644,6 +680,16 @@ views-damaged: $(VIEWS_LOGS)/timing_checked
 		IFS='|' read -r name logs report <<< "$$case"; \
 		echo "== $$name"; \
 		if $(call timing_check,$$logs,$$report) > $(VIEWS_DAMAGED)/check.log 2>&1; then \
+			failed=$$((failed + 1)); echo "== passed on a damaged input"; \
+		else grep "FAIL" $(VIEWS_DAMAGED)/check.log; echo "== failed as it must"; fi; \
+	done; \
+	for case in "md5|/^$(DESIGN)\.lef /s/[0-9a-f]\{32\}$$/00000000000000000000000000000000/" \
+		"part|s/^part: $(VARIANT),/part: $(DESIGN)_other,/" "period|/^create_clock -name clk /s/-period [0-9.]*/-period 999.0000/"; do \
+		IFS='|' read -r name edit <<< "$$case"; \
+		echo "== views $$name"; \
+		rm -rf $(VIEWS_DAMAGED)/views; cp -r $(VIEWS) $(VIEWS_DAMAGED)/views; \
+		sed -i "$$edit" $(VIEWS_DAMAGED)/views/MANIFEST.txt $(VIEWS_DAMAGED)/views/$(DESIGN)_func.sdc; \
+		if $(call views_check,$(VIEWS_DAMAGED)/views) > $(VIEWS_DAMAGED)/check.log 2>&1; then \
 			failed=$$((failed + 1)); echo "== passed on a damaged input"; \
 		else grep "FAIL" $(VIEWS_DAMAGED)/check.log; echo "== failed as it must"; fi; \
 	done; \

@@ -58,12 +58,13 @@ for name, (cell, pins) in netlist.instances.items():
 
 def kind(name):
     cell = netlist.instances[name][0]
-    if cell.startswith(("BUF", "HB")):
-        return "buffer"
-    if cell.startswith("INV"):
-        return "inverter"
     if cells[cell]["kind"] == "clock_gate":
         return "clock_gate"
+    functions = set(cells[cell]["functions"].values())
+    if functions == {"A"}:
+        return "buffer"
+    if functions in ({"!A"}, {"(!A)"}):
+        return "inverter"
     return "other"
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import filecmp
+import hashlib
 import os
 import re
 import subprocess
@@ -20,6 +21,8 @@ parser.add_argument("--sdc", action="append", required=True, metavar="MODE=PATH"
 parser.add_argument("--pin-order", required=True)
 parser.add_argument("--slice-file", action="append", default=[], help="slice script or check, copied under slices/")
 parser.add_argument("--spare-map", required=True, help="name of the spare-cell map among the views")
+parser.add_argument("--part", required=True, help="the part's name, which the manifest must give")
+parser.add_argument("--clk-period-ps", type=float, required=True, help="clk's period of the part in mode func")
 arguments = parser.parse_args()
 
 # library conditions of the kit's corners (volts, degrees)
@@ -383,6 +386,11 @@ for entry in arguments.sdc:
     report("sdc %s alone" % mode, not foreign and bool(lines),
            "%d commands; %s" % (len(lines), "no source, proc, helper or path" if not foreign else "first offender: " + foreign[0][:100]))
 
+    if mode == "func":
+        periods = re.findall(r"^create_clock -name clk -period (\S+) ", written, re.M)
+        report("sdc func period", len(periods) == 1 and abs(float(periods[0]) - arguments.clk_period_ps) < 0.001,
+               "clk at %s ps, the part's %.0f ps" % (periods[0] if len(periods) == 1 else "%d clocks" % len(periods),
+                                                      arguments.clk_period_ps))
     clocks = re.findall(r"^create_clock -name (\S+) ", written, re.M)
     propagated = re.findall(r"^set_propagated_clock \[get_clocks \{(\S+)\}\]", written, re.M)
     report("sdc %s clocks" % mode, sorted(clocks) == sorted(CLOCKS) and sorted(propagated) == sorted(CLOCKS),
@@ -452,19 +460,33 @@ try:
 except (OSError, ValueError, IndexError, KeyError) as error:
     report("spare map", False, str(error))
 
-# manifest: every view listed once, and nothing else in the folder
+# manifest: the part, every view listed once with its md5, and nothing else in the folder
 try:
     with open(view("MANIFEST.txt")) as handle:
         manifest = handle.read().splitlines()
     run = [line for line in manifest if line.startswith("run: ")]
-    listed = [line.split()[0] for line in manifest[2:] if line.strip()][1:]
+    part = [line for line in manifest if line.startswith("part: ")]
+    rows = [line.split() for line in manifest[3:] if line.strip()][1:]
+    listed = [row[0] for row in rows]
     present = sorted(os.path.relpath(os.path.join(folder, file), arguments.views)
                      for folder, _, files in os.walk(arguments.views) for file in files if file != "MANIFEST.txt")
     report("manifest", len(run) == 1 and len(run[0]) > 5 and sorted(listed) == present and len(set(listed)) == len(listed),
            "%s; %d files listed, %d in the folder%s" % (run[0] if run else "no run line", len(listed), len(present),
                                                        "" if sorted(listed) == present else ", unlisted %s, missing %s"
                                                        % (sorted(set(present) - set(listed))[:3], sorted(set(listed) - set(present))[:3])))
-except OSError as error:
+    report("manifest part", len(part) == 1 and part[0].split()[1].rstrip(",") == arguments.part,
+           part[0] if len(part) == 1 else "%d part lines, the part is %s" % (len(part), arguments.part))
+    wrong = []
+    for row in rows:
+        if not re.match(r"^[0-9a-f]{32}$", row[-1]):
+            wrong.append("%s has no md5" % row[0])
+        elif row[0] in present:
+            with open(view(row[0]), "rb") as handle:
+                if hashlib.md5(handle.read()).hexdigest() != row[-1]:
+                    wrong.append("%s differs from its md5" % row[0])
+    report("manifest md5", bool(rows) and not wrong,
+           "; ".join(wrong[:3]) if wrong else "%d views match their md5" % len(rows))
+except (OSError, IndexError) as error:
     report("manifest", False, str(error))
 
 if not results or not all(results):

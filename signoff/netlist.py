@@ -6,6 +6,7 @@ import re
 TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|(.)", re.S)
 LIBERTY_GROUP = re.compile(r"^\s*(cell|pin|bus|ff|latch|memory|statetable)\s*\(\s*\"?([^\")]*)\"?\s*\)")
 LIBERTY_ATTRIBUTE = re.compile(r"^\s*(direction|clock|clock_gating_integrated_cell)\s*:\s*\"?([A-Za-z_]+)")
+LIBERTY_FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
 
 
 class NetlistError(Exception):
@@ -45,7 +46,7 @@ def read_liberty(paths):
                 if group:
                     kind, name = group.groups()
                     if kind == "cell" and depth == 1:
-                        cell = {"pins": {}, "clocks": set(), "kind": "logic"}
+                        cell = {"pins": {}, "clocks": set(), "kind": "logic", "functions": {}}
                         cells[name] = cell
                     elif kind in ("pin", "bus") and cell is not None and depth == 2:
                         pin = name
@@ -54,6 +55,9 @@ def read_liberty(paths):
                     elif kind in ("ff", "latch", "memory", "statetable") and cell is not None and depth == 2:
                         if cell["kind"] != "clock_gate":
                             cell["kind"] = "register"
+                function = LIBERTY_FUNCTION.match(line)
+                if function and cell is not None and pin is not None:
+                    cell["functions"][pin] = function.group(1).replace(" ", "")
                 attribute = LIBERTY_ATTRIBUTE.match(line)
                 if attribute and cell is not None:
                     key, value = attribute.groups()
