@@ -39,7 +39,11 @@ measure the row cuts and tap columns, and did not run the project's flow; its
 figures from that toy floorplan differ from the project's placement by up to
 0.014 µm in x. The fixes were made after the derivation was committed and after
 the trial build, run compact-trial, and the rows say what that run measured.
-Each row gives
+Rows G record the review of the speed grade's derivation (specification, section
+Speed grade), which a reviewer with no part in it worked from the specification
+and the reports alone: the 1.3 layout retimed at 888 ps, the synthesis reports at
+both periods and the two trial builds. The reviewer recomputed every table and
+figure of the derivation from the reports and did not run the flow. Each row gives
 that case, its severity, the fix now in the design and the testbench run,
 sign-off check or flow run that covers it.
 
@@ -651,3 +655,68 @@ sign-off check or flow run that covers it.
      - The derivation names ``signoff/tarawa_pnc_compact.toml`` with its goals,
        and the floorplan and spare checks' figures for each outline.
      - the specification, section Compact outline
+   * - G-1
+     - medium
+     - The trial of the recovery pass ran a first form of the script, without the
+       hold repair and the antenna repair that the committed one has, so its
+       figures did not cover the committed flow. 1,801 cells were resized after
+       the last hold repair.
+     - The committed script was run in full (run spin-1.5-fast): setup +21.0 ps,
+       hold +7.8 ps at FF, SLVT 26.3% and 27.2%. The derivation quotes both runs
+       and says which script made each.
+     - runs spin-1.5-fast and release-1.5-fast, sign-off slack
+   * - G-2
+     - medium
+     - The derivation said that the recovery pass only turns SLVT cells to LVT and
+       sizes cells down, and expected most of 3,909 SLVT cells back. The trial's
+       log shows 404 cells sized up, 163 down, 1,234 changed in threshold voltage
+       and 189 cones rebuilt; the final SLVT count fell by 1,195 cells, which left
+       183 cells under 28% on the function's count.
+     - The derivation states the pass's moves, the gain of about 1,200 cells and
+       the cells in hand. The rebuilt cones are covered by the equivalence of the
+       final netlist with the RTL, which ``make signoff`` runs.
+     - the SLVT check and ``make equivalence-final`` of run release-1.5-fast
+   * - G-3
+     - medium
+     - The spare shares came from the 1.3 layout retimed at 888 ps, while the
+       recovery pass gives back the slack above the 10 ps margin, against the
+       reason that section Spare cells gives for that margin. The shares on the
+       grade's own layout were not measured.
+     - Measured on the layout of run spin-1.5-fast: every ``clk`` endpoint has the
+       20.9 ps of a spare 3 µm from a scan flip-flop, 98.5% the 38.0 ps of 11 µm
+       and 97.3% the 46.6 ps of 15 µm. The derivation gives these figures.
+     - ``runs/grade_paths.py`` on the layout of run spin-1.5-fast
+   * - G-4
+     - medium
+     - The clock tree's on-chip variation was missing from the causes. On the
+       worst path the clock pins arrive 0.7 ps apart, but the 5% derates on the
+       unshared part of the tree cost 18.7 ps after reconvergence; over the 79
+       misses that term averages 18.2 ps and exceeds 77 of the misses, so useful
+       skew cannot remove it.
+     - The derivation lists the tree's variation as a cause, with a shorter tree
+       or a later parting point as its levers. No step was needed: the grade's
+       tree came out 9.7 ps shorter (170.5 ps) and setup met.
+     - the specification, section Speed grade; sign-off clocks and slack of run
+       release-1.5-fast
+   * - G-5
+     - low
+     - The SRAM enable margin was quoted at the macro's read-enable pin
+       (+234.4 ps); the SRAM clock gates' enable checks, which section Clocking
+       and test is about, have +181.2 ps at worst.
+     - The derivation quotes the gates' figure.
+     - the specification, section Speed grade
+   * - G-6
+     - low
+     - The SLVT shares called "at global route" were read from the final layout,
+       and the flow's global-route report is written before the recovery pass, so
+       it never shows the pass's effect.
+     - The derivation calls them final shares and takes the slack after the pass
+       from the flow's log.
+     - the specification, section Speed grade
+   * - G-7
+     - low
+     - The retimed figures came from two runs, one whose power check failed with
+       the workload at 0.941 ns, and 27.35 mW was written as 27.36 mW.
+     - Run grade-retime was run once more with the committed configuration,
+       with the slack, clock, power and drop checks, and the figure corrected.
+     - run grade-retime

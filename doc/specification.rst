@@ -895,8 +895,8 @@ testbench, model and cases are the block's.
 
 This section derives the plan from the released 1.3 layout (final DEF md5
 8d239727c3fe…), retimed at 888 ps by the sign-off timer: the grade's sign-off
-configuration run on that layout (``-D part=tarawa_pnc``) with the slack, clock
-and power checks (run grade-retime). The tables of endpoints and paths come from
+configuration run on that layout (``-D part=tarawa_pnc``) with the slack, clock,
+power and drop checks (run grade-retime). The tables of endpoints and paths come from
 ``runs/grade_paths.tcl`` and ``runs/grade_paths.py``, an OpenSTA session on the
 sign-off run's slow-corner extraction, whose worst slack and endpoint count
 equal the sign-off run's.
@@ -948,7 +948,7 @@ The worst path of all runs from ``stage_3_xy_q[20]`` to ``stage_4_xy_q[39]`` in
 the pilot estimator, where 27 of its 32 cells are SLVT already, so a change of
 threshold voltage on that path gains little. The SRAM paths keep a wide margin:
 the read data reaches the phase interpolator with +160.7 ps, and the write
-address reaches the SRAM enables with +234.4 ps. The tracking loop's own
+address reaches the SRAM clock gates' enables with +181.2 ps. The tracking loop's own
 integrator path has +1.3 ps, so the loop's 11-cycle closure, a count of
 registers, needs no change.
 
@@ -961,13 +961,20 @@ where the estimate is pessimistic, and leaves them so once the path has slack
 to spare.
 
 **Power.** The sign-off workload at 0.888 ns gives 28.35 mW on the 1.3 layout,
-against 27.36 mW at 941 ps. The 10 mW of SRAM allowance does not scale with the
+against 27.35 mW at 941 ps. The 10 mW of SRAM allowance does not scale with the
 clock and the rest does, nearly in full (leakage is 0.60 mW), so the grade has
 0.65 mW in hand under 29.0 mW for the cells that closure adds.
 
 **Hold and clock tree.** Hold does not depend on the period: +7.2 ps at FF, as in
-1.3. At SS the tree's mean latency is 180.2 ps, the skew 15.4 ps and the port
-skew 8.6 ps, and the clock slew 27.8 ps. Useful skew could serve most misses: 76
+1.3. At SS the tree's mean latency is 180.2 ps, the skew 15.4 ps, the port skew
+8.2 ps in mode func and the clock slew 27.8 ps. The tree's on-chip variation
+costs more than its skew. On the worst path the two registers' clock pins
+arrive 0.7 ps apart, but with the 5% derates the launch is timed at 189.6 ps
+and the capture at 160.6 ps, and reconvergence gives back only the 10.3 ps of
+the shared part, so the path pays 18.7 ps. Over the 79 misses the skew averages
++0.8 ps and the derate on the unshared part of the tree 18.2 ps, which is more
+than 77 of them miss by. A shorter tree, or a later point where the launch and
+capture branches part, gains time on these paths. Useful skew could serve most misses: 76
 of the 79 registers that miss have more setup slack on the paths that they
 start than they miss by, so a later edge there would cure them. The three that
 have not are ``stage_3_xy_q`` bits of the pilot estimator, whose next stage is
@@ -1001,29 +1008,39 @@ the spare check holds the grade to the block's 53 clusters.
   888 ps with the block's setup margin of 10 ps and hold margin of 7 ps.
   Expected gain: about 40 ps of the 53 ps from synthesis, the rest from repair.
 * SLVT share. At global route, after timing repair, a recovery pass gives back
-  the slack above the setup margin for power: it turns SLVT cells to LVT and
-  downsizes cells where the path keeps at least 10 ps (``flow/recover_vt.tcl``,
-  the grade's only flow setting of its own). Expected gain: most of the 3,909
-  SLVT cells that end with more than 20 ps, enough to stay under 28% on both
-  counts.
-* Power. The recovery pass lowers leakage and switched capacitance. With no
-  other change, about 28.35 mW is expected.
-* Useful skew is not planned: the router's repair may move leaves of the tree on
-  its own, and a gated group moves as a whole. It is the next attempt if the
-  first leaves misses that the skew figures above can cure.
+  the slack above the setup margin for power, where the path keeps at least
+  10 ps (``flow/recover_vt.tcl``, the grade's only flow setting of its own). It
+  changes threshold voltages, sizes cells down and up and rebuilds small cones
+  of logic; the equivalence of the final netlist with the RTL covers the rebuilt
+  cones. It then repairs hold again on what it changed and repairs antennas on
+  the rerouted nets. Expected gain: about 1,200 SLVT cells (run
+  grade-trial-recovery), enough to stay under 28% on both counts, with about
+  200 cells in hand on the function's count.
+* Power. The recovery pass lowers leakage a little (0.61 to 0.60 mW in the
+  trials). About 28.3 mW is expected.
+* The tree's variation and useful skew are not planned: the router's repair may
+  move leaves of the tree on its own, and a gated group moves as a whole. They
+  are the next attempt if the first leaves misses.
 
 The floorplan is the block's. The grade's netlist fills 53.76% of the core by the
 floorplan check (the block's 53.51%), which holds it to 53% ± 1.
 
-**Trials.** A netlist synthesized at 888 ps taken through the block's flow
-unchanged (run grade-trial) met setup at SS with +35.4 ps and hold with +7.3 ps
-at sign-off, at 28.35 mW, but its SLVT share was 30.6% of all cells and 31.7% of
-the function's: placement's repair had taken the share from 11.4% to 28.9% and
-the tree's repair to 31.1%. With the recovery pass at global route (run
-grade-trial-recovery) the share at global route fell to 26.4% and 27.3%, the
-flow's slack there from +25.9 ps to +16.3 ps, and sign-off gave +21.2 ps setup,
-+7.5 ps hold and 28.30 mW. The run record "Release 1.5" gives these runs and
-the release's figures against this derivation.
+**Trials and review.** A netlist synthesized at 888 ps taken through the
+block's flow unchanged (run grade-trial) met setup at SS with +35.4 ps and hold
+with +7.3 ps at sign-off, at 28.35 mW, but its final SLVT share was 30.6% of all
+cells and 31.7% of the function's: placement's repair had taken the share from
+11.4% to 28.9% and the tree's repair to 31.1%. A first form of the recovery pass,
+without the hold and antenna steps (run grade-trial-recovery), took the final
+share to 26.4% and 27.3% and the flow's slack after it to +16.3 ps, and
+sign-off gave +21.2 ps setup, +7.5 ps hold and 28.30 mW. The committed pass (run
+spin-1.5-fast) gave +21.0 ps setup, +7.8 ps hold, 28.32 mW and 26.3% and 27.2%,
+202 cells under 28% on the function's count. On that layout every ``clk``
+endpoint has the 20.9 ps that a spare 3 µm from a scan flip-flop needs, and
+98.5% and 97.3% have the 38.0 ps and 46.6 ps of 11 µm and 15 µm. An
+independent review of this derivation (design review, rows G-1 to G-7) added the
+tree's variation, the recovery pass's true moves, the spare shares on the
+grade's own layout and the SRAM gates' figure. The run record "Release 1.5"
+gives these runs and the release's figures against this derivation.
 
 RTL freeze
 ----------
