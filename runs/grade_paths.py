@@ -52,7 +52,7 @@ def parse(text):
     return paths
 
 
-def endpoints(path):
+def endpoints(path, named=False):
     slacks, group = [], None
     with open(path) as handle:
         for line in handle:
@@ -62,7 +62,7 @@ def endpoints(path):
                 continue
             found = re.match(r"^(\S+) \(\S+\)\s+-?\d+\.\d+\s+-?\d+\.\d+\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$", line)
             if found and group == "clk":
-                slacks.append(float(found.group(2)))
+                slacks.append((found.group(1), float(found.group(2))) if named else float(found.group(2)))
     if not slacks:
         fail("no clk endpoints in " + path)
     return slacks
@@ -75,6 +75,17 @@ def shares(path, needed, shift):
     for value in needed:
         print("%9.1f  %20.1f%%  %9.1f%%" % (value, 100.0 * sum(1 for slack in slacks if slack >= value) / len(slacks),
                                            100.0 * sum(1 for slack in slacks if slack + shift >= value) / len(slacks)))
+
+
+def units(path):
+    worst, near = {}, {}
+    for name, slack in endpoints(path, named=True):
+        key = unit(name)
+        worst[key] = min(worst.get(key, slack), slack)
+        near[key] = near.get(key, 0) + (slack < NEAR_PS)
+    print("unit                 worst ps  within 20 ps")
+    for key in sorted(worst, key=worst.get):
+        print("%-20s %8.1f  %4d" % (key, worst[key], near[key]))
 
 
 def thresholds(path):
@@ -104,6 +115,9 @@ def thresholds(path):
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--units":
+        units(sys.argv[2])
+        return
     if len(sys.argv) == 3 and sys.argv[1] == "--vt":
         thresholds(sys.argv[2])
         return
@@ -111,7 +125,7 @@ def main():
         shares(sys.argv[2], [float(value) for value in sys.argv[3].split(",")], float(sys.argv[4]))
         return
     if len(sys.argv) != 2:
-        fail("usage: grade_paths.py REPORT, grade_paths.py --vt REPORT.vt, or grade_paths.py --spares REPORT.ends NEEDED_PS,... SHIFT_PS")
+        fail("usage: grade_paths.py REPORT, grade_paths.py --units REPORT.ends, grade_paths.py --vt REPORT.vt, or grade_paths.py --spares REPORT.ends NEEDED_PS,... SHIFT_PS")
     try:
         with open(sys.argv[1]) as handle:
             text = handle.read()

@@ -29,3 +29,18 @@ tarawa_pnc_compact,setup_slack_ns,0.036214
 tarawa_pnc_compact,synth_cells,23310
 tarawa_pnc_compact,timed_endpoints,15270
 tarawa_pnc_compact,wire_length_um,115162
+tarawa_pnc_fast,bench_latency_cycles,320
+tarawa_pnc_fast,bench_samples_per_cycle,2
+tarawa_pnc_fast,cell_area_um2,3837.34
+tarawa_pnc_fast,core_area_um2,8573.04
+tarawa_pnc_fast,die_area_um2,9580.81
+tarawa_pnc_fast,excepted_endpoints,364
+tarawa_pnc_fast,exceptions,15
+tarawa_pnc_fast,hold_slack_ns,0.007791
+tarawa_pnc_fast,max_delays_ns,3.888
+tarawa_pnc_fast,period_ns,0.888
+tarawa_pnc_fast,power_mw,28.3199
+tarawa_pnc_fast,setup_slack_ns,0.021011
+tarawa_pnc_fast,synth_cells,23440
+tarawa_pnc_fast,timed_endpoints,15270
+tarawa_pnc_fast,wire_length_um,118987
