@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.4
+RELEASE := 1.5
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 

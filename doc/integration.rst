@@ -7,67 +7,100 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.4, which delivers the block in two outlines:
-the block above, and a compact derivative of 113.40 by 75.60 um (section
-Outlines). Where the notes give a size, a pitch, a count or a figure, it is the
-block's unless it says otherwise; section Outlines gives the derivative's.
+These notes describe release 1.5, which delivers three parts of the one design:
+the block above at 1.0625 GHz, a compact derivative of 113.40 by 75.60 um at the
+same clock, and a speed grade of the block at 1.125 GHz in the block's outline
+(section Parts). Where the notes give a size, a pitch, a count or a figure, it is
+the block's unless it says otherwise; section Parts gives the other parts'.
 Section Changes in release 1.3 lists what an integrator holding 1.2 must take
 over, and the sections after it what 1.2 and 1.1 changed.
 
-Outlines
---------
+Parts
+-----
 
-Release 1.4 adds an area-recovery derivative: the same RTL, function, ports,
-pin order, SRAMs, constraints, port budgets, clocks, scan and spare-cell plan,
-in a 3:2 die of 113.40 by 75.60 um, 89.5% of the block's area. The block of
-release 1.3 is unchanged. Take the block where the floorplan has its room or
-where views of 1.3 are already in use, since its layout, views and figures are
-those of 1.3. Take the derivative where the area counts: it saves 1,007.8 um2,
-it met every target of the block (run release-1.4-compact), and its views are new.
-Both are signed off. The cell is ``tarawa_pnc`` in both, so a chip takes one.
+The three parts have the same RTL, function, ports, pin order, SRAMs, port
+budgets in ns, scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each,
+so a chip takes exactly one of them.
 
-``make views`` builds the block's views into ``build/tarawa_pnc/views`` and
+* The block (release 1.3, unchanged since): ``clk`` at 941 ps in a die of 119.88
+  by 79.92 um. Take it where views of 1.3 are already in use.
+* The compact derivative (release 1.4): ``clk`` at 941 ps in a die of 113.40 by
+  75.60 um, 1,007.8 um2 smaller. Take it where the area counts.
+* The speed grade (release 1.5): ``clk`` at 888 ps (1.125 GHz) in the block's
+  die, with the block's pins. Take it where the receiver runs its clock faster.
+  It drops into the block's place: its LEF has the block's size and every pin's
+  name, layer and shapes, supply pins included (``make check-dropin``), so the
+  floorplan and the routing to the pins stay as they are. What changes is its
+  timing views, its SDCs at 888 ps, its internal layout and GDS, its netlist and
+  SPEF, its scan chains' order and its spare map. The neighbours' budgets of
+  376 ps at the stream ports and 2.5 ns at the AHB-Lite ports are absolute and
+  do not change with the clock.
+
+``make views`` builds the block's views into ``build/tarawa_pnc/views``,
 ``make views OUTLINE=compact`` the derivative's into
-``build/tarawa_pnc_compact/views``, with the same file names; the manifest's
-first line names the outline. What differs at the boundary:
+``build/tarawa_pnc_compact/views`` and ``make views GRADE=fast`` the speed
+grade's into ``build/tarawa_pnc_fast/views``, all with the same file names.
+Each manifest's second line names the part (``part: tarawa_pnc_fast, the speed
+grade at 888 ps``), and its table gives the md5 of every view. To tell which
+part a set of views belongs to, compare ``md5sum`` of each file with its
+manifest: the GDS, Liberty, SDC and netlist of one part never match another's
+manifest, and a chip that mixes one part's GDS with another's Liberty fails that
+comparison. The block's and the speed grade's LEFs are the same file, byte for
+byte (run spin-1.5-fast), so the LEF alone cannot tell them apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - figure
      - block
-     - derivative
+     - compact derivative
+     - speed grade
+   * - clk period
+     - 941 ps
+     - 941 ps
+     - 888 ps
    * - die
      - 119.88 x 79.92 um, 9,580.8 um2
      - 113.40 x 75.60 um, 8,573.0 um2
+     - the block's
    * - south pins (streams), M5
      - 104, from x 4.860 to 115.020 um, 1.070 um apart on average
      - 104, from x 4.812 to 108.588 um, 1.008 um apart on average
+     - the block's
    * - west pins, M4
      - 106, from y 2.508 to 77.388 um, 0.713 um apart
      - 106, from y 2.508 to 73.116 um, 0.672 um apart
+     - the block's
    * - M9 supply pins, each rail
      - 54, from y 2.151 to 77.769 um
      - 51, from y 2.151 to 73.449 um
+     - the block's
    * - setup at SS, hold at FF
      - +34.5 ps, +7.2 ps
      - +36.2 ps, +6.9 ps
+     - +21.0 ps, +7.8 ps
    * - power, IR drop
      - 27.35 mW, 0.19%
      - 27.20 mW, 0.19%
+     - 28.32 mW, 0.19%
    * - clk arrival at the port registers, SS (mean)
      - 180 ps
      - 172 ps
+     - 171 ps
    * - spare clusters
      - 53
      - 51
+     - 53
 
-The equalizer and the demapper must follow the pins of the outline taken: the
-derivative's stream pins are 6% closer together, so the stream wires run
-straight only if the neighbours' pins follow the derivative's LEF. The scan
-chains have the same lengths in both, with other flip-flops in them, so the
-tester's patterns belong to one outline.
+The speed grade's figures are those of run spin-1.5-fast, which the release run
+repeats. The equalizer and the demapper must follow the pins of the part taken:
+the derivative's stream pins are 6% closer together, while the speed grade's
+are the block's. The scan chains have the same lengths in every part, with other
+flip-flops in them, so the tester's patterns belong to one part. A chip that
+changes from the block to the speed grade must take the grade's Liberty and
+SDC, and time its own paths to the stream ports at 888 ps: the grade's
+clock-to-output and setup arcs at the ports are its own.
 
 Changes in release 1.3
 ----------------------

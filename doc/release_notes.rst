@@ -1,6 +1,64 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds a speed grade of ``tarawa_pnc``: the block's RTL, function,
+ports, pin order, SRAMs, outline and pin positions, closed with ``clk`` at
+888 ps (1.125 GHz), signed off by run release-1.5-fast. It drops into the
+block's place: its abstract LEF is the block's, byte for byte. Every other target
+is the block's. The block of release 1.3 and the derivative of release 1.4 stay
+as they were: built from the 1.5 commit, their final layouts are those of 1.3
+and 1.4, file for file (runs release-1.5-block and release-1.5-compact).
+
+- The specification's section Speed grade derives the plan from the 1.3 layout
+  retimed at 888 ps by the sign-off timer (run grade-retime): 79 endpoints miss
+  setup at SS, -18.5 ps at worst, all in the datapath's arithmetic; the SLVT
+  share has 302 cells of headroom; power at 0.888 ns is 28.35 mW. An independent
+  review of the derivation (design review, rows G-1 to G-7) added the clock
+  tree's on-chip variation as a cause and the spare shares on the grade's own
+  layout.
+- ``make ... GRADE=fast`` synthesizes the grade's own netlist at 888 ps and
+  builds it with the block's flow configuration and one setting of its own, a
+  recovery pass at global route (``flow/recover_vt.tcl``) that gives the slack
+  above the 10 ps setup margin back for LVT cells. Without it the grade met
+  timing but its SLVT share was 31.7% (run grade-trial). It signs off with
+  ``signoff/tarawa_pnc_fast.toml``, whose power workload runs at 0.888 ns.
+- The grade met every target in its first attempt: setup +21.0 ps at SS, hold
+  +7.8 ps at FF, 28.32 mW, a drop of 0.19%, SLVT 26.3% of the placed logic cells
+  and 27.2% without the spares, 53 spare clusters. The run record "Release 1.5"
+  compares it with the block.
+- Its hand-off views are in ``build/tarawa_pnc_fast/views``, with SDCs at
+  888 ps. ``make check-dropin`` holds its LEF to the block's: size, every pin's
+  name, layer and shapes, and the supply pins.
+
+Changes that serve every part:
+
+- The constraints take ``clk``'s period, and the bound on the crossings, from
+  the part (``TARAWA_CLK_PERIOD_PS``), which the make file and each sign-off
+  configuration set. The modes moved into each part's sign-off configuration.
+- Review finding R-6: each part's manifest names the part and gives the md5 of
+  every view, and the views check holds both. The integration notes say how to
+  tell the parts apart; the cell is ``tarawa_pnc`` in all three.
+- The SRAM gate check tells buffers and inverters by their Liberty function; it
+  had taken a ``CKINVDCx20`` on the ``scan_en`` tree for logic.
+
+At commits 2caca9f (release 1.4) and 757dc88 (release 1.3) the sign-off
+command's lock check now fails beside the lock, since the lock holds the speed
+grade's limits file, which those commits lack.
+
+Known limitations of the speed grade, beyond those of the block:
+
+- Its worst setup slack is +21.0 ps, against the block's +34.5 ps, so a change on
+  the spare cells along its most critical paths must take a spare within about
+  3 µm; 98.5% of the ``clk`` endpoints have the slack that a spare at 11 µm
+  needs and 97.3% that of 15 µm.
+- The recovery pass rebuilds small cones of logic (189 in run spin-1.5-fast),
+  which the equivalence of the final netlist with the RTL covers.
+- Its SLVT share without the spares is 27.2%, about 200 cells under the 28%
+  limit.
+
 Release 1.4
 -----------
 

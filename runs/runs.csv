@@ -39,3 +39,9 @@ spin-1.4-block,b24ff87,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.4.rst
 spin-1.4-compact,b24ff87,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst
 release-1.4-block,2caca9f,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.4.rst
 release-1.4-compact,2caca9f,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.4.rst
+grade-retime,d38e25e (the layout of release 1.3),sign-off,-18.5,-526.3,7.2,,,27265,3785,release-1.5.rst
+grade-trial,d38e25e,sign-off,35.4,0.0,7.3,,0,27584,,release-1.5.rst
+grade-trial-recovery,80d6d56 with a first form of flow/recover_vt.tcl,sign-off,21.2,0.0,7.5,,0,27477,3831,release-1.5.rst
+spin-1.5-fast,ec6b04f,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
+fast-record,f5fc194 (the layout of spin-1.5-fast),sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
+spin2-1.5-fast,d6e31a1,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst

@@ -7,41 +7,43 @@ adaptive w, derotates every symbol by a phase interpolated between the Golay
 guard intervals on either side plus the output of a second-order tracking loop,
 and hands two corrected samples per cycle to the demapper, 320 cycles later. It
 is one flat ASAP7 hard macro clocked at 1.0625 GHz, with four 128 x 64 SRAMs that
-hold two blocks of samples.
+hold two blocks of samples, and it comes in three parts: the block, a derivative
+in a compact outline and a speed grade of the block at 1.125 GHz.
 
-| block, 119.88 x 79.92 µm | derivative, compact outline, 113.40 x 75.60 µm |
-| --- | --- |
-| ![tarawa_pnc layout](doc/images/tarawa_pnc.png) | ![tarawa_pnc_compact layout](doc/images/tarawa_pnc_compact.png) |
+| block, 119.88 x 79.92 µm | derivative, compact outline, 113.40 x 75.60 µm | speed grade at 1.125 GHz, 119.88 x 79.92 µm |
+| --- | --- | --- |
+| ![tarawa_pnc layout](doc/images/tarawa_pnc.png) | ![tarawa_pnc_compact layout](doc/images/tarawa_pnc_compact.png) | ![tarawa_pnc_fast layout](doc/images/tarawa_pnc_fast.png) |
 
-**Status: signed off, release 1.4.** Release 1.4 adds an area-recovery
-derivative of the block: the same RTL, function, ports, pin order and SRAMs in
-a 3:2 die of 113.40 x 75.60 µm, 8,573.0 µm², 89.5% of the block's 9,580.8 µm².
-The specification's section Compact outline derives its floorplan. The block at
-the specification's outline stays the released block of 1.3: built from the 1.4
-commit, its final layout is that of release 1.3, file for file. `make release`
-and `make release OUTLINE=compact` from a clean checkout of commit 2caca9f
-(runs release-1.4-block and release-1.4-compact) built both layouts from
-synthesis to GDS, and the sign-off command gave SIGNOFF PASS with its release
-bars and nothing pending for each of its two configurations,
-`signoff/tarawa_pnc.toml` and `signoff/tarawa_pnc_compact.toml`. The project's
-own checks, the slice check, the floorplan check and the equivalence of the
-final netlist with the RTL passed on both final layouts, and `make views` built
-and checked the hand-off views of each. signoff/pending is empty. The release
-notes are [doc/release_notes.rst](doc/release_notes.rst), and the integration
-notes say which outline to take.
+**Status: signed off, release 1.5.** Release 1.5 adds a speed grade of the
+block: the same RTL, function, ports, pin order, SRAMs, outline and pin
+positions, closed with `clk` at 888 ps (1.125 GHz), so that a chip can take it
+in the block's place. The specification's section Speed grade derives its plan
+from the 1.3 layout retimed at 888 ps. The block of release 1.3 and the
+derivative of release 1.4 stay as they were: built from the 1.5 commit, their
+final layouts are those of 1.3 and 1.4, file for file. `make release GRADE=fast`
+from a clean checkout of the release commit built the grade from synthesis to
+GDS, and the sign-off command gave SIGNOFF PASS with its release bars and
+nothing pending for `signoff/tarawa_pnc_fast.toml`; the project's own checks,
+the slice check, the floorplan check, the drop-in check and the equivalence of
+the final netlist with the RTL passed, and `make views GRADE=fast` built and
+checked its hand-off views. signoff/pending is empty. The release notes are
+[doc/release_notes.rst](doc/release_notes.rst), and the integration notes say
+which part to take.
 
-Each release builds from its own commit with `make release` (and the derivative
-with `make release OUTLINE=compact`): release 1.4 from commit 2caca9f,
-release 1.3 from commit 757dc88, release 1.2 from commit 1187f6d, and releases
-1.0 and 1.1 from commit 2a96212, where the 1.1 layout is the 1.0 layout changed
-by a functional ECO. At 757dc88 the sign-off command's lock check now fails,
-since the lock holds the derivative's limits file, which that commit lacks; the
-block's layout is the same at 757dc88 and at 2caca9f. At 2a96212 the lock check
-fails as well, since the lock holds the 1.1 testbench, which that commit keeps as
-a patch. The ECO stage (`make eco ECO_DESIGN=...`, with `eco/netlist_cones.py`
-and `eco/eco.tcl`) was last run for release 1.1, at commit 2a96212, and is kept
-for the next change on a routed database. A metal-only change on the spare cells
-has not been run.
+Each release builds from its own commit with `make release` (the derivative with
+`make release OUTLINE=compact`, the speed grade with `make release GRADE=fast`):
+release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
+from commit 1187f6d, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
+layout is the 1.0 layout changed by a functional ECO. At 2caca9f and at 757dc88
+the sign-off command's lock check now fails beside the lock, since the lock
+holds the speed grade's limits file, which those commits lack, and at 757dc88
+also the derivative's; the block's layout is the same at 757dc88, at 2caca9f and
+at the 1.5 commit, and the derivative's at 2caca9f and at the 1.5 commit. At
+2a96212 the lock check fails as well, since the lock holds the 1.1 testbench,
+which that commit keeps as a patch. The ECO stage (`make eco ECO_DESIGN=...`,
+with `eco/netlist_cones.py` and `eco/eco.tcl`) was last run for release 1.1, at
+commit 2a96212, and is kept for the next change on a routed database. A
+metal-only change on the spare cells has not been run.
 
 ## Targets and results
 
@@ -111,6 +113,36 @@ Targets are the block's but for the outline.
 | equivalence with the RTL | the final netlist | no difference at the outputs and SRAM pins, with `scan_en` low | `make equivalence-final` |
 | hand-off SDCs | stand-alone, read back to the signed-off slacks | within 1.4 ps in every mode and corner (setup at FF 1.4 ps above), no unconstrained endpoint | `make views OUTLINE=compact` |
 
+### The speed grade at 1.125 GHz
+
+Every figure is of the grade's layout from run spin-1.5-fast on commit ec6b04f,
+which runs spin2-1.5-fast and release-1.5-fast built again file for file, with
+the read-back and `scan_en` figures of run spin2-1.5-fast; the block's figure of run
+release-1.3 stands in brackets. Targets are the block's but for the clock.
+
+| target | specification | measured | check |
+| --- | --- | --- | --- |
+| clk period at SS, 0.63 V, 100 C, with OCV | 888 ps, setup uncertainty 28 ps | setup slack +21.0 ps (941 ps: +34.5 ps) | sign-off slack |
+| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +7.8 ps (+7.2 ps) | sign-off slack |
+| hclk | 200 MHz, asynchronous to clk, crossings bounded to one clk period | met, every crossing bounded to 888 ps | sign-off slack, crossings |
+| scan shift mode | 100 MHz, every port 3 ns, `scan_en` timed | setup +739.7 ps (+796.8 ps), hold +7.8 ps; `scan_en` setup +6,625.0 ps at SS (+6,614.8 ps), hold +20.2 ps at FF into 2,934 endpoints (+51.6 ps) | sign-off slack, `make views GRADE=fast` read-back |
+| stream and AHB ports | 376 ps and 2.5 ns in and out, absolute | met from the mean clock arrival; port skew at SS 9.2 ps (8.6 ps) | sign-off slack, clocks |
+| throughput, latency, loop | 2 samples a cycle, 320 cycles, loop in at most 11 cycles | 2.0, 320, 9 and 10 cycles: the block's RTL | sign-off bench, `make check-loop` |
+| outline and pins | the block's die and pins, a drop-in | die 119.88 x 79.92 µm, 53.76% at the floorplan (53.51%); the LEF equals the block's in size and every pin and supply shape | sign-off goals, `check_floorplan.py`, `make check-dropin` |
+| layers, grid | signals M1 to M7, power M8 and M9 | signals M2 to M7, 54 M9 pins a rail | sign-off routing, grid |
+| power | at most 29.0 mW on the sign-off workload at 0.888 ns | 28.32 mW (27.35 mW at 941 ps) | sign-off power, goals |
+| static IR drop | 3% per rail, SRAMs at 2.5 mW | 0.19% (0.19%), estimate | sign-off ir |
+| SLVT share | at most 28% of the placed logic cells, with and without the spares | 26.3% with the spares, 27.2% without (26.0%, 26.9%) | `make check-vt` |
+| bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
+| scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106 spare flip-flops apart | `make check-scan` |
+| spare cells | the plan of the specification, section Spare cells | 53 clusters, 901 cells; every register within 9.5 µm near the slices and 13.9 µm elsewhere (allowed 11 and 15); 98.5% of clk endpoints have the slack of a spare at 11 µm | `make check-spares`, `runs/grade_paths.py` |
+| size | 50,000 cells in the limits | 27,547 placed with the spares (27,265), 23,440 synthesized at 888 ps (23,310); cell area 3,837.3 µm² (3,784.9 µm²); wire 118,987 µm (120,558 µm) | sign-off size |
+| DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
+| SRAM clocks | each pin behind its own gate, within the flip-flops' arrivals | 8 of 8; SRAM pins 173.0 to 178.2 ps, flip-flops 165.9 to 183.2 ps at SS; clock latency 170.5 ps (180.2 ps), skew 18.4 ps (15.4 ps) | `make check-sram-gates`, `make check-clocks` |
+| SRAM pin access | no M4 shape of a signal net within the M4 spacing of an SRAM's supply rects | nearest 0.024 µm (spacing 0.024 µm) | `make check-sram-access` |
+| equivalence with the RTL | the grade's own netlist, synthesized at 888 ps | placed and final netlists: no difference at the outputs and SRAM pins, with `scan_en` low; the final netlist equal to the synthesized one, register by register | `make equivalence`, `make equivalence-final`, sign-off equiv |
+| hand-off SDCs | at 888 ps, stand-alone, read back to the signed-off slacks | clk at 888 ps in the func SDC; within 1.8 ps in every mode and corner (setup at FF 1.8 ps below), no unconstrained endpoint; manifest names the part and gives each view's md5 | `make views GRADE=fast` |
+
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
@@ -123,8 +155,9 @@ Release 1.3 changed no RTL.
 
 ## What is closed and what is open
 
-Every target of the specification is met and signed off, for the block and for
-the derivative, and nothing is pending. These limits of the checks stand:
+Every target of the specification is met and signed off, for the block, for the
+derivative and for the speed grade, and nothing is pending. These limits of the
+checks stand:
 
 - The sign-off command's RTL check does not prove every register. On the block
   (run release-1.4-block) it proves the next state of 2,408 of the 2,882 registers
@@ -133,7 +166,8 @@ the derivative, and nothing is pending. These limits of the checks stand:
   block) are the products, sums of products, multiply-adds and CORDIC steps of
   the two tracking lanes (157 each), the phase interpolator (41), the pilot
   estimator (34), the two IQ correctors (30 each) and the IQ adaptation (25),
-  listed in the run's `rtl/points.txt`. The check's second proof level, of 3,000
+  listed in the run's `rtl/points.txt`. On the speed grade (run fast-record) it
+  leaves 458 of the same kinds (156 in each lane, 41, 32, 30 each and 13). The check's second proof level, of 3,000
   conflicts and 2 minutes, ran out of time on exactly these points, and they
   rest on 64 random runs of 20,000 cycles, which found no difference; the same
   proof given 600 s and 50,000 conflicts did not finish either (run
@@ -169,7 +203,9 @@ the derivative, and nothing is pending. These limits of the checks stand:
   the 1.2 change.
 - A change on the spare cells must take a spare near enough for its path's
   setup slack, which the specification's section Spare cells tabulates; at the
-  worst slack of +34.5 ps every kind fits only within 9 µm. A register added to
+  worst slack of +34.5 ps every kind fits only within 9 µm, and on the speed
+  grade, at +21.0 ps, only within about 3 µm, with 98.5% of its clk endpoints
+  holding the slack of a spare at 11 µm. A register added to
   a lane cannot use a spare and keep the slice check, and the metal-only method
   has not been run (design review, rows S-2 to S-4).
 - In the sign-off draw, two mutants survive, and no port can show either: the
@@ -180,6 +216,9 @@ the derivative, and nothing is pending. These limits of the checks stand:
   testbench (design review, row P-1). Two parts of the 1.1 change matter only
   where a synchronizer takes one more edge, which simulation cannot show
   (design review, rows E-0 and E-1).
+- The speed grade's recovery pass at global route rebuilds small cones of logic
+  (189 in run spin-1.5-fast), which only the equivalence checks cover; its SLVT
+  share without the spares is 27.2%, about 200 cells under the limit.
 - The only branch never taken is the default of the generated sine table's case,
   which no index reaches.
 
@@ -192,7 +231,7 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, and the derivative's placement, early sign-off, floorplan check and spare-cell check |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, and the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco` (last run for release 1.1) |
 | `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check, the floorplan check and the equivalence of the final netlist with the RTL (`make equivalence-final`) |
@@ -200,6 +239,8 @@ the `signoff` command, which is the project's sign-off.
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`), the spare cells (`make check-spares`) and the wiring at the SRAM pin edges (`make check-sram-access`) |
 | `make ... OUTLINE=compact` | any of these targets for the derivative in the compact outline, from the block's synthesized netlist, in `build/tarawa_pnc_compact` with its sign-off configuration `signoff/tarawa_pnc_compact.toml`; views in `build/tarawa_pnc_compact/views` |
+| `make ... GRADE=fast` | any of these targets for the speed grade at 888 ps, from its own netlist synthesized at that period, in `build/tarawa_pnc_fast` with its sign-off configuration `signoff/tarawa_pnc_fast.toml`; views in `build/tarawa_pnc_fast/views`. `make signoff GRADE=fast` also runs `make check-dropin`, which holds the grade's LEF to the block's |
+| `make picture` | the layout picture of the part, in doc/images (generated; the README's pictures) |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
 `make ci`.
