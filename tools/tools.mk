@@ -37,6 +37,12 @@ define gate_simulation
 		--threads $(GATE_SIMULATION_THREADS) --build-threads $(GATE_SIMULATION_THREADS) > $(3) 2>&1
 endef
 
+# one run of the testbench on the RTL, with plusargs: $(1) file list, $(2) top, $(3) plusargs, $(4) log
+define bench_simulation
+	$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(GATE_SIMULATION_THREADS) \
+		--build-threads $(GATE_SIMULATION_THREADS) $(3) > $(4) 2>&1
+endef
+
 # an OpenROAD script run by the router, with its settings in the environment
 ROUTER_SCRIPT_THREADS ?= 4
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -threads $(ROUTER_SCRIPT_THREADS)
