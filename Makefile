@@ -114,7 +114,7 @@ endef
 # Variables that never reach the flow are left out, so that naming a run for the hand-off views,
 # or pointing a check at another file, does not start the flow again.
 STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE GRADE \
-	CHECK_NETLIST CHECK_DEF CLOCK_TREE_DB CLOCK_TREE_PARASITICS OWN DROPIN_PART_LEF
+	CHECK_NETLIST CHECK_DEF CLOCK_TREE_DB CLOCK_TREE_PARASITICS OWN DROPIN_PART_LEF BENCH_SOURCES
 define input_hash
 	@mkdir -p $(@D)
 	@{ printf '%s\n' '$(strip $(2) $(filter-out $(addsuffix =%,$(STAMP_FREE)),$(MAKEOVERRIDES)))'; sha256sum $(1); } | sha256sum > $@.new
@@ -481,6 +481,34 @@ own-checks-damaged:
 		if $(MAKE) --no-print-directory $$check; then failed=$$((failed + 1)); echo "== passed on a damaged input"; \
 		else echo "== failed as it must"; fi; \
 	done; \
+	test $$failed -eq 0
+
+# the testbench's runs on the RTL at the part's clk period, in the simulator. The sign-off command
+# runs the testbench at design.json's 941 ps; the testbench counts the crossing bounds in the
+# block's clk cycles, which at 888 ps are a cycle or two short of the interface's worst cases
+# (interface, section Configuration and readback), so this run is a study, outside make signoff.
+BENCH_PERIOD := $(BUILD)/bench_period
+BENCH_SOURCES ?= $(RTL_FILES)
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD_NS := $(shell python3 -c 'print($(TARAWA_CLK_PERIOD_PS) / 1000)')
+
+.PHONY: bench-period
+
+bench-period:
+	rm -rf $(BENCH_PERIOD)
+	python3 signoff/gate_cells.py $(filter %/tarawa_clock_gate.v,$(BENCH_SOURCES)) $(BENCH_PERIOD) \
+		$(filter-out %/tarawa_clock_gate.v,$(BENCH_SOURCES)) $(BENCH_FILES)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_PERIOD)/$${run#+}.log; \
+		if $(call bench_simulation,$(BENCH_PERIOD)/files.f,tarawa_pnc_tb,$$run +period_ns=$(BENCH_PERIOD_NS),$$log) \
+			&& [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log \
+			&& grep -q "clk period $(BENCH_PERIOD_NS)" $$log; then echo "$$run PASS"; \
+		else failed=$$((failed + 1)); echo "$$run FAIL"; tail -n 3 $$log; fi; \
+		grep -h "bound" $$log | sort | uniq -c | sort -rn | head -n 3; \
+	done; \
+	echo "bench period: $(words $(BENCH_RUNS)) runs at $(BENCH_PERIOD_NS) ns, $$failed failed"; \
 	test $$failed -eq 0
 
 # layout picture for the README, drawn from the final layout

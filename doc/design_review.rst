@@ -720,3 +720,20 @@ sign-off check or flow run that covers it.
      - Run grade-retime was run once more with the committed configuration,
        with the slack, clock, power and drop checks, and the figure corrected.
      - run grade-retime
+   * - G-8
+     - medium
+     - Found by reasoning after the review: ``hclk`` stays at 5 ns, so at 888 ps
+       the crossing bounds that the interface states in clk cycles grow (write
+       to the clk copy 30.5 cycles against the stated 30, snapshot age 49.0
+       against 47, ready after ``hresetn`` 15.3 against 15). The locked
+       testbench holds the block's counts and the sign-off command runs it at
+       941 ps, so no run showed the grade's. The readback's 24-cycle wait after
+       a clk reset shrinks from 24.5 ns to 23.1 ns.
+     - The interface gives the grade's counts (31, 50, 81, 27, 16). The
+       specification, section Speed grade, shows that the 24-cycle wait still
+       covers a capture begun before the reset (20 ns needed). ``make
+       bench-period GRADE=fast`` runs the testbench's twelve runs on the RTL at
+       888 ps: all passed, with ``s_axis_tready`` 15 cycles after ``hresetn``,
+       at the testbench's bound of 15; it failed, as it must, on the RTL with
+       the readback's wait removed.
+     - run bench-888

@@ -406,6 +406,25 @@ once a snapshot taken after it has reached hclk. A read soon after a STATUS writ
 can therefore still show the bit set. The clear shows at the latest
 77 clk cycles after the write (30 + 47).
 
+The bounds hold in nanoseconds for every part. The speed grade runs ``clk`` at
+Tc = 0.888 ns with ``hclk`` at 5 ns as before, so a bound that counts hclk
+periods takes more clk cycles there:
+
+=======================================================  ==================  ===================
+bound                                                    block, 941 ps       speed grade, 888 ps
+=======================================================  ==================  ===================
+one round trip, 4·Th + 4·Tc                              23.8 ns, 25.3       23.6 ns, 26.5
+write in the clk copy, 4·Th + 8·Tc                       27.5 ns, 30         27.1 ns, 31
+readback snapshot age, 8·Th + 4·Tc                       43.8 ns, 47         43.6 ns, 50
+status clear visible                                     77                  81
+``s_axis_tready`` after ``rst_n``                        26                  27
+``s_axis_tready`` after ``hresetn``, 2·Th + 4·Tc         13.8 ns, 15         13.6 ns, 16
+snapshot after a clk reset                               85 (78 derived)     85 (81 derived)
+=======================================================  ==================  ===================
+
+Counts are clk cycles, rounded up where stated. The rest of this description
+gives the block's counts.
+
 Resets
 ------
 

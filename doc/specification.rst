@@ -1025,6 +1025,22 @@ the spare check holds the grade to the block's 53 clusters.
 The floorplan is the block's. The grade's netlist fills 53.76% of the core by the
 floorplan check (the block's 53.51%), which holds it to 53% ± 1.
 
+**Crossings.** ``hclk`` stays at 5 ns, so every crossing bound of the interface
+(section Configuration and readback) keeps its length in nanoseconds and takes
+more ``clk`` cycles: a write reaches the clk copy within 31 cycles instead of 30,
+a readback snapshot is at most 50 cycles old instead of 47, and
+``s_axis_tready`` rises at most 16 cycles after ``hresetn`` instead of 15. The
+interface gives the grade's counts. The readback crossing waits 24 cycles after
+a clk reset before its first load, so that a capture that ``hclk`` began on a
+request from before the reset has ended. The request last changes on the first
+edge of the reset, the capture follows within four ``hclk`` periods (20 ns), and
+the first load comes at least 26 ``clk`` cycles after that edge: 23.1 ns at
+888 ps against 24.5 ns at 941 ps, 3.1 ns to spare. The RTL's comment counts the
+acknowledgement's return too (23.6 ns at 888 ps), which the capture does not
+wait for. The testbench counts the block's cycle bounds, and the sign-off
+command runs it at 941 ps; ``make bench-period GRADE=fast`` runs its twelve
+runs on the RTL at 888 ps.
+
 **Trials and review.** A netlist synthesized at 888 ps taken through the
 block's flow unchanged (run grade-trial) met setup at SS with +35.4 ps and hold
 with +7.3 ps at sign-off, at 28.35 mW, but its final SLVT share was 30.6% of all
