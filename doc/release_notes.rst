@@ -58,6 +58,12 @@ Known limitations of the speed grade, beyond those of the block:
   which the equivalence of the final netlist with the RTL covers.
 - Its SLVT share without the spares is 27.2%, about 200 cells under the 28%
   limit.
+- ``hclk`` stays at 5 ns, so the crossing bounds that the interface counts in
+  clk cycles take one to four cycles more at 888 ps (write to the clk copy 31,
+  snapshot age 50, ready after ``hresetn`` 16); the interface gives them. The
+  sign-off command runs the testbench at 941 ps, and the testbench counts the
+  block's bounds; ``make bench-period GRADE=fast`` ran its twelve runs at
+  888 ps, all passing (run bench-888).
 
 Release 1.4
 -----------

@@ -73,6 +73,25 @@ passed, and ``make views GRADE=fast`` built the views and read their SDCs back
 within 1.8 ps of the sign-off slacks. It took 8 minutes 17 seconds at 8
 threads.
 
+Runs rc-1.5-fast and rc-1.5-block are ``make release GRADE=fast`` and ``make
+release`` from a clean checkout of commit e927362, the first release commit,
+beside the lock, at 8 threads (8 minutes 51 seconds and 8 minutes 12 seconds).
+Both gave SIGNOFF PASS with the release bars (30 checks, the record included,
+nothing pending), own checks 8 of 8, the slice, floorplan and equivalence
+checks, the grade's drop-in check, and ``make views`` with the read-back. The
+grade's final DEF was that of run spin-1.5-fast (md5 81defb7853b2…) and the
+block's that of release 1.3 (md5 8d239727c3fe…). Finding G-8 followed, and the
+release commit is the one after it.
+
+Run bench-888 is ``make bench-period GRADE=fast`` (commit cc04f1f): the
+testbench's twelve runs on the RTL in the simulator with ``+period_ns=0.888``.
+All twelve passed. The testbench reports its bounds in the block's clk cycles,
+and at 888 ps ``s_axis_tready`` rose 15 cycles after ``hresetn`` in three
+resets of ``+test=reset_timings``, at its bound of 15; the interface's worst case
+at 888 ps is 15.3 cycles (design review, row G-8). With the RTL of the fault
+patch ``readback_no_wait`` it failed, as it must (``+test=clk_reset``, 69
+mismatches).
+
 Attempts
 --------
 

@@ -45,3 +45,6 @@ grade-trial-recovery,80d6d56 with a first form of flow/recover_vt.tcl,sign-off,2
 spin-1.5-fast,ec6b04f,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
 fast-record,f5fc194 (the layout of spin-1.5-fast),sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
 spin2-1.5-fast,d6e31a1,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
+bench-888,cc04f1f,RTL simulation,,,,,,,,release-1.5.rst
+rc-1.5-fast,e927362,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
+rc-1.5-block,e927362,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.5.rst

@@ -216,6 +216,13 @@ checks stand:
   testbench (design review, row P-1). Two parts of the 1.1 change matter only
   where a synchronizer takes one more edge, which simulation cannot show
   (design review, rows E-0 and E-1).
+- The sign-off command runs the testbench at design.json's 941 ps for every
+  part (the speed grade's power workload at 888 ps), and the testbench counts
+  the block's crossing bounds in clk cycles. At 888 ps the worst cases take a
+  cycle or two more (interface, section Configuration and readback). `make
+  bench-period GRADE=fast` ran its twelve runs on the RTL at 888 ps, all
+  passing, with the ready bound after `hresetn` met at the testbench's 15
+  cycles (run bench-888; design review, row G-8).
 - The speed grade's recovery pass at global route rebuilds small cones of logic
   (189 in run spin-1.5-fast), which only the equivalence checks cover; its SLVT
   share without the spares is 27.2%, about 200 cells under the limit.
@@ -241,6 +248,7 @@ the `signoff` command, which is the project's sign-off.
 | `make ... OUTLINE=compact` | any of these targets for the derivative in the compact outline, from the block's synthesized netlist, in `build/tarawa_pnc_compact` with its sign-off configuration `signoff/tarawa_pnc_compact.toml`; views in `build/tarawa_pnc_compact/views` |
 | `make ... GRADE=fast` | any of these targets for the speed grade at 888 ps, from its own netlist synthesized at that period, in `build/tarawa_pnc_fast` with its sign-off configuration `signoff/tarawa_pnc_fast.toml`; views in `build/tarawa_pnc_fast/views`. `make signoff GRADE=fast` also runs `make check-dropin`, which holds the grade's LEF to the block's |
 | `make picture` | the layout picture of the part, in doc/images (generated; the README's pictures) |
+| `make bench-period GRADE=fast` | the testbench's twelve runs on the RTL in the simulator at the part's clk period (a study outside `make signoff`) |
 
 Build output goes to `build/`. `.ci/run` installs what CI needs and runs
 `make ci`.
