@@ -83,6 +83,18 @@ grade's final DEF was that of run spin-1.5-fast (md5 81defb7853b2…) and the
 block's that of release 1.3 (md5 8d239727c3fe…). Finding G-8 followed, and the
 release commit is the one after it.
 
+Runs release-1.5-fast, release-1.5-block and release-1.5-compact are ``make
+release GRADE=fast``, ``make release`` and ``make release OUTLINE=compact`` from
+clean checkouts of the release commit 4aa3039, beside the lock, at 8 threads
+(8 minutes 50 seconds, 7 minutes 55 seconds and 7 minutes 53 seconds). Each gave
+SIGNOFF PASS with the release bars (30 checks, the record included, nothing
+pending), own checks 8 of 8, the slice, floorplan and equivalence checks, and
+``make views`` with the read-back (the grade within 1.8 ps, the block 0.9 ps, the
+derivative 1.4 ps); the grade's drop-in check passed. The final DEFs were the
+grade's of run spin-1.5-fast (md5 81defb7853b2…), the block's of release 1.3
+(8d239727c3fe…) and the derivative's of release 1.4 (a4a377bee7ab…). Each
+manifest names its run as ``4aa303940661, clean tree, release 1.5`` and its part.
+
 Run bench-888 is ``make bench-period GRADE=fast`` (commit cc04f1f): the
 testbench's twelve runs on the RTL in the simulator with ``+period_ns=0.888``.
 All twelve passed. The testbench reports its bounds in the block's clk cycles,
@@ -223,3 +235,12 @@ What was not run
 - The DRC deck ran on its draw of 36 of the 96 windows; no further seeds were
   run on the grade.
 - The metal-only method on the spares was not run on the grade.
+
+CI
+--
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit 728ccf6,
+the head after the release commit, whose later commit changes only the tools'
+README: 16 steps passed, none failed, in 4 minutes 52 seconds. Five of them are
+the grade's: its synthesis and placement, the equivalence of its placed netlist,
+its early sign-off, its floorplan check and its spare check.

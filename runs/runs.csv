@@ -48,3 +48,6 @@ spin2-1.5-fast,d6e31a1,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
 bench-888,cc04f1f,RTL simulation,,,,,,,,release-1.5.rst
 rc-1.5-fast,e927362,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
 rc-1.5-block,e927362,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.5.rst
+release-1.5-fast,4aa3039,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
+release-1.5-block,4aa3039,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.5.rst
+release-1.5-compact,4aa3039,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.5.rst

@@ -20,8 +20,9 @@ positions, closed with `clk` at 888 ps (1.125 GHz), so that a chip can take it
 in the block's place. The specification's section Speed grade derives its plan
 from the 1.3 layout retimed at 888 ps. The block of release 1.3 and the
 derivative of release 1.4 stay as they were: built from the 1.5 commit, their
-final layouts are those of 1.3 and 1.4, file for file. `make release GRADE=fast`
-from a clean checkout of the release commit built the grade from synthesis to
+final layouts are those of 1.3 and 1.4, file for file (runs release-1.5-block
+and release-1.5-compact). `make release GRADE=fast` from a clean checkout of the
+release commit 4aa3039 (run release-1.5-fast) built the grade from synthesis to
 GDS, and the sign-off command gave SIGNOFF PASS with its release bars and
 nothing pending for `signoff/tarawa_pnc_fast.toml`; the project's own checks,
 the slice check, the floorplan check, the drop-in check and the equivalence of
@@ -32,13 +33,13 @@ which part to take.
 
 Each release builds from its own commit with `make release` (the derivative with
 `make release OUTLINE=compact`, the speed grade with `make release GRADE=fast`):
-release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
+release 1.5 from commit 4aa3039, release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
 from commit 1187f6d, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
 layout is the 1.0 layout changed by a functional ECO. At 2caca9f and at 757dc88
 the sign-off command's lock check now fails beside the lock, since the lock
 holds the speed grade's limits file, which those commits lack, and at 757dc88
-also the derivative's; the block's layout is the same at 757dc88, at 2caca9f and
-at the 1.5 commit, and the derivative's at 2caca9f and at the 1.5 commit. At
+also the derivative's; the block's layout is the same at 757dc88, 2caca9f and
+4aa3039, and the derivative's at 2caca9f and 4aa3039. At
 2a96212 the lock check fails as well, since the lock holds the 1.1 testbench,
 which that commit keeps as a patch. The ECO stage (`make eco ECO_DESIGN=...`,
 with `eco/netlist_cones.py` and `eco/eco.tcl`) was last run for release 1.1, at
