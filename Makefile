@@ -4,23 +4,29 @@ SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
 # the part: OUTLINE, block for the released block at the specification's outline or compact for
-# the area-recovery derivative (specification, section Compact outline), and GRADE, base for clk at
+# the area-recovery derivative (specification, section Compact outline), GRADE, base for clk at
 # 941 ps or fast for the speed grade at 888 ps in the block's outline (specification, section Speed
-# grade). Each part has its own flow configuration, build folder, sign-off configuration and views.
-# Both outlines share the base grade's synthesized netlist; the speed grade has its own.
+# grade), and SRAM, regfile for the two-port register files or sp for the derivative with
+# single-port SRAMs in the block's outline (specification, section Single-port SRAMs). Each part
+# has its own flow configuration, build folder, sign-off configuration and views. Both outlines
+# share the base grade's synthesized netlist; the speed grade and the single-port derivative have
+# their own.
 OUTLINE ?= block
 GRADE ?= base
-ifeq ($(OUTLINE)-$(GRADE),block-base)
+SRAM ?= regfile
+ifeq ($(OUTLINE)-$(GRADE)-$(SRAM),block-base-regfile)
 PART := block
-else ifeq ($(OUTLINE)-$(GRADE),compact-base)
+else ifeq ($(OUTLINE)-$(GRADE)-$(SRAM),compact-base-regfile)
 PART := compact
-else ifeq ($(OUTLINE)-$(GRADE),block-fast)
+else ifeq ($(OUTLINE)-$(GRADE)-$(SRAM),block-fast-regfile)
 PART := fast
+else ifeq ($(OUTLINE)-$(GRADE)-$(SRAM),block-base-sp)
+PART := sp
 else
-$(error the parts are OUTLINE=block or compact with GRADE=base, and OUTLINE=block with GRADE=fast, not '$(OUTLINE)' with '$(GRADE)')
+$(error the parts are OUTLINE=block or compact with GRADE=base, OUTLINE=block with GRADE=fast, and OUTLINE=block with GRADE=base and SRAM=sp, not '$(OUTLINE)' with '$(GRADE)' and '$(SRAM)')
 endif
 VARIANT := $(if $(filter block,$(PART)),$(DESIGN),$(DESIGN)_$(PART))
-SYNTH_VARIANT := $(if $(filter fast,$(GRADE)),$(DESIGN)_fast,$(DESIGN))
+SYNTH_VARIANT := $(if $(filter fast sp,$(PART)),$(DESIGN)_$(PART),$(DESIGN))
 BUILD := build/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
@@ -37,19 +43,23 @@ export TARAWA_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
 FLOORPLAN_UTILIZATION_block := 53
 FLOORPLAN_UTILIZATION_compact := 60
 FLOORPLAN_UTILIZATION_fast := 53
+FLOORPLAN_UTILIZATION_sp := 57
 # spare-cell clusters that the placement script's lattice gives in each outline (specification,
 # sections Spare cells, Compact outline and Speed grade)
 SPARE_CLUSTERS_block := 53
 SPARE_CLUSTERS_compact := 51
 SPARE_CLUSTERS_fast := 53
+SPARE_CLUSTERS_sp := 53
 include tools/tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-# design
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# design, with the single-port derivative's own file list and SRAM
+DESIGN_FILE := $(if $(filter sp,$(PART)),design_sp.json,design.json)
+SRAM_MACRO := $(if $(filter sp,$(PART)),fakeram7_128x64,fakeregfile_128x64)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FLOW_SDC := flow/constraints/tarawa_pnc_flow.sdc
 CONSTRAINTS := $(FLOW_SDC) flow/constraints/tarawa_pnc_func.sdc flow/constraints/tarawa_pnc_shift.sdc
 
@@ -58,11 +68,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-	$(LIB_DIR)/fakeregfile_128x64.lib
+	$(LIB_DIR)/$(SRAM_MACRO).lib
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	$(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # flow
@@ -113,7 +123,7 @@ endef
 # that hash changes.
 # Variables that never reach the flow are left out, so that naming a run for the hand-off views,
 # or pointing a check at another file, does not start the flow again.
-STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE GRADE \
+STAMP_FREE := VIEWS_RUN SIGNOFF_REPORT SIGNOFF_FLAGS STA STA_THREADS OUTLINE GRADE SRAM \
 	CHECK_NETLIST CHECK_DEF CLOCK_TREE_DB CLOCK_TREE_PARASITICS OWN DROPIN_PART_LEF BENCH_SOURCES
 define input_hash
 	@mkdir -p $(@D)
@@ -319,7 +329,7 @@ ECO_SYNTH := $(ECO)/synth/$(DESIGN).v
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/eco
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/eco
 FAST_LIBS := $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
-	$(LIB_DIR)/fakeregfile_128x64.lib
+	$(LIB_DIR)/$(SRAM_MACRO).lib
 FILL_MASTERS := $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 
 .PHONY: eco eco-synth eco-edits eco-layout
@@ -511,6 +521,25 @@ bench-period:
 	echo "bench period: $(words $(BENCH_RUNS)) runs at $(BENCH_PERIOD_NS) ns, $$failed failed"; \
 	test $$failed -eq 0
 
+# the single-port rule: one testbench run on the derivative's RTL, in which the SRAM wrapper stops
+# on a bank read and written on one edge outside scan shift (specification, section Single-port
+# SRAMs)
+SRAM_PORT_RUN := $(BUILD)/sram_port
+SRAM_PORT_TEST ?= +test=qpsk_step
+
+.PHONY: check-sram-port
+
+check-sram-port:
+	@test "$(PART)" = sp || { echo "check-sram-port is the single-port derivative's (SRAM=sp)"; exit 1; }
+	rm -rf $(SRAM_PORT_RUN)
+	python3 signoff/gate_cells.py $(filter %/tarawa_clock_gate.v,$(RTL_FILES)) $(SRAM_PORT_RUN) \
+		$(filter-out %/tarawa_clock_gate.v,$(RTL_FILES)) $(BENCH_FILES)
+	$(call bench_simulation,$(SRAM_PORT_RUN)/files.f,tarawa_pnc_tb,$(SRAM_PORT_TEST),$(SRAM_PORT_RUN)/simulation.log) \
+		|| { grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log | head -n 3; tail -n 3 $(SRAM_PORT_RUN)/simulation.log; exit 1; }
+	! grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log
+	grep -q "^BENCH PASS" $(SRAM_PORT_RUN)/simulation.log
+	@echo "single-port rule PASS: no bank read and written on one edge in $(SRAM_PORT_TEST)"
+
 # layout picture for the README, drawn from the final layout
 picture: $(RESULTS)/6_final.gds
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/$(VARIANT).png QT_QPA_PLATFORM=offscreen \
@@ -530,7 +559,7 @@ VIEW_NAMES := $(addprefix $(DESIGN),.gds .lef .v .spef _spares.txt $(foreach mod
 	pin_order.txt scan_chains.txt $(addprefix slices/,$(SLICE_FILES))
 VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_NAMES))
 view_libs = $(foreach vt,LVT SLVT,$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
-	$(LIB_DIR)/fakeregfile_128x64.lib
+	$(LIB_DIR)/$(SRAM_MACRO).lib
 
 # the run that the manifest names: by default the checkout's commit and whether its tree was clean
 VIEWS_RUN ?= $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown commit), $(if $(shell git status --porcelain 2>/dev/null),modified,clean) tree

@@ -23,6 +23,22 @@ def kit_models():
     return paths
 
 
+def macro_models(sources):
+    """The project's models of the SRAMs that the sources instantiate."""
+    text = ""
+    for path in sources:
+        with open(path) as handle:
+            text += handle.read()
+    found = []
+    for path in sorted(glob.glob(os.path.join(here, "..", "rtl", "macro_models", "*.v"))):
+        name = os.path.splitext(os.path.basename(path))[0]
+        if re.search(r"^\s*\\?%s\s" % re.escape(name), text, re.M):
+            found.append(path)
+    if not found:
+        raise RuntimeError("no SRAM of rtl/macro_models is instantiated in " + ", ".join(sources))
+    return found
+
+
 def write_cells(netlist, folder, extra=()):
     """Wrap the LVT and SLVT cells of a netlist around the kit's RVT models, which have the same function."""
     models = {}
@@ -61,7 +77,7 @@ def write_cells(netlist, folder, extra=()):
     cells = os.path.join(folder, "cells.v")
     with open(cells, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    files = model_files + [cells, os.path.join(here, "..", "rtl", "macro_models", "fakeregfile_128x64.v"), netlist]
+    files = model_files + [cells] + macro_models([netlist] + list(extra)) + [netlist]
     files += list(extra)
     with open(os.path.join(folder, "files.f"), "w") as handle:
         for path in files:

@@ -1,13 +1,7 @@
-# The design's part of the sign-off configuration, shared by every part: the RTL, the SRAM, the
-# scan ports, the crossings, the allowed structure and the bench's faults. Each part's
-# configuration includes it beside its locked limits and sets the modes, whose constraints take
+# The design's part of the sign-off configuration, shared by every part: the scan ports, the
+# crossings, the allowed structure and the bench's faults. Each part's configuration includes it
+# beside its locked limits, names its RTL and its SRAM, and sets the modes, whose constraints take
 # clk's period from the part.
-design = "design.json"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macro_models/fakeregfile_128x64.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,12 @@
 include = ["signoff/tarawa_pnc.limits.toml", "signoff/tarawa_pnc.common.toml"]
 
+# the RTL and the two-port register files
+design = "design.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
 # the modes, with clk at 941 ps (specification, section Clocking and test)
 [[mode]]
 name = "func"

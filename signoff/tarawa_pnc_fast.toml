@@ -4,6 +4,13 @@
 # '-D part=tarawa_pnc'.
 include = ["signoff/tarawa_pnc_fast.limits.toml", "signoff/tarawa_pnc.common.toml"]
 
+# the RTL and the two-port register files
+design = "design.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
 [vars]
 part = "tarawa_pnc_fast"
 
