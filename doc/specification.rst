@@ -1058,6 +1058,210 @@ tree's variation, the recovery pass's true moves, the spare shares on the
 grade's own layout and the SRAM gates' figure. The run record "Release 1.5"
 gives these runs and the release's figures against this derivation.
 
+Single-port SRAMs
+-----------------
+
+Release 1.6 adds a derivative of the block for a chip whose memory set has no
+two-port macro of this size. It replaces the four ``fakeregfile_128x64``
+register files with four single-port ``fakeram7_128x64`` SRAMs of the same kit.
+The ring buffer still holds 512 words of 64 bits in four banks of 128 words. The
+function, ports, pin order, latency, throughput, outline, pin positions and
+every target are the block's, so a chip takes the derivative in place of the
+block with no change to its floorplan or to its routing to the pins. It is built
+with ``make ... SRAM=sp`` in a build folder of its own, from its own netlist, and
+signed off with ``signoff/tarawa_pnc_sp.toml``. Its RTL is the block's with one
+file changed: the SRAM wrapper (``rtl/single_port/tarawa_sram.v`` in place of
+``rtl/tarawa_sram.v``), behind which stands the project's own model of the
+macro.
+
+**Access rule.** The write address advances on every cycle and the read address
+is the write address less D, with 128 < D < 384 (section Ring buffer), so the
+bank written and the bank read always differ and each SRAM makes at most one
+access on any edge. The wrapper merges the two ports of each bank:
+
+=============  ================================================================
+macro pin      driven by
+=============  ================================================================
+``ce_in``      the bank's read select OR its write select
+``we_in``      the bank's write select
+``addr_in``    the write row while the bank is written, the read row otherwise
+``wd_in``      the write word, bits 63:51 tied low as before
+``clk``        ``clk`` through the bank's own clock gate, enabled by ``ce_in``
+=============  ================================================================
+
+Outside scan shift exactly two of the four macro clock pins rise on every edge:
+the written bank's, with ``we_in`` high, and the read bank's. In reset the write
+address is held at 0, so bank 0 is written at row 0 and bank 1 read at row 78 on
+every edge, as the register files were. In the first D cycles after a clk reset
+the banks hold old or unknown words, and the read side takes every word as not
+valid (section Ring buffer). In scan shift ``scan_en`` opens all four gates, and
+each macro reads or writes at whatever address the chains hold; its contents
+after scan are not defined. A read and a write of one bank on the same edge
+outside scan shift breaks the rule: the wrapper stops the simulation with an
+error there (``make check-sram-port SRAM=sp``; the sign-off fault with D = 100
+must trip it). The macro's read data after a write are not defined by its
+Liberty view, so the model makes them unknown, and the bank select captured with
+the read picks only the bank that was read.
+
+**Macro.** The two macros compare as follows (kit LEF and Liberty, typical
+corner only).
+
+==========================  ===========================  ===========================
+figure                      ``fakeregfile_128x64``       ``fakeram7_128x64``
+==========================  ===========================  ===========================
+size                        8.36 x 33.60 µm (280.9 µm²)  16.72 x 21.60 µm (361.2 µm²)
+signal pins                 210 on the x = 0 edge, M4    138 on the x = 0 edge, M4
+clock pins                  ``rclk``, ``wclk``           ``clk``
+inputs, outputs read         144 and 2 clocks, 51 of 64  73 and a clock, 51 of 64
+clock-to-output, setup      218 ps, 50 ps                218 ps, 50 ps
+clock-pin energy            1.345 pJ an edge, each pin   1.345 pJ an edge
+supply pins                 M4 rects from 0.048 µm       M4 rects from 0.048 µm
+==========================  ===========================  ===========================
+
+The pins run from the bottom of the edge: read data (0.05 to 9.1 µm), write data
+(9.8 to 18.9 µm), then the address, ``we_in``, ``ce_in`` and ``clk`` (19.5 to
+21.4 µm).
+
+**Placement.** The write words come from the buffer write register, fed by the
+IQ correctors' slices over the west half of the south edge, and the read words
+go to the read register and the phase interpolator, over the east half. Every
+bank takes writes and gives reads, so the banks keep the block's row at the
+north edge, pins facing the datapath's channels, in the block's order and
+orientations: SRAM0 (MY), SRAM1 (R0), SRAM2 (MY), SRAM3 (R0), with SRAM0 and
+SRAM1 facing each other across one channel, SRAM2 and SRAM3 across the other,
+and SRAM1 and SRAM2 back to back. The row is 21.6 µm deep instead of 33.6 µm, so
+53.5 µm of the core's height stays open below it. Four macros of 16.72 µm take
+66.88 of the core's 113.40 µm. Two channels with rows of at least 14 µm need at
+least 16.16 µm each, which leaves less than 14 µm for the rows beside the outer
+macros, and such rows get no tap cells. The outer macros therefore stand against
+the core's west and east edges with no row beside them, and the channels take
+the rest. The columns are a whole number of strap pitches (2.09 µm) from the
+block's banks, so the straps cross every macro where they cross the block's:
+
+======  ======  ===================  ====================
+bank    orient  x (µm)               pin edge x (µm)
+======  ======  ===================  ====================
+SRAM0   MY      3.524 to 20.244      20.244
+SRAM1   R0      43.234 to 59.954     43.234
+SRAM2   MY      59.954 to 76.674     76.674
+SRAM3   R0      99.664 to 116.384    99.664
+======  ======  ===================  ====================
+
+SRAM1 and SRAM2 stand where the block's do. The channels are 22.99 µm (11
+pitches) with rows 20.83 µm long, against the block's 16.72 µm and 14.56 µm. The
+outer macros are 0.284 µm and 0.256 µm from the core's edges, inside the halo,
+so no row is cut beside them. The row is flush with the north edge, with the
+pins on M4 tracks (y 56.16 to 77.76 µm). The block's halo (1.08 x 0.54 µm), the
+soft blockage that keeps logic out of the channels but lets repair place
+buffers there, and the M5 obstruction 0.037 to 0.1 µm inside each pin edge
+apply unchanged. The single-port macro's supply rects start 0.048 µm inside the
+pin edge as the register file's do, so the SRAM access check's rule (no M4
+shape of a signal net within the M4 spacing of a supply rect) holds with the
+same obstruction. Five hold buffers for each of the 2 x 73 inputs of two facing
+macros take 53 µm² of a channel's 450 µm². The west edge's 30 AHB pins north of
+56 µm reach the core over SRAM0, on M5 to M7 from the 3.5 µm between the die
+edge and the macro.
+
+**Utilization.** The floorplan script counts the derivative's netlist at
+3,402.3 µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of
+SRAMs. In the block's core of 8,573.0 µm² that is 57.1% at the floorplan,
+against the block's 53.5%; the floorplan check holds the derivative to 57%.
+
+**Power grid.** The grid is the block's: rails on M1 and M2, M8 straps every
+1.08 µm and M9 strap pairs every 2.09 µm. The strap phase is taken from the
+second bank from the west, which stands at the same place in both parts, so the
+straps and the supply pins are the block's. Eight strap pairs cross each macro
+(four over a register file) and reach its M4 supply rects through via stacks.
+Over a macro pdngen ends the straps 0.031 µm short of the others at the north
+end, and the macros now lie under most of the straps, so the abstract's supply
+pins differ from the block's in those ends alone. Each SRAM is taken at 2.5 mW,
+as in the block, and the rails north of 56 µm are only those of the channels.
+The block's static drop was 0.19%; the derivative's is expected within 0.3%,
+far inside 3%.
+
+**SRAM paths.** The SRAM clock pins are balanced with the registers, so each
+path has one period less the uncertainty and the macro's 50 ps setup, with its
+typical delays derated by 10% (typical-only views, so every figure here is an
+estimate). The block's worst slacks at SS come from its final layout timed on the
+sign-off extraction (``runs/sram_paths.tcl``, run sram-paths-1.3). The
+derivative adds a 2:1 multiplexer on the address and an OR on ``ce_in``, and
+moves the outer pin edges 14.6 µm and the inner ones 8.4 µm away from the
+middle of the row, with the pins up to 12 µm farther north.
+
+==================================  ===========  ==========  ==========
+path at SS                          block, 1.3   trial       expected
+==================================  ===========  ==========  ==========
+address: write address register,    +366.0 ps    +315.5 ps   +290 ps
+less D, select, to ``addr_in``
+``ce_in`` (block ``ren_in``,        +287.4 ps    +283.6 ps   +250 ps
+``wen_in``)
+``we_in``, the write select         +287.4 ps    +535.5 ps   +450 ps
+write data to ``wd_in``             +578.7 ps    +600.8 ps   +500 ps
+SRAM gate enables                   +234.2 ps    +218.6 ps   +200 ps
+read data through the bank select   +213.7 ps    +161.5 ps   +150 ps
+to the phase interpolator
+==================================  ===========  ==========  ==========
+
+The expected figures allow for the recovery pass planned below, which trades
+slack above its 10 ps margin for LVT cells. The trial's ``we_in`` is one decode of the
+write address register, and its write data come from the buffer write register. Hold at FF into the macros is the
+tightest check of the derivative: the trial's worst hold, +5.4 ps, is on the
+write data into SRAM3, against +22.1 ps on the block's write data, because the
+write register's outputs now reach pins 14.6 µm farther out through fewer
+buffers. The +5 ps hold margin leaves no room there.
+
+**Clock tree.** The tree takes the flip-flops and 58 clock gates (62 in the
+block), of which four drive the SRAM clock pins, each through one buffer that
+the tree builder adds behind the gate. Section Clocking and test's rule applies
+to each of the four pins: it arrives within the range of the clk flip-flops'
+arrivals at SS and at FF, from a gate of its own through buffers only. The
+outer pins are 20 µm from the core's edges, where flip-flops also stand, so the
+latency and skew are expected at the block's 180.2 ps and 15.4 ps at SS, and the
+port skew at its 8.6 ps (run release-1.3).
+
+**Power.** Two macro clock pins rise on every edge, as two of the block's eight
+did, at the same 1.345 pJ, so the SRAMs' Liberty power stays near the block's
+6.24 mW. The four gates fewer and the 256 mask ties that the single-port macro
+does not need save a little; the longer write and read buses cost a little
+(51 bits over about 40 µm more each). The derivative is expected at 27.3 to
+27.6 mW against the block's 27.35 mW, of which 10 mW is the SRAMs' allowance,
+under the 29.0 mW goal.
+
+**Spare cells.** The placement script's lattice places clusters at the
+farthest uncovered points of free room. The macro row now spans the core's
+width, with free room only in its two channels, so fewer clusters fit than the
+block's 53. Every register south of the row or in a channel stays within the
+plan's 11 µm and 15 µm, since no register stands north of the macros.
+
+**SLVT share.** The block's final layout has 26.0% over all logic cells and 26.9%
+over the function's own. The longer read path and the buffered SRAM buses move
+some repair into SLVT, so the derivative is expected near the limit of 28%.
+
+**Risks and planned fixes.**
+
+==========================================  ===========================================
+risk                                        planned fix and expected gain
+==========================================  ===========================================
+SLVT share above 28%                        the speed grade's recovery at global route
+                                            (flow/recover_vt.tcl), which took the grade
+                                            from 30.6% to 26.3%; 2 to 3 points expected
+hold at FF into the outer macros'           the flow's hold repair with the block's
+write data under +5 ps                      7 ps margin sees the trial's +5.4 ps at
+                                            global route; if sign-off is under +5 ps,
+                                            a margin of 10 ps at the routed ECO's hold
+                                            repair, 5 to 10 ps expected
+the AHB pins north of 56 µm over SRAM0      routing over the macro on M5 to M7, no
+                                            change expected
+read data through the bank select           none needed at +165 ps; the bank select's
+                                            multiplexer stays near the read register
+drop-in: supply-pin ends over the macros    documented; the drop-in check compares
+                                            pins, layers and shapes
+==========================================  ===========================================
+
+A trial of this floorplan through the flow was run before this section was
+written (run sp-trial, uncommitted scripts). The run record "Release 1.6" gives
+it and every run of the derivative against these estimates.
+
 RTL freeze
 ----------
 
