@@ -102,6 +102,7 @@ PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 .PHONY: ci ci-bench ci-early ci-floorplan ci-sram-gates ci-spares
 .PHONY: ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares
 .PHONY: ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares
+.PHONY: ci-sp-bench ci-sp-place ci-sp-equivalence ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares
 
 all: place
 
@@ -278,7 +279,8 @@ check-dropin: $(BUILD)/views/$(DESIGN).lef
 # continuous integration runs every step and counts them on its last line
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares \
 	ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares \
-	ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares
+	ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares \
+	ci-sp-bench ci-sp-place ci-sp-equivalence ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares
 
 ci:
 	$(call count_steps,$(CI_STEPS))
@@ -296,6 +298,17 @@ ci-fast-place ci-fast-equivalence:
 
 ci-fast-early ci-fast-floorplan ci-fast-spares: ci-fast-%:
 	$(MAKE) --no-print-directory ci-$* GRADE=fast
+
+# the single-port derivative through global placement, from its own netlist, with its testbench
+# runs on its RTL
+ci-sp-place ci-sp-equivalence:
+	$(MAKE) --no-print-directory $(subst ci-sp-,,$@) SRAM=sp
+
+ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares: ci-sp-%:
+	$(MAKE) --no-print-directory ci-$* SRAM=sp
+
+ci-sp-bench:
+	signoff run signoff/$(DESIGN)_sp.toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_sp_ci
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
@@ -542,7 +555,7 @@ check-sram-port:
 
 # layout picture for the README, drawn from the final layout
 picture: $(RESULTS)/6_final.gds
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/$(VARIANT).png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/$(VARIANT).png PICTURE_SRAM=$(SRAM_MACRO) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # hand-off views of the final layout

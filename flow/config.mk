@@ -40,6 +40,8 @@ export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+# M9 strap pairs every quarter of the register file's width (specification, section Power)
+export PDN_STRAP_PITCH = 2.09
 
 # one site-row pitch of halo keeps the SRAM channels at two macro widths and the rows west
 # and east of the macro row longer than 14 um, so that every row beside a macro gets taps

@@ -5,7 +5,7 @@ set core [$block getCoreArea]
 # the ring buffer's banks, in bank order
 set srams {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
     if { ![regexp {u_sram_([0-9]+)} [$inst getName] -> bank] } {
       utl::error FLW 301 "cannot tell the bank of [$inst getName]"
     }
@@ -14,21 +14,55 @@ foreach inst [$block getInsts] {
 }
 set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
 if { [llength $srams] != 4 } {
-  utl::error FLW 302 "expected four fakeregfile_128x64, found [llength $srams]"
+  utl::error FLW 302 "expected four SRAMs, found [llength $srams]"
 }
 
 set master [[lindex $srams 0] getMaster]
 set sram_width [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
 
+# the signal pin lowest on the pin edge, which sets the row's height on the M4 tracks
+set first_pin ""
+foreach mterm [$master getMTerms] {
+  if { [$mterm getSigType] ne "SIGNAL" } { continue }
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  if { $first_pin eq "" || [$box yMin] < [$first_box yMin] } {
+    set first_pin [$mterm getName]
+    set first_box $box
+  }
+}
+
 # channel between facing pin edges
-# Its width is a whole number of macro widths, so that the M9 straps, whose pitch divides
+# Its width is a whole number of strap pitches, so that the M9 straps, whose pitch divides
 # the macro width, cross every macro at the same place and reach its M4 supply pins.
 set row_halo_x $::env(MACRO_ROWS_HALO_X)
 set min_channel_row 14.0
 set channel [expr { ceil(($min_channel_row + 2 * $row_halo_x) / $sram_width) * $sram_width }]
-utl::info FLW 303 [format "channel %.2f um, rows in it %.2f um long" \
+
+# mirrored pairs, pins facing each channel, backs of banks 1 and 2 abutting
+# SRAM_COLUMNS, where a part sets it, gives the banks' x in bank order instead of a centred row.
+set core_center [expr { ([ord::dbu_to_microns [$core xMin]] + [ord::dbu_to_microns [$core xMax]]) / 2 }]
+if { [info exists ::env(SRAM_COLUMNS)] && $::env(SRAM_COLUMNS) ne "" } {
+  set columns $::env(SRAM_COLUMNS)
+  if { [llength $columns] != 4 } {
+    utl::error FLW 307 "SRAM_COLUMNS gives [llength $columns] columns, not four"
+  }
+  set x0 [lindex $columns 0]
+  set offsets [lmap column $columns { expr { $column - $x0 } }]
+  set channel [expr { [lindex $offsets 1] - $sram_width }]
+  if { abs([lindex $offsets 2] - [lindex $offsets 1] - $sram_width) > 0.0005 \
+      || abs([lindex $offsets 3] - [lindex $offsets 2] - $sram_width - $channel) > 0.0005 } {
+    utl::error FLW 308 "SRAM_COLUMNS $columns do not give two equal channels and abutting banks 1 and 2"
+  }
+} else {
+  set x0 [expr { round(($core_center - (4 * $sram_width + 2 * $channel) / 2) / 0.054) * 0.054 }]
+  set offsets [list 0 [expr { $sram_width + $channel }] \
+    [expr { 2 * $sram_width + $channel }] [expr { 3 * $sram_width + 2 * $channel }]]
+}
+set group_width [expr { 4 * $sram_width + 2 * $channel }]
+utl::info FLW 303 [format "channel %.3f um, rows in it %.2f um long" \
   $channel [expr { $channel - 2 * $row_halo_x }]]
+set orientations {MY R0 MY R0}
 
 # hold buffers at the pins, each taken as a BUFx2 of 0.27 x 0.27 um
 set input_pins 0
@@ -42,23 +76,19 @@ set channel_area [expr { ($channel - 2 * $row_halo_x) * $sram_height }]
 utl::info FLW 304 [format "five hold buffers for each of 2 x %d inputs take %.0f of %.0f um2 in a channel" \
   $input_pins $hold_area $channel_area]
 
-# mirrored pairs, pins facing each channel, backs of banks 1 and 2 abutting
-set group_width [expr { 4 * $sram_width + 2 * $channel }]
-set core_center [expr { ([ord::dbu_to_microns [$core xMin]] + [ord::dbu_to_microns [$core xMax]]) / 2 }]
-set x0 [expr { round(($core_center - $group_width / 2) / 0.054) * 0.054 }]
-set offsets [list 0 [expr { $sram_width + $channel }] \
-  [expr { 2 * $sram_width + $channel }] [expr { 3 * $sram_width + 2 * $channel }]]
-set orientations {MY R0 MY R0}
+# a row beside an outer macro must be long enough for its taps, or absent
 foreach side_row [list [expr { $x0 - [ord::dbu_to_microns [$core xMin]] - $row_halo_x }] \
     [expr { [ord::dbu_to_microns [$core xMax]] - $x0 - $group_width - $row_halo_x }]] {
-  if { $side_row < $min_channel_row } {
+  if { $side_row < -2 * $row_halo_x } {
+    utl::error FLW 310 [format "the macro row leaves the core by %.2f um" [expr { -$side_row - $row_halo_x }]]
+  }
+  if { $side_row > 0 && $side_row < $min_channel_row } {
     utl::warn FLW 306 [format "rows beside the outer macros are only %.2f um long" $side_row]
   }
 }
 
 # flush with the north edge, with the pins on M4 tracks
-set pin_box [[lindex [[$master findMTerm "rdata_out\[0\]"] getMPins] 0] getBBox]
-set pin_offset [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set pin_offset [expr { ([$first_box yMin] + [$first_box yMax]) / 2 }]
 set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set track_origin [lindex $tracks 0]
 set track_step [expr { [lindex $tracks 1] - $track_origin }]
@@ -85,7 +115,7 @@ foreach inst $srams offset $offsets orientation $orientations {
 set m5 [$tech findLayer M5]
 foreach inst $srams {
   set box [$inst getBBox]
-  set pin_box [[$inst findITerm "rdata_out\[0\]"] getBBox]
+  set pin_box [[$inst findITerm $first_pin] getBBox]
   if { [$pin_box xMin] == [$box xMin] } {
     set west [expr { [$box xMin] + [ord::microns_to_dbu 0.037] }]
     set east [expr { [$box xMin] + [ord::microns_to_dbu 0.1] }]

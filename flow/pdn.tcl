@@ -8,21 +8,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap pitch from the macro row
-# A VDD and a VSS strap on M9 repeat every quarter of the macro width. The channels are
-# whole macro widths, so every macro has the same straps over it for the via stacks to its
-# M4 supply pins. The pitch is this fine because the rails between two stacks carry the
-# datapath's current, and at twice the pitch the static drop there exceeded 3%.
+# A VDD and a VSS strap on M9 repeat every PDN_STRAP_PITCH, which divides the macro width.
+# The channels are whole pitches, so every macro has the same straps over it for the via
+# stacks to its M4 supply pins. The pitch is this fine because the rails between two stacks
+# carry the datapath's current, and at twice the pitch the static drop there exceeded 3%.
 set srams [lsort -command { apply {{a b} {
   expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }
 }} } [lmap inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } { continue }
+  if { [[$inst getMaster] getType] ne "BLOCK" } { continue }
   set inst
 }]]
 if { [llength $srams] == 0 } {
-  utl::error FLW 401 "no fakeregfile_128x64 is placed"
+  utl::error FLW 401 "no SRAM is placed"
 }
-set period [expr { [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]] / 4 }]
-set first_macro [ord::dbu_to_microns [[[lindex $srams 0] getBBox] xMin]]
+set sram_master [[lindex $srams 0] getMaster]
+set period $::env(PDN_STRAP_PITCH)
+set per_macro [expr { [ord::dbu_to_microns [$sram_master getWidth]] / $period }]
+if { abs($per_macro - round($per_macro)) > 1e-6 } {
+  utl::error FLW 403 "the strap pitch $period um does not divide the width of [$sram_master getName]"
+}
 set core_x [ord::dbu_to_microns [$core xMin]]
 
 # straps under 0.5 um wide keep the M9 spacing rule at its minimum
@@ -30,7 +34,10 @@ set m9_width 0.48
 set m9_spacing [expr { $period / 2 - $m9_width }]
 
 # the first strap lies within half a period of the core's west edge
-set vdd_phase [expr { fmod($first_macro + $period / 4 - $core_x, $period) }]
+# The phase is taken from the second macro from the west, which stands at the same place in
+# every part's row, so that the parts have the same straps and supply pins.
+set anchor [ord::dbu_to_microns [[[lindex $srams 1] getBBox] xMin]]
+set vdd_phase [expr { fmod($anchor + $period / 4 - $core_x, $period) }]
 if { $vdd_phase < 0 } {
   set vdd_phase [expr { $vdd_phase + $period }]
 }
@@ -70,7 +77,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells [$sram_master getName] -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
 

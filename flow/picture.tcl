@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/$::env(PICTURE_SRAM).lef
 read_def $::env(PICTURE_DEF)
 
 # the upper straps would hide the cells, and fill and taps the logic

@@ -40,7 +40,7 @@ proc sram_pin_gate { block pin } {
 
 set block [ord::get_db_block]
 set trimmed 0
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "is_clock"] {
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_memory"] -filter "is_clock"] {
   set arrival [get_property $pin arrival_max_rise]
   set gate [sram_pin_gate $block $pin]
   if { $gate eq "" } {

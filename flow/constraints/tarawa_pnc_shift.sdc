@@ -24,9 +24,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM has only a typical view, so its own delays carry a wider derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# the SRAMs have only a typical view, so their own delays carry a wider derate
+set sram_cells [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory"]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # test_mode holds the internal clk reset inactive. scan_en is left free, so that its tree to the
 # scan enable of every chained flip-flop and the test enable of every clock gate is timed at the
