@@ -44,3 +44,18 @@ tarawa_pnc_fast,setup_slack_ns,0.021011
 tarawa_pnc_fast,synth_cells,23440
 tarawa_pnc_fast,timed_endpoints,15270
 tarawa_pnc_fast,wire_length_um,118987
+tarawa_pnc_sp,bench_latency_cycles,320
+tarawa_pnc_sp,bench_samples_per_cycle,2
+tarawa_pnc_sp,cell_area_um2,3764.64
+tarawa_pnc_sp,core_area_um2,8573.04
+tarawa_pnc_sp,die_area_um2,9580.81
+tarawa_pnc_sp,excepted_endpoints,364
+tarawa_pnc_sp,exceptions,15
+tarawa_pnc_sp,hold_slack_ns,0.006838
+tarawa_pnc_sp,max_delays_ns,3.941
+tarawa_pnc_sp,period_ns,0.941
+tarawa_pnc_sp,power_mw,27.2365
+tarawa_pnc_sp,setup_slack_ns,0.031068
+tarawa_pnc_sp,synth_cells,23334
+tarawa_pnc_sp,timed_endpoints,15202
+tarawa_pnc_sp,wire_length_um,120202
