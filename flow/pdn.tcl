@@ -34,9 +34,10 @@ set m9_width 0.48
 set m9_spacing [expr { $period / 2 - $m9_width }]
 
 # the first strap lies within half a period of the core's west edge
-# The phase is taken from the second macro from the west, which stands at the same place in
-# every part's row, so that the parts have the same straps and supply pins.
-set anchor [ord::dbu_to_microns [[[lindex $srams 1] getBBox] xMin]]
+# The phase is taken from the third macro from the west, whose west edge is the back-to-back edge
+# of banks 1 and 2 and stands at the same place in the block's outline whichever SRAM it has, so
+# that those parts have the same straps and supply pins.
+set anchor [ord::dbu_to_microns [[[lindex $srams 2] getBBox] xMin]]
 set vdd_phase [expr { fmod($anchor + $period / 4 - $core_x, $period) }]
 if { $vdd_phase < 0 } {
   set vdd_phase [expr { $vdd_phase + $period }]
