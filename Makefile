@@ -39,17 +39,17 @@ CLK_PERIOD_PS_base := 941
 CLK_PERIOD_PS_fast := 888
 export TARAWA_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
 # floorplan utilization that the floorplan check holds, from the specification's sections
-# Floorplan, Compact outline and Speed grade
+# Floorplan, Compact outline, Speed grade and Single-port SRAMs
 FLOORPLAN_UTILIZATION_block := 53
 FLOORPLAN_UTILIZATION_compact := 60
 FLOORPLAN_UTILIZATION_fast := 53
 FLOORPLAN_UTILIZATION_sp := 57
 # spare-cell clusters that the placement script's lattice gives in each outline (specification,
-# sections Spare cells, Compact outline and Speed grade)
+# sections Spare cells, Compact outline, Speed grade and Single-port SRAMs)
 SPARE_CLUSTERS_block := 53
 SPARE_CLUSTERS_compact := 51
 SPARE_CLUSTERS_fast := 53
-SPARE_CLUSTERS_sp := 53
+SPARE_CLUSTERS_sp := 47
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -237,8 +237,10 @@ $(BUILD)/equivalence_final/passed: $(STAMPS)/equivalence_final.sum
 # sign-off runs outside CI: the command on the final layout, then the project's own checks on
 # the final netlist and layout, each counted on the last line
 FINAL_DEF := $(RESULTS)/6_final.def
-# the speed grade must also drop into the block's place (specification, section Speed grade)
+# the speed grade and the single-port derivative must also drop into the block's place
+# (specification, sections Speed grade and Single-port SRAMs)
 SIGNOFF_STEPS_fast := check-dropin
+SIGNOFF_STEPS_sp := check-dropin
 SIGNOFF_STEPS := signoff-run own-checks-final check-slices check-floorplan-final equivalence-final $(SIGNOFF_STEPS_$(PART))
 
 .PHONY: signoff signoff-run own-checks-final check-slices check-floorplan-final equivalence-final check-dropin release
@@ -270,11 +272,14 @@ check-floorplan-final:
 # drop-in: the part's abstract against the released block's, each written from its final layout
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 DROPIN_REFERENCE := build/$(DESIGN)/views/$(DESIGN).lef
+# Over a single-port macro the grid's VSS straps end 0.031 um short of the block's at the north
+# end, and over the block's macros the other way (specification, section Single-port SRAMs).
+DROPIN_FLAGS_sp := --strap-ends 0.031
 DROPIN_PART_LEF ?= $(BUILD)/views/$(DESIGN).lef
 
 check-dropin: $(BUILD)/views/$(DESIGN).lef
 	$(MAKE) --no-print-directory $(DROPIN_REFERENCE) OUTLINE=block GRADE=base
-	python3 signoff/check_dropin.py $(DROPIN_PART_LEF) --reference $(DROPIN_REFERENCE) --tech $(TECH_LEF)
+	python3 signoff/check_dropin.py $(DROPIN_PART_LEF) --reference $(DROPIN_REFERENCE) --tech $(TECH_LEF) $(DROPIN_FLAGS_$(PART))
 
 # continuous integration runs every step and counts them on its last line
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares \
@@ -425,7 +430,7 @@ check-scan:
 
 # four-state reset check, on the synthesized netlist and on the final one once it exists
 define reset_check
-	python3 signoff/gate_cells.py $(1) $(2) signoff/reset_check_tb.sv
+	python3 signoff/gate_cells.py --sram-shape $(1) $(2) signoff/reset_check_tb.sv
 	$(call gate_simulation,$(2)/files.f,reset_check_tb,$(2)/simulation.log) \
 		|| { tail -n 30 $(2)/simulation.log; exit 1; }
 	grep -h "^read\|samples\|^reset check" $(2)/simulation.log
@@ -455,6 +460,12 @@ check-clocks:
 DAMAGED := $(OWN)/damaged
 # the speed grade's abstract with one stream pin moved by one M5 track
 DROPIN_DAMAGED_fast := "check-dropin DROPIN_PART_LEF=$(DAMAGED)/pin_moved.lef"
+DROPIN_DAMAGED_sp := $(DROPIN_DAMAGED_fast)
+# the clock gate of bank 0 whose enable is tied high: the read gate of the register file, the one
+# gate of the single-port SRAM
+SRAM_GATE_DAMAGED := $(if $(filter sp,$(PART)),u_ring_buffer.u_sram_0.u_gate.u_icg,u_ring_buffer.u_sram_0.u_read_gate.u_icg)
+# the single-port derivative's bank 1 turned to MY, its pins then on its east edge, away from its channel
+FLOORPLAN_DAMAGED_sp := "check-floorplan-final FINAL_DEF=$(DAMAGED)/sram_turned.def"
 
 own-checks-damaged:
 	rm -rf $(DAMAGED)
@@ -469,16 +480,19 @@ own-checks-damaged:
 	awk '/^chain 2 /{ $$NF = $$NF - 1; print; skip = 1; next } skip { skip = 0; next } { print }' \
 		$(SCAN_CHAINS) > $(DAMAGED)/scan_chains.txt
 	sed 's/\.D(rst_n)/.D(1'"'"'b1)/' $(SYNTHESIZED_NETLIST) > $(DAMAGED)/no_reset.v
-	sed '/u_sram_0\.u_read_gate\.u_icg/,/);/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $(CHECK_NETLIST) > $(DAMAGED)/sram_gate_open.v
+	sed '/$(subst .,\.,$(SRAM_GATE_DAMAGED)) /,/);/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $(CHECK_NETLIST) > $(DAMAGED)/sram_gate_open.v
 	! cmp -s $(CHECK_NETLIST) $(DAMAGED)/sram_gate_open.v
 	sed 's/ ( spare_03_nand2_0 A )//' $(CHECK_DEF) > $(DAMAGED)/spare_floating.def
 	! cmp -s $(CHECK_DEF) $(DAMAGED)/spare_floating.def
 	sed '/^ *- spare_05_[a-z0-9_]* [A-Za-z0-9_]* + FIXED /d' $(CHECK_DEF) > $(DAMAGED)/spare_cluster_removed.def
 	! cmp -s $(CHECK_DEF) $(DAMAGED)/spare_cluster_removed.def
-	awk '$$3 == "fakeregfile_128x64" && $$2 ~ /u_sram_1\./ { x = $$7 + 20; y = $$8 + 1212 } \
+	awk '$$1 == "-" && $$2 == "u_ring_buffer.u_sram_1.u_macro" && $$5 == "FIXED" { x = $$7 + 20; y = $$8 + 1212 } \
 		/^END NETS/ { print "- damaged_access ( PIN damaged ) + ROUTED M4 ( " x " " y " ) VIA45 ;" } { print }' \
 		$(CHECK_DEF) > $(DAMAGED)/sram_access.def
+	grep -q "^ *- damaged_access .* VIA45 ;" $(DAMAGED)/sram_access.def
 	head -c 100000 $(CLOCK_TREE_DB) > $(DAMAGED)/truncated.odb
+	$(if $(FLOORPLAN_DAMAGED_$(PART)),sed '/^ *- u_ring_buffer.u_sram_1.u_macro .* FIXED /s/ N ;$$/ FN ;/' $(CHECK_DEF) > $(DAMAGED)/sram_turned.def)
+	$(if $(FLOORPLAN_DAMAGED_$(PART)),! cmp -s $(CHECK_DEF) $(DAMAGED)/sram_turned.def)
 	$(if $(DROPIN_DAMAGED_$(PART)),$(MAKE) --no-print-directory $(BUILD)/views/$(DESIGN).lef)
 	$(if $(DROPIN_DAMAGED_$(PART)),awk -v pitch="$$(awk '$$1 == "LAYER" { m5 = ($$2 == "M5") } m5 && $$1 == "PITCH" { print $$2; exit }' $(TECH_LEF))" \
 		'$$1 == "PIN" || $$1 == "OBS" { moved = ($$2 == "m_axis_tdata[0]") } moved && $$1 == "RECT" { $$2 += pitch; $$4 += pitch } { print }' \
@@ -499,7 +513,7 @@ own-checks-damaged:
 		"check-reset SYNTHESIZED_NETLIST=$(DAMAGED)/no_reset.v FINAL_NETLIST= OWN=$(DAMAGED)/run" \
 		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/truncated.odb OWN=$(DAMAGED)/run" \
 		"check-clocks CLOCK_TREE_DB=$(DAMAGED)/sram_ungated.odb CLOCK_TREE_PARASITICS=placement OWN=$(DAMAGED)/run" \
-		$(DROPIN_DAMAGED_$(PART)); do \
+		$(DROPIN_DAMAGED_$(PART)) $(FLOORPLAN_DAMAGED_$(PART)); do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then failed=$$((failed + 1)); echo "== passed on a damaged input"; \
 		else echo "== failed as it must"; fi; \
@@ -547,10 +561,11 @@ check-sram-port:
 	rm -rf $(SRAM_PORT_RUN)
 	python3 signoff/gate_cells.py $(filter %/tarawa_clock_gate.v,$(RTL_FILES)) $(SRAM_PORT_RUN) \
 		$(filter-out %/tarawa_clock_gate.v,$(RTL_FILES)) $(BENCH_FILES)
-	$(call bench_simulation,$(SRAM_PORT_RUN)/files.f,tarawa_pnc_tb,$(SRAM_PORT_TEST),$(SRAM_PORT_RUN)/simulation.log) \
+	@echo "testbench run $(SRAM_PORT_TEST) on the derivative's RTL, log in $(SRAM_PORT_RUN)/simulation.log"
+	@$(call bench_simulation,$(SRAM_PORT_RUN)/files.f,tarawa_pnc_tb,$(SRAM_PORT_TEST),$(SRAM_PORT_RUN)/simulation.log) \
 		|| { grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log | head -n 3; tail -n 3 $(SRAM_PORT_RUN)/simulation.log; exit 1; }
-	! grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log
-	grep -q "^BENCH PASS" $(SRAM_PORT_RUN)/simulation.log
+	@! grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log
+	@grep -q "^BENCH PASS" $(SRAM_PORT_RUN)/simulation.log
 	@echo "single-port rule PASS: no bank read and written on one edge in $(SRAM_PORT_TEST)"
 
 # layout picture for the README, drawn from the final layout
@@ -659,6 +674,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.
 PART_NAME_block := $(DESIGN), the block at $(CLK_PERIOD_PS_base) ps
 PART_NAME_compact := $(DESIGN)_compact, the compact outline at $(CLK_PERIOD_PS_base) ps
 PART_NAME_fast := $(DESIGN)_fast, the speed grade at $(CLK_PERIOD_PS_fast) ps
+PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps
 manifest_line = printf '%-38s %-40s %-44s %s\n' '$(1)' '$(2)' '$(3)' "$$(md5sum < $(VIEWS)/$(1) | cut -d ' ' -f 1)" >> $@.new;
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) FORCE

@@ -14,8 +14,8 @@ parser.add_argument("layout", help="final DEF")
 parser.add_argument("--design", default="tarawa_pnc")
 arguments = parser.parse_args()
 
-sizes, directions = lef_library()
 layout = Layout(arguments.layout)
+sizes, directions = lef_library(masters=layout.masters())
 net_of = {}
 for net, connections in layout.nets.items():
     for connection in connections:

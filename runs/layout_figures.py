@@ -6,14 +6,15 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "signoff"))
-from layout_def import Layout, lef_library
+from layout_def import Layout, block_masters, lef_library
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("layout", help="final DEF")
 arguments = parser.parse_args()
 
-sizes, _ = lef_library()
 layout = Layout(arguments.layout)
+sizes, _ = lef_library(masters=layout.masters())
+srams = block_masters(layout.masters())
 core = layout.core()
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -27,7 +28,7 @@ for name, component in layout.components.items():
     width, height = sizes[master]
     if master.startswith("TAPCELL"):
         kind = "taps"
-    elif master == "fakeregfile_128x64":
+    elif master in srams:
         kind = "srams"
     elif name.startswith("spare_"):
         kind = "spares"

@@ -18,7 +18,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff"))
-from netlist import Netlist  # noqa: E402
+from netlist import Netlist, liberty_files, read_liberty  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("run", help="the sign-off run's folder, holding report.json and power/instances.tsv")
@@ -38,15 +38,18 @@ for entry in arguments.macro_mw:
     allowance[cell] = float(value)
 
 netlist = Netlist(arguments.netlist)
+cells = read_liberty(liberty_files(cells=netlist.cells()))
+missing = sorted(netlist.cells() - set(cells))
+if missing:
+    sys.exit("power breakdown FAIL: no Liberty view of %s" % ", ".join(missing))
 
 # loads of each net
 loads = collections.defaultdict(list)
 outputs = {}
-OUTPUT_PINS = ("Y", "Q", "QN", "GCLK", "CON", "SN", "rdata_out", "H", "L")
 for name, (cell, pins) in netlist.instances.items():
     for pin, bits in pins.items():
         for bit in bits:
-            if pin in OUTPUT_PINS:
+            if cells[cell]["pins"].get(pin) == "output":
                 outputs.setdefault(name, []).append(bit)
             else:
                 loads[bit].append(name)
@@ -59,7 +62,7 @@ def unit_of(name):
 
 
 def kind_of(name, cell):
-    if cell.startswith("fakeregfile"):
+    if cells.get(cell, {}).get("memory"):
         return "SRAM"
     if cell.startswith("ICG"):
         return "clock gates"

@@ -20,14 +20,14 @@ if { [llength $srams] != 4 } {
 }
 
 # input pins by role, from the pin names of either macro
-proc sram_pins { srams pattern { required 1 } } {
+proc sram_pins { srams pattern } {
   set pins {}
   foreach pin [get_pins -of_objects $srams] {
     if { [regexp $pattern [get_property $pin lib_pin_name]] } {
       lappend pins $pin
     }
   }
-  if { [llength $pins] == 0 && $required } {
+  if { [llength $pins] == 0 } {
     error "no SRAM pin matches $pattern"
   }
   return $pins
@@ -46,8 +46,8 @@ if { [llength $gate_enables] == 0 } {
 
 set groups [list \
   address [sram_pins $srams {^(addr_in|raddr_in|waddr_in)}] \
-  select [sram_pins $srams {^(ce_in|ren_in|wen_in)$}] \
-  write_enable [sram_pins $srams {^(we_in)$} 0] \
+  read_select [sram_pins $srams {^(ce_in|ren_in)$}] \
+  write_select [sram_pins $srams {^(we_in|wen_in)$}] \
   write_data [sram_pins $srams {^(wd_in|wdata_in)}] \
   gate_enable $gate_enables]
 
@@ -64,7 +64,6 @@ proc report_group { out paths name path_ends } {
 }
 
 foreach {name pins} $groups {
-  if { $name eq "write_enable" && [llength $pins] == 0 } { continue }
   set ends [find_timing_paths -path_delay $check -to $pins -group_path_count 1]
   report_group $out $paths $name $ends
   foreach path_end $ends {

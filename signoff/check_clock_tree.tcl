@@ -13,10 +13,28 @@ if { [llength $libraries] == 0 } {
 foreach library $libraries {
   read_liberty $library
 }
-# the SRAM has a typical view only
-read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $database
+
+# the SRAMs are the database's block macros, each with the kit's typical view only
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "BLOCK" && [lsearch -exact $sram_masters [$master getName]] < 0 } {
+    lappend sram_masters [$master getName]
+  }
+}
+if { [llength $sram_masters] == 0 } {
+  puts "clock tree FAIL: no block macro in $database"
+  exit 1
+}
+foreach master $sram_masters {
+  if { ![file exists $lib_dir/$master.lib] } {
+    puts "clock tree FAIL: no Liberty view $lib_dir/$master.lib"
+    exit 1
+  }
+  read_liberty $lib_dir/$master.lib
+}
 read_sdc $::env(CLOCK_TREE_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
@@ -100,8 +118,8 @@ foreach clock {clk hclk} {
       [clock_pins_of [get_fanin -to $ahb_outputs -startpoints_only] $clock_pins]
   }
   if { $clock eq "clk" } {
-    set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] \
-      -filter "is_clock"]
+    set srams [get_cells -hierarchical -filter "is_memory"]
+    set sram_pins [get_pins -of_objects $srams -filter "is_clock"]
     latency_row $corner $clock "SRAM clock pins" $sram_pins
     set flop_pins {}
     foreach pin $clock_pins {
@@ -158,9 +176,16 @@ proc gate_loads { gate } {
   return $loads
 }
 
-if { [llength $sram_pins] != 8 } {
-  puts "clock tree FAIL: [llength $sram_pins] SRAM clock pins, not 8"
+# every SRAM has at least one clock pin, and the banks are four
+if { [llength $srams] != 4 } {
+  puts "clock tree FAIL: [llength $srams] SRAMs, not 4"
   exit 1
+}
+foreach sram $srams {
+  if { [llength [get_pins -of_objects $sram -filter "is_clock"]] == 0 } {
+    puts "clock tree FAIL: no clock pin on [get_full_name $sram]"
+    exit 1
+  }
 }
 lassign $flop_range flop_low flop_high
 set misses 0
@@ -186,7 +211,7 @@ foreach pin $sram_pins {
     $gate_name $arrival_text $flop_low $flop_high $verdict]
 }
 if { $misses > 0 } {
-  puts "clock tree FAIL: $misses of 8 SRAM clock pins break the gated-pin rule at $corner"
+  puts "clock tree FAIL: $misses of [llength $sram_pins] SRAM clock pins break the gated-pin rule at $corner"
   exit 1
 }
 puts "clock tree DONE"

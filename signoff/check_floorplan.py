@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_def import Layout, ORIENT_NAMES, lef_library, plain_name
+from layout_def import Layout, ORIENT_NAMES, block_masters, lef_library, macro_pins, pin_side, placed_side, plain_name
 
 here = os.path.dirname(os.path.abspath(__file__))
 flow = os.path.join(here, "..", "flow")
@@ -62,9 +62,9 @@ def make_settings(path, settings, keep):
             settings[name] = value
 
 
-sizes, directions = lef_library()
 placed = Layout(arguments.placed_def)
 floorplan = Layout(arguments.floorplan)
+sizes, directions = lef_library(masters=placed.masters() | floorplan.masters())
 settings = {}
 make_settings(arguments.config, settings, keep=False)
 make_settings(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "config.mk"),
@@ -112,23 +112,47 @@ report("outline", abs(die_aspect - ASPECT) < 0.01 and abs(core_aspect - ASPECT) 
 # macros, their orientation and keep-outs
 halo_x = float(settings.get("MACRO_ROWS_HALO_X", "nan"))
 halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "nan"))
+macro_masters = block_masters(placed.masters())
 srams = {}
 for name, component in placed.components.items():
-    if component["master"] == "fakeregfile_128x64":
+    if component["master"] in macro_masters:
         match = re.search(r"u_sram_(\d+)", plain_name(name))
         srams[int(match.group(1)) if match else name] = name
 faults = []
 if sorted(srams) != [0, 1, 2, 3]:
     faults.append("banks found: %s" % sorted(srams, key=str))
+pin_sides = {}
+for master in sorted(macro_masters):
+    try:
+        pin_sides[master] = pin_side(macro_pins(master))
+    except RuntimeError as error:
+        faults.append(str(error))
+# the columns that a part's configuration gives for the banks, in bank order
+columns = settings.get("SRAM_COLUMNS", "").split()
+try:
+    columns = [float(value) for value in columns]
+except ValueError:
+    faults.append("SRAM_COLUMNS is '%s'" % settings.get("SRAM_COLUMNS"))
+    columns = []
+if columns and len(columns) != len(SRAM_ORIENTATION):
+    faults.append("SRAM_COLUMNS gives %d columns" % len(columns))
 row_boxes = [(row["x"], row["y"], row["x"] + row["count"] * row["step"], row["y"] + 0.27) for row in placed.rows]
+bank_boxes = {}
 for bank, name in sorted(srams.items(), key=lambda item: str(item[0])):
     component = placed.components[name]
-    x0, y0, x1, y1 = placed.component_box(name, sizes)
+    x0, y0, x1, y1 = bank_boxes[bank] = placed.component_box(name, sizes)
     orientation = ORIENT_NAMES.get(component["orient"], component["orient"])
     if component["status"] != "FIXED":
         faults.append("%s is %s, not FIXED" % (name, component["status"]))
     if SRAM_ORIENTATION.get(bank) != orientation:
         faults.append("bank %s is %s, not %s" % (bank, orientation, SRAM_ORIENTATION.get(bank)))
+    # even banks face east across their channel, odd banks west
+    side = pin_sides.get(component["master"])
+    facing = placed_side(side, component["orient"]) if side and component["orient"] in ORIENT_NAMES else None
+    if bank in SRAM_ORIENTATION and facing != ("east" if bank % 2 == 0 else "west"):
+        faults.append("bank %s has its pins on its %s edge, not facing its channel" % (bank, facing or "unknown"))
+    if columns and len(columns) == len(SRAM_ORIENTATION) and bank in SRAM_ORIENTATION and abs(x0 - columns[bank]) > 0.0005:
+        faults.append("bank %s at x %.3f, SRAM_COLUMNS gives %.3f" % (bank, x0, columns[bank]))
     if core[3] - y1 > 0.1 or y1 > core[3] + 1e-6:
         faults.append("bank %s top at %.3f, core top at %.3f" % (bank, y1, core[3]))
     for rx0, ry0, rx1, ry1 in row_boxes:
@@ -139,11 +163,18 @@ for bank, name in sorted(srams.items(), key=lambda item: str(item[0])):
         if beside and rx1 - rx0 < MIN_MACRO_ROW:
             faults.append("a row of %.2f um at (%.3f, %.3f) beside bank %s" % (rx1 - rx0, rx0, ry0, bank))
             break
+# two equal channels between facing pin edges, banks 1 and 2 back to back
+if sorted(bank_boxes, key=str) == [0, 1, 2, 3]:
+    channels = [bank_boxes[1][0] - bank_boxes[0][2], bank_boxes[3][0] - bank_boxes[2][2]]
+    if abs(channels[0] - channels[1]) > 0.0005 or min(channels) <= 0:
+        faults.append("channels of %.3f and %.3f um" % tuple(channels))
+    if abs(bank_boxes[2][0] - bank_boxes[1][2]) > 0.0005:
+        faults.append("banks 1 and 2 %.3f um apart, not back to back" % (bank_boxes[2][0] - bank_boxes[1][2]))
 if not halo_x > 0 or not halo_y > 0:
     faults.append("MACRO_ROWS_HALO_X/Y not set above zero")
 report("macros", not faults, "; ".join(faults) if faults else
-       "four banks, MY R0 MY R0, flush north, keep-out %.2f x %.2f um, rows beside them at least %.0f um"
-       % (halo_x, halo_y, MIN_MACRO_ROW))
+       "four banks, MY R0 MY R0, flush north, keep-out %.2f x %.2f um, rows beside them at least %.0f um%s"
+       % (halo_x, halo_y, MIN_MACRO_ROW, ", at SRAM_COLUMNS %s" % " ".join("%.3f" % x for x in columns) if columns else ""))
 
 # pins
 order = {"south": [], "west": []}

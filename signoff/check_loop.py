@@ -24,7 +24,8 @@ def fail(message):
 
 
 try:
-    graph = Graph(Netlist(arguments.netlist), read_liberty(liberty_files()))
+    netlist = Netlist(arguments.netlist)
+    graph = Graph(netlist, read_liberty(liberty_files(cells=netlist.cells())))
 except (NetlistError, OSError) as error:
     fail(str(error))
 

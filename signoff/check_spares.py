@@ -69,8 +69,8 @@ def finish():
 
 
 try:
-    sizes, directions = lef_library()
     layout = Layout(arguments.layout)
+    sizes, directions = lef_library(masters=layout.masters())
 except (OSError, RuntimeError, ValueError, IndexError) as error:
     report("read", False, str(error))
     finish()

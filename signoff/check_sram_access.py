@@ -1,26 +1,28 @@
 #!/usr/bin/env python3
 """Hold the signal wiring at the SRAM pin edges of a routed layout to the M4 spacing rule
-against the SRAMs' own M4 supply rects and obstructions (specification, sections Floorplan and
-Compact outline). The SRAM's signal pins lie at its pin edge and its M4 supply rects begin
-0.048 um inside it, so a via that lands on a pin more than 0.001 um inside the edge brings its
-M4 pad too close to them. The M5 obstruction that the floorplan puts inside each pin edge keeps
-the router off the M5 tracks that would do so; this check measures the result on every M4 via
-pad and M4 wire of the signal nets near each SRAM. Wires are taken at the layer's default width,
-and only the M4 spacing rule is measured."""
+against the SRAMs' own M4 supply rects and obstructions (specification, sections Floorplan,
+Compact outline and Single-port SRAMs). The SRAM's signal pins lie at its pin edge and its M4
+supply rects begin 0.048 um inside it, so a via that lands on a pin more than 0.001 um inside the
+edge brings its M4 pad too close to them. The M5 obstruction that the floorplan puts inside each
+pin edge keeps the router off the M5 tracks that would do so; this check measures the result on
+every M4 via pad and M4 wire of the signal nets near each SRAM. Wires are taken at the layer's
+default width, and only the M4 spacing rule is measured."""
 import argparse
 import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_def import block_masters, macro_pins, pin_side, placed_box, placed_side
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-MACRO = "fakeregfile_128x64"
 # shapes farther than this from a pin edge, inside or out, are not near the supply rects
 BAND = 0.3
+BANKS = 4
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("layout", help="routed DEF")
 parser.add_argument("--tech-lef", default=os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef"))
-parser.add_argument("--macro-lef", default=os.path.join(PLATFORM, "lef", MACRO + ".lef"))
 arguments = parser.parse_args()
 
 
@@ -53,35 +55,6 @@ for match in re.finditer(r"^VIA\s+(\S+).*?$(.*?)^END\s+\1", tech, re.S | re.M):
         if name == "M4":
             via_m4[match.group(1)] = tuple(float(value) for value in box)
 
-# the macro: size, signal pins on M4, supply rects and obstructions on M4
-lef = read(arguments.macro_lef)
-macro = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s" % (MACRO, MACRO), lef, re.S | re.M)
-if not macro:
-    fail("no macro %s in %s" % (MACRO, arguments.macro_lef))
-width, height = (float(value) for value in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1)).groups())
-supply = []
-signal_pins = {}
-for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.S | re.M):
-    body = match.group(2)
-    m4 = []
-    for block in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", body):
-        if block[0] == "M4":
-            m4 += [tuple(float(value) for value in box) for box in re.findall(RECT, block[1])]
-    if re.search(r"USE\s+(POWER|GROUND)", body):
-        supply += m4
-    else:
-        signal_pins[match.group(1)] = m4
-obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.S | re.M)
-if obstruction:
-    for block in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", obstruction.group(1)):
-        if block[0] == "M4":
-            supply += [tuple(float(value) for value in box) for box in re.findall(RECT, block[1])]
-if not supply or not signal_pins:
-    fail("no M4 supply rects or signal pins in %s" % MACRO)
-pin_edge = min(box[0] for boxes in signal_pins.values() for box in boxes)
-if pin_edge != 0.0:
-    fail("%s's signal pins do not start at its west edge" % MACRO)
-
 # the layout
 text = read(arguments.layout)
 units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
@@ -93,29 +66,59 @@ for match in re.finditer(r"^\s*-\s+(\S+)\s+(.*?);\s*$", text[text.find("\nVIAS "
     if rect:
         via_m4[match.group(1)] = tuple(int(value) / dbu for value in rect.groups())
 
-
-def transform(box, x, y, orient):
-    x0, y0, x1, y1 = box
-    if orient == "N":
-        return (x + x0, y + y0, x + x1, y + y1)
-    if orient == "FN":
-        return (x + width - x1, y + y0, x + width - x0, y + y1)
-    if orient == "S":
-        return (x + width - x1, y + height - y1, x + width - x0, y + height - y0)
-    if orient == "FS":
-        return (x + x0, y + height - y1, x + x1, y + height - y0)
-    fail("orientation %s of an SRAM is not handled" % orient)
-
+# the SRAMs: the placed macros that the kit's LEF gives as CLASS BLOCK
+components = text[text.find("\nCOMPONENTS "):text.find("\nEND COMPONENTS")]
+placements = re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                        components, re.M)
+masters = block_masters({master for _, master, *_ in placements})
+macros = {}
+for master in sorted(masters):
+    try:
+        macro = macro_pins(master)
+    except RuntimeError as error:
+        fail(str(error))
+    side = pin_side(macro)
+    if side is None:
+        fail("the signal pins of %s are not all on one edge" % master)
+    m4 = {kind: [shape[1:] for shape in macro[kind] if shape[0] == "M4"] for kind in ("supply", "obstruction")}
+    if not m4["supply"] or not any(shape[0] == "M4" for shapes in macro["signal"].values() for shape in shapes):
+        fail("no M4 supply rects or signal pins in %s" % master)
+    # Some abstracts draw the M4 obstruction over the whole macro, pins included. An obstruction is
+    # taken to begin no nearer the pin edge than the supply rects, the nearest metal drawn apart from
+    # the pins, so that the rule stays the spacing to the supply rects there.
+    width, height = macro["size"]
+    inset = {"west": lambda box: box[0], "east": lambda box: width - box[2],
+             "south": lambda box: box[1], "north": lambda box: height - box[3]}[side]
+    depth = min(inset(box) for box in m4["supply"])
+    trimmed = []
+    for x0, y0, x1, y1 in m4["obstruction"]:
+        if side == "west":
+            x0 = max(x0, depth)
+        elif side == "east":
+            x1 = min(x1, width - depth)
+        elif side == "south":
+            y0 = max(y0, depth)
+        else:
+            y1 = min(y1, height - depth)
+        if x0 < x1 and y0 < y1:
+            trimmed.append((x0, y0, x1, y1))
+    macros[master] = {"size": macro["size"], "side": side, "keep": m4["supply"] + trimmed}
 
 srams = []
-for match in re.finditer(r"^\s*-\s+(\S+)\s+%s\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)" % MACRO,
-                         text, re.M):
-    x, y, orient = int(match.group(2)) / dbu, int(match.group(3)) / dbu, match.group(4)
-    edge_x = transform((0.0, 0.0, 0.0, 0.0), x, y, orient)[0]
-    srams.append({"name": match.group(1), "box": (x, y, x + width, y + height), "edge": edge_x,
-                  "keep": [transform(box, x, y, orient) for box in supply]})
-if len(srams) != 4:
-    fail("%d SRAMs of %s placed, not 4" % (len(srams), MACRO))
+for name, master, x, y, orient in placements:
+    if master not in macros:
+        continue
+    macro = macros[master]
+    origin = (int(x) / dbu, int(y) / dbu)
+    if orient not in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+        fail("orientation %s of %s is not handled" % (orient, name))
+    box = placed_box((0.0, 0.0) + macro["size"], macro["size"], origin, orient)
+    side = placed_side(macro["side"], orient)
+    edge = {"west": box[0], "east": box[2], "south": box[1], "north": box[3]}[side]
+    srams.append({"name": name, "box": box, "edge": edge, "vertical": side in ("west", "east"),
+                  "keep": [placed_box(keep, macro["size"], origin, orient) for keep in macro["keep"]]})
+if len(srams) != BANKS:
+    fail("%d SRAMs placed (%s), not %d" % (len(srams), ", ".join(sorted(masters)) or "no CLASS BLOCK macro", BANKS))
 
 start = text.find("\nNETS ")
 end = text.find("\nEND NETS")
@@ -182,8 +185,12 @@ checked = 0
 closest = None
 for sram in srams:
     x0, y0, x1, y1 = sram["box"]
-    near = [shape for shape in shapes
-            if abs((shape[2][0] + shape[2][2]) / 2 - sram["edge"]) < BAND and shape[2][3] > y0 and shape[2][1] < y1]
+    if sram["vertical"]:
+        near = [shape for shape in shapes
+                if abs((shape[2][0] + shape[2][2]) / 2 - sram["edge"]) < BAND and shape[2][3] > y0 and shape[2][1] < y1]
+    else:
+        near = [shape for shape in shapes
+                if abs((shape[2][1] + shape[2][3]) / 2 - sram["edge"]) < BAND and shape[2][2] > x0 and shape[2][0] < x1]
     for net, kind, box in near:
         checked += 1
         for keep in sram["keep"]:
@@ -196,8 +203,8 @@ for sram in srams:
                                  (box[1] + box[3]) / 2,
                                  "on" if distance < 0 else "%.3f um from" % distance, sram["name"]))
                 break
-    print("%s: pin edge at x %.3f, %d signal M4 shapes within %.1f um of it"
-          % (sram["name"], sram["edge"], len(near), BAND))
+    print("%s: pin edge at %s %.3f, %d signal M4 shapes within %.1f um of it"
+          % (sram["name"], "x" if sram["vertical"] else "y", sram["edge"], len(near), BAND))
 if checked == 0:
     fail("no signal wiring at any SRAM pin edge; the layout is not routed")
 for fault in faults[:20]:

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import Netlist, NetlistError
+from netlist import Netlist, NetlistError, macro_liberty_files, read_liberty as read_cell_liberty
 from layout_def import Layout, ORIENT_NAMES, lef_library
 
 parser = argparse.ArgumentParser(description="Hold the hand-off views to the final layout and to each other.")
@@ -198,15 +198,20 @@ except (OSError, NetlistError) as error:
     report("netlist", False, str(error))
     ports = {}
 
-# die of the final layout
+# die of the final layout, and its SRAMs: the macros with a memory in their Liberty view
 die = None
+memories = set()
 try:
     with open(arguments.layout_def) as handle:
-        header = handle.read(1 << 20)
+        text = handle.read()
+    header = text[:1 << 20]
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", header, re.M).group(1))
     numbers = [int(value) for value in re.search(r"^DIEAREA ([^;]*);", header, re.M).group(1).replace("(", " ").replace(")", " ").split()]
     die = ((max(numbers[0::2]) - min(numbers[0::2])) / units, (max(numbers[1::2]) - min(numbers[1::2])) / units)
-except (OSError, AttributeError, ValueError) as error:
+    components = text[text.find("\nCOMPONENTS "):text.find("\nEND COMPONENTS")]
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components, re.M))
+    memories = {name for name, cell in read_cell_liberty(macro_liberty_files(masters)).items() if cell["memory"]}
+except (OSError, AttributeError, ValueError, NetlistError) as error:
     report("die", False, "%s: %s" % (arguments.layout_def, error))
 
 # abstract
@@ -350,20 +355,40 @@ def count(lines, name):
     return len([line for line in lines if line.split()[0] == name])
 
 
+# the lib cells of a get_lib_cells command: a named cell, or the layout's SRAMs for a query of the
+# memory cells
+def lib_cells(command):
+    if re.search(r"-filter\s+\"?\{?\s*is_memory", command):
+        return sorted(memories)
+    cells = re.search(r"get_lib_cells\s+([^\]]+)\]", command.replace("{", "").replace("}", ""))
+    return [cells.group(1).strip().split("/")[-1]] if cells else []
+
+
 # (target, early or late, delay kind, factor); a derate without a kind applies to cell and net delays
 def derate_set(lines):
     found = set()
+    variables = {}
     for line in lines:
+        assignment = re.match(r"^set\s+(\w+)\s+(\[get_lib_cells\s.*\])$", line)
+        if assignment:
+            variables[assignment.group(1)] = lib_cells(assignment.group(2))
+            continue
         words = line.replace("[", " [ ").replace("]", " ] ").replace("{", " ").replace("}", " ").split()
         if not words or words[0] != "set_timing_derate":
             continue
-        cells = re.search(r"get_lib_cells\s+([^\]]+)\]", line.replace("{", "").replace("}", ""))
-        target = cells.group(1).strip().split("/")[-1] if cells else "design"
+        reference = re.search(r"\$(\w+)", line)
+        if reference:
+            targets = variables.get(reference.group(1), ["$" + reference.group(1)])
+        elif "get_lib_cells" in line:
+            targets = lib_cells(line)
+        else:
+            targets = ["design"]
         side = "early" if "-early" in words else "late" if "-late" in words else "both"
         kinds = [kind for kind in ("cell_delay", "net_delay", "cell_check") if "-" + kind in words] or ["cell_delay", "net_delay"]
         factor = float([word for word in words[1:] if re.match(r"^[0-9.]+$", word)][0])
-        for kind in kinds:
-            found.add((target, side, kind, factor))
+        for target in targets:
+            for kind in kinds:
+                found.add((target, side, kind, factor))
     return sorted(found)
 
 
@@ -422,8 +447,8 @@ for entry in arguments.sdc:
 
 # spare-cell map: every spare and tie cell of the final layout, with its cell, place and input ties
 try:
-    sizes, directions = lef_library()
     layout = Layout(arguments.layout_def)
+    sizes, directions = lef_library(masters=layout.masters())
     with open(view(arguments.spare_map)) as handle:
         lines = handle.read().splitlines()
     header = lines[0] if lines else ""
@@ -474,8 +499,9 @@ try:
            "%s; %d files listed, %d in the folder%s" % (run[0] if run else "no run line", len(listed), len(present),
                                                        "" if sorted(listed) == present else ", unlisted %s, missing %s"
                                                        % (sorted(set(present) - set(listed))[:3], sorted(set(listed) - set(present))[:3])))
-    report("manifest part", len(part) == 1 and part[0].split()[1].rstrip(",") == arguments.part,
-           part[0] if len(part) == 1 else "%d part lines, the part is %s" % (len(part), arguments.part))
+    named = [word.rstrip(",") for word in part[0].split()[1:2]] if len(part) == 1 else []
+    report("manifest part", named == [arguments.part],
+           part[0] if named else "%d part lines naming a part, the part is %s" % (len(named), arguments.part))
     wrong = []
     for row in rows:
         if not re.match(r"^[0-9a-f]{32}$", row[-1]):

@@ -3,10 +3,43 @@ import os
 import re
 
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270", "FE": "MYR90", "FW": "MXR90"}
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 
 
 def plain_name(name):
     return name.replace("\\", "").replace("/", ".")
+
+
+# DEF orientations as maps of a macro's own coordinates, before the shift that puts its box at the
+# placed origin
+ORIENT_MAPS = {
+    "N": lambda x, y: (x, y),
+    "W": lambda x, y: (-y, x),
+    "S": lambda x, y: (-x, -y),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+SIDES = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+
+
+def placed_box(box, size, origin, orient):
+    """A box in a macro's own coordinates, in the layout's, for the macro placed at origin in orient."""
+    turn = ORIENT_MAPS[orient]
+    corners = [turn(x, y) for x in (box[0], box[2]) for y in (box[1], box[3])]
+    outline = [turn(x, y) for x in (0.0, size[0]) for y in (0.0, size[1])]
+    dx = origin[0] - min(x for x, _ in outline)
+    dy = origin[1] - min(y for _, y in outline)
+    return (min(x for x, _ in corners) + dx, min(y for _, y in corners) + dy,
+            max(x for x, _ in corners) + dx, max(y for _, y in corners) + dy)
+
+
+def placed_side(side, orient):
+    """The edge of the layout that a macro's own edge faces once placed in orient."""
+    normal = ORIENT_MAPS[orient](*SIDES[side])
+    return next(name for name, vector in SIDES.items() if vector == normal)
 
 
 def register_bit(name):
@@ -16,13 +49,24 @@ def register_bit(name):
     return match.group(1), int(match.group(2) if match.group(2) is not None else match.group(3))
 
 
-def lef_library(extra=()):
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    paths = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))
-    paths.append(os.path.join(platform, "fakeregfile_128x64.lef"))
-    paths.extend(extra)
+def kit_lef_folder():
+    return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+
+
+def macro_lefs(masters):
+    """The kit's own LEF of each master that is no standard cell, such as the SRAM that a layout places."""
+    paths = []
+    for master in sorted(set(masters)):
+        path = os.path.join(kit_lef_folder(), master + ".lef")
+        if not STANDARD_CELL.search(master) and os.path.exists(path):
+            paths.append(path)
+    return paths
+
+
+def read_lef(paths):
     sizes = {}
     directions = {}
+    classes = {}
     for path in paths:
         macro = None
         pin = None
@@ -31,20 +75,89 @@ def lef_library(extra=()):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro = words[1]
+                    pin = None
                     directions[macro] = {}
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and not pin and len(words) >= 2 and words[0] == "CLASS":
+                    classes[macro] = words[1].rstrip(";")
                 elif macro and len(words) >= 2 and words[0] == "PIN":
                     pin = words[1]
                 elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
                     directions[macro][pin] = words[1]
+    return sizes, directions, classes
+
+
+def lef_library(extra=(), masters=()):
+    """Sizes and pin directions of the kit's standard cells, of the macros among masters and of extra LEFs."""
+    platform = kit_lef_folder()
+    paths = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))
+    paths.extend(macro_lefs(masters))
+    paths.extend(extra)
+    sizes, directions, _ = read_lef(paths)
     if not sizes:
         raise RuntimeError("no LEF macro sizes found under " + platform)
     return sizes, directions
 
 
-def lef_sizes(extra=()):
-    return lef_library(extra)[0]
+def lef_sizes(extra=(), masters=()):
+    return lef_library(extra, masters)[0]
+
+
+def macro_pins(master):
+    """Size, signal pin shapes and supply shapes of a macro, from its LEF in the kit, each shape as
+    (layer, x0, y0, x1, y1) in the macro's own coordinates."""
+    paths = macro_lefs([master])
+    if not paths:
+        raise RuntimeError("no LEF of %s in %s" % (master, kit_lef_folder()))
+    with open(paths[0]) as handle:
+        text = handle.read()
+    body = re.search(r"^MACRO\s+%s\s*$(.*?)^END\s+%s\s*$" % (re.escape(master), re.escape(master)), text, re.S | re.M)
+    if not body:
+        raise RuntimeError("no MACRO %s in %s" % (master, paths[0]))
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body.group(1), re.M)
+    if not size:
+        raise RuntimeError("no SIZE of %s in %s" % (master, paths[0]))
+    macro = {"size": (float(size.group(1)), float(size.group(2))), "signal": {}, "supply": [], "obstruction": []}
+
+    def shapes(text):
+        found = []
+        for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", text):
+            for box in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", rects):
+                found.append((layer,) + tuple(float(value) for value in box))
+        return found
+
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body.group(1), re.S | re.M):
+        if re.search(r"USE\s+(POWER|GROUND)", match.group(2)):
+            macro["supply"] += shapes(match.group(2))
+        else:
+            macro["signal"][match.group(1)] = shapes(match.group(2))
+    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body.group(1), re.S | re.M)
+    if obstruction:
+        macro["obstruction"] = shapes(obstruction.group(1))
+    return macro
+
+
+def pin_side(macro):
+    """The macro's own edge that every signal pin touches, or None."""
+    width, height = macro["size"]
+    boxes = [shape[1:] for shapes in macro["signal"].values() for shape in shapes]
+    if not boxes:
+        return None
+    touches = {
+        "west": all(abs(box[0]) < 1e-6 for box in boxes),
+        "east": all(abs(box[2] - width) < 1e-6 for box in boxes),
+        "south": all(abs(box[1]) < 1e-6 for box in boxes),
+        "north": all(abs(box[3] - height) < 1e-6 for box in boxes),
+    }
+    sides = [side for side, touched in touches.items() if touched]
+    return sides[0] if len(sides) == 1 else None
+
+
+def block_masters(masters):
+    """The masters among these that the kit's LEF gives as CLASS BLOCK, the SRAMs of this design."""
+    _, _, classes = read_lef(macro_lefs(masters))
+    return {master for master, kind in classes.items() if kind == "BLOCK"}
 
 
 class Layout:
@@ -187,6 +300,9 @@ class Layout:
         height = min(row["y"] for row in self.rows if row["y"] > y0) - y0
         y1 = max(row["y"] for row in self.rows) + height
         return x0, y0, x1, y1
+
+    def masters(self):
+        return {component["master"] for component in self.components.values()}
 
     def pin_center(self, name):
         shapes = self.pins[name]["shapes"]

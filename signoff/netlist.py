@@ -7,6 +7,7 @@ TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\
 LIBERTY_GROUP = re.compile(r"^\s*(cell|pin|bus|ff|latch|memory|statetable)\s*\(\s*\"?([^\")]*)\"?\s*\)")
 LIBERTY_ATTRIBUTE = re.compile(r"^\s*(direction|clock|clock_gating_integrated_cell)\s*:\s*\"?([A-Za-z_]+)")
 LIBERTY_FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 
 
 class NetlistError(Exception):
@@ -23,13 +24,27 @@ def register_word(instance):
     return re.sub(r"_reg$", "", name)
 
 
-def liberty_files(corner="SS"):
-    lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+def kit_liberty_folder():
+    return os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+
+
+def macro_liberty_files(cells):
+    """The kit's own view of each cell named that is no standard cell, such as the SRAM that a
+    netlist instantiates. The SRAMs have a typical view only."""
+    paths = []
+    for cell in sorted(set(cells)):
+        path = os.path.join(kit_liberty_folder(), cell + ".lib")
+        if not STANDARD_CELL.search(cell) and os.path.exists(path):
+            paths.append(path)
+    return paths
+
+
+def liberty_files(corner="SS", cells=()):
+    """The kit's standard cells at a corner, and the macros among cells."""
     paths = []
     for vt in ("RVT", "LVT", "SLVT"):
-        paths += glob.glob(os.path.join(lib_dir, "asap7sc7p5t_*_%s_%s_nldm_2*.lib*" % (vt, corner)))
-    paths.append(os.path.join(lib_dir, "fakeregfile_128x64.lib"))
-    return paths
+        paths += glob.glob(os.path.join(kit_liberty_folder(), "asap7sc7p5t_*_%s_%s_nldm_2*.lib*" % (vt, corner)))
+    return paths + macro_liberty_files(cells)
 
 
 def read_liberty(paths):
@@ -46,7 +61,7 @@ def read_liberty(paths):
                 if group:
                     kind, name = group.groups()
                     if kind == "cell" and depth == 1:
-                        cell = {"pins": {}, "clocks": set(), "kind": "logic", "functions": {}}
+                        cell = {"pins": {}, "clocks": set(), "kind": "logic", "functions": {}, "memory": False}
                         cells[name] = cell
                     elif kind in ("pin", "bus") and cell is not None and depth == 2:
                         pin = name
@@ -55,6 +70,8 @@ def read_liberty(paths):
                     elif kind in ("ff", "latch", "memory", "statetable") and cell is not None and depth == 2:
                         if cell["kind"] != "clock_gate":
                             cell["kind"] = "register"
+                        if kind == "memory":
+                            cell["memory"] = True
                 function = LIBERTY_FUNCTION.match(line)
                 if function and cell is not None and pin is not None:
                     cell["functions"][pin] = function.group(1).replace(" ", "")
@@ -228,6 +245,9 @@ class Netlist:
         self.take(")")
         self.take(";")
         self.instances[name] = (cell, pins)
+
+    def cells(self):
+        return {cell for cell, _ in self.instances.values()}
 
     def port_bits(self, direction):
         bits = []

@@ -82,12 +82,17 @@ module reset_check_tb;
     end
   end
 
-  // SRAM clock pins while clk is high: known, with one read clock and one write clock running
+  // SRAM clock pins while clk is high: known, with one bank read and another written. The port
+  // shape of the netlist's SRAM comes from a define that signoff/gate_cells.py writes.
+  int sram_samples = 0;
+
+`ifdef TARAWA_SRAM_TWO_PORT
+  // one read clock and one write clock running, on different banks
+  localparam string SRAM_RULE = "one read and one write SRAM clock running";
   wire [3:0] sram_read_clocks = {dut.\u_ring_buffer.u_sram_3.u_macro .rclk, dut.\u_ring_buffer.u_sram_2.u_macro .rclk,
                                  dut.\u_ring_buffer.u_sram_1.u_macro .rclk, dut.\u_ring_buffer.u_sram_0.u_macro .rclk};
   wire [3:0] sram_write_clocks = {dut.\u_ring_buffer.u_sram_3.u_macro .wclk, dut.\u_ring_buffer.u_sram_2.u_macro .wclk,
                                   dut.\u_ring_buffer.u_sram_1.u_macro .wclk, dut.\u_ring_buffer.u_sram_0.u_macro .wclk};
-  int sram_samples = 0;
 
   always @(posedge clk) begin
     if (clk_checks) begin
@@ -101,6 +106,46 @@ module reset_check_tb;
       end
     end
   end
+`elsif TARAWA_SRAM_SINGLE_PORT
+  // two clocks running, on exactly the banks whose ce_in is set, one of them with we_in set
+  localparam string SRAM_RULE = "two SRAM clocks running, one bank read and one written";
+  wire [3:0] sram_clocks = {dut.\u_ring_buffer.u_sram_3.u_macro .clk, dut.\u_ring_buffer.u_sram_2.u_macro .clk,
+                            dut.\u_ring_buffer.u_sram_1.u_macro .clk, dut.\u_ring_buffer.u_sram_0.u_macro .clk};
+  wire [3:0] sram_selects = {dut.\u_ring_buffer.u_sram_3.u_macro .ce_in, dut.\u_ring_buffer.u_sram_2.u_macro .ce_in,
+                             dut.\u_ring_buffer.u_sram_1.u_macro .ce_in, dut.\u_ring_buffer.u_sram_0.u_macro .ce_in};
+  wire [3:0] sram_writes = {dut.\u_ring_buffer.u_sram_3.u_macro .we_in, dut.\u_ring_buffer.u_sram_2.u_macro .we_in,
+                            dut.\u_ring_buffer.u_sram_1.u_macro .we_in, dut.\u_ring_buffer.u_sram_0.u_macro .we_in};
+
+  // The selects are taken while clk is low, since the simulation has no delays and they change
+  // on the rising edge that the macro samples them at.
+  reg [3:0] edge_selects;
+  reg [3:0] edge_writes;
+
+  always @(negedge clk) begin
+    edge_selects = sram_selects;
+    edge_writes = sram_writes;
+  end
+
+  always @(posedge clk) begin
+    if (clk_checks) begin
+      #0.1;
+      sram_samples++;
+      if (^{sram_clocks, edge_selects, edge_writes} === 1'bx) begin
+        report("SRAM clock, ce_in and we_in pins", $sformatf("%b %b %b", sram_clocks, edge_selects, edge_writes));
+      end else if ($countones(sram_clocks) != 2 || sram_clocks != edge_selects
+                   || $countones(sram_clocks & edge_writes) != 1) begin
+        report("SRAM clocks running (clk, ce_in, we_in)", $sformatf("%b %b %b", sram_clocks, edge_selects, edge_writes));
+      end
+    end
+  end
+`else
+  localparam string SRAM_RULE = "";
+
+  initial begin
+    $display("reset check FAIL: no SRAM port shape is defined (TARAWA_SRAM_TWO_PORT or TARAWA_SRAM_SINGLE_PORT)");
+    $fatal(1, "reset check FAIL: the SRAM port shape is unknown");
+  end
+`endif
 
   always @(negedge hclk) begin
     if (hclk_checks) begin
@@ -145,7 +190,7 @@ module reset_check_tb;
     if (faults != 0 || clk_samples < RUN_CYCLES || sram_samples < RUN_CYCLES) begin
       $error("reset check FAIL: %0d unknown or wrong values", faults);
     end else begin
-      $display("reset check PASS: no X or Z on the control outputs after reset, one read and one write SRAM clock running");
+      $display("reset check PASS: no X or Z on the control outputs after reset, %s", SRAM_RULE);
     end
     $finish;
   end
