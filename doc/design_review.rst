@@ -43,7 +43,17 @@ Rows G record the review of the speed grade's derivation (specification, section
 Speed grade), which a reviewer with no part in it worked from the specification
 and the reports alone: the 1.3 layout retimed at 888 ps, the synthesis reports at
 both periods and the two trial builds. The reviewer recomputed every table and
-figure of the derivation from the reports and did not run the flow. Each row gives
+figure of the derivation from the reports and did not run the flow. Rows S6
+record the review of the single-port derivative's plan (specification, section
+Single-port SRAMs) and its wrapper's access rule, which a reviewer with no part
+in it worked from the specification, the interface description, the kit's views
+of both macros and the reports of the block's layout and of the trial build (run
+sp-trial), without the RTL, the flow scripts or the checks. The reviewer modelled
+the address and bank rule cycle by cycle for every D, in reset and for every
+scanned-in write address, recomputed the geometry, grid, power and path budgets,
+and retimed both layouts on their extraction. The fixes were made after the
+trial, and the rows give what the first build from the committed scripts (run
+sp-1) measured. Each row gives
 that case, its severity, the fix now in the design and the testbench run,
 sign-off check or flow run that covers it.
 
@@ -737,3 +747,97 @@ sign-off check or flow run that covers it.
        at the testbench's bound of 15; it failed, as it must, on the RTL with
        the readback's wait removed.
      - run bench-888
+   * - S6-1
+     - medium
+     - The trial's SLVT share was 28.5% of all logic cells and 29.4% of the
+       function's (7,777 SLVT cells, 145 and 369 over the limit), while the plan
+       expected it only near the limit.
+     - The plan states the trial's figures and keeps the speed grade's recovery
+       pass as the fix. It was not needed: run sp-1, the first build from the
+       committed scripts, whose synthesis saw the SRAM derate that the trial's
+       did not, gave 25.1% and 25.9%. The cause of the 3.4 points between the
+       two builds was not isolated, so the share is a watched figure.
+     - ``make check-vt`` on run sp-1 and on the release run
+   * - S6-2
+     - medium
+     - The trial's worst hold at FF was +5.4 ps on SRAM3's write data, behind
+       one inverter and no hold buffer; the flow's hold repair at global route
+       had estimated it at +8.8 ps, so the plan's first fix was the step already
+       run. SRAM2 and SRAM3 were the tight banks, not the outer ones.
+     - The plan names the banks and the cause and plans a hold repair on the
+       routed database at 10 ps. Run sp-1 gave +10.5 ps on the write data at FF
+       (SRAM2), +17.2 ps on the address and +6.8 ps for the whole design, on a
+       scan link, so the repair was not added.
+     - sign-off hold at FF and ``runs/sram_paths.tcl`` at FF on run sp-1
+   * - S6-3
+     - medium
+     - The trial contradicted the plan's clock figures: clk sinks from 159.7 to
+       180.9 ps at SS, the stream port registers 20.1 ps apart, and SRAM2's and
+       SRAM3's pins about 1 ps before the earliest flip-flop, which the clock
+       check fails.
+     - The plan states the trial's figures and adds the risk with its fix. Run
+       sp-1 gave flip-flops from 169.1 to 181.1 ps at SS with the SRAM pins at
+       174.1 to 178.5 ps, 93.9 to 105.5 ps and 102.3 to 103.8 ps at FF, and a
+       port skew of 5.5 ps at SS in the sign-off clocks check, so the upsizing
+       was not extended.
+     - ``make check-clocks`` and the sign-off clocks check on run sp-1
+   * - S6-4
+     - medium
+     - The single-port abstract draws its M4 obstruction over the whole macro,
+       pins included, so the SRAM access check as defined would flag all 500 M4
+       wires that reach the pins.
+     - The rule is stated for both macros: the obstruction counts from the
+       supply rects' 0.048 µm inward, and a wire inside its pin's shape is
+       legal. The check applies it and passes on run sp-1 (598 shapes, nearest
+       0.024 µm), and fails on a via pad 0.005 µm from a supply rect.
+     - ``make check-sram-access``; own-checks-damaged with ``SRAM=sp``
+   * - S6-5
+     - low
+     - Figures: the block's ``wen_in`` is +533.0 ps, not the +287.4 ps of
+       ``ren_in``; the read data risk gave +165 ps against the table's +150 ps;
+       utilization compared the script's count with the check's; 3,395.6 µm² of
+       cells, not 3,402.3; channel rows 20.79 µm after snapping.
+     - Corrected in the plan. ``runs/sram_paths.tcl`` reports the read and the
+       write select apart.
+     - the specification, section Single-port SRAMs
+   * - S6-6
+     - low
+     - The plan said every target was the block's, but the floorplan check holds
+       the derivative to 57%, not the block's 53%.
+     - The plan names 57% ± 1 as the derivative's own floorplan target, as the
+       compact outline has 60%. The check read 56.95% on run sp-1.
+     - the floorplan check in CI (``ci-sp-floorplan``)
+   * - S6-7
+     - low
+     - SRAM1 moves 8.36 µm west of the block's; only SRAM2's west edge stays. The
+       strap phase survived only because 8.36 µm is four pitches.
+     - The grid takes its phase from SRAM2's west edge, which stands at 59.954 µm
+       in both parts. The block's, the compact derivative's and the grade's
+       floorplans are byte for byte the same with the change.
+     - the drop-in check's supply pins; the released parts' final DEFs
+   * - S6-8
+     - low
+     - The section Ring buffer says the gates do not open in reset, while this
+       plan has banks 0 and 1 clocked on every edge in reset.
+     - Both hold: reset does not force a gate open, and the selects in reset
+       open those two. The plan says so, and the four-state reset check's
+       single-port form wants exactly two macro clocks per edge after reset, on
+       the banks with ``ce_in`` high, one of them written.
+     - ``make check-reset`` with ``SRAM=sp``
+   * - S6-9
+     - low
+     - The plan gave no cluster count, and the tracking loop moves north (y 22 to
+       38 µm in the trial), where only 4 clusters lay wholly within 11 µm of its
+       registers by the reviewer's count, against 5 that the spare plan needs.
+     - The plan gives 47 clusters, which the spare check holds.
+       ``runs/spare_reach.py`` counts 5 clusters wholly within 11 µm of the
+       loop's registers on run sp-1, as on the block.
+     - ``make check-spares``; ``runs/spare_reach.py`` on run sp-1
+   * - S6-10
+     - low
+     - 35 VSS pin shapes of the derivative's abstract end 0.031 µm from the
+       block's, so the drop-in check as described fails on a sound derivative.
+     - The drop-in check allows 0.031 µm at a strap's end for this part alone
+       (``--strap-ends``), prints each such pin, and still fails on a stream pin
+       moved by one M5 track.
+     - ``make check-dropin SRAM=sp``; own-checks-damaged with ``SRAM=sp``

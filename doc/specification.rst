@@ -1090,9 +1090,13 @@ macro pin      driven by
 =============  ================================================================
 
 Outside scan shift exactly two of the four macro clock pins rise on every edge:
-the written bank's, with ``we_in`` high, and the read bank's. In reset the write
-address is held at 0, so bank 0 is written at row 0 and bank 1 read at row 78 on
-every edge, as the register files were. In the first D cycles after a clk reset
+the written bank's, with ``we_in`` high, and the read bank's. Reset does not force
+a gate open (its reset input is tied off, as in the two-port wrapper), but the
+selects are defined in reset: the write address is held at 0, so bank 0 is
+written at row 0 and bank 1 read at row 78 on every edge, and those two clock
+pins rise as the register files' write and read pins did. The four-state reset
+check holds this: exactly two macro clocks rise on each edge after reset, on the
+banks whose ``ce_in`` is high, one of them with ``we_in`` high. In the first D cycles after a clk reset
 the banks hold old or unknown words, and the read side takes every word as not
 valid (section Ring buffer). In scan shift ``scan_en`` opens all four gates, and
 each macro reads or writes at whatever address the chains hold; its contents
@@ -1116,6 +1120,7 @@ inputs, outputs read         144 and 2 clocks, 51 of 64  73 and a clock, 51 of 6
 clock-to-output, setup      218 ps, 50 ps                218 ps, 50 ps
 clock-pin energy            1.345 pJ an edge, each pin   1.345 pJ an edge
 supply pins                 M4 rects from 0.048 µm       M4 rects from 0.048 µm
+M4 obstruction              from 0.1 µm, pins open       whole macro, pins included
 ==========================  ===========================  ===========================
 
 The pins run from the bottom of the edge: read data (0.05 to 9.1 µm), write data
@@ -1147,34 +1152,45 @@ SRAM2   MY      59.954 to 76.674     76.674
 SRAM3   R0      99.664 to 116.384    99.664
 ======  ======  ===================  ====================
 
-SRAM1 and SRAM2 stand where the block's do. The channels are 22.99 µm (11
-pitches) with rows 20.83 µm long, against the block's 16.72 µm and 14.56 µm. The
+SRAM2 stands where the block's does, so the back-to-back edge at 59.954 µm is
+the block's, and SRAM1 stands 4 pitches (8.36 µm) west of the block's. The
+channels are 22.99 µm (11 pitches) with rows 20.79 µm long (385 sites), against
+the block's 16.72 µm and 14.56 µm. The
 outer macros are 0.284 µm and 0.256 µm from the core's edges, inside the halo,
 so no row is cut beside them. The row is flush with the north edge, with the
 pins on M4 tracks (y 56.16 to 77.76 µm). The block's halo (1.08 x 0.54 µm), the
 soft blockage that keeps logic out of the channels but lets repair place
 buffers there, and the M5 obstruction 0.037 to 0.1 µm inside each pin edge
 apply unchanged. The single-port macro's supply rects start 0.048 µm inside the
-pin edge as the register file's do, so the SRAM access check's rule (no M4
-shape of a signal net within the M4 spacing of a supply rect) holds with the
-same obstruction. Five hold buffers for each of the 2 x 73 inputs of two facing
+pin edge as the register file's do, so the same M5 obstruction keeps the vias
+off them. Its abstract draws the M4 obstruction over the whole macro, pins
+included, so the SRAM access check's rule is stated for both macros as: no M4
+shape of a signal net within the M4 spacing of a supply rect, or of the
+obstruction where it lies at or beyond the supply rects' 0.048 µm from the pin
+edge. A wire that reaches a pin inside its own shape is legal. Five hold buffers for each of the 2 x 73 inputs of two facing
 macros take 53 µm² of a channel's 450 µm². The west edge's 30 AHB pins north of
 56 µm reach the core over SRAM0, on M5 to M7 from the 3.5 µm between the die
 edge and the macro.
 
 **Utilization.** The floorplan script counts the derivative's netlist at
-3,402.3 µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of
-SRAMs. In the block's core of 8,573.0 µm² that is 57.1% at the floorplan,
-against the block's 53.5%; the floorplan check holds the derivative to 57%.
+3,395.6 µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of
+SRAMs. In the block's core of 8,573.0 µm² that is 57.05% at the floorplan,
+against the block's 53.30% by the same count (the floorplan check, which counts
+the floorplan's own cells and taps, gives 56.95% against 53.51%). The larger
+macros raise the utilization in the block's die, so 57% ± 1 is the derivative's
+own target at the floorplan, as 60% is the compact outline's, and the floorplan
+check holds it.
 
 **Power grid.** The grid is the block's: rails on M1 and M2, M8 straps every
-1.08 µm and M9 strap pairs every 2.09 µm. The strap phase is taken from the
-second bank from the west, which stands at the same place in both parts, so the
-straps and the supply pins are the block's. Eight strap pairs cross each macro
+1.08 µm and M9 strap pairs every 2.09 µm. The strap phase is taken from the west
+edge of SRAM2, which stands at the same place in both parts, so the straps and
+the supply pins are the block's. Eight strap pairs cross each macro
 (four over a register file) and reach its M4 supply rects through via stacks.
-Over a macro pdngen ends the straps 0.031 µm short of the others at the north
-end, and the macros now lie under most of the straps, so the abstract's supply
-pins differ from the block's in those ends alone. Each SRAM is taken at 2.5 mW,
+The grid's generator ends some VSS straps 0.031 µm short of the others at the
+north end, over the macros, and the macros stand under other straps than the
+block's, so 35 VSS pin shapes of the abstract end 0.031 µm from the block's, one
+way or the other, and are otherwise the block's. The drop-in check allows that
+difference for this part alone and prints it. Each SRAM is taken at 2.5 mW,
 as in the block, and the rails north of 56 µm are only those of the channels.
 The block's static drop was 0.19%; the derivative's is expected within 0.3%,
 far inside 3%.
@@ -1202,22 +1218,31 @@ read data through the bank select   +213.7 ps    +161.5 ps   +150 ps
 to the phase interpolator
 ==================================  ===========  ==========  ==========
 
+The block's ``ren_in`` gives its row for ``ce_in``, and its ``wen_in`` (+533.0 ps,
+the same run) its row for ``we_in``; the ``we_in`` row above first gave the
+block's ``ren_in`` figure by mistake (design review, row S6-5).
+
 The expected figures allow for the recovery pass planned below, which trades
 slack above its 10 ps margin for LVT cells. The trial's ``we_in`` is one decode of the
 write address register, and its write data come from the buffer write register. Hold at FF into the macros is the
 tightest check of the derivative: the trial's worst hold, +5.4 ps, is on the
-write data into SRAM3, against +22.1 ps on the block's write data, because the
-write register's outputs now reach pins 14.6 µm farther out through fewer
-buffers. The +5 ps hold margin leaves no room there.
+write data into SRAM3, against +22.1 ps on the block's write data. The cause is
+a write register that drives the pin through one inverter and no hold buffer,
+not the wire (10.6 ps); SRAM2 and SRAM3, east of the middle, were at +7.1 and
++5.4 ps, and SRAM0 and SRAM1 at +12.3 and +13.9 ps. The flow's hold repair at
+global route estimated these paths at +8.8 ps or more, 3.4 ps above sign-off.
 
 **Clock tree.** The tree takes the flip-flops and 58 clock gates (62 in the
 block), of which four drive the SRAM clock pins, each through one buffer that
 the tree builder adds behind the gate. Section Clocking and test's rule applies
 to each of the four pins: it arrives within the range of the clk flip-flops'
 arrivals at SS and at FF, from a gate of its own through buffers only. The
-outer pins are 20 µm from the core's edges, where flip-flops also stand, so the
-latency and skew are expected at the block's 180.2 ps and 15.4 ps at SS, and the
-port skew at its 8.6 ps (run release-1.3).
+outer pins are about 17 µm from the core's edges, where flip-flops also stand,
+so the latency and skew were expected at the block's 180.2 ps and 15.4 ps at SS,
+and the port skew at its 8.6 ps (run release-1.3). The trial contradicts this:
+its clk sinks span 159.7 to 180.9 ps at SS (21.1 ps), and its SRAM2 and SRAM3
+pins arrived 1 ps before the earliest flip-flop, which the clock check fails.
+The clock tree is therefore a risk of its own below.
 
 **Power.** Two macro clock pins rise on every edge, as two of the block's eight
 did, at the same 1.345 pJ, so the SRAMs' Liberty power stays near the block's
@@ -1229,33 +1254,39 @@ under the 29.0 mW goal.
 
 **Spare cells.** The placement script's lattice places clusters at the
 farthest uncovered points of free room. The macro row now spans the core's
-width, with free room only in its two channels, so fewer clusters fit than the
-block's 53. Every register south of the row or in a channel stays within the
-plan's 11 µm and 15 µm, since no register stands north of the macros.
+width, with free room only in its two channels, so 47 clusters fit against the
+block's 53 (trial), and the spare check holds the derivative to 47. Every
+register south of the row or in a channel stays within the plan's 11 µm and
+15 µm, since no register stands north of the macros. The tracking loop moves
+north with the datapath (its registers at y 19 to 38 µm against 13 to 28 µm),
+and section Spare cells asks for 5 clusters wholly within 11 µm of its
+registers for a 1.1-sized change, which ``runs/spare_reach.py`` counts on each
+final layout.
 
 **SLVT share.** The block's final layout has 26.0% over all logic cells and 26.9%
-over the function's own. The longer read path and the buffered SRAM buses move
-some repair into SLVT, so the derivative is expected near the limit of 28%.
+over the function's own. The trial had 28.5% and 29.4%, over the limit of 28%:
+7,777 SLVT cells, 145 and 369 too many on the two counts.
 
 **Risks and planned fixes.**
 
 ==========================================  ===========================================
 risk                                        planned fix and expected gain
 ==========================================  ===========================================
-SLVT share above 28%                        the speed grade's recovery at global route
+SLVT share over 28% (trial)                 the speed grade's recovery at global route
                                             (flow/recover_vt.tcl), which took the grade
                                             from 30.6% to 26.3%; 2 to 3 points expected
-hold at FF into the outer macros'           the flow's hold repair with the block's
-write data under +5 ps                      7 ps margin sees the trial's +5.4 ps at
-                                            global route; if sign-off is under +5 ps,
-                                            a margin of 10 ps at the routed ECO's hold
-                                            repair, 5 to 10 ps expected
+hold at FF into SRAM2's and SRAM3's         a hold repair on the routed database at a
+write data under +5 ps (trial +5.4 ps)      10 ps margin on the sign-off extraction,
+                                            for the macros' inputs; 5 to 10 ps expected
+SRAM clock pins before the earliest         the clock-tree script's gate upsizing
+flip-flop (trial, by 1 ps)                  (flow/sram_clock_trim.tcl) extended to
+                                            pins early in the range
 the AHB pins north of 56 µm over SRAM0      routing over the macro on M5 to M7, no
                                             change expected
-read data through the bank select           none needed at +165 ps; the bank select's
+read data through the bank select           none needed at +150 ps; the bank select's
                                             multiplexer stays near the read register
-drop-in: supply-pin ends over the macros    documented; the drop-in check compares
-                                            pins, layers and shapes
+drop-in: VSS strap ends over the macros     the drop-in check allows 0.031 µm at a
+                                            strap's end for this part and prints it
 ==========================================  ===========================================
 
 A trial of this floorplan through the flow was run before this section was
