@@ -191,7 +191,7 @@ while { [llength $pending] > 0 } {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if { [regexp {^(SDF|DFF|ICG|fakeregfile|TIE)} $master] || [$inst isFixed] } {
+  if { [regexp {^(SDF|DFF|ICG|fakeregfile|fakeram7|TIE)} $master] || [$inst isFixed] } {
     continue
   }
   foreach iterm [$inst getITerms] {

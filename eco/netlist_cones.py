@@ -6,8 +6,8 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
 PIN = re.compile(r"^\s*\.(\w+)\((.*?)\),?$")
-SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeregfile)")
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fakeregfile|fakeram7)")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out", "rd_out"}
 
 
 def is_output(pin):
@@ -130,7 +130,7 @@ class Netlist:
             if not self.is_stop(name):
                 continue
             for pin, net in pins.items():
-                if is_output(pin) or pin in ("CLK", "SE", "SI", "rclk", "wclk"):
+                if is_output(pin) or pin in ("CLK", "SE", "SI", "rclk", "wclk", "clk"):
                     continue
                 found[(self.register_name(name), pin)] = net
         for port in self.outputs:

@@ -18,7 +18,7 @@ report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -s
   -fields {input_pin fanout cap slew} -digits 4 > $::env(REPORT)
 
 # the worst paths into and out of the SRAMs
-set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+set srams [get_cells -filter "is_memory" *]
 if { [llength $srams] != 4 } {
   error "found [llength $srams] SRAMs, not 4"
 }
