@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.5
+RELEASE := 1.6
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 

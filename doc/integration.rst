@@ -18,9 +18,10 @@ over, and the sections after it what 1.2 and 1.1 changed.
 Parts
 -----
 
-The three parts have the same RTL, function, ports, pin order, SRAMs, port
-budgets in ns, scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each,
-so a chip takes exactly one of them.
+The four parts have the same function, ports, pin order, port budgets in ns,
+scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each, so a chip
+takes exactly one of them. The first three have the same RTL and SRAMs; the
+fourth differs in its SRAM wrapper and its SRAMs.
 
 * The block (release 1.3, unchanged since): ``clk`` at 941 ps in a die of 119.88
   by 79.92 um. Take it where views of 1.3 are already in use.
@@ -35,72 +36,107 @@ so a chip takes exactly one of them.
   SPEF, its scan chains' order and its spare map. The neighbours' budgets of
   376 ps at the stream ports and 2.5 ns at the AHB-Lite ports are absolute and
   do not change with the clock.
+* The single-port derivative (release 1.6): ``clk`` at 941 ps in the block's die,
+  with the block's pins, and four single-port ``fakeram7_128x64`` SRAMs in place
+  of the two-port register files. Take it where the chip's memory set has no
+  two-port macro of this size. It drops into the block's place: its LEF has the
+  block's size, every signal pin's name, layer and shapes, and every supply
+  strap's place and width; 35 VSS straps end 0.031 µm from the block's at their
+  north end, within the length over which a chip's grid connects to them
+  (``make check-dropin SRAM=sp``). What changes is its timing views and SDCs
+  (the same port budgets, its own arcs), its GDS, netlist and SPEF, the
+  memories it needs (the chip's library must hold ``fakeram7_128x64``'s LEF,
+  Liberty and layout, and none of ``fakeregfile_128x64``), its scan chains'
+  order and its spare map (47 clusters). The function, latency and registers
+  seen at the ports are the block's.
 
 ``make views`` builds the block's views into ``build/tarawa_pnc/views``,
 ``make views OUTLINE=compact`` the derivative's into
-``build/tarawa_pnc_compact/views`` and ``make views GRADE=fast`` the speed
-grade's into ``build/tarawa_pnc_fast/views``, all with the same file names.
+``build/tarawa_pnc_compact/views``, ``make views GRADE=fast`` the speed
+grade's into ``build/tarawa_pnc_fast/views`` and ``make views SRAM=sp`` the
+single-port derivative's into ``build/tarawa_pnc_sp/views``, all with the same
+file names.
 Each manifest's second line names the part (``part: tarawa_pnc_fast, the speed
 grade at 888 ps``), and its table gives the md5 of every view. To tell which
 part a set of views belongs to, compare ``md5sum`` of each file with its
 manifest: the GDS, Liberty, SDC and netlist of one part never match another's
 manifest, and a chip that mixes one part's GDS with another's Liberty fails that
 comparison. The block's and the speed grade's LEFs are the same file, byte for
-byte (run spin-1.5-fast), so the LEF alone cannot tell them apart.
+byte (run spin-1.5-fast), so the LEF alone cannot tell them apart; the
+single-port derivative's differs only in those 35 strap ends.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - figure
      - block
      - compact derivative
      - speed grade
+     - single-port derivative
    * - clk period
      - 941 ps
      - 941 ps
      - 888 ps
+     - 941 ps
+   * - SRAMs
+     - 4 ``fakeregfile_128x64``
+     - 4 ``fakeregfile_128x64``
+     - 4 ``fakeregfile_128x64``
+     - 4 ``fakeram7_128x64``
    * - die
      - 119.88 x 79.92 um, 9,580.8 um2
      - 113.40 x 75.60 um, 8,573.0 um2
+     - the block's
      - the block's
    * - south pins (streams), M5
      - 104, from x 4.860 to 115.020 um, 1.070 um apart on average
      - 104, from x 4.812 to 108.588 um, 1.008 um apart on average
      - the block's
+     - the block's
    * - west pins, M4
      - 106, from y 2.508 to 77.388 um, 0.713 um apart
      - 106, from y 2.508 to 73.116 um, 0.672 um apart
+     - the block's
      - the block's
    * - M9 supply pins, each rail
      - 54, from y 2.151 to 77.769 um
      - 51, from y 2.151 to 73.449 um
      - the block's
+     - the block's places and widths; 35 VSS ends 0.031 um apart
    * - setup at SS, hold at FF
      - +34.5 ps, +7.2 ps
      - +36.2 ps, +6.9 ps
      - +21.0 ps, +7.8 ps
+     - +31.1 ps, +6.8 ps
    * - power, IR drop
      - 27.35 mW, 0.19%
      - 27.20 mW, 0.19%
      - 28.32 mW, 0.19%
+     - 27.24 mW, 0.23%
    * - clk arrival at the port registers, SS (mean)
      - 180 ps
      - 172 ps
      - 171 ps
+     - 169 ps
    * - spare clusters
      - 53
      - 51
      - 53
+     - 47
 
 The speed grade's figures are those of run spin-1.5-fast, which the release run
-repeats. The equalizer and the demapper must follow the pins of the part taken:
-the derivative's stream pins are 6% closer together, while the speed grade's
-are the block's. The scan chains have the same lengths in every part, with other
+repeats, and the single-port derivative's those of runs sp-1 and sp-record. The
+equalizer and the demapper must follow the pins of the part taken: the compact
+derivative's stream pins are 6% closer together, while the speed grade's and
+the single-port derivative's are the block's. The scan chains have the same lengths in every part, with other
 flip-flops in them, so the tester's patterns belong to one part. A chip that
 changes from the block to the speed grade must take the grade's Liberty and
 SDC, and time its own paths to the stream ports at 888 ps: the grade's
-clock-to-output and setup arcs at the ports are its own.
+clock-to-output and setup arcs at the ports are its own. A chip that changes
+from the block to the single-port derivative must take its Liberty, SDC, GDS and
+netlist, and the ``fakeram7_128x64`` views in place of the register file's; its
+floorplan, its routing to the pins and its budgets stay.
 
 Changes in release 1.3
 ----------------------

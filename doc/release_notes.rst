@@ -1,6 +1,64 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds a derivative of ``tarawa_pnc`` with four single-port
+``fakeram7_128x64`` SRAMs in place of the two-port ``fakeregfile_128x64``
+register files, for a chip whose memory set has no two-port macro of this size.
+Its function, ports, pin order, latency, throughput, outline, pin positions and
+targets are the block's, and it drops into the block's place. The block of
+release 1.3, the derivative of release 1.4 and the speed grade of release 1.5
+stay as they were: built from the 1.6 commit, their final layouts are those of
+their releases, file for file.
+
+- The ring buffer never reads and writes one bank on the same edge, so the
+  derivative's SRAM wrapper (``rtl/single_port/tarawa_sram.v``) merges the two
+  ports: ``ce_in`` is the read or the write select, ``we_in`` the write select
+  and ``addr_in`` the write row when the bank is written. Each macro has one
+  clock gate, enabled by ``ce_in``. Every other RTL file is the block's, and the
+  locked testbench passes unchanged on it. In simulation the wrapper stops on a
+  bank read and written on one edge outside scan shift (``make
+  check-sram-port SRAM=sp``); a fault with D = 100 trips it.
+- The specification's section Single-port SRAMs gives the plan: the macros in
+  the block's row at the north edge, the outer ones against the core's edges,
+  since the wider macros leave no room for rows of 14 µm beside them, with
+  channels of 22.99 µm; 57% at the floorplan; the block's straps and supply
+  pins. An independent review (design review, rows S6-1 to S6-10) worked the
+  plan and the access rule through, and the plan now gives the trial's risks.
+- ``make ... SRAM=sp`` builds it in ``build/tarawa_pnc_sp`` from its own
+  netlist; it signs off with ``signoff/tarawa_pnc_sp.toml``. It met every target
+  in its first build from the committed scripts (run sp-1): setup +31.1 ps at
+  SS, hold +6.8 ps at FF, 27.24 mW, a drop of 0.23%, SLVT 25.1% and 25.9%, 47
+  spare clusters. The run record "Release 1.6" compares it with the block.
+- Its hand-off views are in ``build/tarawa_pnc_sp/views``, with the Liberty and
+  SDCs of its own netlist. ``make check-dropin SRAM=sp`` holds its LEF to the
+  block's; 35 VSS strap ends lie 0.031 µm from the block's, which the check
+  allows for this part and prints.
+
+Changes that serve every part:
+
+- The constraints, the flow's scripts and the project's checks find the SRAMs
+  by query (the memory instances, the LEF's block class, the Liberty memory
+  group), so that each serves either macro. The grid takes its strap phase from
+  SRAM2's west edge, and the strap pitch is a setting.
+- The sign-off configurations name their own RTL file list and SRAM; the shared
+  part no longer does.
+- The views check resolves the constraints' SRAM query when it compares
+  derates; without that it failed on the block's and the grade's views.
+
+Known limitations of 1.6, beyond those of 1.5:
+
+- The single-port rule is checked in RTL simulation; in the netlists it rests
+  on the equivalence with the RTL. The SRAM model makes read data unknown after
+  a write, which the kit's Liberty view leaves undefined.
+- One mutant in the new wrapper (bank 0's read select stuck at 1 in ``ce_in``)
+  was set aside by the sign-off command's rule; the SRAM gate check catches its
+  effect on a netlist.
+- The derivative's SLVT share moved by 3.4 points between a trial build and the
+  committed one, for a cause not isolated.
+
 Release 1.5
 -----------
 

@@ -51,3 +51,9 @@ rc-1.5-block,e927362,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.5.rst
 release-1.5-fast,4aa3039,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.5.rst
 release-1.5-block,4aa3039,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.5.rst
 release-1.5-compact,4aa3039,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.5.rst
+sp-trial,011e513 with uncommitted flow scripts,sign-off slack,33.6,0.0,5.4,0,,,,release-1.6.rst
+sram-paths-1.3,e1b5804 (the 1.3 layout),SRAM paths,,,,,,,,release-1.6.rst
+sp-1,5f43536,final,22.9,0.0,,0,0,26934,3765,release-1.6.rst
+sp-1-signoff,5f43536 (the layout of sp-1),sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.6.rst
+sp-record,e1b5804 (the layout of sp-1),sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.6.rst
+block-1.6-check,e1b5804 (the 1.3 layout),sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.6.rst

@@ -7,39 +7,45 @@ adaptive w, derotates every symbol by a phase interpolated between the Golay
 guard intervals on either side plus the output of a second-order tracking loop,
 and hands two corrected samples per cycle to the demapper, 320 cycles later. It
 is one flat ASAP7 hard macro clocked at 1.0625 GHz, with four 128 x 64 SRAMs that
-hold two blocks of samples, and it comes in three parts: the block, a derivative
-in a compact outline and a speed grade of the block at 1.125 GHz.
+hold two blocks of samples, and it comes in four parts: the block, a derivative
+in a compact outline, a speed grade of the block at 1.125 GHz and a derivative
+with single-port SRAMs in the block's place.
 
-| block, 119.88 x 79.92 µm | derivative, compact outline, 113.40 x 75.60 µm | speed grade at 1.125 GHz, 119.88 x 79.92 µm |
-| --- | --- | --- |
-| ![tarawa_pnc layout](doc/images/tarawa_pnc.png) | ![tarawa_pnc_compact layout](doc/images/tarawa_pnc_compact.png) | ![tarawa_pnc_fast layout](doc/images/tarawa_pnc_fast.png) |
+| block, 119.88 x 79.92 µm | derivative, compact outline, 113.40 x 75.60 µm | speed grade at 1.125 GHz, 119.88 x 79.92 µm | single-port SRAMs, 119.88 x 79.92 µm |
+| --- | --- | --- | --- |
+| ![tarawa_pnc layout](doc/images/tarawa_pnc.png) | ![tarawa_pnc_compact layout](doc/images/tarawa_pnc_compact.png) | ![tarawa_pnc_fast layout](doc/images/tarawa_pnc_fast.png) | ![tarawa_pnc_sp layout](doc/images/tarawa_pnc_sp.png) |
 
-**Status: signed off, release 1.5.** Release 1.5 adds a speed grade of the
-block: the same RTL, function, ports, pin order, SRAMs, outline and pin
-positions, closed with `clk` at 888 ps (1.125 GHz), so that a chip can take it
-in the block's place. The specification's section Speed grade derives its plan
-from the 1.3 layout retimed at 888 ps. The block of release 1.3 and the
-derivative of release 1.4 stay as they were: built from the 1.5 commit, their
-final layouts are those of 1.3 and 1.4, file for file (runs release-1.5-block
-and release-1.5-compact). `make release GRADE=fast` from a clean checkout of the
-release commit 4aa3039 (run release-1.5-fast) built the grade from synthesis to
-GDS, and the sign-off command gave SIGNOFF PASS with its release bars and
-nothing pending for `signoff/tarawa_pnc_fast.toml`; the project's own checks,
-the slice check, the floorplan check, the drop-in check and the equivalence of
-the final netlist with the RTL passed, and `make views GRADE=fast` built and
-checked its hand-off views. signoff/pending is empty. The release notes are
+**Status: signed off, release 1.6.** Release 1.6 adds a derivative of the
+block with four single-port `fakeram7_128x64` SRAMs in place of the two-port
+register files, for a chip whose memory set has no two-port macro of this size.
+Its SRAM wrapper merges the two ports, which the ring buffer never uses on one
+bank in the same cycle, and its function, ports, pin order, latency, outline,
+pin positions and targets are the block's, so a chip can take it in the
+block's place. The specification's section Single-port SRAMs gives the plan.
+The sign-off command gave SIGNOFF PASS for `signoff/tarawa_pnc_sp.toml` with
+nothing pending on the layout of run sp-1 (run sp-record), and the project's own
+checks, the slice, floorplan and drop-in checks and the equivalence of the final
+netlist with the RTL passed on it; the release runs from a clean checkout are
+named in the run record "Release 1.6". The block of release 1.3, the derivative
+of release 1.4 and the speed grade of release 1.5 stay as they were.
+signoff/pending is empty. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst), and the integration notes say
 which part to take.
 
 Each release builds from its own commit with `make release` (the derivative with
-`make release OUTLINE=compact`, the speed grade with `make release GRADE=fast`):
-release 1.5 from commit 4aa3039, release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
+`make release OUTLINE=compact`, the speed grade with `make release GRADE=fast`,
+the single-port derivative with `make release SRAM=sp`): release 1.6 from its
+release commit, named in the run record "Release 1.6", release 1.5 from commit
+4aa3039, release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
 from commit 1187f6d, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
-layout is the 1.0 layout changed by a functional ECO. At 2caca9f and at 757dc88
-the sign-off command's lock check now fails beside the lock, since the lock
-holds the speed grade's limits file, which those commits lack, and at 757dc88
-also the derivative's; the block's layout is the same at 757dc88, 2caca9f and
-4aa3039, and the derivative's at 2caca9f and 4aa3039. At
+layout is the 1.0 layout changed by a functional ECO. At 4aa3039 the sign-off
+command's lock check now fails beside the lock, since the lock holds the
+single-port derivative's limits file, which that commit lacks; at 2caca9f and
+at 757dc88 it fails as well, since those commits also lack the speed grade's
+limits file, and 757dc88 the compact derivative's. The block's layout is the
+same at 757dc88, 2caca9f, 4aa3039 and the 1.6 commit, the compact derivative's
+at 2caca9f, 4aa3039 and the 1.6 commit, and the speed grade's at 4aa3039 and
+the 1.6 commit. At
 2a96212 the lock check fails as well, since the lock holds the 1.1 testbench,
 which that commit keeps as a patch. The ECO stage (`make eco ECO_DESIGN=...`,
 with `eco/netlist_cones.py` and `eco/eco.tcl`) was last run for release 1.1, at
@@ -144,6 +150,39 @@ release-1.3 stands in brackets. Targets are the block's but for the clock.
 | equivalence with the RTL | the grade's own netlist, synthesized at 888 ps | placed and final netlists: no difference at the outputs and SRAM pins, with `scan_en` low; the final netlist equal to the synthesized one, register by register | `make equivalence`, `make equivalence-final`, sign-off equiv |
 | hand-off SDCs | at 888 ps, stand-alone, read back to the signed-off slacks | clk at 888 ps in the func SDC; within 1.8 ps in every mode and corner (setup at FF 1.8 ps below), no unconstrained endpoint; manifest names the part and gives each view's md5 | `make views GRADE=fast` |
 
+### The derivative with single-port SRAMs
+
+Every figure is of the derivative's layout from run sp-1 on commit 5f43536, with
+the sign-off figures of run sp-record, the SRAM paths of `runs/sram_paths.tcl`
+and the checks of the run record "Release 1.6" on that layout; the block's
+figure of run release-1.3 stands in brackets. Targets are the block's, with the
+SRAM allowance named for `fakeram7_128x64`.
+
+| target | specification | measured | check |
+| --- | --- | --- | --- |
+| clk period at SS, 0.63 V, 100 C, with OCV | 941 ps, setup uncertainty 28 ps | setup slack +31.1 ps (+34.5 ps) | sign-off slack |
+| hold at FF | hold uncertainty 8 ps, at least +5 ps | hold slack +6.8 ps (+7.2 ps); SRAM inputs +10.5 ps at worst (+22.1 ps) | sign-off slack, `runs/sram_paths.tcl` |
+| hclk | 200 MHz, asynchronous to clk | met, every crossing bounded | sign-off slack, crossings |
+| scan shift mode | 100 MHz, every port 3 ns, `scan_en` timed | setup +788.2 ps (+796.8 ps), hold +6.8 ps; `scan_en` setup +6,655.4 ps at SS (+6,614.8 ps), hold +41.0 ps at FF (+51.6 ps) | sign-off slack, `make views SRAM=sp` read-back |
+| stream and AHB ports | 376 ps and 2.5 ns in and out | met from the mean clock arrival; port skew at SS 5.5 ps (8.2 ps) | sign-off slack, clocks |
+| throughput, latency, loop | 2 samples a cycle, 320 cycles, loop in at most 11 cycles | 2.0 and 320 on the derivative's RTL with the locked testbench, 9 and 10 cycles | sign-off bench, `make check-loop` |
+| single-port rule | no bank read and written on one edge outside scan shift | never, in the testbench's runs; the wrapper's check stops a run with D = 100 | `make check-sram-port SRAM=sp`, sign-off faults |
+| outline and pins | the block's die and pins, a drop-in | die 119.88 x 79.92 µm, 56.95% at the floorplan (53.51%), the derivative's own 57% ± 1; the LEF is the block's in size, every signal pin and every strap's place, 35 VSS strap ends 0.031 µm apart | sign-off goals, `check_floorplan.py`, `make check-dropin SRAM=sp` |
+| SRAMs | four `fakeram7_128x64`, pins facing the channels | MY R0 MY R0 at x 3.524, 43.234, 59.954 and 99.664 µm, flush north, channels 22.99 µm | `check_floorplan.py` |
+| layers, grid | signals M1 to M7, power M8 and M9 | signals M2 to M7, 54 M9 pins a rail | sign-off routing, grid |
+| power | at most 29.0 mW on the sign-off workload | 27.24 mW (27.35 mW), of which the SRAMs 6.25 mW and their allowance 10 mW | sign-off power, goals |
+| static IR drop | 3% per rail, each SRAM at 2.5 mW | 0.23% (0.19%), estimate | sign-off ir |
+| SLVT share | at most 28% of the placed logic cells, with and without the spares | 25.1% with the spares, 25.9% without (26.0%, 26.9%) | `make check-vt` |
+| bit slices | every lane register in its column and bit order after routing | 240 of 240 | `check_slices.py` |
+| scan | full scan, chains of at most 500 | 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 94 spare flip-flops apart | `make check-scan` |
+| spare cells | the plan of the specification, section Spare cells | 47 clusters, 799 cells; every register within 9.5 µm near the slices and 13.2 µm elsewhere (allowed 11 and 15); 5 clusters within 11 µm of the tracking loop's registers | `make check-spares`, `runs/spare_reach.py` |
+| size | 50,000 cells in the limits | 26,934 placed with the spares (27,265), 23,334 synthesized (23,310); cell area 3,764.6 µm² (3,784.9 µm²); wire 120,202 µm (120,558 µm) | sign-off size |
+| DRC, LVS | no error beyond a stock block's | 0 and pass | sign-off drc, lvs |
+| SRAM clocks | each pin behind its own gate, within the flip-flops' arrivals | 4 of 4; SRAM pins 174.1 to 178.5 ps, flip-flops 169.1 to 181.1 ps at SS; clock latency 168.8 ps (180.2 ps) | `make check-sram-gates`, `make check-clocks`, four-state reset check |
+| SRAM pin access | no M4 shape of a signal net within the M4 spacing of an SRAM's supply rects or its obstruction beyond them | nearest 0.024 µm (spacing 0.024 µm) | `make check-sram-access` |
+| equivalence with the RTL | the derivative's netlist | placed and final netlists: no difference at the outputs and SRAM pins, with `scan_en` low | `make equivalence`, `make equivalence-final`, sign-off equiv |
+| hand-off SDCs | stand-alone, read back to the signed-off slacks | within 0.0 ps in every mode and corner, no unconstrained endpoint; manifest names the part and gives each view's md5 | `make views SRAM=sp` |
+
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
@@ -157,7 +196,8 @@ Release 1.3 changed no RTL.
 ## What is closed and what is open
 
 Every target of the specification is met and signed off, for the block, for the
-derivative and for the speed grade, and nothing is pending. These limits of the
+compact derivative, for the speed grade and for the single-port derivative, and
+nothing is pending. These limits of the
 checks stand:
 
 - The sign-off command's RTL check does not prove every register. On the block
@@ -227,6 +267,21 @@ checks stand:
 - The speed grade's recovery pass at global route rebuilds small cones of logic
   (189 in run spin-1.5-fast), which only the equivalence checks cover; its SLVT
   share without the spares is 27.2%, about 200 cells under the limit.
+- On the single-port derivative the RTL check proves 2,402 of 2,878 registers'
+  next states and leaves 476 of the same kinds to the random runs (run
+  sp-record). One mutant in the new SRAM wrapper, bank 0's read select stuck
+  at 1 in `ce_in`, was set aside by the sign-off command's rule: its extra reads
+  are never selected, so no port shows it. It holds bank 0's clock gate open,
+  which the SRAM gate check fails on a netlist.
+- The single-port rule is checked in RTL simulation by the wrapper, on the
+  testbench's runs; in the netlists it rests on the equivalence with the RTL.
+  The model makes a macro's read data unknown after a write, which the Liberty
+  view leaves undefined.
+- The drop-in check allows the single-port derivative's 35 VSS strap ends to lie
+  0.031 µm from the block's (run record "Release 1.6", section Drop-in).
+- The single-port derivative's SLVT share was 28.5% in a trial build whose
+  synthesis missed the SRAM derate and 25.1% in the committed build; the cause of
+  the difference was not isolated.
 - The only branch never taken is the default of the generated sine table's case,
   which no index reaches.
 
@@ -239,7 +294,7 @@ the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, and the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check, and the single-port derivative's testbench, coverage and mutants on its RTL, synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check, SRAM gate check and spare-cell check |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco` (last run for release 1.1) |
 | `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check, the floorplan check and the equivalence of the final netlist with the RTL (`make equivalence-final`) |
@@ -248,6 +303,7 @@ the `signoff` command, which is the project's sign-off.
 | `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`), the spare cells (`make check-spares`) and the wiring at the SRAM pin edges (`make check-sram-access`) |
 | `make ... OUTLINE=compact` | any of these targets for the derivative in the compact outline, from the block's synthesized netlist, in `build/tarawa_pnc_compact` with its sign-off configuration `signoff/tarawa_pnc_compact.toml`; views in `build/tarawa_pnc_compact/views` |
 | `make ... GRADE=fast` | any of these targets for the speed grade at 888 ps, from its own netlist synthesized at that period, in `build/tarawa_pnc_fast` with its sign-off configuration `signoff/tarawa_pnc_fast.toml`; views in `build/tarawa_pnc_fast/views`. `make signoff GRADE=fast` also runs `make check-dropin`, which holds the grade's LEF to the block's |
+| `make ... SRAM=sp` | any of these targets for the derivative with single-port SRAMs, from its own RTL file list (design_sp.json) and netlist, in `build/tarawa_pnc_sp` with its sign-off configuration `signoff/tarawa_pnc_sp.toml`; views in `build/tarawa_pnc_sp/views`. `make signoff SRAM=sp` also runs `make check-dropin`, and `make check-sram-port SRAM=sp` runs one testbench run on its RTL, in which the SRAM wrapper stops on a bank read and written on one edge |
 | `make picture` | the layout picture of the part, in doc/images (generated; the README's pictures) |
 | `make bench-period GRADE=fast` | the testbench's twelve runs on the RTL in the simulator at the part's clk period (a study outside `make signoff`) |
 
