@@ -278,7 +278,7 @@ DROPIN_FLAGS_sp := --strap-ends 0.031
 DROPIN_PART_LEF ?= $(BUILD)/views/$(DESIGN).lef
 
 check-dropin: $(BUILD)/views/$(DESIGN).lef
-	$(MAKE) --no-print-directory $(DROPIN_REFERENCE) OUTLINE=block GRADE=base
+	$(MAKE) --no-print-directory $(DROPIN_REFERENCE) OUTLINE=block GRADE=base SRAM=regfile
 	python3 signoff/check_dropin.py $(DROPIN_PART_LEF) --reference $(DROPIN_REFERENCE) --tech $(TECH_LEF) $(DROPIN_FLAGS_$(PART))
 
 # continuous integration runs every step and counts them on its last line
