@@ -224,7 +224,43 @@ the SRAMs' typical-only views, so the SRAM paths, power and drop are estimates.
 Release runs
 ------------
 
-The release runs are recorded when they have run.
+Each release run is a clean checkout beside the lock, at 8 threads, with its
+build folder empty.
+
+- Run rc-1.6-sp (release-1.6-sp-first in the message of commit ecd0d4c),
+  ``make release SRAM=sp`` on commit 097c5b1, 10 min 0 s: the sign-off command gave SIGNOFF PASS with its release bars (30 checks,
+  the record included, nothing pending), and the own checks (8 of 8), the slice
+  check, the floorplan check and ``make equivalence-final`` passed, but the
+  drop-in check failed. Its sub-make for the block's reference abstract
+  inherited ``SRAM=sp`` from the command line and found no rule for
+  ``build/tarawa_pnc/views/tarawa_pnc.lef``; in the working tree that file had
+  been built before, so the fault had not shown. The sub-make now names
+  ``SRAM=regfile`` (commit ecd0d4c). The final DEF's md5 was 47eb16242b78…,
+  that of run sp-1.
+- Run rc-1.6-block, ``make release`` on commit 097c5b1, 10 min 59 s:
+  SIGNOFF PASS with the release bars, own checks 8 of 8, 5 of 5 steps, views
+  checked and read back. Final DEF md5 8d239727c3fe…, the block of release 1.3.
+- Run rc-1.6-ci, ``.ci/run`` with an empty ``HOME`` on a clean clone of 097c5b1,
+  beside the two runs above: 23 passed, 0 failed, in 11 min 24 s.
+- Run release-1.6-sp, ``make release SRAM=sp`` on commit ecd0d4c, 15 min 3 s
+  beside the next two: SIGNOFF PASS with the release bars (30 checks, nothing
+  pending), own checks 8 of 8, then the slice, floorplan, equivalence and
+  drop-in checks, 6 of 6 steps; the drop-in check printed the 35 VSS strap ends
+  at 0.031 µm. ``make views SRAM=sp`` built and checked the views; the SDCs read
+  back every signed-off slack within 0.0 ps, and the manifest names
+  ``tarawa_pnc_sp``. Final DEF md5 47eb16242b78…, that of run sp-1. The block's
+  reference abstract was built in the same checkout from the block's final DEF,
+  8d239727c3fe….
+- Run release-1.6-compact, ``make release OUTLINE=compact`` on commit ecd0d4c,
+  13 min 15 s: SIGNOFF PASS with the release bars, 5 of 5 steps, views checked.
+  Final DEF md5 a4a377bee7ab…, the derivative of release 1.4.
+- Run release-1.6-fast, ``make release GRADE=fast`` on commit ecd0d4c, 14 min
+  52 s: SIGNOFF PASS with the release bars, 6 of 6 steps with the drop-in check
+  (the grade's LEF still the block's byte for byte), views checked. Final DEF
+  md5 81defb7853b2…, the speed grade of release 1.5.
+- Run release-1.6-block, ``make release`` on commit ecd0d4c, after the three
+  above, 11 min 20 s: SIGNOFF PASS with the release bars, own checks 8 of 8, 5 of 5 steps,
+  views checked. Final DEF md5 8d239727c3fe…, the block of release 1.3.
 
 Not run or not met
 ------------------

@@ -57,3 +57,9 @@ sp-1,5f43536,final,22.9,0.0,,0,0,26934,3765,release-1.6.rst
 sp-1-signoff,5f43536 (the layout of sp-1),sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.6.rst
 sp-record,e1b5804 (the layout of sp-1),sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.6.rst
 block-1.6-check,e1b5804 (the 1.3 layout),sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.6.rst
+rc-1.6-sp,097c5b1,sign-off (drop-in check failed),31.1,0.0,6.8,,0,26934,3765,release-1.6.rst
+rc-1.6-block,097c5b1,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.6.rst
+release-1.6-sp,ecd0d4c,sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.6.rst
+release-1.6-compact,ecd0d4c,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.6.rst
+release-1.6-fast,ecd0d4c,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.6.rst
+release-1.6-block,ecd0d4c,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.6.rst

@@ -22,21 +22,24 @@ Its SRAM wrapper merges the two ports, which the ring buffer never uses on one
 bank in the same cycle, and its function, ports, pin order, latency, outline,
 pin positions and targets are the block's, so a chip can take it in the
 block's place. The specification's section Single-port SRAMs gives the plan.
-The sign-off command gave SIGNOFF PASS for `signoff/tarawa_pnc_sp.toml` with
-nothing pending on the layout of run sp-1 (run sp-record), and the project's own
-checks, the slice, floorplan and drop-in checks and the equivalence of the final
-netlist with the RTL passed on it; the release runs from a clean checkout are
-named in the run record "Release 1.6". The block of release 1.3, the derivative
-of release 1.4 and the speed grade of release 1.5 stay as they were.
+`make release SRAM=sp` from a clean checkout of the release commit ecd0d4c (run
+release-1.6-sp) built the derivative from synthesis to GDS, and the sign-off
+command gave SIGNOFF PASS with its release bars and nothing pending for
+`signoff/tarawa_pnc_sp.toml`; the project's own checks, the slice, floorplan and
+drop-in checks and the equivalence of the final netlist with the RTL passed, and
+`make views SRAM=sp` built and checked its hand-off views. Its final layout is
+that of run sp-1, file for file. The block of release 1.3, the derivative of
+release 1.4 and the speed grade of release 1.5 stay as they were: built from
+the 1.6 commit, their final layouts are those of their releases, file for file
+(runs release-1.6-block, release-1.6-compact and release-1.6-fast).
 signoff/pending is empty. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst), and the integration notes say
 which part to take.
 
 Each release builds from its own commit with `make release` (the derivative with
 `make release OUTLINE=compact`, the speed grade with `make release GRADE=fast`,
-the single-port derivative with `make release SRAM=sp`): release 1.6 from its
-release commit, named in the run record "Release 1.6", release 1.5 from commit
-4aa3039, release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
+the single-port derivative with `make release SRAM=sp`): release 1.6 from commit
+ecd0d4c, release 1.5 from commit 4aa3039, release 1.4 from commit 2caca9f, release 1.3 from commit 757dc88, release 1.2
 from commit 1187f6d, and releases 1.0 and 1.1 from commit 2a96212, where the 1.1
 layout is the 1.0 layout changed by a functional ECO. At 4aa3039 the sign-off
 command's lock check now fails beside the lock, since the lock holds the
@@ -152,8 +155,9 @@ release-1.3 stands in brackets. Targets are the block's but for the clock.
 
 ### The derivative with single-port SRAMs
 
-Every figure is of the derivative's layout from run sp-1 on commit 5f43536, with
-the sign-off figures of run sp-record, the SRAM paths of `runs/sram_paths.tcl`
+Every figure is of the derivative's layout from run sp-1 on commit 5f43536,
+which run release-1.6-sp built again file for file, with the sign-off figures of
+run sp-record, the SRAM paths of `runs/sram_paths.tcl`
 and the checks of the run record "Release 1.6" on that layout; the block's
 figure of run release-1.3 stands in brackets. Targets are the block's, with the
 SRAM allowance named for `fakeram7_128x64`.
