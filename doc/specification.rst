@@ -1186,11 +1186,9 @@ check holds it.
 edge of SRAM2, which stands at the same place in both parts, so the straps and
 the supply pins are the block's. Eight strap pairs cross each macro
 (four over a register file) and reach its M4 supply rects through via stacks.
-The grid's generator ends some VSS straps 0.031 µm short of the others at the
-north end, over the macros, and the macros stand under other straps than the
-block's, so 35 VSS pin shapes of the abstract end 0.031 µm from the block's, one
-way or the other, and are otherwise the block's. The drop-in check allows that
-difference for this part alone and prints it. Each SRAM is taken at 2.5 mW,
+Release 1.6 left 35 of the 54 VSS pin shapes on M9
+ending 0.031 µm from the block's at the north end, and release 1.7 makes them
+the block's by a metal-only change (below). Each SRAM is taken at 2.5 mW,
 as in the block, and the rails north of 56 µm are only those of the channels.
 The block's static drop was 0.19%; the derivative's is expected within 0.3%,
 far inside 3%.
@@ -1285,9 +1283,63 @@ the AHB pins north of 56 µm over SRAM0      routing over the macro on M5 to M7,
                                             change expected
 read data through the bank select           none needed at +150 ps; the bank select's
                                             multiplexer stays near the read register
-drop-in: VSS strap ends over the macros     the drop-in check allows 0.031 µm at a
-                                            strap's end for this part and prints it
+drop-in: VSS strap ends over the macros     release 1.6 allowed 0.031 µm at a strap's
+                                            end in the drop-in check; release 1.7
+                                            makes the ends the block's (below)
 ==========================================  ===========================================
+
+**Supply pins (release 1.7).** Every VSS strap on M9 runs from the bottom rail
+to the north end of the grid, which lies on the outer edge of the top row's rail
+(y 77.769 µm, half the rail's 0.018 µm north of the core). The top rail at
+y 77.760 µm is VSS, and where it runs under a VSS strap, the grid's generator
+puts a via stack from M2 to M9 on it. The stack's V8 cuts (0.04 µm, y 77.740 to
+77.780 µm) take the 0.02 µm of M9 end enclosure that the kit's M9_M8 via rule
+asks for, so their M9 landing reaches y 77.800 µm, and the generator draws the
+strap over it to 77.800 µm. The abstract takes the strap with its landing as the
+pin shape. Where a macro stands at the north edge, its rows are cut with the
+halo, the top rail is absent, and the strap ends at 77.769 µm. The VDD straps
+meet no rail at the north end in either part, and the bottom rail runs the whole
+width in both, so only the VSS north ends differ. The top rail runs in four
+pieces in the block (x 3.240 to 25.434, 35.964 to 50.490, 69.444 to 83.916 and
+94.500 to 116.640 µm) and only in the two channels in the derivative (21.330 to
+42.120 and 77.760 to 98.550 µm). Of the 54 VSS straps, 35 of the block's and 20
+of the derivative's therefore end at 77.800 µm. In 25 places the derivative's
+strap ends 0.031 µm short of the block's (8 over SRAM0, 4 over SRAM1's halo and west part,
+4 over the east part of SRAM2 and 9 over SRAM3 and its halo), and in 10 places, in the
+derivative's channels over the block's SRAM0 and SRAM3, it reaches 0.031 µm
+beyond.
+
+The derivative has been released, so its base layers stay as they are, and
+release 1.7 changes its routed database by a script (the supply-pin ECO), as a
+flow variant of its own. The target shapes are the block's abstract's VSS and
+VDD pin shapes on M9, as ``make views`` writes them from the block's final
+layout. Each M9 strap of the derivative takes the ends of the block's pin shape
+with the same x extent, and the script stops if a strap has no such shape:
+
+* The 25 short straps are lengthened to 77.800 µm on M9 only. No cut is added
+  under the 0.031 µm, since the strap is already joined to the grid along its
+  length.
+* The 10 long straps are shortened to 77.769 µm. A V8 cut at the top rail ends at
+  77.780 µm and needs M9 to 77.800 µm, so no cut there can stay under the block's
+  end. The script removes the M8-to-M9 via at the top rail on these 10 straps
+  (40 V8 cuts with their M8 and M9 enclosures) and keeps the stack below it to
+  the rail. Each channel's top rail then joins M9 through 5 of its 10 stacks, and
+  every other rail keeps all of its stacks.
+* The supply pins in the layout's pin list take the straps' new shapes.
+
+The script changes M9 and V8, and M8 only where a removed via's M8 enclosure
+reaches outside the M8 that stays. It checks its result, and stops if any strap
+of either net differs from the block's pin shape, or if any shape on another
+net or layer has changed. No cell, signal wire or clock wire is touched, so the
+timing and power are expected to be 1.6's within 0.1 ps and 0.01 mW, and the
+static drop within 0.01 points of 0.23%. The change has its own sign-off
+configuration, with the derivative's limits, a frozen table that keeps the
+ports, netlist, logic, clock tree, placement, base layers, pin order and outline
+of the 1.6 database and every layer but those the change needs, and goals of no
+cell added, removed, resized or moved. The drop-in check then allows no
+difference at all and is held to every pin shape of the block's, supply pins
+included. It must fail on the 1.6 abstract, listing the 35 shapes, and pass on
+the changed one.
 
 A trial of this floorplan through the flow was run before this section was
 written (run sp-trial, uncommitted scripts). The run record "Release 1.6" gives
