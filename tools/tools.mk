@@ -43,6 +43,12 @@ define bench_simulation
 		--build-threads $(GATE_SIMULATION_THREADS) $(3) > $(4) 2>&1
 endef
 
+# the same, ended by the first $error, for a rule that the RTL reports
+define first_error_simulation
+	$(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(GATE_SIMULATION_THREADS) \
+		--build-threads $(GATE_SIMULATION_THREADS) --stop-after-errors 1 $(3) > $(4) 2>&1
+endef
+
 # an OpenROAD script run by the router, with its settings in the environment
 ROUTER_SCRIPT_THREADS ?= 4
 ROUTER_SCRIPT = $(LAYPNR) -exit -no_init -threads $(ROUTER_SCRIPT_THREADS)
