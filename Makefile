@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.6
+RELEASE := 1.7
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
@@ -31,8 +31,13 @@ BUILD := build/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
-SIGNOFF_CONFIG := signoff/$(VARIANT).toml
-SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
+# the single-port derivative is signed off and handed off as its supply-pin ECO on the layout of
+# release 1.6 (specification, section Single-port SRAMs), and the part's own configuration serves
+# the early checks
+PART_SIGNOFF_CONFIG := signoff/$(VARIANT).toml
+PART_SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
+SIGNOFF_CONFIG := $(if $(filter sp,$(PART)),signoff/$(VARIANT)_eco.toml,$(PART_SIGNOFF_CONFIG))
+SIGNOFF_OUT := $(PART_SIGNOFF_OUT)$(if $(filter sp,$(PART)),_eco)
 # clk's period in ps, which the constraints read from the environment (specification, sections
 # Clocking and test and Speed grade)
 CLK_PERIOD_PS_base := 941
@@ -81,6 +86,12 @@ SYNTHESIZED_NETLIST := $(SYNTH_BUILD)/$(DESIGN).v
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+# the single-port derivative's supply-pin ECO, a flow variant of its own on the routed database
+# of release 1.6, is that part's final layout
+SUPPLY_ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/supply_pins
+SUPPLY_ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/supply_pins
+FINAL_RESULTS := $(if $(filter sp,$(PART)),$(SUPPLY_ECO_RESULTS),$(RESULTS))
+FINAL_STAGE := $(if $(filter sp,$(PART)),make supply-eco,make finish)
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	SYNTHESIZED_NETLIST=$(CURDIR)/$(SYNTHESIZED_NETLIST) NUM_CORES=$(FLOW_THREADS) $(PNR_ARGS)
@@ -226,7 +237,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 # equivalence of the final netlist, the one signed off, with the RTL
 equivalence-final: $(BUILD)/equivalence_final/passed
 
-$(STAMPS)/equivalence_final.sum: $(RESULTS)/6_final.gds FORCE
+$(STAMPS)/equivalence_final.sum: $(FINAL_RESULTS)/6_final.gds FORCE
 	$(call input_hash,$(FINAL_NETLIST) $(RTL_FILES) tools/tools.mk)
 
 $(BUILD)/equivalence_final/passed: $(STAMPS)/equivalence_final.sum
@@ -236,7 +247,7 @@ $(BUILD)/equivalence_final/passed: $(STAMPS)/equivalence_final.sum
 
 # sign-off runs outside CI: the command on the final layout, then the project's own checks on
 # the final netlist and layout, each counted on the last line
-FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_DEF := $(FINAL_RESULTS)/6_final.def
 # the speed grade and the single-port derivative must also drop into the block's place
 # (specification, sections Speed grade and Single-port SRAMs)
 SIGNOFF_STEPS_fast := check-dropin
@@ -250,7 +261,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory views
 
-signoff: finish
+signoff: $(FINAL_RESULTS)/6_final.gds
 	$(call count_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
@@ -258,7 +269,7 @@ signoff-run:
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
-		CLOCK_TREE_DB=$(RESULTS)/6_final.odb
+		CLOCK_TREE_DB=$(FINAL_RESULTS)/6_final.odb
 
 check-slices:
 	python3 signoff/check_slices.py $(FINAL_DEF)
@@ -272,14 +283,15 @@ check-floorplan-final:
 # drop-in: the part's abstract against the released block's, each written from its final layout
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 DROPIN_REFERENCE := build/$(DESIGN)/views/$(DESIGN).lef
-# Over a single-port macro the grid's VSS straps end 0.031 um short of the block's at the north
-# end, and over the block's macros the other way (specification, section Single-port SRAMs).
-DROPIN_FLAGS_sp := --strap-ends 0.031
 DROPIN_PART_LEF ?= $(BUILD)/views/$(DESIGN).lef
 
-check-dropin: $(BUILD)/views/$(DESIGN).lef
+.PHONY: dropin-reference
+
+dropin-reference:
 	$(MAKE) --no-print-directory $(DROPIN_REFERENCE) OUTLINE=block GRADE=base SRAM=regfile
-	python3 signoff/check_dropin.py $(DROPIN_PART_LEF) --reference $(DROPIN_REFERENCE) --tech $(TECH_LEF) $(DROPIN_FLAGS_$(PART))
+
+check-dropin: $(BUILD)/views/$(DESIGN).lef dropin-reference
+	python3 signoff/check_dropin.py $(DROPIN_PART_LEF) --reference $(DROPIN_REFERENCE) --tech $(TECH_LEF)
 
 # continuous integration runs every step and counts them on its last line
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares \
@@ -319,7 +331,7 @@ ci-bench:
 	signoff run signoff/$(DESIGN).toml -j $(FLOW_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)_early
+	signoff run $(PART_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED_DEF) --out $(PART_SIGNOFF_OUT)_early
 
 ci-floorplan: $(PLACED_DEF)
 	$(call floorplan_check,$(PLACED_DEF))
@@ -391,9 +403,36 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_layout.sum
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
+# supply-pin ECO: the single-port derivative's VSS strap ends on M9 made those of the block's
+# abstract on its routed database of release 1.6, with the top rail's V8 vias removed where a strap
+# becomes shorter (specification, section Single-port SRAMs), then the flow's final report and GDS
+# as the variant supply_pins
+.PHONY: supply-eco
+
+supply-eco: $(SUPPLY_ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/supply_eco.sum: $(RESULTS)/6_final.gds FORCE
+	@test "$(PART)" = sp || { echo "the supply-pin ECO is the single-port derivative's (SRAM=sp)"; exit 1; }
+	$(MAKE) --no-print-directory $(DROPIN_REFERENCE) OUTLINE=block GRADE=base SRAM=regfile
+	$(call input_hash,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(DROPIN_REFERENCE) eco/supply_pins.tcl)
+
+$(SUPPLY_ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/supply_eco.sum
+	mkdir -p $(SUPPLY_ECO_RESULTS) $(SUPPLY_ECO_LOGS)
+	SUPPLY_ECO_START_DB=$(RESULTS)/6_final.odb SUPPLY_ECO_REFERENCE_LEF=$(DROPIN_REFERENCE) SUPPLY_ECO_LAYER=M9 \
+	SUPPLY_ECO_DB=$@.new \
+		$(ROUTER_SCRIPT) eco/supply_pins.tcl > $(SUPPLY_ECO_LOGS)/6_0_supply_eco.log 2>&1 \
+		|| { tail -n 20 $(SUPPLY_ECO_LOGS)/6_0_supply_eco.log; exit 1; }
+	grep -q "^supply eco DONE" $(SUPPLY_ECO_LOGS)/6_0_supply_eco.log
+	grep -h "ECO-0111\|^supply eco:" $(SUPPLY_ECO_LOGS)/6_0_supply_eco.log
+	cp $(RESULTS)/6_final.sdc $(SUPPLY_ECO_RESULTS)/6_1_fill.sdc
+	mv $@.new $@
+
+$(SUPPLY_ECO_RESULTS)/6_final.gds: $(SUPPLY_ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=supply_pins do-6_report do-gds
+
 # the project's own checks, for what the sign-off command does not measure
 OWN := $(BUILD)/own_checks
-FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
@@ -460,7 +499,8 @@ check-clocks:
 DAMAGED := $(OWN)/damaged
 # the speed grade's abstract with one stream pin moved by one M5 track
 DROPIN_DAMAGED_fast := "check-dropin DROPIN_PART_LEF=$(DAMAGED)/pin_moved.lef"
-DROPIN_DAMAGED_sp := $(DROPIN_DAMAGED_fast)
+# and the single-port derivative's abstract of release 1.6, before its supply-pin ECO
+DROPIN_DAMAGED_sp := $(DROPIN_DAMAGED_fast) "check-dropin DROPIN_PART_LEF=$(DAMAGED)/release_1_6.lef"
 # the clock gate of bank 0 whose enable is tied high: the read gate of the register file, the one
 # gate of the single-port SRAM
 SRAM_GATE_DAMAGED := $(if $(filter sp,$(PART)),u_ring_buffer.u_sram_0.u_gate.u_icg,u_ring_buffer.u_sram_0.u_read_gate.u_icg)
@@ -497,6 +537,8 @@ own-checks-damaged:
 	$(if $(DROPIN_DAMAGED_$(PART)),awk -v pitch="$$(awk '$$1 == "LAYER" { m5 = ($$2 == "M5") } m5 && $$1 == "PITCH" { print $$2; exit }' $(TECH_LEF))" \
 		'$$1 == "PIN" || $$1 == "OBS" { moved = ($$2 == "m_axis_tdata[0]") } moved && $$1 == "RECT" { $$2 += pitch; $$4 += pitch } { print }' \
 		$(BUILD)/views/$(DESIGN).lef > $(DAMAGED)/pin_moved.lef)
+	$(if $(filter sp,$(PART)),VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_LEF=$(DAMAGED)/release_1_6.lef \
+		$(ROUTER_SCRIPT) flow/views_abstract.tcl > $(DAMAGED)/release_1_6.log 2>&1)
 	DAMAGE_DB=$(abspath $(CLOCK_TREE_DB)) DAMAGE_OUT=$(abspath $(DAMAGED))/sram_ungated.odb \
 		$(ROUTER_SCRIPT) signoff/damage_sram_clock.tcl > $(DAMAGED)/sram_ungated.log 2>&1
 	grep -q "^damage DONE" $(DAMAGED)/sram_ungated.log
@@ -548,11 +590,11 @@ bench-period:
 	echo "bench period: $(words $(BENCH_RUNS)) runs at $(BENCH_PERIOD_NS) ns, $$failed failed"; \
 	test $$failed -eq 0
 
-# the single-port rule: one testbench run on the derivative's RTL, in which the SRAM wrapper stops
-# on a bank read and written on one edge outside scan shift (specification, section Single-port
-# SRAMs)
+# the single-port rule: every testbench run on the derivative's RTL, the reset runs included, in
+# which the SRAM wrapper reports a bank read and written on one edge outside scan shift and the
+# simulator ends the run at that first error (specification, section Single-port SRAMs)
 SRAM_PORT_RUN := $(BUILD)/sram_port
-SRAM_PORT_TEST ?= +test=qpsk_step
+SRAM_PORT_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 
 .PHONY: check-sram-port
 
@@ -561,20 +603,24 @@ check-sram-port:
 	rm -rf $(SRAM_PORT_RUN)
 	python3 signoff/gate_cells.py $(filter %/tarawa_clock_gate.v,$(RTL_FILES)) $(SRAM_PORT_RUN) \
 		$(filter-out %/tarawa_clock_gate.v,$(RTL_FILES)) $(BENCH_FILES)
-	@echo "testbench run $(SRAM_PORT_TEST) on the derivative's RTL, log in $(SRAM_PORT_RUN)/simulation.log"
-	@$(call bench_simulation,$(SRAM_PORT_RUN)/files.f,tarawa_pnc_tb,$(SRAM_PORT_TEST),$(SRAM_PORT_RUN)/simulation.log) \
-		|| { grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log | head -n 3; tail -n 3 $(SRAM_PORT_RUN)/simulation.log; exit 1; }
-	@! grep -h "read and write on one edge" $(SRAM_PORT_RUN)/simulation.log
-	@grep -q "^BENCH PASS" $(SRAM_PORT_RUN)/simulation.log
-	@echo "single-port rule PASS: no bank read and written on one edge in $(SRAM_PORT_TEST)"
+	@failed=0; \
+	for run in $(SRAM_PORT_RUNS); do \
+		log=$(SRAM_PORT_RUN)/$${run#+test=}.log; \
+		if $(call first_error_simulation,$(SRAM_PORT_RUN)/files.f,tarawa_pnc_tb,$$run,$$log) \
+			&& grep -q "^BENCH PASS" $$log && ! grep -q "read and write on one edge" $$log; then echo "$$run PASS"; \
+		else failed=$$((failed + 1)); echo "$$run FAIL, log in $$log"; \
+			grep -h "read and write on one edge" $$log | head -n 3; tail -n 2 $$log; fi; \
+	done; \
+	echo "single-port rule: $(words $(SRAM_PORT_RUNS)) testbench runs on the derivative's RTL, $$failed failed"; \
+	test $$failed -eq 0
 
 # layout picture for the README, drawn from the final layout
-picture: $(RESULTS)/6_final.gds
+picture: $(FINAL_RESULTS)/6_final.gds
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(CURDIR)/doc/images/$(VARIANT).png PICTURE_SRAM=$(SRAM_MACRO) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # hand-off views of the final layout
-VIEW_RESULTS := $(RESULTS)
+VIEW_RESULTS := $(FINAL_RESULTS)
 VIEW_DEF := $(VIEW_RESULTS)/6_final.def
 VIEW_CHAINS := $(SCAN_CHAINS)
 VIEWS := $(BUILD)/views
@@ -674,7 +720,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.
 PART_NAME_block := $(DESIGN), the block at $(CLK_PERIOD_PS_base) ps
 PART_NAME_compact := $(DESIGN)_compact, the compact outline at $(CLK_PERIOD_PS_base) ps
 PART_NAME_fast := $(DESIGN)_fast, the speed grade at $(CLK_PERIOD_PS_fast) ps
-PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps
+PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps, with the block's supply pins by the supply-pin ECO
 manifest_line = printf '%-38s %-40s %-44s %s\n' '$(1)' '$(2)' '$(3)' "$$(md5sum < $(VIEWS)/$(1) | cut -d ' ' -f 1)" >> $@.new;
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) FORCE
@@ -685,8 +731,8 @@ $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) FORCE
 	done
 	@printf '%s\n%s\n\n' 'run: $(VIEWS_RUN), release $(RELEASE), outline $(OUTLINE)' 'part: $(PART_NAME_$(PART))' > $@.new
 	@printf '%-38s %-40s %-44s %s\n' file 'built by' from md5 >> $@.new
-	@$(call manifest_line,$(DESIGN).gds,make finish (copy),base/6_final.gds)
-	@$(call manifest_line,$(DESIGN).v,make finish (copy),base/6_final.v)
+	@$(call manifest_line,$(DESIGN).gds,$(FINAL_STAGE) (copy),$(notdir $(FINAL_RESULTS))/6_final.gds)
+	@$(call manifest_line,$(DESIGN).v,$(FINAL_STAGE) (copy),$(notdir $(FINAL_RESULTS))/6_final.v)
 	@$(call manifest_line,$(DESIGN).lef,flow/views_abstract.tcl,6_final.odb)
 	@$(call manifest_line,$(DESIGN).spef,flow/views_spef.tcl,6_final.def and rcx_patterns.rules)
 	@$(foreach corner,$(VIEW_CORNERS),$(call manifest_line,$(DESIGN)_$(corner).lib,flow/views_timing.tcl at $(corner),6_final.odb$(comma) $(DESIGN).spef and $(FUNC_SDC)))
@@ -734,7 +780,8 @@ $(VIEWS_LOGS)/readback_%.log: $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(
 		|| { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
-timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) --record-name $(VARIANT) \
+timing_check = python3 signoff/check_views_timing.py $(1) --report $(2) --record $(SIGNOFF_RECORD) --design $(DESIGN) \
+	--record-name $(basename $(notdir $(SIGNOFF_CONFIG))) \
 	--def $(VIEW_DEF) $(foreach mode,$(VIEW_MODES),--sdc flow/constraints/$(DESIGN)_$(mode).sdc)
 
 $(VIEWS_LOGS)/timing_checked: $(READBACKS) signoff/check_views_timing.py $(SIGNOFF_RECORD) $(wildcard $(SIGNOFF_REPORT))

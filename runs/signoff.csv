@@ -59,3 +59,18 @@ tarawa_pnc_sp,setup_slack_ns,0.031068
 tarawa_pnc_sp,synth_cells,23334
 tarawa_pnc_sp,timed_endpoints,15202
 tarawa_pnc_sp,wire_length_um,120202
+tarawa_pnc_sp_eco,bench_latency_cycles,320
+tarawa_pnc_sp_eco,bench_samples_per_cycle,2
+tarawa_pnc_sp_eco,cell_area_um2,3764.64
+tarawa_pnc_sp_eco,core_area_um2,8573.04
+tarawa_pnc_sp_eco,die_area_um2,9580.81
+tarawa_pnc_sp_eco,excepted_endpoints,364
+tarawa_pnc_sp_eco,exceptions,15
+tarawa_pnc_sp_eco,hold_slack_ns,0.006838
+tarawa_pnc_sp_eco,max_delays_ns,3.941
+tarawa_pnc_sp_eco,period_ns,0.941
+tarawa_pnc_sp_eco,power_mw,27.2365
+tarawa_pnc_sp_eco,setup_slack_ns,0.031068
+tarawa_pnc_sp_eco,synth_cells,23334
+tarawa_pnc_sp_eco,timed_endpoints,15202
+tarawa_pnc_sp_eco,wire_length_um,120202

@@ -9,8 +9,6 @@ parser = argparse.ArgumentParser(description="Hold a part's abstract LEF to the 
 parser.add_argument("part", help="the part's abstract LEF")
 parser.add_argument("--reference", required=True, help="the released block's abstract LEF")
 parser.add_argument("--tech", help="technology LEF, to give a moved shape in routing tracks")
-parser.add_argument("--strap-ends", type=float, default=0.0, metavar="UM",
-                    help="let a supply strap end up to UM from the reference's at one end, the rest of it alike")
 arguments = parser.parse_args()
 
 # what each block may hold, with ANTENNA for every ANTENNA* statement
@@ -172,28 +170,29 @@ def moved(layer, move, axis, dbu):
     return text
 
 
-def strap_ends(added, removed, dbu):
-    """Pairs of supply rects alike but for one end along their length, within --strap-ends."""
-    limit = round(arguments.strap_ends * dbu)
-    paired = []
-    for new in list(added):
+def shape_text(shape, dbu):
+    layer, kind, values = shape
+    return " ".join([layer, kind, words_text(values, dbu)])
+
+
+def paired(added, removed):
+    """Rects of the part and the reference on one layer, alike across their length: a strap whose ends differ."""
+    pairs, left = [], list(removed)
+    for new in added:
         layer, kind, box = new
-        if not kind.startswith("RECT"):
-            continue
-        for old in removed:
-            if old[:2] != new[:2] or old in [pair[1] for pair in paired]:
-                continue
-            other = old[2]
+        match = None
+        if kind.startswith("RECT"):
             vertical = box[2] - box[0] < box[3] - box[1]
-            across, along = ((0, 2), (1, 3)) if vertical else ((1, 3), (0, 2))
-            ends = [abs(box[index] - other[index]) for index in along]
-            if all(box[index] == other[index] for index in across) and min(ends) == 0 and max(ends) <= limit:
-                paired.append((new, old))
-                break
-    return paired
+            across = (0, 2) if vertical else (1, 3)
+            match = next((old for old in left if old[:2] == new[:2]
+                          and all(old[2][index] == box[index] for index in across)), None)
+        if match:
+            left.remove(match)
+        pairs.append((new, match))
+    return pairs + [(None, old) for old in left]
 
 
-strap_notes = []
+shape_details = []
 
 
 def pin_faults(name, part, reference, dbu):
@@ -205,15 +204,9 @@ def pin_faults(name, part, reference, dbu):
         faults.append("%s: %s, reference %s" % (name, ", ".join(have), ", ".join(want)))
     have, want = set().union(*part["ports"]), set().union(*reference["ports"])
     added, removed = sorted(have - want), sorted(want - have)
-    if arguments.strap_ends and SUPPLY & set(reference["attributes"]):
-        paired = strap_ends(added, removed, dbu)
-        if paired:
-            added = [shape for shape in added if shape not in [pair[0] for pair in paired]]
-            removed = [shape for shape in removed if shape not in [pair[1] for pair in paired]]
-            largest = max(max(abs(a - b) for a, b in zip(new[2], old[2])) for new, old in paired)
-            strap_notes.append("%s: %d strap ends moved by up to %s um" % (name, len(paired), microns(largest, dbu)))
-            if not added and not removed:
-                return faults
+    for new, old in paired(added, removed):
+        shape_details.append("%s: part %s, reference %s" % (name, shape_text(new, dbu) if new else "nothing",
+                                                           shape_text(old, dbu) if old else "nothing"))
     if len(added) == len(removed) == 1 and added[0][:2] == removed[0][:2] and added[0][1].startswith("RECT"):
         new, old = added[0][2], removed[0][2]
         if (new[2] - new[0], new[3] - new[1]) == (old[2] - old[0], old[3] - old[1]):
@@ -290,9 +283,9 @@ for label, names in (("signal pins", sorted(want - supply)), ("supply pins", sor
         report(label, bool(common), "%d of %d alike in DIRECTION, USE, SHAPE, ANTENNA* and every port's LAYER, RECT, "
                "POLYGON, VIA and CLASS, in dbu" % (len(common), len(names)) if common else "none in the reference")
 
-# strap ends allowed by --strap-ends
-for note in strap_notes:
-    print("%-13s note  %s (allowed %s um)" % ("strap ends", note, arguments.strap_ends))
+# every shape that differs
+for detail in shape_details:
+    print("%-13s %s" % ("shape", detail))
 
 # obstructions follow the internal routing, so they are shown and not compared
 print("%-13s note  part on %s, reference on %s" % ("obs", " ".join(sorted(part["obs"])) or "nothing",
