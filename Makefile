@@ -720,7 +720,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.
 PART_NAME_block := $(DESIGN), the block at $(CLK_PERIOD_PS_base) ps
 PART_NAME_compact := $(DESIGN)_compact, the compact outline at $(CLK_PERIOD_PS_base) ps
 PART_NAME_fast := $(DESIGN)_fast, the speed grade at $(CLK_PERIOD_PS_fast) ps
-PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps, with the block's supply pins by the supply-pin ECO
+PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps, on the supply-pin ECO of release 1.7
 manifest_line = printf '%-38s %-40s %-44s %s\n' '$(1)' '$(2)' '$(3)' "$$(md5sum < $(VIEWS)/$(1) | cut -d ' ' -f 1)" >> $@.new;
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) FORCE

@@ -53,7 +53,12 @@ the address and bank rule cycle by cycle for every D, in reset and for every
 scanned-in write address, recomputed the geometry, grid, power and path budgets,
 and retimed both layouts on their extraction. The fixes were made after the
 trial, and the rows give what the first build from the committed scripts (run
-sp-1) measured. Each row gives
+sp-1) measured. Rows S7 record the review of the plan of release 1.7's
+supply-pin change (specification, section Single-port SRAMs, Supply pins),
+which a reviewer with no part in it worked from that section and the
+requirements alone, without the layouts, scripts or reports. The reviewer
+recomputed the rail pieces, strap counts and via geometry from the section's
+figures and did not run the flow. Each row gives
 that case, its severity, the fix now in the design and the testbench run,
 sign-off check or flow run that covers it.
 
@@ -839,5 +844,61 @@ sign-off check or flow run that covers it.
        block's, so the drop-in check as described fails on a sound derivative.
      - The drop-in check allows 0.031 µm at a strap's end for this part alone
        (``--strap-ends``), prints each such pin, and still fails on a stream pin
-       moved by one M5 track.
+       moved by one M5 track. Release 1.7 makes those ends the block's and
+       removes the allowance (rows S7).
      - ``make check-dropin SRAM=sp``; own-checks-damaged with ``SRAM=sp``
+   * - S7-1
+     - medium
+     - The plan said that no V8 cut could stay under the block's strap end. Four
+       cuts moved 0.031 µm south (y 77.709 to 77.749 µm) keep the 0.02 µm M9
+       end enclosure inside 77.769 µm, if the stack's M8 pad grows by as much,
+       so the 10 stacks need not be removed.
+     - The plan gives both ways and keeps the removal, which leaves M8 as it
+       was: the script found every removed via's M8 enclosure inside the M8
+       that stays, and changes no M8 wire.
+     - the ECO log (``ECO-0111``); sign-off frozen on run sp-eco-1
+   * - S7-2
+     - low
+     - The removed stacks are the middle five of each channel, so the top rail's
+       nearest stacks there stand 12.54 µm apart, and the plan's claim of a
+       drop within 0.01 points of 0.23% was not shown.
+     - The claim is replaced by the measured drop. The die's worst stays
+       1.603 mV (0.229%, at SRAM1's supply pin, as in run sp-1), and the worst
+       VSS drop in the west channel's top row rose from 0.148 to 0.696 mV.
+     - sign-off ir on run sp-eco-1
+   * - S7-3
+     - medium
+     - The target rule had no meaning where an abstract gives a strap several
+       rectangles (say, one for each via landing) or a rectangle that only
+       partly overlaps it.
+     - The block's abstract gives one rectangle a strap, 54 for VSS and 54 for
+       VDD. The script stops where a strap matches none or more than one of its
+       net's rectangles by x extent, or the counts differ, and after the change
+       where any M9 shape of either net reaches outside its rectangle or the pin
+       shapes differ from the block's.
+     - eco/supply_pins.tcl (messages ECO-0104 to ECO-0108); ``make check-dropin
+       SRAM=sp``
+   * - S7-4
+     - low
+     - Nothing in the plan checked M8 outside the removed vias, and a trimmed M8
+       pad could fall below M8's minimum area.
+     - The sign-off configuration freezes every layer below M8. It counts a
+       removed via on M8, since the via holds its M8 enclosure, so M8 stays
+       free, and the script instead checks that the M8 that stays covers every
+       removed enclosure (all 10 were covered) and stops on any changed wire off
+       M9. No M8 wire changed, so no pad was trimmed.
+     - sign-off frozen and drc on run sp-eco-1
+   * - S7-5
+     - low
+     - Freezing the ports would fail on supply pins changed on purpose, and a
+       drop-in check of every pin shape would fail on supply shapes below M9
+       that the target does not cover.
+     - The frozen table keeps the ports (names and directions) and pin order,
+       not the pin shapes. Both abstracts draw the supply pins on M9 alone, so
+       the drop-in check compares every shape of them.
+     - sign-off frozen; ``make check-dropin SRAM=sp``
+   * - S7-6
+     - low
+     - The plan's drop of 0.23% named no run.
+     - It names run sp-1.
+     - the specification, section Single-port SRAMs

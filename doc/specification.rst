@@ -1101,9 +1101,13 @@ the banks hold old or unknown words, and the read side takes every word as not
 valid (section Ring buffer). In scan shift ``scan_en`` opens all four gates, and
 each macro reads or writes at whatever address the chains hold; its contents
 after scan are not defined. A read and a write of one bank on the same edge
-outside scan shift breaks the rule: the wrapper stops the simulation with an
-error there (``make check-sram-port SRAM=sp``; the sign-off fault with D = 100
-must trip it). The macro's read data after a write are not defined by its
+outside scan shift breaks the rule, and the wrapper reports an error on every
+such edge. The simulator would print it and run on to the end (a D of 100 gave
+one on every colliding edge and then ``BENCH FAIL: 7108 mismatches``), so
+``make check-sram-port SRAM=sp`` runs every testbench run on the derivative's
+RTL, the reset runs included, with the simulator told to end a run at its first
+error, and fails on any run that ends so or does not pass. The sign-off fault
+with D = 100 must trip it. The macro's read data after a write are not defined by its
 Liberty view, so the model makes them unknown, and the bank select captured with
 the read picks only the bank that was read.
 
@@ -1313,8 +1317,10 @@ The derivative has been released, so its base layers stay as they are, and
 release 1.7 changes its routed database by a script (the supply-pin ECO), as a
 flow variant of its own. The target shapes are the block's abstract's VSS and
 VDD pin shapes on M9, as ``make views`` writes them from the block's final
-layout. Each M9 strap of the derivative takes the ends of the block's pin shape
-with the same x extent, and the script stops if a strap has no such shape:
+layout, one rectangle for each strap. Each M9 strap of the derivative takes the
+ends of the one pin shape of its net with the same x extent, and the script
+stops if a strap has none or more than one, or if the two parts' counts of
+straps differ:
 
 * The 25 short straps are lengthened to 77.800 µm on M9 only. No cut is added
   under the 0.031 µm, since the strap is already joined to the grid along its
@@ -1324,18 +1330,27 @@ with the same x extent, and the script stops if a strap has no such shape:
   end. The script removes the M8-to-M9 via at the top rail on these 10 straps
   (40 V8 cuts with their M8 and M9 enclosures) and keeps the stack below it to
   the rail. Each channel's top rail then joins M9 through 5 of its 10 stacks, and
-  every other rail keeps all of its stacks.
+  every other rail keeps all of its stacks. The removed stacks are the middle
+  five in each channel, so the rail's nearest stacks there stand 12.54 µm apart
+  and its cells are fed along M1 and M2 from up to 6.27 µm away. Moving the cuts
+  0.031 µm south would keep the stacks, but the M8 pads under them would have to
+  grow by as much, a change to M8 that the removal avoids.
 * The supply pins in the layout's pin list take the straps' new shapes.
 
 The script changes M9 and V8, and M8 only where a removed via's M8 enclosure
-reaches outside the M8 that stays. It checks its result, and stops if any strap
+reaches outside the M8 that stays. The sign-off command's frozen check counts a
+removed via on M8 as well, since the via holds its M8 enclosure, so its frozen
+table leaves M8, V8 and M9 free, and the script reports how many removed
+enclosures the M8 that stays does not cover. It checks its result, and stops if any strap
 of either net differs from the block's pin shape, or if any shape on another
 net or layer has changed. No cell, signal wire or clock wire is touched, so the
-timing and power are expected to be 1.6's within 0.1 ps and 0.01 mW, and the
-static drop within 0.01 points of 0.23%. The change has its own sign-off
+timing and power are expected to be 1.6's within 0.1 ps and 0.01 mW. The
+static drop was 0.23% in release 1.6 (run sp-1); the top row's feed in the
+channels is longer, so the drop there can rise, but far less than to 3%, and the
+change's sign-off run measures it. The change has its own sign-off
 configuration, with the derivative's limits, a frozen table that keeps the
 ports, netlist, logic, clock tree, placement, base layers, pin order and outline
-of the 1.6 database and every layer but those the change needs, and goals of no
+of the 1.6 database and every layer below M8, and goals of no
 cell added, removed, resized or moved. The drop-in check then allows no
 difference at all and is held to every pin shape of the block's, supply pins
 included. It must fail on the 1.6 abstract, listing the 35 shapes, and pass on
