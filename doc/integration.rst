@@ -7,13 +7,18 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.5, which delivers three parts of the one design:
-the block above at 1.0625 GHz, a compact derivative of 113.40 by 75.60 um at the
-same clock, and a speed grade of the block at 1.125 GHz in the block's outline
-(section Parts). Where the notes give a size, a pitch, a count or a figure, it is
-the block's unless it says otherwise; section Parts gives the other parts'.
-Section Changes in release 1.3 lists what an integrator holding 1.2 must take
-over, and the sections after it what 1.2 and 1.1 changed.
+These notes describe release 1.7, which delivers four parts of the one design
+(section Parts): the block above at 1.0625 GHz from release 1.3, a compact
+derivative of 113.40 by 75.60 um at the same clock from release 1.4, a speed
+grade of the block at 1.125 GHz in the block's outline from release 1.5, and a
+derivative with single-port SRAMs from release 1.6. Release 1.7 changes only
+the single-port derivative. A metal-only ECO on its routed database makes its
+supply pins the block's, so that it drops into the block's place pin shape for
+pin shape, supply pins included. Where the notes give a size, a pitch, a count
+or a figure, it is the block's unless it says otherwise, and section Parts gives
+the other parts'. Section Changes in release 1.3 lists what an integrator
+holding 1.2 must take over, and the sections after it what 1.2 and 1.1 changed.
+Releases 1.4 to 1.7 left the block's layout as it was.
 
 Parts
 -----
@@ -21,7 +26,40 @@ Parts
 The four parts have the same function, ports, pin order, port budgets in ns,
 scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each, so a chip
 takes exactly one of them. The first three have the same RTL and SRAMs; the
-fourth differs in its SRAM wrapper and its SRAMs.
+fourth differs in its SRAM wrapper and its SRAMs. Each part is built from the
+commit of its release by its own command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - part
+     - release
+     - commit
+     - command
+   * - block
+     - 1.3
+     - 757dc88
+     - ``make release``
+   * - compact derivative
+     - 1.4
+     - 2caca9f
+     - ``make release OUTLINE=compact``
+   * - speed grade
+     - 1.5
+     - 4aa3039
+     - ``make release GRADE=fast``
+   * - single-port derivative
+     - 1.7
+     - the 1.7 release commit
+     - ``make release SRAM=sp``, which builds the routed database of 1.6 and
+       then the ECO
+
+The single-port derivative of release 1.6, without the ECO, is built by the same
+command from commit ecd0d4c. Up to release 1.6, every later release commit
+built the block, the compact derivative and the speed grade again to the final
+layouts of their releases, file for file (at 1.6, runs release-1.6-block,
+release-1.6-compact and release-1.6-fast).
 
 * The block (release 1.3, unchanged since): ``clk`` at 941 ps in a die of 119.88
   by 79.92 um. Take it where views of 1.3 are already in use.
@@ -36,22 +74,26 @@ fourth differs in its SRAM wrapper and its SRAMs.
   SPEF, its scan chains' order and its spare map. The neighbours' budgets of
   376 ps at the stream ports and 2.5 ns at the AHB-Lite ports are absolute and
   do not change with the clock.
-* The single-port derivative (release 1.6): ``clk`` at 941 ps in the block's die,
-  with the block's pins, and four single-port ``fakeram7_128x64`` SRAMs in place
-  of the two-port register files. Take it where the chip's memory set has no
-  two-port macro of this size. It drops into the block's place: its LEF has the
-  block's size, every signal pin's name, layer and shapes, and every supply
-  strap's place and width; 35 VSS straps end 0.031 µm from the block's at their
-  north end, within the length over which a chip's grid connects to them
-  (``make check-dropin SRAM=sp``). What changes is its timing views and SDCs
-  (the same port budgets, its own arcs), its GDS, netlist and SPEF, the
-  memories it needs (the chip's library must hold ``fakeram7_128x64``'s LEF,
-  Liberty and layout, and none of ``fakeregfile_128x64``), its scan chains'
-  order and its spare map (47 clusters). The function, latency and registers
-  seen at the ports are the block's.
+* The single-port derivative (release 1.6, its supply pins changed in release
+  1.7): ``clk`` at 941 ps in the block's die, with the block's pins, and four
+  single-port ``fakeram7_128x64`` SRAMs in place of the two-port register files.
+  Take it where the chip's memory set has no two-port macro of this size. It
+  drops into the block's place. In release 1.6 its LEF had the block's size,
+  every signal pin's name, layer and shapes, and every supply strap's place and
+  width, but 35 VSS straps ended 0.031 µm from the block's at their north end,
+  within the length over which a chip's grid connects to them (``make
+  check-dropin SRAM=sp``). Release 1.7 makes its VSS pin shapes on M9 the
+  block's by a metal-only ECO on the routed database of 1.6, so that every pin,
+  supply pins included, has the block's shapes. What changes is its timing
+  views and SDCs (the same port budgets, its own arcs), its GDS, netlist and
+  SPEF, the memories it needs (the chip's library must hold
+  ``fakeram7_128x64``'s LEF, Liberty and layout, and none of
+  ``fakeregfile_128x64``), its scan chains' order and its spare map (47
+  clusters). The function, latency and registers seen at the ports are the
+  block's.
 
 ``make views`` builds the block's views into ``build/tarawa_pnc/views``,
-``make views OUTLINE=compact`` the derivative's into
+``make views OUTLINE=compact`` the compact derivative's into
 ``build/tarawa_pnc_compact/views``, ``make views GRADE=fast`` the speed
 grade's into ``build/tarawa_pnc_fast/views`` and ``make views SRAM=sp`` the
 single-port derivative's into ``build/tarawa_pnc_sp/views``, all with the same
@@ -62,8 +104,9 @@ part a set of views belongs to, compare ``md5sum`` of each file with its
 manifest: the GDS, Liberty, SDC and netlist of one part never match another's
 manifest, and a chip that mixes one part's GDS with another's Liberty fails that
 comparison. The block's and the speed grade's LEFs are the same file, byte for
-byte (run spin-1.5-fast), so the LEF alone cannot tell them apart; the
-single-port derivative's differs only in those 35 strap ends.
+byte (run spin-1.5-fast), so the LEF alone cannot tell them apart. In release
+1.6 the single-port derivative's LEF differed from the block's only in those 35
+strap ends, which release 1.7 makes the block's.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +146,8 @@ single-port derivative's differs only in those 35 strap ends.
      - 54, from y 2.151 to 77.769 um
      - 51, from y 2.151 to 73.449 um
      - the block's
-     - the block's places and widths; 35 VSS ends 0.031 um apart
+     - the block's (release 1.7); in release 1.6, 35 VSS ends 0.031 um
+       apart
    * - setup at SS, hold at FF
      - +34.5 ps, +7.2 ps
      - +36.2 ps, +6.9 ps
@@ -126,17 +170,514 @@ single-port derivative's differs only in those 35 strap ends.
      - 47
 
 The speed grade's figures are those of run spin-1.5-fast, which the release run
-repeats, and the single-port derivative's those of runs sp-1 and sp-record. The
-equalizer and the demapper must follow the pins of the part taken: the compact
-derivative's stream pins are 6% closer together, while the speed grade's and
-the single-port derivative's are the block's. The scan chains have the same lengths in every part, with other
-flip-flops in them, so the tester's patterns belong to one part. A chip that
-changes from the block to the speed grade must take the grade's Liberty and
-SDC, and time its own paths to the stream ports at 888 ps: the grade's
+repeats, and the single-port derivative's those of release 1.6, runs sp-1 and
+sp-record, which its supply-pin ECO of release 1.7 repeated (run sp-eco-1). The equalizer and the demapper must follow the pins of the part
+taken: the compact derivative's stream pins are 6% closer together, while the
+speed grade's and the single-port derivative's are the block's. The scan chains
+have the same lengths in every part, with other flip-flops in them, so the
+tester's patterns belong to one part. A chip that changes from the block to the
+speed grade must take the grade's Liberty and SDC, and time its own paths to the stream ports at 888 ps: the grade's
 clock-to-output and setup arcs at the ports are its own. A chip that changes
 from the block to the single-port derivative must take its Liberty, SDC, GDS and
 netlist, and the ``fakeram7_128x64`` views in place of the register file's; its
 floorplan, its routing to the pins and its budgets stay.
+
+The block
+~~~~~~~~~
+
+Every figure is of the block's layout from run release-1.3 on commit 757dc88,
+unless it names an earlier release. Run release-1.4-block on commit 2caca9f
+built the same final layout and repeated every figure of the sign-off command,
+and the rows that name it hold checks new in 1.4. The block's layout picture is
+in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - target
+     - specification
+     - measured
+     - check
+   * - clk period at SS, 0.63 V, 100 C, with OCV
+     - 941 ps, setup uncertainty 28 ps
+     - setup slack +34.5 ps (1.2: +26.7 ps)
+     - sign-off slack
+   * - hold at FF
+     - hold uncertainty 8 ps, at least +5 ps
+     - hold slack +7.2 ps (1.2: +7.6 ps)
+     - sign-off slack
+   * - hclk
+     - 200 MHz, asynchronous to clk
+     - met, every crossing bounded
+     - sign-off slack, crossings
+   * - scan shift mode
+     - 100 MHz, every port 3 ns, ``scan_en`` timed
+     - setup +796.8 ps, hold +7.2 ps; ``scan_en`` setup +6,614.8 ps at SS, hold
+       +51.6 ps at FF
+     - sign-off slack, ``make views`` read-back
+   * - stream ports
+     - 376 ps in and out
+     - met from the mean clock arrival
+     - sign-off slack, clocks
+   * - AHB-Lite ports
+     - 2.5 ns in and out
+     - met
+     - sign-off slack
+   * - throughput
+     - 2 samples a cycle, no stall
+     - 2.0
+     - sign-off bench (``+test=workload``)
+   * - latency
+     - constant, at most 320 cycles
+     - 320 for every beat
+     - sign-off bench (``+test=workload``)
+   * - tracking loop round trip
+     - at most 11 cycles
+     - 9 (proportional), 10 (integrator)
+     - ``make check-loop``
+   * - outline
+     - 3:2, long edge south, 53% at the floorplan
+     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.51%
+     - sign-off goals, ``check_floorplan.py``
+   * - pins
+     - streams south in pin order, the rest west
+     - as flow/pin_order.txt, none north or east
+     - ``check_floorplan.py``
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, straps M8 and M9
+     - sign-off routing
+   * - power
+     - at most 29.0 mW on the sign-off workload (goal of release 1.2)
+     - 27.35 mW (1.2: 27.14 mW), of which the SRAMs 6.24 mW, their allowance 10
+       mW and the spares' leakage 1.4 µW
+     - sign-off power, goals
+   * - static IR drop
+     - 3% per rail, SRAMs at 2.5 mW
+     - 0.19% on VDD and VSS (estimate)
+     - sign-off ir
+   * - SLVT share
+     - at most 28% of the placed logic cells, counted with and without the
+       spares
+     - 26.0% with the spares, 26.9% without (1.2: 25.5%)
+     - ``make check-vt`` (both shares from 1.4)
+   * - bit slices
+     - every lane register in its column and bit order after routing
+     - 240 of 240
+     - ``check_slices.py``
+   * - scan
+     - full scan, chains of at most 500
+     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106
+       spare flip-flops apart
+     - ``make check-scan``
+   * - spare cells
+     - the plan of the specification, section Spare cells
+     - 53 clusters, 901 cells (3.3% of placed cells, 132.9 µm²); every register
+       within 9.6 µm of each kind near the slices and 13.6 µm elsewhere
+       (allowed 11 and 15)
+     - ``make check-spares``, spare map of ``make views``
+   * - size
+     - 50,000 cells in the limits, the corrected plan of 25,000 doubled
+     - 27,265 placed with the spares, 26,364 without, 23,310 synthesized
+     - sign-off size
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 and pass
+     - sign-off drc, lvs
+   * - testbench
+     - coverage 90%, mutants 26 of 30 and 14 of 20
+     - 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20
+     - sign-off coverage, mutants
+   * - SRAM clocks
+     - each pin behind its own gate, enabled by its port's select, within the
+       flip-flops' arrivals
+     - 8 of 8; SRAM pins 183.4 to 186.3 ps, flip-flops 177.2 to 191.1 ps at SS
+     - ``make check-sram-gates``, ``make check-clocks``
+   * - hand-off SDCs
+     - stand-alone, read back to the signed-off slacks
+     - within 0.9 ps in every mode and corner (setup at FF 0.9 ps above), no
+       unconstrained endpoint
+     - ``make views``
+   * - SRAM pin access
+     - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
+       rects
+     - nearest 0.024 µm (spacing 0.024 µm), run release-1.4-block
+     - ``make check-sram-access``
+   * - equivalence with the RTL
+     - the final netlist
+     - no difference at the outputs and SRAM pins, with ``scan_en`` low (run
+       release-1.4-block)
+     - ``make equivalence-final``
+
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is of the derivative's layout from run release-1.4-compact on
+commit 2caca9f, and the block's figure of run release-1.3 stands in brackets.
+Targets are the block's but for the outline.
+
+.. image:: images/tarawa_pnc_compact.png
+   :alt: tarawa_pnc_compact layout, the derivative in the compact outline, 113.40 x 75.60 µm
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - target
+     - specification
+     - measured
+     - check
+   * - outline
+     - 3:2, long edge south, die at most 8,622.7 µm² (90% of the block's), 60%
+       at the floorplan
+     - die 113.40 x 75.60 µm (8,573.0 µm²), core 106.92 x 71.28 µm, 60.16% at
+       the floorplan, 64.9% final (block: 57.8%)
+     - sign-off goals, ``check_floorplan.py``
+   * - clk period at SS, with OCV
+     - 941 ps, setup uncertainty 28 ps
+     - setup slack +36.2 ps (+34.5 ps)
+     - sign-off slack
+   * - hold at FF
+     - hold uncertainty 8 ps, at least +5 ps
+     - hold slack +6.9 ps (+7.2 ps)
+     - sign-off slack
+   * - hclk
+     - 200 MHz, asynchronous to clk
+     - met, every crossing bounded
+     - sign-off slack, crossings
+   * - scan shift mode
+     - 100 MHz, every port 3 ns, ``scan_en`` timed
+     - setup +790.9 ps, hold +6.9 ps; ``scan_en`` setup +6,562.8 ps at SS, hold
+       +23.6 ps (into 2,934 endpoints) at FF
+     - sign-off slack, ``make views`` read-back
+   * - stream and AHB ports
+     - 376 ps and 2.5 ns in and out
+     - met from the mean clock arrival; port skew at SS 10.4 ps (8.6 ps)
+     - sign-off slack, clocks
+   * - throughput, latency
+     - 2 samples a cycle, 320 cycles
+     - 2.0 and 320, the block's RTL
+     - sign-off bench
+   * - pins
+     - streams south in pin order, the rest west
+     - as flow/pin_order.txt, none north or east; south pitch 1.007 µm (1.070
+       µm)
+     - ``check_floorplan.py``
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, straps M8 and M9, 51 M9 pins a rail (54)
+     - sign-off routing, grid
+   * - global route
+     - no overflow after repair, most crowded region at 100% or less
+       (specification, section Compact outline)
+     - 24.48% of the tracks (22.81%); 9 gcell edges above their adjusted
+       capacity, none short of tracks; most crowded region 93%, south of SRAM1
+       and SRAM2 (94%, same place)
+     - the router's report
+   * - power
+     - at most 29.0 mW on the sign-off workload
+     - 27.20 mW (27.35 mW)
+     - sign-off power, goals
+   * - static IR drop
+     - 3% per rail, SRAMs at 2.5 mW
+     - 0.19% (0.19%), estimate
+     - sign-off ir
+   * - SLVT share
+     - at most 28% of the placed logic cells, with and without the spares
+     - 22.0% with the spares, 22.7% without
+     - ``make check-vt``
+   * - bit slices
+     - every lane register in its column and bit order after routing
+     - 240 of 240
+     - ``check_slices.py``
+   * - scan
+     - full scan, chains of at most 500
+     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 102
+       spare flip-flops apart
+     - ``make check-scan``
+   * - spare cells
+     - the plan of the specification, section Spare cells, at the outline's
+       count
+     - 51 clusters (53), 867 cells, 127.9 µm²; every register within 9.6 µm of
+       each kind near the slices and 13.6 µm elsewhere (allowed 11 and 15)
+     - ``make check-spares``, spare map of ``make views``
+   * - size
+     - 50,000 cells in the limits
+     - 27,124 placed with the spares (27,265), 26,257 without; cell area
+       3,775.1 µm² (3,784.9 µm²); wire 115,162 µm (120,558 µm)
+     - sign-off size
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 and pass
+     - sign-off drc, lvs
+   * - SRAM clocks
+     - each pin behind its own gate, within the flip-flops' arrivals
+     - 8 of 8; SRAM pins 172.4 to 179.8 ps, flip-flops 168.6 to 188.2 ps at SS;
+       clock latency 172 ps (180 ps), skew 18.8 ps (15.4 ps)
+     - ``make check-sram-gates``, ``make check-clocks``
+   * - SRAM pin access
+     - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
+       rects
+     - nearest 0.024 µm (spacing 0.024 µm)
+     - ``make check-sram-access``
+   * - equivalence with the RTL
+     - the final netlist
+     - no difference at the outputs and SRAM pins, with ``scan_en`` low
+     - ``make equivalence-final``
+   * - hand-off SDCs
+     - stand-alone, read back to the signed-off slacks
+     - within 1.4 ps in every mode and corner (setup at FF 1.4 ps above), no
+       unconstrained endpoint
+     - ``make views OUTLINE=compact``
+
+The speed grade
+~~~~~~~~~~~~~~~
+
+Every figure is of the grade's layout from run spin-1.5-fast on commit ec6b04f,
+which runs spin2-1.5-fast and release-1.5-fast built again file for file. The
+read-back and ``scan_en`` figures are those of run spin2-1.5-fast, and the
+block's figure of run release-1.3 stands in brackets. Targets are the block's
+but for the clock.
+
+.. image:: images/tarawa_pnc_fast.png
+   :alt: tarawa_pnc_fast layout, the speed grade at 1.125 GHz, 119.88 x 79.92 µm
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - target
+     - specification
+     - measured
+     - check
+   * - clk period at SS, 0.63 V, 100 C, with OCV
+     - 888 ps, setup uncertainty 28 ps
+     - setup slack +21.0 ps (941 ps: +34.5 ps)
+     - sign-off slack
+   * - hold at FF
+     - hold uncertainty 8 ps, at least +5 ps
+     - hold slack +7.8 ps (+7.2 ps)
+     - sign-off slack
+   * - hclk
+     - 200 MHz, asynchronous to clk, crossings bounded to one clk period
+     - met, every crossing bounded to 888 ps
+     - sign-off slack, crossings
+   * - scan shift mode
+     - 100 MHz, every port 3 ns, ``scan_en`` timed
+     - setup +739.7 ps (+796.8 ps), hold +7.8 ps; ``scan_en`` setup +6,625.0 ps
+       at SS (+6,614.8 ps), hold +20.2 ps at FF into 2,934 endpoints (+51.6 ps)
+     - sign-off slack, ``make views GRADE=fast`` read-back
+   * - stream and AHB ports
+     - 376 ps and 2.5 ns in and out, absolute
+     - met from the mean clock arrival; port skew at SS 9.2 ps (8.6 ps)
+     - sign-off slack, clocks
+   * - throughput, latency, loop
+     - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
+     - 2.0, 320, 9 and 10 cycles: the block's RTL
+     - sign-off bench, ``make check-loop``
+   * - outline and pins
+     - the block's die and pins, a drop-in
+     - die 119.88 x 79.92 µm, 53.76% at the floorplan (53.51%); the LEF equals
+       the block's in size and every pin and supply shape
+     - sign-off goals, ``check_floorplan.py``, ``make check-dropin``
+   * - layers, grid
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, 54 M9 pins a rail
+     - sign-off routing, grid
+   * - power
+     - at most 29.0 mW on the sign-off workload at 0.888 ns
+     - 28.32 mW (27.35 mW at 941 ps)
+     - sign-off power, goals
+   * - static IR drop
+     - 3% per rail, SRAMs at 2.5 mW
+     - 0.19% (0.19%), estimate
+     - sign-off ir
+   * - SLVT share
+     - at most 28% of the placed logic cells, with and without the spares
+     - 26.3% with the spares, 27.2% without (26.0%, 26.9%)
+     - ``make check-vt``
+   * - bit slices
+     - every lane register in its column and bit order after routing
+     - 240 of 240
+     - ``check_slices.py``
+   * - scan
+     - full scan, chains of at most 500
+     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106
+       spare flip-flops apart
+     - ``make check-scan``
+   * - spare cells
+     - the plan of the specification, section Spare cells
+     - 53 clusters, 901 cells; every register within 9.5 µm near the slices and
+       13.9 µm elsewhere (allowed 11 and 15); 98.5% of clk endpoints have the
+       slack of a spare at 11 µm
+     - ``make check-spares``, ``runs/grade_paths.py``
+   * - size
+     - 50,000 cells in the limits
+     - 27,547 placed with the spares (27,265), 23,440 synthesized at 888 ps
+       (23,310); cell area 3,837.3 µm² (3,784.9 µm²); wire 118,987 µm (120,558
+       µm)
+     - sign-off size
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 and pass
+     - sign-off drc, lvs
+   * - SRAM clocks
+     - each pin behind its own gate, within the flip-flops' arrivals
+     - 8 of 8; SRAM pins 173.0 to 178.2 ps, flip-flops 165.9 to 183.2 ps at SS;
+       clock latency 170.5 ps (180.2 ps), skew 18.4 ps (15.4 ps)
+     - ``make check-sram-gates``, ``make check-clocks``
+   * - SRAM pin access
+     - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
+       rects
+     - nearest 0.024 µm (spacing 0.024 µm)
+     - ``make check-sram-access``
+   * - equivalence with the RTL
+     - the grade's own netlist, synthesized at 888 ps
+     - placed and final netlists: no difference at the outputs and SRAM pins,
+       with ``scan_en`` low; the final netlist equal to the synthesized one,
+       register by register
+     - ``make equivalence``, ``make equivalence-final``, sign-off equiv
+   * - hand-off SDCs
+     - at 888 ps, stand-alone, read back to the signed-off slacks
+     - clk at 888 ps in the func SDC; within 1.8 ps in every mode and corner
+       (setup at FF 1.8 ps below), no unconstrained endpoint; manifest names
+       the part and gives each view's md5
+     - ``make views GRADE=fast``
+
+The single-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is of the derivative's layout of release 1.6 from run sp-1 on
+commit 5f43536, which run release-1.6-sp built again file for file on commit
+ecd0d4c. The sign-off figures are those of run sp-record, the SRAM paths those
+of ``runs/sram_paths.tcl`` and the checks those of the run record "Release 1.6"
+on that layout. The block's figure of run release-1.3 stands in brackets.
+Targets are the block's, with the SRAM allowance named for
+``fakeram7_128x64``. The supply-pin ECO of release 1.7 changes this layout
+in its VSS supply pins on M9 and nowhere else. Its sign-off run (sp-eco-1, on
+commit 7d05c48) gave every sign-off figure below again, and the rows marked 1.7
+are its own.
+
+.. image:: images/tarawa_pnc_sp.png
+   :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - target
+     - specification
+     - measured
+     - check
+   * - clk period at SS, 0.63 V, 100 C, with OCV
+     - 941 ps, setup uncertainty 28 ps
+     - setup slack +31.1 ps (+34.5 ps)
+     - sign-off slack
+   * - hold at FF
+     - hold uncertainty 8 ps, at least +5 ps
+     - hold slack +6.8 ps (+7.2 ps); SRAM inputs +10.5 ps at worst (+22.1 ps)
+     - sign-off slack, ``runs/sram_paths.tcl``
+   * - hclk
+     - 200 MHz, asynchronous to clk
+     - met, every crossing bounded
+     - sign-off slack, crossings
+   * - scan shift mode
+     - 100 MHz, every port 3 ns, ``scan_en`` timed
+     - setup +788.2 ps (+796.8 ps), hold +6.8 ps; ``scan_en`` setup +6,655.4 ps
+       at SS (+6,614.8 ps), hold +41.0 ps at FF (+51.6 ps)
+     - sign-off slack, ``make views SRAM=sp`` read-back
+   * - stream and AHB ports
+     - 376 ps and 2.5 ns in and out
+     - met from the mean clock arrival; port skew at SS 5.5 ps (8.2 ps)
+     - sign-off slack, clocks
+   * - throughput, latency, loop
+     - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
+     - 2.0 and 320 on the derivative's RTL with the locked testbench, 9 and 10
+       cycles
+     - sign-off bench, ``make check-loop``
+   * - single-port rule
+     - no bank read and written on one edge outside scan shift
+     - never, in the testbench's twelve runs, the reset runs included (1.7);
+       each run ends at the wrapper's first error, and with D = 100 all twelve
+       end so
+     - ``make check-sram-port SRAM=sp``, sign-off faults
+   * - outline and pins
+     - the block's die and pins, a drop-in
+     - die 119.88 x 79.92 µm, 56.95% at the floorplan (53.51%), the
+       derivative's own 57% ± 1; the LEF is the block's, byte for byte (1.7);
+       in release 1.6, 35 VSS strap ends lay 0.031 µm from the block's
+     - sign-off goals, ``check_floorplan.py``, ``make check-dropin SRAM=sp``
+   * - SRAMs
+     - four ``fakeram7_128x64``, pins facing the channels
+     - MY R0 MY R0 at x 3.524, 43.234, 59.954 and 99.664 µm, flush north,
+       channels 22.99 µm
+     - ``check_floorplan.py``
+   * - layers, grid
+     - signals M1 to M7, power M8 and M9
+     - signals M2 to M7, 54 M9 pins a rail
+     - sign-off routing, grid
+   * - power
+     - at most 29.0 mW on the sign-off workload
+     - 27.24 mW (27.35 mW), of which the SRAMs 6.25 mW and their allowance 10
+       mW
+     - sign-off power, goals
+   * - static IR drop
+     - 3% per rail, each SRAM at 2.5 mW
+     - 0.23% (0.19%), estimate; 0.229% before and after the ECO (1.7)
+     - sign-off ir
+   * - SLVT share
+     - at most 28% of the placed logic cells, with and without the spares
+     - 25.1% with the spares, 25.9% without (26.0%, 26.9%)
+     - ``make check-vt``
+   * - bit slices
+     - every lane register in its column and bit order after routing
+     - 240 of 240
+     - ``check_slices.py``
+   * - scan
+     - full scan, chains of at most 500
+     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 94
+       spare flip-flops apart
+     - ``make check-scan``
+   * - spare cells
+     - the plan of the specification, section Spare cells
+     - 47 clusters, 799 cells; every register within 9.5 µm near the slices and
+       13.2 µm elsewhere (allowed 11 and 15); 5 clusters within 11 µm of the
+       tracking loop's registers
+     - ``make check-spares``, ``runs/spare_reach.py``
+   * - size
+     - 50,000 cells in the limits
+     - 26,934 placed with the spares (27,265), 23,334 synthesized (23,310);
+       cell area 3,764.6 µm² (3,784.9 µm²); wire 120,202 µm (120,558 µm)
+     - sign-off size
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 and pass
+     - sign-off drc, lvs
+   * - SRAM clocks
+     - each pin behind its own gate, within the flip-flops' arrivals
+     - 4 of 4; SRAM pins 174.1 to 178.5 ps, flip-flops 169.1 to 181.1 ps at SS;
+       clock latency 168.8 ps (180.2 ps)
+     - ``make check-sram-gates``, ``make check-clocks``, four-state reset check
+   * - SRAM pin access
+     - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
+       rects or its obstruction beyond them
+     - nearest 0.024 µm (spacing 0.024 µm)
+     - ``make check-sram-access``
+   * - equivalence with the RTL
+     - the derivative's netlist
+     - placed and final netlists: no difference at the outputs and SRAM pins,
+       with ``scan_en`` low
+     - ``make equivalence``, ``make equivalence-final``, sign-off equiv
+   * - hand-off SDCs
+     - stand-alone, read back to the signed-off slacks
+     - within 0.0 ps in every mode and corner, no unconstrained endpoint;
+       manifest names the part and gives each view's md5
+     - ``make views SRAM=sp``
+
+Figures from the flow's own timing after global routing are estimates before
+extraction. Every SRAM timing figure rests on the macro's typical-only view and
+is an estimate.
 
 Changes in release 1.3
 ----------------------
@@ -266,15 +807,17 @@ nets (run release-1.1).
 
 The interface description, section Both resets, gives the new behaviour in full.
 The timing views and SDCs of 1.1 replace those of 1.0. The port budgets are met
-as before, and each figure of run release-1.1 is in the README.
+as before, and the run record "Release 1.1" gives each figure of run
+release-1.1.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final layout of the block into
 ``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
-layout, and ``make views OUTLINE=compact`` those of the derivative into
-``build/tarawa_pnc_compact/views/``. None of them is committed.
+layout, and ``make views OUTLINE=compact``, ``make views GRADE=fast`` and
+``make views SRAM=sp`` those of the other parts into their own build
+directories (section Parts). None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +1023,7 @@ Pins
 ----
 
 The streams have their pins on the south edge on M5, at a pitch of 1.070 um on
-average (the derivative: 1.008 um),
+average (the compact derivative: 1.008 um),
 ``s_axis_*`` on the west part and ``m_axis_*`` on the east part. AHB, clocks,
 resets and scan have their pins on the west edge on M4. There are no pins on the
 north or east edge. The pin order is in ``pin_order.txt``, one line per pin in
@@ -496,8 +1039,9 @@ Supplies
 
 The supply nets are VDD and VSS. The block's supply pins are its vertical M9
 straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
-SRAM width) across the core, 54 of each (the derivative: 51). They run the height
-of the core, from 2.15 to 77.77 um (the derivative: to 73.45 um). Below them the block has horizontal M8 straps 0.12 um wide every
+SRAM width) across the core, 54 of each (the compact derivative: 51). They run
+the height of the core, from 2.15 to 77.77 um (the compact derivative: to
+73.45 um). Below them the block has horizontal M8 straps 0.12 um wide every
 1.08 um, cell rails on M1 and M2, and via stacks down to the SRAMs' M4 supply
 pins. Its signals route on M2 to M7. The chip's grid must reach every M9 strap of
 both nets.
@@ -647,6 +1191,98 @@ block.
    with the base layers frozen (every cell in its place, fill included) and the
    project's own checks, and run the scan-shift simulation on the new chains.
 
+Limits of the sign-off checks
+-----------------------------
+
+Every target of the specification is met and signed off for the four parts, and
+nothing is pending. The checks have the following limits.
+
+- The sign-off command's RTL check does not prove every register. On the block
+  (run release-1.4-block) it proves the next state of 2,408 of the 2,882
+  registers of the final netlist equal to the RTL, and on the compact derivative
+  (run release-1.4-compact) it proves 2,389 and leaves 493. The others (474 on
+  the block) are the products, sums of products, multiply-adds and CORDIC steps
+  of the two tracking lanes (157 each), the phase interpolator (41), the pilot
+  estimator (34), the two IQ correctors (30 each) and the IQ adaptation (25),
+  listed in the run's ``rtl/points.txt``. On the speed grade (run fast-record)
+  it leaves 458 of the same kinds (156 in each lane, 41, 32, 30 each and 13). On
+  the single-port derivative it proves 2,402 of 2,878 registers' next states and
+  leaves 476 of the same kinds (run sp-record). The check's second proof level,
+  of 3,000 conflicts and 2 minutes, ran out of time on exactly these points, and
+  they rest on 64 random runs of 20,000 cycles, which found no difference. The
+  same proof given 600 s and 50,000 conflicts did not finish either (run
+  r4-equivalence). The command's netlist check proves every register of the
+  final netlist equal to the synthesized netlist. The project's own equivalence
+  check proves the placed and the final netlist equal to the RTL with nothing
+  open (run r4-equivalence on the 1.3 layout, and ``make equivalence-final`` in
+  runs release-1.4-block and release-1.4-compact), but with the registers free.
+  It holds the 86 outputs and the 584 SRAM input pins, and so everything that
+  these registers feed where it can be seen, not each register's next state. A
+  register value that reaches no output or SRAM pin is held by neither proof.
+  The registers' next states are therefore an open limit.
+- Both equivalence checks compare only with ``scan_en`` at 0, and leave out the
+  nine scan outputs, which the RTL ties low. The scan path is tested by the scan
+  shift simulation of ``make check-scan`` alone.
+- SRAM timing, power and IR drop rest on the macro's typical-only views and are
+  estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
+  chip's grid adds to it.
+- The DRC deck ran on 36 of the die's 96 windows, as the command draws them. On
+  each outline's final layout it also ran with seeds 2 to 7, six more draws of
+  36, all passing, but which windows the draws took together is not reported
+  (run record "Release 1.4", section DRC draws). LVS traced metal and vias to
+  the cells' pins with no device extracted, because the kit has no LVS deck.
+- Simulation has no delays, so the crossing tests check the handshake protocol,
+  not metastability. The SRAM model's clock check allows 2% of a period and
+  assumes one clock period in each simulation, and sign-off power counts no
+  glitches.
+- The power figure takes each SRAM's clock-pin energy from its typical view and
+  adds the specification's 2.5 mW for each SRAM whatever it does, which is
+  10 mW of the block's 27.35 mW.
+- Hold at the fast corner has 7.2 ps of slack after sign-off extraction. The
+  flow repairs hold to a margin of 7 ps, since 5 ps left 4.9 ps on a draft of
+  the 1.2 change.
+- A change on the spare cells must take a spare near enough for its path's
+  setup slack, which the specification's section Spare cells tabulates. At the
+  block's worst slack of +34.5 ps every kind fits only within 9 µm, and on the
+  speed grade, at +21.0 ps, only within about 3 µm, with 98.5% of its clk
+  endpoints holding the slack of a spare at 11 µm. A register added to a lane
+  cannot use a spare and keep the slice check, and the metal-only method on the
+  spare cells has not been run (design review, rows S-2 to S-4).
+- In the sign-off draw, two mutants survive, and no port can show either: the
+  settings delay lines clocked on every edge (``settings_moving[3]`` stuck at
+  1), and the clock gate ``u_tracking_1.gate[0]`` held open (design review, row
+  V-4 and the release notes of 1.1). A gate held open on an SRAM clock is caught
+  by the project's SRAM gate check and the four-state reset check, not by the
+  testbench (design review, row P-1). Two parts of the 1.1 change matter only
+  where a synchronizer takes one more edge, which simulation cannot show
+  (design review, rows E-0 and E-1).
+- The sign-off command runs the testbench at design.json's 941 ps for every
+  part (the speed grade's power workload at 888 ps), and the testbench counts
+  the block's crossing bounds in clk cycles. At 888 ps the worst cases take a
+  cycle or two more (interface description, section Configuration and
+  readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL at
+  888 ps, all passing, with the ready bound after ``hresetn`` met at the
+  testbench's 15 cycles (run bench-888 and design review, row G-8).
+- The speed grade's recovery pass at global route rebuilds small cones of logic
+  (189 in run spin-1.5-fast), which only the equivalence checks cover. Its SLVT
+  share without the spares is 27.2%, about 200 cells under the limit.
+- One mutant in the single-port derivative's SRAM wrapper, bank 0's read select
+  stuck at 1 in ``ce_in``, was set aside by the sign-off command's rule. Its
+  extra reads are never selected, so no port shows it. It holds bank 0's clock
+  gate open, which the SRAM gate check fails on a netlist.
+- The single-port rule is checked in RTL simulation by the wrapper, on the
+  testbench's runs, and in the netlists it rests on the equivalence with the
+  RTL. The model makes a macro's read data unknown after a write, which the
+  Liberty view leaves undefined.
+- The drop-in check allows the single-port derivative's 35 VSS strap ends of
+  release 1.6 to lie 0.031 µm from the block's (run record "Release 1.6",
+  section Drop-in).
+- The single-port derivative's SLVT share was 28.5% in a trial build whose
+  synthesis missed the SRAM derate and 25.1% in the committed build. The cause
+  of the difference was not isolated.
+- The only branch never taken is the default of the generated sine table's
+  case, which no index reaches.
+
 Chip-level checks
 -----------------
 
@@ -669,11 +1305,12 @@ Figures
 -------
 
 The block's figures are those of run release-1.3 on commit 757dc88, and the
-derivative's those of run release-1.4-compact on commit 2caca9f. Both equal the
-ones recorded in runs/signoff.csv.
+compact derivative's those of run release-1.4-compact on commit 2caca9f. Both
+equal the ones recorded in runs/signoff.csv. Section Parts gives the figures of
+every part.
 
 =========================  =========================  ==========================
-figure                     block                      derivative
+figure                     block                      compact derivative
 =========================  =========================  ==========================
 placed cells               27,265, of which 901       27,124, of which 867 spare
                            spare and tie cells        and tie cells

@@ -1,6 +1,54 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.7
+-----------
+
+Release 1.7 makes the single-port derivative's supply pins the block's, so that
+it drops into the block's place pin shape for pin shape, supply pins included.
+Release 1.6 left 35 of its 54 VSS pin shapes on M9 ending 0.031 µm from the
+block's at the north end, which the drop-in check allowed for that part alone.
+The change is a metal-only ECO on the derivative's routed database of release
+1.6, which stays the base of the part and still builds from this commit. The
+block of release 1.3, the compact derivative of 1.4 and the speed grade of 1.5
+are unchanged, file for file.
+
+- Cause: where the top row's VSS rail runs under a VSS strap, the grid's via
+  stack on it carries a V8 cut whose M9 end enclosure reaches y 77.800 µm, and
+  the strap is drawn over it; elsewhere the strap ends at the grid's edge,
+  77.769 µm. The macros cut the top rail in other places than the block's
+  register files do. The specification's section Single-port SRAMs gives the
+  cause and the plan, which an independent review worked through (design
+  review, rows S7-1 to S7-6).
+- ``eco/supply_pins.tcl`` gives each M9 strap the ends of the block's abstract's
+  pin shape: 25 VSS straps are lengthened on M9, and 10 are shortened, with the
+  M8-to-M9 vias at the top rail under them removed (40 V8 cuts). ``make
+  supply-eco SRAM=sp`` writes the result as its own flow variant through the
+  final report and GDS, and ``make signoff``, ``make views`` and ``make
+  release`` take it for the part.
+- ``signoff/tarawa_pnc_sp_eco.toml`` signs it off with the derivative's limits,
+  a frozen table on the 1.6 layout and goals of no cell added, removed, resized
+  or moved. No cell, signal wire or clock wire changed, and timing, power and
+  the static drop are those of release 1.6 (run sp-eco-1): setup +31.1 ps at SS,
+  hold +6.8 ps at FF, 27.24 mW, 0.229%.
+- The derivative's abstract is now the block's, byte for byte. The drop-in
+  check allows no difference any more: it lists every shape that differs and
+  fails on the 1.6 abstract with the 35 VSS shapes.
+- ``make check-sram-port SRAM=sp`` runs all twelve testbench runs on the
+  derivative's RTL, the reset runs included, and each run ends at the wrapper's
+  first error. Release 1.6 ran one.
+- The README is in its short form, with one target table for the four parts;
+  the parts' full tables and pictures are in the integration notes, section
+  Parts.
+
+Known limitations of 1.7, beyond those of 1.6:
+
+- Each channel's top VSS rail joins M9 through 5 of its 10 stacks. The worst VSS
+  drop in the west channel's top row rose from 0.148 mV to 0.696 mV (run
+  sp-eco-1), under the die's worst of 1.603 mV, which is unchanged.
+- The sign-off command's DRC samples 36 of the 96 windows. The draws that
+  cover the changed strap ends are listed in the run record "Release 1.7".
+
 Release 1.6
 -----------
 

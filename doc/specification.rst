@@ -1069,7 +1069,9 @@ function, ports, pin order, latency, throughput, outline, pin positions and
 every target are the block's, so a chip takes the derivative in place of the
 block with no change to its floorplan or to its routing to the pins. It is built
 with ``make ... SRAM=sp`` in a build folder of its own, from its own netlist, and
-signed off with ``signoff/tarawa_pnc_sp.toml``. Its RTL is the block's with one
+was signed off in release 1.6 with ``signoff/tarawa_pnc_sp.toml``. From release
+1.7 its final layout is the supply-pin ECO on that layout (below), signed off
+with ``signoff/tarawa_pnc_sp_eco.toml``. Its RTL is the block's with one
 file changed: the SRAM wrapper (``rtl/single_port/tarawa_sram.v`` in place of
 ``rtl/tarawa_sram.v``), behind which stands the project's own model of the
 macro.
