@@ -51,15 +51,15 @@ commit of its release by its own command.
      - ``make release GRADE=fast``
    * - single-port derivative
      - 1.7
-     - the 1.7 release commit
+     - 8ef071b
      - ``make release SRAM=sp``, which builds the routed database of 1.6 and
        then the ECO
 
 The single-port derivative of release 1.6, without the ECO, is built by the same
-command from commit ecd0d4c. Up to release 1.6, every later release commit
-built the block, the compact derivative and the speed grade again to the final
-layouts of their releases, file for file (at 1.6, runs release-1.6-block,
-release-1.6-compact and release-1.6-fast).
+command from commit ecd0d4c. Every later release commit built the block, the
+compact derivative and the speed grade again to the final layouts of their
+releases, file for file (at 1.7, runs release-1.7-block, release-1.7-compact and
+release-1.7-fast).
 
 * The block (release 1.3, unchanged since): ``clk`` at 941 ps in a die of 119.88
   by 79.92 um. Take it where views of 1.3 are already in use.
@@ -556,8 +556,8 @@ on that layout. The block's figure of run release-1.3 stands in brackets.
 Targets are the block's, with the SRAM allowance named for
 ``fakeram7_128x64``. The supply-pin ECO of release 1.7 changes this layout
 in its VSS supply pins on M9 and nowhere else. Its sign-off run (sp-eco-1, on
-commit 7d05c48) gave every sign-off figure below again, and the rows marked 1.7
-are its own.
+commit 7d05c48) and run release-1.7-sp (commit 8ef071b) gave every sign-off
+figure below again, and the rows marked 1.7 are theirs.
 
 .. image:: images/tarawa_pnc_sp.png
    :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm

@@ -9,7 +9,8 @@ it drops into the block's place pin shape for pin shape, supply pins included.
 Release 1.6 left 35 of its 54 VSS pin shapes on M9 ending 0.031 µm from the
 block's at the north end, which the drop-in check allowed for that part alone.
 The change is a metal-only ECO on the derivative's routed database of release
-1.6, which stays the base of the part and still builds from this commit. The
+1.6, which stays the base of the part and still builds from the release commit
+8ef071b (``make release SRAM=sp``, run release-1.7-sp). The
 block of release 1.3, the compact derivative of 1.4 and the speed grade of 1.5
 are unchanged, file for file.
 
@@ -46,8 +47,9 @@ Known limitations of 1.7, beyond those of 1.6:
 - Each channel's top VSS rail joins M9 through 5 of its 10 stacks. The worst VSS
   drop in the west channel's top row rose from 0.148 mV to 0.696 mV (run
   sp-eco-1), under the die's worst of 1.603 mV, which is unchanged.
-- The sign-off command's DRC samples 36 of the 96 windows. The draws that
-  cover the changed strap ends are listed in the run record "Release 1.7".
+- The sign-off command's DRC samples 36 of the 96 windows. Nine draws held 11
+  of the 35 changed strap ends (run record "Release 1.7"), and the other 24
+  were not checked by the deck.
 
 Release 1.6
 -----------

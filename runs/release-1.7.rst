@@ -136,15 +136,51 @@ and the sign-off command's fault check caught it in run sp-eco-1.
 Release runs
 ------------
 
-The release runs are made from a clean checkout of the release commit, beside the
-lock, and recorded here in the commit that follows it.
+Each release run is ``make release`` from a clean checkout of the release
+commit 8ef071b beside the lock, with build/ pointing to an empty folder and the
+flow at 8 threads. Run release-1.7-sp (``SRAM=sp``) came first and then
+release-1.7-block, release-1.7-compact (``OUTLINE=compact``) and
+release-1.7-fast (``GRADE=fast``) side by side.
+
+====================  ==================  ==================  ========================
+run                   final DEF md5       sign-off            other steps, views
+====================  ==================  ==================  ========================
+release-1.7-sp        2e663d7d8cf2…       PASS, 31 checks     6 of 6, views checked;
+                      (1.6 base           (frozen included)   LEF 885c82eba957…
+                      47eb16242b78…)
+release-1.7-block     8d239727c3fe…       PASS, 30 checks     5 of 5, views checked;
+                                                              LEF 885c82eba957…
+release-1.7-compact   a4a377bee7ab…       PASS, 30 checks     5 of 5, views checked
+release-1.7-fast      81defb7853b2…       PASS, 30 checks     6 of 6 (drop-in),
+                                                              views checked;
+                                                              LEF 885c82eba957…
+====================  ==================  ==================  ========================
+
+The single-port derivative's base layout is that of release 1.6 and its ECO
+layout that of run sp-eco-1, file for file, and its sign-off figures repeat
+sp-eco-1's (setup +31.1 ps, hold +6.8 ps, 27.24 mW, 0.229%, no cell added,
+removed, resized or moved, one net rerouted). The block's, the compact
+derivative's and the speed grade's final layouts are those of their releases,
+file for file. The block's, the speed grade's and the single-port derivative's
+abstracts are the same file. The single-port views' manifest reads::
+
+    run: 8ef071b28a02, clean tree, release 1.7, outline block
+    part: tarawa_pnc_sp, the single-port SRAMs at 941 ps, on the supply-pin ECO of release 1.7
+
+Each part's GDS differs from an earlier build's in its time stamps only.
 
 What failed or went unchecked
 -----------------------------
 
-- DRC: the sign-off command checks 36 of the die's 96 windows. In run sp-eco-1
-  they held 8 of the 35 changed strap ends (``runs/drc_windows.py``); further
-  draws are recorded with the release runs.
+- DRC: the sign-off command checks 36 of the die's 96 windows, drawn mostly
+  from the rows of logic, and the north row, where every changed strap end
+  lies, is seldom drawn. Run sp-eco-1 and eight more draws (``signoff run
+  signoff/tarawa_pnc_sp_eco.toml --only drc --seed N`` for N = 1 to 8, run
+  sp-eco-drc-seeds, each 0 violations) held 11 of the 35 changed strap ends by
+  ``runs/drc_windows.py``: 9 of the 25 lengthened straps and 2 of the 10
+  shortened ones with their vias removed. The other 24 were not checked by the
+  deck. Their geometry is the block's, whose own strap ends were drawn in its
+  releases' runs, but no run here shows them clean.
 - The east channel's top row shows no drop in the analysis, so the effect of
   the removed stacks there was not measured.
 - LVS traces metal and vias only, and the SRAM views are typical-only, as before.

@@ -66,3 +66,8 @@ release-1.6-block,ecd0d4c,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.6.rst
 sp-eco-draft,uncommitted (the scripts of 7d05c48 with the frozen start as .odb),sign-off (frozen start unreadable),31.1,0.0,6.8,,0,26934,3765,release-1.7.rst
 sp-eco-frozen,uncommitted (M8 frozen),sign-off --only frozen (layer M8 changed),,,,,,,,release-1.7.rst
 sp-eco-1,7d05c48,sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.7.rst
+sp-eco-drc-seeds,7d05c48 (the layout of sp-eco-1),sign-off --only drc (8 draws),,,,,0,,,release-1.7.rst
+release-1.7-sp,8ef071b,sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.7.rst
+release-1.7-block,8ef071b,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.7.rst
+release-1.7-compact,8ef071b,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.7.rst
+release-1.7-fast,8ef071b,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.7.rst

@@ -14,11 +14,12 @@ outline, a speed grade at 1.125 GHz and a derivative with single-port SRAMs.
 
 **Status: signed off, release 1.7.** Release 1.7 makes the single-port
 derivative's supply pins the block's by a metal-only ECO on its routed database
-of release 1.6, so that its abstract is the block's, byte for byte. The change
-gave SIGNOFF PASS with the release bars and passed the project's own checks in
-run sp-eco-1. The release runs from a clean checkout of the 1.7 release commit
-are in the run record "Release 1.7". The other three parts keep their releases'
-layouts. signoff/pending is empty.
+of release 1.6, so that its abstract is the block's, byte for byte. It gave
+SIGNOFF PASS with the release bars and passed the project's own checks and the
+drop-in check in run release-1.7-sp, from a clean checkout of the release
+commit 8ef071b. The other three parts keep their releases' layouts, file for
+file (runs release-1.7-block, release-1.7-compact and release-1.7-fast).
+signoff/pending is empty.
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ another run. A rebuilt run gave the same layout file for file.
 
 | target | specification | block | compact | speed grade | single-port |
 | --- | --- | --- | --- | --- | --- |
-| run and commit | | release-1.3 on 757dc88, and release-1.4-block on 2caca9f for the checks new in 1.4 | release-1.4-compact on 2caca9f | spin-1.5-fast on ec6b04f, rebuilt by release-1.5-fast on 4aa3039 | sp-eco-1, the supply-pin ECO on the layout of sp-1 (5f43536), on 7d05c48 |
+| run and commit | | release-1.3 on 757dc88, and release-1.4-block on 2caca9f for the checks new in 1.4 | release-1.4-compact on 2caca9f | spin-1.5-fast on ec6b04f, rebuilt by release-1.5-fast on 4aa3039 | sp-eco-1, the supply-pin ECO on the layout of sp-1 (5f43536), on 7d05c48, rebuilt by release-1.7-sp on 8ef071b |
 | setup slack at SS, 0.63 V, 100 C, with OCV | clk 941 ps (speed grade 888 ps), uncertainty 28 ps | +34.5 ps | +36.2 ps | +21.0 ps | +31.1 ps |
 | hold slack at FF | at least +5 ps, uncertainty 8 ps | +7.2 ps | +6.9 ps | +7.8 ps | +6.8 ps |
 | hclk, stream and AHB ports | 200 MHz asynchronous, 376 ps and 2.5 ns each way | met | met | met, crossings bounded to 888 ps | met |
@@ -114,7 +115,7 @@ lock, because the lock holds files that the commit lacks.
 
 | release | commit | content | lock check at that commit |
 | --- | --- | --- | --- |
-| 1.7 | the 1.7 release commit | the single-port derivative's supply pins made the block's by a metal-only ECO on its 1.6 layout, the other parts' layouts unchanged | |
+| 1.7 | 8ef071b | the single-port derivative's supply pins made the block's by a metal-only ECO on its 1.6 layout, the other parts' layouts unchanged | |
 | 1.6 | ecd0d4c | single-port derivative added, the other parts' layouts unchanged | passes |
 | 1.5 | 4aa3039 | speed grade added, the block's and the compact derivative's layouts unchanged | fails, no single-port limits file |
 | 1.4 | 2caca9f | compact derivative added, the block's layout unchanged | fails, no speed grade or single-port limits file |
