@@ -361,7 +361,7 @@ Targets are the block's but for the outline.
      - sign-off bench
    * - pins
      - streams south in pin order, the rest west
-     - as flow/pin_order.txt, none north or east; south pitch 1.007 µm (1.070
+     - as flow/pin_order.txt, none north or east; south pitch 1.008 µm (1.070
        µm)
      - ``check_floorplan.py``
    * - layers

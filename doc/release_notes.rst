@@ -37,7 +37,9 @@ are unchanged, file for file.
   fails on the 1.6 abstract with the 35 VSS shapes.
 - ``make check-sram-port SRAM=sp`` runs all twelve testbench runs on the
   derivative's RTL, the reset runs included, and each run ends at the wrapper's
-  first error. Release 1.6 ran one.
+  first error. Release 1.6 ran one, in which the simulator printed the error on
+  every colliding edge and ran on to the end, where its notes said that the
+  wrapper stops the run.
 - The README is in its short form, with one target table for the four parts;
   the parts' full tables and pictures are in the integration notes, section
   Parts.

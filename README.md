@@ -35,7 +35,7 @@ another run. A rebuilt run gave the same layout file for file.
 | scan shift setup and hold, then `scan_en` setup at SS and hold at FF | 100 MHz, 3 ns at every port, `scan_en` timed | +796.8 ps, +7.2 ps, then +6,614.8 ps, +51.6 ps | +790.9 ps, +6.9 ps, then +6,562.8 ps, +23.6 ps | +739.7 ps, +7.8 ps, then +6,625.0 ps, +20.2 ps (run spin2-1.5-fast) | +788.2 ps, +6.8 ps, then +6,655.4 ps, +41.0 ps |
 | throughput, latency, tracking loop | 2 samples a cycle, constant and at most 320 cycles, loop at most 11 cycles | 2.0, 320, 9 and 10 cycles | 2.0 and 320 (the block's RTL) | 2.0, 320, 9 and 10 cycles (the block's RTL) | 2.0, 320, 9 and 10 cycles |
 | outline, utilization at the floorplan | 3:2, long edge south, 53% (compact: die at most 8,622.7 µm² and 60%, single-port: 57% ± 1) | 119.88 x 79.92 µm, 53.51% | 113.40 x 75.60 µm, 60.16% | the block's die, 53.76% | the block's die, 56.95% |
-| pins, drop-in | streams south in pin order, the rest west (speed grade and single-port: the block's LEF) | as flow/pin_order.txt, none north or east | as the block, south pitch 1.007 µm (block 1.070 µm) | LEF equal to the block's, every pin and supply shape | LEF equal to the block's, byte for byte |
+| pins, drop-in | streams south in pin order, the rest west (speed grade and single-port: the block's LEF) | as flow/pin_order.txt, none north or east | as the block, south pitch 1.008 µm (block 1.070 µm) | LEF equal to the block's, every pin and supply shape | LEF equal to the block's, byte for byte |
 | power on the sign-off workload | at most 29.0 mW | 27.35 mW | 27.20 mW | 28.32 mW at 888 ps | 27.24 mW |
 | static IR drop (estimate) | 3% per rail, each SRAM at 2.5 mW | 0.19% | 0.19% | 0.19% | 0.23% (0.229%, as in 1.6) |
 | SLVT share with and without the spares | at most 28% of the placed logic cells | 26.0%, 26.9% | 22.0%, 22.7% | 26.3%, 27.2% | 25.1%, 25.9% |
