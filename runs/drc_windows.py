@@ -3,23 +3,53 @@
 
 The sign-off DRC cuts the die into windows of about 10 um and checks a draw of them, each written as
 a GDS of the shapes that touch it. A window's place in that grid is taken from the middle of its V8
-cuts, which are small and spread over every window, and the strap ends from the ECO's log.
+cuts, which are small and spread over every window, and the strap ends from the ECO's log. The GDS
+layers are looked up by name in the platform's KLayout technology file.
 """
 import argparse
 import glob
 import os
 import re
 import sys
+import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("eco_log", help="the ECO's log, with its ECO-0110 lines")
 parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
-parser.add_argument("--layer", default="85/0", help="the GDS layer whose shapes place a window (V8)")
-parser.add_argument("--boundary", default="235/0", help="the GDS layer of the die's outline")
+parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/KLayout/asap7.lyt"),
+                    help="the platform's KLayout technology file")
+parser.add_argument("--layer", default="V8", help="the layer whose shapes place a window")
+parser.add_argument("--boundary", default="DIEAREA", help="the layer of the die's outline")
 parser.add_argument("--window", type=float, default=10.0, help="the window's nominal size in um")
 arguments = parser.parse_args()
+
+
+# layer names from the technology's symbols and its LEF/DEF layer map
+def technology_layers(path):
+    if not os.path.isfile(path):
+        sys.exit("no technology file %s" % path)
+    root = ElementTree.parse(path).getroot()
+    entries = []
+    for symbol in root.iter("symbols"):
+        found = re.fullmatch(r"\s*([\w.]+)\s*=\s*'(\d+)/(\d+)'\s*", symbol.text or "")
+        if found:
+            entries.append(found.groups())
+    for layer_map in root.findall("./reader-options/lefdef/layer-map"):
+        entries += re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", layer_map.text or "")
+    layers = {}
+    for name, number, datatype in entries:
+        pair = (int(number), int(datatype))
+        if layers.setdefault(name, pair) != pair:
+            sys.exit("%s gives layer %s as %d/%d and as %d/%d" % (path, name, *layers[name], *pair))
+    return layers
+
+
+layers = technology_layers(arguments.tech)
+for name in (arguments.layer, arguments.boundary):
+    if name not in layers:
+        sys.exit("%s holds no layer named %s (it names %s)" % (arguments.tech, name, " ".join(sorted(layers))))
 
 ends = []
 with open(arguments.eco_log) as handle:
@@ -33,8 +63,7 @@ if not ends:
 
 
 def layer_box(layout, name):
-    number, datatype = (int(value) for value in name.split("/"))
-    index = layout.find_layer(number, datatype)
+    index = layout.find_layer(*layers[name])
     region = db.Region(layout.top_cell().begin_shapes_rec(index)) if index is not None else db.Region()
     if region.is_empty():
         return None

@@ -181,6 +181,12 @@ What failed or went unchecked
   shortened ones with their vias removed. The other 24 were not checked by the
   deck. Their geometry is the block's, whose own strap ends were drawn in its
   releases' runs, but no run here shows them clean.
+- ``runs/drc_windows.py`` now takes the layers V8 and DIEAREA by name from the
+  platform's KLayout technology file, from its symbols and its LEF/DEF layer
+  map. Run again on the sign-off folders of sp-eco-1 and sp-eco-drc-seeds, it
+  gave the same "11 of 35 changed strap ends lie in a drawn window". With
+  ``--layer V10`` it stops with "... holds no layer named V10" and lists
+  the names that the file holds.
 - The east channel's top row shows no drop in the analysis, so the effect of
   the removed stacks there was not measured.
 - LVS traces metal and vias only, and the SRAM views are typical-only, as before.
