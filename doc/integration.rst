@@ -57,9 +57,9 @@ commit of its release by its own command.
 
 The single-port derivative of release 1.6, without the ECO, is built by the same
 command from commit ecd0d4c. Every later release commit built the block, the
-compact derivative and the speed grade again to the final layouts of their
-releases, file for file (at 1.7, runs release-1.7-block, release-1.7-compact and
-release-1.7-fast).
+compact derivative and the speed grade again to the final DEFs of their
+releases, byte for byte (at 1.7, runs release-1.7-block, release-1.7-compact and
+release-1.7-fast, section Views).
 
 * The block (release 1.3, unchanged since): ``clk`` at 941 ps in a die of 119.88
   by 79.92 um. Take it where views of 1.3 are already in use.
@@ -94,19 +94,21 @@ release-1.7-fast).
 
 ``make views`` builds the block's views into ``build/tarawa_pnc/views``,
 ``make views OUTLINE=compact`` the compact derivative's into
-``build/tarawa_pnc_compact/views``, ``make views GRADE=fast`` the speed
-grade's into ``build/tarawa_pnc_fast/views`` and ``make views SRAM=sp`` the
-single-port derivative's into ``build/tarawa_pnc_sp/views``, all with the same
-file names.
+``build/tarawa_pnc_compact/views``, ``make views GRADE=fast`` the speed grade's
+into ``build/tarawa_pnc_fast/views`` and ``make views SRAM=sp`` the single-port
+derivative's into ``build/tarawa_pnc_sp/views``, all with the same file names.
 Each manifest's second line names the part (``part: tarawa_pnc_fast, the speed
 grade at 888 ps``), and its table gives the md5 of every view. To tell which
 part a set of views belongs to, compare ``md5sum`` of each file with its
 manifest: the GDS, Liberty, SDC and netlist of one part never match another's
 manifest, and a chip that mixes one part's GDS with another's Liberty fails that
-comparison. The block's and the speed grade's LEFs are the same file, byte for
-byte (run spin-1.5-fast), so the LEF alone cannot tell them apart. In release
-1.6 the single-port derivative's LEF differed from the block's only in those 35
-strap ends, which release 1.7 makes the block's.
+comparison. A GDS or SPEF matches only the manifest of its own build, since
+each holds its write date, and a rebuilt part is told by its final DEF (section
+Views). The block's and the speed grade's LEFs are the same file, byte for byte
+(runs spin2-1.5-fast and release-1.5-fast, md5 ``885c82eb…``), so the LEF alone
+cannot tell them apart. In release 1.6 the single-port derivative's LEF
+differed from the block's only in those 35 strap ends, which release 1.7 makes
+the block's.
 
 .. list-table::
    :header-rows: 1
@@ -138,13 +140,15 @@ strap ends, which release 1.7 makes the block's.
      - the block's
      - the block's
    * - west pins, M4
-     - 106, from y 2.508 to 77.388 um, 0.713 um apart
+     - 106, from y 2.508 to 77.388 um, 0.713 um apart on average
      - 106, from y 2.508 to 73.116 um, 0.672 um apart
      - the block's
      - the block's
    * - M9 supply pins, each rail
-     - 54, from y 2.151 to 77.769 um
-     - 51, from y 2.151 to 73.449 um
+     - 54; VDD from y 2.151 to 77.769 um, VSS from 2.120 to 77.769 um (19)
+       or 77.800 um (35)
+     - 51; VDD from y 2.151 to 73.449 um, VSS from 2.120 to 73.449 um (19)
+       or 73.480 um (32)
      - the block's
      - the block's (release 1.7); in release 1.6, 35 VSS ends 0.031 um
        apart
@@ -238,7 +242,7 @@ in the README.
      - ``make check-loop``
    * - outline
      - 3:2, long edge south, 53% at the floorplan
-     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.51%
+     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.50%
      - sign-off goals, ``check_floorplan.py``
    * - pins
      - streams south in pin order, the rest west
@@ -255,7 +259,7 @@ in the README.
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
-     - 0.19% on VDD and VSS (estimate)
+     - 0.18% on VDD and 0.19% on VSS (estimate)
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, counted with and without the
@@ -296,8 +300,8 @@ in the README.
      - ``make check-sram-gates``, ``make check-clocks``
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 0.9 ps in every mode and corner (setup at FF 0.9 ps above), no
-       unconstrained endpoint
+     - within 0.9 ps in every mode and corner, the most on setup at FF in
+       func (section Read-back), no unconstrained endpoint
      - ``make views``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -353,7 +357,8 @@ Targets are the block's but for the outline.
      - sign-off slack, ``make views`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out
-     - met from the mean clock arrival; port skew at SS 10.4 ps (8.6 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 6.2 ps
+       (8.2 ps)
      - sign-off slack, clocks
    * - throughput, latency
      - 2 samples a cycle, 320 cycles
@@ -381,7 +386,7 @@ Targets are the block's but for the outline.
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
-     - 0.19% (0.19%), estimate
+     - 0.19% on either rail (0.18% on VDD, 0.19% on VSS), estimate
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
@@ -414,7 +419,7 @@ Targets are the block's but for the outline.
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
      - 8 of 8; SRAM pins 172.4 to 179.8 ps, flip-flops 168.6 to 188.2 ps at SS;
-       clock latency 172 ps (180 ps), skew 18.8 ps (15.4 ps)
+       sign-off clock latency 172 ps (180 ps) and skew 18.8 ps (15.4 ps)
      - ``make check-sram-gates``, ``make check-clocks``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -435,10 +440,12 @@ The speed grade
 ~~~~~~~~~~~~~~~
 
 Every figure is of the grade's layout from run spin-1.5-fast on commit ec6b04f,
-which runs spin2-1.5-fast and release-1.5-fast built again file for file. The
-read-back and ``scan_en`` figures are those of run spin2-1.5-fast, and the
-block's figure of run release-1.3 stands in brackets. Targets are the block's
-but for the clock.
+which runs spin2-1.5-fast and release-1.5-fast built again to the same final
+DEF. The read-back, ``scan_en``, SRAM gate and drop-in figures are those of run
+spin2-1.5-fast, since run spin-1.5-fast ran neither the views nor the drop-in
+check, and its SRAM gate check failed on two gates until the check was mended
+(run record "Release 1.5"). The block's figure of run release-1.3 stands in
+brackets. Targets are the block's but for the clock.
 
 .. image:: images/tarawa_pnc_fast.png
    :alt: tarawa_pnc_fast layout, the speed grade at 1.125 GHz, 119.88 x 79.92 µm
@@ -470,7 +477,8 @@ but for the clock.
      - sign-off slack, ``make views GRADE=fast`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out, absolute
-     - met from the mean clock arrival; port skew at SS 9.2 ps (8.6 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 5.2 ps
+       (8.2 ps)
      - sign-off slack, clocks
    * - throughput, latency, loop
      - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
@@ -478,7 +486,7 @@ but for the clock.
      - sign-off bench, ``make check-loop``
    * - outline and pins
      - the block's die and pins, a drop-in
-     - die 119.88 x 79.92 µm, 53.76% at the floorplan (53.51%); the LEF equals
+     - die 119.88 x 79.92 µm, 53.76% at the floorplan (53.50%); the LEF equals
        the block's in size and every pin and supply shape
      - sign-off goals, ``check_floorplan.py``, ``make check-dropin``
    * - layers, grid
@@ -491,11 +499,12 @@ but for the clock.
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
-     - 0.19% (0.19%), estimate
+     - 0.19% on either rail (0.18% on VDD, 0.19% on VSS), estimate
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 26.3% with the spares, 27.2% without (26.0%, 26.9%)
+     - 26.3% with the spares, 27.2% without (26.0%, 26.9%; the block's share
+       without the spares from run release-1.4-block)
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -525,7 +534,7 @@ but for the clock.
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
      - 8 of 8; SRAM pins 173.0 to 178.2 ps, flip-flops 165.9 to 183.2 ps at SS;
-       clock latency 170.5 ps (180.2 ps), skew 18.4 ps (15.4 ps)
+       sign-off clock latency 170.5 ps (180.2 ps) and skew 18.4 ps (15.4 ps)
      - ``make check-sram-gates``, ``make check-clocks``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -549,18 +558,23 @@ The single-port derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure is of the derivative's layout of release 1.6 from run sp-1 on
-commit 5f43536, which run release-1.6-sp built again file for file on commit
-ecd0d4c. The sign-off figures are those of run sp-record, the SRAM paths those
-of ``runs/sram_paths.tcl`` and the checks those of the run record "Release 1.6"
-on that layout. The block's figure of run release-1.3 stands in brackets.
-Targets are the block's, with the SRAM allowance named for
-``fakeram7_128x64``. The supply-pin ECO of release 1.7 changes this layout
-in its VSS supply pins on M9 and nowhere else. Its sign-off run (sp-eco-1, on
-commit 7d05c48) and run release-1.7-sp (commit 8ef071b) gave every sign-off
-figure below again, and the rows marked 1.7 are theirs.
+commit 5f43536, which run release-1.6-sp built again to the same final DEF on
+commit ecd0d4c. The sign-off figures are those of run sp-record, the SRAM paths
+those of ``runs/sram_paths.tcl`` and the checks those of the run record "Release
+1.6" on that layout. The block's figure of run release-1.3 stands in brackets.
+Targets are the block's, with the SRAM allowance named for ``fakeram7_128x64``.
+The supply-pin ECO of release 1.7 changes this layout in its VSS straps on M9
+and in the M8-to-M9 vias under ten of them, and nowhere else. Its sign-off run
+(sp-eco-1, on commit 7d05c48) and run release-1.7-sp (commit 8ef071b) gave every
+sign-off figure below again, and the rows marked 1.7 are theirs.
 
 .. image:: images/tarawa_pnc_sp.png
    :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm
+
+The picture is drawn by ``make picture SRAM=sp`` from the ECO's final layout
+of run sp-eco-1 (DEF md5 ``2e663d7d…``). It is the file drawn from the layout
+of 1.6, byte for byte, because the picture leaves out M8, M9 and their vias,
+where the ECO's changes lie.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +603,8 @@ figure below again, and the rows marked 1.7 are theirs.
      - sign-off slack, ``make views SRAM=sp`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out
-     - met from the mean clock arrival; port skew at SS 5.5 ps (8.2 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 5.5 ps
+       (8.2 ps)
      - sign-off slack, clocks
    * - throughput, latency, loop
      - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
@@ -604,7 +619,7 @@ figure below again, and the rows marked 1.7 are theirs.
      - ``make check-sram-port SRAM=sp``, sign-off faults
    * - outline and pins
      - the block's die and pins, a drop-in
-     - die 119.88 x 79.92 µm, 56.95% at the floorplan (53.51%), the
+     - die 119.88 x 79.92 µm, 56.95% at the floorplan (53.50%), the
        derivative's own 57% ± 1; the LEF is the block's, byte for byte (1.7);
        in release 1.6, 35 VSS strap ends lay 0.031 µm from the block's
      - sign-off goals, ``check_floorplan.py``, ``make check-dropin SRAM=sp``
@@ -624,7 +639,8 @@ figure below again, and the rows marked 1.7 are theirs.
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, each SRAM at 2.5 mW
-     - 0.23% (0.19%), estimate; 0.229% before and after the ECO (1.7)
+     - 0.23% on either rail (0.18% on VDD, 0.19% on VSS), estimate; 0.229%
+       on VSS before and after the ECO (1.7)
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
@@ -747,7 +763,7 @@ timing are new, and every hand-off view must be replaced.
    * - SRAMs' own power (four macros)
      - 23.39 mW
      - 6.24 mW
-   * - static IR drop of the block
+   * - static IR drop of the block, worse rail
      - 0.38%
      - 0.19%
    * - setup slack at SS, hold slack at FF
@@ -863,6 +879,47 @@ commit and whether its tree was clean when the views were made. A run can be
 named instead with ``make views VIEWS_RUN=NAME``, which does not start the flow
 again. The target removes files of an earlier set that are no longer views.
 
+The GDS and the SPEF hold the date and time at which they were written, the GDS
+in its library header and in the header of each cell (records BGNLIB and
+BGNSTR) and the SPEF in its ``*DATE`` line, so the md5 that the manifest gives
+for each of them belongs to that build alone. Two builds of one part give the
+same final DEF, byte for byte, and GDS and SPEF files that differ in those dates
+and nowhere else. The other views are the same files, but for the slice check's
+copy of ``layout_def.py``, which follows the commit built and changed in release
+1.6. A comparison of the views, the GDS record by record and the SPEF line by
+line, run apart from the flow, found this for runs release-1.3 and
+release-1.7-block, release-1.4-compact and release-1.7-compact, release-1.5-fast
+and release-1.7-fast, and sp-eco-1 and release-1.7-sp, and for the GDS of the
+1.6 layout in runs release-1.6-sp and release-1.7-sp. A part's reproducible
+identity is therefore the md5 of its final DEF, below, which is not among the
+views. ``make finish`` writes it as
+``flow/results/asap7/tarawa_pnc/base/6_final.def`` in the part's build
+directory (``build/tarawa_pnc`` for the block, section Parts), and for the
+single-port derivative ``make supply-eco SRAM=sp`` writes it in
+``supply_pins/`` in place of ``base/``. The handed-off GDS is the one that the
+part's release run signed off, and it is not streamed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - part
+     - final DEF md5
+     - release run, repeated by
+   * - block
+     - ``8d239727c3fec45d18510a119c3ef860``
+     - release-1.3, then every release run of the block up to release-1.7-block
+   * - compact derivative
+     - ``a4a377bee7aba3729b1b88adb16413ef``
+     - release-1.4-compact, then up to release-1.7-compact
+   * - speed grade
+     - ``81defb7853b2297cc387dc4d6c31dcec``
+     - release-1.5-fast, then release-1.6-fast and release-1.7-fast
+   * - single-port derivative
+     - ``2e663d7d8cf27695da05c616d5c45446`` (the ECO), built on
+       ``47eb16242b780f736d2808eb2472fe0f`` (the layout of 1.6)
+     - release-1.7-sp, after sp-eco-1 (the 1.6 layout: release-1.6-sp)
+
 Each timing model is written in a session of its own with only that corner's LVT
 and SLVT libraries and the SRAM's typical view, from the func-mode constraints
 without ``set_driving_cell``, so that the clock pins carry no driver delay. The
@@ -880,11 +937,13 @@ to and from the SRAMs, the block's power and its IR drop are therefore estimates
 and the SRAM instances in the GDS are empty cells that the chip's memories must
 fill.
 
-The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and the
-platform's via resistances, as the sign-off command extracts it, and the two
-files are equal but for their headers. The router's own extraction of the same
-layout gave 12% more wire capacitance (19.8 pF against 17.7 pF), so it is not
-used for the views. The timing models are written from this SPEF too.
+The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and
+the platform's via resistances, as the sign-off command extracts it, and the two
+files are equal but for their headers. On a layout before release 1.0, the
+router's own extraction gave 12% more wire capacitance than the sign-off
+command's (19.8 pF against 17.7 pF over the nets that both contain), so it is
+not used for the views. That comparison was not repeated on later layouts. The
+timing models are written from this SPEF too.
 
 .. list-table::
    :header-rows: 1
@@ -971,10 +1030,9 @@ files set no units of their own, so they must be read after the kit's libraries.
 
 The reference pins are chosen at SS, one register for clk and one for hclk, and
 serve at every corner. The sign-off command chooses the register nearest the mean
-at each corner on its own. On the 1.3 layout the setup slack read back at FF is
-0.9 ps above the signed-off one (0.2 ps of hold at TT and 0.3 ps of setup at FF
-on the 1.2 layout). Without the SRAM derates the FF setup slack rose by 4.9 ps
-on the 1.2 layout, in a session run apart from ``make views``.
+at each corner on its own, so the two can differ slightly at TT and FF
+(section Read-back). On a layout before release 1.0, without the SRAM derates,
+the FF setup slack rose by 4.9 ps, in a session run apart from ``make views``.
 
 Timing the shift mode needs a copy of the kit's sequential libraries in which the
 ICG cells' clock arc has no ``when`` condition. With the stock libraries OpenSTA
@@ -989,15 +1047,15 @@ Read-back
 with that corner's libraries alone, the final netlist (``read_verilog`` and
 ``link_design``) and the views' SPEF, and with no helper sourced. A check then
 holds each worst setup and hold slack to the sign-off run's figure for that mode
-and corner, and the worst of all to runs/signoff.csv, each within 2% of the mode's
-clk period (18.8 ps in func, 200 ps in shift). It fails on any unconstrained
-endpoint, on a warning or error in the session, on a missing or unparsed figure,
-and on a sign-off report that is missing or that read another DEF or other
-constraints. The report is ``build/signoff_full/report.json`` unless
-``SIGNOFF_REPORT`` names another. ``make views-damaged`` shows the check failing
-on a hand-off SDC with 50 hclk input delays moved from 0 to -25 ps, on an
-unconstrained endpoint, on an unparsed figure, on a missing read-back and on a
-missing report.
+and corner, and the worst of all to runs/signoff.csv, each within 2% of the
+mode's clk period (18.8 ps in func, 17.8 ps on the speed grade, and 200 ps in
+shift). It fails on any unconstrained endpoint, on a warning or error in the
+session, on a missing or unparsed figure, and on a sign-off report that is
+missing or that read another DEF or other constraints. The report is
+``build/signoff_full/report.json`` unless ``SIGNOFF_REPORT`` names another.
+``make views-damaged`` shows the check failing on a hand-off SDC with 50 hclk
+input delays moved from 0 to -25 ps, on an unconstrained endpoint, on an
+unparsed figure, on a missing read-back and on a missing report.
 
 On the 1.3 layout the read-back gave the following (slack in ps, run
 release-1.3, the same as run spin-1.3).
@@ -1013,6 +1071,10 @@ shift   SS      796.8           796.8            19.8           19.8
 shift   TT      843.7           843.7            12.0           12.0
 shift   FF      869.3           869.3            7.2            7.2
 ======  ======  ==============  ===============  =============  ==============
+
+The check gives each difference from the unrounded slacks, as +0.9 ps for setup
+at FF in func, where the rounded figures above differ by 1.0 ps, and as +0.0 ps
+for every other slack.
 
 In mode shift the read-back also gives ``scan_en``'s worst slacks, into 2,965
 endpoints: setup +6,614.8 ps at SS and hold +51.6 ps at FF.
@@ -1040,11 +1102,12 @@ Supplies
 The supply nets are VDD and VSS. The block's supply pins are its vertical M9
 straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
 SRAM width) across the core, 54 of each (the compact derivative: 51). They run
-the height of the core, from 2.15 to 77.77 um (the compact derivative: to
-73.45 um). Below them the block has horizontal M8 straps 0.12 um wide every
-1.08 um, cell rails on M1 and M2, and via stacks down to the SRAMs' M4 supply
-pins. Its signals route on M2 to M7. The chip's grid must reach every M9 strap of
-both nets.
+the height of the core, VDD from 2.15 to 77.77 um and VSS from 2.12 to 77.77 or
+77.80 um (the compact derivative: to 73.45, VSS to 73.45 or 73.48 um), as the
+views' LEF of run release-1.3 (release-1.4-compact) gives them. Below them the
+block has horizontal M8 straps 0.12 um wide every 1.08 um, cell rails on M1 and
+M2, and via stacks down to the SRAMs' M4 supply pins. Its signals route on M2 to
+M7. The chip's grid must reach every M9 strap of both nets.
 
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
 measured with ideal supplies on its M9 pins at 27.35 mW with each SRAM taken at
@@ -1076,10 +1139,13 @@ and 3 ns in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers,
 with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
-Run release-1.3 gives that arrival on clk as 180 ps at SS, 131 ps at TT and
-104 ps at FF, with a skew of 8.2 ps at SS, and on hclk as 89, 64 and 50 ps. The
-budgets assume that the chip's clock reaches the equalizer's and the demapper's
-stream registers at the same arrival as the block's port registers.
+Run release-1.3 gives that arrival on clk as 180 ps at SS, 131 ps at TT and 104
+ps at FF, with a port skew of 8.2 ps at SS in mode func, and on hclk as 89, 64
+and 50 ps. The report's summary port skew, 8.6 ps, is the worst over both modes
+and comes from mode shift, where the 2,748 clk flip-flops that ``scan_en``
+reaches count as port registers. The budgets assume that the chip's clock
+reaches the equalizer's and the demapper's stream registers at the same arrival
+as the block's port registers.
 
 Resets
 ------
@@ -1240,7 +1306,7 @@ nothing is pending. The checks have the following limits.
   10 mW of the block's 27.35 mW.
 - Hold at the fast corner has 7.2 ps of slack after sign-off extraction. The
   flow repairs hold to a margin of 7 ps, since 5 ps left 4.9 ps on a draft of
-  the 1.2 change.
+  the 1.2 change (run record "Release 1.2").
 - A change on the spare cells must take a spare near enough for its path's
   setup slack, which the specification's section Spare cells tabulates. At the
   block's worst slack of +34.5 ps every kind fits only within 9 µm, and on the
@@ -1258,8 +1324,8 @@ nothing is pending. The checks have the following limits.
   (design review, rows E-0 and E-1).
 - The sign-off command runs the testbench at design.json's 941 ps for every
   part (the speed grade's power workload at 888 ps), and the testbench counts
-  the block's crossing bounds in clk cycles. At 888 ps the worst cases take a
-  cycle or two more (interface description, section Configuration and
+  the block's crossing bounds in clk cycles. At 888 ps the worst cases take
+  one to four cycles more (interface description, section Configuration and
   readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL at
   888 ps, all passing, with the ready bound after ``hresetn`` met at the
   testbench's 15 cycles (run bench-888 and design review, row G-8).
@@ -1274,12 +1340,10 @@ nothing is pending. The checks have the following limits.
   testbench's runs, and in the netlists it rests on the equivalence with the
   RTL. The model makes a macro's read data unknown after a write, which the
   Liberty view leaves undefined.
-- The drop-in check allows the single-port derivative's 35 VSS strap ends of
-  release 1.6 to lie 0.031 µm from the block's (run record "Release 1.6",
-  section Drop-in).
-- The single-port derivative's SLVT share was 28.5% in a trial build whose
-  synthesis missed the SRAM derate and 25.1% in the committed build. The cause
-  of the difference was not isolated.
+- The single-port derivative's SLVT share was 28.5% in a trial build with
+  uncommitted scripts, whose synthesis missed the SRAM derate (run sp-trial),
+  and 25.1% in the committed build (run sp-1), which every later build
+  repeated. The cause of the difference was not isolated.
 - The only branch never taken is the default of the generated sine table's
   case, which no index reaches.
 
@@ -1305,9 +1369,9 @@ Figures
 -------
 
 The block's figures are those of run release-1.3 on commit 757dc88, and the
-compact derivative's those of run release-1.4-compact on commit 2caca9f. Both
-equal the ones recorded in runs/signoff.csv. Section Parts gives the figures of
-every part.
+compact derivative's those of run release-1.4-compact on commit 2caca9f. Their
+slacks and power equal the ones recorded in runs/signoff.csv, which holds no
+cell count or utilization. Section Parts gives the figures of every part.
 
 =========================  =========================  ==========================
 figure                     block                      compact derivative

@@ -12,7 +12,7 @@ The change is a metal-only ECO on the derivative's routed database of release
 1.6, which stays the base of the part and still builds from the release commit
 8ef071b (``make release SRAM=sp``, run release-1.7-sp). The
 block of release 1.3, the compact derivative of 1.4 and the speed grade of 1.5
-are unchanged, file for file.
+are unchanged, with the same final DEFs.
 
 - Cause: where the top row's VSS rail runs under a VSS strap, the grid's via
   stack on it carries a V8 cut whose M9 end enclosure reaches y 77.800 µm, and
@@ -53,6 +53,22 @@ Known limitations of 1.7, beyond those of 1.6:
   of the 35 changed strap ends (run record "Release 1.7"), and the other 24
   were not checked by the deck.
 
+The documents were corrected after release 1.7, with no file of any part
+changed:
+
+- The GDS and the SPEF of every part hold their write dates, so their md5s
+  change at every build. The integration notes' section Views gives each part's
+  final DEF md5 of its release run as its reproducible identity.
+- Port skews at the port registers now name their mode. The block's is 8.2 ps
+  at SS in mode func and 8.6 ps in the sign-off report's summary, which is the
+  worst over both modes (run release-1.3). The other parts' tables give their
+  func figures.
+- The block's utilization at the floorplan is 53.50% (run release-1.3), where
+  53.51% of release 1.2 had been carried over, and its static drop is 0.18% on
+  VDD and 0.19% on VSS.
+- The specification's SRAM path table gives the block's ``we_in`` slack,
+  +533.0 ps, in place of its ``ren_in`` figure.
+
 Release 1.6
 -----------
 
@@ -62,8 +78,8 @@ register files, for a chip whose memory set has no two-port macro of this size.
 Its function, ports, pin order, latency, throughput, outline, pin positions and
 targets are the block's, and it drops into the block's place. The block of
 release 1.3, the derivative of release 1.4 and the speed grade of release 1.5
-stay as they were: built from the 1.6 commit, their final layouts are those of
-their releases, file for file.
+stay as they were: built from the 1.6 commit, their final DEFs are those of
+their releases, byte for byte.
 
 - The ring buffer never reads and writes one bank on the same edge, so the
   derivative's SRAM wrapper (``rtl/single_port/tarawa_sram.v``) merges the two
@@ -81,9 +97,10 @@ their releases, file for file.
   plan and the access rule through, and the plan now gives the trial's risks.
 - ``make ... SRAM=sp`` builds it in ``build/tarawa_pnc_sp`` from its own
   netlist; it signs off with ``signoff/tarawa_pnc_sp.toml``. It met every target
-  in its first build from the committed scripts (run sp-1): setup +31.1 ps at
-  SS, hold +6.8 ps at FF, 27.24 mW, a drop of 0.23%, SLVT 25.1% and 25.9%, 47
-  spare clusters. The run record "Release 1.6" compares it with the block.
+  in its first build from the committed scripts (run sp-1, signed off in run
+  sp-record): setup +31.1 ps at SS, hold +6.8 ps at FF, 27.24 mW, a drop of
+  0.23%, SLVT 25.1% and 25.9%, 47 spare clusters. The run record "Release 1.6"
+  compares it with the block.
 - Its hand-off views are in ``build/tarawa_pnc_sp/views``, with the Liberty and
   SDCs of its own netlist. ``make check-dropin SRAM=sp`` holds its LEF to the
   block's; 35 VSS strap ends lie 0.031 µm from the block's, which the check
@@ -108,8 +125,9 @@ Known limitations of 1.6, beyond those of 1.5:
 - One mutant in the new wrapper (bank 0's read select stuck at 1 in ``ce_in``)
   was set aside by the sign-off command's rule; the SRAM gate check catches its
   effect on a netlist.
-- The derivative's SLVT share moved by 3.4 points between a trial build and the
-  committed one, for a cause not isolated.
+- The derivative's SLVT share was 3.4 points lower in the committed build (run
+  sp-1) than in a trial with uncommitted scripts (run sp-trial), for a cause not
+  isolated. Every later build of the committed scripts repeated run sp-1.
 
 Release 1.5
 -----------
@@ -119,22 +137,23 @@ ports, pin order, SRAMs, outline and pin positions, closed with ``clk`` at
 888 ps (1.125 GHz), signed off by run release-1.5-fast. It drops into the
 block's place: its abstract LEF is the block's, byte for byte. Every other target
 is the block's. The block of release 1.3 and the derivative of release 1.4 stay
-as they were: built from the 1.5 commit, their final layouts are those of 1.3
-and 1.4, file for file (runs release-1.5-block and release-1.5-compact).
+as they were: built from the 1.5 commit, their final DEFs are those of 1.3
+and 1.4, byte for byte (runs release-1.5-block and release-1.5-compact).
 
 - The specification's section Speed grade derives the plan from the 1.3 layout
   retimed at 888 ps by the sign-off timer (run grade-retime): 79 endpoints miss
   setup at SS, -18.5 ps at worst, all in the datapath's arithmetic; the SLVT
-  share has 302 cells of headroom; power at 0.888 ns is 28.35 mW. An independent
-  review of the derivation (design review, rows G-1 to G-7) added the clock
-  tree's on-chip variation as a cause and the spare shares on the grade's own
-  layout.
+  share without the spares has 302 cells of headroom; power at 0.888 ns is 28.35
+  mW. An independent review of the derivation (design review, rows G-1 to G-7)
+  added the clock tree's on-chip variation as a cause and the spare shares on
+  the grade's own layout.
 - ``make ... GRADE=fast`` synthesizes the grade's own netlist at 888 ps and
   builds it with the block's flow configuration and one setting of its own, a
   recovery pass at global route (``flow/recover_vt.tcl``) that gives the slack
   above the 10 ps setup margin back for LVT cells. Without it the grade met
-  timing but its SLVT share was 31.7% (run grade-trial). It signs off with
-  ``signoff/tarawa_pnc_fast.toml``, whose power workload runs at 0.888 ns.
+  timing but its SLVT share without the spares was 31.7% (run grade-trial). It
+  signs off with ``signoff/tarawa_pnc_fast.toml``, whose power workload runs at
+  0.888 ns.
 - The grade met every target in its first attempt: setup +21.0 ps at SS, hold
   +7.8 ps at FF, 28.32 mW, a drop of 0.19%, SLVT 26.3% of the placed logic cells
   and 27.2% without the spares, 53 spare clusters. The run record "Release 1.5"
@@ -186,10 +205,10 @@ block's 9,580.8 µm². The block of release 1.3 stays as it was: built from the
 same commit (run release-1.4-block), its final layout is that of 1.3, file for
 file, and it was signed off again.
 
-- The specification's section Compact outline derives the floorplan from the
-  1.3 figures: the die and core, about 60% used at the floorplan and 65% at the
-  end, the SRAM row and channels as in the block, the slice columns at the
-  south edge's 1.007 µm pin pitch, the grid's pitches against the drop limit,
+- The specification's section Compact outline derives the floorplan from the 1.3
+  figures: the die and core, about 60% used at the floorplan and 65% at the end,
+  the SRAM row and channels as in the block, the slice columns at the south
+  edge's planned 1.007 µm pin pitch, the grid's pitches against the drop limit,
   the routing demand and about 50 spare clusters. An independent review of the
   derivation (design review, rows C-1 to C-13) corrected its routing and drop
   scaling and added a pass mark for the most crowded region and a check of the
@@ -242,7 +261,8 @@ Known limitations of the derivative, beyond those of the block:
   5.8 µm tall, against 11.8 µm in the block, and its region south of SRAM1 and
   SRAM2 is the most crowded at global route (93%).
 - The derivative has 51 M9 supply pins a rail, against the block's 54, and a
-  pin pitch of 1.007 µm on the south edge, against 1.070 µm: the equalizer and
+  pin pitch of 1.008 µm on average on the south edge, against 1.070 µm (run
+  release-1.4-compact): the equalizer and
   the demapper must follow the derivative's LEF.
 
 Release 1.3

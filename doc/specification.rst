@@ -781,38 +781,38 @@ pad and wire of the signal nets at the pin edges of the final layout against the
 macro's M4 supply rects and obstructions, in both outlines.
 
 **Slice columns against the pin pitch.** The 104 stream pins share the south
-edge less 1.08 µm at each end: 104.76 µm, a pitch of 1.007 µm (block: 1.070 µm),
-20 or 21 tracks of M5 at its 0.048 µm pitch once snapped. A scan flip-flop is
-1.35 µm wide, so alternate bits still go on alternate rows: two bits of one row
-are 2.015 µm apart, which leaves about 0.66 µm between two flip-flops before
-the pins snap to tracks and the cells to sites, and no less than a tap cell's
-0.108 µm after it (in run compact-trial the smallest such gap was 0.486 µm,
-block 0.594 µm). A register's centre may lie half a pitch, 0.504 µm, from
-its pin's column. The slice script tries up to three sites either way and then
-the stage's other rows; each stage has four rows, two for the even bits and two
-for the odd ones, so a bit that a tap displaces takes the stage's second row of
-its parity. The gaps
-below the slice stages hold the logic between them at the script's density of
-0.6 over the narrower side, so they grow by the pitch ratio, from 50 to 54 rows
-in the input lane and from 92 to 98 rows in the output lane. The output lane's
-last stage then starts at row 4 + 4 + 2 + 4 + 98 = 112 and ends at y = 33.48 µm
-(block: row 106, 31.86 µm), 5.8 µm below the SRAMs' keep-out (block: 11.8 µm).
-The placer does not keep the gaps at 0.6; they set the stages' spacing, and the
-band between the last stage and the SRAM row, where the read data turns toward
-the output lane, is judged with the rest at global route. The 106 west
-pins go on M4 at a pitch of 0.672 µm (block: 0.713 µm), 14 tracks.
+edge less 1.08 µm at each end: 104.76 µm, a planned pitch of 1.007 µm (block:
+1.070 µm), 20 or 21 tracks of M5 at its 0.048 µm pitch once snapped. A scan
+flip-flop is 1.35 µm wide, so alternate bits still go on alternate rows: two
+bits of one row are 2.015 µm apart, which leaves about 0.66 µm between two
+flip-flops before the pins snap to tracks and the cells to sites, and no less
+than a tap cell's 0.108 µm after it (in run compact-trial the smallest such gap
+was 0.486 µm, block 0.594 µm). A register's centre may lie half a pitch, 0.504
+µm, from its pin's column. The slice script tries up to three sites either way
+and then the stage's other rows; each stage has four rows, two for the even bits
+and two for the odd ones, so a bit that a tap displaces takes the stage's second
+row of its parity. The gaps below the slice stages hold the logic between them
+at the script's density of 0.6 over the narrower side, so they grow by the pitch
+ratio, from 50 to 54 rows in the input lane and from 92 to 98 rows in the output
+lane. The output lane's last stage then starts at row 4 + 4 + 2 + 4 + 98 = 112
+and ends at y = 33.48 µm (block: row 106, 31.86 µm), 5.8 µm below the SRAMs'
+keep-out (block: 11.8 µm). The placer does not keep the gaps at 0.6; they set
+the stages' spacing, and the band between the last stage and the SRAM row, where
+the read data turns toward the output lane, is judged with the rest at global
+route. The 106 west pins go on M4 at a pitch of 0.672 µm (block: 0.713 µm on
+average), 14 tracks.
 
 **Power grid against the drop limit.** The grid's pitches follow the SRAM, not
 the outline: an M9 pair every quarter of the macro width (2.09 µm) and an M8
 strap every 1.08 µm, so that every macro has the same straps over it. The grid
 script takes the M9 phase from SRAM0's place by query, so the straps keep their
-place on the macros although the group moves against the core. The narrower
-core holds 51 M9 pairs, and the block has 54 supply pins of each rail where the
-derivative has 51. The block dropped 0.19% at 27.36 mW. The SRAMs' current stays
-where it was, and the logic's current is drawn from 5,264 µm² instead of
-6,216 µm², so each rail segment between two via stacks carries up to 1.18 times
-the current over the same length, and the drop should be about 0.22%, far
-inside the 3% limit. The pitches stay.
+place on the macros although the group moves against the core. The narrower core
+holds 51 M9 pairs, and the block has 54 supply pins of each rail where the
+derivative has 51. The block dropped 0.19% on its worse rail at 27.35 mW (run
+release-1.3). The SRAMs' current stays where it was, and the logic's current is
+drawn from 5,264 µm² instead of 6,216 µm², so each rail segment between two via
+stacks carries up to 1.18 times the current over the same length, and the drop
+should be about 0.22%, far inside the 3% limit. The pitches stay.
 
 **Routing demand.** The same nets in an outline 0.943 times as wide
 (√0.889) should need about 0.943 times the wire: 158,900 µm at global route
@@ -902,7 +902,7 @@ sign-off run's slow-corner extraction, whose worst slack and endpoint count
 equal the sign-off run's.
 
 **Failing endpoints.** At 888 ps the 1.3 layout misses setup at SS on 79 of its
-6,075 endpoints, by -18.5 ps at worst and -526.2 ps in all. Every miss is a
+6,075 endpoints, by -18.5 ps at worst and -526.3 ps in all. Every miss is a
 ``clk`` register-to-register path inside the datapath; no port, SRAM or crossing
 path misses, and TT (+226.8 ps), FF (+302.8 ps) and shift (+743.8 ps) pass.
 Since the uncertainty and the port budgets are absolute, every ``clk`` path
@@ -966,8 +966,9 @@ clock and the rest does, nearly in full (leakage is 0.60 mW), so the grade has
 0.65 mW in hand under 29.0 mW for the cells that closure adds.
 
 **Hold and clock tree.** Hold does not depend on the period: +7.2 ps at FF, as in
-1.3. At SS the tree's mean latency is 180.2 ps, the skew 15.4 ps, the port skew
-8.2 ps in mode func and the clock slew 27.8 ps. The tree's on-chip variation
+1.3. At SS the tree's mean latency is 180.2 ps, the skew 15.4 ps and the port
+skew 8.2 ps in mode func, and the clock slew, which the sign-off command
+measures at TT, is 27.8 ps (run release-1.3). The tree's on-chip variation
 costs more than its skew. On the worst path the two registers' clock pins
 arrive 0.7 ps apart, but with the 5% derates the launch is timed at 189.6 ps
 and the capture at 160.6 ps, and reconvergence gives back only the 10.3 ps of
@@ -1023,7 +1024,7 @@ the spare check holds the grade to the block's 53 clusters.
   are the next attempt if the first leaves misses.
 
 The floorplan is the block's. The grade's netlist fills 53.76% of the core by the
-floorplan check (the block's 53.51%), which holds it to 53% ± 1.
+floorplan check (the block's 53.50%, run release-1.3), which holds it to 53% ± 1.
 
 **Crossings.** ``hclk`` stays at 5 ns, so every crossing bound of the interface
 (section Configuration and readback) keeps its length in nanoseconds and takes
@@ -1178,26 +1179,26 @@ macros take 53 µm² of a channel's 450 µm². The west edge's 30 AHB pins north
 56 µm reach the core over SRAM0, on M5 to M7 from the 3.5 µm between the die
 edge and the macro.
 
-**Utilization.** The floorplan script counts the derivative's netlist at
-3,395.6 µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of
-SRAMs. In the block's core of 8,573.0 µm² that is 57.05% at the floorplan,
-against the block's 53.30% by the same count (the floorplan check, which counts
-the floorplan's own cells and taps, gives 56.95% against 53.51%). The larger
-macros raise the utilization in the block's die, so 57% ± 1 is the derivative's
-own target at the floorplan, as 60% is the compact outline's, and the floorplan
-check holds it.
+**Utilization.** The floorplan script counts the derivative's netlist at 3,395.6
+µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of SRAMs. In
+the block's core of 8,573.0 µm² that is 57.05% at the floorplan, against the
+block's 53.30% by the same count (the floorplan check, which counts the
+floorplan's own cells and taps, gives 56.95% in run sp-1 against the block's
+53.50% in run release-1.3). The larger macros raise the utilization in the
+block's die, so 57% ± 1 is the derivative's own target at the floorplan, as 60%
+is the compact outline's, and the floorplan check holds it.
 
 **Power grid.** The grid is the block's: rails on M1 and M2, M8 straps every
 1.08 µm and M9 strap pairs every 2.09 µm. The strap phase is taken from the west
 edge of SRAM2, which stands at the same place in both parts, so the straps and
-the supply pins are the block's. Eight strap pairs cross each macro
-(four over a register file) and reach its M4 supply rects through via stacks.
-Release 1.6 left 35 of the 54 VSS pin shapes on M9
-ending 0.031 µm from the block's at the north end, and release 1.7 makes them
-the block's by a metal-only change (below). Each SRAM is taken at 2.5 mW,
-as in the block, and the rails north of 56 µm are only those of the channels.
-The block's static drop was 0.19%; the derivative's is expected within 0.3%,
-far inside 3%.
+the supply pins are the block's. Eight strap pairs cross each macro (four over a
+register file) and reach its M4 supply rects through via stacks. Release 1.6
+left 35 of the 54 VSS pin shapes on M9 ending 0.031 µm from the block's at the
+north end, and release 1.7 makes them the block's by a metal-only change
+(below). Each SRAM is taken at 2.5 mW, as in the block, and the rails north of
+56 µm are only those of the channels. The block's static drop was 0.19% on its
+worse rail (run release-1.3); the derivative's is expected within 0.3%, far
+inside 3%.
 
 **SRAM paths.** The SRAM clock pins are balanced with the registers, so each
 path has one period less the uncertainty and the macro's 50 ps setup, with its
@@ -1215,16 +1216,16 @@ address: write address register,    +366.0 ps    +315.5 ps   +290 ps
 less D, select, to ``addr_in``
 ``ce_in`` (block ``ren_in``,        +287.4 ps    +283.6 ps   +250 ps
 ``wen_in``)
-``we_in``, the write select         +287.4 ps    +535.5 ps   +450 ps
+``we_in``, the write select         +533.0 ps    +535.5 ps   +450 ps
 write data to ``wd_in``             +578.7 ps    +600.8 ps   +500 ps
 SRAM gate enables                   +234.2 ps    +218.6 ps   +200 ps
 read data through the bank select   +213.7 ps    +161.5 ps   +150 ps
 to the phase interpolator
 ==================================  ===========  ==========  ==========
 
-The block's ``ren_in`` gives its row for ``ce_in``, and its ``wen_in`` (+533.0 ps,
-the same run) its row for ``we_in``; the ``we_in`` row above first gave the
-block's ``ren_in`` figure by mistake (design review, row S6-5).
+The block's ``ren_in`` gives its row for ``ce_in``, and its ``wen_in`` its row
+for ``we_in``. The ``we_in`` row first gave the block's ``ren_in`` figure by
+mistake (design review, row S6-5).
 
 The expected figures allow for the recovery pass planned below, which trades
 slack above its 10 ps margin for LVT cells. The trial's ``we_in`` is one decode of the
@@ -1240,13 +1241,13 @@ global route estimated these paths at +8.8 ps or more, 3.4 ps above sign-off.
 block), of which four drive the SRAM clock pins, each through one buffer that
 the tree builder adds behind the gate. Section Clocking and test's rule applies
 to each of the four pins: it arrives within the range of the clk flip-flops'
-arrivals at SS and at FF, from a gate of its own through buffers only. The
-outer pins are about 17 µm from the core's edges, where flip-flops also stand,
-so the latency and skew were expected at the block's 180.2 ps and 15.4 ps at SS,
-and the port skew at its 8.6 ps (run release-1.3). The trial contradicts this:
-its clk sinks span 159.7 to 180.9 ps at SS (21.1 ps), and its SRAM2 and SRAM3
-pins arrived 1 ps before the earliest flip-flop, which the clock check fails.
-The clock tree is therefore a risk of its own below.
+arrivals at SS and at FF, from a gate of its own through buffers only. The outer
+pins are about 17 µm from the core's edges, where flip-flops also stand, so the
+latency and skew were expected at the block's 180.2 ps and 15.4 ps at SS, and
+the port skew in mode func at its 8.2 ps (run release-1.3). The trial
+contradicts this: its clk sinks span 159.7 to 180.9 ps at SS (21.1 ps), and its
+SRAM2 and SRAM3 pins arrived 1 ps before the earliest flip-flop, which the clock
+check fails. The clock tree is therefore a risk of its own below.
 
 **Power.** Two macro clock pins rise on every edge, as two of the block's eight
 did, at the same 1.345 pJ, so the SRAMs' Liberty power stays near the block's
@@ -1343,16 +1344,16 @@ The script changes M9 and V8, and M8 only where a removed via's M8 enclosure
 reaches outside the M8 that stays. The sign-off command's frozen check counts a
 removed via on M8 as well, since the via holds its M8 enclosure, so its frozen
 table leaves M8, V8 and M9 free, and the script reports how many removed
-enclosures the M8 that stays does not cover. It checks its result, and stops if any strap
-of either net differs from the block's pin shape, or if any shape on another
-net or layer has changed. No cell, signal wire or clock wire is touched, so the
-timing and power are expected to be 1.6's within 0.1 ps and 0.01 mW. The
-static drop was 0.23% in release 1.6 (run sp-1); the top row's feed in the
-channels is longer, so the drop there can rise, but far less than to 3%, and the
-change's sign-off run measures it. The change has its own sign-off
-configuration, with the derivative's limits, a frozen table that keeps the
-ports, netlist, logic, clock tree, placement, base layers, pin order and outline
-of the 1.6 database and every layer below M8, and goals of no
+enclosures the M8 that stays does not cover. It checks its result, and stops if
+any strap of either net differs from the block's pin shape, or if any shape on
+another net or layer has changed. No cell, signal wire or clock wire is touched,
+so the timing and power are expected to be 1.6's within 0.1 ps and 0.01 mW. The
+static drop was 0.23% in release 1.6 (run sp-record, on the layout of run sp-1);
+the top row's feed in the channels is longer, so the drop there can rise, but
+far less than to 3%, and the change's sign-off run measures it. The change has
+its own sign-off configuration, with the derivative's limits, a frozen table
+that keeps the ports, netlist, logic, clock tree, placement, base layers, pin
+order and outline of the 1.6 database and every layer below M8, and goals of no
 cell added, removed, resized or moved. The drop-in check then allows no
 difference at all and is held to every pin shape of the block's, supply pins
 included. It must fail on the 1.6 abstract, listing the 35 shapes, and pass on

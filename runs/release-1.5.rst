@@ -148,7 +148,7 @@ placed cells, spares included          27,265                27,547
 placed cells without spares            26,364                26,646
 synthesized cells                      23,310                23,440
 cell area, spares included             3,784.9 µm²           3,837.3 µm²
-utilization at the floorplan, final    53.51%, 57.81%        53.76%, 58.42%
+utilization at the floorplan, final    53.50%, 57.81%        53.76%, 58.42%
 SLVT, all placed logic cells /         26.0% / 26.9%         26.3% / 27.2%
 without spares
 power on the sign-off workload         27.355 mW             28.320 mW

@@ -158,7 +158,7 @@ SRAM macro area (LEF)                  1,123.6 µm², 4 x 280.9  1,444.6 µm², 
 SRAM row, x of banks 0 to 3            26.514, 51.594,         3.524, 43.234,
                                        59.954, 85.034 µm;      59.954, 99.664 µm;
                                        y 44.16 to 77.76 µm     y 56.16 to 77.76 µm
-utilization at the floorplan, final    53.51%, 57.81%          56.95%, 61.15%
+utilization at the floorplan, final    53.50%, 57.81%          56.95%, 61.15%
 setup at SS, TT, FF (func)             +34.5, +279.8, +408.2   +31.1, +285.9, +370.2
                                        ps                      ps
 hold at SS, TT, FF (func and shift)    +19.8, +12.0, +7.2 ps   +19.8, +11.2, +6.8 ps
@@ -185,8 +185,8 @@ congestion report                      (111.2, 17.1) µm        (67.3, 46.2) µm
                                                                south of SRAM2
 clock latency at SS (mean at the       180.2 ps                168.8 ps
 port registers)
-skew at SS (all clk registers), port   13.8 ps, 8.2 ps         12.0 ps, 5.5 ps
-skew at SS
+skew at SS (all clk registers, own     13.8 ps, 8.2 ps         12.0 ps, 5.5 ps
+clock check), port skew at SS in func
 SRAM clock pins at SS, FF              183.4 to 186.3 ps,      174.1 to 178.5 ps,
                                        105.5 to 107.7 ps       102.3 to 103.8 ps
 spare clusters, cells                  53, 901                 47, 799

@@ -17,14 +17,15 @@ derivative's supply pins the block's by a metal-only ECO on its routed database
 of release 1.6, so that its abstract is the block's, byte for byte. It gave
 SIGNOFF PASS with the release bars and passed the project's own checks and the
 drop-in check in run release-1.7-sp, from a clean checkout of the release
-commit 8ef071b. The other three parts keep their releases' layouts, file for
-file (runs release-1.7-block, release-1.7-compact and release-1.7-fast).
+commit 8ef071b. The other three parts keep their releases' final DEFs, byte for
+byte (runs release-1.7-block, release-1.7-compact and release-1.7-fast).
 signoff/pending is empty.
 
 ## Targets and results
 
 Each column's figures are from the runs in its first row, unless a cell names
-another run. A rebuilt run gave the same layout file for file.
+another run. A rebuilt run gave the same final DEF, byte for byte, and a GDS
+that differs only in its write dates.
 
 | target | specification | block | compact | speed grade | single-port |
 | --- | --- | --- | --- | --- | --- |
@@ -34,10 +35,10 @@ another run. A rebuilt run gave the same layout file for file.
 | hclk, stream and AHB ports | 200 MHz asynchronous, 376 ps and 2.5 ns each way | met | met | met, crossings bounded to 888 ps | met |
 | scan shift setup and hold, then `scan_en` setup at SS and hold at FF | 100 MHz, 3 ns at every port, `scan_en` timed | +796.8 ps, +7.2 ps, then +6,614.8 ps, +51.6 ps | +790.9 ps, +6.9 ps, then +6,562.8 ps, +23.6 ps | +739.7 ps, +7.8 ps, then +6,625.0 ps, +20.2 ps (run spin2-1.5-fast) | +788.2 ps, +6.8 ps, then +6,655.4 ps, +41.0 ps |
 | throughput, latency, tracking loop | 2 samples a cycle, constant and at most 320 cycles, loop at most 11 cycles | 2.0, 320, 9 and 10 cycles | 2.0 and 320 (the block's RTL) | 2.0, 320, 9 and 10 cycles (the block's RTL) | 2.0, 320, 9 and 10 cycles |
-| outline, utilization at the floorplan | 3:2, long edge south, 53% (compact: die at most 8,622.7 µm² and 60%, single-port: 57% ± 1) | 119.88 x 79.92 µm, 53.51% | 113.40 x 75.60 µm, 60.16% | the block's die, 53.76% | the block's die, 56.95% |
+| outline, utilization at the floorplan | 3:2, long edge south, 53% (compact: die at most 8,622.7 µm² and 60%, single-port: 57% ± 1) | 119.88 x 79.92 µm, 53.50% | 113.40 x 75.60 µm, 60.16% | the block's die, 53.76% | the block's die, 56.95% |
 | pins, drop-in | streams south in pin order, the rest west (speed grade and single-port: the block's LEF) | as flow/pin_order.txt, none north or east | as the block, south pitch 1.008 µm (block 1.070 µm) | LEF equal to the block's, every pin and supply shape | LEF equal to the block's, byte for byte |
 | power on the sign-off workload | at most 29.0 mW | 27.35 mW | 27.20 mW | 28.32 mW at 888 ps | 27.24 mW |
-| static IR drop (estimate) | 3% per rail, each SRAM at 2.5 mW | 0.19% | 0.19% | 0.19% | 0.23% (0.229%, as in 1.6) |
+| static IR drop on the worse rail (estimate) | 3% per rail, each SRAM at 2.5 mW | 0.19% on VSS (VDD 0.18%) | 0.19% on VDD (VSS 0.19%) | 0.19% on VSS (VDD 0.19%) | 0.23% on VSS (VDD 0.23%), as in 1.6 |
 | SLVT share with and without the spares | at most 28% of the placed logic cells | 26.0%, 26.9% | 22.0%, 22.7% | 26.3%, 27.2% | 25.1%, 25.9% |
 | size, placed cells with the spares | 50,000 cells in the limits | 27,265 | 27,124 | 27,547 | 26,934 |
 | spare cells | the specification's plan, section Spare cells | 53 clusters, 901 cells | 51 clusters, 867 cells | 53 clusters, 901 cells | 47 clusters, 799 cells |
@@ -70,13 +71,15 @@ These limits stand (integration notes, section Limits of the sign-off checks):
 - Two parts of the 1.1 change matter only where a synchronizer takes one more edge, which simulation
   cannot show.
 - The testbench runs at 941 ps for every part, and at 888 ps only in `make bench-period GRADE=fast`.
-- The speed grade's 189 rebuilt cones rest on equivalence alone, and its SLVT share is about 200 cells under the limit.
+- The 189 cones that the speed grade's recovery pass rebuilds rest on equivalence alone, and its SLVT
+  share without the spares is about 200 cells under the limit.
 - One mutant in the single-port wrapper was set aside by the sign-off command's rule.
 - The single-port rule is checked in RTL simulation, and in the netlists by equivalence alone.
 - The single-port derivative's top VSS rail in each channel joins M9 through 5 of its 10 stacks
   since the supply-pin ECO, and its DRC covers the changed strap ends only in the draws listed in
   the run record "Release 1.7".
-- The single-port derivative's SLVT share moved between two builds, for a cause not isolated.
+- The single-port derivative's SLVT share was 28.5% in a trial with uncommitted scripts (run sp-trial)
+  and 25.1% in the committed build (run sp-1, which every later build repeats), for a cause not isolated.
 - The default of the generated sine table's case is the only branch never taken.
 
 ## Building and testing
