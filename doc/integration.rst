@@ -880,24 +880,23 @@ named instead with ``make views VIEWS_RUN=NAME``, which does not start the flow
 again. The target removes files of an earlier set that are no longer views.
 
 The GDS and the SPEF hold the date and time at which they were written, the GDS
-in its library header and in the header of each cell (records BGNLIB and
-BGNSTR) and the SPEF in its ``*DATE`` line, so the md5 that the manifest gives
-for each of them belongs to that build alone. Two builds of one part give the
-same final DEF, byte for byte, and GDS and SPEF files that differ in those dates
-and nowhere else. The other views are the same files, but for the slice check's
-copy of ``layout_def.py``, which follows the commit built and changed in release
-1.6. A comparison of the views, the GDS record by record and the SPEF line by
-line, run apart from the flow, found this for runs release-1.3 and
-release-1.7-block, release-1.4-compact and release-1.7-compact, release-1.5-fast
-and release-1.7-fast, and sp-eco-1 and release-1.7-sp, and for the GDS of the
-1.6 layout in runs release-1.6-sp and release-1.7-sp. A part's reproducible
-identity is therefore the md5 of its final DEF, below, which is not among the
-views. ``make finish`` writes it as
-``flow/results/asap7/tarawa_pnc/base/6_final.def`` in the part's build
-directory (``build/tarawa_pnc`` for the block, section Parts), and for the
-single-port derivative ``make supply-eco SRAM=sp`` writes it in
-``supply_pins/`` in place of ``base/``. The handed-off GDS is the one that the
-part's release run signed off, and it is not streamed again.
+in its library header and in the header of each cell (records BGNLIB and BGNSTR)
+and the SPEF in its ``*DATE`` line, so the md5 that the manifest gives for each
+of them belongs to that build alone. Two builds of one part give the same final
+DEF, byte for byte, and GDS and SPEF files that differ in those dates and
+nowhere else. The other views are the same files, but for the slice check's copy
+of ``layout_def.py``, which follows the commit built and changed in release 1.6.
+Run view-identity (run record "View identity") found this by comparing the views
+of runs release-1.3 and release-1.7-block, release-1.4-compact and
+release-1.7-compact, release-1.5-fast and release-1.7-fast, and sp-eco-1 and
+release-1.7-sp, and the GDS of the 1.6 layout in runs release-1.6-sp and
+release-1.7-sp. A part's reproducible identity is therefore the md5 of its final
+DEF, below, which is not among the views. ``make finish`` writes it as
+``flow/results/asap7/tarawa_pnc/base/6_final.def`` in the part's build directory
+(``build/tarawa_pnc`` for the block, section Parts), and for the single-port
+derivative ``make supply-eco SRAM=sp`` writes it in ``supply_pins/`` in place of
+``base/``. The handed-off GDS is the one that the part's release run signed off,
+and it is not streamed again.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,50 @@
+View identity
+=============
+
+Run view-identity compares the hand-off views of two builds of each part, to
+find what an integrator who builds a part again will see in its manifest. Each
+build is a release run from a clean checkout, but for sp-eco-1, whose views were
+made in the working checkout at commit 7d05c48. Every pair has the same final DEF, byte for
+byte. The GDS files were compared record by record and every other view byte by
+byte, with a short comparison run apart from the flow and not kept in the
+project.
+
+===========================  ===================================  ============================
+part                         runs compared                        files that differ
+===========================  ===================================  ============================
+block                        release-1.3, release-1.7-block       GDS, SPEF, ``layout_def.py``
+compact derivative           release-1.4-compact,                 GDS, SPEF, ``layout_def.py``
+                             release-1.7-compact
+speed grade                  release-1.5-fast, release-1.7-fast   GDS, SPEF, ``layout_def.py``
+single-port derivative       sp-eco-1, release-1.7-sp             GDS, SPEF
+(ECO)
+single-port derivative       release-1.6-sp, release-1.7-sp       GDS (6_final.gds only)
+(layout of 1.6)
+===========================  ===================================  ============================
+
+In each GDS pair the files have the same length and the same records, and only
+the library header (BGNLIB, one record) and the cell headers (BGNSTR, 193 to 198
+records) differ, in their modification and access dates. In each SPEF pair only
+the ``*DATE`` line differs. ``slices/signoff/layout_def.py`` is the project's
+own file, copied at the commit built, and it changed in release 1.6, so the
+views of the block, the compact derivative and the speed grade built at 1.7
+carry the newer copy. Every Liberty file, SDC, LEF, netlist, spare map, scan
+chain list and pin order was the same file in each pair.
+
+So the GDS's and the SPEF's md5s in a manifest hold for one build, and the final
+DEF's md5 is the part's identity across builds. The integration notes' section
+Views gives each part's final DEF md5 of its release run:
+
+======================  ==================================  ===================
+part                    final DEF md5                       release run
+======================  ==================================  ===================
+block                   8d239727c3fec45d18510a119c3ef860    release-1.3
+compact derivative      a4a377bee7aba3729b1b88adb16413ef    release-1.4-compact
+speed grade             81defb7853b2297cc387dc4d6c31dcec    release-1.5-fast
+single-port derivative  2e663d7d8cf27695da05c616d5c45446    release-1.7-sp
+(1.6 layout)            47eb16242b780f736d2808eb2472fe0f    release-1.6-sp
+======================  ==================================  ===================
+
+What went unchecked: the views of the single-port derivative's 1.6 layout were
+not compared beyond its GDS, and no pair from the release runs of 1.4 to 1.6 of
+the block was compared, only their final DEFs, as their run records give them.
