@@ -18,8 +18,7 @@ import klayout.db as db
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("eco_log", help="the ECO's log, with its ECO-0110 lines")
 parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
-parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/KLayout/asap7.lyt"),
-                    help="the platform's KLayout technology file")
+parser.add_argument("--tech", help="the platform's KLayout technology file (default: the ASAP7 platform's under FLOW_HOME)")
 parser.add_argument("--layer", default="V8", help="the layer whose shapes place a window")
 parser.add_argument("--boundary", default="DIEAREA", help="the layer of the die's outline")
 parser.add_argument("--window", type=float, default=10.0, help="the window's nominal size in um")
@@ -46,6 +45,10 @@ def technology_layers(path):
     return layers
 
 
+if arguments.tech is None:
+    if not os.environ.get("FLOW_HOME"):
+        sys.exit("FLOW_HOME is not set, so give the technology file with --tech")
+    arguments.tech = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLayout/asap7.lyt")
 layers = technology_layers(arguments.tech)
 for name in (arguments.layer, arguments.boundary):
     if name not in layers:
