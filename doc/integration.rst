@@ -264,7 +264,8 @@ in the README.
    * - SLVT share
      - at most 28% of the placed logic cells, counted with and without the
        spares
-     - 26.0% with the spares, 26.9% without (1.2: 25.5%)
+     - 26.0% with the spares, 26.9% without (1.2: 25.5%); the share without
+       the spares from run release-1.4-block
      - ``make check-vt`` (both shares from 1.4)
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -440,12 +441,13 @@ The speed grade
 ~~~~~~~~~~~~~~~
 
 Every figure is of the grade's layout from run spin-1.5-fast on commit ec6b04f,
-which runs spin2-1.5-fast and release-1.5-fast built again to the same final
-DEF. The read-back, ``scan_en``, SRAM gate and drop-in figures are those of run
-spin2-1.5-fast, since run spin-1.5-fast ran neither the views nor the drop-in
-check, and its SRAM gate check failed on two gates until the check was mended
-(run record "Release 1.5"). The block's figure of run release-1.3 stands in
-brackets. Targets are the block's but for the clock.
+which run release-1.5-fast built again to the same final DEF (run spin2-1.5-fast
+ran ``make release`` on that run's current stages). The read-back, ``scan_en``,
+SRAM gate and drop-in figures are those of run spin2-1.5-fast, since run
+spin-1.5-fast ran neither the views nor the drop-in check, and its SRAM gate
+check failed on two gates until the check was mended (run record "Release 1.5").
+The block's figure of run release-1.3 stands in brackets. Targets are the
+block's but for the clock.
 
 .. image:: images/tarawa_pnc_fast.png
    :alt: tarawa_pnc_fast layout, the speed grade at 1.125 GHz, 119.88 x 79.92 µm
@@ -571,10 +573,10 @@ sign-off figure below again, and the rows marked 1.7 are theirs.
 .. image:: images/tarawa_pnc_sp.png
    :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm
 
-The picture is drawn by ``make picture SRAM=sp`` from the ECO's final layout
-of run sp-eco-1 (DEF md5 ``2e663d7d…``). It is the file drawn from the layout
-of 1.6, byte for byte, because the picture leaves out M8, M9 and their vias,
-where the ECO's changes lie.
+The picture is drawn by ``make picture SRAM=sp`` from the ECO's final layout of
+run sp-eco-1 (DEF md5 ``2e663d7d…``, run record "View identity"). The PNG is
+byte for byte the one drawn from the layout of 1.6, because the picture hides
+M8, M9, V7 and V8, where the ECO's changes lie.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +646,8 @@ where the ECO's changes lie.
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 25.1% with the spares, 25.9% without (26.0%, 26.9%)
+     - 25.1% with the spares, 25.9% without (26.0%, 26.9%; the block's share
+       without the spares from run release-1.4-block)
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -895,8 +898,8 @@ DEF, below, which is not among the views. ``make finish`` writes it as
 ``flow/results/asap7/tarawa_pnc/base/6_final.def`` in the part's build directory
 (``build/tarawa_pnc`` for the block, section Parts), and for the single-port
 derivative ``make supply-eco SRAM=sp`` writes it in ``supply_pins/`` in place of
-``base/``. The handed-off GDS is the one that the part's release run signed off,
-and it is not streamed again.
+``base/``. ``make views`` copies the GDS that the build's own sign-off read, and
+it is not streamed again.
 
 .. list-table::
    :header-rows: 1
@@ -1028,10 +1031,11 @@ files set no units of their own, so they must be read after the kit's libraries.
        synchronizer
 
 The reference pins are chosen at SS, one register for clk and one for hclk, and
-serve at every corner. The sign-off command chooses the register nearest the mean
-at each corner on its own, so the two can differ slightly at TT and FF
-(section Read-back). On a layout before release 1.0, without the SRAM derates,
-the FF setup slack rose by 4.9 ps, in a session run apart from ``make views``.
+serve at every corner. The sign-off command chooses the register nearest the
+mean at each corner on its own, so a read-back slack at TT or FF can differ
+slightly from the signed-off one (section Read-back). On a layout before release
+1.0, without the SRAM derates, the FF setup slack rose by 4.9 ps, in a session
+run apart from ``make views``.
 
 Timing the shift mode needs a copy of the kit's sequential libraries in which the
 ICG cells' clock arc has no ``when`` condition. With the stock libraries OpenSTA
@@ -1102,7 +1106,7 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical M9
 straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
 SRAM width) across the core, 54 of each (the compact derivative: 51). They run
 the height of the core, VDD from 2.15 to 77.77 um and VSS from 2.12 to 77.77 or
-77.80 um (the compact derivative: to 73.45, VSS to 73.45 or 73.48 um), as the
+77.80 um (the compact derivative: VDD to 73.45 um, VSS to 73.45 or 73.48 um), as the
 views' LEF of run release-1.3 (release-1.4-compact) gives them. Below them the
 block has horizontal M8 straps 0.12 um wide every 1.08 um, cell rails on M1 and
 M2, and via stacks down to the SRAMs' M4 supply pins. Its signals route on M2 to
@@ -1370,7 +1374,7 @@ Figures
 The block's figures are those of run release-1.3 on commit 757dc88, and the
 compact derivative's those of run release-1.4-compact on commit 2caca9f. Their
 slacks and power equal the ones recorded in runs/signoff.csv, which holds no
-cell count or utilization. Section Parts gives the figures of every part.
+placed-cell count or utilization. Section Parts gives the figures of every part.
 
 =========================  =========================  ==========================
 figure                     block                      compact derivative

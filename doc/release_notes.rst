@@ -63,9 +63,9 @@ changed:
   at SS in mode func and 8.6 ps in the sign-off report's summary, which is the
   worst over both modes (run release-1.3). The other parts' tables give their
   func figures.
-- The block's utilization at the floorplan is 53.50% (run release-1.3), where
-  53.51% of release 1.2 had been carried over, and its static drop is 0.18% on
-  VDD and 0.19% on VSS.
+- The block's utilization at the floorplan is 53.50% (run release-1.3). The
+  documents had carried over release 1.2's 53.51%. The block's static drop is
+  0.18% on VDD and 0.19% on VSS.
 - The specification's SRAM path table gives the block's ``we_in`` slack,
   +533.0 ps, in place of its ``ren_in`` figure.
 
@@ -141,10 +141,10 @@ as they were: built from the 1.5 commit, their final DEFs are those of 1.3
 and 1.4, byte for byte (runs release-1.5-block and release-1.5-compact).
 
 - The specification's section Speed grade derives the plan from the 1.3 layout
-  retimed at 888 ps by the sign-off timer (run grade-retime): 79 endpoints miss
-  setup at SS, -18.5 ps at worst, all in the datapath's arithmetic; the SLVT
-  share without the spares has 302 cells of headroom; power at 0.888 ns is 28.35
-  mW. An independent review of the derivation (design review, rows G-1 to G-7)
+  retimed at 888 ps by the sign-off timer (run grade-retime). There 79
+  endpoints miss setup at SS, by -18.5 ps at worst, all in the datapath's
+  arithmetic. The SLVT share without the spares has 302 cells of headroom, and
+  power at 0.888 ns is 28.35 mW. An independent review of the derivation (design review, rows G-1 to G-7)
   added the clock tree's on-chip variation as a cause and the spare shares on
   the grade's own layout.
 - ``make ... GRADE=fast`` synthesizes the grade's own netlist at 888 ps and
@@ -202,8 +202,8 @@ derivative of the block, signed off by run release-1.4-compact on commit 2caca9f
 It has the block's RTL, function, ports, pin order, SRAMs, constraints and
 spare-cell plan in a 3:2 die of 113.40 x 75.60 µm, 8,573.0 µm², 89.5% of the
 block's 9,580.8 µm². The block of release 1.3 stays as it was: built from the
-same commit (run release-1.4-block), its final layout is that of 1.3, file for
-file, and it was signed off again.
+same commit (run release-1.4-block), its final DEF is that of 1.3, byte for
+byte, and it was signed off again.
 
 - The specification's section Compact outline derives the floorplan from the 1.3
   figures: the die and core, about 60% used at the floorplan and 65% at the end,
@@ -262,8 +262,8 @@ Known limitations of the derivative, beyond those of the block:
   SRAM2 is the most crowded at global route (93%).
 - The derivative has 51 M9 supply pins a rail, against the block's 54, and a
   pin pitch of 1.008 µm on average on the south edge, against 1.070 µm (run
-  release-1.4-compact): the equalizer and
-  the demapper must follow the derivative's LEF.
+  release-1.4-compact), so the equalizer and the demapper must follow the
+  derivative's LEF.
 
 Release 1.3
 -----------

@@ -158,6 +158,8 @@ near / far zone
 clock latency at SS (mean at the       180.2 ps              171.9 ps
 port registers)
 clock skew, port skew at SS            15.4 ps, 8.6 ps       18.8 ps, 10.4 ps
+(the report's summary, the worst       (func 8.2 ps)         (func 6.2 ps)
+over both modes, from shift)
 =====================================  ====================  ====================
 
 The worst setup path of the derivative at SS is in tracking lane 1

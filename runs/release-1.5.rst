@@ -162,6 +162,8 @@ most crowded region at global route    94%, (55.9, 39.9) to  89%, (99.2, 73.0) t
 clock latency at SS (mean at the       180.2 ps              170.5 ps
 port registers)
 clock skew, port skew at SS            15.4 ps, 8.6 ps       18.4 ps, 9.2 ps
+(the report's summary, the worst       (func 8.2 ps)         (func 5.2 ps)
+over both modes, from shift)
 spare clusters, cells                  53, 901               53, 901
 largest register-to-spare distance,    9.61 / 13.55 µm       9.50 / 13.90 µm
 near / far zone

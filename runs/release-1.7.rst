@@ -157,12 +157,13 @@ release-1.7-fast      81defb7853b2…       PASS, 30 checks     6 of 6 (drop-in)
 ====================  ==================  ==================  ========================
 
 The single-port derivative's base layout is that of release 1.6 and its ECO
-layout that of run sp-eco-1, file for file, and its sign-off figures repeat
-sp-eco-1's (setup +31.1 ps, hold +6.8 ps, 27.24 mW, 0.229%, no cell added,
-removed, resized or moved, one net rerouted). The block's, the compact
-derivative's and the speed grade's final layouts are those of their releases,
-file for file. The block's, the speed grade's and the single-port derivative's
-abstracts are the same file. The single-port views' manifest reads::
+layout that of run sp-eco-1, by their final DEFs, byte for byte, and its
+sign-off figures repeat sp-eco-1's (setup +31.1 ps, hold +6.8 ps, 27.24 mW,
+0.229%, no cell added, removed, resized or moved, one net rerouted). The
+block's, the compact derivative's and the speed grade's final DEFs are those
+of their releases, byte for byte. The block's, the speed grade's and the
+single-port derivative's abstracts are the same file. The single-port views'
+manifest reads::
 
     run: 8ef071b28a02, clean tree, release 1.7, outline block
     part: tarawa_pnc_sp, the single-port SRAMs at 941 ps, on the supply-pin ECO of release 1.7

@@ -4,10 +4,12 @@ View identity
 Run view-identity compares the hand-off views of two builds of each part, to
 find what an integrator who builds a part again will see in its manifest. Each
 build is a release run from a clean checkout, but for sp-eco-1, whose views were
-made in the working checkout at commit 7d05c48. Every pair has the same final DEF, byte for
+made at commit 7d05c48 in a checkout with uncommitted changes (its manifest reads
+"modified tree"). Every pair has the same final DEF, byte for
 byte. The GDS files were compared record by record and every other view byte by
 byte, with a short comparison run apart from the flow and not kept in the
-project.
+project. Besides the files below, the manifests differ, since they name their
+run and give the GDS's and the SPEF's md5s.
 
 ===========================  ===================================  ============================
 part                         runs compared                        files that differ
@@ -18,7 +20,7 @@ compact derivative           release-1.4-compact,                 GDS, SPEF, ``l
 speed grade                  release-1.5-fast, release-1.7-fast   GDS, SPEF, ``layout_def.py``
 single-port derivative       sp-eco-1, release-1.7-sp             GDS, SPEF
 (ECO)
-single-port derivative       release-1.6-sp, release-1.7-sp       GDS (6_final.gds only)
+single-port derivative       release-1.6-sp, release-1.7-sp       GDS, the only file compared
 (layout of 1.6)
 ===========================  ===================================  ============================
 
@@ -45,6 +47,11 @@ single-port derivative  2e663d7d8cf27695da05c616d5c45446    release-1.7-sp
 (1.6 layout)            47eb16242b780f736d2808eb2472fe0f    release-1.6-sp
 ======================  ==================================  ===================
 
+The single-port picture was drawn again by ``make picture SRAM=sp`` from the
+final layout of run sp-eco-1 (DEF md5 2e663d7d…). The PNG was byte for byte the
+committed one (md5 184c63d4…), drawn from the layout of 1.6, because the picture
+hides M8, M9, V7 and V8, the only layers that the ECO changed.
+
 What went unchecked: the views of the single-port derivative's 1.6 layout were
-not compared beyond its GDS, and no pair from the release runs of 1.4 to 1.6 of
-the block was compared, only their final DEFs, as their run records give them.
+not compared beyond its GDS, and no views of the release runs between the two of
+each pair were compared, only their final DEFs, as their run records give them.

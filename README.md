@@ -24,8 +24,8 @@ signoff/pending is empty.
 ## Targets and results
 
 Each column's figures are from the runs in its first row, unless a cell names
-another run. A rebuilt run gave the same final DEF, byte for byte, and a GDS
-that differs only in its write dates.
+another run. A rebuilt run gave the same final DEF, byte for byte, and a GDS and
+a SPEF that differ only in their write dates.
 
 | target | specification | block | compact | speed grade | single-port |
 | --- | --- | --- | --- | --- | --- |
