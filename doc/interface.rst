@@ -276,7 +276,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. ``haddr[7:2]`` selects the register
 and ``haddr[1:0]`` is not decoded. Bits not listed read as zero and ignore writes.
-Unmapped addresses read as zero and ignore writes.
+Unmapped addresses read as zero and ignore writes; these are 0x1C and 0x20 to
+0xFC, and 0x18 in a part of release 1.7 or earlier.
 
 =======  =========  ==========  =============
 address  register   access      reset
@@ -287,6 +288,7 @@ address  register   access      reset
 0x0C     STATUS     r, w1c      0x0000_0000
 0x10     IQ_W       r           0x0000_0000
 0x14     PHASE      r           0x0000_0000
+0x18     ID         r           the part's code, from release 1.8
 =======  =========  ==========  =============
 
 .. list-table::
@@ -354,6 +356,28 @@ address  register   access      reset
      - 31:16
      - θ_cur
      - Guard phase of the block now leaving the ring buffer, same format.
+   * - ID
+     - 3:0
+     - PART
+     - The part: 1 the block, 2 the compact derivative, 3 the speed grade at
+       888 ps, 4 the single-port derivative. Software reads it to tell which
+       part is fitted, and only a part that reads 3 may run ``clk`` at
+       1.125 GHz. A part of release 1.7 or earlier reads 0 here.
+   * - ID
+     - 7:4
+     - METAL
+     - Metal revision: 0 for the metal layers of release 1.8, stepped by one at
+       each later metal-only change of the part.
+   * - ID
+     - 11:8
+     - BASE
+     - Base-layer revision: 0 for the base layers of releases 1.3 to 1.6, stepped
+       by a new set of base layers, with METAL starting again at 0.
+
+ID is a constant: it takes no reset, reads the same before, during and after a
+clk reset and after an hclk reset, and ignores writes. The parts of release 1.8
+read 0x0000_0001 (block), 0x0000_0002 (compact), 0x0000_0003 (speed grade) and
+0x0000_0004 (single-port).
 
 The STATUS bits are sticky. They are set in the clk domain and cleared by writing
 STATUS with the bit set. Writing a zero bit has no effect.
@@ -604,8 +628,8 @@ Ordering where requests meet
    * - requests
      - outcome
    * - AHB write, then read of the same register in the next cycle
-     - The read returns the written value (CTRL, GAIN, STEP). Writes to IQ_W and
-       PHASE are ignored. A STATUS read follows the readback rule above.
+     - The read returns the written value (CTRL, GAIN, STEP). Writes to IQ_W,
+       PHASE and ID are ignored. A STATUS read follows the readback rule above.
    * - AHB write on the hclk edge at which the configuration snapshot is loaded
      - The snapshot takes the register as it stood before that edge. The write
        crosses with the next snapshot, within 30.

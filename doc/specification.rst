@@ -349,7 +349,8 @@ Registers and crossings
 
 The AHB-Lite slave has no wait states and always answers OKAY. Registers are
 32 bits wide at word addresses. ``hsize`` is not decoded, so every write updates a
-whole register. Unmapped addresses read as zero and ignore writes.
+whole register. Unmapped addresses, 0x1C and 0x20 to 0xFC among them, read as
+zero and ignore writes. ID ignores writes too.
 
 =======  =========  ======  ====================================================  =========
 address  name       access  fields                                                reset
@@ -361,6 +362,8 @@ address  name       access  fields                                              
 0x0C     STATUS     r, w1c  0 LATE, 1 DROP, 2 QUEUE (sticky, set on clk)           0
 0x10     IQ_W       r       15:0 w_re, 31:16 w_im (sign-extended)                 0
 0x14     PHASE      r       15:0 loop phase L, 31:16 guard phase θ_cur            0
+0x18     ID         r       3:0 PART, 7:4 METAL, 11:8 BASE (section               constant
+                            Identification)
 =======  =========  ======  ====================================================  =========
 
 A read of CTRL, GAIN or STEP in the cycle after a write to it returns the new
@@ -393,6 +396,77 @@ is low. hclk also captures nothing on the first four hclk edges after
 ``hresetn`` rises, by which time a handover that clk began before its own reset,
 and the return of its request toggle to zero in that reset, have been captured
 or acknowledged.
+
+Identification
+--------------
+
+The block and its derivatives share one abstract and one pin map, and the block,
+the speed grade and the single-port derivative drop in for each other, so software
+needs a register that tells them apart. From release 1.8 the read-only register
+ID at 0x18 gives the part and its revisions. A part of release 1.7 or earlier has
+no such register and reads 0x0000_0000 there, so a part code of 0 is never used.
+
+=====  =====  ==================================================================
+bits   field  value
+=====  =====  ==================================================================
+3:0    PART   1 the block ``tarawa_pnc``, 2 the compact derivative, 3 the speed
+              grade at 888 ps, 4 the single-port derivative; 0 and 5 to 15 are
+              not used
+7:4    METAL  the metal revision: 0 for the first metal layers that carry ID
+              (release 1.8); each later metal-only change of the part steps it
+              by one
+11:8   BASE   the base-layer revision: 0 for the base layers of the block of
+              release 1.3, the compact derivative of release 1.4, the speed
+              grade of release 1.5 and the single-port derivative of release
+              1.6; a new set of base layers steps it, and METAL then starts
+              again at 0
+31:12  --     read as zero
+=====  =====  ==================================================================
+
+So the parts of release 1.8 read 0x0000_0001 (block), 0x0000_0002 (compact),
+0x0000_0003 (speed grade) and 0x0000_0004 (single-port).
+
+ID is a constant. It holds no register and takes no reset, so it reads the same
+before and after a reset of either domain and while ``rst_n`` holds the clk side
+in reset. A read of ID answers in the data phase like any other register; while
+``hresetn`` is low the slave answers no transfer. A write to 0x18 changes no
+register and no later read.
+
+**Build settings.** The part's code and its metal revision are build settings,
+not RTL text. Each part's design file of release 1.8 (``design_id.json``,
+``design_compact_id.json``, ``design_fast_id.json`` and ``design_sp_id.json``)
+gives them to the RTL as the defines ``TARAWA_PART_CODE`` and
+``TARAWA_METAL_REVISION``, and the flow gives synthesis the same values, read from
+that file. BASE is in the RTL, since only a change of the base layers changes it.
+Without ``TARAWA_PART_CODE`` the RTL is that of the base layers as released, with
+no ID register. The design files of the base layers (``design.json`` for the
+block, the compact derivative and the speed grade, ``design_sp.json`` for the
+single-port derivative) give no code, and the flow builds each part's base
+layout, the start of its metal-only change, from them, so that the released
+layouts still build byte for byte. The testbench takes the part's name from the
+design file's bench settings (``TARAWA_BENCH_PART``) and holds ID to the code
+that this section gives for that name, so a wrong code in a part's build settings
+fails its runs. Without a name it holds 0x18 to zero, as in the base layers.
+
+**Cost in spares.** The base layers of every part were released before ID
+existed, so ID is added by a metal-only change through the spare cells (section
+Metal-only change of release 1.8), and each set bit costs spares. The read term
+of ID, synthesized with the spare kinds alone, takes three cells for each set
+bit (trial synthesis of the term for the codes 0x01, 0x03 and 0x07):
+
+========  =====================================================
+set bits  spare cells
+========  =====================================================
+1         NOR2x2, AOI21x1 and INVx2
+2         NAND2x2, two OAI21x1 and three INVx2
+3         NOR2x2, three AOI21x1 and five INVx2
+========  =====================================================
+
+A cluster holds one AOI21x1 and one OAI21x1, so each set bit takes one of them.
+The parts of release 1.8 set one bit (block, compact, single-port) or two (speed
+grade), and take three or six spares. A later step of METAL is a metal-only change
+of its own on the release 1.8 layout, and takes spares for its own term in the
+same way.
 
 Sizing
 ------
@@ -1362,6 +1436,101 @@ the changed one.
 A trial of this floorplan through the flow was run before this section was
 written (run sp-trial, uncommitted scripts). The run record "Release 1.6" gives
 it and every run of the derivative against these estimates.
+
+Metal-only change of release 1.8
+--------------------------------
+
+Release 1.8 adds the ID register (section Identification) to all four parts in
+their metal layers alone. The base layers stay as released, and so do every cell,
+its place and its master, the clock tree, the pins, the outline and the supply
+grid on V7 to M9. This section is the plan for the change. Trial runs of the
+stage on the four layouts, with uncommitted scripts, came before it and gave the
+spare counts below.
+
+**Starts.** Each part starts from its routed database as released: the block of
+release 1.3, the compact derivative of release 1.4, the speed grade of release
+1.5 and the single-port derivative of release 1.7 (its supply-pin ECO). The RTL
+without a part code is the released RTL, and synthesis gives the released
+netlists from it byte for byte, so the flow still builds these layouts, and with
+them the final DEFs of their releases.
+
+**Logic.** The change is the ID's term of the read mux. The released mux gives
+zero where the read index is 6, so the new read data is the released read data
+with each set bit of ID ORed in where the index is 6. ``eco/id_patch.v`` states
+this term, with the ID constants of the RTL's own ``rtl/tarawa_id.vh`` and the
+part's defines, between the released read data and the ports. Each ``hrdata``
+port is driven by an output buffer that the flow placed beside it, and the term
+goes between the read mux and that buffer, so the buffer still drives the port.
+The term's inputs are the inverted outputs of the three read-index registers,
+the only outputs that their scan flip-flops have.
+
+**Mapping.** The term is synthesized alone with the combinational spare kinds that
+the start layout holds (``eco/spare_kinds.py`` lists every other cell of the LVT
+libraries as not to be used). An output that the synthesized term only passes
+through keeps its released connection. ``eco/id_register.tcl`` then works on the
+start database:
+
+* It finds by query the read-index registers (``u_registers.u_ahb_slave.read_index``)
+  and their inverted outputs, each changed port's output buffer and the net at its
+  input, and the free spares: cells of the clusters whose every input is on a net
+  driven by a tie cell and whose output drives nothing.
+* It binds the term's gates one at a time, the gate with most placed neighbours
+  first, each to the free spare of its kind nearest to the mean of those
+  neighbours, among the spares that no register needs. A register needs a spare
+  when it is the only free one of its kind within the plan's distance of that
+  register (11 µm in the near zone, 15 µm elsewhere), so that the spares left
+  still meet the plan.
+* It lifts each taken spare's inputs from the tie onto the term's nets, makes new
+  nets for the term's own nets and its outputs, and moves each changed output
+  buffer's input onto the term's output. The spares' dont_touch marks are lifted
+  for the edit and set again.
+* It writes the spares that it takes. The part's list in
+  ``flow/spares_used_<part>.txt`` must equal it, since the spare and scan checks
+  read that list.
+
+**Routing.** The edits are made inside an incremental global route, whose end
+takes the wires off every touched net: the read-index outputs, the released read
+data of each changed bit, the tie nets of the clusters used and the new nets.
+Detailed routing then routes them on the signal layers, M2 to M7, and may move
+the wires of neighbouring signal nets on those layers. The flow's final report
+and GDS follow as the flow variant ``id_register``. No cell is placed, so the
+filler cells stay.
+
+**Timing.** The only new paths run from the read-index registers on hclk to
+``hrdata``, whose output budget is 2.5 ns of the 5 ns period (integration
+notes, section Clocks and port budgets), so three gates and a few µm of wire
+cost little. Paths on clk change only where the router moves a neighbouring wire.
+``nets_rerouted`` counts those nets, and the sign-off timing shows their effect.
+
+**Distances.** The register unit sits in the near zone, where a cluster's AOI21x1,
+OAI21x1 and NOR2x2 are often the only ones within 11 µm of some register. On the
+trial runs, the nearest spares alone broke the plan's distances for the speed
+grade (an OAI21x1 14.3 µm from the nearest register) and the single-port
+derivative (an AOI21x1 13.2 µm, a NOR2x2 13.1 µm), so the binding passes over
+the spares that a register needs. The spares that it takes instead lie up to
+about 22 µm from their neighbours, which the hclk paths allow. The spare check
+holds the spares left to the plan's distances, and gives per zone how many of
+each kind remain.
+
+**Sign-off.** Each part has a configuration of its own,
+``signoff/<part>_id.toml``, with the part's locked limits. Its ``[frozen]`` table
+starts from the part's 1.7 DEF and keeps ports, clock_tree, placement,
+base_layers, pins, pin_order and outline, with the supply layers V7 to M9 held.
+Its goals allow no cell added, removed, resized or moved, and record
+``nets_rerouted``. ``files.synth`` is the whole new RTL synthesized with the part's
+defines, so the equiv and rtl checks hold the changed netlist to the new function,
+and the testbench runs hold the RTL and both netlists to the part's ID. The
+abstract covers each routing layer whole, so it must stay the part's released
+LEF byte for byte, and the drop-in check passes with no allowance. Of the
+hand-off views, the GDS, the SPEF, the Liberty files, the netlist, the manifest
+and the spare map (whose taken spares now name their drivers) are expected to
+change.
+
+**Risks.** A router that moves neighbouring wires can leave the sign-off DRC with
+faults outside the changed nets, which the deck checks only in the windows that
+it draws, so the run record states which changed nets those windows held. The
+taken spares are then no longer available to a later change near the register
+unit.
 
 RTL freeze
 ----------
