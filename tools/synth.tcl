@@ -22,7 +22,15 @@ set_design_rules -same_polarity -no_loops
 
 set_reset_inputs {rst_n hresetn}
 
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# the part's build settings as defines and include folders, none for the base layers as released
+set options {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend options -define $define
+}
+foreach folder $::env(SYNTH_INCLUDES) {
+  lappend options -include $folder
+}
+read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
 link_design $top
 
 # keep every instantiated clock gate, even one whose enable synthesis finds constant

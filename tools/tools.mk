@@ -16,11 +16,22 @@ define synthesize
 	mkdir -p $(1)
 	SYNTH_TOP='$(DESIGN)' SYNTH_OUT='$(abspath $(1))' SYNTH_THREADS='$(SYNTHESIS_THREADS)' \
 	SYNTH_EFFORT='$(SYNTHESIS_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTHESIS_LEAK_PRICE)' \
-	SYNTH_FILES='$(RTL_FILES)' \
+	SYNTH_FILES='$(RTL_FILES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_SDC='$(FLOW_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
 	$(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(1)/synthesis.log 2>&1
 	@grep -h "FLOW-040" $(1)/synthesis.log
+endef
+
+# a metal-only change's logic, synthesized with the given cells left out: $(1) folder, $(2) source,
+# $(3) top, $(4) file of the cells not to use, $(5) defines, $(6) include folders
+define synthesize_patch
+	mkdir -p $(1)
+	$(GATESYN) --top $(3) $(foreach lib,$(PATCH_LIBS),--lib $(lib)) $$(sed 's/^/--dont-use /' $(4)) \
+		$(foreach define,$(5),-D $(define)) $(foreach folder,$(6),-I $(folder)) --same-polarity \
+		-o $(1)/patch.v $(2) > $(1)/patch_synthesis.log 2>&1 \
+		|| { tail -n 20 $(1)/patch_synthesis.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/patch_synthesis.log
 endef
 
 # the flow runs the router's binary in place of its own
@@ -62,6 +73,7 @@ define equivalence_check
 	mkdir -p $(1)/inputs
 	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(1)/inputs/findings.txt \
+		$(foreach define,$(SYNTH_DEFINES),-D $(define)) $(foreach folder,$(SYNTH_INCLUDES),-I $(folder)) \
 		-o $(1)/inputs/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
 	python3 flow/remove_port.py scan_out $(2) > $(1)/inputs/netlist.v
 	cp -r $(3) $(1)/inputs/stages
