@@ -58,7 +58,13 @@ supply-pin change (specification, section Single-port SRAMs, Supply pins),
 which a reviewer with no part in it worked from that section and the
 requirements alone, without the layouts, scripts or reports. The reviewer
 recomputed the rail pieces, strap counts and via geometry from the section's
-figures and did not run the flow. Each row gives
+figures and did not run the flow. Rows ID record the review of the plan of
+release 1.8's identification register and its metal-only change (specification,
+sections Identification, Spare cells and Metal-only change of release 1.8),
+which a reviewer with no part in it read with the requirements alone, without
+the RTL, scripts, layouts or reports. The plan had been written after trial runs
+of the stage on the four layouts; the reviewer recomputed the spare lattice's
+gaps from the Spare cells section's figures and did not run the flow. Each row gives
 that case, its severity, the fix now in the design and the testbench run,
 sign-off check or flow run that covers it.
 
@@ -902,3 +908,140 @@ sign-off check or flow run that covers it.
      - The plan's drop of 0.23% named no run.
      - It names run sp-1.
      - the specification, section Single-port SRAMs
+   * - ID-1
+     - high
+     - The start is a rebuild, and a netlist that synthesis gives byte for byte does
+       not by itself give the released layout, so the change could be routed on base
+       layers that were never released.
+     - The stage stops unless the start's final DEF has the md5 of its release run
+       (release-1.3, release-1.4-compact, release-1.5-fast, release-1.7-sp). All four
+       starts matched.
+     - ``make id-eco`` for each part; run record "Release 1.8"
+   * - ID-2
+     - high
+     - The ID register was added to the released RTL behind a define, where an ECO
+       keeps the frozen RTL as it is and makes its RTL change a patch applied to a
+       copy.
+     - ``rtl/`` is the released RTL again. The change is ``eco/id_register.patch``,
+       applied by ``make id-rtl`` to a copy of the AHB-Lite slave in ``build/id_rtl``,
+       and the design files of release 1.8 name the copy. The testbench's additions
+       stay in ``tb/``, since they only add checks and also hold the released RTL (0x18
+       reads zero without a part name).
+     - sign-off bench, rtl and equiv on each part; ``signoff/tarawa_pnc.toml`` bench on
+       the released RTL
+   * - ID-3
+     - medium
+     - The start of each part was given three ways, "the part's 1.7 DEF" seemed to
+       exist for the single-port derivative alone, and whether the compact derivative
+       shares the abstract was not said.
+     - The plan gives a table of the four starts with their build commands and DEF
+       md5s. Release 1.7 rebuilt the other three unchanged, so each part has a 1.7
+       layout. The compact derivative has an abstract of its own. METAL counts the
+       metal layers that carry ID.
+     - the specification, section Metal-only change of release 1.8
+   * - ID-4
+     - high
+     - The term takes the read-index registers' inverted outputs on trust. With a
+       register stored inverted, the decode would find index 1 and ID would answer at
+       0x04; a port driven through an inverter or a read-data net with other loads
+       would also break it.
+     - The stage reads each bit's polarity from the start's register record and stops
+       unless all three are kept with an inverted QN (ECO-212, ECO-213). It also stops
+       unless it finds one register a bit (ECO-201), a buffer at each changed port
+       (ECO-204) and no other load on the buffer's input (ECO-214). That index 6 reads
+       zero in each start rests on the equivalence of each final netlist with the new
+       RTL and the testbench on it.
+     - ``make id-eco``; sign-off equiv, rtl and gatesim on each part
+   * - ID-5
+     - medium
+     - The binding rule could pick spares away from the read mux, gave no wire lengths
+       and no tie-break, while the committed list of taken spares must come out the
+       same at every rebuild.
+     - Ties go to the gate first in the term and the spare first in the database. The
+       run record gives each taken spare's distance from its neighbours' mean and the
+       length of every new net.
+     - run record "Release 1.8"; ``make id-eco`` compares the list with the committed
+       one
+   * - ID-6
+     - medium
+     - One shared NOR2x2 and an AO22x2 a bit, its inputs joined in pairs, would take 1
+       + n spares and no AOI21x1 or OAI21x1, where the synthesized term takes 3n, and
+       the figure of three a bit came from few runs.
+     - Not taken: the mapping is to come from synthesis, which joins no inputs, and the
+       spares left still meet the plan's distances (row ID-7). The cost table names the
+       three syntheses that it comes from.
+     - spare check on each final layout
+   * - ID-7
+     - high
+     - A cluster holds one AOI21x1 and one OAI21x1, and the lattice puts the next
+       cluster about 25.7 µm away in the far zone and 17.7 µm in the near one, so
+       taking the nearest would break the plan's distances and fail the spare check.
+     - It did on the trials of the speed grade (an OAI21x1 14.3 µm from a register,
+       against 11 µm) and of the single-port derivative (an AOI21x1 13.2 µm, a NOR2x2
+       13.1 µm). The binding now passes over every spare that a register needs. The
+       spare check passes on all four final layouts and gives the spares left by kind
+       and zone. Whether a 1.1-sized change still fits near the register unit was not
+       worked again.
+     - spare check in ``make own-checks-final`` on each part
+   * - ID-8
+     - medium
+     - METAL stepping by one in binary must clear bits, which an OR term cannot do, and
+       the testbench's expected METAL had no source apart from the define.
+     - A later step synthesizes the term for the new value and returns the old term's
+       spares to their ties before it binds the new one. The testbench and the model
+       hold METAL and BASE to the specification's 0, not to the define.
+     - the specification, section Identification; testbench
+   * - ID-9
+     - medium
+     - The interface did not say what 0x19 to 0x1B, 0x1C and the higher addresses read,
+       what a sub-word read returns, or what ``hrdata`` shows outside a read's data
+       phase and in reset.
+     - The interface description gives them: ``hsize`` is not decoded, so a byte or
+       halfword read returns the word, 0x18 to 0x1B read ID and 0x1C to 0xFC zero, and
+       ``hrdata`` is zero outside a read's data phase and while ``hresetn`` is low. The
+       testbench reads ID in the cycle after each write to it and in the first hclk
+       cycle after ``hresetn`` rises. Reads of 0x19 to 0x1B are not made.
+     - the interface description, section AHB-Lite slave; testbench
+   * - ID-10
+     - medium
+     - The plan gave no figure for the ``hrdata`` paths before and after, ignored hold
+       at the ports, and set no bound on the neighbours that the router may move.
+     - The run record gives setup at SS and hold at FF on the changed bits before and
+       after for each part. Each configuration holds ``nets_rerouted`` to the nets that
+       the change touches, so a moved neighbour fails the run.
+     - run record "Release 1.8"; sign-off goals
+   * - ID-11
+     - high
+     - The plan named no mask layer that may change, and froze the supply only on V7 to
+       M9, while its wiring also runs on M1 to M7.
+     - A layer-by-layer comparison of each start's GDS with its final one
+       (``runs/gds_layers.py``) gives the layers that changed, all of them signal metal
+       and vias between M2 and M5, V1 and V4. The DEF's special nets, components and
+       pins are the same in each start and final layout, so the supply wiring on every
+       layer stays.
+     - run record "Release 1.8"; sign-off frozen
+   * - ID-12
+     - medium
+     - Rip-up was unbounded and could move clock wires, and the plan named only the
+       spares' dont_touch marks.
+     - ``nets_rerouted`` is held to the touched nets (row ID-10), none of them a clock
+       net, and clock_tree stays frozen. The tie nets' marks are lifted and set again
+       with the spares', and the new nets are not marked.
+     - sign-off frozen and goals
+   * - ID-13
+     - high
+     - The sign-off DRC checks only the windows that it draws, and antennas were not
+       addressed, though with no cell added no diode can be.
+     - ``runs/drc_nets.py`` gives which changed nets the drawn windows held, and the
+       run record lists them. The kit has no antenna rules, the router's own antenna
+       check found none, and the router left no violation.
+     - run record "Release 1.8"; sign-off drc and routing
+   * - ID-14
+     - medium
+     - The Spare cells section named one list of taken spares and said the method had
+       not been run, while the plan named a list for each part and rested on unrecorded
+       trials.
+     - The Spare cells section names the part's list and release 1.8 as the method's
+       first use. ``make id-eco`` stops where the spares taken differ from the
+       committed list. The trials are in the run record.
+     - the specification, section Spare cells; run record "Release 1.8"

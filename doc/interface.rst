@@ -387,9 +387,14 @@ AHB-Lite slave
 
 The slave inserts no wait states and always answers OKAY. A transfer is taken when
 ``hsel`` and ``hready`` are high and ``htrans`` is NONSEQ or SEQ. ``hsize`` is not
-decoded, so a write updates the whole register. A read in the cycle after a
+decoded, so a write updates the whole register and a byte or halfword read
+returns the whole word. A read in the cycle after a
 write to the same register returns the new value. This holds for CTRL, GAIN and
 STEP. IQ_W, PHASE and STATUS are read from the readback copy described below.
+``hrdata`` gives the register of the read taken at the last hclk edge, and zero
+in every other cycle and while ``hresetn`` is low, so a read of any address in
+the first transfer after ``hresetn`` rises is answered normally. The same holds
+for ID, whose 0x18 to 0x1B all read the word, while 0x1C to 0xFC read zero.
 
 Configuration and readback
 --------------------------

@@ -438,15 +438,17 @@ not RTL text. Each part's design file of release 1.8 (``design_id.json``,
 gives them to the RTL as the defines ``TARAWA_PART_CODE`` and
 ``TARAWA_METAL_REVISION``, and the flow gives synthesis the same values, read from
 that file. BASE is in the RTL, since only a change of the base layers changes it.
-Without ``TARAWA_PART_CODE`` the RTL is that of the base layers as released, with
-no ID register. The design files of the base layers (``design.json`` for the
-block, the compact derivative and the speed grade, ``design_sp.json`` for the
-single-port derivative) give no code, and the flow builds each part's base
-layout, the start of its metal-only change, from them, so that the released
-layouts still build byte for byte. The testbench takes the part's name from the
-design file's bench settings (``TARAWA_BENCH_PART``) and holds ID to the code
-that this section gives for that name, so a wrong code in a part's build settings
-fails its runs. Without a name it holds 0x18 to zero, as in the base layers.
+The released RTL in ``rtl/`` has no ID register and stays as released, so that
+the flow still builds the released layouts from it. The ID register is the
+metal-only change's patch of the AHB-Lite slave (section Metal-only change of
+release 1.8), which the design files of release 1.8 name. The design files of
+the base layers (``design.json`` for the block, the compact derivative and the
+speed grade, ``design_sp.json`` for the single-port derivative) name the
+released RTL and give no code. The testbench takes the part's name from the
+design file's bench settings (``TARAWA_BENCH_PART``) and holds ID to the code and
+revisions that this section gives for that name, so a wrong code in a part's
+build settings fails its runs. Without a name it holds 0x18 to zero, as in the
+base layers.
 
 **Cost in spares.** The base layers of every part were released before ID
 existed, so ID is added by a metal-only change through the spare cells (section
@@ -465,8 +467,9 @@ set bits  spare cells
 A cluster holds one AOI21x1 and one OAI21x1, so each set bit takes one of them.
 The parts of release 1.8 set one bit (block, compact, single-port) or two (speed
 grade), and take three or six spares. A later step of METAL is a metal-only change
-of its own on the release 1.8 layout, and takes spares for its own term in the
-same way.
+of its own on the release 1.8 layout. Its term is synthesized for the new value
+of ID, and the change returns the spares of the old term to their ties before it
+binds the new one, so that bits can be cleared as well as set.
 
 Sizing
 ------
@@ -756,11 +759,13 @@ ones.
 **Use.** A metal-only change connects spares by new wires on the signal layers
 and lifts their inputs from the tie; the base layers stay. Equivalence of the
 changed netlist with the changed RTL is then proved as for any netlist, and the
-unused spares stay as they are. The change lists every spare that it takes in
-``flow/spares_used.txt``: the spare check then leaves those out of its tie,
-output, scan and distance rules, and the scan checks treat a listed flip-flop as
-an ordinary one, which must be in a chain. The integration notes describe the
-method, which has not been run on this block.
+unused spares stay as they are. The change lists every spare that it takes in the
+part's list, ``flow/spares_used_<part>.txt``; the base layers' list,
+``flow/spares_used.txt``, is empty. The spare check then leaves the listed spares
+out of its tie, output, scan and distance rules, and the scan checks treat a
+listed flip-flop as an ordinary one, which must be in a chain. Release 1.8 is the
+method's first use (section Metal-only change of release 1.8), and the
+integration notes describe it.
 
 The spares keep out of the slice rows, so a register added to a lane lands
 outside its bit column and fails the slice check. Such a change, like a new lane
@@ -1447,22 +1452,41 @@ grid on V7 to M9. This section is the plan for the change. Trial runs of the
 stage on the four layouts, with uncommitted scripts, came before it and gave the
 spare counts below.
 
-**Starts.** Each part starts from its routed database as released: the block of
-release 1.3, the compact derivative of release 1.4, the speed grade of release
-1.5 and the single-port derivative of release 1.7 (its supply-pin ECO). The RTL
-without a part code is the released RTL, and synthesis gives the released
-netlists from it byte for byte, so the flow still builds these layouts, and with
-them the final DEFs of their releases.
+**Starts.** Each part starts from its layout of release 1.7, which the flow
+builds from the released RTL and scripts:
 
-**Logic.** The change is the ID's term of the read mux. The released mux gives
-zero where the read index is 6, so the new read data is the released read data
-with each set bit of ID ORed in where the index is 6. ``eco/id_patch.v`` states
-this term, with the ID constants of the RTL's own ``rtl/tarawa_id.vh`` and the
-part's defines, between the released read data and the ports. Each ``hrdata``
+============  ===================  ============================  ===================
+part          layout               built by                      final DEF md5
+============  ===================  ============================  ===================
+block         release 1.3          ``make finish``               8d239727c3fe…
+compact       release 1.4          ``make finish OUTLINE=...``   a4a377bee7ab…
+speed grade   release 1.5          ``make finish GRADE=fast``    81defb7853b2…
+single-port   release 1.7, the     ``make supply-eco SRAM=sp``   2e663d7d8cf2…
+              supply-pin ECO on
+              release 1.6
+============  ===================  ============================  ===================
+
+Release 1.7 rebuilt the first three unchanged, so each part's 1.7 layout is the
+one in the table. The stage stops unless the start's final DEF has the release's
+md5 (integration notes, section Views), so the change is made on the layout that
+was released and on no rebuild that differs from it. The compact derivative has
+an abstract of its own; the other three share the block's.
+
+**Logic.** The released RTL and scripts stay as they are. The RTL change is
+``eco/id_register.patch``, which the flow applies to a copy of the AHB-Lite
+slave in ``build/id_rtl`` (``make id-rtl``). It adds the case item of ID and
+``tarawa_id.vh`` with the ID constants, and each part's design file of release
+1.8 names the copy in place of the released slave. The metal change is the ID's
+term of the read mux. The released mux gives zero where the read index is 6, so
+the new read data is the released read data with each set bit of ID ORed in
+where the index is 6. ``eco/id_patch.v`` states this term, with the copy's ID
+constants and the part's defines, between the released read data and the ports. Each ``hrdata``
 port is driven by an output buffer that the flow placed beside it, and the term
 goes between the read mux and that buffer, so the buffer still drives the port.
 The term's inputs are the inverted outputs of the three read-index registers,
-the only outputs that their scan flip-flops have.
+the only outputs that their scan flip-flops have. The stage reads each bit's
+polarity from the start's register record of synthesis and stops unless every
+bit is kept with an inverted QN.
 
 **Mapping.** The term is synthesized alone with the combinational spare kinds that
 the start layout holds (``eco/spare_kinds.py`` lists every other cell of the LVT
@@ -1473,17 +1497,21 @@ start database:
 * It finds by query the read-index registers (``u_registers.u_ahb_slave.read_index``)
   and their inverted outputs, each changed port's output buffer and the net at its
   input, and the free spares: cells of the clusters whose every input is on a net
-  driven by a tie cell and whose output drives nothing.
+  driven by a tie cell and whose output drives nothing. It stops unless it finds
+  exactly one register for each bit, a buffer at each port, and no load on the
+  buffer's input net but the buffer.
 * It binds the term's gates one at a time, the gate with most placed neighbours
   first, each to the free spare of its kind nearest to the mean of those
   neighbours, among the spares that no register needs. A register needs a spare
   when it is the only free one of its kind within the plan's distance of that
   register (11 µm in the near zone, 15 µm elsewhere), so that the spares left
-  still meet the plan.
+  still meet the plan. Ties go to the gate first in the term and the spare
+  first in the database, so that a rebuild takes the same spares.
 * It lifts each taken spare's inputs from the tie onto the term's nets, makes new
   nets for the term's own nets and its outputs, and moves each changed output
-  buffer's input onto the term's output. The spares' dont_touch marks are lifted
-  for the edit and set again.
+  buffer's input onto the term's output. The dont_touch marks of the taken spares
+  and of their tie nets are lifted for the edit and set again. The new nets are
+  not marked.
 * It writes the spares that it takes. The part's list in
   ``flow/spares_used_<part>.txt`` must equal it, since the spare and scan checks
   read that list.
@@ -1491,16 +1519,22 @@ start database:
 **Routing.** The edits are made inside an incremental global route, whose end
 takes the wires off every touched net: the read-index outputs, the released read
 data of each changed bit, the tie nets of the clusters used and the new nets.
-Detailed routing then routes them on the signal layers, M2 to M7, and may move
-the wires of neighbouring signal nets on those layers. The flow's final report
-and GDS follow as the flow variant ``id_register``. No cell is placed, so the
-filler cells stay.
+Detailed routing then routes them on the signal layers, M2 to M7, through the
+vias V1 to V6 to the cells' M1 pins, and may move the wires of neighbouring
+signal nets on those layers. It draws no supply wire, and the supply nets keep
+their wiring on every layer. The flow's final report and GDS follow as the flow
+variant ``id_register``. No cell is placed, so the filler cells stay. The mask
+layers that may change are thus V1 to V6 and M2 to M7, and M1 only where the
+router draws on it. The kit has no antenna rules, so no diode is needed.
 
 **Timing.** The only new paths run from the read-index registers on hclk to
 ``hrdata``, whose output budget is 2.5 ns of the 5 ns period (integration
 notes, section Clocks and port budgets), so three gates and a few µm of wire
-cost little. Paths on clk change only where the router moves a neighbouring wire.
-``nets_rerouted`` counts those nets, and the sign-off timing shows their effect.
+cost little. A shorter new path from the registers to ``hrdata`` would bear on hold,
+whose output budget is 0 ns. Paths on clk change only where the router moves a
+neighbouring wire. ``nets_rerouted`` counts the nets whose wires changed, and
+each part's configuration holds it to the nets that the change touches, so that
+a moved neighbour, a clock net among them, fails the run.
 
 **Distances.** The register unit sits in the near zone, where a cluster's AOI21x1,
 OAI21x1 and NOR2x2 are often the only ones within 11 µm of some register. On the
@@ -1510,7 +1544,10 @@ derivative (an AOI21x1 13.2 µm, a NOR2x2 13.1 µm), so the binding passes over
 the spares that a register needs. The spares that it takes instead lie up to
 about 22 µm from their neighbours, which the hclk paths allow. The spare check
 holds the spares left to the plan's distances, and gives per zone how many of
-each kind remain.
+each kind remain. A mapping of one shared NOR2x2 and an AO22x2 for each bit, its
+inputs joined in pairs, would take fewer spares and keep the AOI21x1 and OAI21x1,
+but synthesis does not join a cell's inputs, and the mapping is to come from
+synthesis, so it is not used.
 
 **Sign-off.** Each part has a configuration of its own,
 ``signoff/<part>_id.toml``, with the part's locked limits. Its ``[frozen]`` table
