@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.7
+RELEASE := 1.8
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
@@ -31,13 +31,13 @@ BUILD := build/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
-# the single-port derivative is signed off and handed off as its supply-pin ECO on the layout of
-# release 1.6 (specification, section Single-port SRAMs), and the part's own configuration serves
-# the early checks
+# every part is signed off and handed off as the metal-only change of release 1.8 on its layout of
+# release 1.7 (specification, section Metal-only change of release 1.8), and the part's own
+# configuration of its base layers serves the early checks
 PART_SIGNOFF_CONFIG := signoff/$(VARIANT).toml
 PART_SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
-SIGNOFF_CONFIG := $(if $(filter sp,$(PART)),signoff/$(VARIANT)_eco.toml,$(PART_SIGNOFF_CONFIG))
-SIGNOFF_OUT := $(PART_SIGNOFF_OUT)$(if $(filter sp,$(PART)),_eco)
+SIGNOFF_CONFIG := signoff/$(VARIANT)_id.toml
+SIGNOFF_OUT := $(PART_SIGNOFF_OUT)_id
 # clk's period in ps, which the constraints read from the environment (specification, sections
 # Clocking and test and Speed grade)
 CLK_PERIOD_PS_base := 941
@@ -87,11 +87,39 @@ FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
 # the single-port derivative's supply-pin ECO, a flow variant of its own on the routed database
-# of release 1.6, is that part's final layout
+# of release 1.6, is that part's layout of release 1.7
 SUPPLY_ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/supply_pins
 SUPPLY_ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/supply_pins
-FINAL_RESULTS := $(if $(filter sp,$(PART)),$(SUPPLY_ECO_RESULTS),$(RESULTS))
-FINAL_STAGE := $(if $(filter sp,$(PART)),make supply-eco,make finish)
+# each part's layout of release 1.7, the start of its metal-only change of release 1.8, which is
+# the part's final layout
+START_RESULTS := $(if $(filter sp,$(PART)),$(SUPPLY_ECO_RESULTS),$(RESULTS))
+ID_ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/id_register
+ID_ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/id_register
+FINAL_RESULTS := $(ID_ECO_RESULTS)
+FINAL_STAGE := make id-eco
+
+# release 1.8's design file of the part, and the RTL, netlist and spares of its change
+ID_DESIGN_FILE := design$(if $(filter block,$(PART)),,_$(PART))_id.json
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+	print(" ".join("%s=%s" % item for item in value.items()) if isinstance(value, dict) else " ".join(value))' $(1) $(2))
+ID_RTL_FILES := $(call design_field,$(ID_DESIGN_FILE),files)
+ID_DEFINES := $(call design_field,$(ID_DESIGN_FILE),defines)
+ID_INCLUDES := $(call design_field,$(ID_DESIGN_FILE),inc)
+ID_SYNTH_BUILD := $(BUILD)/synth_id
+# the RTL change, a patch that is applied to a copy of the released AHB-Lite slave, shared by the parts
+ID_RTL := build/id_rtl
+ID_RTL_COPY := $(ID_RTL)/rtl/tarawa_ahb_slave.v $(ID_RTL)/rtl/tarawa_id.vh
+ID_SYNTHESIZED_NETLIST := $(ID_SYNTH_BUILD)/$(DESIGN).v
+ID_ECO := $(BUILD)/id_eco
+# the final DEFs of the 1.7 layouts, as the release runs wrote them (integration notes, section
+# Views): release-1.3, release-1.4-compact, release-1.5-fast and release-1.7-sp
+START_DEF_MD5_block := 8d239727c3fec45d18510a119c3ef860
+START_DEF_MD5_compact := a4a377bee7aba3729b1b88adb16413ef
+START_DEF_MD5_fast := 81defb7853b2297cc387dc4d6c31dcec
+START_DEF_MD5_sp := 2e663d7d8cf27695da05c616d5c45446
+ID_SPARES_USED := flow/spares_used_$(PART).txt
+PATCH_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	SYNTHESIZED_NETLIST=$(CURDIR)/$(SYNTHESIZED_NETLIST) NUM_CORES=$(FLOW_THREADS) $(PNR_ARGS)
@@ -114,6 +142,7 @@ PLACED_NETLIST := $(BUILD)/place/$(DESIGN).v
 .PHONY: ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares
 .PHONY: ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares
 .PHONY: ci-sp-bench ci-sp-place ci-sp-equivalence ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares
+.PHONY: ci-id-bench ci-compact-id-bench ci-fast-id-bench ci-sp-id-bench ci-id-patch ci-compact-id-patch ci-fast-id-patch ci-sp-id-patch
 
 all: place
 
@@ -237,11 +266,14 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sum
 # equivalence of the final netlist, the one signed off, with the RTL
 equivalence-final: $(BUILD)/equivalence_final/passed
 
-$(STAMPS)/equivalence_final.sum: $(FINAL_RESULTS)/6_final.gds FORCE
-	$(call input_hash,$(FINAL_NETLIST) $(RTL_FILES) tools/tools.mk)
+$(STAMPS)/equivalence_final.sum: $(FINAL_RESULTS)/6_final.gds $(ID_SYNTHESIZED_NETLIST) FORCE
+	$(call input_hash,$(FINAL_NETLIST) $(ID_RTL_FILES) $(ID_DESIGN_FILE) $(ID_RTL)/rtl/tarawa_id.vh tools/tools.mk)
 
+$(BUILD)/equivalence_final/passed: private RTL_FILES = $(ID_RTL_FILES)
+$(BUILD)/equivalence_final/passed: private SYNTH_DEFINES = $(ID_DEFINES)
+$(BUILD)/equivalence_final/passed: private SYNTH_INCLUDES = $(ID_INCLUDES)
 $(BUILD)/equivalence_final/passed: $(STAMPS)/equivalence_final.sum
-	$(call equivalence_check,$(BUILD)/equivalence_final/run,$(FINAL_NETLIST),$(SYNTH_BUILD)/stages)
+	$(call equivalence_check,$(BUILD)/equivalence_final/run,$(FINAL_NETLIST),$(ID_SYNTH_BUILD)/stages)
 	grep -h "Verdict" $(BUILD)/equivalence_final/run/equivalence.log
 	touch $@
 
@@ -261,7 +293,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory views
 
-signoff: $(FINAL_RESULTS)/6_final.gds
+signoff: $(FINAL_RESULTS)/6_final.gds $(ID_SYNTHESIZED_NETLIST)
 	$(call count_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
@@ -269,16 +301,16 @@ signoff-run:
 
 own-checks-final:
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
-		CLOCK_TREE_DB=$(FINAL_RESULTS)/6_final.odb
+		CLOCK_TREE_DB=$(FINAL_RESULTS)/6_final.odb SPARES_USED=$(ID_SPARES_USED)
 
 check-slices:
 	python3 signoff/check_slices.py $(FINAL_DEF)
 
 floorplan_check = python3 signoff/check_floorplan.py $(1) --floorplan $(FLOORPLAN_VIEW) --config $(FLOW_CONFIG) \
-	--utilization $(FLOORPLAN_UTILIZATION_$(PART))
+	--utilization $(FLOORPLAN_UTILIZATION_$(PART)) --used-spares $(2)
 
 check-floorplan-final:
-	$(call floorplan_check,$(FINAL_DEF))
+	$(call floorplan_check,$(FINAL_DEF),$(ID_SPARES_USED))
 
 # drop-in: the part's abstract against the released block's, each written from its final layout
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -297,7 +329,9 @@ check-dropin: $(BUILD)/views/$(DESIGN).lef dropin-reference
 CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-spares \
 	ci-compact-place ci-compact-early ci-compact-floorplan ci-compact-spares \
 	ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares \
-	ci-sp-bench ci-sp-place ci-sp-equivalence ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares
+	ci-sp-bench ci-sp-place ci-sp-equivalence ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares \
+	ci-id-bench ci-compact-id-bench ci-fast-id-bench ci-sp-id-bench \
+	ci-id-patch ci-compact-id-patch ci-fast-id-patch ci-sp-id-patch
 
 ci:
 	$(call count_steps,$(CI_STEPS))
@@ -334,14 +368,15 @@ ci-early: $(PLACED_DEF)
 	signoff run $(PART_SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(PLACED_DEF) --out $(PART_SIGNOFF_OUT)_early
 
 ci-floorplan: $(PLACED_DEF)
-	$(call floorplan_check,$(PLACED_DEF))
+	$(call floorplan_check,$(PLACED_DEF),$(SPARES_USED))
 
 ci-sram-gates: $(PLACED_DEF)
 	python3 signoff/check_sram_gates.py $(SYNTHESIZED_NETLIST)
 	python3 signoff/check_sram_gates.py $(PLACED_NETLIST)
 
 ci-spares: $(PLACED_DEF)
-	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(PART))
+	python3 signoff/check_spares.py $(PLACED_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(PART)) \
+		--used $(SPARES_USED)
 
 clean:
 	rm -rf $(BUILD)
@@ -430,11 +465,103 @@ $(SUPPLY_ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/supply_eco.sum
 $(SUPPLY_ECO_RESULTS)/6_final.gds: $(SUPPLY_ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=supply_pins do-6_report do-gds
 
+# release 1.8: the ID register on each part's layout of release 1.7, by a metal-only change through
+# the spare cells (specification, section Metal-only change of release 1.8). The part's design file
+# gives its code; the new RTL is synthesized whole for the equivalence checks, and its change, the
+# ID's read term, is synthesized alone with the spare kinds of the layout and bound to free spares.
+
+.PHONY: id-rtl id-synth id-patch id-eco
+
+id-rtl: $(ID_RTL)/rtl/tarawa_id.vh
+
+$(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch
+	rm -rf $(ID_RTL)
+	mkdir -p $(ID_RTL)/rtl
+	cp rtl/tarawa_ahb_slave.v $(ID_RTL)/rtl/
+	patch -s -p1 -d $(ID_RTL) < eco/id_register.patch
+	test -s $@
+
+id-synth: $(ID_SYNTHESIZED_NETLIST)
+
+$(STAMPS)/id_synth.sum: $(ID_RTL)/rtl/tarawa_id.vh FORCE
+	$(call input_hash,$(ID_RTL_FILES) $(ID_RTL)/rtl/tarawa_id.vh $(ID_DESIGN_FILE) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(DONT_USE) clk $(TARAWA_CLK_PERIOD_PS) $(ID_DEFINES))
+
+$(ID_SYNTHESIZED_NETLIST): private RTL_FILES = $(ID_RTL_FILES)
+$(ID_SYNTHESIZED_NETLIST): private SYNTH_DEFINES = $(ID_DEFINES)
+$(ID_SYNTHESIZED_NETLIST): private SYNTH_INCLUDES = $(ID_INCLUDES)
+$(ID_SYNTHESIZED_NETLIST): $(STAMPS)/id_synth.sum
+	$(call synthesize,$(ID_SYNTH_BUILD))
+
+id-patch: $(ID_ECO)/patch.tcl
+
+# the spare kinds, which the placed layout already holds as the final one does
+$(ID_ECO)/dont_use.txt: $(PLACED_DEF) eco/spare_kinds.py
+	mkdir -p $(@D)
+	python3 eco/spare_kinds.py $(PLACED_DEF) $(PATCH_LIBS) > $@.new
+	mv $@.new $@
+
+$(ID_ECO)/patch.v: eco/id_patch.v $(ID_RTL)/rtl/tarawa_id.vh $(ID_DESIGN_FILE) $(ID_ECO)/dont_use.txt
+	$(call synthesize_patch,$(ID_ECO),eco/id_patch.v,tarawa_id_patch,$(ID_ECO)/dont_use.txt,$(ID_DEFINES),$(ID_INCLUDES))
+
+$(ID_ECO)/patch.tcl: $(ID_ECO)/patch.v eco/patch_netlist.py
+	python3 eco/patch_netlist.py $< --top tarawa_id_patch --output $@.new
+	mv $@.new $@
+
+# The change writes the spares that it takes, which must be the part's committed list, since the
+# spare and scan checks read that list.
+id-eco: $(ID_ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/id_eco.sum: $(START_RESULTS)/6_final.gds $(ID_ECO)/patch.tcl FORCE
+	$(call input_hash,$(START_RESULTS)/6_final.odb $(ID_ECO)/patch.tcl eco/id_register.tcl $(ID_SPARES_USED) \
+		$(SYNTH_BUILD)/registers.tsv,$(START_DEF_MD5_$(PART)))
+
+$(ID_ECO_RESULTS)/6_1_fill.odb: ROUTER_SCRIPT_THREADS = $(FLOW_THREADS)
+$(ID_ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/id_eco.sum
+	test "$$(md5sum < $(START_RESULTS)/6_final.def | cut -d ' ' -f 1)" = $(START_DEF_MD5_$(PART)) \
+		|| { echo "the start's final DEF is not the release's ($(START_DEF_MD5_$(PART)))"; exit 1; }
+	mkdir -p $(ID_ECO_RESULTS) $(ID_ECO_LOGS)
+	ID_ECO_START_DB=$(START_RESULTS)/6_final.odb ID_ECO_PATCH=$(ID_ECO)/patch.tcl ID_ECO_USED=$(ID_ECO)/spares_used.txt \
+	ID_ECO_REGISTERS=$(SYNTH_BUILD)/registers.tsv \
+	ID_ECO_OUT_DIR=$(ID_ECO_LOGS) ID_ECO_DB=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+		$(ROUTER_SCRIPT) eco/id_register.tcl > $(ID_ECO_LOGS)/6_0_id_eco.log 2>&1 \
+		|| { tail -n 20 $(ID_ECO_LOGS)/6_0_id_eco.log; exit 1; }
+	grep -q "^id eco DONE" $(ID_ECO_LOGS)/6_0_id_eco.log
+	grep -h "^id eco:" $(ID_ECO_LOGS)/6_0_id_eco.log
+	diff $(ID_ECO)/spares_used.txt $(ID_SPARES_USED) \
+		|| { echo "the spares taken differ from $(ID_SPARES_USED), which the checks read"; exit 1; }
+	cp $(RESULTS)/6_final.sdc $(ID_ECO_RESULTS)/6_1_fill.sdc
+	mv $@.new $@
+
+$(ID_ECO_RESULTS)/6_final.gds: $(ID_ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=id_register do-6_report do-gds
+
+# release 1.8: each part's testbench runs on its RTL with the ID register, with coverage and mutants
+# on the block's, and the ID's term synthesized for each part with the spare kinds of its placed layout
+ID_BENCH_CHECKS_block := lock,design,bench,coverage,mutants
+ID_BENCH_CHECKS := $(or $(ID_BENCH_CHECKS_$(PART)),lock,design,bench)
+
+ci-id-bench: $(ID_RTL)/rtl/tarawa_id.vh
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only $(ID_BENCH_CHECKS) --out $(SIGNOFF_OUT)_ci
+
+ci-id-patch: $(ID_ECO)/patch.tcl
+
+ci-compact-id-bench ci-compact-id-patch: ci-compact-%:
+	$(MAKE) --no-print-directory ci-$* OUTLINE=compact
+
+ci-fast-id-bench ci-fast-id-patch: ci-fast-%:
+	$(MAKE) --no-print-directory ci-$* GRADE=fast
+
+ci-sp-id-bench ci-sp-id-patch: ci-sp-%:
+	$(MAKE) --no-print-directory ci-$* SRAM=sp
+
 # the project's own checks, for what the sign-off command does not measure
 OWN := $(BUILD)/own_checks
 FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
 CHECK_NETLIST ?= $(PLACED_NETLIST)
+# spares taken by a metal-only change: none in the base layers, the part's own list in its final layout
+SPARES_USED ?= flow/spares_used.txt
 CHECK_DEF ?= $(PLACED_DEF)
 CLOCK_TREE_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_TREE_PARASITICS ?= extract
@@ -458,10 +585,11 @@ check-sram-access:
 	python3 signoff/check_sram_access.py $(CHECK_DEF)
 
 check-spares:
-	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(PART))
+	python3 signoff/check_spares.py $(CHECK_DEF) --chains $(SCAN_CHAINS) --clusters $(SPARE_CLUSTERS_$(PART)) \
+		--used $(SPARES_USED)
 
 check-scan:
-	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan
+	python3 signoff/scan_shift.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(OWN)/scan --used $(SPARES_USED)
 	$(call gate_simulation,$(OWN)/scan/files.f,scan_shift_tb,$(OWN)/scan/simulation.log) \
 		|| { tail -n 20 $(OWN)/scan/simulation.log; exit 1; }
 	grep -h "^chain\|^scan shift" $(OWN)/scan/simulation.log
@@ -720,7 +848,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(VIEWS_LOGS)/$(DESIGN)_views.
 PART_NAME_block := $(DESIGN), the block at $(CLK_PERIOD_PS_base) ps
 PART_NAME_compact := $(DESIGN)_compact, the compact outline at $(CLK_PERIOD_PS_base) ps
 PART_NAME_fast := $(DESIGN)_fast, the speed grade at $(CLK_PERIOD_PS_fast) ps
-PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps, on the supply-pin ECO of release 1.7
+PART_NAME_sp := $(DESIGN)_sp, the single-port SRAMs at $(CLK_PERIOD_PS_base) ps
 manifest_line = printf '%-38s %-40s %-44s %s\n' '$(1)' '$(2)' '$(3)' "$$(md5sum < $(VIEWS)/$(1) | cut -d ' ' -f 1)" >> $@.new;
 
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) FORCE

@@ -1015,10 +1015,12 @@ sign-off check or flow run that covers it.
      - The plan named no mask layer that may change, and froze the supply only on V7 to
        M9, while its wiring also runs on M1 to M7.
      - A layer-by-layer comparison of each start's GDS with its final one
-       (``runs/gds_layers.py``) gives the layers that changed, all of them signal metal
-       and vias between M2 and M5, V1 and V4. The DEF's special nets, components and
-       pins are the same in each start and final layout, so the supply wiring on every
-       layer stays.
+       (``runs/gds_layers.py``) gives the layers that changed: M2 to M5 and V1 to V4
+       on the block, the compact and the single-port derivative, and M2 to M7 and V1
+       to V6 on the speed grade, whose second OAI21x1 lies 22 µm away. M1, V0, the
+       base layers and V7 to M9 are the same. The DEF's special nets, components
+       and pins are the same in each start and final layout, so the supply wiring
+       stays on every layer.
      - run record "Release 1.8"; sign-off frozen
    * - ID-12
      - medium

@@ -29,6 +29,21 @@ tarawa_pnc_compact,setup_slack_ns,0.036214
 tarawa_pnc_compact,synth_cells,23310
 tarawa_pnc_compact,timed_endpoints,15270
 tarawa_pnc_compact,wire_length_um,115162
+tarawa_pnc_compact_id,bench_latency_cycles,320
+tarawa_pnc_compact_id,bench_samples_per_cycle,2
+tarawa_pnc_compact_id,cell_area_um2,3775.08
+tarawa_pnc_compact_id,core_area_um2,7621.26
+tarawa_pnc_compact_id,die_area_um2,8573.04
+tarawa_pnc_compact_id,excepted_endpoints,364
+tarawa_pnc_compact_id,exceptions,15
+tarawa_pnc_compact_id,hold_slack_ns,0.006866
+tarawa_pnc_compact_id,max_delays_ns,3.941
+tarawa_pnc_compact_id,period_ns,0.941
+tarawa_pnc_compact_id,power_mw,27.1959
+tarawa_pnc_compact_id,setup_slack_ns,0.036214
+tarawa_pnc_compact_id,synth_cells,23319
+tarawa_pnc_compact_id,timed_endpoints,15270
+tarawa_pnc_compact_id,wire_length_um,115175
 tarawa_pnc_fast,bench_latency_cycles,320
 tarawa_pnc_fast,bench_samples_per_cycle,2
 tarawa_pnc_fast,cell_area_um2,3837.34
@@ -44,6 +59,36 @@ tarawa_pnc_fast,setup_slack_ns,0.021011
 tarawa_pnc_fast,synth_cells,23440
 tarawa_pnc_fast,timed_endpoints,15270
 tarawa_pnc_fast,wire_length_um,118987
+tarawa_pnc_fast_id,bench_latency_cycles,320
+tarawa_pnc_fast_id,bench_samples_per_cycle,2
+tarawa_pnc_fast_id,cell_area_um2,3837.34
+tarawa_pnc_fast_id,core_area_um2,8573.04
+tarawa_pnc_fast_id,die_area_um2,9580.81
+tarawa_pnc_fast_id,excepted_endpoints,364
+tarawa_pnc_fast_id,exceptions,15
+tarawa_pnc_fast_id,hold_slack_ns,0.007791
+tarawa_pnc_fast_id,max_delays_ns,3.888
+tarawa_pnc_fast_id,period_ns,0.888
+tarawa_pnc_fast_id,power_mw,28.3199
+tarawa_pnc_fast_id,setup_slack_ns,0.021011
+tarawa_pnc_fast_id,synth_cells,23579
+tarawa_pnc_fast_id,timed_endpoints,15270
+tarawa_pnc_fast_id,wire_length_um,119093
+tarawa_pnc_id,bench_latency_cycles,320
+tarawa_pnc_id,bench_samples_per_cycle,2
+tarawa_pnc_id,cell_area_um2,3784.92
+tarawa_pnc_id,core_area_um2,8573.04
+tarawa_pnc_id,die_area_um2,9580.81
+tarawa_pnc_id,excepted_endpoints,364
+tarawa_pnc_id,exceptions,15
+tarawa_pnc_id,hold_slack_ns,0.007201
+tarawa_pnc_id,max_delays_ns,3.941
+tarawa_pnc_id,period_ns,0.941
+tarawa_pnc_id,power_mw,27.3545
+tarawa_pnc_id,setup_slack_ns,0.034465
+tarawa_pnc_id,synth_cells,23380
+tarawa_pnc_id,timed_endpoints,15270
+tarawa_pnc_id,wire_length_um,120574
 tarawa_pnc_sp,bench_latency_cycles,320
 tarawa_pnc_sp,bench_samples_per_cycle,2
 tarawa_pnc_sp,cell_area_um2,3764.64
@@ -74,3 +119,18 @@ tarawa_pnc_sp_eco,setup_slack_ns,0.031068
 tarawa_pnc_sp_eco,synth_cells,23334
 tarawa_pnc_sp_eco,timed_endpoints,15202
 tarawa_pnc_sp_eco,wire_length_um,120202
+tarawa_pnc_sp_id,bench_latency_cycles,320
+tarawa_pnc_sp_id,bench_samples_per_cycle,2
+tarawa_pnc_sp_id,cell_area_um2,3764.64
+tarawa_pnc_sp_id,core_area_um2,8573.04
+tarawa_pnc_sp_id,die_area_um2,9580.81
+tarawa_pnc_sp_id,excepted_endpoints,364
+tarawa_pnc_sp_id,exceptions,15
+tarawa_pnc_sp_id,hold_slack_ns,0.006838
+tarawa_pnc_sp_id,max_delays_ns,3.941
+tarawa_pnc_sp_id,period_ns,0.941
+tarawa_pnc_sp_id,power_mw,27.2366
+tarawa_pnc_sp_id,setup_slack_ns,0.031068
+tarawa_pnc_sp_id,synth_cells,23325
+tarawa_pnc_sp_id,timed_endpoints,15202
+tarawa_pnc_sp_id,wire_length_um,120293

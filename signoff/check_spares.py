@@ -239,6 +239,10 @@ for zone, limit in (("near", REACH_NEAR), ("far", REACH_FAR)):
 report("distance", not faults and bool(kinds), "; ".join(faults[:8]) if faults else
        "%d registers; %s" % (len(registers), "; ".join(summary)))
 for kind in sorted(kinds):
-    print("    %-6s %3d spares, largest distance near %5.2f um, far %5.2f um"
-          % (kind, len(kinds[kind]), worst.get(("near", kind), (0.0, ""))[0], worst.get(("far", kind), (0.0, ""))[0]))
+    near = sum(1 for _, py in kinds[kind] if py < near_top)
+    print("    %-6s %3d spares, %3d near and %3d far, largest distance near %5.2f um, far %5.2f um"
+          % (kind, len(kinds[kind]), near, len(kinds[kind]) - near, worst.get(("near", kind), (0.0, ""))[0],
+             worst.get(("far", kind), (0.0, ""))[0]))
+if used:
+    print("    taken by a change: %s" % " ".join(sorted(used)))
 finish()
