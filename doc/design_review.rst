@@ -1000,7 +1000,7 @@ sign-off check or flow run that covers it.
        halfword read returns the word, 0x18 to 0x1B read ID and 0x1C to 0xFC zero, and
        ``hrdata`` is zero outside a read's data phase and while ``hresetn`` is low. The
        testbench reads ID in the cycle after each write to it and in the first hclk
-       cycle after ``hresetn`` rises. Reads of 0x19 to 0x1B are not made.
+       cycle after ``hresetn`` rises, at 0x18 to 0x1B in turn.
      - the interface description, section AHB-Lite slave; testbench
    * - ID-10
      - medium

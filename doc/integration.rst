@@ -7,76 +7,100 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.7, which delivers four parts of the one design
-(section Parts): the block above at 1.0625 GHz from release 1.3, a compact
-derivative of 113.40 by 75.60 um at the same clock from release 1.4, a speed
-grade of the block at 1.125 GHz in the block's outline from release 1.5, and a
-derivative with single-port SRAMs from release 1.6. Release 1.7 changes only
-the single-port derivative. A metal-only ECO on its routed database makes its
-supply pins the block's, so that it drops into the block's place pin shape for
-pin shape, supply pins included. Where the notes give a size, a pitch, a count
-or a figure, it is the block's unless it says otherwise, and section Parts gives
-the other parts'. Section Changes in release 1.3 lists what an integrator
-holding 1.2 must take over, and the sections after it what 1.2 and 1.1 changed.
-Releases 1.4 to 1.7 left the block's layout as it was.
+These notes describe release 1.8, which delivers four parts of the one design
+(section Parts): the block above at 1.0625 GHz, whose base layers are those of
+release 1.3, a compact derivative of 113.40 by 75.60 um at the same clock from
+release 1.4, a speed grade of the block at 1.125 GHz in the block's outline from
+release 1.5, and a derivative with single-port SRAMs from release 1.6, whose
+supply pins release 1.7 made the block's by a metal-only ECO, so that it drops
+into the block's place pin shape for pin shape, supply pins included. Release
+1.8 adds the read-only register ID at 0x18 to every part, so that software can
+tell which part is fitted and which revision it is (section Identification).
+The register is added by a metal-only change through the spare cells on each
+part's layout of release 1.7 (section Spare cells). The base layers, cells,
+clock tree, pins, outline and supply wiring stay as released, and so does each
+abstract, byte for byte. A chip that holds release 1.7 therefore keeps its
+floorplan, its routing to the pins and its budgets, and takes the other views of
+1.8 (section Views). Where the notes give a size, a pitch, a count or a figure,
+it is the block's unless it says otherwise, and section Parts gives the other
+parts'. Section Changes in release 1.3 lists what an integrator holding 1.2 must
+take over, and the sections after it what 1.2 and 1.1 changed. Releases 1.4 to
+1.7 left the block's layout as it was, and release 1.8 changes it in the metal
+layers alone.
 
 Parts
 -----
 
 The four parts have the same function, ports, pin order, port budgets in ns,
 scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each, so a chip
-takes exactly one of them. The first three have the same RTL and SRAMs; the
-fourth differs in its SRAM wrapper and its SRAMs. Each part is built from the
-commit of its release by its own command.
+takes exactly one of them. They differ in the part code that ID reads. The
+first three have the same SRAMs and the same RTL but for that code; the fourth
+differs in its SRAM wrapper and its SRAMs. Every part of release 1.8 is built
+from the release commit by its own command, which builds the part's layout of
+release 1.7 from the released RTL and scripts and then makes the change on it
+(``make id-eco``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 22 46
+   :widths: 20 8 10 62
 
    * - part
      - release
      - commit
-     - command
+     - command, and what it builds
    * - block
-     - 1.3
-     - 757dc88
-     - ``make release``
+     - 1.8
+     - b7e5ef0
+     - ``make release``: the layout of release 1.3 (``make finish``), then the
+       change
    * - compact derivative
-     - 1.4
-     - 2caca9f
-     - ``make release OUTLINE=compact``
+     - 1.8
+     - b7e5ef0
+     - ``make release OUTLINE=compact``: the layout of release 1.4, then the
+       change
    * - speed grade
-     - 1.5
-     - 4aa3039
-     - ``make release GRADE=fast``
+     - 1.8
+     - b7e5ef0
+     - ``make release GRADE=fast``: the layout of release 1.5, then the change
    * - single-port derivative
-     - 1.7
-     - 8ef071b
-     - ``make release SRAM=sp``, which builds the routed database of 1.6 and
-       then the ECO
+     - 1.8
+     - b7e5ef0
+     - ``make release SRAM=sp``: the layout of release 1.7, which is the
+       supply-pin ECO on the routed database of 1.6 (``make supply-eco
+       SRAM=sp``), then the change
 
-The single-port derivative of release 1.6, without the ECO, is built by the same
-command from commit ecd0d4c. Every later release commit built the block, the
-compact derivative and the speed grade again to the final DEFs of their
-releases, byte for byte (at 1.7, runs release-1.7-block, release-1.7-compact and
-release-1.7-fast, section Views).
+The layouts of release 1.7 are the starts of the change, and the stage stops
+unless a start's final DEF has the md5 that its release gave (section Views).
+The release runs of 1.8 (release-1.8-block, release-1.8-compact,
+release-1.8-fast and release-1.8-sp) built every start to that md5 before the
+change. A part of an earlier release is built by the same command from the
+commit of that release: the block of 1.3 from 757dc88, the compact derivative
+of 1.4 from 2caca9f, the speed grade of 1.5 from 4aa3039, and the single-port
+derivative of 1.6 from ecd0d4c and of 1.7 from 8ef071b. Every release commit
+up to 1.7 built the block, the compact derivative and the speed grade of the
+earlier releases again to their final DEFs, byte for byte (at 1.7, runs
+release-1.7-block, release-1.7-compact and release-1.7-fast).
 
-* The block (release 1.3, unchanged since): ``clk`` at 941 ps in a die of 119.88
-  by 79.92 um. Take it where views of 1.3 are already in use.
-* The compact derivative (release 1.4): ``clk`` at 941 ps in a die of 113.40 by
-  75.60 um, 1,007.8 um2 smaller. Take it where the area counts.
-* The speed grade (release 1.5): ``clk`` at 888 ps (1.125 GHz) in the block's
-  die, with the block's pins. Take it where the receiver runs its clock faster.
-  It drops into the block's place: its LEF has the block's size and every pin's
-  name, layer and shapes, supply pins included (``make check-dropin``), so the
-  floorplan and the routing to the pins stay as they are. What changes is its
-  timing views, its SDCs at 888 ps, its internal layout and GDS, its netlist and
-  SPEF, its scan chains' order and its spare map. The neighbours' budgets of
-  376 ps at the stream ports and 2.5 ns at the AHB-Lite ports are absolute and
-  do not change with the clock.
-* The single-port derivative (release 1.6, its supply pins changed in release
-  1.7): ``clk`` at 941 ps in the block's die, with the block's pins, and four
-  single-port ``fakeram7_128x64`` SRAMs in place of the two-port register files.
+* The block (base layers of release 1.3, ID 0x0000_0001): ``clk`` at 941 ps in
+  a die of 119.88 by 79.92 um. Take it where the block's views are already in
+  use.
+* The compact derivative (base layers of release 1.4, ID 0x0000_0002): ``clk``
+  at 941 ps in a die of 113.40 by 75.60 um, 1,007.8 um2 smaller. Take it where
+  the area counts.
+* The speed grade (base layers of release 1.5, ID 0x0000_0003): ``clk`` at
+  888 ps (1.125 GHz) in the block's die, with the block's pins. Take it where
+  the receiver runs its clock faster. It drops into the block's place: its LEF
+  has the block's size and every pin's name, layer and shapes, supply pins
+  included (``make check-dropin``), so the floorplan and the routing to the pins
+  stay as they are. What changes is its timing views, its SDCs at 888 ps, its
+  internal layout and GDS, its netlist and SPEF, its scan chains' order, its
+  spare map and its code in ID. The neighbours' budgets of 376 ps at the stream
+  ports and 2.5 ns at the AHB-Lite ports are absolute and do not change with
+  the clock.
+* The single-port derivative (base layers of release 1.6, its supply pins
+  changed in release 1.7, ID 0x0000_0004): ``clk`` at 941 ps in the block's
+  die, with the block's pins, and four single-port ``fakeram7_128x64`` SRAMs in
+  place of the two-port register files.
   Take it where the chip's memory set has no two-port macro of this size. It
   drops into the block's place. In release 1.6 its LEF had the block's size,
   every signal pin's name, layer and shapes, and every supply strap's place and
@@ -90,7 +114,7 @@ release-1.7-fast, section Views).
   ``fakeram7_128x64``'s LEF, Liberty and layout, and none of
   ``fakeregfile_128x64``), its scan chains' order and its spare map (47
   clusters). The function, latency and registers seen at the ports are the
-  block's.
+  block's, but for its code in ID.
 
 ``make views`` builds the block's views into ``build/tarawa_pnc/views``,
 ``make views OUTLINE=compact`` the compact derivative's into
@@ -105,10 +129,11 @@ manifest, and a chip that mixes one part's GDS with another's Liberty fails that
 comparison. A GDS or SPEF matches only the manifest of its own build, since
 each holds its write date, and a rebuilt part is told by its final DEF (section
 Views). The block's and the speed grade's LEFs are the same file, byte for byte
-(runs spin2-1.5-fast and release-1.5-fast, md5 ``885c82eb…``), so the LEF alone
-cannot tell them apart. In release 1.6 the single-port derivative's LEF
-differed from the block's only in those 35 strap ends, which release 1.7 makes
-the block's.
+(runs spin2-1.5-fast and release-1.5-fast, md5 ``885c82eb…``). In release 1.6
+the single-port derivative's LEF differed from the block's only in those 35
+strap ends, which release 1.7 makes the block's, and the release runs of 1.8
+wrote the same file for all three. The LEF alone therefore cannot tell these
+three parts apart. Software tells them apart by ID (section Identification).
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +197,37 @@ the block's.
      - 51
      - 53
      - 47
+   * - ID register
+     - 0x0000_0001
+     - 0x0000_0002
+     - 0x0000_0003
+     - 0x0000_0004
+   * - spares taken by release 1.8
+     - 3: NOR2x2, AOI21x1, INVx2
+     - 3: NOR2x2, AOI21x1, INVx2
+     - 6: NAND2x2, 2 OAI21x1, 3 INVx2
+     - 3: NOR2x2, AOI21x1, INVx2
 
-The speed grade's figures are those of run spin-1.5-fast, which the release run
-repeats, and the single-port derivative's those of release 1.6, runs sp-1 and
-sp-record, which its supply-pin ECO of release 1.7 repeated (run sp-eco-1). The equalizer and the demapper must follow the pins of the part
-taken: the compact derivative's stream pins are 6% closer together, while the
-speed grade's and the single-port derivative's are the block's. The scan chains
-have the same lengths in every part, with other flip-flops in them, so the
-tester's patterns belong to one part. A chip that changes from the block to the
-speed grade must take the grade's Liberty and SDC, and time its own paths to the stream ports at 888 ps: the grade's
-clock-to-output and setup arcs at the ports are its own. A chip that changes
+The block's figures are those of run release-1.3 and the compact derivative's
+those of run release-1.4-compact. The speed grade's figures are those of run
+spin-1.5-fast, which the release run repeats, and the single-port derivative's
+those of release 1.6, runs sp-1 and sp-record, which its supply-pin ECO of
+release 1.7 repeated (run sp-eco-1). The tables of each part below keep the
+figures of these runs of releases 1.3 to 1.7. The release runs of 1.8 gave the
+same slacks, power, IR drop, cell counts and utilization to the digits given,
+as the run record "Release 1.8" lists. The exceptions are the wire length, which
+grew by 13 to 106 µm, and the compact derivative's largest distance from a
+register to a spare in the near zone, which rose from 9.6 to 10.7 µm (section
+Spare cells).
+
+The equalizer and the demapper must follow the pins of the part taken: the
+compact derivative's stream pins are 6% closer together, while the speed
+grade's and the single-port derivative's are the block's. The scan chains have
+the same lengths in every part, with other flip-flops in them, so the tester's
+patterns belong to one part. A chip that changes from the block to the speed
+grade must take the grade's Liberty and SDC, and time its own paths to the
+stream ports at 888 ps: the grade's clock-to-output and setup arcs at the ports
+are its own. A chip that changes
 from the block to the single-port derivative must take its Liberty, SDC, GDS and
 netlist, and the ``fakeram7_128x64`` views in place of the register file's; its
 floorplan, its routing to the pins and its budgets stay.
@@ -573,10 +619,13 @@ sign-off figure below again, and the rows marked 1.7 are theirs.
 .. image:: images/tarawa_pnc_sp.png
    :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm
 
-The picture is drawn by ``make picture SRAM=sp`` from the ECO's final layout of
-run sp-eco-1 (DEF md5 ``2e663d7d…``, run record "View identity"). The PNG is
-byte for byte the one drawn from the layout of 1.6, because the picture hides
-M8, M9, V7 and V8, where the ECO's changes lie.
+The picture is drawn by ``make picture SRAM=sp`` from the part's final layout,
+which from release 1.8 is the layout with ID (DEF md5 ``7bb8686e…``). The
+picture of release 1.7, drawn from the ECO's final layout of run sp-eco-1 (DEF
+md5 ``2e663d7d…``, run record "View identity"), was byte for byte the one drawn
+from the layout of 1.6, because the picture hides M8, M9, V7 and V8, where the
+supply-pin ECO's changes lie. The change of release 1.8 lies on M2 to M7, which
+the picture shows.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +746,49 @@ M8, M9, V7 and V8, where the ECO's changes lie.
 Figures from the flow's own timing after global routing are estimates before
 extraction. Every SRAM timing figure rests on the macro's typical-only view and
 is an estimate.
+
+Identification
+--------------
+
+From release 1.8 every part holds the read-only register ID at 0x18, which
+gives the part and the revisions of its metal and base layers. The interface
+description, section Registers, gives its fields, and the specification,
+section Identification, their encoding. ID is a constant and takes no reset. It
+reads the same before, during and after a clk reset and after an hclk reset, so
+software can read it while ``rst_n`` still holds the clk side in reset, before
+it chooses the clk rate or configures the stream.
+
+Software reads the word at 0x18 once ``hresetn`` is high. While ``hresetn`` is
+low the slave answers no transfer and ``hrdata`` is zero, which would read as a
+part without ID. ``haddr[1:0]`` is not decoded, so 0x18 to 0x1B all return the
+word, while 0x1C to 0xFC read zero. A write to 0x18 is ignored. Software then
+decodes PART (bits 3:0), METAL (bits 7:4) and BASE (bits 11:8), and bits 31:12
+read zero.
+
+====  ========================  ===================  ==============================
+PART  part                      shortest clk period  views
+====  ========================  ===================  ==============================
+0     a part of release 1.7     from the chip's      the command of its release
+      or earlier, with no ID    records              (section Parts)
+1     block                     941 ps               ``make views``
+2     compact derivative        941 ps               ``make views OUTLINE=compact``
+3     speed grade               888 ps (1.125 GHz)   ``make views GRADE=fast``
+4     single-port derivative    941 ps               ``make views SRAM=sp``
+====  ========================  ===================  ==============================
+
+The parts of release 1.8 read 0x0000_0001 to 0x0000_0004, with METAL and BASE
+at 0. Only a part that reads PART 3 may run ``clk`` at 1.125 GHz. A speed grade
+of releases 1.5 to 1.7 reads 0 like every other part of those releases, so for
+such a part the chip's own records, not the register, must say which part is
+fitted.
+
+A later metal-only change of a part steps METAL by one and leaves PART as it
+is, and a new set of base layers steps BASE and starts METAL again at 0. A later
+metal revision of the speed grade would thus read 0x0000_0013. Software must
+therefore select its settings by PART alone and accept any METAL and BASE, and
+must not compare the whole word with the readings of release 1.8. Where it needs
+the revision, for example for a workaround that only some metal layers need, it
+tests METAL and BASE together with PART.
 
 Changes in release 1.3
 ----------------------
@@ -832,11 +924,12 @@ release-1.1.
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout of the block into
-``build/tarawa_pnc/views/``, after the flow and after a sign-off run of that
-layout, and ``make views OUTLINE=compact``, ``make views GRADE=fast`` and
-``make views SRAM=sp`` those of the other parts into their own build
-directories (section Parts). None of them is committed.
+``make views`` builds the hand-off views from the final layout of the block,
+which from release 1.8 is the layout with ID, into ``build/tarawa_pnc/views/``,
+after the flow and after a sign-off run of that layout, and ``make views
+OUTLINE=compact``, ``make views GRADE=fast`` and ``make views SRAM=sp`` those of
+the other parts into their own build directories (section Parts). None of them
+is committed.
 
 .. list-table::
    :header-rows: 1
@@ -869,7 +962,8 @@ directories (section Parts). None of them is committed.
      - each scan chain's clock, ports, length and flip-flops in shift order
    * - ``tarawa_pnc_spares.txt``
      - spare-cell map: each spare and tie cell, its cell, place and
-       orientation, and the tie cell on each input
+       orientation, and the cell that drives each input (the tie cell, or for
+       a spare taken by release 1.8 the cell that now drives it)
    * - ``slices/flow/slices.tcl``
      - bit-slice placement script, with ``slice_registers.txt`` beside it
    * - ``slices/signoff/check_slices.py``
@@ -894,33 +988,54 @@ of runs release-1.3 and release-1.7-block, release-1.4-compact and
 release-1.7-compact, release-1.5-fast and release-1.7-fast, and sp-eco-1 and
 release-1.7-sp, and the GDS of the 1.6 layout in runs release-1.6-sp and
 release-1.7-sp. A part's reproducible identity is therefore the md5 of its final
-DEF, below, which is not among the views. ``make finish`` writes it as
-``flow/results/asap7/tarawa_pnc/base/6_final.def`` in the part's build directory
-(``build/tarawa_pnc`` for the block, section Parts), and for the single-port
-derivative ``make supply-eco SRAM=sp`` writes it in ``supply_pins/`` in place of
-``base/``. ``make views`` copies the GDS that the build's own sign-off read, and
-it is not streamed again.
+DEF, below, which is not among the views. From release 1.8 ``make id-eco``
+writes it as ``flow/results/asap7/tarawa_pnc/id_register/6_final.def`` in the
+part's build directory (``build/tarawa_pnc`` for the block, section Parts). The
+start of the change, the part's layout of release 1.7, stays where the flow of
+that release wrote it: in ``base/`` in place of ``id_register/``, where ``make
+finish`` writes it, and for the single-port derivative in ``supply_pins/``,
+where ``make supply-eco SRAM=sp`` writes it. ``make views`` copies the GDS that
+the build's own sign-off read, and it is not streamed again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 42 34
+   :widths: 20 40 40
 
    * - part
-     - final DEF md5
-     - release run, repeated by
+     - final DEF md5 of release 1.8, release run
+     - start, the layout of release 1.7, and its release runs
    * - block
-     - ``8d239727c3fec45d18510a119c3ef860``
-     - release-1.3, then every release run of the block up to release-1.7-block
+     - ``caf9d5344accfcefde088dec5d98f849``, release-1.8-block
+     - ``8d239727c3fec45d18510a119c3ef860``, release-1.3, then every release
+       run of the block up to release-1.7-block
    * - compact derivative
-     - ``a4a377bee7aba3729b1b88adb16413ef``
-     - release-1.4-compact, then up to release-1.7-compact
+     - ``9ac7db881d11b576aab4a9503845db8a``, release-1.8-compact
+     - ``a4a377bee7aba3729b1b88adb16413ef``, release-1.4-compact, then up to
+       release-1.7-compact
    * - speed grade
-     - ``81defb7853b2297cc387dc4d6c31dcec``
-     - release-1.5-fast, then release-1.6-fast and release-1.7-fast
+     - ``7212fce565107c07e178a505eaed0dcb``, release-1.8-fast
+     - ``81defb7853b2297cc387dc4d6c31dcec``, release-1.5-fast, then
+       release-1.6-fast and release-1.7-fast
    * - single-port derivative
-     - ``2e663d7d8cf27695da05c616d5c45446`` (the ECO), built on
-       ``47eb16242b780f736d2808eb2472fe0f`` (the layout of 1.6)
-     - release-1.7-sp, after sp-eco-1 (the 1.6 layout: release-1.6-sp)
+     - ``7bb8686e375eb6db70538eb74402f377``, release-1.8-sp
+     - ``2e663d7d8cf27695da05c616d5c45446`` (the supply-pin ECO),
+       release-1.7-sp after sp-eco-1, built on
+       ``47eb16242b780f736d2808eb2472fe0f`` (the layout of 1.6,
+       release-1.6-sp)
+
+Against release 1.7, each part's LEF is the same file, byte for byte
+(``885c82eb…`` for the block, the speed grade and the single-port derivative,
+and the compact derivative's own), and the drop-in check of the speed grade and
+the single-port derivative passed with no allowance. The GDS, the SPEF, the
+Liberty files, the netlist and the manifest changed, and so did the spare map,
+in which the inputs of the taken spares now name their drivers. The stand-alone
+SDCs of the compact derivative, the speed grade and the single-port derivative
+name another register as the reference pin of their port delays, with the same
+delays: the port delays resolve against the built tree's mean arrival with the
+views' SPEF, which the rerouted nets changed slightly. The block's SDCs are the
+same files. The GDS differs
+from the start's on M2 to M5 and V1 to V4, and on the speed grade on M2 to M7
+and V1 to V6 (run record "Release 1.8").
 
 Each timing model is written in a session of its own with only that corner's LVT
 and SLVT libraries and the SRAM's typical view, from the func-mode constraints
@@ -1226,39 +1341,139 @@ layers, for a change made in the metal layers alone after the masks are made.
 Each cluster holds two SDFHx1 scan flip-flops, an ICGx1 clock gate, four INVx2,
 a BUFx4, a NAND2x2, a NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2, an XNOR2x2 and
 two AO22x2 (an AO22 with one of the inverters on the select makes a 2:1 mux),
-all LVT, and a TIELOx1. Every spare input, clock, scan and enable pins included, is
-on the net of its cluster's TIELOx1, and every spare output is open. The spare
-flip-flops take no clock and are on no chain. The spares are fixed in place and
-lie within 11 µm of every register in the rows below y = 35.32 µm, near the
-datapath slices and the tracking loop, and within 15 µm elsewhere (Manhattan,
-centre to centre). The specification's section Spare cells derives the mix, the
-count and the distances.
+all LVT, and a TIELOx1. A free spare has every input, clock, scan and enable
+pins included, on the net of its cluster's TIELOx1, and its output open. The
+spare flip-flops take no clock and are on no chain. The spares are fixed in
+place and lie within 11 µm of every register in the rows below y = 35.32 µm,
+near the datapath slices and the tracking loop, and within 15 µm elsewhere
+(Manhattan, centre to centre). The specification's section Spare cells derives
+the mix, the count and the distances. Release 1.8 takes three of the block's
+spares for ID (below), and the others are free.
 
 ``tarawa_pnc_spares.txt`` among the hand-off views is the map: each spare and
-tie cell with its cell, its place and orientation in the block, and the tie cell
-on each of its inputs. It is written from the final DEF, and ``make views``
-holds it to that DEF.
+tie cell with its cell, its place and orientation in the block, and the cell
+that drives each of its inputs, which is the cluster's tie cell for a free
+spare. From release 1.8 the inputs of the taken spares name the cells that now
+drive them. The map lists no outputs. It is written from the final DEF, and
+``make views`` holds it to that DEF. The spares that a part has taken are
+listed in ``flow/spares_used_<part>.txt`` (``block``, ``compact``, ``fast`` or
+``sp``), which the spare and scan checks read.
 
-A metal-only change would be made as follows. It has not been run on this
-block.
+The change of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Change the RTL and synthesize it. The changed registers' input cones, found
-   by comparing the two synthesized netlists as the ECO stage
-   (``eco/netlist_cones.py``) does, are the logic to build.
-2. Map that logic onto spare gates of the map within the distances above of the
-   registers that it joins, and write it as edits of the final database: lift
-   each used input from its tie net, connect the spares' inputs and outputs,
-   and leave every other spare as it is. Cells are neither added nor moved.
-3. A new register uses a spare SDFHx1. Its clock comes from the nearest clock
-   leaf of its domain, and it joins a chain after the nearest chained flip-flop:
-   its SI from that flip-flop's output, its SE from the ``scan_en`` tree, and the
-   next flip-flop's SI from its QN. ``scan_chains.txt`` and the chain lengths
-   change.
-4. Destroy the wiring of every touched net, route them again with the other
-   nets kept, and rebuild the final report, GDS and views.
-5. Prove the changed netlist equal to the changed RTL, run the sign-off command
-   with the base layers frozen (every cell in its place, fill included) and the
-   project's own checks, and run the scan-shift simulation on the new chains.
+Release 1.8 added ID to every part by the following method, its first use on
+this block. The specification's section Metal-only change of release 1.8 gives
+the plan, and the run record "Release 1.8" the runs. ``make release`` runs
+every step.
+
+1. The RTL change is the patch ``eco/id_register.patch``, which ``make id-rtl``
+   applies to a copy of the AHB-Lite slave in ``build/id_rtl``. The released
+   RTL in ``rtl/`` stays as it is, so that the flow still builds the layouts of
+   release 1.7 from it. Each part's design file of release 1.8 names the copy
+   and gives the part's code and metal revision as defines, and ``make
+   id-synth`` synthesizes the whole new RTL for the equivalence checks.
+2. The change itself is the ID's term of the read mux, which ORs each set bit
+   of ID into the released read data where the read index is 6.
+   ``eco/id_patch.v`` states it between the released read data and each
+   changed ``hrdata`` port's output buffer, with the inverted outputs of the
+   three read-index registers as its inputs. ``make id-patch`` synthesizes the
+   term alone with the combinational spare kinds that the layout holds, and
+   ``eco/spare_kinds.py`` excludes every other LVT cell.
+3. ``make id-eco`` checks that the start's final DEF has the md5 of its release
+   (section Views) and runs ``eco/id_register.tcl`` on the start's database.
+   The script finds by query the read-index registers, the port buffers and the
+   free spares, whose every input is on a tie net and whose output drives
+   nothing. It binds the term's gates one at a time, the gate with most placed
+   neighbours first, each to the free spare of its kind nearest to the mean of
+   those neighbours. It passes over every spare that some register needs, being
+   the only free one of its kind within the plan's distance of that register,
+   so that the spares left still meet the plan. Its log gives each binding with
+   its distance.
+4. The script lifts each taken spare's inputs from the tie onto the term's nets,
+   makes new nets for the term and its outputs, and moves each changed port
+   buffer's input onto the term's output, so that the buffer still drives the
+   port. No cell is added, removed, resized or moved, and the filler cells stay.
+   The stage stops unless the spares taken equal the part's list in
+   ``flow/spares_used_<part>.txt``.
+5. The edits are made inside an incremental global route, whose end takes the
+   wires off every touched net. Detailed routing routes those nets again on M2
+   to M7, with the other nets kept, and draws no supply wire. The flow then
+   writes the final report and GDS as its variant ``id_register``.
+6. Each part is signed off by its own configuration
+   (``signoff/tarawa_pnc_id.toml``, ``signoff/tarawa_pnc_compact_id.toml``,
+   ``signoff/tarawa_pnc_fast_id.toml`` and ``signoff/tarawa_pnc_sp_id.toml``),
+   with the part's locked limits and a frozen table that starts from its 1.7
+   DEF. The table keeps ports, clock tree, placement, base layers, pins, pin
+   order and outline, and holds the supply layers V7 to M9. The goals allow no
+   cell added, removed, resized or moved, and hold the count of rerouted nets
+   to the number of nets that the change touches. The project's own checks,
+   the slice check, the floorplan check, the equivalence of the final netlist
+   with the new RTL and, for the speed grade and the single-port derivative,
+   the drop-in check follow.
+
+Each part took the spares below. The distances are the largest from a register
+to the nearest free spare of each kind after the change, against the plan's 11
+µm in the near zone and 15 µm elsewhere (runs release-1.8-block,
+release-1.8-compact, release-1.8-fast and release-1.8-sp).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 12 18
+
+   * - part
+     - PART
+     - spares taken
+     - nets rerouted
+     - largest distance, near and far
+   * - block
+     - 1
+     - ``spare_28_nor2_0``, ``spare_28_aoi21_0``, ``spare_28_inv_1``
+     - 8
+     - 9.61, 13.55 µm
+   * - compact derivative
+     - 2
+     - ``spare_20_nor2_0``, ``spare_20_aoi21_0``, ``spare_20_inv_1``
+     - 8
+     - 10.72, 13.58 µm
+   * - speed grade
+     - 3
+     - ``spare_28_nand2_0``, ``spare_28_oai21_0``, ``spare_28_inv_0``,
+       ``spare_28_inv_1``, ``spare_00_oai21_0``, ``spare_14_inv_1``
+     - 14
+     - 9.50, 13.90 µm
+   * - single-port derivative
+     - 4
+     - ``spare_28_nor2_0``, ``spare_28_aoi21_0``, ``spare_21_inv_1``
+     - 9
+     - 9.53, 13.20 µm
+
+The taken spares lie beside the register unit, where a later change finds
+fewer. The block keeps 52 of its 53 AOI21x1 (35 near, 17 far) and 52 NOR2x2,
+and the speed grade 51 OAI21x1 (27 near, 24 far) and 52 NAND2x2. The nearest
+spares alone would have broken the plan's distances on the speed grade and the
+single-port derivative, which is why the binding passes over the spares that a
+register needs. The spares that it takes instead lie up to about 22 µm from the
+mean of their gates' placed neighbours, which the hclk paths to ``hrdata``
+allow.
+
+Later changes
+~~~~~~~~~~~~~
+
+The following has not been run on this block. A change that adds logic to a
+register's input cone finds that logic by synthesizing the changed RTL and
+comparing the two synthesized netlists, as the ECO stage
+(``eco/netlist_cones.py``) does, and then binds and routes it by the method
+above. A new register uses a spare SDFHx1. Its clock comes from the nearest
+clock leaf of its domain, and it joins a chain after the nearest chained
+flip-flop: its SI from that flip-flop's output, its SE from the ``scan_en``
+tree, and the next flip-flop's SI from its QN. ``scan_chains.txt`` and the
+chain lengths then change, the scan-shift simulation must run on the new
+chains, and the scan checks hold every listed flip-flop to a chain. A step of
+METAL is a metal-only change of its own on the layout of release 1.8. Its term
+is synthesized for the new value of ID, and the change returns the spares of
+the old term to their ties before it binds the new one, so that bits can be
+cleared as well as set (specification, section Identification).
 
 Limits of the sign-off checks
 -----------------------------
@@ -1283,23 +1498,30 @@ nothing is pending. The checks have the following limits.
   r4-equivalence). The command's netlist check proves every register of the
   final netlist equal to the synthesized netlist. The project's own equivalence
   check proves the placed and the final netlist equal to the RTL with nothing
-  open (run r4-equivalence on the 1.3 layout, and ``make equivalence-final`` in
-  runs release-1.4-block and release-1.4-compact), but with the registers free.
+  open (run r4-equivalence on the 1.3 layout, ``make equivalence-final`` in
+  runs release-1.4-block and release-1.4-compact, and the final netlist against
+  the new RTL in the four release runs of 1.8), but with the registers free.
   It holds the 86 outputs and the 584 SRAM input pins, and so everything that
   these registers feed where it can be seen, not each register's next state. A
   register value that reaches no output or SRAM pin is held by neither proof.
   The registers' next states are therefore an open limit.
 - Both equivalence checks compare only with ``scan_en`` at 0, and leave out the
   nine scan outputs, which the RTL ties low. The scan path is tested by the scan
-  shift simulation of ``make check-scan`` alone.
+  shift simulation of ``make check-scan`` alone. The nets that release 1.8
+  changed are therefore tested in scan only by that simulation, which does not
+  reach them.
 - SRAM timing, power and IR drop rest on the macro's typical-only views and are
   estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
   chip's grid adds to it.
 - The DRC deck ran on 36 of the die's 96 windows, as the command draws them. On
-  each outline's final layout it also ran with seeds 2 to 7, six more draws of
-  36, all passing, but which windows the draws took together is not reported
-  (run record "Release 1.4", section DRC draws). LVS traced metal and vias to
-  the cells' pins with no device extracted, because the kit has no LVS deck.
+  each outline's layout of release 1.4 it also ran with seeds 2 to 7, six more
+  draws of 36, all passing, but which windows the draws took together is not
+  reported (run record "Release 1.4", section DRC draws). On the final layouts
+  of release 1.8 the drawn windows held few of the changed nets wholly (run
+  record "Release 1.8"), so the changed nets were checked whole only by the
+  router's own check, which found no violation on the whole layout. LVS traced
+  metal and vias to the cells' pins with no device extracted, because the kit
+  has no LVS deck.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
   not metastability. The SRAM model's clock check allows 2% of a period and
   assumes one clock period in each simulation, and sign-off power counts no
@@ -1315,8 +1537,16 @@ nothing is pending. The checks have the following limits.
   block's worst slack of +34.5 ps every kind fits only within 9 µm, and on the
   speed grade, at +21.0 ps, only within about 3 µm, with 98.5% of its clk
   endpoints holding the slack of a spare at 11 µm. A register added to a lane
-  cannot use a spare and keep the slice check, and the metal-only method on the
-  spare cells has not been run (design review, rows S-2 to S-4).
+  cannot use a spare and keep the slice check (design review, rows S-2 to S-4).
+  The metal-only method has run in release 1.8 alone, which took three spares
+  on the block, the compact derivative and the single-port derivative and six
+  on the speed grade, all combinational gates on hclk paths to ``hrdata`` with
+  about 2 ns of setup slack. No change on a clk path, with a spare flip-flop or
+  clock gate, or with a new register in a chain has been run. The spares taken
+  lie beside the register unit, so a later change there finds one NOR2x2 and
+  one AOI21x1 fewer (on the speed grade one NAND2x2 and two OAI21x1), besides
+  inverters. Whether a change of the size of release 1.1's still fits near the
+  register unit was not worked out again.
 - In the sign-off draw, two mutants survive, and no port can show either: the
   settings delay lines clocked on every edge (``settings_moving[3]`` stuck at
   1), and the clock gate ``u_tracking_1.gate[0]`` held open (design review, row
@@ -1325,9 +1555,9 @@ nothing is pending. The checks have the following limits.
   testbench (design review, row P-1). Two parts of the 1.1 change matter only
   where a synchronizer takes one more edge, which simulation cannot show
   (design review, rows E-0 and E-1).
-- The sign-off command runs the testbench at design.json's 941 ps for every
-  part (the speed grade's power workload at 888 ps), and the testbench counts
-  the block's crossing bounds in clk cycles. At 888 ps the worst cases take
+- The sign-off command runs the testbench at the 941 ps of the design files for
+  every part (the speed grade's power workload at 888 ps), and the testbench
+  counts the block's crossing bounds in clk cycles. At 888 ps the worst cases take
   one to four cycles more (interface description, section Configuration and
   readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL at
   888 ps, all passing, with the ready bound after ``hresetn`` met at the
@@ -1360,7 +1590,8 @@ the following.
   3% per rail that the block's own 0.19% shares.
 - DRC over the whole block, because the deck ran on 36 of its 96 windows in a
   sign-off run (seven draws of 36 on each outline in release 1.4, all passing,
-  without a count of the windows that they covered together), and
+  without a count of the windows that they covered together), and the windows
+  drawn in release 1.8 held few of the rerouted nets wholly. DRC is also needed
   over the memories' layout once it fills the empty SRAM cells.
 - LVS with devices, because the kit has no LVS deck and the sign-off command
   only traced metal and vias to the cells' pins.
@@ -1372,9 +1603,11 @@ Figures
 -------
 
 The block's figures are those of run release-1.3 on commit 757dc88, and the
-compact derivative's those of run release-1.4-compact on commit 2caca9f. Their
-slacks and power equal the ones recorded in runs/signoff.csv, which holds no
-placed-cell count or utilization. Section Parts gives the figures of every part.
+compact derivative's those of run release-1.4-compact on commit 2caca9f. Runs
+release-1.8-block and release-1.8-compact on commit b7e5ef0 gave the same
+figures on the layouts with ID. The slacks and power equal the ones recorded in
+runs/signoff.csv, which holds no placed-cell count or utilization. Section Parts
+gives the figures of every part.
 
 =========================  =========================  ==========================
 figure                     block                      compact derivative

@@ -361,8 +361,9 @@ address  register   access      reset
      - PART
      - The part: 1 the block, 2 the compact derivative, 3 the speed grade at
        888 ps, 4 the single-port derivative. Software reads it to tell which
-       part is fitted, and only a part that reads 3 may run ``clk`` at
-       1.125 GHz. A part of release 1.7 or earlier reads 0 here.
+       part is fitted, and of the parts of release 1.8 only one that reads 3
+       may run ``clk`` at 1.125 GHz. A part of release 1.7 or earlier, the
+       speed grade of releases 1.5 to 1.7 among them, reads 0 here.
    * - ID
      - 7:4
      - METAL

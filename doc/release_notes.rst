@@ -1,6 +1,70 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.8
+-----------
+
+Release 1.8 adds the read-only register ID at 0x18 to all four parts, so that
+software can tell which part is fitted and which metal revision it carries. The
+parts read 0x0000_0001 (block), 0x0000_0002 (compact derivative), 0x0000_0003
+(speed grade) and 0x0000_0004 (single-port derivative), and a part of an earlier
+release reads zero there. Only a part that reads 3 may run ``clk`` at 1.125 GHz.
+The change is metal-only, through the spare cells placed in release 1.3: each
+part's layout of release 1.7 keeps its base layers, cells, clock tree, pins,
+outline and supply wiring. All four parts build from the release commit b7e5ef0
+(runs release-1.8-block, release-1.8-compact, release-1.8-fast and
+release-1.8-sp).
+
+- The register: bits 3:0 PART, 7:4 METAL (0 for this release's metal layers),
+  11:8 BASE (0 for the base layers of releases 1.3 to 1.6). It is a constant
+  and ignores writes; 0x1C and 0x20 to 0xFC still read zero and ignore writes.
+  The interface description gives the register and the slave's answers around
+  it, and the specification's section Identification its encoding and the
+  spares that each set bit costs.
+- The released RTL stays in ``rtl/``. The RTL change is
+  ``eco/id_register.patch``, which ``make id-rtl`` applies to a copy of the
+  AHB-Lite slave. Each part's design file of this release
+  (``design_id.json``, ``design_compact_id.json``, ``design_fast_id.json``,
+  ``design_sp_id.json``) names that copy and gives the part's code and metal
+  revision as defines, and its bench settings the part's name.
+- ``make id-eco`` checks that the start's final DEF is the release's, synthesizes
+  the ID's read term with the layout's spare kinds alone, and
+  ``eco/id_register.tcl`` binds its gates to free spares that the spare plan's
+  distances do not need, lifts their inputs from the ties, moves each changed
+  port buffer's input onto the term and routes the touched nets again on M2 to
+  M7. The block, the compact derivative and the single-port derivative take
+  three spares (a NOR2x2, an AOI21x1 and an INVx2), the speed grade six. The
+  lists are in ``flow/spares_used_<part>.txt``.
+- Each part has its own sign-off configuration (``signoff/<part>_id.toml``) with
+  a frozen table on its 1.7 layout that keeps ports, clock tree, placement, base
+  layers, pins, pin order, outline and the supply layers V7 to M9, and goals of
+  no cell added, removed, resized or moved and no net rerouted beyond those that
+  the change touches (8, 8, 14 and 9). The equivalence and RTL checks hold each
+  final netlist to the new RTL with the part's code.
+- Timing, power and the static drop round to the figures of release 1.7 on
+  every part. The changed ``hrdata`` ports lost up to 92 ps of their 2 ns of
+  setup slack at SS and gained hold (run record "Release 1.8").
+- The abstracts are the released ones, byte for byte. Of the other views, the
+  GDS, SPEF, Liberty files, netlist, manifest and spare map change; the spare
+  map gives the taken spares' inputs on their new drivers. The SDCs of the
+  compact derivative, the speed grade and the single-port derivative name
+  another register as the reference pin of their port delays, with the same
+  delays, since the new SPEF moved the clock arrivals slightly.
+- The testbench reads ID in every run but the workload, after resets and in
+  traffic, writes it, and writes and reads 0x1C and every word from 0x20 to
+  0xFC, holding the other registers unchanged. Without a part name it holds 0x18
+  to zero, as the released RTL reads. A decode mutant and a wrong part code are
+  each seen to fail (sign-off faults).
+
+Known limitations of 1.8, beyond those of 1.7:
+
+- The sign-off DRC draws 36 of the 96 windows, and the windows that it drew held
+  few of the changed nets (run record "Release 1.8"). The router's own check
+  found no violation on the whole layout.
+- The spares taken lie beside the register unit, where a later change finds one
+  NOR2x2 and one AOI21x1 (block) or OAI21x1 (speed grade) fewer; the spare plan's
+  distances still hold on every part.
+
 Release 1.7
 -----------
 

@@ -777,8 +777,9 @@ once, and the logic for at most 12 changes of the 1.1 change's gates (each needs
 60 cells less one for each AO22 that it uses). Near the tracking loop, one such
 change fits.
 
-The spares serve no function of this release. They are there so that a later
-fix needs no new base layers, and the size and area figures count them apart.
+Up to release 1.7 the spares served no function. Release 1.8 takes three to six
+of them for the ID register, and the rest are there so that a later fix needs no
+new base layers. The size and area figures count them apart.
 
 Compact outline
 ---------------
@@ -1568,6 +1569,13 @@ faults outside the changed nets, which the deck checks only in the windows that
 it draws, so the run record states which changed nets those windows held. The
 taken spares are then no longer available to a later change near the register
 unit.
+
+**Result.** All four parts gave SIGNOFF PASS with the release bars on the change
+(runs release-1.8-block, release-1.8-compact, release-1.8-fast and
+release-1.8-sp), with 8, 8, 14 and 9 nets rerouted, none beyond the touched
+ones, and sign-off figures that round to those of release 1.7. The run record
+"Release 1.8" gives the spares taken, the layers changed and the port slacks
+before and after.
 
 RTL freeze
 ----------

@@ -8,7 +8,9 @@ configuration ``tarawa_pnc``, the block, from release 1.4 for
 ``tarawa_pnc_compact``, the derivative in the compact outline, and from release
 1.5 for ``tarawa_pnc_fast``, the speed grade, from release 1.6 for ``tarawa_pnc_sp``, the
 derivative with single-port SRAMs, and from release 1.7 for ``tarawa_pnc_sp_eco``, that
-derivative's supply-pin ECO. Up to release 1.1 it also held ``tarawa_pnc_eco``,
+derivative's supply-pin ECO. From release 1.8 it holds ``tarawa_pnc_id``,
+``tarawa_pnc_compact_id``, ``tarawa_pnc_fast_id`` and ``tarawa_pnc_sp_id``, the four
+parts with the ID register, which are the parts signed off. Up to release 1.1 it also held ``tarawa_pnc_eco``,
 the 1.1 layout, whose configuration is at commit 2a96212. ``power_breakdown.py``
 breaks a sign-off run's power down by kind of cell and by unit for the records,
 and ``grade_paths.tcl`` with ``grade_paths.py`` gives the speed grade's tables
@@ -16,7 +18,10 @@ of endpoints, paths, threshold voltages and spare slack. ``sram_paths.tcl`` give
 path group's worst slack, and ``spare_reach.py`` the spare clusters within reach of the tracking
 loop's registers, for the record of release 1.6. ``drc_windows.py`` lists which of the
 supply-pin ECO's changed strap ends lie in the windows that sign-off DRC runs drew, for the record
-of release 1.7.
+of release 1.7. For the record of release 1.8, ``drc_nets.py`` gives the same for the nets that the
+ID change touched, with their wire lengths, ``gds_layers.py`` the GDS layers that differ between
+a part's start and final layouts, and ``port_slack.py`` the slacks at the changed ports in two
+sign-off runs.
 
 In ``runs.csv`` the slacks are in ps at SS (setup) and FF (hold). They are the
 flow's own figures with its parasitic estimates, except in the sign-off rows,

@@ -68,6 +68,7 @@ if not touched:
 
 # their route points in the final DEF, in um
 points = {name: [] for name in touched}
+lengths = {name: 0.0 for name in touched}
 scale = None
 with open(arguments.layout) as handle:
     text = handle.read()
@@ -83,14 +84,17 @@ for entry in section.group(1).split(";\n"):
     if not entry.startswith("- "):
         continue
     name = entry.split()[1]
-    if name not in points:
+    if name not in points or "+ ROUTED" not in entry:
         continue
-    last = None
-    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", entry.split("+ ROUTED", 1)[-1] if "+ ROUTED" in entry else ""):
-        x = last[0] if x == "*" else float(x) / scale
-        y = last[1] if y == "*" else float(y) / scale
-        last = (x, y)
-        points[name].append(last)
+    for segment in re.split(r"\bNEW\b", entry.split("+ ROUTED", 1)[1]):
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+            x = last[0] if x == "*" else float(x) / scale
+            y = last[1] if y == "*" else float(y) / scale
+            if last is not None:
+                lengths[name] += abs(x - last[0]) + abs(y - last[1])
+            last = (x, y)
+            points[name].append(last)
 for name in touched:
     if not points[name]:
         sys.exit("net %s has no routed point in %s" % (name, arguments.layout))
@@ -127,8 +131,8 @@ for name in touched:
     inside = [cell for cell in cells if cell in drawn]
     state = "whole" if len(inside) == len(cells) else "part" if inside else "none"
     held += state == "whole"
-    print("%s: %d route points in %d windows, %d of them drawn (%s)%s"
-          % (name, len(points[name]), len(cells), len(inside), state,
+    print("%s: %.1f um of wire in %d windows, %d of them drawn (%s)%s"
+          % (name, lengths[name], len(cells), len(inside), state,
              ": " + ", ".join(sorted({window for cell in inside for window in drawn[cell]})) if inside else ""))
 print("%d of %d changed nets lie wholly in drawn windows, %d in part"
       % (held, len(touched), sum(1 for name in touched if any((int(x // width), int(y // height)) in drawn

@@ -72,3 +72,12 @@ release-1.7-block,8ef071b,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.7.rst
 release-1.7-compact,8ef071b,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.7.rst
 release-1.7-fast,8ef071b,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.7.rst
 view-identity,757dc88 to 8ef071b (the views of the release runs in the record),comparison of views,,,,,,,,view-identity.rst
+id-trial,9569f03 (working tree),metal-only change on the four 1.7 layouts,,,,,,,,release-1.8.rst
+id-rec-block,b602987 (working tree),sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.8.rst
+id-rec-compact,f934a5e (working tree),sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.8.rst
+id-rec-fast,b602987 (working tree),sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.8.rst
+id-rec-sp,f934a5e (working tree),sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.8.rst
+release-1.8-block,b7e5ef0,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.8.rst
+release-1.8-compact,b7e5ef0,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.8.rst
+release-1.8-fast,b7e5ef0,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.8.rst
+release-1.8-sp,b7e5ef0,sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.8.rst

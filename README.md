@@ -12,24 +12,26 @@ outline, a speed grade at 1.125 GHz and a derivative with single-port SRAMs.
 
 ![tarawa_pnc layout, the block, 119.88 x 79.92 µm](doc/images/tarawa_pnc.png)
 
-**Status: signed off, release 1.7.** Release 1.7 makes the single-port
-derivative's supply pins the block's by a metal-only ECO on its routed database
-of release 1.6, so that its abstract is the block's, byte for byte. It gave
-SIGNOFF PASS with the release bars and passed the project's own checks and the
-drop-in check in run release-1.7-sp, from a clean checkout of the release
-commit 8ef071b. The other three parts keep their releases' final DEFs, byte for
-byte (runs release-1.7-block, release-1.7-compact and release-1.7-fast).
+**Status: signed off, release 1.8.** Release 1.8 adds the read-only register ID
+at 0x18, which tells the four parts and their metal revisions apart, to every
+part by a metal-only change through the spare cells on its layout of release
+1.7. All four gave SIGNOFF PASS with the release bars and passed the project's
+own checks, and the speed grade and the single-port derivative the drop-in
+check, in runs release-1.8-block, release-1.8-compact, release-1.8-fast and
+release-1.8-sp, from clean checkouts of the release commit b7e5ef0.
 signoff/pending is empty.
 
 ## Targets and results
 
 Each column's figures are from the runs in its first row, unless a cell names
-another run. A rebuilt run gave the same final DEF, byte for byte, and a GDS and
-a SPEF that differ only in their write dates.
+another run. Release 1.8's runs gave the same figures to the digits shown (run
+record "Release 1.8"). A rebuilt run gave the same final DEF, byte for byte, and
+a GDS and a SPEF that differ only in their write dates.
 
 | target | specification | block | compact | speed grade | single-port |
 | --- | --- | --- | --- | --- | --- |
-| run and commit | | release-1.3 on 757dc88, and release-1.4-block on 2caca9f for the checks new in 1.4 | release-1.4-compact on 2caca9f | spin-1.5-fast on ec6b04f, rebuilt by release-1.5-fast on 4aa3039 | sp-eco-1, the supply-pin ECO on the layout of sp-1 (5f43536), on 7d05c48, rebuilt by release-1.7-sp on 8ef071b |
+| run and commit | | release-1.3 on 757dc88, and release-1.4-block on 2caca9f for the checks new in 1.4; release-1.8-block on b7e5ef0 | release-1.4-compact on 2caca9f; release-1.8-compact on b7e5ef0 | spin-1.5-fast on ec6b04f, rebuilt by release-1.5-fast on 4aa3039; release-1.8-fast on b7e5ef0 | sp-eco-1, the supply-pin ECO on the layout of sp-1 (5f43536), on 7d05c48, rebuilt by release-1.7-sp on 8ef071b; release-1.8-sp on b7e5ef0 |
+| ID register (release 1.8) | the part's code at 0x18, added in the metal layers alone | 0x0000_0001, 3 spares, 8 nets rerouted | 0x0000_0002, 3 spares, 8 nets | 0x0000_0003, 6 spares, 14 nets | 0x0000_0004, 3 spares, 9 nets |
 | setup slack at SS, 0.63 V, 100 C, with OCV | clk 941 ps (speed grade 888 ps), uncertainty 28 ps | +34.5 ps | +36.2 ps | +21.0 ps | +31.1 ps |
 | hold slack at FF | at least +5 ps, uncertainty 8 ps | +7.2 ps | +6.9 ps | +7.8 ps | +6.8 ps |
 | hclk, stream and AHB ports | 200 MHz asynchronous, 376 ps and 2.5 ns each way | met | met | met, crossings bounded to 888 ps | met |
@@ -41,7 +43,7 @@ a SPEF that differ only in their write dates.
 | static IR drop on the worse rail (estimate) | 3% per rail, each SRAM at 2.5 mW | 0.19% on VSS (VDD 0.18%) | 0.19% on VDD (VSS 0.19%) | 0.19% on VSS (VDD 0.19%) | 0.23% on VSS (VDD 0.23%), as in 1.6 |
 | SLVT share with and without the spares | at most 28% of the placed logic cells | 26.0%, 26.9% | 22.0%, 22.7% | 26.3%, 27.2% | 25.1%, 25.9% |
 | size, placed cells with the spares | 50,000 cells in the limits | 27,265 | 27,124 | 27,547 | 26,934 |
-| spare cells | the specification's plan, section Spare cells | 53 clusters, 901 cells | 51 clusters, 867 cells | 53 clusters, 901 cells | 47 clusters, 799 cells |
+| spare cells | the specification's plan, section Spare cells, its distances kept after a change | 53 clusters, 901 cells | 51 clusters, 867 cells | 53 clusters, 901 cells | 47 clusters, 799 cells |
 | bit slices after routing | every lane register in its column and bit order | 240 of 240 | 240 of 240 | 240 of 240 | 240 of 240 |
 | DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass | 0, pass | 0, pass |
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20 | the block's RTL | the block's RTL | the locked testbench on its own RTL, one wrapper mutant set aside |
@@ -65,8 +67,10 @@ These limits stand (integration notes, section Limits of the sign-off checks):
 - The SRAM model's clock check allows 2% of a period, and sign-off power counts no glitches.
 - Power includes 2.5 mW for each SRAM whatever it does, 10 mW of the block's 27.35 mW.
 - Hold at FF has 7.2 ps of slack on the block, and the flow repairs hold to a 7 ps margin.
-- A change on the worst path needs a spare within 9 µm (speed grade about 3 µm), a lane register
-  cannot use one and keep the slice check, and the metal-only method on the spares has not been run.
+- A change on the worst path needs a spare within 9 µm (speed grade about 3 µm), and a lane register
+  cannot use one and keep the slice check. Release 1.8 took three to six spares beside the register unit.
+- DRC covered the changed nets of release 1.8 only where a drawn window held them (run record
+  "Release 1.8").
 - Two mutants survive that no port can show, and a held-open SRAM clock gate escapes the testbench.
 - Two parts of the 1.1 change matter only where a synchronizer takes one more edge, which simulation
   cannot show.
@@ -92,16 +96,17 @@ only when that command gives SIGNOFF PASS.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check, and the single-port derivative's testbench, coverage and mutants on its RTL, synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check, SRAM gate check and spare-cell check |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check, and the single-port derivative's testbench, coverage and mutants on its RTL, synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check, SRAM gate check and spare-cell check, then each part's testbench on its RTL of release 1.8 (with coverage and mutants on the block's) and each part's ID term synthesized with its spare kinds |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco`, with `eco/netlist_cones.py` and `eco/eco.tcl` (last run for release 1.1) |
-| `make signoff` | the whole flow, then the sign-off command, the project's own checks, the slice check, the floorplan check and the equivalence of the final netlist with the RTL (`make equivalence-final`) |
+| `make signoff` | the whole flow to the part's layout of release 1.7, then the metal-only change of release 1.8 (`make id-eco`), the sign-off command (`signoff/<part>_id.toml`), the project's own checks, the slice check, the floorplan check and the equivalence of the final netlist with the RTL of release 1.8 (`make equivalence-final`) |
+| `make id-rtl`, `make id-synth`, `make id-patch`, `make id-eco` | release 1.8's change: its RTL patch on a copy of the AHB-Lite slave, the new RTL synthesized whole, the ID's read term synthesized with the spare kinds, and the change on the routed database with `eco/id_register.tcl`, as the flow variant `id_register` |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains, spare-cell map and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`), the spare cells (`make check-spares`) and the wiring at the SRAM pin edges (`make check-sram-access`) |
 | `make ... OUTLINE=compact` | any of these targets for the compact derivative, from the block's synthesized netlist, in `build/tarawa_pnc_compact` with `signoff/tarawa_pnc_compact.toml` |
 | `make ... GRADE=fast` | any of these targets for the speed grade at 888 ps, from its own netlist synthesized at that period, in `build/tarawa_pnc_fast` with `signoff/tarawa_pnc_fast.toml`. `make signoff GRADE=fast` also runs `make check-dropin`, which holds the grade's LEF to the block's |
-| `make ... SRAM=sp` | any of these targets for the single-port derivative, from its own RTL file list (design_sp.json) and netlist, in `build/tarawa_pnc_sp`. `make finish SRAM=sp` builds the layout of release 1.6 (`signoff/tarawa_pnc_sp.toml`), and `make supply-eco SRAM=sp` its supply-pin ECO with `eco/supply_pins.tcl`, the part's final layout, which `make signoff`, `views` and `release` take (`signoff/tarawa_pnc_sp_eco.toml`). `make signoff SRAM=sp` also runs `make check-dropin`. `make check-sram-port SRAM=sp` runs the testbench's twelve runs on its RTL, each ended by the SRAM wrapper's first error on a bank read and written on one edge |
+| `make ... SRAM=sp` | any of these targets for the single-port derivative, from its own RTL file list (design_sp.json) and netlist, in `build/tarawa_pnc_sp`. `make finish SRAM=sp` builds the layout of release 1.6, and `make supply-eco SRAM=sp` its supply-pin ECO with `eco/supply_pins.tcl`, the part's layout of release 1.7, on which `make id-eco SRAM=sp` makes the change of release 1.8. `make signoff SRAM=sp` also runs `make check-dropin`. `make check-sram-port SRAM=sp` runs the testbench's twelve runs on its RTL, each ended by the SRAM wrapper's first error on a bank read and written on one edge |
 | `make picture` | the layout picture of the part, in doc/images (generated, the pictures of the README and the integration notes) |
 | `make bench-period GRADE=fast` | the testbench's twelve runs on the RTL in the simulator at the part's clk period (a study outside `make signoff`) |
 
@@ -118,7 +123,8 @@ lock, because the lock holds files that the commit lacks.
 
 | release | commit | content | lock check at that commit |
 | --- | --- | --- | --- |
-| 1.7 | 8ef071b | the single-port derivative's supply pins made the block's by a metal-only ECO on its 1.6 layout, the other parts' layouts unchanged | |
+| 1.8 | b7e5ef0 | the ID register added to all four parts by a metal-only change through the spare cells on their 1.7 layouts | passes |
+| 1.7 | 8ef071b | the single-port derivative's supply pins made the block's by a metal-only ECO on its 1.6 layout, the other parts' layouts unchanged | passes |
 | 1.6 | ecd0d4c | single-port derivative added, the other parts' layouts unchanged | passes |
 | 1.5 | 4aa3039 | speed grade added, the block's and the compact derivative's layouts unchanged | fails, no single-port limits file |
 | 1.4 | 2caca9f | compact derivative added, the block's layout unchanged | fails, no speed grade or single-port limits file |
