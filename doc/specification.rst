@@ -1573,9 +1573,12 @@ unit.
 **Result.** All four parts gave SIGNOFF PASS with the release bars on the change
 (runs release-1.8-block, release-1.8-compact, release-1.8-fast and
 release-1.8-sp), with 8, 8, 14 and 9 nets rerouted, none beyond the touched
-ones, and sign-off figures that round to those of release 1.7. The run record
-"Release 1.8" gives the spares taken, the layers changed and the port slacks
-before and after.
+ones, and sign-off figures that round to those of release 1.7. The abstracts
+stayed the released ones, byte for byte. Beyond the views expected, the SDCs of
+the three derivatives changed in the register that names their port delays'
+reference pin, and in nothing else. The run record "Release 1.8" gives the
+spares taken, the layers changed, the port slacks before and after and the
+cause of that SDC change.
 
 RTL freeze
 ----------

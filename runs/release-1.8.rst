@@ -75,7 +75,8 @@ spare_00 (26.1 µm), the read-index bit 2 (42.8 µm) and the new ``hrdata[1]``
 (23.4 µm).
 
 ``runs/gds_layers.py`` compared each start's GDS with its final one, layer by
-layer:
+layer, on the builds of the runs id-rec, whose final DEFs the release runs
+repeated:
 
 ============  ========================  ======================
 part          layers changed            layers the same
