@@ -1034,9 +1034,11 @@ sign-off check or flow run that covers it.
      - high
      - The sign-off DRC checks only the windows that it draws, and antennas were not
        addressed, though with no cell added no diode can be.
-     - ``runs/drc_nets.py`` gives which changed nets the drawn windows held, and the
-       run record lists them. The kit has no antenna rules, the router's own antenna
-       check found none, and the router left no violation.
+     - The sign-off DRC ran with further seeds (1 to 5 on every part, 6 to 10 on the
+       speed grade and the single-port derivative), all passing, until the drawn
+       windows held every window of every changed net (``runs/drc_nets.py``). The
+       kit has no antenna rules, the router's own antenna check found none, and the
+       router left no violation.
      - run record "Release 1.8"; sign-off drc and routing
    * - ID-14
      - medium

@@ -1517,9 +1517,11 @@ nothing is pending. The checks have the following limits.
   each outline's layout of release 1.4 it also ran with seeds 2 to 7, six more
   draws of 36, all passing, but which windows the draws took together is not
   reported (run record "Release 1.4", section DRC draws). On the final layouts
-  of release 1.8 the drawn windows held few of the changed nets wholly (run
-  record "Release 1.8"), so the changed nets were checked whole only by the
-  router's own check, which found no violation on the whole layout. LVS traced
+  of release 1.8 it ran with seeds 1 to 5 as well, and on the speed grade and
+  the single-port derivative with seeds 6 to 10, all passing. Together with the
+  release runs' draws these held every window of every changed net (run record
+  "Release 1.8"). The rest of each layout was checked only in the windows drawn,
+  and the router's own check found no violation on the whole layout. LVS traced
   metal and vias to the cells' pins with no device extracted, because the kit
   has no LVS deck.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
@@ -1590,8 +1592,8 @@ the following.
   3% per rail that the block's own 0.19% shares.
 - DRC over the whole block, because the deck ran on 36 of its 96 windows in a
   sign-off run (seven draws of 36 on each outline in release 1.4, all passing,
-  without a count of the windows that they covered together), and the windows
-  drawn in release 1.8 held few of the rerouted nets wholly. DRC is also needed
+  without a count of the windows that they covered together), and in release 1.8
+  the further draws covered the changed nets' windows alone. DRC is also needed
   over the memories' layout once it fills the empty SRAM cells.
 - LVS with devices, because the kit has no LVS deck and the sign-off command
   only traced metal and vias to the cells' pins.

@@ -58,9 +58,11 @@ release-1.8-sp).
 
 Known limitations of 1.8, beyond those of 1.7:
 
-- The sign-off DRC draws 36 of the 96 windows, and the windows that it drew held
-  few of the changed nets (run record "Release 1.8"). The router's own check
-  found no violation on the whole layout.
+- The sign-off DRC draws 36 of the 96 windows. Draws with seeds 1 to 5, and on
+  the speed grade and the single-port derivative 6 to 10 as well, all passing,
+  held every window of every changed net with the release runs' draws (run
+  record "Release 1.8"). The rest of each layout was checked only in the windows
+  drawn.
 - The spares taken lie beside the register unit, where a later change finds one
   NOR2x2 and one AOI21x1 (block) or OAI21x1 (speed grade) fewer; the spare plan's
   distances still hold on every part.

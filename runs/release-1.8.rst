@@ -188,11 +188,29 @@ it (``u_registers.u_readback_crossing.copy[19]`` for ``copy[47]`` on the
 compact derivative). The read-back of every SDC repeated the sign-off figures.
 The block's SDCs are the same files.
 
+DRC draws
+---------
+
+The sign-off DRC draws 36 of the 96 windows, and its default draw, which the
+release runs and the id-rec runs share, held few of the changed nets: on the
+block one of its eight nets in part, and on the compact derivative none. ``signoff run signoff/<part>_id.toml --only drc --seed
+N`` for N = 1 to 5 on every part, and 6 to 10 on the speed grade and the
+single-port derivative (runs id-drc-seeds, on the builds of the runs id-rec),
+each passed with 0 violations. With the draw of the part's id-rec run,
+``runs/drc_nets.py`` then found every window of every changed net drawn at
+least once::
+
+    8 of 8 changed nets lie wholly in drawn windows, 0 in part      (block, 6 draws)
+    8 of 8 changed nets lie wholly in drawn windows, 0 in part      (compact, 6 draws)
+    14 of 14 changed nets lie wholly in drawn windows, 0 in part    (speed grade, 11 draws)
+    9 of 9 changed nets lie wholly in drawn windows, 0 in part     (single-port, 11 draws)
+
+A net that spans several windows may have had them checked in different draws.
+
 Not checked
 -----------
 
-The sign-off DRC draws 36 of the 96 windows, and the drawn windows held few of
-the changed nets wholly (``runs/drc_nets.py``). The router's own check found no
-violation on the whole layout. The equivalence checks hold ``scan_en`` at 0,
-and the scan shift simulation does not reach the changed nets, which lie between
-the read-index registers and the ports.
+The rest of each layout was checked by the deck only in the windows drawn; the
+router's own check found no violation on the whole layout. The equivalence
+checks hold ``scan_en`` at 0, and the scan shift simulation does not reach the
+changed nets, which lie between the read-index registers and the ports.

@@ -81,3 +81,4 @@ release-1.8-block,b7e5ef0,sign-off,34.5,0.0,7.2,,0,27265,3785,release-1.8.rst
 release-1.8-compact,b7e5ef0,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.8.rst
 release-1.8-fast,b7e5ef0,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.8.rst
 release-1.8-sp,b7e5ef0,sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.8.rst
+id-drc-seeds,b7e5ef0 (builds of the runs id-rec),sign-off drc with seeds 1 to 10,,,,,0,,,release-1.8.rst

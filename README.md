@@ -69,8 +69,8 @@ These limits stand (integration notes, section Limits of the sign-off checks):
 - Hold at FF has 7.2 ps of slack on the block, and the flow repairs hold to a 7 ps margin.
 - A change on the worst path needs a spare within 9 µm (speed grade about 3 µm), and a lane register
   cannot use one and keep the slice check. Release 1.8 took three to six spares beside the register unit.
-- DRC covered the changed nets of release 1.8 only where a drawn window held them (run record
-  "Release 1.8").
+- Release 1.8's changed nets lie wholly in windows that 6 draws (block, compact) or 11 draws (speed
+  grade, single-port) of the sign-off DRC held, all passing (run record "Release 1.8").
 - Two mutants survive that no port can show, and a held-open SRAM clock gate escapes the testbench.
 - Two parts of the 1.1 change matter only where a synchronizer takes one more edge, which simulation
   cannot show.
