@@ -118,6 +118,8 @@ START_DEF_MD5_compact := a4a377bee7aba3729b1b88adb16413ef
 START_DEF_MD5_fast := 81defb7853b2297cc387dc4d6c31dcec
 START_DEF_MD5_sp := 2e663d7d8cf27695da05c616d5c45446
 ID_SPARES_USED := flow/spares_used_$(PART).txt
+# the change that took them, as the spare map names it
+ID_CHANGE := the metal-only change of release 1.8
 PATCH_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -786,9 +788,9 @@ $(VIEWS)/$(DESIGN).v: $(VIEW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(VIEW_RESULTS)/6_final.v $@
 
-$(VIEWS)/$(DESIGN)_spares.txt: $(VIEW_RESULTS)/6_final.gds flow/views_spares.py signoff/layout_def.py
+$(VIEWS)/$(DESIGN)_spares.txt: $(VIEW_RESULTS)/6_final.gds flow/views_spares.py signoff/layout_def.py $(ID_SPARES_USED)
 	mkdir -p $(@D)
-	python3 flow/views_spares.py $(VIEW_DEF) --design $(DESIGN) > $@.new
+	python3 flow/views_spares.py $(VIEW_DEF) --design $(DESIGN) --taken $(ID_SPARES_USED) --change '$(ID_CHANGE)' > $@.new
 	mv $@.new $@
 
 $(VIEWS)/pin_order.txt: flow/pin_order.txt

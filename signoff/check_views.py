@@ -445,20 +445,29 @@ for entry in arguments.sdc:
                                      "the same" if derates == own_derates else
                                      ", ".join("%s %s %s %.2f" % entry for entry in own_derates) or "none"))
 
-# spare-cell map: every spare and tie cell of the final layout, with its cell, place and input ties
+# spare-cell map: every spare and tie cell of the final layout, with its cell, place, what its
+# outputs drive and what drives its inputs; a spare that drives a net is one that a change has taken,
+# and the map must say so in its header and give the pins on each of its output nets
 try:
     layout = Layout(arguments.layout_def)
     sizes, directions = lef_library(masters=layout.masters())
     with open(view(arguments.spare_map)) as handle:
         lines = handle.read().splitlines()
-    header = lines[0] if lines else ""
+    header = [line for line in lines if line.startswith("#")]
+    body = [line for line in lines if line and not line.startswith("#")]
+    columns = body[0].split() if body else []
+    if columns[:5] != ["instance", "cell", "x", "y", "orient"] or columns[5:] not in (["inputs"], ["outputs", "inputs"]):
+        raise ValueError("unparsed column line '%s'" % (body[0] if body else ""))
+    has_outputs = "outputs" in columns
+    first_input = 6 if has_outputs else 5
     entries = {}
-    for line in lines[3:]:
+    for line in body[1:]:
         words = line.split()
-        if len(words) < 6:
+        if len(words) < first_input + 1:
             raise ValueError("unparsed line '%s'" % line)
         entries[words[0]] = (words[1], float(words[2]), float(words[3]), words[4],
-                             sorted(words[5:]) if words[5:] != ["-"] else [])
+                             words[5] if has_outputs else None,
+                             sorted(words[first_input:]) if words[first_input:] != ["-"] else [])
     net_of = {}
     for net, connections in layout.nets.items():
         for connection in connections:
@@ -467,6 +476,38 @@ try:
                  if component != "PIN" and directions.get(layout.components[component]["master"], {}).get(pin) == "OUTPUT"}
     faults = []
     spares = {name: component for name, component in layout.components.items() if re.match(r"^spare_\d+_", name)}
+    ties = {name for name in spares if re.match(r"^spare_\d+_tie_\d+$", name)}
+
+    def driven(name):
+        """each output pin of a spare that has other pins on its net: pin -> (net, set of instance/pin)"""
+        pins = {}
+        for pin, direction in directions.get(spares[name]["master"], {}).items():
+            net = net_of.get((name, pin))
+            if direction != "OUTPUT" or pin in ("VDD", "VSS") or not net:
+                continue
+            others = {"%s/%s" % connection for connection in layout.nets[net] if connection != (name, pin)}
+            if others:
+                pins[pin] = (net, others)
+        return pins
+
+    def outputs_fault(name, given):
+        have = driven(name)
+        if given == "open":
+            return None if not have else "%s's outputs are called open, but %s" % (
+                name, "; ".join("%s drives %s" % (pin, ", ".join(sorted(loads))) for pin, (_, loads) in sorted(have.items())))
+        if given == "ties":
+            spare_inputs = all(re.match(r"^spare_\d+_", load.split("/")[0]) and load.split("/")[0] not in ties
+                               for _, loads in have.values() for load in loads)
+            return None if name in ties and have and spare_inputs else "%s is called a tie cell of spare inputs only" % name
+        stated = {}
+        for part in given.split(";"):
+            match = re.match(r"^([^=]+)=([^>]+)>(.+)$", part)
+            if not match:
+                return "%s: unparsed outputs '%s'" % (name, given)
+            stated[match.group(1)] = (match.group(2), set(match.group(3).split(",")))
+        return None if stated == have else "%s's outputs differ from the layout" % name
+
+    taken = sorted(name for name in spares if name not in ties and driven(name))
     for name, component in sorted(spares.items()):
         inputs = sorted("%s=%s" % (pin, driver_of.get(net_of.get((name, pin)), "open"))
                         for pin, direction in directions.get(component["master"], {}).items()
@@ -475,13 +516,29 @@ try:
         have = entries.get(name)
         if have is None:
             faults.append("%s missing" % name)
-        elif have[0] != want[0] or abs(have[1] - want[1]) > 0.0005 or abs(have[2] - want[2]) > 0.0005 or have[3:] != want[3:]:
+            continue
+        if have[0] != want[0] or abs(have[1] - want[1]) > 0.0005 or abs(have[2] - want[2]) > 0.0005 or \
+                have[3] != want[3] or have[5] != want[4]:
             faults.append("%s differs from the layout" % name)
+        if has_outputs:
+            fault = outputs_fault(name, have[4])
+            if fault:
+                faults.append(fault)
     faults.extend("%s is no spare of the layout" % name for name in sorted(set(entries) - set(spares)))
-    generated = "generated by flow/views_spares.py" in header
+    text = " ".join(line.lstrip("# ") for line in header)
+    if not has_outputs and taken:
+        faults.append("the map gives no outputs, but %d spares drive nets (%s)" % (len(taken), " ".join(taken)))
+    if "outputs are left open" in text and taken:
+        faults.append("the header calls every output open, but %d spares drive nets" % len(taken))
+    stated_taken = re.search(r"taken by .*?: (\d+) of (\d+) spares(?: \(([^)]*)\))?", text)
+    if has_outputs and (not stated_taken or int(stated_taken.group(1)) != len(taken)
+                        or int(stated_taken.group(2)) != len(spares) - len(ties)
+                        or sorted((stated_taken.group(3) or "").split()) != taken):
+        faults.append("the header's spares taken are not the layout's %d (%s)" % (len(taken), " ".join(taken) or "none"))
+    generated = "generated by flow/views_spares.py" in (header[0] if header else "")
     report("spare map", bool(spares) and not faults and generated,
-           "; ".join(faults[:5]) if faults else "%d spare and tie cells with cell, place and input ties%s"
-           % (len(spares), "" if generated else "; the header does not name its generator"))
+           "; ".join(faults[:5]) if faults else "%d spare and tie cells with cell, place, outputs and input drivers, %d taken%s"
+           % (len(spares), len(taken), "" if generated else "; the header does not name its generator"))
 except (OSError, ValueError, IndexError, KeyError) as error:
     report("spare map", False, str(error))
 
