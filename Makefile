@@ -333,7 +333,7 @@ CI_STEPS := ci-bench place equivalence ci-early ci-floorplan ci-sram-gates ci-sp
 	ci-fast-place ci-fast-equivalence ci-fast-early ci-fast-floorplan ci-fast-spares \
 	ci-sp-bench ci-sp-place ci-sp-equivalence ci-sp-early ci-sp-floorplan ci-sp-sram-gates ci-sp-spares \
 	ci-id-bench ci-compact-id-bench ci-fast-id-bench ci-sp-id-bench \
-	ci-id-patch ci-compact-id-patch ci-fast-id-patch ci-sp-id-patch
+	ci-id-patch ci-compact-id-patch ci-fast-id-patch ci-sp-id-patch ci-part-id-faults
 
 ci:
 	$(call count_steps,$(CI_STEPS))
@@ -472,9 +472,48 @@ $(SUPPLY_ECO_RESULTS)/6_final.gds: $(SUPPLY_ECO_RESULTS)/6_1_fill.odb
 # gives its code; the new RTL is synthesized whole for the equivalence checks, and its change, the
 # ID's read term, is synthesized alone with the spare kinds of the layout and bound to free spares.
 
-.PHONY: id-rtl id-synth id-patch id-eco
+.PHONY: id-rtl id-synth id-patch id-eco ci-part-id-faults
 
 id-rtl: $(ID_RTL)/rtl/tarawa_id.vh
+
+# The part's ID settings held to the specification's table (section Identification): the design
+# file's code, metal revision, bench part, flow configuration and SRAM against the part that
+# OUTLINE, GRADE and SRAM select, the sign-off configuration's design file, BASE in the RTL, and
+# the testbench's and the model's part tables. The synthesis of the ID and of its term waits on it.
+part_id_check = python3 signoff/check_part_id.py --part $(PART) --design-file $(1) --flow-config $(FLOW_CONFIG) \
+	--sram $(SRAM_MACRO) --signoff-config $(2) --spec doc/specification.rst --rtl-header $(ID_RTL)/rtl/tarawa_id.vh \
+	--bench $(3) --model $(4)
+ID_PART_CHECKED := $(STAMPS)/id_part_checked
+
+$(ID_PART_CHECKED): $(ID_DESIGN_FILE) $(SIGNOFF_CONFIG) doc/specification.rst $(ID_RTL)/rtl/tarawa_id.vh \
+		tb/tarawa_pnc_tb.sv model/tarawa_model.py signoff/check_part_id.py
+	mkdir -p $(@D)
+	$(call part_id_check,$(ID_DESIGN_FILE),$(SIGNOFF_CONFIG),tb/tarawa_pnc_tb.sv,model/tarawa_model.py)
+	touch $@
+
+# The check seen to fail: the block's design file naming the compact derivative with its code, and
+# the bench's and the model's tables each with one wrong code. Each must fail with its own message.
+PART_ID_FAULTS := $(BUILD)/part_id_faults
+expect_part_id_fault = { $(call part_id_check,$(1),$(2),$(3),$(4)) > $(5) 2>&1; test $$? -eq 1; } \
+	&& grep -qF '$(6)' $(5) && echo "fault caught: $$(grep -F '$(6)' $(5))" \
+	|| { cat $(5); echo "the ID check did not fail with: $(6)"; exit 1; }
+
+ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
+	@test "$(PART)" = block || { echo "the faults are written on the block's files"; exit 1; }
+	rm -rf $(PART_ID_FAULTS)
+	mkdir -p $(PART_ID_FAULTS)
+	sed -e 's/"TARAWA_PART_CODE": "1"/"TARAWA_PART_CODE": "2"/' -e 's/"PART_BLOCK"/"PART_COMPACT"/' \
+		$(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_id.json
+	sed 's|^design = .*|design = "$(PART_ID_FAULTS)/design_id.json"|' $(SIGNOFF_CONFIG) > $(PART_ID_FAULTS)/signoff.toml
+	sed "s/PART_SINGLE_PORT = 32'h0000_0004;/PART_SINGLE_PORT = 32'h0000_0005;/" tb/tarawa_pnc_tb.sv > $(PART_ID_FAULTS)/tb.sv
+	sed 's/"PART_SINGLE_PORT": 4}/"PART_SINGLE_PORT": 5}/' model/tarawa_model.py > $(PART_ID_FAULTS)/model.py
+	! cmp -s $(ID_DESIGN_FILE) $(PART_ID_FAULTS)/design_id.json
+	! cmp -s tb/tarawa_pnc_tb.sv $(PART_ID_FAULTS)/tb.sv
+	! cmp -s model/tarawa_model.py $(PART_ID_FAULTS)/model.py
+	@$(call expect_part_id_fault,$(PART_ID_FAULTS)/design_id.json,$(PART_ID_FAULTS)/signoff.toml,tb/tarawa_pnc_tb.sv,model/tarawa_model.py,$(PART_ID_FAULTS)/design.log,names the part PART_COMPACT to the testbench)
+	@grep -qF 'gives TARAWA_PART_CODE=2' $(PART_ID_FAULTS)/design.log || { echo "the wrong code was not named"; exit 1; }
+	@$(call expect_part_id_fault,$(ID_DESIGN_FILE),$(SIGNOFF_CONFIG),$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,$(PART_ID_FAULTS)/bench.log,gives PART_SINGLE_PORT 0x0000_0005)
+	@$(call expect_part_id_fault,$(ID_DESIGN_FILE),$(SIGNOFF_CONFIG),tb/tarawa_pnc_tb.sv,$(PART_ID_FAULTS)/model.py,$(PART_ID_FAULTS)/model.log,model.py gives PART_SINGLE_PORT 0x00000005)
 
 $(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch
 	rm -rf $(ID_RTL)
@@ -485,7 +524,7 @@ $(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch
 
 id-synth: $(ID_SYNTHESIZED_NETLIST)
 
-$(STAMPS)/id_synth.sum: $(ID_RTL)/rtl/tarawa_id.vh FORCE
+$(STAMPS)/id_synth.sum: $(ID_RTL)/rtl/tarawa_id.vh FORCE | $(ID_PART_CHECKED)
 	$(call input_hash,$(ID_RTL_FILES) $(ID_RTL)/rtl/tarawa_id.vh $(ID_DESIGN_FILE) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(DONT_USE) clk $(TARAWA_CLK_PERIOD_PS) $(ID_DEFINES))
 
 $(ID_SYNTHESIZED_NETLIST): private RTL_FILES = $(ID_RTL_FILES)
@@ -497,7 +536,7 @@ $(ID_SYNTHESIZED_NETLIST): $(STAMPS)/id_synth.sum
 id-patch: $(ID_ECO)/patch.tcl
 
 # the spare kinds, which the placed layout already holds as the final one does
-$(ID_ECO)/dont_use.txt: $(PLACED_DEF) eco/spare_kinds.py
+$(ID_ECO)/dont_use.txt: $(PLACED_DEF) eco/spare_kinds.py | $(ID_PART_CHECKED)
 	mkdir -p $(@D)
 	python3 eco/spare_kinds.py $(PLACED_DEF) $(PATCH_LIBS) > $@.new
 	mv $@.new $@
@@ -543,7 +582,7 @@ $(ID_ECO_RESULTS)/6_final.gds: $(ID_ECO_RESULTS)/6_1_fill.odb
 ID_BENCH_CHECKS_block := lock,design,bench,coverage,mutants
 ID_BENCH_CHECKS := $(or $(ID_BENCH_CHECKS_$(PART)),lock,design,bench)
 
-ci-id-bench: $(ID_RTL)/rtl/tarawa_id.vh
+ci-id-bench: $(ID_RTL)/rtl/tarawa_id.vh $(ID_PART_CHECKED)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only $(ID_BENCH_CHECKS) --out $(SIGNOFF_OUT)_ci
 
 ci-id-patch: $(ID_ECO)/patch.tcl
