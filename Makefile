@@ -921,6 +921,24 @@ $(VIEWS_LOGS)/checked: $(VIEW_FILES) $(VIEWS)/MANIFEST.txt signoff/check_views.p
 	$(call views_check,$(VIEWS)) | tee $(VIEWS_LOGS)/check.log
 	touch $@
 
+# The spare-map check seen to fail: a copy of the views in which the map calls the first taken
+# spare's outputs open, with the manifest's md5 made to match, must fail that check and no other.
+VIEWS_FAULT := $(BUILD)/views_fault
+.PHONY: views-fault
+
+views-fault: $(VIEWS_LOGS)/checked
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	cp -r $(VIEWS)/. $(VIEWS_FAULT)/
+	awk '/^#/ || $$1 == "instance" || done || $$6 == "open" || $$6 == "ties" { print; next } \
+		{ $$6 = "open"; print; done = 1 }' $(VIEWS)/$(DESIGN)_spares.txt > $(VIEWS_FAULT)/$(DESIGN)_spares.txt
+	test $$(diff $(VIEWS)/$(DESIGN)_spares.txt $(VIEWS_FAULT)/$(DESIGN)_spares.txt | grep -c '^>') -eq 1
+	awk -v md5=$$(md5sum < $(VIEWS_FAULT)/$(DESIGN)_spares.txt | cut -d ' ' -f 1) \
+		'$$1 == "$(DESIGN)_spares.txt" { sub(/[0-9a-f]+$$/, md5) } { print }' $(VIEWS)/MANIFEST.txt > $(VIEWS_FAULT)/MANIFEST.txt
+	{ $(call views_check,$(VIEWS_FAULT)) > $(VIEWS_LOGS)/fault.log; test $$? -eq 1; }
+	grep "^spare map .*FAIL.*outputs are called open" $(VIEWS_LOGS)/fault.log
+	test $$(grep -c FAIL $(VIEWS_LOGS)/fault.log) -eq 2
+
 # read-back: each mode's hand-off SDC in a fresh timing session per corner, on the final netlist
 # and the views' SPEF, held to the sign-off run's figures
 READBACKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_LOGS)/readback_$(mode)_$(corner).log))
