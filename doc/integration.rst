@@ -962,8 +962,10 @@ is committed.
      - each scan chain's clock, ports, length and flip-flops in shift order
    * - ``tarawa_pnc_spares.txt``
      - spare-cell map: each spare and tie cell, its cell, place and
-       orientation, and the cell that drives each input (the tie cell, or for
-       a spare taken by release 1.8 the cell that now drives it)
+       orientation, what its outputs drive and the cell that drives each input
+       (the tie cell, or for a spare taken by release 1.8 the cell that now
+       drives it). Maps written before commit a814b78, those of release 1.8
+       among them, give no outputs (section Spare cells)
    * - ``slices/flow/slices.tcl``
      - bit-slice placement script, with ``slice_registers.txt`` beside it
    * - ``slices/signoff/check_slices.py``
@@ -987,7 +989,10 @@ Run view-identity (run record "View identity") found this by comparing the views
 of runs release-1.3 and release-1.7-block, release-1.4-compact and
 release-1.7-compact, release-1.5-fast and release-1.7-fast, and sp-eco-1 and
 release-1.7-sp, and the GDS of the 1.6 layout in runs release-1.6-sp and
-release-1.7-sp. A part's reproducible identity is therefore the md5 of its final
+release-1.7-sp. The comparison is ``runs/view_identity.py``, committed after
+that record was first written, which found the same on the pairs whose builds
+are still kept and fails on a view that differs in more than its dates (run
+view-identity-2). A part's reproducible identity is therefore the md5 of its final
 DEF, below, which is not among the views. From release 1.8 ``make id-eco``
 writes it as ``flow/results/asap7/tarawa_pnc/id_register/6_final.def`` in the
 part's build directory (``build/tarawa_pnc`` for the block, section Parts). The
@@ -1028,7 +1033,9 @@ Against release 1.7, each part's LEF is the same file, byte for byte
 and the compact derivative's own), and the drop-in check of the speed grade and
 the single-port derivative passed with no allowance. The GDS, the SPEF, the
 Liberty files, the netlist and the manifest changed, and so did the spare map,
-in which the inputs of the taken spares now name their drivers. The stand-alone
+in which the inputs of the taken spares now name their drivers. Views built
+from commit a814b78 on also give what the taken spares' outputs drive (section
+Spare cells), so their spare map and manifest differ from the release's. The stand-alone
 SDCs of the compact derivative, the speed grade and the single-port derivative
 name another register as the reference pin of their port delays, with the same
 delays: the port delays resolve against the built tree's mean arrival with the
@@ -1354,8 +1361,19 @@ spares for ID (below), and the others are free.
 tie cell with its cell, its place and orientation in the block, and the cell
 that drives each of its inputs, which is the cluster's tie cell for a free
 spare. From release 1.8 the inputs of the taken spares name the cells that now
-drive them. The map lists no outputs. It is written from the final DEF, and
-``make views`` holds it to that DEF. The spares that a part has taken are
+drive them. The outputs column reads ``open`` for a free spare and ``ties`` for a
+tie cell that drives only spare inputs. For a spare that a change has taken, it
+gives each output pin's net and the pins on that net, as
+``Y=id_eco_hrdata_0>output499/A`` for the block's ``spare_28_inv_1``, which
+drives the buffer of ``hrdata[0]``. The header names the change and lists the
+spares that it took. The map is written from the final DEF, and ``make views``
+holds it to that DEF. The generator stops unless the spares that drive a net
+are the part's committed list, below. The outputs column first appears in views
+built from commit a814b78. The maps of release 1.8 as released (written at
+b7e5ef0) list no outputs, and their header calls every output open, which is not
+true of the taken spares. The views check of this commit fails on them (run
+record "Spare map of release 1.8"). They list the taken spares' inputs
+correctly. The spares that a part has taken are
 listed in ``flow/spares_used_<part>.txt`` (``block``, ``compact``, ``fast`` or
 ``sp``), which the spare and scan checks read.
 
@@ -1549,6 +1567,25 @@ nothing is pending. The checks have the following limits.
   one AOI21x1 fewer (on the speed grade one NAND2x2 and two OAI21x1), besides
   inverters. Whether a change of the size of release 1.1's still fits near the
   register unit was not worked out again.
+- The testbench's ID checks take the part's name and its code from one design
+  file, so on its own the testbench passes a design file that names the wrong
+  part and gives that part's code. It also keeps its own part table, and the
+  model keeps another. Since commit c4b1c4b, ``signoff/check_part_id.py`` holds
+  each part's design file of release 1.8 to the part that OUTLINE, GRADE and
+  SRAM select. It checks the code, the metal revision, the part named to the
+  testbench, the flow configuration and the SRAM against the specification's
+  section Identification, and also the sign-off configuration's design file,
+  BASE in the RTL and both tables. The synthesis of the ID waits on it, and CI
+  runs it on the four parts. CI's step ``ci-part-id-faults`` requires it to fail
+  on the block's design file naming the compact derivative with code 2, and on
+  each table with one wrong code. The release runs of 1.8 were made at b7e5ef0,
+  without it.
+- Few of the testbench's ID reads fall in the reset windows. In the sign-off
+  runs release-1.8-block, release-1.8-compact, release-1.8-fast and
+  release-1.8-sp, which gave the same counts, the eleven runs other than the
+  workload read ID 1,682 times. Of these reads, 18 fall inside a clk reset (17 in
+  ``overlap_reset``, 1 in ``saturate``). One has its address phase in the first
+  hclk cycle after ``hresetn`` rises (edge H', in ``hclk_reset``).
 - In the sign-off draw, two mutants survive, and no port can show either: the
   settings delay lines clocked on every edge (``settings_moving[3]`` stuck at
   1), and the clock gate ``u_tracking_1.gate[0]`` held open (design review, row

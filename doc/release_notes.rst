@@ -66,6 +66,52 @@ Known limitations of 1.8, beyond those of 1.7:
 - The spares taken lie beside the register unit, where a later change finds one
   NOR2x2 and one AOI21x1 (block) or OAI21x1 (speed grade) fewer; the spare plan's
   distances still hold on every part.
+- The testbench takes the part's name (``TARAWA_BENCH_PART``) and the RTL its
+  code (``TARAWA_PART_CODE``) from one design file. So, at the release commit, a
+  design file that named the wrong part and gave that part's code passed its
+  runs, and the wrong-part faults change only the code. The part table is kept
+  in both the testbench and the model, and at the release commit nothing
+  compared the two. Both are closed by a check added after the release (below).
+- Few of the testbench's ID reads fall in the reset windows. In the eleven runs
+  other than the workload, the testbench reads ID 1,682 times. Of these, 18 fall
+  inside a clk reset (17 in ``overlap_reset``, 1 in ``saturate``), and 1 has its
+  address phase in the first hclk cycle after ``hresetn`` rises (in
+  ``hclk_reset``). These counts come from the sign-off runs release-1.8-block,
+  release-1.8-compact, release-1.8-fast and release-1.8-sp, which gave the same
+  counts. This is still open.
+- The spare maps of this release list no outputs. Their header says "outputs are
+  left open", which is not true of the taken spares: on the block
+  ``spare_28_inv_1`` drives the buffer of ``hrdata[0]``. They list the taken
+  spares' inputs correctly.
+
+The checks, the documents and the spare map's generator were changed after
+release 1.8. No layout, netlist or constraint of any part changed. The views of
+release 1.8 stay as ``make views`` wrote them at b7e5ef0.
+
+- The spare map's generator gives each spare's outputs: open for a free spare,
+  and for a spare that a change has taken, the net and pins that each output
+  drives. The header names the change and lists the spares it took. The views
+  check holds the outputs to the final DEF, and ``make views-fault`` requires it
+  to fail on a map that calls a taken spare's output open. The corrected map
+  first appears in views built from commit a814b78. Views built again from a
+  release 1.8 layout at a later commit therefore have another spare map and
+  manifest than the release's. The views check of these commits fails on the
+  release's maps, and passed on the maps written again from the four release
+  layouts (run record "Spare map of release 1.8").
+- ``signoff/check_part_id.py`` (commit c4b1c4b) holds each part's design file of
+  release 1.8 to the part that OUTLINE, GRADE and SRAM select. It checks the
+  code, the metal revision, the part named to the testbench, the flow
+  configuration, the SRAM and the sign-off configuration's design file against
+  the specification's section Identification. It also holds BASE in the RTL and
+  both part tables, the testbench's and the model's, to that section. The
+  synthesis of the ID waits on it, and CI runs it on the four parts. CI's step
+  ``ci-part-id-faults`` requires it to fail on the block's design file naming
+  the compact derivative with code 2, and on each table with one wrong code.
+- ``runs/view_identity.py`` is the comparison behind the run record "View
+  identity", committed for the first time. The first comparison's script was not
+  kept. Run again on the record's pairs whose builds are kept, it found the
+  record's table again. It fails on a view that differs in more than its write
+  dates, as on the spare map above (run view-identity-2).
 
 Release 1.7
 -----------

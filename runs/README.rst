@@ -21,7 +21,8 @@ supply-pin ECO's changed strap ends lie in the windows that sign-off DRC runs dr
 of release 1.7. For the record of release 1.8, ``drc_nets.py`` gives the same for the nets that the
 ID change touched, with their wire lengths, ``gds_layers.py`` the GDS layers that differ between
 a part's start and final layouts, and ``port_slack.py`` the slacks at the changed ports in two
-sign-off runs.
+sign-off runs. ``view_identity.py`` compares the views of two builds of one part, file by file,
+for the record "View identity" and the record of the spare map of release 1.8.
 
 In ``runs.csv`` the slacks are in ps at SS (setup) and FF (hold). They are the
 flow's own figures with its parasitic estimates, except in the sign-off rows,

@@ -52,6 +52,44 @@ final layout of run sp-eco-1 (DEF md5 2e663d7d…). The PNG was byte for byte th
 committed one (md5 184c63d4…), drawn from the layout of 1.6, because the picture
 hides M8, M9, V7 and V8, the only layers that the ECO changed.
 
+The comparison script
+---------------------
+
+The comparison above was made with a short script that was run apart from the
+flow and not kept. ``runs/view_identity.py`` was written later, from the method
+described above, and committed at e753a13. It compares a GDS record by record
+and sets aside the dates in BGNLIB and BGNSTR. It compares a SPEF without its
+``*DATE`` line, and the manifest without its run line and without the md5s of the
+views that differ only in dates. Every other file it compares byte for byte. It
+exits 1 when a file differs in more than its dates or is in one folder only.
+
+In run view-identity-2 it ran on the pairs of the table above whose build
+folders are still kept, and on one more pair of builds of one layout:
+
+====================================  ======  ===================================================
+views compared                        result  files that differ in more than their dates
+====================================  ======  ===================================================
+release-1.3, release-1.7-block        FAIL    ``slices/signoff/layout_def.py``, manifest
+release-1.4-compact,                  FAIL    ``slices/signoff/layout_def.py``, manifest
+release-1.7-compact
+release-1.5-fast, release-1.7-fast    FAIL    ``slices/signoff/layout_def.py``, manifest
+rc-1.5-fast, release-1.5-fast         PASS    none
+====================================  ======  ===================================================
+
+In the three failing pairs, the GDS differs only in the dates of 194, 194 and 199
+records, and the SPEF only in its ``*DATE`` line. The manifest differs in the md5
+of ``layout_def.py``, and from release 1.3 and 1.4 also in the part line that
+later manifests add. This is the table above, found again. In the passing pair,
+15 of the 17 files are the same, and the GDS (199 records) and the SPEF differ
+only in their dates. The pairs of sp-eco-1 and of the 1.6 layout were not run
+again, because sp-eco-1's build folder is no longer kept.
+
+The script fails on a view that differs in more than its dates. Run
+spare-map-block compared the block's views of release 1.8 with the views that
+``make views`` wrote again from the same layout after the spare map's generator
+changed (run record "Spare map of release 1.8"). It failed on the spare map and
+on the manifest's md5 of it, and the same happened on the other three parts.
+
 What went unchecked: the views of the single-port derivative's 1.6 layout were
 not compared beyond its GDS, and no views of the release runs between the two of
 each pair were compared, only their final DEFs, as their run records give them.

@@ -18,8 +18,10 @@ part by a metal-only change through the spare cells on its layout of release
 1.7. All four gave SIGNOFF PASS with the release bars and passed the project's
 own checks, and the speed grade and the single-port derivative the drop-in
 check, in runs release-1.8-block, release-1.8-compact, release-1.8-fast and
-release-1.8-sp, from clean checkouts of the release commit b7e5ef0.
-signoff/pending is empty.
+release-1.8-sp, from clean checkouts of the release commit b7e5ef0, and every
+figure below comes from runs at the commits that its table names. Later commits
+changed checks, documents and the spare map's generator, with no layout, netlist
+or constraint of a part changed (release notes, Release 1.8). signoff/pending is empty.
 
 ## Targets and results
 
@@ -57,7 +59,9 @@ give each part's full table and layout picture.
 ## What is closed and what is open
 
 Every target is met and signed off for the four parts, and nothing is pending.
-These limits stand (integration notes, section Limits of the sign-off checks):
+Since commit c4b1c4b, `signoff/check_part_id.py` holds each part's ID settings and both part tables,
+the testbench's and the model's, to the specification. It closes the case where the testbench alone
+passes a design file that names the wrong part with that part's code. These limits stand (integration notes, section Limits of the sign-off checks):
 
 - The RTL check leaves the next state of 458 to 493 arithmetic registers, by part, to random runs.
 - Both equivalence checks hold `scan_en` at 0, so only the scan shift simulation tests the scan path.
@@ -75,6 +79,10 @@ These limits stand (integration notes, section Limits of the sign-off checks):
 - Two parts of the 1.1 change matter only where a synchronizer takes one more edge, which simulation
   cannot show.
 - The testbench runs at 941 ps for every part, and at 888 ps only in `make bench-period GRADE=fast`.
+- Of the testbench's 1,682 ID reads, 18 fall inside a clk reset and 1 in the first hclk cycle after
+  `hresetn` rises (runs release-1.8-block, -compact, -fast and -sp, which gave the same counts).
+- The spare maps of release 1.8 as released call every output open, though the taken spares drive
+  nets. Views built from commit a814b78 on give what each taken spare's outputs drive.
 - The 189 cones that the speed grade's recovery pass rebuilds rest on equivalence alone, and its SLVT
   share without the spares is about 200 cells under the limit.
 - One mutant in the single-port wrapper was set aside by the sign-off command's rule.
@@ -96,13 +104,14 @@ only when that command gives SIGNOFF PASS.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check, and the single-port derivative's testbench, coverage and mutants on its RTL, synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check, SRAM gate check and spare-cell check, then each part's testbench on its RTL of release 1.8 (with coverage and mutants on the block's) and each part's ID term synthesized with its spare kinds |
+| `make ci` | the test command: testbench, coverage and mutants through the sign-off command, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the SRAM gate check and the spare-cell check, the derivative's placement, early sign-off, floorplan check and spare-cell check, the speed grade's synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check and spare-cell check, and the single-port derivative's testbench, coverage and mutants on its RTL, synthesis and placement, equivalence of its placed netlist, early sign-off, floorplan check, SRAM gate check and spare-cell check, then each part's ID settings held to the specification and each part's testbench on its RTL of release 1.8 (with coverage and mutants on the block's), each part's ID term synthesized with its spare kinds, and the ID settings' check seen to fail on a wrong design file and on wrong part tables |
 | `make synth`, `make place`, `make finish` | the flow up to synthesis, global and detailed placement, and GDS. Each stage reruns only when the content of its inputs changes. |
 | `make eco ECO_DESIGN=...` | a functional ECO of changed sources on the routed database, to GDS as the flow variant `eco`, with `eco/netlist_cones.py` and `eco/eco.tcl` (last run for release 1.1) |
 | `make signoff` | the whole flow to the part's layout of release 1.7, then the metal-only change of release 1.8 (`make id-eco`), the sign-off command (`signoff/<part>_id.toml`), the project's own checks, the slice check, the floorplan check and the equivalence of the final netlist with the RTL of release 1.8 (`make equivalence-final`) |
 | `make id-rtl`, `make id-synth`, `make id-patch`, `make id-eco` | release 1.8's change: its RTL patch on a copy of the AHB-Lite slave, the new RTL synthesized whole, the ID's read term synthesized with the spare kinds, and the change on the routed database with `eco/id_register.tcl`, as the flow variant `id_register` |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode, pin order, scan chains, spare-cell map and the slice script with its check), after `make signoff`, whose report the SDC read-back is held to |
 | `make release` | `make signoff` with the sign-off command's release bars, then `make views` |
+| `make views-fault` | the spare-map check of `make views` seen to fail on a copy of the views whose map calls a taken spare's output open |
 | `make own-checks` | the project's own checks of what the sign-off command does not measure, including the SRAM clock gates (`make check-sram-gates`), the spare cells (`make check-spares`) and the wiring at the SRAM pin edges (`make check-sram-access`) |
 | `make ... OUTLINE=compact` | any of these targets for the compact derivative, from the block's synthesized netlist, in `build/tarawa_pnc_compact` with `signoff/tarawa_pnc_compact.toml` |
 | `make ... GRADE=fast` | any of these targets for the speed grade at 888 ps, from its own netlist synthesized at that period, in `build/tarawa_pnc_fast` with `signoff/tarawa_pnc_fast.toml`. `make signoff GRADE=fast` also runs `make check-dropin`, which holds the grade's LEF to the block's |
