@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write the spare-cell map of a final layout: each spare and tie cell with its cell, location,
-orientation, what its outputs drive and what drives each of its inputs.
-
-A free spare's outputs are open and its inputs are tied. A spare that a change has taken drives a
-net, and its outputs column gives each output pin's net and the pins on it. With --taken, the map
-holds the spares that drive a net to that list, and stops if they differ."""
+"""Write the spare-cell map of a final layout."""
 import argparse
 import os
 import re

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the hand-off views of two builds of one part, file by file.
-
-A GDS is compared record by record, and the dates of its library and cell headers (BGNLIB and
-BGNSTR) are set aside. A SPEF is compared line by line without its *DATE line. The manifest is
-compared without its run line and without the md5 of a view that differs only in its dates. Every
-other file is compared byte by byte. The script lists each file as the same, differing only in its
-write dates, or differing, and exits 1 if any file differs in more than its dates or is in one
-folder only (run record "View identity")."""
+"""Compare the hand-off views of two builds of one part, file by file."""
 import argparse
 import os
 import struct
@@ -50,6 +43,7 @@ def compare_gds(first, second):
     for index, ((kind_a, record_a), (kind_b, record_b)) in enumerate(zip(a, b)):
         if record_a == record_b:
             continue
+        # the library and cell headers hold their write dates
         if kind_a == kind_b and kind_a in (BGNLIB, BGNSTR) and len(record_a) == len(record_b):
             dated += 1
             continue

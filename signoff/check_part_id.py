@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a part's ID settings to the specification's table (section Identification).
-
-The part is the one that the flow's OUTLINE, GRADE and SRAM select. Its design file must give the
-RTL the code and metal revision of that part, name that part to the testbench, and name the part's
-flow configuration and SRAM; its sign-off configuration must name that design file; and the
-testbench's and the model's part tables must each give every part the word of the specification."""
+"""Hold a part's ID settings to the specification's section Identification."""
 import argparse
 import ast
 import json
