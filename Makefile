@@ -580,7 +580,8 @@ $(ID_ECO_RESULTS)/6_final.gds: $(ID_ECO_RESULTS)/6_1_fill.odb
 # release 1.8: each part's testbench runs on its RTL with the ID register, with coverage and mutants
 # on the block's, and the ID's term synthesized for each part with the spare kinds of its placed layout
 ID_BENCH_CHECKS_block := lock,design,bench,coverage,mutants
-ID_BENCH_CHECKS := $(or $(ID_BENCH_CHECKS_$(PART)),lock,design,bench)
+ID_BENCH_CHECKS_default := lock,design,bench
+ID_BENCH_CHECKS := $(or $(ID_BENCH_CHECKS_$(PART)),$(ID_BENCH_CHECKS_default))
 
 ci-id-bench: $(ID_RTL)/rtl/tarawa_id.vh $(ID_PART_CHECKED)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only $(ID_BENCH_CHECKS) --out $(SIGNOFF_OUT)_ci
