@@ -482,45 +482,45 @@ id-rtl: $(ID_RTL)/rtl/tarawa_id.vh
 # the testbench's and the model's part tables. The synthesis of the ID and of its term waits on it.
 part_id_check = python3 signoff/check_part_id.py --part $(PART) --design-file $(1) --flow-config $(FLOW_CONFIG) \
 	--sram $(SRAM_MACRO) --signoff-config $(2) --spec doc/specification.rst --rtl-header $(ID_RTL)/rtl/tarawa_id.vh \
-	--bench $(3) --model $(4)
+	--id-rtl $(ID_RTL)/rtl --bench $(3) --model $(4)
 ID_PART_CHECKED := $(STAMPS)/id_part_checked
 
 $(ID_PART_CHECKED): $(ID_DESIGN_FILE) $(SIGNOFF_CONFIG) doc/specification.rst $(ID_RTL)/rtl/tarawa_id.vh \
-		tb/tarawa_pnc_tb.sv model/tarawa_model.py signoff/check_part_id.py
+		tb/tarawa_pnc_tb.sv model/tarawa_model.py signoff/check_part_id.py Makefile
 	mkdir -p $(@D)
 	$(call part_id_check,$(ID_DESIGN_FILE),$(SIGNOFF_CONFIG),tb/tarawa_pnc_tb.sv,model/tarawa_model.py)
 	touch $@
 
 # The check seen to fail: the block's design file naming the compact derivative with its code, and
-# the bench's and the model's tables each with one wrong code. Each must fail with its own message.
+# the bench's and the model's tables each with one wrong code, each in a design file that names the
+# altered copy. Each must fail with its own messages and no other.
 PART_ID_FAULTS := $(BUILD)/part_id_faults
-expect_part_id_fault = { $(call part_id_check,$(1),$(2),$(3),$(4)) > $(5) 2>&1; test $$? -eq 1; } \
-	&& grep -qF '$(6)' $(5) && echo "fault caught: $$(grep -F '$(6)' $(5))" \
-	|| { cat $(5); echo "the ID check did not fail with: $(6)"; exit 1; }
+expect_part_id_fault = { $(call part_id_check,$(PART_ID_FAULTS)/design_$(1).json,$(PART_ID_FAULTS)/signoff_$(1).toml,$(2),$(3)) \
+	> $(PART_ID_FAULTS)/$(1).log 2>&1; test $$? -eq 1; } && grep -qF '$(4)' $(PART_ID_FAULTS)/$(1).log \
+	&& test $$(grep -c FAIL $(PART_ID_FAULTS)/$(1).log) -eq $(5) && grep FAIL $(PART_ID_FAULTS)/$(1).log \
+	|| { cat $(PART_ID_FAULTS)/$(1).log; echo "the ID check did not fail with: $(4)"; exit 1; }
+part_id_fault_files = sed 's|^design = .*|design = "$(PART_ID_FAULTS)/design_$(1).json"|' $(SIGNOFF_CONFIG) \
+	> $(PART_ID_FAULTS)/signoff_$(1).toml; ! cmp -s $(ID_DESIGN_FILE) $(PART_ID_FAULTS)/design_$(1).json
 
 ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
 	@test "$(PART)" = block || { echo "the faults are written on the block's files"; exit 1; }
 	rm -rf $(PART_ID_FAULTS)
 	mkdir -p $(PART_ID_FAULTS)
 	sed -e 's/"TARAWA_PART_CODE": "1"/"TARAWA_PART_CODE": "2"/' -e 's/"PART_BLOCK"/"PART_COMPACT"/' \
-		$(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_id.json
-	sed 's|^design = .*|design = "$(PART_ID_FAULTS)/design_id.json"|' $(SIGNOFF_CONFIG) > $(PART_ID_FAULTS)/signoff.toml
+		$(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_part.json
+	$(call part_id_fault_files,part)
 	sed "s/PART_SINGLE_PORT = 32'h0000_0004;/PART_SINGLE_PORT = 32'h0000_0005;/" tb/tarawa_pnc_tb.sv > $(PART_ID_FAULTS)/tb.sv
-	sed 's/"PART_SINGLE_PORT": 4}/"PART_SINGLE_PORT": 5}/' model/tarawa_model.py > $(PART_ID_FAULTS)/model.py
-	! cmp -s $(ID_DESIGN_FILE) $(PART_ID_FAULTS)/design_id.json
 	! cmp -s tb/tarawa_pnc_tb.sv $(PART_ID_FAULTS)/tb.sv
+	sed 's|"tb/tarawa_pnc_tb.sv"|"$(PART_ID_FAULTS)/tb.sv"|' $(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_bench.json
+	$(call part_id_fault_files,bench)
+	sed 's/"PART_SINGLE_PORT": 4}/"PART_SINGLE_PORT": 5}/' model/tarawa_model.py > $(PART_ID_FAULTS)/model.py
 	! cmp -s model/tarawa_model.py $(PART_ID_FAULTS)/model.py
-	@$(call expect_part_id_fault,$(PART_ID_FAULTS)/design_id.json,$(PART_ID_FAULTS)/signoff.toml,tb/tarawa_pnc_tb.sv,model/tarawa_model.py,$(PART_ID_FAULTS)/design.log,names the part PART_COMPACT to the testbench)
-	@grep -qF 'gives TARAWA_PART_CODE=2' $(PART_ID_FAULTS)/design.log || { echo "the wrong code was not named"; exit 1; }
-	@$(call expect_part_id_fault,$(ID_DESIGN_FILE),$(SIGNOFF_CONFIG),$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,$(PART_ID_FAULTS)/bench.log,gives PART_SINGLE_PORT 0x0000_0005)
-	@$(call expect_part_id_fault,$(ID_DESIGN_FILE),$(SIGNOFF_CONFIG),tb/tarawa_pnc_tb.sv,$(PART_ID_FAULTS)/model.py,$(PART_ID_FAULTS)/model.log,model.py gives PART_SINGLE_PORT 0x00000005)
-
-$(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch
-	rm -rf $(ID_RTL)
-	mkdir -p $(ID_RTL)/rtl
-	cp rtl/tarawa_ahb_slave.v $(ID_RTL)/rtl/
-	patch -s -p1 -d $(ID_RTL) < eco/id_register.patch
-	test -s $@
+	sed 's|"model/tarawa_model.py"|"$(PART_ID_FAULTS)/model.py"|' $(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_model.json
+	$(call part_id_fault_files,model)
+	@$(call expect_part_id_fault,part,tb/tarawa_pnc_tb.sv,model/tarawa_model.py,gives TARAWA_PART_CODE=2,2)
+	@grep -qF 'names the part PART_COMPACT to the testbench' $(PART_ID_FAULTS)/part.log
+	@$(call expect_part_id_fault,bench,$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,gives PART_SINGLE_PORT 0x0000_0005,1)
+	@$(call expect_part_id_fault,model,tb/tarawa_pnc_tb.sv,$(PART_ID_FAULTS)/model.py,model.py gives PART_SINGLE_PORT 0x00000005,1)
 
 id-synth: $(ID_SYNTHESIZED_NETLIST)
 

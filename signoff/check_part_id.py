@@ -25,6 +25,7 @@ parser.add_argument("--sram", required=True, help="the part's SRAM macro")
 parser.add_argument("--signoff-config", required=True, help="the part's sign-off configuration of the ID release")
 parser.add_argument("--spec", required=True)
 parser.add_argument("--rtl-header", required=True, help="the ID register's header, which gives BASE")
+parser.add_argument("--id-rtl", required=True, help="folder of the patched slave, which the design file must name")
 parser.add_argument("--bench", required=True)
 parser.add_argument("--model", required=True)
 arguments = parser.parse_args()
@@ -83,25 +84,54 @@ try:
               % (arguments.design_file, design.get("flow", {}).get("config"), arguments.flow_config))
     if design.get("macros") != [arguments.sram]:
         fault("%s names the macros %s, the part's SRAM is %s" % (arguments.design_file, design.get("macros"), arguments.sram))
+    if design.get("spec") != arguments.spec or design.get("model") != arguments.model \
+            or design.get("bench", {}).get("files") != [arguments.bench]:
+        fault("%s names the specification %s, the model %s and the testbench %s, not those checked here"
+              % (arguments.design_file, design.get("spec"), design.get("model"), design.get("bench", {}).get("files")))
+    slaves = [path for path in design.get("files", []) if path.endswith("/tarawa_ahb_slave.v")]
+    if slaves != ["%s/tarawa_ahb_slave.v" % arguments.id_rtl] or arguments.id_rtl not in design.get("inc", []):
+        fault("%s names the slave %s and the includes %s, not the patched copy in %s"
+              % (arguments.design_file, slaves, design.get("inc"), arguments.id_rtl))
     config_design = re.findall(r'^design\s*=\s*"([^"]+)"', read(arguments.signoff_config), re.M)
     if config_design != [arguments.design_file]:
         fault("%s names the design file %s, not %s" % (arguments.signoff_config, config_design, arguments.design_file))
 
-    # BASE, which the RTL holds
-    base = re.findall(r"localparam \[3:0\] BASE_REVISION = 4'd(\d+);", read(arguments.rtl_header))
+    # BASE, which the RTL holds, and the code and metal revision taken from the defines
+    header = read(arguments.rtl_header)
+    base = re.findall(r"localparam \[3:0\] BASE_REVISION = 4'd(\d+);", header)
     if base != [str(word >> 8 & 0xF)]:
         fault("%s gives BASE_REVISION %s, the specification %d" % (arguments.rtl_header, base, word >> 8 & 0xF))
+    for name, define in (("PART_CODE", "TARAWA_PART_CODE"), ("METAL_REVISION", "TARAWA_METAL_REVISION")):
+        given = re.findall(r"\b%s\s*=\s*([^;]*);" % name, header)
+        if given != ["`%s" % define]:
+            fault("%s sets %s to %s, not once to `%s" % (arguments.rtl_header, name, given, define))
 
     # the testbench's table
-    bench = dict(re.findall(r"localparam logic \[31:0\] (PART_[A-Z_]+) = 32'h([0-9A-Fa-f_]+);", read(arguments.bench)))
+    entries = re.findall(r"\b(PART_[A-Z_]+)\s*=\s*([^;,)]*)", read(arguments.bench))
+    bench = {}
+    for name, value in entries:
+        match = re.fullmatch(r"32'h([0-9A-Fa-f_]+)", value.strip())
+        if name in bench or not match:
+            fault("%s sets %s more than once or not to a 32-bit constant" % (arguments.bench, name))
+        elif match:
+            bench[name] = match.group(1)
     if sorted(bench) != sorted(name for _, name in PARTS.values()):
         fault("%s names the parts %s" % (arguments.bench, ", ".join(sorted(bench)) or "none"))
     # the model's table
     model = {}
-    for node in ast.parse(read(arguments.model)).body:
-        if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name) \
-                and node.targets[0].id in ("PART_CODE", "METAL_REVISION", "BASE_REVISION"):
-            model[node.targets[0].id] = ast.literal_eval(node.value)
+    names = ("PART_CODE", "METAL_REVISION", "BASE_REVISION")
+    for node in ast.walk(ast.parse(read(arguments.model))):
+        targets = node.targets if isinstance(node, ast.Assign) else \
+            [node.target] if isinstance(node, (ast.AugAssign, ast.AnnAssign)) else []
+        for target in targets:
+            written = target.value if isinstance(target, (ast.Subscript, ast.Attribute)) else target
+            if not (isinstance(written, ast.Name) and written.id in names):
+                continue
+            if written.id in model or target is not written or not isinstance(node, ast.Assign) \
+                    or len(node.targets) != 1:
+                fault("%s writes %s more than once" % (arguments.model, written.id))
+            else:
+                model[written.id] = ast.literal_eval(node.value)
     if sorted(model) != ["BASE_REVISION", "METAL_REVISION", "PART_CODE"]:
         raise ValueError("%s gives %s of PART_CODE, METAL_REVISION and BASE_REVISION" % (arguments.model, sorted(model)))
     if sorted(model["PART_CODE"]) != sorted(name for _, name in PARTS.values()):

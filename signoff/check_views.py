@@ -461,10 +461,13 @@ try:
     has_outputs = "outputs" in columns
     first_input = 6 if has_outputs else 5
     entries = {}
+    repeated = []
     for line in body[1:]:
         words = line.split()
         if len(words) < first_input + 1:
             raise ValueError("unparsed line '%s'" % line)
+        if words[0] in entries:
+            repeated.append(words[0])
         entries[words[0]] = (words[1], float(words[2]), float(words[3]), words[4],
                              words[5] if has_outputs else None,
                              sorted(words[first_input:]) if words[first_input:] != ["-"] else [])
@@ -474,7 +477,7 @@ try:
             net_of[connection] = net
     driver_of = {net: component for net, connections in layout.nets.items() for component, pin in connections
                  if component != "PIN" and directions.get(layout.components[component]["master"], {}).get(pin) == "OUTPUT"}
-    faults = []
+    faults = ["%s is listed more than once" % name for name in repeated]
     spares = {name: component for name, component in layout.components.items() if re.match(r"^spare_\d+_", name)}
     ties = {name for name in spares if re.match(r"^spare_\d+_tie_\d+$", name)}
 
