@@ -87,11 +87,31 @@ def compare_manifest(first, second, dated):
     return "same", "besides its run line%s" % ("" if not dated else " and the md5 of " + ", ".join(sorted(dated)))
 
 
+def compare_file(name, first, second):
+    try:
+        if name.endswith(".gds"):
+            return compare_gds(first, second)
+        if name.endswith(".spef"):
+            return compare_spef(first, second)
+        with open(first, "rb") as one, open(second, "rb") as other:
+            return ("same", "byte for byte") if one.read() == other.read() else ("differs", "bytes differ")
+    except (OSError, ValueError) as error:
+        return "differs", "not compared: %s" % error
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("first", help="views folder of one build")
-    parser.add_argument("second", help="views folder of the other build")
+    parser.add_argument("first", help="views folder of one build, or one view")
+    parser.add_argument("second", help="views folder of the other build, or the same view of it")
     arguments = parser.parse_args()
+
+    # two files: one view of each build, compared under the first one's name
+    if os.path.isfile(arguments.first) and os.path.isfile(arguments.second):
+        name = os.path.basename(arguments.first)
+        state, detail = compare_file(name, arguments.first, arguments.second)
+        print("%-36s %-8s %s" % (name, {"same": "same", "dates": "dates", "differs": "DIFFERS"}[state], detail))
+        print("view identity %s: %s" % ("FAIL" if state == "differs" else "PASS", name))
+        return 1 if state == "differs" else 0
     for folder in (arguments.first, arguments.second):
         if not os.path.isdir(folder):
             sys.exit("no views folder %s" % folder)
@@ -104,17 +124,7 @@ def main():
     for name in sorted(a & b):
         if name == "MANIFEST.txt":
             continue
-        first, second = os.path.join(arguments.first, name), os.path.join(arguments.second, name)
-        try:
-            if name.endswith(".gds"):
-                results[name] = compare_gds(first, second)
-            elif name.endswith(".spef"):
-                results[name] = compare_spef(first, second)
-            else:
-                with open(first, "rb") as one, open(second, "rb") as other:
-                    results[name] = ("same", "byte for byte") if one.read() == other.read() else ("differs", "bytes differ")
-        except (OSError, ValueError) as error:
-            results[name] = ("differs", "not compared: %s" % error)
+        results[name] = compare_file(name, os.path.join(arguments.first, name), os.path.join(arguments.second, name))
     if "MANIFEST.txt" in a & b:
         dated = {name for name, (state, _) in results.items() if state == "dates"}
         results["MANIFEST.txt"] = compare_manifest(os.path.join(arguments.first, "MANIFEST.txt"),
