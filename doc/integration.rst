@@ -990,9 +990,8 @@ of runs release-1.3 and release-1.7-block, release-1.4-compact and
 release-1.7-compact, release-1.5-fast and release-1.7-fast, and sp-eco-1 and
 release-1.7-sp, and the GDS of the 1.6 layout in runs release-1.6-sp and
 release-1.7-sp. The comparison is ``runs/view_identity.py``, committed after
-that record was first written, which found the same on the pairs whose builds
-are still kept and fails on a view that differs in more than its dates (run
-view-identity-2). A part's reproducible identity is therefore the md5 of its final
+that record was first written. Run on every pair again, it found the same (run
+view-identity-2), and it fails on a view that differs in more than its dates. A part's reproducible identity is therefore the md5 of its final
 DEF, below, which is not among the views. From release 1.8 ``make id-eco``
 writes it as ``flow/results/asap7/tarawa_pnc/id_register/6_final.def`` in the
 part's build directory (``build/tarawa_pnc`` for the block, section Parts). The
@@ -1371,9 +1370,9 @@ holds it to that DEF. The generator stops unless the spares that drive a net
 are the part's committed list, below. The outputs column first appears in views
 built from commit a814b78. The maps of release 1.8 as released (written at
 b7e5ef0) list no outputs, and their header calls every output open, which is not
-true of the taken spares. The views check of this commit fails on them (run
-record "Spare map of release 1.8"). They list the taken spares' inputs
-correctly. The spares that a part has taken are
+true of the taken spares. The views check from commit a814b78 on fails on them
+(run record "Spare map of release 1.8"). Their inputs column gives the taken
+spares' new drivers. The spares that a part has taken are
 listed in ``flow/spares_used_<part>.txt`` (``block``, ``compact``, ``fast`` or
 ``sp``), which the spare and scan checks read.
 
@@ -1575,7 +1574,9 @@ nothing is pending. The checks have the following limits.
   SRAM select. It checks the code, the metal revision, the part named to the
   testbench, the flow configuration and the SRAM against the specification's
   section Identification, and also the sign-off configuration's design file,
-  BASE in the RTL and both tables. The synthesis of the ID waits on it, and CI
+  BASE in the RTL and both tables. From commit 7625533 it also requires the
+  design file to name the testbench, the model and the patched slave that it
+  reads, and each table to set each part once. The synthesis of the ID waits on it, and CI
   runs it on the four parts. CI's step ``ci-part-id-faults`` requires it to fail
   on the block's design file naming the compact derivative with code 2, and on
   each table with one wrong code. The release runs of 1.8 were made at b7e5ef0,

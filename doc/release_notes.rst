@@ -80,9 +80,10 @@ Known limitations of 1.8, beyond those of 1.7:
   release-1.8-compact, release-1.8-fast and release-1.8-sp, which gave the same
   counts. This is still open.
 - The spare maps of this release list no outputs. Their header says "outputs are
-  left open", which is not true of the taken spares: on the block
-  ``spare_28_inv_1`` drives the buffer of ``hrdata[0]``. They list the taken
-  spares' inputs correctly.
+  left open", which is not true of the taken spares. On the block, for example,
+  ``spare_28_inv_1`` drives the buffer of ``hrdata[0]``. The header also names a
+  tie cell as each input's driver, though the inputs column gives the taken
+  spares' new drivers.
 
 The checks, the documents and the spare map's generator were changed after
 release 1.8. No layout, netlist or constraint of any part changed. The views of
@@ -103,15 +104,25 @@ release 1.8 stay as ``make views`` wrote them at b7e5ef0.
   code, the metal revision, the part named to the testbench, the flow
   configuration, the SRAM and the sign-off configuration's design file against
   the specification's section Identification. It also holds BASE in the RTL and
-  both part tables, the testbench's and the model's, to that section. The
+  both part tables, the testbench's and the model's, to that section. From
+  commit 7625533 it also requires the design file to name the testbench, the
+  model and the patched slave that it reads, and each table to set each part
+  once. The
   synthesis of the ID waits on it, and CI runs it on the four parts. CI's step
   ``ci-part-id-faults`` requires it to fail on the block's design file naming
   the compact derivative with code 2, and on each table with one wrong code.
+- Up to commit 95fa4b3, CI's ID testbench steps of the compact derivative, the
+  speed grade and the single-port derivative ran the sign-off command's lock
+  check alone, because the Makefile split their list of checks at its commas. The
+  README had said that CI runs each part's testbench on its RTL of release 1.8.
+  Since 95fa4b3 those steps run the design and testbench checks as well, and all
+  three pass. The release runs of 1.8 ran every part's testbench in full (runs
+  release-1.8-compact, release-1.8-fast and release-1.8-sp).
 - ``runs/view_identity.py`` is the comparison behind the run record "View
   identity", committed for the first time. The first comparison's script was not
-  kept. Run again on the record's pairs whose builds are kept, it found the
-  record's table again. It fails on a view that differs in more than its write
-  dates, as on the spare map above (run view-identity-2).
+  kept. Run again on every pair of the record, it found the record's table again
+  (run view-identity-2). It fails on a view that differs in more than its write
+  dates, as on the spare map above (runs spare-map-block to spare-map-sp).
 
 Release 1.7
 -----------

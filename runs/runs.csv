@@ -82,7 +82,7 @@ release-1.8-compact,b7e5ef0,sign-off,36.2,0.0,6.9,,0,27124,3775,release-1.8.rst
 release-1.8-fast,b7e5ef0,sign-off,21.0,0.0,7.8,,0,27547,3837,release-1.8.rst
 release-1.8-sp,b7e5ef0,sign-off,31.1,0.0,6.8,,0,26934,3765,release-1.8.rst
 id-drc-seeds,b7e5ef0 (builds of the runs id-rec),sign-off drc with seeds 1 to 10,,,,,0,,,release-1.8.rst
-view-identity-2,e753a13 (the views of the release runs in the record),comparison of views with runs/view_identity.py,,,,,,,,view-identity.rst
+view-identity-2,e753a13 and 4b7b1f5 for the GDS of the 1.6 layout (the views of the release runs in the record),comparison of views with runs/view_identity.py,,,,,,,,view-identity.rst
 spare-map-block,e753a13 (the build of release-1.8-block),views,,,,,,,,spare-map-1.8.rst
 spare-map-compact,e753a13 (the build of release-1.8-compact),views,,,,,,,,spare-map-1.8.rst
 spare-map-fast,e753a13 (the build of release-1.8-fast),views,,,,,,,,spare-map-1.8.rst

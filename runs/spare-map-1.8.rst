@@ -23,10 +23,11 @@ the part's release run, on a copy of that run's build folder (release-1.8-block,
 release-1.8-compact, release-1.8-fast and release-1.8-sp) with its views and
 view logs removed. So every view was written again from the release's final
 layout. No flow stage ran again, and the stamps held. Each run took 112 to 117 s.
-The manifests read "run: e753a1354782, clean tree, release 1.8". ``make
+The manifests read "run: e753a1354782, clean tree, release 1.8", followed by
+the part's outline. ``make
 views-fault`` (below) then ran at 6d8b3a5 in the same clones. It rewrote each
-manifest's run line to "run: 6d8b3a5ebaf1, clean tree" and ran the views check
-again, which passed. No other view changed.
+manifest's run line to "run: 6d8b3a5ebaf1, clean tree, release 1.8" and ran the
+views check again, which passed. No other view changed.
 
 A first try used clones at other paths and restarted placement. The stamps hash
 the flow's results by their absolute paths, so a build folder moved to another

@@ -63,8 +63,10 @@ and sets aside the dates in BGNLIB and BGNSTR. It compares a SPEF without its
 views that differ only in dates. Every other file it compares byte for byte. It
 exits 1 when a file differs in more than its dates or is in one folder only.
 
-In run view-identity-2 it ran on the pairs of the table above whose build
-folders are still kept, and on one more pair of builds of one layout:
+In run view-identity-2 it ran on the five comparisons of the table above and on
+one more pair of builds of one layout. Given two files in place of two folders,
+it compares them as one view (from commit 4b7b1f5), which served for the GDS of the
+1.6 layout:
 
 ====================================  ======  ===================================================
 views compared                        result  files that differ in more than their dates
@@ -73,19 +75,28 @@ release-1.3, release-1.7-block        FAIL    ``slices/signoff/layout_def.py``, 
 release-1.4-compact,                  FAIL    ``slices/signoff/layout_def.py``, manifest
 release-1.7-compact
 release-1.5-fast, release-1.7-fast    FAIL    ``slices/signoff/layout_def.py``, manifest
+sp-eco-1, release-1.7-sp              PASS    none
+GDS of the 1.6 layout,                PASS    none (the GDS alone)
+release-1.6-sp and release-1.7-sp
 rc-1.5-fast, release-1.5-fast         PASS    none
 ====================================  ======  ===================================================
 
 In the three failing pairs, the GDS differs only in the dates of 194, 194 and 199
-records, and the SPEF only in its ``*DATE`` line. The manifest differs in the md5
-of ``layout_def.py``, and from release 1.3 and 1.4 also in the part line that
-later manifests add. This is the table above, found again. In the passing pair,
-15 of the 17 files are the same, and the GDS (199 records) and the SPEF differ
-only in their dates. The pairs of sp-eco-1 and of the 1.6 layout were not run
-again, because sp-eco-1's build folder is no longer kept.
+records, and the SPEF only in its ``*DATE`` line. The manifests of releases 1.3
+and 1.4 have no md5 column, so from them every line of the manifest's file list
+differs. Between the speed grade's two manifests only the md5 of
+``layout_def.py`` differs. This is the table above, found again. In the passing
+pairs, the GDS differs only in the dates of 196 of 4,548,319 records (sp-eco-1),
+196 of 4,548,359 (the 1.6 layout) and 199 of 4,600,873 (rc-1.5-fast). Where the
+pair was compared whole, the SPEF differs only in its ``*DATE`` line and the
+other 15 files are the same. The views of sp-eco-1 were read from the folder
+that its run wrote (manifest "run: 7d05c4848844, modified tree, release 1.7").
+Its LEF was written again later, with the same md5, and every view matched the
+md5 that the manifest gives.
 
-The script fails on a view that differs in more than its dates. Run
-spare-map-block compared the block's views of release 1.8 with the views that
+The script fails on a view that differs in more than its dates. It failed on the
+GDS of the single-port derivative's 1.6 layout against that of its 1.7 layout
+(4,548,359 and 4,548,319 records). Run spare-map-block compared the block's views of release 1.8 with the views that
 ``make views`` wrote again from the same layout after the spare map's generator
 changed (run record "Spare map of release 1.8"). It failed on the spare map and
 on the manifest's md5 of it, and the same happened on the other three parts.

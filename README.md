@@ -59,9 +59,11 @@ give each part's full table and layout picture.
 ## What is closed and what is open
 
 Every target is met and signed off for the four parts, and nothing is pending.
-Since commit c4b1c4b, `signoff/check_part_id.py` holds each part's ID settings and both part tables,
-the testbench's and the model's, to the specification. It closes the case where the testbench alone
-passes a design file that names the wrong part with that part's code. These limits stand (integration notes, section Limits of the sign-off checks):
+Since commit c4b1c4b, `signoff/check_part_id.py` holds each part's ID settings
+and both part tables, the testbench's and the model's, to the specification. It
+closes the case where the testbench alone passes a design file that names the
+wrong part with that part's code. These limits stand (integration notes, section
+Limits of the sign-off checks):
 
 - The RTL check leaves the next state of 458 to 493 arithmetic registers, by part, to random runs.
 - Both equivalence checks hold `scan_en` at 0, so only the scan shift simulation tests the scan path.
