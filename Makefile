@@ -522,6 +522,13 @@ ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
 	@$(call expect_part_id_fault,bench,$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,gives PART_SINGLE_PORT 0x0000_0005,1)
 	@$(call expect_part_id_fault,model,tb/tarawa_pnc_tb.sv,$(PART_ID_FAULTS)/model.py,model.py gives PART_SINGLE_PORT 0x00000005,1)
 
+$(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch
+	rm -rf $(ID_RTL)
+	mkdir -p $(ID_RTL)/rtl
+	cp rtl/tarawa_ahb_slave.v $(ID_RTL)/rtl/
+	patch -s -p1 -d $(ID_RTL) < eco/id_register.patch
+	test -s $@
+
 id-synth: $(ID_SYNTHESIZED_NETLIST)
 
 $(STAMPS)/id_synth.sum: $(ID_RTL)/rtl/tarawa_id.vh FORCE | $(ID_PART_CHECKED)
