@@ -130,9 +130,8 @@ FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/floorplan.tcl flow/pins.tcl flow/pin_o
 PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/place_fixed.tcl flow/slices.tcl flow/slice_registers.txt flow/spares.tcl \
 	flow/scan_clock.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := $(FLOW_CONFIGS) flow/post_cts.tcl flow/sram_clock_trim.tcl
-# the speed grade's recovery at global route (specification, section Speed grade)
-ROUTE_SCRIPTS_fast := flow/recover_vt.tcl
-ROUTE_SCRIPTS := $(FLOW_CONFIGS) $(ROUTE_SCRIPTS_$(PART))
+# the recovery at global route (specification, section Speed grade)
+ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/recover_vt.tcl
 FINISH_SCRIPTS := $(FLOW_CONFIGS) flow/power_layers_rc.tcl
 
 FLOORPLAN_VIEW := $(BUILD)/floorplan/$(DESIGN).def

@@ -73,5 +73,12 @@ export HOLD_SLACK_MARGIN = 7
 # and a margin of 10 ps left 35.6 ps for 0.08 mW more (run spares-margin)
 export SETUP_SLACK_MARGIN = 10
 
+# global route
+# recovery of the slack above a setup margin, for the SLVT share: the speed grade's from release
+# 1.5 (run grade-trial-recovery), every part's from release 1.9, whose block left 28.3% without it
+# (run slvt-1.9)
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/recover_vt.tcl
+export RECOVER_SETUP_MARGIN ?= $(SETUP_SLACK_MARGIN)
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/power_layers_rc.tcl

@@ -66,10 +66,10 @@ set_false_path -hold -from [get_ports rst_n]
 set clk_registers [all_registers -clock clk]
 set hclk_registers [all_registers -clock hclk]
 
-# The chains never cross between the clocks, and functional crossings keep the bound of the func
-# mode. The bound is set between the two clocks' registers, so that scan_en, whose budget counts
-# from clk, is timed into the hclk chain's scan enables and clock gates at the shift period.
+# The chains never cross between the clocks. The functional crossings keep the max bound of the
+# func mode, set between the two clocks' registers, so that scan_en, whose budget counts from clk,
+# is timed into the hclk chain's scan enables and clock gates at the shift period. Both clocks come
+# in phase from the shift clock, so a capture cycle that pulses both launches and captures on one
+# edge, and the crossings' hold is timed like that of any other path.
 set_max_delay $clk_period -ignore_clock_latency -from $clk_registers -to $hclk_registers
-set_false_path -hold -from $clk_registers -to $hclk_registers
 set_max_delay $clk_period -ignore_clock_latency -from $hclk_registers -to $clk_registers
-set_false_path -hold -from $hclk_registers -to $clk_registers
