@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.8
+RELEASE := 1.9
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
@@ -31,9 +31,9 @@ BUILD := build/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
-# every part is signed off and handed off as the metal-only change of release 1.8 on its layout of
-# release 1.7 (specification, section Metal-only change of release 1.8), and the part's own
-# configuration of its base layers serves the early checks
+# every part is signed off and handed off as the ID register's metal-only change, first made in
+# release 1.8, on its base layers of release 1.9 (specification, section Metal-only change of
+# release 1.8), and the part's own configuration of its base layers serves the early checks
 PART_SIGNOFF_CONFIG := signoff/$(VARIANT).toml
 PART_SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
 SIGNOFF_CONFIG := signoff/$(VARIANT)_id.toml
@@ -86,19 +86,19 @@ SYNTHESIZED_NETLIST := $(SYNTH_BUILD)/$(DESIGN).v
 FLOW_WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
-# the single-port derivative's supply-pin ECO, a flow variant of its own on the routed database
-# of release 1.6, is that part's layout of release 1.7
+# the single-port derivative's supply-pin ECO, a flow variant of its own on the routed database,
+# completes that part's base layers
 SUPPLY_ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/supply_pins
 SUPPLY_ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/supply_pins
-# each part's layout of release 1.7, the start of its metal-only change of release 1.8, which is
-# the part's final layout
+# each part's base layers, the start of the ID register's metal-only change, which gives the
+# part's final layout
 START_RESULTS := $(if $(filter sp,$(PART)),$(SUPPLY_ECO_RESULTS),$(RESULTS))
 ID_ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/id_register
 ID_ECO_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/id_register
 FINAL_RESULTS := $(ID_ECO_RESULTS)
 FINAL_STAGE := make id-eco
 
-# release 1.8's design file of the part, and the RTL, netlist and spares of its change
+# the part's design file with the ID register, and the RTL, netlist and spares of its change
 ID_DESIGN_FILE := design$(if $(filter block,$(PART)),,_$(PART))_id.json
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
 	print(" ".join("%s=%s" % item for item in value.items()) if isinstance(value, dict) else " ".join(value))' $(1) $(2))
@@ -111,8 +111,8 @@ ID_RTL := build/id_rtl
 ID_RTL_COPY := $(ID_RTL)/rtl/tarawa_ahb_slave.v $(ID_RTL)/rtl/tarawa_id.vh
 ID_SYNTHESIZED_NETLIST := $(ID_SYNTH_BUILD)/$(DESIGN).v
 ID_ECO := $(BUILD)/id_eco
-# the final DEFs of the 1.7 layouts, as the release runs wrote them (integration notes, section
-# Views): release-1.3, release-1.4-compact, release-1.5-fast and release-1.7-sp
+# the final DEFs of the base layers of release 1.9, as the release runs wrote them (integration
+# notes, section Views): release-1.9-block, release-1.9-compact, release-1.9-fast and release-1.9-sp
 START_DEF_MD5_block := 8d239727c3fec45d18510a119c3ef860
 START_DEF_MD5_compact := a4a377bee7aba3729b1b88adb16413ef
 START_DEF_MD5_fast := 81defb7853b2297cc387dc4d6c31dcec
@@ -466,7 +466,7 @@ $(SUPPLY_ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/supply_eco.sum
 $(SUPPLY_ECO_RESULTS)/6_final.gds: $(SUPPLY_ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=supply_pins do-6_report do-gds
 
-# release 1.8: the ID register on each part's layout of release 1.7, by a metal-only change through
+# the ID register, added to each part's base layers by a metal-only change through
 # the spare cells (specification, section Metal-only change of release 1.8). The part's design file
 # gives its code; the new RTL is synthesized whole for the equivalence checks, and its change, the
 # ID's read term, is synthesized alone with the spare kinds of the layout and bound to free spares.
@@ -481,8 +481,10 @@ id-rtl: $(ID_RTL)/rtl/tarawa_id.vh
 # the testbench's and the model's part tables. The synthesis of the ID and of its term waits on it.
 part_id_check = python3 signoff/check_part_id.py --part $(PART) --design-file $(1) --flow-config $(FLOW_CONFIG) \
 	--sram $(SRAM_MACRO) --signoff-config $(2) --spec doc/specification.rst --rtl-header $(ID_RTL)/rtl/tarawa_id.vh \
-	--id-rtl $(ID_RTL)/rtl --bench $(3) --model $(4)
+	--id-rtl $(ID_RTL)/rtl --bench $(3) --model $(4) --model-release $(MODEL_ID_RELEASE)
 ID_PART_CHECKED := $(STAMPS)/id_part_checked
+# the locked reference model's part table gives the words of release 1.8
+MODEL_ID_RELEASE := 1.8
 
 $(ID_PART_CHECKED): $(ID_DESIGN_FILE) $(SIGNOFF_CONFIG) doc/specification.rst $(ID_RTL)/rtl/tarawa_id.vh \
 		tb/tarawa_pnc_tb.sv model/tarawa_model.py signoff/check_part_id.py Makefile
@@ -508,7 +510,7 @@ ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
 	sed -e 's/"TARAWA_PART_CODE": "1"/"TARAWA_PART_CODE": "2"/' -e 's/"PART_BLOCK"/"PART_COMPACT"/' \
 		$(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_part.json
 	$(call part_id_fault_files,part)
-	sed "s/PART_SINGLE_PORT = 32'h0000_0004;/PART_SINGLE_PORT = 32'h0000_0005;/" tb/tarawa_pnc_tb.sv > $(PART_ID_FAULTS)/tb.sv
+	sed "s/PART_SINGLE_PORT = 32'h0000_0104;/PART_SINGLE_PORT = 32'h0000_0105;/" tb/tarawa_pnc_tb.sv > $(PART_ID_FAULTS)/tb.sv
 	! cmp -s tb/tarawa_pnc_tb.sv $(PART_ID_FAULTS)/tb.sv
 	sed 's|"tb/tarawa_pnc_tb.sv"|"$(PART_ID_FAULTS)/tb.sv"|' $(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_bench.json
 	$(call part_id_fault_files,bench)
@@ -518,7 +520,7 @@ ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
 	$(call part_id_fault_files,model)
 	@$(call expect_part_id_fault,part,tb/tarawa_pnc_tb.sv,model/tarawa_model.py,gives TARAWA_PART_CODE=2,2)
 	@grep -qF 'names the part PART_COMPACT to the testbench' $(PART_ID_FAULTS)/part.log
-	@$(call expect_part_id_fault,bench,$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,gives PART_SINGLE_PORT 0x0000_0005,1)
+	@$(call expect_part_id_fault,bench,$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,gives PART_SINGLE_PORT 0x0000_0105,1)
 	@$(call expect_part_id_fault,model,tb/tarawa_pnc_tb.sv,$(PART_ID_FAULTS)/model.py,model.py gives PART_SINGLE_PORT 0x00000005,1)
 
 $(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch
@@ -583,7 +585,7 @@ $(ID_ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/id_eco.sum
 $(ID_ECO_RESULTS)/6_final.gds: $(ID_ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=id_register do-6_report do-gds
 
-# release 1.8: each part's testbench runs on its RTL with the ID register, with coverage and mutants
+# each part's testbench runs on its RTL with the ID register, with coverage and mutants
 # on the block's, and the ID's term synthesized for each part with the spare kinds of its placed layout
 ID_BENCH_CHECKS_block := lock,design,bench,coverage,mutants
 ID_BENCH_CHECKS_default := lock,design,bench

@@ -28,6 +28,7 @@ parser.add_argument("--rtl-header", required=True, help="the ID register's heade
 parser.add_argument("--id-rtl", required=True, help="folder of the patched slave, which the design file must name")
 parser.add_argument("--bench", required=True)
 parser.add_argument("--model", required=True)
+parser.add_argument("--model-release", help="the release whose words the model's table gives, if not the current one")
 arguments = parser.parse_args()
 
 faults = []
@@ -49,13 +50,27 @@ try:
     if not section:
         raise ValueError("%s has no section Identification" % arguments.spec)
     text = " ".join(section.group(1).split())
-    sentence = re.search(r"So the parts of release [0-9.]+ read (.*?)\.", text)
+    sentence = re.search(r"So the parts of release ([0-9.]+) read (.*?)\.", text)
     if not sentence:
         raise ValueError("the section Identification gives no word of each part")
-    words = {name: int(value.replace("_", ""), 16)
-             for value, name in re.findall(r"0x([0-9A-Fa-f_]{9}) \(([a-z -]+)\)", sentence.group(1))}
-    if sorted(words) != sorted(name for name, _ in PARTS.values()):
-        raise ValueError("the section Identification gives words for %s" % ", ".join(sorted(words)))
+
+    def part_words(release, listed):
+        found = {name: int(value.replace("_", ""), 16)
+                 for value, name in re.findall(r"0x([0-9A-Fa-f_]{9}) \(([a-z -]+)\)", listed)}
+        if sorted(found) != sorted(name for name, _ in PARTS.values()):
+            raise ValueError("the section Identification gives words of release %s for %s"
+                             % (release, ", ".join(sorted(found))))
+        return found
+
+    words = part_words(sentence.group(1), sentence.group(2))
+    model_words = words
+    if arguments.model_release and arguments.model_release != sentence.group(1):
+        earlier = [listed for release, listed in re.findall(r"The parts of release ([0-9.]+) read (.*?)\.", text)
+                   if release == arguments.model_release]
+        if len(earlier) != 1:
+            raise ValueError("the section Identification gives the words of release %s %d times"
+                             % (arguments.model_release, len(earlier)))
+        model_words = part_words(arguments.model_release, earlier[0])
     field = re.search(r"3:0 PART (.*?) 7:4 METAL", text)
     if not field:
         raise ValueError("the section Identification's table has no PART field")
@@ -142,8 +157,9 @@ try:
             fault("%s gives %s 0x%s, the specification 0x%08X" % (arguments.bench, name, bench[name], want))
         if name in model["PART_CODE"]:
             have = model["PART_CODE"][name] | model["METAL_REVISION"] << 4 | model["BASE_REVISION"] << 8
-            if have != want:
-                fault("%s gives %s 0x%08X, the specification 0x%08X" % (arguments.model, name, have, want))
+            if have != model_words[spec_part]:
+                fault("%s gives %s 0x%08X, the specification 0x%08X" % (arguments.model, name, have,
+                                                                        model_words[spec_part]))
 except (OSError, ValueError, KeyError, SyntaxError) as error:
     print("part id FAIL  %s" % error)
     sys.exit(1)
@@ -152,6 +168,7 @@ if faults:
     for text in faults:
         print("part id FAIL  %s" % text)
     sys.exit(1)
-print("part id PASS  %s: %s reads 0x%08X; %s names %s, %s and %s; the bench's and the model's tables of %d parts "
-      "are the specification's" % (arguments.part, spec_name, word, arguments.design_file, bench_name,
-                                    arguments.flow_config, arguments.sram, len(PARTS)))
+print("part id PASS  %s: %s reads 0x%08X; %s names %s, %s and %s; the bench's table of %d parts is the "
+      "specification's, and the model's that of release %s" % (arguments.part, spec_name, word, arguments.design_file,
+                                                               bench_name, arguments.flow_config, arguments.sram,
+                                                               len(PARTS), arguments.model_release or sentence.group(1)))
