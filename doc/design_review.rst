@@ -460,7 +460,10 @@ sign-off check or flow run that covers it.
        enable and every clock gate's test enable. The crossing bounds between
        clk and hclk are set between the two clocks' registers, so that they do
        not cover ``scan_en``'s paths into the hclk chain. The functional paths
-       that this opens in shift meet at 10 ns with no exception of their own.
+       that this opens in shift meet at 10 ns. The crossings between the clocks
+       keep the max bound of mode func in shift, and their hold is timed there
+       and repaired by the flow, since both clocks are in phase in shift and
+       capture.
        The interface's Scan section states the budget, and the hand-off SDC of
        mode shift carries it.
      - the sign-off check slack in mode shift, and the ``scan_en`` lines of the

@@ -1126,9 +1126,9 @@ register nearest the mean clock arrival, and writes them with ``write_sdc``.
 
 The written files keep the clocks with their uncertainty and propagation, every
 port delay with its reference pin, the driving cell and load of each port, the
-case analysis, the max delays and the hold false paths, and the 5% derates,
-early and late, on cells and nets together with the 10% derates on the SRAM's
-library cell. The comments are lost, so the reasons for the exceptions are given
+case analysis, the max delays, the hold false paths of mode func, and the 5%
+derates, early and late, on cells and nets together with the 10% derates on the
+SRAM's library cell. The comments are lost, so the reasons for the exceptions are given
 here. Times are in ps and loads in fF, the units of the kit's libraries, and the
 files set no units of their own, so they must be read after the kit's libraries.
 
@@ -1141,11 +1141,12 @@ files set no units of their own, so they must be read after the kit's libraries.
    * - ``set_case_analysis`` on ``scan_en`` (func) and ``test_mode`` (both)
      - both 0 in func; ``test_mode`` 1 in shift, where ``scan_en`` is timed
    * - max delay of 941 ps between clk and hclk in both directions and both
-       modes, ignoring clock latency, with no hold check; in shift between the
-       two clocks' registers
+       modes, ignoring clock latency; in func with no hold check, in shift
+       between the two clocks' registers and with hold timed
      - every crossing goes through a toggle handshake whose data is held for
        several cycles. In shift the bound leaves out the paths from
-       ``scan_en``, which are timed into the hclk chain at 10 ns
+       ``scan_en``, which are timed into the hclk chain at 10 ns. Both clocks
+       are in phase in shift and capture, so hold is checked there
    * - max delay from ``rst_n`` of 941 ps in func and 3 ns in shift, with a zero
        input delay and no hold check
      - ``rst_n`` is asynchronous and is sampled as data by a two-stage
@@ -1288,12 +1289,9 @@ low in functional operation. The block is brought out of reset as follows.
 3. ``s_axis_tready`` rises once both domains are out of reset and the first
    configuration after the clk reset has been delivered from the hclk domain, at
    most 26 clk cycles after ``rst_n`` is first sampled high when ``hclk`` runs
-   with ``hresetn`` high, or at most 10 clk cycles after ``hresetn`` rises where
-   the hclk reset ends later. The stream cannot start while hclk is stopped or
-   held in reset, with one exception that the interface description gives in
-   section Both resets: an hclk reset that takes effect as the clk reset ends can
-   deliver the configuration from before it, and ``s_axis_tready`` then rises
-   with ``hresetn`` low.
+   with ``hresetn`` high, or at most 15 clk cycles (speed grade 16) after
+   ``hresetn`` rises where the hclk reset ends later. The stream cannot start
+   while hclk is stopped or held in reset.
 
 When ``rst_n`` is first sampled low on edge R, the internal reset is asserted
 after edge R + 1 and clears the registers from edge R + 2. A clk reset alone

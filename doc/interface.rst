@@ -253,7 +253,8 @@ that window are absorbed and the 44th makes the estimate late.
 
 The equalizer must deliver each block's data and the following guard interval
 (one FFT window) with at most G = 32 idle cycles inside, which leaves a margin of
-11 cycles. Idle cycles between a guard interval and the data that follows it are
+11 cycles. The first guard interval after a clk reset may also hold at most G
+idle cycles. Idle cycles between a guard interval and the data that follows it are
 not limited, and they do not count against G. At the 1.76 GS/s symbol rate there
 are about 53 idle cycles a block, which must therefore be placed after the guard
 interval.
@@ -381,7 +382,9 @@ read 0x0000_0001 (block), 0x0000_0002 (compact), 0x0000_0003 (speed grade) and
 0x0000_0004 (single-port).
 
 The STATUS bits are sticky. They are set in the clk domain and cleared by writing
-STATUS with the bit set. Writing a zero bit has no effect.
+STATUS with the bit set. Writing a zero bit has no effect. A bit is set at most
+two clk edges after its event, so its first snapshot can be one later than that
+of w and L from the same beat.
 
 AHB-Lite slave
 --------------
@@ -393,8 +396,9 @@ returns the whole word. A read in the cycle after a
 write to the same register returns the new value. This holds for CTRL, GAIN and
 STEP. IQ_W, PHASE and STATUS are read from the readback copy described below.
 ``hrdata`` gives the register of the read taken at the last hclk edge, and zero
-in every other cycle and while ``hresetn`` is low, so a read of any address in
-the first transfer after ``hresetn`` rises is answered normally. The same holds
+in every other cycle and from edge H until ``hresetn`` is sampled high (section
+hclk reset), so a read of any address in the first transfer after ``hresetn``
+rises is answered normally. The same holds
 for ID, whose 0x18 to 0x1B all read the word, while 0x1C to 0xFC read zero.
 
 Configuration and readback
@@ -432,7 +436,9 @@ as 30). A readback snapshot is at most two hclk round trips old,
 8·Th + 4·Tc = 43.8 ns (46.5 clk cycles, stated as 47).
 
 A status clear reaches the clk domain with the configuration and shows in a read
-once a snapshot taken after it has reached hclk. A read soon after a STATUS write
+once a snapshot taken after it has reached hclk. A clear written while an earlier
+clear of the same bit still waits for a snapshot load joins it, so any number of
+clears within one round trip act as one. A read soon after a STATUS write
 can therefore still show the bit set. The clear shows at the latest
 77 clk cycles after the write (30 + 47).
 
@@ -440,20 +446,21 @@ The bounds hold in nanoseconds for every part. The speed grade runs ``clk`` at
 Tc = 0.888 ns with ``hclk`` at 5 ns as before, so a bound that counts hclk
 periods takes more clk cycles there:
 
-=======================================================  ==================  ===================
-bound                                                    block, 941 ps       speed grade, 888 ps
-=======================================================  ==================  ===================
-one round trip, 4·Th + 4·Tc                              23.8 ns, 25.3       23.6 ns, 26.5
-write in the clk copy, 4·Th + 8·Tc                       27.5 ns, 30         27.1 ns, 31
-readback snapshot age, 8·Th + 4·Tc                       43.8 ns, 47         43.6 ns, 50
-status clear visible                                     77                  81
-``s_axis_tready`` after ``rst_n``                        26                  27
-``s_axis_tready`` after ``hresetn``, 2·Th + 4·Tc         13.8 ns, 15         13.6 ns, 16
-snapshot after a clk reset                               85 (78 derived)     85 (81 derived)
-=======================================================  ==================  ===================
+=====================================================================================  ===============  ===================
+bound                                                                                  block, 941 ps    speed grade, 888 ps
+=====================================================================================  ===============  ===================
+one round trip, 4·Th + 4·Tc                                                            23.8 ns, 25.3    23.6 ns, 26.5
+write in the clk copy, 4·Th + 8·Tc                                                     27.5 ns, 30      27.1 ns, 31
+readback snapshot age, 8·Th + 4·Tc                                                     43.8 ns, 47      43.6 ns, 50
+status clear visible                                                                   77               81
+``s_axis_tready`` after ``rst_n``                                                      26               27
+``s_axis_tready`` after ``hresetn`` rises or a stopped hclk starts again, 2·Th + 4·Tc  13.8 ns, 15      13.6 ns, 16
+snapshot after a clk reset                                                             85 (78 derived)  85 (81 derived)
+=====================================================================================  ===============  ===================
 
-Counts are clk cycles, rounded up where stated. The rest of this description
-gives the block's counts.
+Counts are clk cycles, rounded up where stated. After a stopped hclk starts
+again, the bound on ``s_axis_tready`` counts from its first rising edge. The
+rest of this description gives the block's counts.
 
 Resets
 ------
@@ -524,13 +531,21 @@ in reset, so the clk side acknowledges that change without taking a copy. From
 edge H until the snapshot of edge H' + 1 has been delivered, the clk copy does
 not change and ``s_axis_tready`` does not rise.
 
-The clear toggles return to zero. A toggle that stood at one is seen by clk as a
-clear, so an hclk reset can clear any status bit, depending on how many clears
-came before it. Until the first snapshot after the reset reaches hclk, reads of
-IQ_W, PHASE and STATUS return zero. hclk captures no snapshot on edges H' to
-H' + 3, so reads whose address phase is sampled on those edges return zero, and
-later reads return zero or the first snapshot after the reset. ``hresetn`` must
-be low for at least three hclk cycles while clk runs.
+The STATUS bits are not reset, but the clear toggles return to zero on edge H.
+When the snapshot of edge H' + 1 reaches clk, each bit whose toggle stood at one
+in the last snapshot loaded before edge H is cleared, so an hclk reset can clear
+any status bit, depending on how many clears came before it. A clear written
+after that last snapshot load takes effect then where its write set the toggle
+to zero, and is lost where its write set it to one. A clear that must hold is
+written again after the reset. Until the first snapshot after the reset reaches
+hclk, reads of IQ_W, PHASE and STATUS return zero. hclk captures no snapshot on
+edges H' to H' + 3, so reads whose address phase is sampled on those edges
+return zero, and later reads return zero or the first snapshot after the reset.
+Reads whose address phase is sampled one round trip (26 clk cycles, speed grade
+27) or more after edge H' + 3 return a snapshot loaded after the reset. This
+holds where no clk reset overlaps, and section Both resets covers the
+overlapping cases. ``hresetn`` must be low for at least three hclk cycles while
+clk runs.
 
 Both resets
 ~~~~~~~~~~~
@@ -640,8 +655,9 @@ Ordering where requests meet
      - The snapshot takes the register as it stood before that edge. The write
        crosses with the next snapshot, within 30.
    * - Two writes within one handshake round trip
-     - Both can arrive in one copy. A value overwritten before the next snapshot
-       load never reaches clk.
+     - Both can arrive in one copy. A value of CTRL, GAIN or STEP overwritten
+       before the next snapshot load never reaches clk. Two clears of one STATUS
+       bit act as one clear, which reaches clk with the next snapshot.
    * - Write in the clk copy and a stored block start leaving the ring buffer
      - A copy delivered before edge E_s + 312 is in force for that block. A copy
        delivered on that edge or later is in force from the next block start.
@@ -654,9 +670,10 @@ Ordering where requests meet
      - The read returns one whole snapshot, either the old one or the new one,
        not a mix of the two.
    * - clk reset while a configuration transfer is under way
-     - ``s_axis_tready`` waits for a transfer that starts after the reset. That
-       first copy can combine fields from before and after a write made in the same
-       round trip. This is not visible at the ports, because the loop and w hold
+     - ``s_axis_tready`` waits for a copy that the clk side takes after its
+       internal reset is released, whose transfer can have begun during the
+       reset. That first copy can combine fields from before and after a write
+       made in the same round trip. This is not visible at the ports, because the loop and w hold
        until the first stored block start, which takes the copy as it stands then.
    * - SRAM write and read in the same cycle
      - The written and the read bank always differ and the addresses never meet, so

@@ -144,9 +144,11 @@ Every block opens with a 64-symbol guard interval, the Golay sequence a_k
 (k = 0 … 63) sent as pi/2-BPSK, g_k = a_k · j^k. The sequence is the Golay
 complementary sequence of length 64 built by the recursive construction of
 IEEE Std 802.11ad-2012, section 21.11 (Golay sequences), with delays
-2, 1, 4, 8, 16, 32 and weights +1, +1, -1, -1, +1, -1. Written from a_0 to a_63::
+2, 1, 4, 8, 16, 32 and weights +1, +1, -1, -1, +1, -1. As in that section,
+the sequence is the recursion's last sequence A_6 read backwards. Written from a_0
+to a_63::
 
-    ---++-++ +++-+-++ ---++-++ ---+-+-- +++--+-- ---+-+-- ---++-++ ---+-+--
+    --+-+--- ++-++--- --+-+--- --+--+++ --+-+--- ++-++--- ++-+-+++ ++-++---
 
 Spaces are for reading only. The equalizer must send this guard interval.
 
@@ -381,8 +383,11 @@ toggle returns to zero one hclk edge after the flag falls, and the clk side copi
 nothing while the synchronized flag is low, so the change of the toggle in a reset
 is acknowledged without a copy. The snapshot is loaded again from the second hclk
 edge after ``hresetn`` rises. Writing STATUS
-with a bit set inverts that bit's clear toggle. The clk side clears a sticky bit
-when its delivered clear toggle changes. A bit set on the same edge stays set.
+with a bit set inverts that bit's clear toggle, unless the toggle still differs
+from its value in the snapshot. Such a clear has not been loaded yet, and the new
+clear joins it, since a second inversion would cancel it. The clk side clears a
+sticky bit when its delivered clear toggle changes. A bit set on the same edge
+stays set.
 
 Readback (clk to hclk). The clk side keeps a snapshot of w, L, θ_cur and the
 status bits, loaded and handed over by the same kind of handshake in the other
@@ -418,13 +423,15 @@ bits   field  value
 11:8   BASE   the base-layer revision: 0 for the base layers of the block of
               release 1.3, the compact derivative of release 1.4, the speed
               grade of release 1.5 and the single-port derivative of release
-              1.6; a new set of base layers steps it, and METAL then starts
-              again at 0
+              1.6, and 1 for the base layers of release 1.9 of every part; a
+              new set of base layers steps it, and METAL then starts again at 0
 31:12  --     read as zero
 =====  =====  ==================================================================
 
-So the parts of release 1.8 read 0x0000_0001 (block), 0x0000_0002 (compact),
-0x0000_0003 (speed grade) and 0x0000_0004 (single-port).
+So the parts of release 1.9 read 0x0000_0101 (block), 0x0000_0102 (compact),
+0x0000_0103 (speed grade) and 0x0000_0104 (single-port). The parts of release 1.8
+read 0x0000_0001 (block), 0x0000_0002 (compact), 0x0000_0003 (speed grade) and
+0x0000_0004 (single-port).
 
 ID is a constant. It holds no register and takes no reset, so it reads the same
 before and after a reset of either domain and while ``rst_n`` holds the clk side
@@ -433,26 +440,25 @@ in reset. A read of ID answers in the data phase like any other register; while
 register and no later read.
 
 **Build settings.** The part's code and its metal revision are build settings,
-not RTL text. Each part's design file of release 1.8 (``design_id.json``,
+not RTL text. Each part's design file with ID (``design_id.json``,
 ``design_compact_id.json``, ``design_fast_id.json`` and ``design_sp_id.json``)
 gives them to the RTL as the defines ``TARAWA_PART_CODE`` and
 ``TARAWA_METAL_REVISION``, and the flow gives synthesis the same values, read from
 that file. BASE is in the RTL, since only a change of the base layers changes it.
-The released RTL in ``rtl/`` has no ID register and stays as released, so that
-the flow still builds the released layouts from it. The ID register is the
-metal-only change's patch of the AHB-Lite slave (section Metal-only change of
-release 1.8), which the design files of release 1.8 name. The design files of
-the base layers (``design.json`` for the block, the compact derivative and the
-speed grade, ``design_sp.json`` for the single-port derivative) name the
-released RTL and give no code. The testbench takes the part's name from the
+The RTL in ``rtl/`` has no ID register, and the flow builds the base layers from
+it. The ID register is the metal-only change's patch of the AHB-Lite slave
+(section Metal-only change of release 1.8), which the design files with ID name.
+The design files of the base layers (``design.json`` for the block, the compact derivative and the
+speed grade, ``design_sp.json`` for the single-port derivative) name the RTL
+in ``rtl/`` and give no code. The testbench takes the part's name from the
 design file's bench settings (``TARAWA_BENCH_PART``) and holds ID to the code and
 revisions that this section gives for that name, so a wrong code in a part's
 build settings fails its runs. Without a name it holds 0x18 to zero, as in the
 base layers.
 
-**Cost in spares.** The base layers of every part were released before ID
-existed, so ID is added by a metal-only change through the spare cells (section
-Metal-only change of release 1.8), and each set bit costs spares. The read term
+**Cost in spares.** ID is added to the base layers by a metal-only change through
+the spare cells (section Metal-only change of release 1.8), and each set bit
+costs spares. The read term
 of ID, synthesized with the spare kinds alone, takes three cells for each set
 bit (trial synthesis of the term for the codes 0x01, 0x03 and 0x07):
 
@@ -465,9 +471,9 @@ set bits  spare cells
 ========  =====================================================
 
 A cluster holds one AOI21x1 and one OAI21x1, so each set bit takes one of them.
-The parts of release 1.8 set one bit (block, compact, single-port) or two (speed
-grade), and take three or six spares. A later step of METAL is a metal-only change
-of its own on the release 1.8 layout. Its term is synthesized for the new value
+The parts of release 1.9 set two bits (block, compact, single-port) or three
+(speed grade), and take six or nine spares. A later step of METAL is a metal-only
+change of its own on the part's final layout. Its term is synthesized for the new value
 of ID, and the change returns the spares of the old term to their ties before it
 binds the new one, so that bits can be cleared as well as set.
 
@@ -563,7 +569,7 @@ flip-flops. Eight of the clock gates, two in each SRAM wrapper, drive the eight
 SRAM clock pins and nothing else. The two clocks are asynchronous, and every path
 between them is a handshake toggle into a two-stage synchronizer or data held
 stable by that handshake. Each crossing path is bounded to one clk period and has
-no hold check.
+no hold check in mode func.
 
 The flow's tree builder takes the flip-flops and the clock gates as sinks of one
 clk tree, with a non-default rule on its root nets. An SRAM clock pin is the only
@@ -614,10 +620,13 @@ test enable of every clock gate, at SS and FF, for its fall into capture and its
 rise back into shift. The bounds on the crossings between the clocks are set
 between the two clocks' registers, so that ``scan_en``, whose budget counts from
 clk, is timed into the hclk chain at the shift period too. The functional paths
-that a free ``scan_en`` opens in shift are timed at 10 ns, with no exception of
-their own. In mode func ``scan_en`` is 0. The flow's own constraints leave
-``scan_en`` free at the func budget, so that the scan links and the enable tree
-get hold repair.
+that a free ``scan_en`` opens in shift are timed at 10 ns. The crossings between
+the clocks keep that max bound in shift, and their hold is timed like that of any
+other path, since both clocks come in phase from the shift clock and a capture
+cycle can pulse both. In mode func ``scan_en`` is 0 and the clocks are
+asynchronous. The flow's own constraints leave ``scan_en`` free at the func
+budget, so that the scan links and the enable tree get hold repair, and time the
+crossings' hold with the two clocks in phase, so that it is repaired too.
 
 Spare cells
 -----------
