@@ -113,10 +113,10 @@ ID_SYNTHESIZED_NETLIST := $(ID_SYNTH_BUILD)/$(DESIGN).v
 ID_ECO := $(BUILD)/id_eco
 # the final DEFs of the base layers of release 1.9, as the release runs wrote them (integration
 # notes, section Views): release-1.9-block, release-1.9-compact, release-1.9-fast and release-1.9-sp
-START_DEF_MD5_block := 8d239727c3fec45d18510a119c3ef860
-START_DEF_MD5_compact := a4a377bee7aba3729b1b88adb16413ef
-START_DEF_MD5_fast := 81defb7853b2297cc387dc4d6c31dcec
-START_DEF_MD5_sp := 2e663d7d8cf27695da05c616d5c45446
+START_DEF_MD5_block := ec784aec192ae341da132eb450f19328
+START_DEF_MD5_compact := 8d80dda5ffa2f99453e9db0ed9e474a8
+START_DEF_MD5_fast := 57f281080cec208195a502774a8d7e94
+START_DEF_MD5_sp := 9c381282c1a6e8db7e51891edc46124d
 ID_SPARES_USED := flow/spares_used_$(PART).txt
 # the change that took them, as the spare map names it
 ID_CHANGE := the metal-only change of release 1.8

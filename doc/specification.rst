@@ -1455,38 +1455,38 @@ it and every run of the derivative against these estimates.
 Metal-only change of release 1.8
 --------------------------------
 
-Release 1.8 adds the ID register (section Identification) to all four parts in
-their metal layers alone. The base layers stay as released, and so do every cell,
-its place and its master, the clock tree, the pins, the outline and the supply
-grid on V7 to M9. This section is the plan for the change. Trial runs of the
-stage on the four layouts, with uncommitted scripts, came before it and gave the
-spare counts below.
+Release 1.8 added the ID register (section Identification) to all four parts in
+their metal layers alone, and release 1.9 adds it in the same way to its new
+base layers. The change leaves the base layers as the flow builds them, and so
+every cell, its place and its master, the clock tree, the pins, the outline and
+the supply grid on V7 to M9. This section is the plan for the change. Trial runs
+of the stage on the four layouts of release 1.7, with uncommitted scripts, came
+before it and gave the distances below.
 
-**Starts.** Each part starts from its layout of release 1.7, which the flow
-builds from the released RTL and scripts:
+**Starts.** Each part starts from its base layers of release 1.9, which the flow
+builds from the RTL in ``rtl/`` and the scripts:
 
-============  ===================  ============================  ===================
-part          layout               built by                      final DEF md5
-============  ===================  ============================  ===================
-block         release 1.3          ``make finish``               8d239727c3fe…
-compact       release 1.4          ``make finish OUTLINE=...``   a4a377bee7ab…
-speed grade   release 1.5          ``make finish GRADE=fast``    81defb7853b2…
-single-port   release 1.7, the     ``make supply-eco SRAM=sp``   2e663d7d8cf2…
-              supply-pin ECO on
-              release 1.6
-============  ===================  ============================  ===================
+============  ========================  ============================  ===================
+part          base layers               built by                      final DEF md5
+============  ========================  ============================  ===================
+block         run release-1.9-block     ``make finish``               ec784aec192a…
+compact       run release-1.9-compact   ``make finish OUTLINE=...``   8d80dda5ffa2…
+speed grade   run release-1.9-fast      ``make finish GRADE=fast``    57f281080cec…
+single-port   run release-1.9-sp, the   ``make supply-eco SRAM=sp``   9c381282c1a6…
+              supply-pin ECO on its
+              routed database
+============  ========================  ============================  ===================
 
-Release 1.7 rebuilt the first three unchanged, so each part's 1.7 layout is the
-one in the table. The stage stops unless the start's final DEF has the release's
-md5 (integration notes, section Views), so the change is made on the layout that
-was released and on no rebuild that differs from it. The compact derivative has
+The stage stops unless the start's final DEF has the release's md5 (integration
+notes, section Views), so the change is made on the base layers that were
+released and on no rebuild that differs from them. The compact derivative has
 an abstract of its own; the other three share the block's.
 
-**Logic.** The released RTL and scripts stay as they are. The RTL change is
+**Logic.** The RTL in ``rtl/`` and the scripts stay as they are. The RTL change is
 ``eco/id_register.patch``, which the flow applies to a copy of the AHB-Lite
 slave in ``build/id_rtl`` (``make id-rtl``). It adds the case item of ID and
-``tarawa_id.vh`` with the ID constants, and each part's design file of release
-1.8 names the copy in place of the released slave. The metal change is the ID's
+``tarawa_id.vh`` with the ID constants, and each part's design file with ID
+names the copy in place of the slave in ``rtl/``. The metal change is the ID's
 term of the read mux. The released mux gives zero where the read index is 6, so
 the new read data is the released read data with each set bit of ID ORed in
 where the index is 6. ``eco/id_patch.v`` states this term, with the copy's ID
