@@ -31,19 +31,19 @@ tarawa_pnc_compact,timed_endpoints,15270
 tarawa_pnc_compact,wire_length_um,115162
 tarawa_pnc_compact_id,bench_latency_cycles,320
 tarawa_pnc_compact_id,bench_samples_per_cycle,2
-tarawa_pnc_compact_id,cell_area_um2,3775.08
+tarawa_pnc_compact_id,cell_area_um2,3807.22
 tarawa_pnc_compact_id,core_area_um2,7621.26
 tarawa_pnc_compact_id,die_area_um2,8573.04
-tarawa_pnc_compact_id,excepted_endpoints,364
-tarawa_pnc_compact_id,exceptions,15
-tarawa_pnc_compact_id,hold_slack_ns,0.006866
+tarawa_pnc_compact_id,excepted_endpoints,274
+tarawa_pnc_compact_id,exceptions,13
+tarawa_pnc_compact_id,hold_slack_ns,0.007107
 tarawa_pnc_compact_id,max_delays_ns,3.941
 tarawa_pnc_compact_id,period_ns,0.941
-tarawa_pnc_compact_id,power_mw,27.1959
-tarawa_pnc_compact_id,setup_slack_ns,0.036214
-tarawa_pnc_compact_id,synth_cells,23319
+tarawa_pnc_compact_id,power_mw,27.2243
+tarawa_pnc_compact_id,setup_slack_ns,0.02671
+tarawa_pnc_compact_id,synth_cells,23228
 tarawa_pnc_compact_id,timed_endpoints,15270
-tarawa_pnc_compact_id,wire_length_um,115175
+tarawa_pnc_compact_id,wire_length_um,115256
 tarawa_pnc_fast,bench_latency_cycles,320
 tarawa_pnc_fast,bench_samples_per_cycle,2
 tarawa_pnc_fast,cell_area_um2,3837.34
@@ -61,34 +61,34 @@ tarawa_pnc_fast,timed_endpoints,15270
 tarawa_pnc_fast,wire_length_um,118987
 tarawa_pnc_fast_id,bench_latency_cycles,320
 tarawa_pnc_fast_id,bench_samples_per_cycle,2
-tarawa_pnc_fast_id,cell_area_um2,3837.34
+tarawa_pnc_fast_id,cell_area_um2,3894.77
 tarawa_pnc_fast_id,core_area_um2,8573.04
 tarawa_pnc_fast_id,die_area_um2,9580.81
-tarawa_pnc_fast_id,excepted_endpoints,364
-tarawa_pnc_fast_id,exceptions,15
-tarawa_pnc_fast_id,hold_slack_ns,0.007791
+tarawa_pnc_fast_id,excepted_endpoints,274
+tarawa_pnc_fast_id,exceptions,13
+tarawa_pnc_fast_id,hold_slack_ns,0.00671
 tarawa_pnc_fast_id,max_delays_ns,3.888
 tarawa_pnc_fast_id,period_ns,0.888
-tarawa_pnc_fast_id,power_mw,28.3199
-tarawa_pnc_fast_id,setup_slack_ns,0.021011
-tarawa_pnc_fast_id,synth_cells,23579
+tarawa_pnc_fast_id,power_mw,28.4962
+tarawa_pnc_fast_id,setup_slack_ns,0.019215
+tarawa_pnc_fast_id,synth_cells,23831
 tarawa_pnc_fast_id,timed_endpoints,15270
-tarawa_pnc_fast_id,wire_length_um,119093
+tarawa_pnc_fast_id,wire_length_um,124180
 tarawa_pnc_id,bench_latency_cycles,320
 tarawa_pnc_id,bench_samples_per_cycle,2
-tarawa_pnc_id,cell_area_um2,3784.92
+tarawa_pnc_id,cell_area_um2,3809.04
 tarawa_pnc_id,core_area_um2,8573.04
 tarawa_pnc_id,die_area_um2,9580.81
-tarawa_pnc_id,excepted_endpoints,364
-tarawa_pnc_id,exceptions,15
-tarawa_pnc_id,hold_slack_ns,0.007201
+tarawa_pnc_id,excepted_endpoints,274
+tarawa_pnc_id,exceptions,13
+tarawa_pnc_id,hold_slack_ns,0.007103
 tarawa_pnc_id,max_delays_ns,3.941
 tarawa_pnc_id,period_ns,0.941
-tarawa_pnc_id,power_mw,27.3545
-tarawa_pnc_id,setup_slack_ns,0.034465
-tarawa_pnc_id,synth_cells,23380
+tarawa_pnc_id,power_mw,27.2765
+tarawa_pnc_id,setup_slack_ns,0.0227
+tarawa_pnc_id,synth_cells,23496
 tarawa_pnc_id,timed_endpoints,15270
-tarawa_pnc_id,wire_length_um,120574
+tarawa_pnc_id,wire_length_um,119885
 tarawa_pnc_sp,bench_latency_cycles,320
 tarawa_pnc_sp,bench_samples_per_cycle,2
 tarawa_pnc_sp,cell_area_um2,3764.64
@@ -121,16 +121,16 @@ tarawa_pnc_sp_eco,timed_endpoints,15202
 tarawa_pnc_sp_eco,wire_length_um,120202
 tarawa_pnc_sp_id,bench_latency_cycles,320
 tarawa_pnc_sp_id,bench_samples_per_cycle,2
-tarawa_pnc_sp_id,cell_area_um2,3764.64
+tarawa_pnc_sp_id,cell_area_um2,3778.73
 tarawa_pnc_sp_id,core_area_um2,8573.04
 tarawa_pnc_sp_id,die_area_um2,9580.81
-tarawa_pnc_sp_id,excepted_endpoints,364
-tarawa_pnc_sp_id,exceptions,15
-tarawa_pnc_sp_id,hold_slack_ns,0.006838
+tarawa_pnc_sp_id,excepted_endpoints,274
+tarawa_pnc_sp_id,exceptions,13
+tarawa_pnc_sp_id,hold_slack_ns,0.007094
 tarawa_pnc_sp_id,max_delays_ns,3.941
 tarawa_pnc_sp_id,period_ns,0.941
-tarawa_pnc_sp_id,power_mw,27.2366
-tarawa_pnc_sp_id,setup_slack_ns,0.031068
-tarawa_pnc_sp_id,synth_cells,23325
+tarawa_pnc_sp_id,power_mw,27.284
+tarawa_pnc_sp_id,setup_slack_ns,0.03005
+tarawa_pnc_sp_id,synth_cells,23317
 tarawa_pnc_sp_id,timed_endpoints,15202
-tarawa_pnc_sp_id,wire_length_um,120293
+tarawa_pnc_sp_id,wire_length_um,121240

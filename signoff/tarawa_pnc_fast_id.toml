@@ -58,7 +58,7 @@ max = 0
 # "Release 1.9")
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 20
 
 # the ID decode and a wrong part code, each of which the testbench must catch
 [[fault]]
