@@ -396,14 +396,20 @@ sign-off check or flow run that covers it.
        grid at 0.1% of the period, below the simulation's 1 ps precision, so
        1 ps of skew between the two pins gave an error. A glitch set a wrong
        period, and the check used it from then on.
-     - The check allows 2% of the period and takes the period only from two
-       equal intervals in a row on one pin. A change of clock period within one
-       simulation gives one error at the change, which the model's comment
-       states. No simulation of the project changes its period.
-     - a stand-alone run of the model with the review's distorted clocks, not
-       kept in the repository: 1 ps and 5 ps of skew pass, an inverted port and a
-       glitch fail; the sign-off check bench (a port on the falling edge fails
-       the runs)
+     - A rise of one pin must lie a whole number of periods, within 2%, after
+       the other pin's last rise. The period is the shortest interval between
+       two rises of one pin, since gating only removes edges. A rise off its own
+       pin's grid (1%) is taken as a change of period or phase, after which the
+       check learns the period again with no error, so a change between shift
+       and functional operation passes, and a glitch is not reported. Right
+       after a change, sparse pulses can still give a false error until one pin
+       has risen on two consecutive edges; no run of the project does this.
+     - the testbench runs ``overlap_reset`` (scan shift at 10 ns, then
+       functional traffic) and ``clk_reset`` (clk resets 798, 987 and 384
+       cycles apart), which the check of release 1.8 fails at 941 ps; a
+       stand-alone run of the model, not kept in the repository: 1 ps and 5 ps
+       of skew pass, a port on the falling edge fails; the sign-off check bench
+       (a port on the falling edge fails the runs)
    * - P-3
      - low
      - The clock check cannot see both pins of one SRAM inverted, or a pin a
@@ -467,7 +473,10 @@ sign-off check or flow run that covers it.
        The interface's Scan section states the budget, and the hand-off SDC of
        mode shift carries it.
      - the sign-off check slack in mode shift, and the ``scan_en`` lines of the
-       views' read-back, run release-1.3
+       views' read-back, runs release-1.9-block, release-1.9-compact,
+       release-1.9-fast and release-1.9-sp; the crossings' hold in shift
+       failed on the four layouts of release 1.8 (runs shift-hold-1.8-block,
+       -compact, -fast and -sp)
    * - Q-2
      - low
      - No release had a spare cell, so any fix after the masks are made would

@@ -7,26 +7,29 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.8, which delivers four parts of the one design
-(section Parts): the block above at 1.0625 GHz, whose base layers are those of
-release 1.3, a compact derivative of 113.40 by 75.60 um at the same clock from
-release 1.4, a speed grade of the block at 1.125 GHz in the block's outline from
-release 1.5, and a derivative with single-port SRAMs from release 1.6, whose
-supply pins release 1.7 made the block's by a metal-only ECO, so that it drops
-into the block's place pin shape for pin shape, supply pins included. Release
-1.8 adds the read-only register ID at 0x18 to every part, so that software can
-tell which part is fitted and which revision it is (section Identification).
-The register is added by a metal-only change through the spare cells on each
-part's layout of release 1.7 (section Spare cells). The base layers, cells,
-clock tree, pins, outline and supply wiring stay as released, and so does each
-abstract, byte for byte. A chip that holds release 1.7 therefore keeps its
-floorplan, its routing to the pins and its budgets, and takes the other views of
-1.8 (section Views). Where the notes give a size, a pitch, a count or a figure,
-it is the block's unless it says otherwise, and section Parts gives the other
-parts'. Section Changes in release 1.3 lists what an integrator holding 1.2 must
-take over, and the sections after it what 1.2 and 1.1 changed. Releases 1.4 to
-1.7 left the block's layout as it was, and release 1.8 changes it in the metal
-layers alone.
+These notes describe release 1.9, which delivers four parts of the one design
+(section Parts): the block above at 1.0625 GHz, a compact derivative of 113.40
+by 75.60 um at the same clock, a speed grade of the block at 1.125 GHz in the
+block's outline, and a derivative with single-port SRAMs that drops into the
+block's place pin shape for pin shape, supply pins included. Every part holds
+the read-only register ID at 0x18, so that software can tell which part is
+fitted and which revision it is (section Identification). Release 1.9 mends the
+guard sequence, the clear of the STATUS bits and the hold timing of the clock
+crossings in scan shift. Every part therefore has new base layers of release
+1.9, which the flow builds from the release commit, and ID is added on them by
+the metal-only change through the spare cells that release 1.8 introduced
+(section Spare cells). The floorplan, pins, outline and supply grid are those of
+release 1.8, and so is each abstract, byte for byte. A chip that holds release
+1.8 therefore keeps its floorplan, its routing to the pins and its budgets, and
+takes every other view of 1.9 (section Views). Where the notes give a size, a
+pitch, a count or a figure, it is the block's unless it says otherwise, and
+section Parts gives the other parts'. Section Changes in release 1.9 lists what
+an integrator holding 1.8 must take over, and the sections after it what 1.3,
+1.2 and 1.1 changed. The compact derivative was added in release 1.4, the speed
+grade in 1.5 and the single-port derivative in 1.6, and release 1.7 made the
+single-port derivative's supply pins the block's. Releases 1.4 to 1.7 left the
+block's layout of 1.3 as it was, release 1.8 changed it in the metal layers
+alone, and release 1.9 builds it anew.
 
 Parts
 -----
@@ -35,10 +38,10 @@ The four parts have the same function, ports, pin order, port budgets in ns,
 scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each, so a chip
 takes exactly one of them. They differ in the part code that ID reads. The
 first three have the same SRAMs and the same RTL but for that code; the fourth
-differs in its SRAM wrapper and its SRAMs. Every part of release 1.8 is built
-from the release commit by its own command, which builds the part's layout of
-release 1.7 from the released RTL and scripts and then makes the change on it
-(``make id-eco``).
+differs in its SRAM wrapper and its SRAMs. Every part of release 1.9 is built
+from the release commit by its own command, which builds the part's base layers
+of release 1.9 from the RTL and scripts and then adds ID on them (``make
+id-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -49,45 +52,44 @@ release 1.7 from the released RTL and scripts and then makes the change on it
      - commit
      - command, and what it builds
    * - block
-     - 1.8
-     - b7e5ef0
-     - ``make release``: the layout of release 1.3 (``make finish``), then the
-       change
+     - 1.9
+     - 657343b
+     - ``make release``: the base layers (``make finish``), then the change
    * - compact derivative
-     - 1.8
-     - b7e5ef0
-     - ``make release OUTLINE=compact``: the layout of release 1.4, then the
-       change
+     - 1.9
+     - 657343b
+     - ``make release OUTLINE=compact``: the base layers in the compact
+       outline, then the change
    * - speed grade
-     - 1.8
-     - b7e5ef0
-     - ``make release GRADE=fast``: the layout of release 1.5, then the change
+     - 1.9
+     - 657343b
+     - ``make release GRADE=fast``: the base layers from the grade's own
+       netlist at 888 ps, then the change
    * - single-port derivative
-     - 1.8
-     - b7e5ef0
-     - ``make release SRAM=sp``: the layout of release 1.7, which is the
-       supply-pin ECO on the routed database of 1.6 (``make supply-eco
-       SRAM=sp``), then the change
+     - 1.9
+     - 657343b
+     - ``make release SRAM=sp``: the base layers, whose last step is the
+       supply-pin ECO on the routed database (``make supply-eco SRAM=sp``),
+       then the change
 
-The layouts of release 1.7 are the starts of the change, and the stage stops
-unless a start's final DEF has the md5 that its release gave (section Views).
-The release runs of 1.8 (release-1.8-block, release-1.8-compact,
-release-1.8-fast and release-1.8-sp) built every start to that md5 before the
-change. A part of an earlier release is built by the same command from the
-commit of that release: the block of 1.3 from 757dc88, the compact derivative
-of 1.4 from 2caca9f, the speed grade of 1.5 from 4aa3039, and the single-port
-derivative of 1.6 from ecd0d4c and of 1.7 from 8ef071b. Every release commit
-up to 1.7 built the block, the compact derivative and the speed grade of the
-earlier releases again to their final DEFs, byte for byte (at 1.7, runs
-release-1.7-block, release-1.7-compact and release-1.7-fast).
+The base layers are the start of the change, and the stage stops unless a
+start's final DEF has the md5 of the part's base layers of release 1.9 (section
+Views). The release runs of 1.9 (release-1.9-block, release-1.9-compact,
+release-1.9-fast and release-1.9-sp, each from a clean checkout of 657343b)
+built every start to that md5 before the change. A part of an earlier release
+is built by the same command from the commit of that release: the four parts of
+1.8 from b7e5ef0, the block of 1.3 from 757dc88, the compact derivative of 1.4
+from 2caca9f, the speed grade of 1.5 from 4aa3039, and the single-port
+derivative of 1.6 from ecd0d4c and of 1.7 from 8ef071b. At those commits the
+sign-off command's lock check now fails (README, section Releases).
 
-* The block (base layers of release 1.3, ID 0x0000_0001): ``clk`` at 941 ps in
+* The block (base layers of release 1.9, ID 0x0000_0101): ``clk`` at 941 ps in
   a die of 119.88 by 79.92 um. Take it where the block's views are already in
   use.
-* The compact derivative (base layers of release 1.4, ID 0x0000_0002): ``clk``
+* The compact derivative (base layers of release 1.9, ID 0x0000_0102): ``clk``
   at 941 ps in a die of 113.40 by 75.60 um, 1,007.8 um2 smaller. Take it where
   the area counts.
-* The speed grade (base layers of release 1.5, ID 0x0000_0003): ``clk`` at
+* The speed grade (base layers of release 1.9, ID 0x0000_0103): ``clk`` at
   888 ps (1.125 GHz) in the block's die, with the block's pins. Take it where
   the receiver runs its clock faster. It drops into the block's place: its LEF
   has the block's size and every pin's name, layer and shapes, supply pins
@@ -97,20 +99,20 @@ release-1.7-block, release-1.7-compact and release-1.7-fast).
   spare map and its code in ID. The neighbours' budgets of 376 ps at the stream
   ports and 2.5 ns at the AHB-Lite ports are absolute and do not change with
   the clock.
-* The single-port derivative (base layers of release 1.6, its supply pins
-  changed in release 1.7, ID 0x0000_0004): ``clk`` at 941 ps in the block's
-  die, with the block's pins, and four single-port ``fakeram7_128x64`` SRAMs in
-  place of the two-port register files.
+* The single-port derivative (base layers of release 1.9, ID 0x0000_0104):
+  ``clk`` at 941 ps in the block's die, with the block's pins, and four
+  single-port ``fakeram7_128x64`` SRAMs in place of the two-port register files.
   Take it where the chip's memory set has no two-port macro of this size. It
   drops into the block's place. In release 1.6 its LEF had the block's size,
   every signal pin's name, layer and shapes, and every supply strap's place and
   width, but 35 VSS straps ended 0.031 µm from the block's at their north end,
   within the length over which a chip's grid connects to them (``make
-  check-dropin SRAM=sp``). Release 1.7 makes its VSS pin shapes on M9 the
-  block's by a metal-only ECO on the routed database of 1.6, so that every pin,
-  supply pins included, has the block's shapes. What changes is its timing
-  views and SDCs (the same port budgets, its own arcs), its GDS, netlist and
-  SPEF, the memories it needs (the chip's library must hold
+  check-dropin SRAM=sp``). Since release 1.7 the supply-pin ECO, a metal-only
+  change on the routed database, makes its VSS pin shapes on M9 the block's, so
+  that every pin, supply pins included, has the block's shapes. In release 1.9
+  that ECO is the last step of the part's base layers. What changes is its
+  timing views and SDCs (the same port budgets, its own arcs), its GDS, netlist
+  and SPEF, the memories it needs (the chip's library must hold
   ``fakeram7_128x64``'s LEF, Liberty and layout, and none of
   ``fakeregfile_128x64``), its scan chains' order and its spare map (47
   clusters). The function, latency and registers seen at the ports are the
@@ -128,12 +130,11 @@ manifest: the GDS, Liberty, SDC and netlist of one part never match another's
 manifest, and a chip that mixes one part's GDS with another's Liberty fails that
 comparison. A GDS or SPEF matches only the manifest of its own build, since
 each holds its write date, and a rebuilt part is told by its final DEF (section
-Views). The block's and the speed grade's LEFs are the same file, byte for byte
-(runs spin2-1.5-fast and release-1.5-fast, md5 ``885c82eb…``). In release 1.6
-the single-port derivative's LEF differed from the block's only in those 35
-strap ends, which release 1.7 makes the block's, and the release runs of 1.8
-wrote the same file for all three. The LEF alone therefore cannot tell these
-three parts apart. Software tells them apart by ID (section Identification).
+Views). The block, the speed grade and the single-port derivative have the same
+LEF, byte for byte (md5 ``885c82eb…`` in runs release-1.9-block,
+release-1.9-fast and release-1.9-sp, as in release 1.8). The LEF alone therefore
+cannot tell these three parts apart. Software tells them apart by ID (section
+Identification).
 
 .. list-table::
    :header-rows: 1
@@ -175,71 +176,68 @@ three parts apart. Software tells them apart by ID (section Identification).
      - 51; VDD from y 2.151 to 73.449 um, VSS from 2.120 to 73.449 um (19)
        or 73.480 um (32)
      - the block's
-     - the block's (release 1.7); in release 1.6, 35 VSS ends 0.031 um
-       apart
+     - the block's (since release 1.7)
    * - setup at SS, hold at FF
-     - +34.5 ps, +7.2 ps
-     - +36.2 ps, +6.9 ps
-     - +21.0 ps, +7.8 ps
-     - +31.1 ps, +6.8 ps
+     - +22.7 ps, +7.1 ps
+     - +26.7 ps, +7.1 ps
+     - +19.2 ps, +6.7 ps
+     - +30.1 ps, +7.1 ps
    * - power, IR drop
-     - 27.35 mW, 0.19%
-     - 27.20 mW, 0.19%
-     - 28.32 mW, 0.19%
-     - 27.24 mW, 0.23%
+     - 27.28 mW, 0.19%
+     - 27.22 mW, 0.19%
+     - 28.50 mW, 0.19%
+     - 27.28 mW, 0.23%
    * - clk arrival at the port registers, SS (mean)
-     - 180 ps
-     - 172 ps
-     - 171 ps
-     - 169 ps
+     - 188 ps
+     - 166 ps
+     - 176 ps
+     - 178 ps
    * - spare clusters
      - 53
      - 51
      - 53
      - 47
    * - ID register
-     - 0x0000_0001
-     - 0x0000_0002
-     - 0x0000_0003
-     - 0x0000_0004
-   * - spares taken by release 1.8
-     - 3: NOR2x2, AOI21x1, INVx2
-     - 3: NOR2x2, AOI21x1, INVx2
+     - 0x0000_0101
+     - 0x0000_0102
+     - 0x0000_0103
+     - 0x0000_0104
+   * - spares taken by the ID change
      - 6: NAND2x2, 2 OAI21x1, 3 INVx2
-     - 3: NOR2x2, AOI21x1, INVx2
+     - 6: NAND2x2, 2 OAI21x1, 3 INVx2
+     - 9: NOR2x2, 3 AOI21x1, 5 INVx2
+     - 6: NAND2x2, 2 OAI21x1, 3 INVx2
 
-The block's figures are those of run release-1.3 and the compact derivative's
-those of run release-1.4-compact. The speed grade's figures are those of run
-spin-1.5-fast, which the release run repeats, and the single-port derivative's
-those of release 1.6, runs sp-1 and sp-record, which its supply-pin ECO of
-release 1.7 repeated (run sp-eco-1). The tables of each part below keep the
-figures of these runs of releases 1.3 to 1.7. The release runs of 1.8 gave the
-same slacks, power, IR drop, cell counts and utilization to the digits given,
-as the run record "Release 1.8" lists. The exceptions are the wire length, which
-grew by 13 to 106 µm, and the compact derivative's largest distance from a
-register to a spare in the near zone, which rose from 9.6 to 10.7 µm (section
-Spare cells).
+Each column's figures are those of the part's release run of 1.9 on commit
+657343b: release-1.9-block, release-1.9-compact, release-1.9-fast and
+release-1.9-sp. Runs rec-1.9-block, rec-1.9-compact, rec-1.9-fast and
+rec-1.9-sp, on a working tree with the same RTL, constraints and scripts, built
+the same final DEFs and recorded the same sign-off figures in runs/signoff.csv
+(run record "Release 1.9"). The recovery of setup slack for power at global
+route now runs on every part, so every part has less setup slack than in
+release 1.8 (the block +22.7 ps against +34.5 ps, run release-1.8-block), and
+every part but the speed grade a smaller SLVT share. The tables of each part
+below give the full figures.
 
 The equalizer and the demapper must follow the pins of the part taken: the
 compact derivative's stream pins are 6% closer together, while the speed
 grade's and the single-port derivative's are the block's. The scan chains have
-the same lengths in every part, with other flip-flops in them, so the tester's
-patterns belong to one part. A chip that changes from the block to the speed
-grade must take the grade's Liberty and SDC, and time its own paths to the
-stream ports at 888 ps: the grade's clock-to-output and setup arcs at the ports
-are its own. A chip that changes
-from the block to the single-port derivative must take its Liberty, SDC, GDS and
-netlist, and the ``fakeram7_128x64`` views in place of the register file's; its
-floorplan, its routing to the pins and its budgets stay.
+the same lengths in every part, with other flip-flops in them, and their order
+changes with each set of base layers, so the tester's patterns belong to one
+part of one release. A chip that changes from the block to the speed grade must
+take the grade's Liberty and SDC, and time its own paths to the stream ports at
+888 ps: the grade's clock-to-output and setup arcs at the ports are its own. A
+chip that changes from the block to the single-port derivative must take its
+Liberty, SDC, GDS and netlist, and the ``fakeram7_128x64`` views in place of the
+register file's; its floorplan, its routing to the pins and its budgets stay.
 
 The block
 ~~~~~~~~~
 
-Every figure is of the block's layout from run release-1.3 on commit 757dc88,
-unless it names an earlier release. Run release-1.4-block on commit 2caca9f
-built the same final layout and repeated every figure of the sign-off command,
-and the rows that name it hold checks new in 1.4. The block's layout picture is
-in the README.
+Every figure is of the block's layout of release 1.9, from run
+release-1.9-block on commit 657343b. Where release 1.8's figure is given for
+comparison, it is marked 1.8 and comes from run release-1.8-block. The block's
+layout picture is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -251,20 +249,21 @@ in the README.
      - check
    * - clk period at SS, 0.63 V, 100 C, with OCV
      - 941 ps, setup uncertainty 28 ps
-     - setup slack +34.5 ps (1.2: +26.7 ps)
+     - setup slack +22.7 ps (1.8: +34.5 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +7.2 ps (1.2: +7.6 ps)
+     - hold slack +7.1 ps (1.8: +7.2 ps)
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk
      - met, every crossing bounded
      - sign-off slack, crossings
    * - scan shift mode
-     - 100 MHz, every port 3 ns, ``scan_en`` timed
-     - setup +796.8 ps, hold +7.2 ps; ``scan_en`` setup +6,614.8 ps at SS, hold
-       +51.6 ps at FF
+     - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
+       crossings between clk and hclk
+     - setup +618.7 ps (1.8: +796.8 ps), hold +7.1 ps; ``scan_en`` setup
+       +6,581.2 ps at SS, hold +24.5 ps at FF
      - sign-off slack, ``make views`` read-back
    * - stream ports
      - 376 ps in and out
@@ -288,7 +287,8 @@ in the README.
      - ``make check-loop``
    * - outline
      - 3:2, long edge south, 53% at the floorplan
-     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.50%
+     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.60% at
+       the floorplan, 58.1% final
      - sign-off goals, ``check_floorplan.py``
    * - pins
      - streams south in pin order, the rest west
@@ -300,8 +300,8 @@ in the README.
      - sign-off routing
    * - power
      - at most 29.0 mW on the sign-off workload (goal of release 1.2)
-     - 27.35 mW (1.2: 27.14 mW), of which the SRAMs 6.24 mW, their allowance 10
-       mW and the spares' leakage 1.4 µW
+     - 27.28 mW (1.8: 27.35 mW), of which the SRAMs 6.24 mW and their
+       allowance 10 mW
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
@@ -310,9 +310,8 @@ in the README.
    * - SLVT share
      - at most 28% of the placed logic cells, counted with and without the
        spares
-     - 26.0% with the spares, 26.9% without (1.2: 25.5%); the share without
-       the spares from run release-1.4-block
-     - ``make check-vt`` (both shares from 1.4)
+     - 22.3% with the spares, 23.0% without (1.8: 26.0%, 26.9%)
+     - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
      - 240 of 240
@@ -325,12 +324,13 @@ in the README.
    * - spare cells
      - the plan of the specification, section Spare cells
      - 53 clusters, 901 cells (3.3% of placed cells, 132.9 µm²); every register
-       within 9.6 µm of each kind near the slices and 13.6 µm elsewhere
-       (allowed 11 and 15)
+       within 9.53 µm of each kind near the slices and 14.55 µm elsewhere
+       (allowed 11 and 15), with the ID change's spares taken
      - ``make check-spares``, spare map of ``make views``
    * - size
      - 50,000 cells in the limits, the corrected plan of 25,000 doubled
-     - 27,265 placed with the spares, 26,364 without, 23,310 synthesized
+     - 27,492 placed with the spares, 26,591 without, 23,496 in the netlist
+       synthesized with ID
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -343,30 +343,31 @@ in the README.
    * - SRAM clocks
      - each pin behind its own gate, enabled by its port's select, within the
        flip-flops' arrivals
-     - 8 of 8; SRAM pins 183.4 to 186.3 ps, flip-flops 177.2 to 191.1 ps at SS
+     - 8 of 8; SRAM pins 174.7 to 195.3 ps, flip-flops 168.5 to 199.8 ps at SS
      - ``make check-sram-gates``, ``make check-clocks``
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 0.9 ps in every mode and corner, the most on setup at FF in
-       func (section Read-back), no unconstrained endpoint
+     - within 0.6 ps in every mode and corner, the most on hold at FF (section
+       Read-back), no unconstrained endpoint
      - ``make views``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
        rects
-     - nearest 0.024 µm (spacing 0.024 µm), run release-1.4-block
+     - nearest 0.024 µm (spacing 0.024 µm), of 1,224 M4 shapes at the pin
+       edges
      - ``make check-sram-access``
    * - equivalence with the RTL
      - the final netlist
-     - no difference at the outputs and SRAM pins, with ``scan_en`` low (run
-       release-1.4-block)
+     - no difference at the outputs and SRAM pins, with ``scan_en`` low
      - ``make equivalence-final``
 
 The compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is of the derivative's layout from run release-1.4-compact on
-commit 2caca9f, and the block's figure of run release-1.3 stands in brackets.
-Targets are the block's but for the outline.
+Every figure is of the derivative's layout of release 1.9, from run
+release-1.9-compact on commit 657343b, and the block's figure of run
+release-1.9-block stands in brackets. Targets are the block's but for the
+outline.
 
 .. image:: images/tarawa_pnc_compact.png
    :alt: tarawa_pnc_compact layout, the derivative in the compact outline, 113.40 x 75.60 µm
@@ -382,30 +383,31 @@ Targets are the block's but for the outline.
    * - outline
      - 3:2, long edge south, die at most 8,622.7 µm² (90% of the block's), 60%
        at the floorplan
-     - die 113.40 x 75.60 µm (8,573.0 µm²), core 106.92 x 71.28 µm, 60.16% at
-       the floorplan, 64.9% final (block: 57.8%)
+     - die 113.40 x 75.60 µm (8,573.0 µm²), core 106.92 x 71.28 µm, 60.27% at
+       the floorplan, 65.3% final (block: 58.1%)
      - sign-off goals, ``check_floorplan.py``
    * - clk period at SS, with OCV
      - 941 ps, setup uncertainty 28 ps
-     - setup slack +36.2 ps (+34.5 ps)
+     - setup slack +26.7 ps (+22.7 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +6.9 ps (+7.2 ps)
+     - hold slack +7.1 ps (+7.1 ps)
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk
      - met, every crossing bounded
      - sign-off slack, crossings
    * - scan shift mode
-     - 100 MHz, every port 3 ns, ``scan_en`` timed
-     - setup +790.9 ps, hold +6.9 ps; ``scan_en`` setup +6,562.8 ps at SS, hold
-       +23.6 ps (into 2,934 endpoints) at FF
+     - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
+       crossings between clk and hclk
+     - setup +670.3 ps (+618.7 ps), hold +7.1 ps; ``scan_en`` setup +6,599.6 ps
+       at SS (+6,581.2 ps), hold +47.3 ps at FF into 2,966 endpoints (+24.5 ps)
      - sign-off slack, ``make views`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out
-     - met from the mean clock arrival; port skew at SS in mode func 6.2 ps
-       (8.2 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 7.6 ps
+       (18.8 ps)
      - sign-off slack, clocks
    * - throughput, latency
      - 2 samples a cycle, 320 cycles
@@ -423,21 +425,21 @@ Targets are the block's but for the outline.
    * - global route
      - no overflow after repair, most crowded region at 100% or less
        (specification, section Compact outline)
-     - 24.48% of the tracks (22.81%); 9 gcell edges above their adjusted
-       capacity, none short of tracks; most crowded region 93%, south of SRAM1
-       and SRAM2 (94%, same place)
+     - 24.40% of the tracks (22.56%); after the last repair 3 gcell edges
+       above their adjusted capacity (4), all with free tracks; most crowded
+       region 88% of what detailed routing can fill (93%)
      - the router's report
    * - power
      - at most 29.0 mW on the sign-off workload
-     - 27.20 mW (27.35 mW)
+     - 27.22 mW (27.28 mW)
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
-     - 0.19% on either rail (0.18% on VDD, 0.19% on VSS), estimate
+     - 0.18% on VDD and 0.19% on VSS (the same), estimate
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 22.0% with the spares, 22.7% without
+     - 19.7% with the spares, 20.3% without (22.3%, 23.0%)
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -451,13 +453,14 @@ Targets are the block's but for the outline.
    * - spare cells
      - the plan of the specification, section Spare cells, at the outline's
        count
-     - 51 clusters (53), 867 cells, 127.9 µm²; every register within 9.6 µm of
-       each kind near the slices and 13.6 µm elsewhere (allowed 11 and 15)
+     - 51 clusters (53), 867 cells, 127.9 µm²; every register within 10.77 µm
+       of each kind near the slices and 13.04 µm elsewhere (allowed 11 and 15),
+       with the ID change's spares taken
      - ``make check-spares``, spare map of ``make views``
    * - size
      - 50,000 cells in the limits
-     - 27,124 placed with the spares (27,265), 26,257 without; cell area
-       3,775.1 µm² (3,784.9 µm²); wire 115,162 µm (120,558 µm)
+     - 27,416 placed with the spares (27,492), 26,549 without; cell area
+       3,807.2 µm² (3,809.0 µm²); wire 115,256 µm (119,885 µm)
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -465,8 +468,8 @@ Targets are the block's but for the outline.
      - sign-off drc, lvs
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
-     - 8 of 8; SRAM pins 172.4 to 179.8 ps, flip-flops 168.6 to 188.2 ps at SS;
-       sign-off clock latency 172 ps (180 ps) and skew 18.8 ps (15.4 ps)
+     - 8 of 8; SRAM pins 166.4 to 174.2 ps, flip-flops 164.1 to 178.5 ps at SS;
+       sign-off clock latency 166 ps (188 ps) and skew 15.4 ps (28.4 ps)
      - ``make check-sram-gates``, ``make check-clocks``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -479,21 +482,18 @@ Targets are the block's but for the outline.
      - ``make equivalence-final``
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 1.4 ps in every mode and corner (setup at FF 1.4 ps above), no
-       unconstrained endpoint
+     - within 2.0 ps in every mode and corner (setup at FF in func 2.0 ps
+       above), no unconstrained endpoint
      - ``make views OUTLINE=compact``
 
 The speed grade
 ~~~~~~~~~~~~~~~
 
-Every figure is of the grade's layout from run spin-1.5-fast on commit ec6b04f,
-which run release-1.5-fast built again to the same final DEF (run spin2-1.5-fast
-ran ``make release`` on that run's current stages). The read-back, ``scan_en``,
-SRAM gate and drop-in figures are those of run spin2-1.5-fast, since run
-spin-1.5-fast ran neither the views nor the drop-in check, and its SRAM gate
-check failed on two gates until the check was mended (run record "Release 1.5").
-The block's figure of run release-1.3 stands in brackets. Targets are the
-block's but for the clock.
+Every figure is of the grade's layout of release 1.9, from run release-1.9-fast
+on commit 657343b, which also built the block's views and held the grade's LEF
+to the block's with the drop-in check. The block's figure of run
+release-1.9-block stands in brackets. Targets are the block's but for the
+clock.
 
 .. image:: images/tarawa_pnc_fast.png
    :alt: tarawa_pnc_fast layout, the speed grade at 1.125 GHz, 119.88 x 79.92 µm
@@ -508,25 +508,26 @@ block's but for the clock.
      - check
    * - clk period at SS, 0.63 V, 100 C, with OCV
      - 888 ps, setup uncertainty 28 ps
-     - setup slack +21.0 ps (941 ps: +34.5 ps)
+     - setup slack +19.2 ps (941 ps: +22.7 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +7.8 ps (+7.2 ps)
+     - hold slack +6.7 ps (+7.1 ps)
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk, crossings bounded to one clk period
      - met, every crossing bounded to 888 ps
      - sign-off slack, crossings
    * - scan shift mode
-     - 100 MHz, every port 3 ns, ``scan_en`` timed
-     - setup +739.7 ps (+796.8 ps), hold +7.8 ps; ``scan_en`` setup +6,625.0 ps
-       at SS (+6,614.8 ps), hold +20.2 ps at FF into 2,934 endpoints (+51.6 ps)
+     - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
+       crossings between clk and hclk
+     - setup +551.0 ps (+618.7 ps), hold +6.7 ps; ``scan_en`` setup +6,628.2 ps
+       at SS (+6,581.2 ps), hold +44.2 ps at FF into 2,954 endpoints (+24.5 ps)
      - sign-off slack, ``make views GRADE=fast`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out, absolute
-     - met from the mean clock arrival; port skew at SS in mode func 5.2 ps
-       (8.2 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 5.7 ps
+       (18.8 ps)
      - sign-off slack, clocks
    * - throughput, latency, loop
      - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
@@ -534,7 +535,7 @@ block's but for the clock.
      - sign-off bench, ``make check-loop``
    * - outline and pins
      - the block's die and pins, a drop-in
-     - die 119.88 x 79.92 µm, 53.76% at the floorplan (53.50%); the LEF equals
+     - die 119.88 x 79.92 µm, 53.79% at the floorplan (53.60%); the LEF equals
        the block's in size and every pin and supply shape
      - sign-off goals, ``check_floorplan.py``, ``make check-dropin``
    * - layers, grid
@@ -543,7 +544,7 @@ block's but for the clock.
      - sign-off routing, grid
    * - power
      - at most 29.0 mW on the sign-off workload at 0.888 ns
-     - 28.32 mW (27.35 mW at 941 ps)
+     - 28.50 mW (27.28 mW at 941 ps)
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
@@ -551,8 +552,8 @@ block's but for the clock.
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 26.3% with the spares, 27.2% without (26.0%, 26.9%; the block's share
-       without the spares from run release-1.4-block)
+     - 26.4% with the spares, 27.3% without (22.3%, 23.0%); without the spares
+       7,490 of 27,418 cells, 187 under the limit
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -565,15 +566,15 @@ block's but for the clock.
      - ``make check-scan``
    * - spare cells
      - the plan of the specification, section Spare cells
-     - 53 clusters, 901 cells; every register within 9.5 µm near the slices and
-       13.9 µm elsewhere (allowed 11 and 15); 98.5% of clk endpoints have the
-       slack of a spare at 11 µm
-     - ``make check-spares``, ``runs/grade_paths.py``
+     - 53 clusters, 901 cells; every register within 9.53 µm near the slices
+       and 14.12 µm elsewhere (allowed 11 and 15), with the ID change's spares
+       taken
+     - ``make check-spares``
    * - size
      - 50,000 cells in the limits
-     - 27,547 placed with the spares (27,265), 23,440 synthesized at 888 ps
-       (23,310); cell area 3,837.3 µm² (3,784.9 µm²); wire 118,987 µm (120,558
-       µm)
+     - 28,319 placed with the spares (27,492), 27,418 without, 23,831 in the
+       netlist synthesized at 888 ps with ID (23,496); cell area 3,894.8 µm²
+       (3,809.0 µm²); wire 124,180 µm (119,885 µm)
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -581,8 +582,8 @@ block's but for the clock.
      - sign-off drc, lvs
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
-     - 8 of 8; SRAM pins 173.0 to 178.2 ps, flip-flops 165.9 to 183.2 ps at SS;
-       sign-off clock latency 170.5 ps (180.2 ps) and skew 18.4 ps (15.4 ps)
+     - 8 of 8; SRAM pins 173.9 to 180.1 ps, flip-flops 172.6 to 188.6 ps at SS;
+       sign-off clock latency 176 ps (188 ps) and skew 13.8 ps (28.4 ps)
      - ``make check-sram-gates``, ``make check-clocks``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -591,41 +592,36 @@ block's but for the clock.
      - ``make check-sram-access``
    * - equivalence with the RTL
      - the grade's own netlist, synthesized at 888 ps
-     - placed and final netlists: no difference at the outputs and SRAM pins,
-       with ``scan_en`` low; the final netlist equal to the synthesized one,
+     - final netlist: no difference at the outputs and SRAM pins, with
+       ``scan_en`` low; the final netlist equal to the synthesized one,
        register by register
-     - ``make equivalence``, ``make equivalence-final``, sign-off equiv
+     - ``make equivalence-final``, sign-off equiv
    * - hand-off SDCs
      - at 888 ps, stand-alone, read back to the signed-off slacks
-     - clk at 888 ps in the func SDC; within 1.8 ps in every mode and corner
-       (setup at FF 1.8 ps below), no unconstrained endpoint; manifest names
-       the part and gives each view's md5
+     - clk at 888 ps in the func SDC; within 3.0 ps in every mode and corner
+       (setup at FF in func 3.0 ps below), no unconstrained endpoint; manifest
+       names the part and gives each view's md5
      - ``make views GRADE=fast``
 
 The single-port derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is of the derivative's layout of release 1.6 from run sp-1 on
-commit 5f43536, which run release-1.6-sp built again to the same final DEF on
-commit ecd0d4c. The sign-off figures are those of run sp-record, the SRAM paths
-those of ``runs/sram_paths.tcl`` and the checks those of the run record "Release
-1.6" on that layout. The block's figure of run release-1.3 stands in brackets.
-Targets are the block's, with the SRAM allowance named for ``fakeram7_128x64``.
-The supply-pin ECO of release 1.7 changes this layout in its VSS straps on M9
-and in the M8-to-M9 vias under ten of them, and nowhere else. Its sign-off run
-(sp-eco-1, on commit 7d05c48) and run release-1.7-sp (commit 8ef071b) gave every
-sign-off figure below again, and the rows marked 1.7 are theirs.
+Every figure is of the derivative's layout of release 1.9, from run
+release-1.9-sp on commit 657343b, which also built the block's views and held
+the derivative's LEF to the block's with the drop-in check. The block's figure
+of run release-1.9-block stands in brackets. Targets are the block's, with the
+SRAM allowance named for ``fakeram7_128x64``. The part's base layers end with
+the supply-pin ECO of release 1.7, which changes the routed layout in its VSS
+straps on M9 and in the M8-to-M9 vias under some of them, so that its VSS pin
+shapes are the block's.
 
 .. image:: images/tarawa_pnc_sp.png
    :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm
 
 The picture is drawn by ``make picture SRAM=sp`` from the part's final layout,
-which from release 1.8 is the layout with ID (DEF md5 ``7bb8686e…``). The
-picture of release 1.7, drawn from the ECO's final layout of run sp-eco-1 (DEF
-md5 ``2e663d7d…``, run record "View identity"), was byte for byte the one drawn
-from the layout of 1.6, because the picture hides M8, M9, V7 and V8, where the
-supply-pin ECO's changes lie. The change of release 1.8 lies on M2 to M7, which
-the picture shows.
+the layout with ID (in release 1.9, DEF md5 ``d526d04c…``). It hides M8, M9, V7
+and V8, where the supply-pin ECO's changes lie, and shows M2 to M7, where the
+ID change lies.
 
 .. list-table::
    :header-rows: 1
@@ -637,25 +633,26 @@ the picture shows.
      - check
    * - clk period at SS, 0.63 V, 100 C, with OCV
      - 941 ps, setup uncertainty 28 ps
-     - setup slack +31.1 ps (+34.5 ps)
+     - setup slack +30.1 ps (+22.7 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +6.8 ps (+7.2 ps); SRAM inputs +10.5 ps at worst (+22.1 ps)
-     - sign-off slack, ``runs/sram_paths.tcl``
+     - hold slack +7.1 ps (+7.1 ps)
+     - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk
      - met, every crossing bounded
      - sign-off slack, crossings
    * - scan shift mode
-     - 100 MHz, every port 3 ns, ``scan_en`` timed
-     - setup +788.2 ps (+796.8 ps), hold +6.8 ps; ``scan_en`` setup +6,655.4 ps
-       at SS (+6,614.8 ps), hold +41.0 ps at FF (+51.6 ps)
+     - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
+       crossings between clk and hclk
+     - setup +645.7 ps (+618.7 ps), hold +7.1 ps; ``scan_en`` setup +6,620.4 ps
+       at SS (+6,581.2 ps), hold +50.8 ps at FF into 2,951 endpoints (+24.5 ps)
      - sign-off slack, ``make views SRAM=sp`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out
-     - met from the mean clock arrival; port skew at SS in mode func 5.5 ps
-       (8.2 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 6.5 ps
+       (18.8 ps)
      - sign-off slack, clocks
    * - throughput, latency, loop
      - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
@@ -664,15 +661,14 @@ the picture shows.
      - sign-off bench, ``make check-loop``
    * - single-port rule
      - no bank read and written on one edge outside scan shift
-     - never, in the testbench's twelve runs, the reset runs included (1.7);
-       each run ends at the wrapper's first error, and with D = 100 all twelve
-       end so
+     - never, in the testbench's twelve runs on the derivative's RTL of commit
+       657343b, the reset runs included; each run ends at the wrapper's first
+       error, and with D = 100 all twelve ended so in release 1.7
      - ``make check-sram-port SRAM=sp``, sign-off faults
    * - outline and pins
      - the block's die and pins, a drop-in
-     - die 119.88 x 79.92 µm, 56.95% at the floorplan (53.50%), the
-       derivative's own 57% ± 1; the LEF is the block's, byte for byte (1.7);
-       in release 1.6, 35 VSS strap ends lay 0.031 µm from the block's
+     - die 119.88 x 79.92 µm, 57.04% at the floorplan (53.60%), the
+       derivative's own 57% ± 1; the LEF is the block's, byte for byte
      - sign-off goals, ``check_floorplan.py``, ``make check-dropin SRAM=sp``
    * - SRAMs
      - four ``fakeram7_128x64``, pins facing the channels
@@ -685,18 +681,16 @@ the picture shows.
      - sign-off routing, grid
    * - power
      - at most 29.0 mW on the sign-off workload
-     - 27.24 mW (27.35 mW), of which the SRAMs 6.25 mW and their allowance 10
+     - 27.28 mW (27.28 mW), of which the SRAMs 6.25 mW and their allowance 10
        mW
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, each SRAM at 2.5 mW
-     - 0.23% on either rail (0.18% on VDD, 0.19% on VSS), estimate; 0.229%
-       on VSS before and after the ECO (1.7)
+     - 0.23% on either rail (0.18% on VDD, 0.19% on VSS), estimate
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 25.1% with the spares, 25.9% without (26.0%, 26.9%; the block's share
-       without the spares from run release-1.4-block)
+     - 23.6% with the spares, 24.3% without (22.3%, 23.0%)
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -709,14 +703,15 @@ the picture shows.
      - ``make check-scan``
    * - spare cells
      - the plan of the specification, section Spare cells
-     - 47 clusters, 799 cells; every register within 9.5 µm near the slices and
-       13.2 µm elsewhere (allowed 11 and 15); 5 clusters within 11 µm of the
-       tracking loop's registers
-     - ``make check-spares``, ``runs/spare_reach.py``
+     - 47 clusters, 799 cells, 117.9 µm²; every register within 9.10 µm near
+       the slices and 14.34 µm elsewhere (allowed 11 and 15), with the ID
+       change's spares taken
+     - ``make check-spares``
    * - size
      - 50,000 cells in the limits
-     - 26,934 placed with the spares (27,265), 23,334 synthesized (23,310);
-       cell area 3,764.6 µm² (3,784.9 µm²); wire 120,202 µm (120,558 µm)
+     - 27,134 placed with the spares (27,492), 26,335 without, 23,317 in the
+       netlist synthesized with ID (23,496); cell area 3,778.7 µm² (3,809.0
+       µm²); wire 121,240 µm (119,885 µm)
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -724,8 +719,8 @@ the picture shows.
      - sign-off drc, lvs
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
-     - 4 of 4; SRAM pins 174.1 to 178.5 ps, flip-flops 169.1 to 181.1 ps at SS;
-       clock latency 168.8 ps (180.2 ps)
+     - 4 of 4; SRAM pins 181.6 to 184.3 ps, flip-flops 176.9 to 190.0 ps at SS;
+       sign-off clock latency 178 ps (188 ps) and skew 14.8 ps (28.4 ps)
      - ``make check-sram-gates``, ``make check-clocks``, four-state reset check
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -734,13 +729,14 @@ the picture shows.
      - ``make check-sram-access``
    * - equivalence with the RTL
      - the derivative's netlist
-     - placed and final netlists: no difference at the outputs and SRAM pins,
-       with ``scan_en`` low
-     - ``make equivalence``, ``make equivalence-final``, sign-off equiv
+     - final netlist: no difference at the outputs and SRAM pins, with
+       ``scan_en`` low
+     - ``make equivalence-final``, sign-off equiv
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 0.0 ps in every mode and corner, no unconstrained endpoint;
-       manifest names the part and gives each view's md5
+     - within 1.0 ps in every mode and corner (hold at TT 1.0 ps below), no
+       unconstrained endpoint; manifest names the part and gives each view's
+       md5
      - ``make views SRAM=sp``
 
 Figures from the flow's own timing after global routing are estimates before
@@ -776,19 +772,81 @@ PART  part                      shortest clk period  views
 4     single-port derivative    941 ps               ``make views SRAM=sp``
 ====  ========================  ===================  ==============================
 
-The parts of release 1.8 read 0x0000_0001 to 0x0000_0004, with METAL and BASE
-at 0. Only a part that reads PART 3 may run ``clk`` at 1.125 GHz. A speed grade
-of releases 1.5 to 1.7 reads 0 like every other part of those releases, so for
-such a part the chip's own records, not the register, must say which part is
-fitted.
+The parts of release 1.9 read 0x0000_0101 to 0x0000_0104, with BASE at 1 and
+METAL at 0. The parts of release 1.8 read 0x0000_0001 to 0x0000_0004, with BASE
+and METAL at 0, and their views are built at that release's commit (section
+Parts). Only a part that reads PART 3 may run ``clk`` at 1.125 GHz. A speed
+grade of releases 1.5 to 1.7 reads 0 like every other part of those releases,
+so for such a part the chip's own records, not the register, must say which
+part is fitted. A part that reads BASE 0 has the guard sequence and the STATUS
+clear of release 1.8 (section Changes in release 1.9).
 
 A later metal-only change of a part steps METAL by one and leaves PART as it
 is, and a new set of base layers steps BASE and starts METAL again at 0. A later
-metal revision of the speed grade would thus read 0x0000_0013. Software must
-therefore select its settings by PART alone and accept any METAL and BASE, and
-must not compare the whole word with the readings of release 1.8. Where it needs
-the revision, for example for a workaround that only some metal layers need, it
-tests METAL and BASE together with PART.
+metal revision of the speed grade of release 1.9 would thus read 0x0000_0113.
+Software must therefore select its settings by PART alone and accept any METAL
+and BASE, and must not compare the whole word with the readings of one release.
+Where it needs the revision, for example for a workaround that only some metal
+layers need, it tests METAL and BASE together with PART.
+
+Changes in release 1.9
+----------------------
+
+Release 1.9 mends two faults seen at the ports and one in the scan timing
+(release notes, section Release 1.9), and every part is laid out anew from the
+mended RTL and constraints. Port names, pin shapes, pin order, outline, supply
+pins, SRAM placement, slices, the function at the ports but for the faults
+below, and every port budget are those of 1.8. Each part's LEF is 1.8's, byte
+for byte, so a chip keeps its floorplan and its routing to the pins, and so are
+the pin order and the slice script with its check. Every other view is new and
+must be replaced: the GDS, the Liberty files, both SDCs, the netlist, the SPEF,
+``scan_chains.txt``, the spare map and the manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - seen at
+     - release 1.8
+     - release 1.9
+   * - guard sequence that the pilot estimator and the tracking path take as
+       known
+     - the time reverse of the standard's Ga64, so the standard's guard
+       intervals give no estimate (PHASE[31:16] reads 18182 whatever the
+       channel's phase)
+     - the standard's Ga64 (IEEE Std 802.11ad-2012, section 21.11)
+   * - two clears of one STATUS bit within a handshake round trip
+     - cancel each other, and the bit stays set
+     - the second joins the first, and the bit reads clear within 77 clk
+       cycles (speed grade 81)
+   * - hold between clk and hclk registers in mode shift
+     - not timed (a hold false path both ways in the shift SDC)
+     - timed in sign-off and in the hand-off shift SDC, and repaired by the
+       flow
+   * - ID
+     - 0x0000_0001 to 0x0000_0004
+     - 0x0000_0101 to 0x0000_0104
+   * - scan chains
+     - 8 clk chains of 343 to 344, 1 hclk chain of 124
+     - the same lengths, with the flip-flops in another order on every part
+   * - spares taken by the ID change
+     - 3 (speed grade 6)
+     - 6 (speed grade 9), in other places (section Spare cells)
+   * - setup slack at SS, hold slack at FF (block)
+     - +34.5 ps, +7.2 ps
+     - +22.7 ps, +7.1 ps
+
+An equalizer that sends the standard's guard sequence needs a part of release
+1.9. The interface description, section hclk reset, states what an hclk reset
+does to the STATUS bits and to a clear written just before it. In shift and
+capture both clocks are in phase, and the shift-mode SDC now times hold on the
+crossings between them like that of any other path. No capture rule is added,
+so clk and hclk may be pulsed in one capture cycle. On the layouts of release
+1.8 that hold missed by 31.7 to 41.4 ps at FF on 24 endpoints, all in the
+configuration copy and the first synchronizer stages (runs
+shift-hold-1.8-block, shift-hold-1.8-compact, shift-hold-1.8-fast and
+shift-hold-1.8-sp). The tester's patterns must be generated again from the new
+``scan_chains.txt`` and netlist.
 
 Changes in release 1.3
 ----------------------
@@ -963,9 +1021,9 @@ is committed.
    * - ``tarawa_pnc_spares.txt``
      - spare-cell map: each spare and tie cell, its cell, place and
        orientation, what its outputs drive and the cell that drives each input
-       (the tie cell, or for a spare taken by release 1.8 the cell that now
-       drives it). Maps written before commit a814b78, those of release 1.8
-       among them, give no outputs (section Spare cells)
+       (the tie cell, or for a spare taken by the ID change the cell that now
+       drives it). The maps of release 1.8 as released give no outputs
+       (section Spare cells)
    * - ``slices/flow/slices.tcl``
      - bit-slice placement script, with ``slice_registers.txt`` beside it
    * - ``slices/signoff/check_slices.py``
@@ -986,62 +1044,56 @@ DEF, byte for byte, and GDS and SPEF files that differ in those dates and
 nowhere else. The other views are the same files, but for the slice check's copy
 of ``layout_def.py``, which follows the commit built and changed in release 1.6.
 Run view-identity (run record "View identity") found this by comparing the views
-of runs release-1.3 and release-1.7-block, release-1.4-compact and
-release-1.7-compact, release-1.5-fast and release-1.7-fast, and sp-eco-1 and
-release-1.7-sp, and the GDS of the 1.6 layout in runs release-1.6-sp and
-release-1.7-sp. The comparison is ``runs/view_identity.py``, committed after
-that record was first written. Run on every pair again, it found the same (run
-view-identity-2), and it fails on a view that differs in more than its dates. A part's reproducible identity is therefore the md5 of its final
-DEF, below, which is not among the views. From release 1.8 ``make id-eco``
-writes it as ``flow/results/asap7/tarawa_pnc/id_register/6_final.def`` in the
-part's build directory (``build/tarawa_pnc`` for the block, section Parts). The
-start of the change, the part's layout of release 1.7, stays where the flow of
-that release wrote it: in ``base/`` in place of ``id_register/``, where ``make
-finish`` writes it, and for the single-port derivative in ``supply_pins/``,
-where ``make supply-eco SRAM=sp`` writes it. ``make views`` copies the GDS that
-the build's own sign-off read, and it is not streamed again.
+of the layouts of releases 1.3 to 1.7 built at two commits each, and
+``runs/view_identity.py``, which makes that comparison and fails on a view that
+differs in more than its dates, found the same when run again (run
+view-identity-2). A part's reproducible identity is therefore the md5 of its
+final DEF, below, which is not among the views. ``make id-eco`` writes it as
+``flow/results/asap7/tarawa_pnc/id_register/6_final.def`` in the part's build
+directory (``build/tarawa_pnc`` for the block, section Parts). The start of the
+change, the part's base layers, is in ``base/`` in place of ``id_register/``,
+where ``make finish`` writes it, and for the single-port derivative in
+``supply_pins/``, where ``make supply-eco SRAM=sp`` writes it after the routed
+layout in ``base/``. ``make views`` copies the GDS that the build's own sign-off
+read, and it is not streamed again.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - part
-     - final DEF md5 of release 1.8, release run
-     - start, the layout of release 1.7, and its release runs
+     - final DEF md5 of release 1.9
+     - start, the base layers of release 1.9
    * - block
-     - ``caf9d5344accfcefde088dec5d98f849``, release-1.8-block
-     - ``8d239727c3fec45d18510a119c3ef860``, release-1.3, then every release
-       run of the block up to release-1.7-block
+     - ``f4a68b3851448b94feca3d6857def67b``
+     - ``ec784aec192ae341da132eb450f19328``
    * - compact derivative
-     - ``9ac7db881d11b576aab4a9503845db8a``, release-1.8-compact
-     - ``a4a377bee7aba3729b1b88adb16413ef``, release-1.4-compact, then up to
-       release-1.7-compact
+     - ``88716606b4ec924d7e392d9d68c8dfb3``
+     - ``8d80dda5ffa2f99453e9db0ed9e474a8``
    * - speed grade
-     - ``7212fce565107c07e178a505eaed0dcb``, release-1.8-fast
-     - ``81defb7853b2297cc387dc4d6c31dcec``, release-1.5-fast, then
-       release-1.6-fast and release-1.7-fast
+     - ``76efc4d85cd8f4f59e50e6504c33139f``
+     - ``57f281080cec208195a502774a8d7e94``
    * - single-port derivative
-     - ``7bb8686e375eb6db70538eb74402f377``, release-1.8-sp
-     - ``2e663d7d8cf27695da05c616d5c45446`` (the supply-pin ECO),
-       release-1.7-sp after sp-eco-1, built on
-       ``47eb16242b780f736d2808eb2472fe0f`` (the layout of 1.6,
-       release-1.6-sp)
+     - ``d526d04c137e7ebfc7bd34e0f716726b``
+     - ``9c381282c1a6e8db7e51891edc46124d`` (the supply-pin ECO), built on
+       ``bc385fbb011998861eb7caa7d41ad197`` (the routed layout in ``base/``)
 
-Against release 1.7, each part's LEF is the same file, byte for byte
+The release runs of 1.9 (release-1.9-block, release-1.9-compact,
+release-1.9-fast and release-1.9-sp) gave these md5s, and runs rec-1.9-block,
+rec-1.9-compact, rec-1.9-fast and rec-1.9-sp built the same final DEFs. The
+final DEFs of release 1.8 were ``caf9d534…`` (block), ``9ac7db88…`` (compact
+derivative), ``7212fce5…`` (speed grade) and ``7bb8686e…`` (single-port
+derivative), from runs release-1.8-block, release-1.8-compact, release-1.8-fast
+and release-1.8-sp.
+
+Against release 1.8, each part's LEF is the same file, byte for byte
 (``885c82eb…`` for the block, the speed grade and the single-port derivative,
-and the compact derivative's own), and the drop-in check of the speed grade and
-the single-port derivative passed with no allowance. The GDS, the SPEF, the
-Liberty files, the netlist and the manifest changed, and so did the spare map,
-in which the inputs of the taken spares now name their drivers. Views built
-from commit a814b78 on also give what the taken spares' outputs drive (section
-Spare cells), so their spare map and manifest differ from the release's. The stand-alone
-SDCs of the compact derivative, the speed grade and the single-port derivative
-name another register as the reference pin of their port delays, with the same
-delays: the port delays resolve against the built tree's mean arrival with the
-views' SPEF, which the rerouted nets changed slightly. The block's SDCs are the
-same files. The GDS differs
-from the start's on M2 to M5 and V1 to V4, and on the speed grade on M2 to M7
-and V1 to V6 (run record "Release 1.8").
+and ``b7377a33…`` for the compact derivative), and the drop-in check of the
+speed grade and the single-port derivative passed with no allowance.
+``pin_order.txt`` and the slice script with its check are the same files too.
+The GDS, the SPEF, the Liberty files, the netlist, both SDCs,
+``scan_chains.txt``, the spare map and the manifest changed. The shift SDC no
+longer holds a hold false path between the clocks (section Constraints).
 
 Each timing model is written in a session of its own with only that corner's LVT
 and SLVT libraries and the SRAM's typical view, from the func-mode constraints
@@ -1060,8 +1112,8 @@ to and from the SRAMs, the block's power and its IR drop are therefore estimates
 and the SRAM instances in the GDS are empty cells that the chip's memories must
 fill.
 
-The SPEF is extracted by OpenROAD from the final DEF with the kit's rules and
-the platform's via resistances, as the sign-off command extracts it, and the two
+The SPEF is extracted from the final DEF with the kit's rules and the
+platform's via resistances, as the sign-off command extracts it, and the two
 files are equal but for their headers. On a layout before release 1.0, the
 router's own extraction gave 12% more wire capacitance than the sign-off
 command's (19.8 pF against 17.7 pF over the nets that both contain), so it is
@@ -1077,10 +1129,10 @@ timing models are written from this SPEF too.
      - not run
    * - GDS
      - Sign-off DRC with the kit's deck on 36 of the die's 96 windows, with no
-       violation judged and 102,218 markers in 17 rules that stock blocks also
-       break. Sign-off comparison of every wire, via, pin and cell with the
-       database, and a trace of metal and vias to the cells' pins with no short
-       and no open.
+       violation judged and 101,368 markers in 17 rules that stock blocks also
+       break (run release-1.9-block). Sign-off comparison of every wire, via,
+       pin and cell with the database, and a trace of metal and vias to the
+       cells' pins with no short and no open.
      - DRC on the other 60 windows. LVS with devices, because the kit has no LVS
        deck. Any check of the SRAMs, which are empty cells.
    * - LEF
@@ -1117,20 +1169,25 @@ timing models are written from this SPEF too.
 Constraints
 -----------
 
-The project's own constraints source the sign-off command's helper for the mean
-clock arrival, which no integration tool has. The hand-off SDCs are written
-without it. For each mode a router session reads the SS libraries, the final
-database and the views' SPEF, marks the clock tree as built, reads the mode's
-constraints, so that every port delay is resolved to ``-reference_pin`` on the
-register nearest the mean clock arrival, and writes them with ``write_sdc``.
+The project's own constraints source the sign-off command's procedure for the
+mean clock arrival (``at_mean_arrival``), which no integration tool has. The
+hand-off SDCs are written without it. For each mode a router session reads the
+SS libraries, the final database and the views' SPEF, marks the clock tree as
+built, reads the mode's constraints, so that every port delay is resolved to
+``-reference_pin`` on the register nearest the mean clock arrival, and writes
+them with ``write_sdc``.
 
 The written files keep the clocks with their uncertainty and propagation, every
 port delay with its reference pin, the driving cell and load of each port, the
-case analysis, the max delays, the hold false paths of mode func, and the 5%
+case analysis, the max delays, the hold false paths, and the 5%
 derates, early and late, on cells and nets together with the 10% derates on the
 SRAM's library cell. The comments are lost, so the reasons for the exceptions are given
 here. Times are in ps and loads in fF, the units of the kit's libraries, and the
 files set no units of their own, so they must be read after the kit's libraries.
+The func SDC holds three max delays and three hold false paths, and the shift
+SDC three max delays and one hold false path. The sign-off command counts 13
+exceptions over both modes, covering 274 endpoints (release 1.8: 15 and 364,
+when the shift SDC also cut hold between the clocks).
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1197,16 @@ files set no units of their own, so they must be read after the kit's libraries.
      - reason
    * - ``set_case_analysis`` on ``scan_en`` (func) and ``test_mode`` (both)
      - both 0 in func; ``test_mode`` 1 in shift, where ``scan_en`` is timed
-   * - max delay of 941 ps between clk and hclk in both directions and both
-       modes, ignoring clock latency; in func with no hold check, in shift
-       between the two clocks' registers and with hold timed
+   * - max delay of one clk period (941 ps, speed grade 888 ps) between clk
+       and hclk in both directions and both modes, ignoring clock latency; in
+       func between the clocks with no hold check, in shift between the two
+       clocks' registers with hold timed
      - every crossing goes through a toggle handshake whose data is held for
        several cycles. In shift the bound leaves out the paths from
        ``scan_en``, which are timed into the hclk chain at 10 ns. Both clocks
-       are in phase in shift and capture, so hold is checked there
+       are in phase in shift and capture, so the crossings' hold is timed
+       there like that of any other path, and clk and hclk may be pulsed in
+       one capture cycle. Up to release 1.8 the shift SDC cut that hold
    * - max delay from ``rst_n`` of 941 ps in func and 3 ns in shift, with a zero
        input delay and no hold check
      - ``rst_n`` is asynchronous and is sampled as data by a two-stage
@@ -1160,49 +1220,54 @@ slightly from the signed-off one (section Read-back). On a layout before release
 run apart from ``make views``.
 
 Timing the shift mode needs a copy of the kit's sequential libraries in which the
-ICG cells' clock arc has no ``when`` condition. With the stock libraries OpenSTA
-passes no clock through the clock gates while ``scan_en`` holds their test enable
-high, and 5,035 endpoints behind them are unconstrained in shift mode. The
-read-back makes such a copy at run time.
+ICG cells' clock arc has no ``when`` condition. With the stock libraries the
+timer passes no clock through the clock gates while ``scan_en`` holds their test
+enable high, and the endpoints behind them (5,035 on a layout of an earlier
+release) are unconstrained in shift mode. The read-back makes such a copy at run
+time.
 
 Read-back
 ~~~~~~~~~
 
-``make views`` reads each hand-off SDC into a fresh OpenSTA session per corner,
-with that corner's libraries alone, the final netlist (``read_verilog`` and
-``link_design``) and the views' SPEF, and with no helper sourced. A check then
+``make views`` reads each hand-off SDC into a fresh static timing session per
+corner, with that corner's libraries alone, the final netlist (``read_verilog``
+and ``link_design``) and the views' SPEF, and with nothing of the sign-off
+command sourced. A check then
 holds each worst setup and hold slack to the sign-off run's figure for that mode
 and corner, and the worst of all to runs/signoff.csv, each within 2% of the
 mode's clk period (18.8 ps in func, 17.8 ps on the speed grade, and 200 ps in
 shift). It fails on any unconstrained endpoint, on a warning or error in the
 session, on a missing or unparsed figure, and on a sign-off report that is
-missing or that read another DEF or other constraints. The report is
-``build/signoff_full/report.json`` unless ``SIGNOFF_REPORT`` names another.
+missing or that read another DEF or other constraints. The report is the
+part's full sign-off report (``build/signoff_id_full/report.json`` for the
+block) unless ``SIGNOFF_REPORT`` names another.
 ``make views-damaged`` shows the check failing on a hand-off SDC with 50 hclk
 input delays moved from 0 to -25 ps, on an unconstrained endpoint, on an
 unparsed figure, on a missing read-back and on a missing report.
 
-On the 1.3 layout the read-back gave the following (slack in ps, run
-release-1.3, the same as run spin-1.3).
+On the block's layout of release 1.9 the read-back gave the following (slack
+in ps, run release-1.9-block).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
                 back            off              back           off
 ======  ======  ==============  ===============  =============  ==============
-func    SS      34.5            34.5             19.8           19.8
-func    TT      279.8           279.8            12.0           12.0
-func    FF      356.8           355.8            7.2            7.2
-shift   SS      796.8           796.8            19.8           19.8
-shift   TT      843.7           843.7            12.0           12.0
-shift   FF      869.3           869.3            7.2            7.2
+func    SS      22.7            22.7             22.8           22.8
+func    TT      269.0           269.0            13.4           13.4
+func    FF      374.8           374.8            7.7            7.1
+shift   SS      618.7           618.7            22.8           22.8
+shift   TT      720.1           720.1            13.4           13.4
+shift   FF      774.5           774.5            7.7            7.1
 ======  ======  ==============  ===============  =============  ==============
 
-The check gives each difference from the unrounded slacks, as +0.9 ps for setup
-at FF in func, where the rounded figures above differ by 1.0 ps, and as +0.0 ps
-for every other slack.
+The check gives each difference from the unrounded slacks, as +0.6 ps for hold
+at FF in either mode, and as +0.0 ps for every other slack. In mode shift the
+hold figures equal those of mode func, so the crossings between the clocks, now
+timed for hold, hold at least as much as the worst path of mode func.
 
-In mode shift the read-back also gives ``scan_en``'s worst slacks, into 2,965
-endpoints: setup +6,614.8 ps at SS and hold +51.6 ps at FF.
+In mode shift the read-back also gives ``scan_en``'s worst slacks, into 3,019
+endpoints: setup +6,581.2 ps at SS and hold +24.5 ps at FF. The other parts'
+figures are in their tables (section Parts).
 
 No endpoint was unconstrained.
 
@@ -1229,15 +1294,15 @@ straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
 SRAM width) across the core, 54 of each (the compact derivative: 51). They run
 the height of the core, VDD from 2.15 to 77.77 um and VSS from 2.12 to 77.77 or
 77.80 um (the compact derivative: VDD to 73.45 um, VSS to 73.45 or 73.48 um), as the
-views' LEF of run release-1.3 (release-1.4-compact) gives them. Below them the
+views' LEF of run release-1.9-block (release-1.9-compact) gives them. Below them the
 block has horizontal M8 straps 0.12 um wide every 1.08 um, cell rails on M1 and
 M2, and via stacks down to the SRAMs' M4 supply pins. Its signals route on M2 to
 M7. The chip's grid must reach every M9 strap of both nets.
 
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
-measured with ideal supplies on its M9 pins at 27.35 mW with each SRAM taken at
+measured with ideal supplies on its M9 pins at 27.28 mW with each SRAM taken at
 its Liberty power plus 2.5 mW, is 0.18% on VDD and 0.19% on VSS (run
-release-1.3). The chip's drop to those pins adds to it, so the chip's grid may
+release-1.9-block). The chip's drop to those pins adds to it, so the chip's grid may
 lose no more than 2.81% on each rail up to the pins.
 
 Clocks and port budgets
@@ -1264,10 +1329,10 @@ and 3 ns in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers,
 with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
-Run release-1.3 gives that arrival on clk as 180 ps at SS, 131 ps at TT and 104
-ps at FF, with a port skew of 8.2 ps at SS in mode func, and on hclk as 89, 64
-and 50 ps. The report's summary port skew, 8.6 ps, is the worst over both modes
-and comes from mode shift, where the 2,748 clk flip-flops that ``scan_en``
+Run release-1.9-block gives that arrival on clk as 188 ps at SS, 136 ps at TT
+and 107 ps at FF, with a port skew of 18.8 ps at SS in mode func, and on hclk as
+90, 65 and 51 ps. The report's summary port skew, 18.9 ps, is the worst over
+both modes and comes from mode shift, where the 2,748 clk flip-flops that ``scan_en``
 reaches count as port registers. The budgets assume that the chip's clock
 reaches the equalizer's and the demapper's stream registers at the same arrival
 as the block's port registers.
@@ -1327,13 +1392,16 @@ it, and it is timed at SS and FF into the scan enable of every chained
 flip-flop and the test enable of every clock gate, the hclk chain's included,
 with clk's edge as the reference there too. The bounds on the paths between the
 two clocks are set between their registers, so that they do not cover the paths
-from ``scan_en``. ``test_mode`` holds the internal clk reset
-inactive, and the clock gates are open while ``scan_en`` is high. After scan both
-domains must be reset before functional use. A chip that joins a clk chain to an
-hclk chain must add its own lockup latch. The order of the flip-flops in each
-chain, from scan input to scan output, is in ``scan_chains.txt``. The
-scan-shift simulation of ``make signoff`` shifts a pattern through every chain of
-the final netlist in that order. The SRAMs are on no chain, and their clock
+from ``scan_en``. From release 1.9 the shift-mode SDC also times hold on those
+paths, since both clocks are in phase, so a capture cycle may pulse both clocks.
+``test_mode`` holds the internal clk reset inactive, and the clock gates are open
+while ``scan_en`` is high. After scan both domains must be reset before
+functional use. A chip that joins a clk chain to an hclk chain must add its own
+lockup latch. The order of the flip-flops in each chain, from scan input to scan
+output, is in ``scan_chains.txt``. It changes with every new set of base layers,
+and release 1.9 changed it on every part. The scan-shift simulation of ``make
+signoff`` shifts a pattern through every chain of the final netlist in that
+order. The SRAMs are on no chain, and their clock
 gates are open while ``scan_en`` is high, so their contents after scan are not
 defined.
 
@@ -1351,60 +1419,63 @@ spare flip-flops take no clock and are on no chain. The spares are fixed in
 place and lie within 11 µm of every register in the rows below y = 35.32 µm,
 near the datapath slices and the tracking loop, and within 15 µm elsewhere
 (Manhattan, centre to centre). The specification's section Spare cells derives
-the mix, the count and the distances. Release 1.8 takes three of the block's
-spares for ID (below), and the others are free.
+the mix, the count and the distances. The base layers of release 1.9 carry the
+same plan. The ID change takes six of the block's spares (below), and the others
+are free.
 
 ``tarawa_pnc_spares.txt`` among the hand-off views is the map: each spare and
 tie cell with its cell, its place and orientation in the block, and the cell
 that drives each of its inputs, which is the cluster's tie cell for a free
-spare. From release 1.8 the inputs of the taken spares name the cells that now
-drive them. The outputs column reads ``open`` for a free spare and ``ties`` for a
-tie cell that drives only spare inputs. For a spare that a change has taken, it
-gives each output pin's net and the pins on that net, as
-``Y=id_eco_hrdata_0>output499/A`` for the block's ``spare_28_inv_1``, which
-drives the buffer of ``hrdata[0]``. The header names the change and lists the
-spares that it took. The map is written from the final DEF, and ``make views``
-holds it to that DEF. The generator stops unless the spares that drive a net
-are the part's committed list, below. The outputs column first appears in views
-built from commit a814b78. The maps of release 1.8 as released (written at
-b7e5ef0) list no outputs, and their header calls every output open, which is not
-true of the taken spares. The views check from commit a814b78 on fails on them
-(run record "Spare map of release 1.8"). Their inputs column gives the taken
-spares' new drivers. The spares that a part has taken are
-listed in ``flow/spares_used_<part>.txt`` (``block``, ``compact``, ``fast`` or
-``sp``), which the spare and scan checks read.
+spare. The inputs of the taken spares name the cells that now drive them. The
+outputs column reads ``open`` for a free spare and ``ties`` for a tie cell that
+drives only spare inputs. For a spare that a change has taken, it gives each
+output pin's net and the pins on that net, as
+``Y=id_eco_hrdata_0>output495/A`` for the block's ``spare_28_oai21_0``, which
+drives the buffer of ``hrdata[0]`` (run release-1.9-block). The header names the
+change, by the name of its method (the metal-only change of release 1.8), and
+lists the spares that it took. The map is written from the final DEF, and
+``make views`` holds it to that DEF. The generator stops unless the spares that
+drive a net are the part's committed list, below. The maps of release 1.8 as
+released (written at b7e5ef0) list no outputs, and their header calls every
+output open, which is not true of the taken spares (run record "Spare map of
+release 1.8"). The spares that a part has taken are listed in
+``flow/spares_used_<part>.txt`` (``block``, ``compact``, ``fast`` or ``sp``),
+which the spare and scan checks read.
 
-The change of release 1.8
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The ID change
+~~~~~~~~~~~~~
 
 Release 1.8 added ID to every part by the following method, its first use on
-this block. The specification's section Metal-only change of release 1.8 gives
-the plan, and the run record "Release 1.8" the runs. ``make release`` runs
+this block, and release 1.9 adds it in the same way to its new base layers. The
+specification's section Metal-only change of release 1.8 gives the plan, and
+the run records "Release 1.8" and "Release 1.9" the runs. ``make release`` runs
 every step.
 
 1. The RTL change is the patch ``eco/id_register.patch``, which ``make id-rtl``
-   applies to a copy of the AHB-Lite slave in ``build/id_rtl``. The released
-   RTL in ``rtl/`` stays as it is, so that the flow still builds the layouts of
-   release 1.7 from it. Each part's design file of release 1.8 names the copy
-   and gives the part's code and metal revision as defines, and ``make
-   id-synth`` synthesizes the whole new RTL for the equivalence checks.
+   applies to a copy of the AHB-Lite slave in ``build/id_rtl``. The RTL in
+   ``rtl/`` stays without ID, and the flow builds the base layers from it. Each
+   part's design file with ID names the copy and gives the part's code and
+   metal revision as defines, and ``make id-synth`` synthesizes the whole new
+   RTL for the equivalence checks.
 2. The change itself is the ID's term of the read mux, which ORs each set bit
-   of ID into the released read data where the read index is 6.
-   ``eco/id_patch.v`` states it between the released read data and each
-   changed ``hrdata`` port's output buffer, with the inverted outputs of the
-   three read-index registers as its inputs. ``make id-patch`` synthesizes the
-   term alone with the combinational spare kinds that the layout holds, and
-   ``eco/spare_kinds.py`` excludes every other LVT cell.
-3. ``make id-eco`` checks that the start's final DEF has the md5 of its release
-   (section Views) and runs ``eco/id_register.tcl`` on the start's database.
-   The script finds by query the read-index registers, the port buffers and the
-   free spares, whose every input is on a tie net and whose output drives
-   nothing. It binds the term's gates one at a time, the gate with most placed
-   neighbours first, each to the free spare of its kind nearest to the mean of
-   those neighbours. It passes over every spare that some register needs, being
-   the only free one of its kind within the plan's distance of that register,
-   so that the spares left still meet the plan. Its log gives each binding with
-   its distance.
+   of ID into the read data of the base layers where the read index is 6.
+   ``eco/id_patch.v`` states it between that read data and each changed
+   ``hrdata`` port's output buffer, with the inverted outputs of the three
+   read-index registers as its inputs. ``make id-patch`` synthesizes the term
+   alone with the combinational spare kinds that the layout holds, and
+   ``eco/spare_kinds.py`` excludes every other LVT cell. The codes of release
+   1.9 set ``hrdata[0]`` and ``hrdata[8]`` (on the speed grade also
+   ``hrdata[1]``), so the term is six gates (speed grade nine).
+3. ``make id-eco`` checks that the start's final DEF has the md5 of the part's
+   base layers of release 1.9 (section Views) and runs ``eco/id_register.tcl``
+   on the start's database. The script finds by query the read-index registers,
+   the port buffers and the free spares, whose every input is on a tie net and
+   whose output drives nothing. It binds the term's gates one at a time, the
+   gate with most placed neighbours first, each to the free spare of its kind
+   nearest to the mean of those neighbours. It passes over every spare that
+   some register needs, being the only free one of its kind within the plan's
+   distance of that register, so that the spares left still meet the plan. Its
+   log gives each binding with its distance.
 4. The script lifts each taken spare's inputs from the tie onto the term's nets,
    makes new nets for the term and its outputs, and moves each changed port
    buffer's input onto the term's output, so that the buffer still drives the
@@ -1418,19 +1489,21 @@ every step.
 6. Each part is signed off by its own configuration
    (``signoff/tarawa_pnc_id.toml``, ``signoff/tarawa_pnc_compact_id.toml``,
    ``signoff/tarawa_pnc_fast_id.toml`` and ``signoff/tarawa_pnc_sp_id.toml``),
-   with the part's locked limits and a frozen table that starts from its 1.7
-   DEF. The table keeps ports, clock tree, placement, base layers, pins, pin
-   order and outline, and holds the supply layers V7 to M9. The goals allow no
-   cell added, removed, resized or moved, and hold the count of rerouted nets
-   to the number of nets that the change touches. The project's own checks,
-   the slice check, the floorplan check, the equivalence of the final netlist
-   with the new RTL and, for the speed grade and the single-port derivative,
-   the drop-in check follow.
+   with the part's locked limits and a frozen table that starts from the final
+   DEF of its base layers. The table keeps ports, clock tree, placement, base
+   layers, pins, pin order and outline, and holds the supply layers V7 to M9.
+   The goals allow no cell added, removed, resized or moved, and hold the count
+   of rerouted nets to the number of nets that the change touches. The
+   project's own checks, the slice check, the floorplan check, the equivalence
+   of the final netlist with the new RTL and, for the speed grade and the
+   single-port derivative, the drop-in check follow.
 
-Each part took the spares below. The distances are the largest from a register
-to the nearest free spare of each kind after the change, against the plan's 11
-µm in the near zone and 15 µm elsewhere (runs release-1.8-block,
-release-1.8-compact, release-1.8-fast and release-1.8-sp).
+On the base layers of release 1.9 each part took the spares below. The change
+touched 14 nets (speed grade 20), and the router rerouted those alone. The
+distances are the largest from a register to the nearest free spare of each
+kind after the change, against the plan's 11 µm in the near zone and 15 µm
+elsewhere (runs release-1.9-block, release-1.9-compact, release-1.9-fast and
+release-1.9-sp).
 
 .. list-table::
    :header-rows: 1
@@ -1443,34 +1516,39 @@ release-1.8-compact, release-1.8-fast and release-1.8-sp).
      - largest distance, near and far
    * - block
      - 1
-     - ``spare_28_nor2_0``, ``spare_28_aoi21_0``, ``spare_28_inv_1``
-     - 8
-     - 9.61, 13.55 µm
+     - ``spare_28_inv_0``, ``spare_28_inv_1``, ``spare_28_nand2_0``,
+       ``spare_28_oai21_0``, ``spare_29_inv_0``, ``spare_36_oai21_0``
+     - 14
+     - 9.53, 14.55 µm
    * - compact derivative
      - 2
-     - ``spare_20_nor2_0``, ``spare_20_aoi21_0``, ``spare_20_inv_1``
-     - 8
-     - 10.72, 13.58 µm
+     - ``spare_20_inv_1``, ``spare_20_inv_2``, ``spare_20_nand2_0``,
+       ``spare_20_oai21_0``, ``spare_27_inv_0``, ``spare_28_oai21_0``
+     - 14
+     - 10.77, 13.04 µm
    * - speed grade
      - 3
-     - ``spare_28_nand2_0``, ``spare_28_oai21_0``, ``spare_28_inv_0``,
-       ``spare_28_inv_1``, ``spare_00_oai21_0``, ``spare_14_inv_1``
-     - 14
-     - 9.50, 13.90 µm
+     - ``spare_00_aoi21_0``, ``spare_14_inv_1``, ``spare_28_aoi21_0``,
+       ``spare_28_inv_0``, ``spare_28_inv_1``, ``spare_28_inv_2``,
+       ``spare_28_nor2_0``, ``spare_29_inv_3``, ``spare_36_aoi21_0``
+     - 20
+     - 9.53, 14.12 µm
    * - single-port derivative
      - 4
-     - ``spare_28_nor2_0``, ``spare_28_aoi21_0``, ``spare_21_inv_1``
-     - 9
-     - 9.53, 13.20 µm
+     - ``spare_21_inv_2``, ``spare_21_inv_3``, ``spare_28_nand2_0``,
+       ``spare_28_oai21_0``, ``spare_29_inv_0``, ``spare_29_oai21_0``
+     - 14
+     - 9.10, 14.34 µm
 
-The taken spares lie beside the register unit, where a later change finds
-fewer. The block keeps 52 of its 53 AOI21x1 (35 near, 17 far) and 52 NOR2x2,
-and the speed grade 51 OAI21x1 (27 near, 24 far) and 52 NAND2x2. The nearest
-spares alone would have broken the plan's distances on the speed grade and the
-single-port derivative, which is why the binding passes over the spares that a
-register needs. The spares that it takes instead lie up to about 22 µm from the
-mean of their gates' placed neighbours, which the hclk paths to ``hrdata``
-allow.
+Most of the taken spares lie in the clusters beside the register unit, where a
+later change finds fewer. The block keeps 51 of its 53 OAI21x1 (28 near, 23 far)
+and 52 NAND2x2, and the speed grade 50 AOI21x1 (34 near, 16 far) and 52 NOR2x2.
+On trial runs on the layouts of release 1.7 the nearest spares alone broke the
+plan's distances on the speed grade and the single-port derivative, which is
+why the binding passes over the spares that a register needs. The spares that
+it takes instead lie up to 24.7 µm (block) and 34.1 µm (speed grade) from the
+mean of their gates' placed neighbours, as the stage's logs in the release runs
+give them, which the hclk paths to ``hrdata`` allow.
 
 Later changes
 ~~~~~~~~~~~~~
@@ -1485,10 +1563,10 @@ flip-flop: its SI from that flip-flop's output, its SE from the ``scan_en``
 tree, and the next flip-flop's SI from its QN. ``scan_chains.txt`` and the
 chain lengths then change, the scan-shift simulation must run on the new
 chains, and the scan checks hold every listed flip-flop to a chain. A step of
-METAL is a metal-only change of its own on the layout of release 1.8. Its term
-is synthesized for the new value of ID, and the change returns the spares of
-the old term to their ties before it binds the new one, so that bits can be
-cleared as well as set (specification, section Identification).
+METAL is a metal-only change of its own on the part's final layout of release
+1.9. Its term is synthesized for the new value of ID, and the change returns the
+spares of the old term to their ties before it binds the new one, so that bits
+can be cleared as well as set (specification, section Identification).
 
 Limits of the sign-off checks
 -----------------------------
@@ -1497,94 +1575,105 @@ Every target of the specification is met and signed off for the four parts, and
 nothing is pending. The checks have the following limits.
 
 - The sign-off command's RTL check does not prove every register. On the block
-  (run release-1.4-block) it proves the next state of 2,408 of the 2,882
-  registers of the final netlist equal to the RTL, and on the compact derivative
-  (run release-1.4-compact) it proves 2,389 and leaves 493. The others (474 on
-  the block) are the products, sums of products, multiply-adds and CORDIC steps
-  of the two tracking lanes (157 each), the phase interpolator (41), the pilot
-  estimator (34), the two IQ correctors (30 each) and the IQ adaptation (25),
-  listed in the run's ``rtl/points.txt``. On the speed grade (run fast-record)
-  it leaves 458 of the same kinds (156 in each lane, 41, 32, 30 each and 13). On
-  the single-port derivative it proves 2,402 of 2,878 registers' next states and
-  leaves 476 of the same kinds (run sp-record). The check's second proof level,
-  of 3,000 conflicts and 2 minutes, ran out of time on exactly these points, and
-  they rest on 64 random runs of 20,000 cycles, which found no difference. The
-  same proof given 600 s and 50,000 conflicts did not finish either (run
-  r4-equivalence). The command's netlist check proves every register of the
-  final netlist equal to the synthesized netlist. The project's own equivalence
-  check proves the placed and the final netlist equal to the RTL with nothing
-  open (run r4-equivalence on the 1.3 layout, ``make equivalence-final`` in
-  runs release-1.4-block and release-1.4-compact, and the final netlist against
-  the new RTL in the four release runs of 1.8), but with the registers free.
-  It holds the 86 outputs and the 584 SRAM input pins, and so everything that
-  these registers feed where it can be seen, not each register's next state. A
-  register value that reaches no output or SRAM pin is held by neither proof.
-  The registers' next states are therefore an open limit.
+  (run release-1.9-block) it proves the next state of 2,415 of the 2,882
+  registers of the final netlist equal to the RTL and leaves 467: the products,
+  sums of products, multiply-adds and CORDIC steps of the two tracking lanes
+  (156 and 155), the phase interpolator (41), the pilot estimator (30), the two
+  IQ correctors (30 each) and the IQ adaptation (25), listed in the run's
+  ``rtl/points.txt``. Of the same kinds it leaves 481 on the compact derivative,
+  469 on the speed grade and 484 of 2,878 on the single-port derivative (runs
+  release-1.9-compact, release-1.9-fast and release-1.9-sp). The check's second
+  proof level, of 3,000 conflicts and 2 minutes, ran out of time on exactly
+  these points, and they rest on 64 random runs of 20,000 cycles, which found no
+  difference. The same proof given 600 s and 50,000 conflicts did not finish
+  either on the layout of release 1.3 (run r4-equivalence). The command's
+  netlist check proves every register of the final netlist equal to the
+  synthesized netlist. The project's own equivalence check proves the final
+  netlist equal to the RTL with ID with nothing open (``make equivalence-final``
+  in the four release runs of 1.9), but with the registers free. It holds the 86
+  outputs and the 584 SRAM input pins (296 on the single-port derivative), and
+  so everything that these registers feed where it can be seen, not each
+  register's next state. A register value that reaches no output or SRAM pin is
+  held by neither proof. The registers' next states are therefore an open
+  limit.
 - Both equivalence checks compare only with ``scan_en`` at 0, and leave out the
   nine scan outputs, which the RTL ties low. The scan path is tested by the scan
-  shift simulation of ``make check-scan`` alone. The nets that release 1.8
-  changed are therefore tested in scan only by that simulation, which does not
+  shift simulation of ``make check-scan`` alone. The nets that the ID change
+  touches are therefore tested in scan only by that simulation, which does not
   reach them.
 - SRAM timing, power and IR drop rest on the macro's typical-only views and are
   estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
   chip's grid adds to it.
 - The DRC deck ran on 36 of the die's 96 windows, as the command draws them. On
-  each outline's layout of release 1.4 it also ran with seeds 2 to 7, six more
-  draws of 36, all passing, but which windows the draws took together is not
-  reported (run record "Release 1.4", section DRC draws). On the final layouts
-  of release 1.8 it ran with seeds 1 to 5 as well, and on the speed grade and
-  the single-port derivative with seeds 6 to 10, all passing. Together with the
-  release runs' draws these held every window of every changed net (run record
-  "Release 1.8"). The rest of each layout was checked only in the windows drawn,
-  and the router's own check found no violation on the whole layout. LVS traced
-  metal and vias to the cells' pins with no device extracted, because the kit
-  has no LVS deck.
+  the layouts of release 1.9 the release runs' draw held wholly 4 of the
+  block's 14 changed nets and 3 more in part, 1 of the compact derivative's 14
+  and 4 in part, none of the speed grade's 20 and 2 in part, and none of the
+  single-port derivative's 14 and 7 in part (``runs/drc_nets.py``). Draws with
+  further seeds are given in the run record "Release 1.9". The further draws of
+  releases 1.4 and 1.8 were made on layouts that release 1.9 replaces. The rest
+  of each layout was checked only in the windows drawn, and the router's own
+  check found no violation on the whole layout. LVS traced metal and vias to the
+  cells' pins with no device extracted, because the kit has no LVS deck.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
-  not metastability. The SRAM model's clock check allows 2% of a period and
-  assumes one clock period in each simulation, and sign-off power counts no
-  glitches.
+  not metastability. The SRAM model's clock check allows 2% of a period, takes
+  a rise off its own pin's grid as a change of clock period and reports no
+  glitch. Right after such a change, sparse pulses can give a false error until
+  one pin has risen on two consecutive edges. Sign-off power counts no glitches.
+  The testbench's clk-reset cadence catches the clock check of release 1.8 at
+  941 ps only (run sram-before), and at 888 ps its lone pulses fall at other
+  gaps.
 - The power figure takes each SRAM's clock-pin energy from its typical view and
   adds the specification's 2.5 mW for each SRAM whatever it does, which is
-  10 mW of the block's 27.35 mW.
-- Hold at the fast corner has 7.2 ps of slack after sign-off extraction. The
-  flow repairs hold to a margin of 7 ps, since 5 ps left 4.9 ps on a draft of
-  the 1.2 change (run record "Release 1.2").
+  10 mW of the block's 27.28 mW.
+- Hold at the fast corner has 7.1 ps of slack on the block (speed grade 6.7 ps)
+  after sign-off extraction, in both modes. The flow repairs hold to a margin
+  of 7 ps, since 5 ps left 4.9 ps on a draft of the 1.2 change (run record
+  "Release 1.2").
 - A change on the spare cells must take a spare near enough for its path's
-  setup slack, which the specification's section Spare cells tabulates. At the
-  block's worst slack of +34.5 ps every kind fits only within 9 µm, and on the
-  speed grade, at +21.0 ps, only within about 3 µm, with 98.5% of its clk
-  endpoints holding the slack of a spare at 11 µm. A register added to a lane
-  cannot use a spare and keep the slice check (design review, rows S-2 to S-4).
-  The metal-only method has run in release 1.8 alone, which took three spares
-  on the block, the compact derivative and the single-port derivative and six
-  on the speed grade, all combinational gates on hclk paths to ``hrdata`` with
-  about 2 ns of setup slack. No change on a clk path, with a spare flip-flop or
-  clock gate, or with a new register in a chain has been run. The spares taken
-  lie beside the register unit, so a later change there finds one NOR2x2 and
-  one AOI21x1 fewer (on the speed grade one NAND2x2 and two OAI21x1), besides
-  inverters. Whether a change of the size of release 1.1's still fits near the
-  register unit was not worked out again.
+  setup slack, which the specification's section Spare cells tabulates. On the
+  layouts where this was worked out (run record "Release 1.6"), at the block's
+  worst slack of +34.5 ps every kind fitted only within 9 µm, and on the speed
+  grade, at +21.0 ps, only within about 3 µm. It was not worked out again on the
+  layouts of 1.9, whose worst slacks are lower (+22.7 ps and +19.2 ps), and the
+  speed grade's recovery at global route keeps only 2 ps of setup margin, so
+  little slack is left on its near-critical paths for a later spare change. A
+  register added to a lane cannot use a spare and keep the slice check (design
+  review, rows S-2 to S-4). The metal-only method has run in releases 1.8 and
+  1.9 alone. In 1.9 it took six spares on the block, the compact derivative and
+  the single-port derivative and nine on the speed grade, all combinational
+  gates on hclk paths to ``hrdata``. No change on a clk path, with a spare
+  flip-flop or clock gate, or with a new register in a chain has been run. Most
+  of the spares taken lie beside the register unit, so a later change there
+  finds one NAND2x2 and two OAI21x1 fewer (on the speed grade one NOR2x2 and
+  three AOI21x1), besides inverters. Whether a change of the size of release
+  1.1's still fits near the register unit was not worked out again.
 - The testbench's ID checks take the part's name and its code from one design
   file, so on its own the testbench passes a design file that names the wrong
   part and gives that part's code. It also keeps its own part table, and the
   model keeps another. Since commit c4b1c4b, ``signoff/check_part_id.py`` holds
-  each part's design file of release 1.8 to the part that OUTLINE, GRADE and
-  SRAM select. It checks the code, the metal revision, the part named to the
-  testbench, the flow configuration and the SRAM against the specification's
-  section Identification, and also the sign-off configuration's design file,
-  BASE in the RTL and both tables. From commit 7625533 it also requires the
-  design file to name the testbench, the model and the patched slave that it
-  reads, and each table to set each part once. The synthesis of the ID waits on it, and CI
-  runs it on the four parts. CI's step ``ci-part-id-faults`` requires it to fail
-  on the block's design file naming the compact derivative with code 2, and on
-  each table with one wrong code. The release runs of 1.8 were made at b7e5ef0,
-  without it.
-- Few of the testbench's ID reads fall in the reset windows. In the sign-off
-  runs release-1.8-block, release-1.8-compact, release-1.8-fast and
-  release-1.8-sp, which gave the same counts, the eleven runs other than the
-  workload read ID 1,682 times. Of these reads, 18 fall inside a clk reset (17 in
-  ``overlap_reset``, 1 in ``saturate``). One has its address phase in the first
-  hclk cycle after ``hresetn`` rises (edge H', in ``hclk_reset``).
+  each part's design file to the part that OUTLINE, GRADE and SRAM select. It
+  checks the code, the metal revision, the part named to the testbench, the flow
+  configuration and the SRAM against the specification's section
+  Identification, and also the sign-off configuration's design file, BASE in
+  the RTL and both tables. From commit 7625533 it also requires the design file
+  to name the testbench, the model and the patched slave that it reads, and
+  each table to set each part once. The synthesis of the ID waits on it, CI runs
+  it on the four parts, and the release runs of 1.9 passed it on every part.
+  CI's step ``ci-part-id-faults`` requires it to fail on the block's design file
+  naming the compact derivative with code 2, and on each table with one wrong
+  code. The locked reference model's part table gives the words of release 1.8
+  (BASE 0), so the check holds that table to the specification's words of
+  release 1.8, and the testbench's table and the design files to those of 1.9.
+- Few of the testbench's ID reads fall in the reset windows. In run
+  release-1.9-block the eleven runs other than the workload read ID 2,689
+  times. Of these reads, 63 fall inside a clk reset (19 in ``clk_reset``, 18 in
+  ``config``, 6 in ``drop_freeze``, 19 in ``overlap_reset`` and 1 in
+  ``saturate``). One has its address phase in the first hclk cycle after
+  ``hresetn`` rises (edge H', in ``hclk_reset``). The other parts run the same
+  testbench, and their counts were not taken.
+- A STATUS clear written after the last snapshot load before an hclk reset is
+  lost where its write set the bit's clear toggle to one (interface
+  description, section hclk reset).
 - In the sign-off draw, two mutants survive, and no port can show either: the
   settings delay lines clocked on every edge (``settings_moving[3]`` stuck at
   1), and the clock gate ``u_tracking_1.gate[0]`` held open (design review, row
@@ -1597,24 +1686,33 @@ nothing is pending. The checks have the following limits.
   every part (the speed grade's power workload at 888 ps), and the testbench
   counts the block's crossing bounds in clk cycles. At 888 ps the worst cases take
   one to four cycles more (interface description, section Configuration and
-  readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL at
-  888 ps, all passing, with the ready bound after ``hresetn`` met at the
-  testbench's 15 cycles (run bench-888 and design review, row G-8).
-- The speed grade's recovery pass at global route rebuilds small cones of logic
-  (189 in run spin-1.5-fast), which only the equivalence checks cover. Its SLVT
-  share without the spares is 27.2%, about 200 cells under the limit.
-- One mutant in the single-port derivative's SRAM wrapper, bank 0's read select
-  stuck at 1 in ``ce_in``, was set aside by the sign-off command's rule. Its
-  extra reads are never selected, so no port shows it. It holds bank 0's clock
-  gate open, which the SRAM gate check fails on a netlist.
+  readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL of
+  commit 657343b at 888 ps, all passing. Run bench-888 showed the ready bound
+  after ``hresetn`` met at the testbench's 15 cycles (design review, row G-8).
+- The recovery pass at global route, which from release 1.9 runs on every part,
+  rebuilds small cones of logic (107 on the block, 87 on the compact
+  derivative, 240 on the speed grade and none on the single-port derivative in
+  the release runs of 1.9), which only the equivalence checks cover. The speed
+  grade's SLVT share without the spares is 27.3%, 187 cells under the limit.
+- One mutant in the single-port derivative's SRAM wrapper, bank 0's read enable
+  stuck at 1 in its select (``read_enable | write_enable``), was set aside by
+  the sign-off command's rule (run release-1.9-sp). Its extra reads are never
+  selected, so no port shows it. It holds bank 0's clock gate open, which the
+  SRAM gate check fails on a netlist.
 - The single-port rule is checked in RTL simulation by the wrapper, on the
   testbench's runs, and in the netlists it rests on the equivalence with the
   RTL. The model makes a macro's read data unknown after a write, which the
   Liberty view leaves undefined.
+- The single-port derivative's supply-pin ECO leaves the top VSS rail in each
+  channel joined to M9 through 5 of its 10 stacks (run record "Release 1.7", on
+  the layout of that release). Which of the changed strap ends the sign-off
+  DRC's draws held was counted on that layout alone.
 - The single-port derivative's SLVT share was 28.5% in a trial build with
   uncommitted scripts, whose synthesis missed the SRAM derate (run sp-trial),
-  and 25.1% in the committed build (run sp-1), which every later build
-  repeated. The cause of the difference was not isolated.
+  and 25.1% in the committed build (run sp-1), which every later build up to
+  release 1.8 repeated. The cause of the difference was not isolated. On the
+  base layers of release 1.9, with the recovery at global route, it is 23.6%
+  (run release-1.9-sp).
 - The only branch never taken is the default of the generated sine table's
   case, which no index reaches.
 
@@ -1626,11 +1724,9 @@ the following.
 
 - IR drop with the chip's grid, package and the memories' real power, against the
   3% per rail that the block's own 0.19% shares.
-- DRC over the whole block, because the deck ran on 36 of its 96 windows in a
-  sign-off run (seven draws of 36 on each outline in release 1.4, all passing,
-  without a count of the windows that they covered together), and in release 1.8
-  the further draws covered the changed nets' windows alone. DRC is also needed
-  over the memories' layout once it fills the empty SRAM cells.
+- DRC over the whole block, because the sign-off deck ran only in the windows
+  that its draws took (36 of the 96 in each release run of 1.9). DRC is also
+  needed over the memories' layout once it fills the empty SRAM cells.
 - LVS with devices, because the kit has no LVS deck and the sign-off command
   only traced metal and vias to the cells' pins.
 - Timing of the stream and AHB interfaces with the chip's clock tree, against
@@ -1640,20 +1736,18 @@ the following.
 Figures
 -------
 
-The block's figures are those of run release-1.3 on commit 757dc88, and the
-compact derivative's those of run release-1.4-compact on commit 2caca9f. Runs
-release-1.8-block and release-1.8-compact on commit b7e5ef0 gave the same
-figures on the layouts with ID. The slacks and power equal the ones recorded in
-runs/signoff.csv, which holds no placed-cell count or utilization. Section Parts
-gives the figures of every part.
+The block's figures are those of run release-1.9-block and the compact
+derivative's those of run release-1.9-compact, both on commit 657343b. The
+slacks and power equal the ones recorded in runs/signoff.csv, which holds no
+placed-cell count or utilization. Section Parts gives the figures of every part.
 
 =========================  =========================  ==========================
 figure                     block                      compact derivative
 =========================  =========================  ==========================
-placed cells               27,265, of which 901       27,124, of which 867 spare
+placed cells               27,492, of which 901       27,416, of which 867 spare
                            spare and tie cells        and tie cells
-core utilization           57.8 %                     64.9 %
-setup slack at SS          +34.5 ps                   +36.2 ps
-hold slack at FF           +7.2 ps                    +6.9 ps
-power                      27.35 mW                   27.20 mW
+core utilization           58.1 %                     65.3 %
+setup slack at SS          +22.7 ps                   +26.7 ps
+hold slack at FF           +7.1 ps                    +7.1 ps
+power                      27.28 mW                   27.22 mW
 =========================  =========================  ==========================

@@ -1,6 +1,73 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.9
+-----------
+
+Release 1.9 mends two faults seen at the ports and one in the scan timing, and
+lays every part out anew from the mended RTL and constraints, with the ID
+register added again by its metal-only change. All four parts build from the
+release commit 657343b (runs release-1.9-block, release-1.9-compact,
+release-1.9-fast and release-1.9-sp).
+
+- Guard sequence. The guard interval is the standard's Ga64, the recursion of
+  IEEE Std 802.11ad-2012, section 21.11, read backwards as that section
+  defines it. The parts of earlier releases correlated with its time reverse,
+  so a stream carrying the standard's guard intervals gave them no estimate
+  (PHASE[31:16] read 18182 whatever the channel's phase), and the loop and w
+  took the reversed sequence as the known decisions of guard beats. An
+  equalizer that sends the standard's sequence needs a part of release 1.9.
+- STATUS clear. Two clears of one STATUS bit within a handshake round trip
+  (data phases one or two hclk cycles apart) cancelled each other in earlier
+  releases, and the bit stayed set. Now a clear written while an earlier clear
+  of the same bit waits for a snapshot load joins it, and the bit reads clear
+  within 77 clk cycles (81 on the speed grade). The interface's section hclk
+  reset states what an hclk reset does to the bits and to a clear written just
+  before it.
+- Scan timing. In shift and capture both clocks are in phase, so the crossings
+  between clk and hclk are timed for hold in mode shift, in the sign-off and
+  in the hand-off SDC. Release 1.8's shift constraints left them out, and on
+  its parts that hold missed by 31.7 to 41.4 ps at FF on 24 paths from hclk to
+  clk (runs shift-hold-1.8-block, -compact, -fast and -sp). The flow now
+  repairs it on every part. No capture rule is added: clk and hclk may be
+  pulsed in one capture cycle.
+- ID. The base layers are new, so BASE is 1: the parts read 0x0000_0101
+  (block), 0x0000_0102 (compact derivative), 0x0000_0103 (speed grade) and
+  0x0000_0104 (single-port derivative). The ID's term takes six spare cells
+  (nine on the speed grade) and touches 14 nets (20 on the speed grade).
+- Layout. Every part has new base layers from its own run, with the same
+  floorplan, pins, abstract and supply grid. The recovery of setup slack for
+  power at global route, the speed grade's since 1.5, now runs on every part,
+  and the speed grade's keeps 2 ps of margin in place of 10, since the new
+  block left 28.3% of its cells SLVT without the recovery and the speed grade
+  33.2% with a margin of 10 ps (run slvt-1.9). The README gives each part's
+  figures.
+- Views. The abstracts are release 1.8's, byte for byte, so a chip's floorplan
+  and its routing to the pins stay. Every other view is new: the GDS, SPEF,
+  Liberty files, netlist, both SDCs, the scan chains' order, the spare map and
+  the manifest. The shift-mode SDC no longer takes the crossings between clk
+  and hclk out of hold.
+- The SRAM simulation model's clock check accepts a change of clock period
+  and gated pulses at any gap, and still reports a port clocked on the wrong
+  edge. It no longer stops legal simulations of scan followed by functional
+  operation, or of clk resets that leave a bank lone write pulses.
+
+Known limitations of 1.9, beyond those of 1.8:
+
+- The locked reference model's part table gives release 1.8's words
+  (BASE_REVISION 0). The ID check holds it to the specification's words of
+  release 1.8, and the testbench's table and the design files to those of
+  release 1.9.
+- A clear written after the last snapshot load before an hclk reset is lost
+  where its write set the bit's clear toggle to one (interface, section hclk
+  reset).
+- The SRAM model's clock check no longer reports glitches, and right after a
+  change of period a rare pattern of sparse pulses can still give a false
+  error. The testbench's clk-reset cadence catches the released check's fault
+  at 941 ps only.
+- The speed grade's recovery leaves 2 ps of setup margin, so a later spare
+  change on its near-critical paths has less slack to spend.
+
 Release 1.8
 -----------
 

@@ -550,7 +550,7 @@ bank select stops six of the eight pins on every edge, about 17.2 mW. The
 block's power must be at most 29.0 mW on the sign-off workload, a goal of the
 project's sign-off configuration, which the run record "Power of release 1.1"
 derives. With the SRAM clocks gated and the settings delay lines clocked only
-after a load, run spin-1 gave 27.14 mW, of which the SRAMs' Liberty power is
+after a load, run spin-1 gave 27.14 mW, of which the SRAMs' Liberty power was
 6.24 mW.
 
 SLVT cells may make at most 28% of the placed standard cells, for leakage. The
@@ -559,7 +559,8 @@ fill, decap and tap cells and the SRAMs are left out of both numerator and
 denominator. It is held twice, and both figures must be at most 28%: once over
 all those cells, the spare cells included, and once over the function's own
 cells, without the spare cells and their tie cells. The spares are all LVT, so
-the second share is the higher one.
+the second share is the higher one. From release 1.9 every part holds the share
+by the recovery of setup slack at global route (section Speed grade).
 
 Clocking and test
 -----------------
@@ -578,11 +579,11 @@ gate. The SRAM pins are held to the registers' arrivals: on the final layout, at
 SS and at FF, each SRAM clock pin must arrive within the range of the clk
 flip-flops' clock arrivals. The project's clock-tree check (``make
 check-clocks``) tests this, together with the rule that every SRAM clock pin is
-reached from a clock gate of its own through buffers only. On the 1.2 layout it
-gives the flip-flops between 165.9 and 181.5 ps at SS and the SRAM pins between
-176.4 and 180.4 ps, and at FF 93.8 to 105.0 ps and 101.3 to 103.6 ps (run
-release-1.2). The sign-off constraints are read again after the tree, so that the
-port budgets count from the built tree's mean arrival.
+reached from a clock gate of its own through buffers only. On the block of
+release 1.9 it gives the flip-flops between 168.5 and 199.8 ps at SS and the SRAM
+pins between 174.7 and 195.3 ps, and at FF 96.5 to 116.7 ps and 99.0 to 111.8 ps
+(run release-1.9-block). The sign-off constraints are read again after the
+tree, so that the port budgets count from the built tree's mean arrival.
 
 The SRAM gates' enables are launched by the write address register at the
 registers' clock arrival, and the gate samples them at its own clock pin. The tree
@@ -706,15 +707,18 @@ unit inverter (INVx1)            14.5    22.2    26.1    30.1    38.2
 The worst pairings are the two-input NAND and NOR, whose x2 inputs load the old
 driver, and the x1 AOI/OAI. A spare flip-flop's own net adds 15.3 ps at 11 µm and
 20.3 ps at 15 µm. No cluster pitch that the block can afford puts every kind
-within reach of the design's most critical paths: at the worst setup slack of
-about +35 ps every pairing fits only within 9 µm, and at +21 ps within 3 µm.
-D is therefore a
+within reach of the design's most critical paths. At the block's worst setup
+slack up to release 1.8, +34.5 ps (run release-1.8-block), every pairing fits
+only within 9 µm, and at its +22.7 ps of release 1.9 (run release-1.9-block)
+only within 3 µm. D is therefore a
 distance for changes on paths with slack to spare: 11 µm near the datapath
 slices and the tracking loop, where a change is most likely, and 15 µm
 elsewhere. A change on a path with less slack than the table asks for must take
 a nearer spare, a stronger one (the BUFx4, the AO22 or the XOR/XNOR), or an
 arrangement that moves the new gate off the critical path. The flow repairs
-setup to a margin of 10 ps, so that more paths have that slack. The near zone is
+setup to a margin of 10 ps, so that more paths have that slack, and the recovery
+at global route keeps the same margin on every part but the speed grade, which
+keeps 2 ps (section Speed grade). The near zone is
 every row below the highest slice register row plus 4 µm (y < 35.32 µm); it is
 set before placement, when no path's slack is known. The largest distance is
 measured from the centre of each register to the centre of the nearest spare of
@@ -786,9 +790,9 @@ once, and the logic for at most 12 changes of the 1.1 change's gates (each needs
 60 cells less one for each AO22 that it uses). Near the tracking loop, one such
 change fits.
 
-Up to release 1.7 the spares served no function. Release 1.8 takes three to six
-of them for the ID register, and the rest are there so that a later fix needs no
-new base layers. The size and area figures count them apart.
+Up to release 1.7 the spares served no function. From release 1.8 a few of them
+carry the ID register (section Identification), and the rest are there so that a
+later fix needs no new base layers. The size and area figures count them apart.
 
 Compact outline
 ---------------
@@ -836,8 +840,9 @@ twins, take 3,396.8 µm², the SRAMs 1,123.6 µm² and the taps about 46 µm² (
 a row over 264 rows): 4,567 µm², or 59.9% of the compact core against 53.3% of
 the block's. The floorplan check, which counts the floorplan's own cells, holds
 it to 60% ± 1; it reads the floorplan, before the spares are placed, so that
-their 127.9 µm² (1.68 points) stay out of the figure. In the final block of release 1.3 the standard cells take
-3,784.9 µm², the 132.9 µm² of spares included, and the core is 57.8% used.
+their 127.9 µm² (1.68 points) stay out of the figure. In the final block of
+release 1.3 the standard cells took 3,784.9 µm², the 132.9 µm² of spares
+included, and the core was 57.8% used.
 With the same growth from the floorplan to the final layout, the compact core
 ends at about 65% (4,955 µm² of 7,621 µm²). The SRAM row with its keep-outs and
 its channels takes 69.04 x 34.14 µm, 2,357 µm², in both outlines, so the logic's
@@ -897,11 +902,13 @@ strap every 1.08 µm, so that every macro has the same straps over it. The grid
 script takes the M9 phase from SRAM0's place by query, so the straps keep their
 place on the macros although the group moves against the core. The narrower core
 holds 51 M9 pairs, and the block has 54 supply pins of each rail where the
-derivative has 51. The block dropped 0.19% on its worse rail at 27.35 mW (run
-release-1.3). The SRAMs' current stays where it was, and the logic's current is
-drawn from 5,264 µm² instead of 6,216 µm², so each rail segment between two via
-stacks carries up to 1.18 times the current over the same length, and the drop
-should be about 0.22%, far inside the 3% limit. The pitches stay.
+derivative has 51. In release 1.3 the block dropped 0.19% on its worse rail at
+27.35 mW (run release-1.3). The SRAMs' current stays where it was, and the logic's
+current is drawn from 5,264 µm² instead of 6,216 µm², so each rail segment between
+two via stacks carries up to 1.18 times the current over the same length, and the
+drop should be about 0.22%, far inside the 3% limit. The pitches stay. In release
+1.9 the derivative and the block both drop 0.185% on their worse rail (runs
+release-1.9-compact and release-1.9-block).
 
 **Routing demand.** The same nets in an outline 0.943 times as wide
 (√0.889) should need about 0.943 times the wire: 158,900 µm at global route
@@ -940,7 +947,7 @@ them, and the spare check measures every register of the layout.
 
 **Timing.** The paths are the block's and the distances between the units a
 little shorter. The block's worst setup path at SS, in the pilot estimator
-(``stage_3_xy_q`` to ``stage_4_xy_q``), had +34.5 ps. The higher
+(``stage_3_xy_q`` to ``stage_4_xy_q``), had +34.5 ps in release 1.3. The higher
 density can lengthen detailed placement's moves and the wires around the SRAM
 row's south edge. The flow's setup and hold margins stay.
 
@@ -1041,35 +1048,35 @@ address reaches the SRAM clock gates' enables with +181.2 ps. The tracking loop'
 integrator path has +1.3 ps, so the loop's 11-cycle closure, a count of
 registers, needs no change.
 
-**SLVT headroom.** The 1.3 layout has 7,079 SLVT cells, 26.0% of its 27,265
-placed cells and 26.9% of the function's 26,364. Under 28% that leaves 555 and
-302 cells. At 888 ps, 989 of the SLVT cells are on paths that miss, 2,148 have
-0 to 20 ps, and 3,909 have 20 ps or more, 2,085 of them at least 40 ps
+**SLVT headroom.** The 1.3 layout had 7,079 SLVT cells, 26.0% of its 27,265
+placed cells and 26.9% of the function's 26,364, which left 555 and 302 cells
+under 28%. At 888 ps, 989 of the SLVT cells were on paths that missed, 2,148 had
+0 to 20 ps, and 3,909 had 20 ps or more, 2,085 of them at least 40 ps
 (``runs/grade_paths.tcl``). Repair makes cells SLVT during timing-driven placement,
 where the estimate is pessimistic, and leaves them so once the path has slack
 to spare.
 
-**Power.** The sign-off workload at 0.888 ns gives 28.35 mW on the 1.3 layout,
+**Power.** The sign-off workload at 0.888 ns gave 28.35 mW on the 1.3 layout,
 against 27.35 mW at 941 ps. The 10 mW of SRAM allowance does not scale with the
-clock and the rest does, nearly in full (leakage is 0.60 mW), so the grade has
+clock and the rest does, nearly in full (leakage was 0.60 mW), so the grade had
 0.65 mW in hand under 29.0 mW for the cells that closure adds.
 
-**Hold and clock tree.** Hold does not depend on the period: +7.2 ps at FF, as in
-1.3. At SS the tree's mean latency is 180.2 ps, the skew 15.4 ps and the port
-skew 8.2 ps in mode func, and the clock slew, which the sign-off command
-measures at TT, is 27.8 ps (run release-1.3). The tree's on-chip variation
-costs more than its skew. On the worst path the two registers' clock pins
-arrive 0.7 ps apart, but with the 5% derates the launch is timed at 189.6 ps
-and the capture at 160.6 ps, and reconvergence gives back only the 10.3 ps of
-the shared part, so the path pays 18.7 ps. Over the 79 misses the skew averages
-+0.8 ps and the derate on the unshared part of the tree 18.2 ps, which is more
-than 77 of them miss by. A shorter tree, or a later point where the launch and
-capture branches part, gains time on these paths. Useful skew could serve most misses: 76
-of the 79 registers that miss have more setup slack on the paths that they
-start than they miss by, so a later edge there would cure them. The three that
-have not are ``stage_3_xy_q`` bits of the pilot estimator, whose next stage is
-also short of slack. The tree builds each clock gate's registers into one leaf,
-so a later edge moves a whole gated group.
+**Hold and clock tree.** Hold does not depend on the period, so the retimed 1.3
+layout kept its +7.2 ps at FF. At SS its tree's mean latency was 180.2 ps, the
+skew 15.4 ps and the port skew 8.2 ps in mode func, and the clock slew, which the
+sign-off command measures at TT, was 27.8 ps (run release-1.3). The tree's
+on-chip variation cost more than its skew. On the worst path the two registers'
+clock pins arrived 0.7 ps apart, but with the 5% derates the launch was timed at
+189.6 ps and the capture at 160.6 ps, and reconvergence gave back only the
+10.3 ps of the shared part, so the path paid 18.7 ps. Over the 79 misses the skew
+averaged +0.8 ps and the derate on the unshared part of the tree 18.2 ps, which
+is more than 77 of them missed by. A shorter tree, or a later point where the
+launch and capture branches part, gains time on such paths. Useful skew could
+have served most misses: 76 of the 79 registers that missed had more setup slack
+on the paths that they start than they missed by, so a later edge there would
+have cured them. The three that had not are ``stage_3_xy_q`` bits of the pilot
+estimator, whose next stage was also short of slack. The tree builds each clock
+gate's registers into one leaf, so a later edge moves a whole gated group.
 
 **Spare cells.** The delay that a spare at a distance adds depends on the cells
 and wires, not on the period, so the table of section Spare cells holds. What
@@ -1084,10 +1091,14 @@ share at 941 ps         100%    100%    100%    99.9%   99.4%
 share at 888 ps         96.5%   95.7%   95.2%   94.7%   94.0%
 ======================  ======  ======  ======  ======  ======
 
-At the grade's worst slack, with the flow's 10 ps setup margin and about 10 ps
-more at sign-off, a change on the most critical paths can take a spare only
-within about 3 µm. The cluster lattice, the near zone and the count stay, and
-the spare check holds the grade to the block's 53 clusters.
+Up to release 1.8 the grade's worst slack was +21.0 ps (run release-1.8-fast),
+so a change on the most critical paths could take a spare only within about
+3 µm. In release 1.9, with the recovery's margin of 2 ps, it is +19.2 ps (run
+release-1.9-fast), below the 20.9 ps that a spare 3 µm from a scan flip-flop
+needs, so a change on those paths needs a nearer spare, a stronger one or an
+arrangement that moves the new gate off them (section Spare cells). The cluster
+lattice, the near zone and the count stay, and the spare check holds the grade
+to the block's 53 clusters.
 
 **Fixes.** Each cause gets its own fix:
 
@@ -1098,22 +1109,29 @@ the spare check holds the grade to the block's 53 clusters.
   888 ps with the block's setup margin of 10 ps and hold margin of 7 ps.
   Expected gain: about 40 ps of the 53 ps from synthesis, the rest from repair.
 * SLVT share. At global route, after timing repair, a recovery pass gives back
-  the slack above the setup margin for power, where the path keeps at least
-  10 ps (``flow/recover_vt.tcl``, the grade's only flow setting of its own). It
+  the slack above a setup margin for power (``flow/recover_vt.tcl``). It
   changes threshold voltages, sizes cells down and up and rebuilds small cones
   of logic; the equivalence of the final netlist with the RTL covers the rebuilt
   cones. It then repairs hold again on what it changed and repairs antennas on
   the rerouted nets. Expected gain: about 1,200 SLVT cells (run
   grade-trial-recovery), enough to stay under 28% on both counts, with about
-  200 cells in hand on the function's count.
+  200 cells in hand on the function's count. Up to release 1.8 the pass ran on
+  the grade alone and kept 10 ps. From release 1.9 it runs on every part with
+  the flow's setup margin of 10 ps, and the grade keeps 2 ps
+  (``RECOVER_SETUP_MARGIN``, its only flow setting of its own). On the new base
+  layers the block left 28.3% of its cells SLVT without the pass, and the grade
+  33.2% with the pass at 10 ps (run slvt-1.9, trials on working trees whose
+  logs were not kept). Synthesis leak prices of 0.6 and 0.8 gave the grade
+  32.6% and 33.9%, and no setup margin at placement 29.5%, all over the limit.
 * Power. The recovery pass lowers leakage a little (0.61 to 0.60 mW in the
   trials). About 28.3 mW is expected.
 * The tree's variation and useful skew are not planned: the router's repair may
   move leaves of the tree on its own, and a gated group moves as a whole. They
   are the next attempt if the first leaves misses.
 
-The floorplan is the block's. The grade's netlist fills 53.76% of the core by the
-floorplan check (the block's 53.50%, run release-1.3), which holds it to 53% ± 1.
+The floorplan is the block's. The grade's netlist of release 1.9 fills 53.79% of
+the core by the floorplan check (run release-1.9-fast), which holds it to
+53% ± 1 as it holds the block.
 
 **Crossings.** ``hclk`` stays at 5 ns, so every crossing bound of the interface
 (section Configuration and readback) keeps its length in nanoseconds and takes
@@ -1141,12 +1159,15 @@ share to 26.4% and 27.3% and the flow's slack after it to +16.3 ps, and
 sign-off gave +21.2 ps setup, +7.5 ps hold and 28.30 mW. The committed pass (run
 spin-1.5-fast) gave +21.0 ps setup, +7.8 ps hold, 28.32 mW and 26.3% and 27.2%,
 202 cells under 28% on the function's count. On that layout every ``clk``
-endpoint has the 20.9 ps that a spare 3 µm from a scan flip-flop needs, and
-98.5% and 97.3% have the 38.0 ps and 46.6 ps of 11 µm and 15 µm. An
+endpoint had the 20.9 ps that a spare 3 µm from a scan flip-flop needs, and
+98.5% and 97.3% had the 38.0 ps and 46.6 ps of 11 µm and 15 µm. An
 independent review of this derivation (design review, rows G-1 to G-7) added the
 tree's variation, the recovery pass's true moves, the spare shares on the
 grade's own layout and the SRAM gates' figure. The run record "Release 1.5"
-gives these runs and the release's figures against this derivation.
+gives these runs and the release's figures against this derivation. On the base
+layers of release 1.9 the grade has 26.4% and 27.3% SLVT, 187 cells under 28%
+on the function's count, +6.7 ps of hold at FF and 28.50 mW (run
+release-1.9-fast).
 
 Single-port SRAMs
 -----------------
@@ -1160,11 +1181,12 @@ every target are the block's, so a chip takes the derivative in place of the
 block with no change to its floorplan or to its routing to the pins. It is built
 with ``make ... SRAM=sp`` in a build folder of its own, from its own netlist, and
 was signed off in release 1.6 with ``signoff/tarawa_pnc_sp.toml``. From release
-1.7 its final layout is the supply-pin ECO on that layout (below), signed off
-with ``signoff/tarawa_pnc_sp_eco.toml``. Its RTL is the block's with one
-file changed: the SRAM wrapper (``rtl/single_port/tarawa_sram.v`` in place of
-``rtl/tarawa_sram.v``), behind which stands the project's own model of the
-macro.
+1.7 the supply-pin ECO (below) is made on its routed database and signed off
+with ``signoff/tarawa_pnc_sp_eco.toml``, and from release 1.8 the ID register's
+metal-only change is made on the result (section Metal-only change of release
+1.8). Its RTL is the block's with one file changed: the SRAM wrapper
+(``rtl/single_port/tarawa_sram.v`` in place of ``rtl/tarawa_sram.v``), behind
+which stands the project's own model of the macro.
 
 **Access rule.** The write address advances on every cycle and the read address
 is the write address less D, with 128 < D < 384 (section Ring buffer), so the
@@ -1272,10 +1294,10 @@ edge and the macro.
 µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of SRAMs. In
 the block's core of 8,573.0 µm² that is 57.05% at the floorplan, against the
 block's 53.30% by the same count (the floorplan check, which counts the
-floorplan's own cells and taps, gives 56.95% in run sp-1 against the block's
-53.50% in run release-1.3). The larger macros raise the utilization in the
-block's die, so 57% ± 1 is the derivative's own target at the floorplan, as 60%
-is the compact outline's, and the floorplan check holds it.
+floorplan's own cells and taps, gives 57.04% in run release-1.9-sp against the
+block's 53.60% in run release-1.9-block). The larger macros raise the
+utilization in the block's die, so 57% ± 1 is the derivative's own target at the
+floorplan, as 60% is the compact outline's, and the floorplan check holds it.
 
 **Power grid.** The grid is the block's: rails on M1 and M2, M8 straps every
 1.08 µm and M9 strap pairs every 2.09 µm. The strap phase is taken from the west
@@ -1286,8 +1308,8 @@ left 35 of the 54 VSS pin shapes on M9 ending 0.031 µm from the block's at the
 north end, and release 1.7 makes them the block's by a metal-only change
 (below). Each SRAM is taken at 2.5 mW, as in the block, and the rails north of
 56 µm are only those of the channels. The block's static drop was 0.19% on its
-worse rail (run release-1.3); the derivative's is expected within 0.3%, far
-inside 3%.
+worse rail (run release-1.3), and the derivative's is expected within 0.3%, far
+inside 3%. In release 1.9 it is 0.229% (run release-1.9-sp).
 
 **SRAM paths.** The SRAM clock pins are balanced with the registers, so each
 path has one period less the uncertainty and the macro's 50 ps setup, with its
@@ -1343,8 +1365,9 @@ did, at the same 1.345 pJ, so the SRAMs' Liberty power stays near the block's
 6.24 mW. The four gates fewer and the 256 mask ties that the single-port macro
 does not need save a little; the longer write and read buses cost a little
 (51 bits over about 40 µm more each). The derivative is expected at 27.3 to
-27.6 mW against the block's 27.35 mW, of which 10 mW is the SRAMs' allowance,
-under the 29.0 mW goal.
+27.6 mW against the block's 27.35 mW (run release-1.3), of which 10 mW is the
+SRAMs' allowance, under the 29.0 mW goal. In release 1.9 the derivative and the
+block both give 27.28 mW (runs release-1.9-sp and release-1.9-block).
 
 **Spare cells.** The placement script's lattice places clusters at the
 farthest uncovered points of free room. The macro row now spans the core's
@@ -1357,9 +1380,11 @@ and section Spare cells asks for 5 clusters wholly within 11 µm of its
 registers for a 1.1-sized change, which ``runs/spare_reach.py`` counts on each
 final layout.
 
-**SLVT share.** The block's final layout has 26.0% over all logic cells and 26.9%
-over the function's own. The trial had 28.5% and 29.4%, over the limit of 28%:
-7,777 SLVT cells, 145 and 369 too many on the two counts.
+**SLVT share.** The block's final layout of release 1.3 had 26.0% over all logic
+cells and 26.9% over the function's own. The trial had 28.5% and 29.4%, over the
+limit of 28%: 7,777 SLVT cells, 145 and 369 too many on the two counts. From
+release 1.9 the derivative runs the recovery at global route as every part
+does, and it has 23.6% and 24.3% (run release-1.9-sp).
 
 **Risks and planned fixes.**
 
@@ -1436,17 +1461,17 @@ table leaves M8, V8 and M9 free, and the script reports how many removed
 enclosures the M8 that stays does not cover. It checks its result, and stops if
 any strap of either net differs from the block's pin shape, or if any shape on
 another net or layer has changed. No cell, signal wire or clock wire is touched,
-so the timing and power are expected to be 1.6's within 0.1 ps and 0.01 mW. The
-static drop was 0.23% in release 1.6 (run sp-record, on the layout of run sp-1);
-the top row's feed in the channels is longer, so the drop there can rise, but
-far less than to 3%, and the change's sign-off run measures it. The change has
-its own sign-off configuration, with the derivative's limits, a frozen table
-that keeps the ports, netlist, logic, clock tree, placement, base layers, pin
-order and outline of the 1.6 database and every layer below M8, and goals of no
-cell added, removed, resized or moved. The drop-in check then allows no
-difference at all and is held to every pin shape of the block's, supply pins
-included. It must fail on the 1.6 abstract, listing the 35 shapes, and pass on
-the changed one.
+so the timing and power are expected to stay within 0.1 ps and 0.01 mW of the
+database that it changes. The static drop was 0.23% in release 1.6 (run
+sp-record, on the layout of run sp-1); the top row's feed in the channels is
+longer, so the drop there can rise, but far less than to 3%, and the change's
+sign-off run measures it. The change has its own sign-off configuration, with
+the derivative's limits, a frozen table that keeps the ports, netlist, logic,
+clock tree, placement, base layers, pin order and outline of that database and
+every layer below M8, and goals of no cell added, removed, resized or moved.
+The drop-in check then allows no difference at all and is held to every pin
+shape of the block's, supply pins included. It must fail on the 1.6 abstract,
+listing the 35 shapes, and pass on the changed one.
 
 A trial of this floorplan through the flow was run before this section was
 written (run sp-trial, uncommitted scripts). The run record "Release 1.6" gives
@@ -1551,8 +1576,10 @@ OAI21x1 and NOR2x2 are often the only ones within 11 µm of some register. On th
 trial runs, the nearest spares alone broke the plan's distances for the speed
 grade (an OAI21x1 14.3 µm from the nearest register) and the single-port
 derivative (an AOI21x1 13.2 µm, a NOR2x2 13.1 µm), so the binding passes over
-the spares that a register needs. The spares that it takes instead lie up to
-about 22 µm from their neighbours, which the hclk paths allow. The spare check
+the spares that a register needs. The spares that it takes instead lay up to
+about 22 µm from their neighbours on the trial runs, and up to 34 µm on the
+base layers of release 1.9 (the speed grade's third AOI21x1, run
+release-1.9-fast), which the hclk paths allow. The spare check
 holds the spares left to the plan's distances, and gives per zone how many of
 each kind remain. A mapping of one shared NOR2x2 and an AO22x2 for each bit, its
 inputs joined in pairs, would take fewer spares and keep the AOI21x1 and OAI21x1,
@@ -1561,8 +1588,9 @@ synthesis, so it is not used.
 
 **Sign-off.** Each part has a configuration of its own,
 ``signoff/<part>_id.toml``, with the part's locked limits. Its ``[frozen]`` table
-starts from the part's 1.7 DEF and keeps ports, clock_tree, placement,
-base_layers, pins, pin_order and outline, with the supply layers V7 to M9 held.
+starts from the final DEF of the part's base layers in the table above and keeps
+ports, clock_tree, placement, base_layers, pins, pin_order and outline, with the
+supply layers V7 to M9 held.
 Its goals allow no cell added, removed, resized or moved, and record
 ``nets_rerouted``. ``files.synth`` is the whole new RTL synthesized with the part's
 defines, so the equiv and rtl checks hold the changed netlist to the new function,
@@ -1579,26 +1607,27 @@ it draws, so the run record states which changed nets those windows held. The
 taken spares are then no longer available to a later change near the register
 unit.
 
-**Result.** All four parts gave SIGNOFF PASS with the release bars on the change
-(runs release-1.8-block, release-1.8-compact, release-1.8-fast and
-release-1.8-sp), with 8, 8, 14 and 9 nets rerouted, none beyond the touched
-ones, and sign-off figures that round to those of release 1.7. The abstracts
-stayed the released ones, byte for byte. Beyond the views expected, the SDCs of
-the three derivatives changed in the register that names their port delays'
-reference pin, and in nothing else. The run record "Release 1.8" gives the
-spares taken, the layers changed, the port slacks before and after and the
-cause of that SDC change.
+**Result.** On the base layers of release 1.9 all four parts gave SIGNOFF PASS
+with the release bars on the change (runs release-1.9-block,
+release-1.9-compact, release-1.9-fast and release-1.9-sp, on commit 657343b),
+with 14, 14, 20 and 14 nets rerouted, none beyond those that the change
+touches. The abstracts are those of release 1.8, byte for byte. The run record
+"Release 1.9" gives these runs, and the run record "Release 1.8" gives the
+change on the layouts of release 1.7 (runs release-1.8-block to
+release-1.8-sp).
 
 RTL freeze
 ----------
 
 The RTL of release 1.0 was frozen at commit 15f65c5. The outline is
 fixed with it at a die of 119.88 x 79.92 µm and a core of 113.40 x 75.60 µm, where
-the frozen netlist fills 53.3% of the core by the floorplan script's count and
+the frozen netlist filled 53.3% of the core by the floorplan script's count and
 53.52% by the floorplan check, which counts the cells of the floorplan itself
 (CI on commit 234aeeb). A later change to the RTL needs a reason from a report,
 a review or a failing test. Release 1.1 changed the two handshakes, for the
 timings of overlapping resets that verification found, and release 1.2 the SRAM
 clocks and the settings delay lines, for the power that the sign-off report
-showed. The outline stayed, and the 1.2 netlist fills 53.51% of the core by the
-floorplan check.
+showed. The outline stayed, and the 1.2 netlist filled 53.51% of the core by the
+floorplan check. Release 1.9 changed the guard constants and the STATUS clear,
+for faults that tests found, and kept the outline. Its netlist fills 53.60% of
+the core by the floorplan check (run release-1.9-block).

@@ -87,3 +87,21 @@ spare-map-block,e753a13 (the build of release-1.8-block),views,,,,,,,,spare-map-
 spare-map-compact,e753a13 (the build of release-1.8-compact),views,,,,,,,,spare-map-1.8.rst
 spare-map-fast,e753a13 (the build of release-1.8-fast),views,,,,,,,,spare-map-1.8.rst
 spare-map-sp,e753a13 (the build of release-1.8-sp),views,,,,,,,,spare-map-1.8.rst
+guard-before,e4dbbfd (working tree with the guard constants of 1.8),testbench,,,,,,,,release-1.9.rst
+clear-before,e4dbbfd (working tree with the STATUS clear of 1.8),testbench,,,,,,,,release-1.9.rst
+sram-before,e4dbbfd (working tree with the SRAM model of 1.8),testbench,,,,,,,,release-1.9.rst
+slvt-1.9,37149b8 (working trees with the RTL and constraints of 1.9),GDS,,,,,,,,release-1.9.rst
+shift-hold-1.8-block,37149b8 (build of 1.8; working tree with the shift constraints of 1.9),sign-off timing,34.5,,-41.4,,,27265,3785,release-1.9.rst
+shift-hold-1.8-compact,37149b8 (build of 1.8; working tree with the shift constraints of 1.9),sign-off timing,36.2,,-32.9,,,27124,3775,release-1.9.rst
+shift-hold-1.8-fast,37149b8 (build of 1.8; working tree with the shift constraints of 1.9),sign-off timing,21.0,,-33.8,,,27547,3837,release-1.9.rst
+shift-hold-1.8-sp,37149b8 (build of 1.8; working tree with the shift constraints of 1.9),sign-off timing,31.1,,-31.7,,,26934,3765,release-1.9.rst
+rec-1.9-block,e4dbbfd,sign-off,22.7,0.0,7.1,,0,27492,3809,release-1.9.rst
+rec-1.9-compact,e4dbbfd,sign-off,26.7,0.0,7.1,,0,27416,3807,release-1.9.rst
+rec-1.9-fast,e4dbbfd,sign-off,19.2,0.0,6.7,,0,28319,3895,release-1.9.rst
+rec-1.9-sp,e4dbbfd,sign-off,30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
+release-1.9-block,657343b,sign-off,22.7,0.0,7.1,,0,27492,3809,release-1.9.rst
+release-1.9-compact,657343b,sign-off,26.7,0.0,7.1,,0,27416,3807,release-1.9.rst
+release-1.9-fast,657343b,sign-off,19.2,0.0,6.7,,0,28319,3895,release-1.9.rst
+release-1.9-sp,657343b,sign-off,30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
+bench-period-1.9,657343b,testbench at 888 ps (GRADE=fast),,,,,,,,release-1.9.rst
+sram-port-1.9,657343b,single-port rule on the testbench (SRAM=sp),,,,,,,,release-1.9.rst
