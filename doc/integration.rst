@@ -1670,10 +1670,16 @@ nothing is pending. The checks have the following limits.
   ``config``, 6 in ``drop_freeze``, 19 in ``overlap_reset`` and 1 in
   ``saturate``). One has its address phase in the first hclk cycle after
   ``hresetn`` rises (edge H', in ``hclk_reset``). The other parts run the same
-  testbench, and their counts were not taken.
+  testbench, and their release runs gave the same counts.
 - A STATUS clear written after the last snapshot load before an hclk reset is
   lost where its write set the bit's clear toggle to one (interface
   description, section hclk reset).
+- The configuration snapshot has no reset, and a STATUS write decides from it
+  whether a clear is still waiting. In simulation, a STATUS write in the first
+  hclk cycle after the power-up hclk reset therefore meets an unknown snapshot
+  and can leave the clear toggles unknown. On silicon no status bit can be set
+  then, since the stream waits for the first snapshot, so the write changes
+  nothing. This was found by reading the RTL and was not simulated.
 - In the sign-off draw, two mutants survive, and no port can show either: the
   settings delay lines clocked on every edge (``settings_moving[3]`` stuck at
   1), and the clock gate ``u_tracking_1.gate[0]`` held open (design review, row

@@ -61,6 +61,11 @@ Known limitations of 1.9, beyond those of 1.8:
 - A clear written after the last snapshot load before an hclk reset is lost
   where its write set the bit's clear toggle to one (interface, section hclk
   reset).
+- In simulation, a STATUS write in the first hclk cycle after the power-up
+  hclk reset can leave the clear toggles unknown, since it meets the
+  configuration snapshot before its first load. No bit can be set then, so the
+  write changes nothing on silicon (integration notes, section Limits of the
+  sign-off checks).
 - The SRAM model's clock check no longer reports glitches, and right after a
   change of period a rare pattern of sparse pulses can still give a false
   error. The testbench's clk-reset cadence catches the released check's fault

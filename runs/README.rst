@@ -10,7 +10,10 @@ configuration ``tarawa_pnc``, the block, from release 1.4 for
 derivative with single-port SRAMs, and from release 1.7 for ``tarawa_pnc_sp_eco``, that
 derivative's supply-pin ECO. From release 1.8 it holds ``tarawa_pnc_id``,
 ``tarawa_pnc_compact_id``, ``tarawa_pnc_fast_id`` and ``tarawa_pnc_sp_id``, the four
-parts with the ID register, which are the parts signed off. Up to release 1.1 it also held ``tarawa_pnc_eco``,
+parts with the ID register, which are the parts signed off. Release 1.9 recorded every one of these
+configurations again on its new layouts: the four ID configurations in the runs rec-1.9-block,
+-compact, -fast and -sp, and the base configurations on the base layers of the release runs (run
+record "Release 1.9"). Up to release 1.1 it also held ``tarawa_pnc_eco``,
 the 1.1 layout, whose configuration is at commit 2a96212. ``power_breakdown.py``
 breaks a sign-off run's power down by kind of cell and by unit for the records,
 and ``grade_paths.tcl`` with ``grade_paths.py`` gives the speed grade's tables

@@ -165,6 +165,13 @@ read-back. The speed grade and the single-port derivative passed the drop-in
 check. Each final DEF equals its rec-1.9 run's. The runs took 683 to 1,227 s,
 three or four at once on 15 cores.
 
+The base layers of each release build were then signed off with the part's own
+configuration and ``--record`` (runs rec-1.9-base-block, -compact, -fast, -sp
+and -sp-eco, the last the single-port derivative after its supply-pin ECO),
+each with SIGNOFF PASS, so that ``runs/signoff.csv`` holds 1.9's figures for
+every configuration. Their slacks, power and cell counts are those of the ID
+layouts.
+
 =========================  ==========  ==========  ==========  ==========
 figure (1.8 → 1.9)         block       compact     grade       single-port
 =========================  ==========  ==========  ==========  ==========

@@ -105,3 +105,8 @@ release-1.9-fast,657343b,sign-off,19.2,0.0,6.7,,0,28319,3895,release-1.9.rst
 release-1.9-sp,657343b,sign-off,30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
 bench-period-1.9,657343b,testbench at 888 ps (GRADE=fast),,,,,,,,release-1.9.rst
 sram-port-1.9,657343b,single-port rule on the testbench (SRAM=sp),,,,,,,,release-1.9.rst
+rec-1.9-base-block,657343b (build of release-1.9-block),sign-off of the base layers (tarawa_pnc),22.7,0.0,7.1,,0,27492,3809,release-1.9.rst
+rec-1.9-base-compact,657343b (build of release-1.9-compact),sign-off of the base layers (tarawa_pnc_compact),26.7,0.0,7.1,,0,27416,3807,release-1.9.rst
+rec-1.9-base-fast,657343b (build of release-1.9-fast),sign-off of the base layers (tarawa_pnc_fast),19.2,0.0,6.7,,0,28319,3895,release-1.9.rst
+rec-1.9-base-sp,657343b (build of release-1.9-sp),sign-off of the base layers (tarawa_pnc_sp),30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
+rec-1.9-base-sp-eco,657343b (build of release-1.9-sp),sign-off of the base layers (tarawa_pnc_sp_eco),30.1,0.0,7.1,,0,27134,3779,release-1.9.rst

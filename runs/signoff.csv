@@ -1,34 +1,34 @@
 name,figure,value
 tarawa_pnc,bench_latency_cycles,320
 tarawa_pnc,bench_samples_per_cycle,2
-tarawa_pnc,cell_area_um2,3784.92
+tarawa_pnc,cell_area_um2,3809.04
 tarawa_pnc,core_area_um2,8573.04
 tarawa_pnc,die_area_um2,9580.81
-tarawa_pnc,excepted_endpoints,364
-tarawa_pnc,exceptions,15
-tarawa_pnc,hold_slack_ns,0.007201
+tarawa_pnc,excepted_endpoints,274
+tarawa_pnc,exceptions,13
+tarawa_pnc,hold_slack_ns,0.007115
 tarawa_pnc,max_delays_ns,3.941
 tarawa_pnc,period_ns,0.941
-tarawa_pnc,power_mw,27.3545
-tarawa_pnc,setup_slack_ns,0.034463
-tarawa_pnc,synth_cells,23310
+tarawa_pnc,power_mw,27.2765
+tarawa_pnc,setup_slack_ns,0.0227
+tarawa_pnc,synth_cells,23359
 tarawa_pnc,timed_endpoints,15270
-tarawa_pnc,wire_length_um,120558
+tarawa_pnc,wire_length_um,119786
 tarawa_pnc_compact,bench_latency_cycles,320
 tarawa_pnc_compact,bench_samples_per_cycle,2
-tarawa_pnc_compact,cell_area_um2,3775.08
+tarawa_pnc_compact,cell_area_um2,3807.22
 tarawa_pnc_compact,core_area_um2,7621.26
 tarawa_pnc_compact,die_area_um2,8573.04
-tarawa_pnc_compact,excepted_endpoints,364
-tarawa_pnc_compact,exceptions,15
-tarawa_pnc_compact,hold_slack_ns,0.006866
+tarawa_pnc_compact,excepted_endpoints,274
+tarawa_pnc_compact,exceptions,13
+tarawa_pnc_compact,hold_slack_ns,0.007107
 tarawa_pnc_compact,max_delays_ns,3.941
 tarawa_pnc_compact,period_ns,0.941
-tarawa_pnc_compact,power_mw,27.1959
-tarawa_pnc_compact,setup_slack_ns,0.036214
-tarawa_pnc_compact,synth_cells,23310
+tarawa_pnc_compact,power_mw,27.2243
+tarawa_pnc_compact,setup_slack_ns,0.02671
+tarawa_pnc_compact,synth_cells,23359
 tarawa_pnc_compact,timed_endpoints,15270
-tarawa_pnc_compact,wire_length_um,115162
+tarawa_pnc_compact,wire_length_um,115194
 tarawa_pnc_compact_id,bench_latency_cycles,320
 tarawa_pnc_compact_id,bench_samples_per_cycle,2
 tarawa_pnc_compact_id,cell_area_um2,3807.22
@@ -46,19 +46,19 @@ tarawa_pnc_compact_id,timed_endpoints,15270
 tarawa_pnc_compact_id,wire_length_um,115256
 tarawa_pnc_fast,bench_latency_cycles,320
 tarawa_pnc_fast,bench_samples_per_cycle,2
-tarawa_pnc_fast,cell_area_um2,3837.34
+tarawa_pnc_fast,cell_area_um2,3894.77
 tarawa_pnc_fast,core_area_um2,8573.04
 tarawa_pnc_fast,die_area_um2,9580.81
-tarawa_pnc_fast,excepted_endpoints,364
-tarawa_pnc_fast,exceptions,15
-tarawa_pnc_fast,hold_slack_ns,0.007791
+tarawa_pnc_fast,excepted_endpoints,274
+tarawa_pnc_fast,exceptions,13
+tarawa_pnc_fast,hold_slack_ns,0.00671
 tarawa_pnc_fast,max_delays_ns,3.888
 tarawa_pnc_fast,period_ns,0.888
-tarawa_pnc_fast,power_mw,28.3199
-tarawa_pnc_fast,setup_slack_ns,0.021011
-tarawa_pnc_fast,synth_cells,23440
+tarawa_pnc_fast,power_mw,28.496
+tarawa_pnc_fast,setup_slack_ns,0.019215
+tarawa_pnc_fast,synth_cells,23560
 tarawa_pnc_fast,timed_endpoints,15270
-tarawa_pnc_fast,wire_length_um,118987
+tarawa_pnc_fast,wire_length_um,123981
 tarawa_pnc_fast_id,bench_latency_cycles,320
 tarawa_pnc_fast_id,bench_samples_per_cycle,2
 tarawa_pnc_fast_id,cell_area_um2,3894.77
@@ -91,34 +91,34 @@ tarawa_pnc_id,timed_endpoints,15270
 tarawa_pnc_id,wire_length_um,119885
 tarawa_pnc_sp,bench_latency_cycles,320
 tarawa_pnc_sp,bench_samples_per_cycle,2
-tarawa_pnc_sp,cell_area_um2,3764.64
+tarawa_pnc_sp,cell_area_um2,3778.73
 tarawa_pnc_sp,core_area_um2,8573.04
 tarawa_pnc_sp,die_area_um2,9580.81
-tarawa_pnc_sp,excepted_endpoints,364
-tarawa_pnc_sp,exceptions,15
-tarawa_pnc_sp,hold_slack_ns,0.006838
+tarawa_pnc_sp,excepted_endpoints,274
+tarawa_pnc_sp,exceptions,13
+tarawa_pnc_sp,hold_slack_ns,0.007094
 tarawa_pnc_sp,max_delays_ns,3.941
 tarawa_pnc_sp,period_ns,0.941
-tarawa_pnc_sp,power_mw,27.2365
-tarawa_pnc_sp,setup_slack_ns,0.031068
-tarawa_pnc_sp,synth_cells,23334
+tarawa_pnc_sp,power_mw,27.2839
+tarawa_pnc_sp,setup_slack_ns,0.03005
+tarawa_pnc_sp,synth_cells,23408
 tarawa_pnc_sp,timed_endpoints,15202
-tarawa_pnc_sp,wire_length_um,120202
+tarawa_pnc_sp,wire_length_um,121082
 tarawa_pnc_sp_eco,bench_latency_cycles,320
 tarawa_pnc_sp_eco,bench_samples_per_cycle,2
-tarawa_pnc_sp_eco,cell_area_um2,3764.64
+tarawa_pnc_sp_eco,cell_area_um2,3778.73
 tarawa_pnc_sp_eco,core_area_um2,8573.04
 tarawa_pnc_sp_eco,die_area_um2,9580.81
-tarawa_pnc_sp_eco,excepted_endpoints,364
-tarawa_pnc_sp_eco,exceptions,15
-tarawa_pnc_sp_eco,hold_slack_ns,0.006838
+tarawa_pnc_sp_eco,excepted_endpoints,274
+tarawa_pnc_sp_eco,exceptions,13
+tarawa_pnc_sp_eco,hold_slack_ns,0.007094
 tarawa_pnc_sp_eco,max_delays_ns,3.941
 tarawa_pnc_sp_eco,period_ns,0.941
-tarawa_pnc_sp_eco,power_mw,27.2365
-tarawa_pnc_sp_eco,setup_slack_ns,0.031068
-tarawa_pnc_sp_eco,synth_cells,23334
+tarawa_pnc_sp_eco,power_mw,27.2839
+tarawa_pnc_sp_eco,setup_slack_ns,0.03005
+tarawa_pnc_sp_eco,synth_cells,23408
 tarawa_pnc_sp_eco,timed_endpoints,15202
-tarawa_pnc_sp_eco,wire_length_um,120202
+tarawa_pnc_sp_eco,wire_length_um,121082
 tarawa_pnc_sp_id,bench_latency_cycles,320
 tarawa_pnc_sp_id,bench_samples_per_cycle,2
 tarawa_pnc_sp_id,cell_area_um2,3778.73

@@ -105,6 +105,9 @@ Limits of the sign-off checks):
   the specification's words of 1.8, and the testbench and the design files to those of 1.9.
 - A STATUS clear written after the last snapshot load before an hclk reset is lost where its write set the
   bit's clear toggle to one (interface, section hclk reset).
+- The configuration snapshot has no reset, so in simulation a STATUS write in the first hclk cycle
+  after the power-up hclk reset can leave the clear toggles unknown. No bit can be set then (found by
+  reading the RTL, not simulated).
 - The testbench's clk-reset cadence catches the SRAM model's clock check of release 1.8 at 941 ps only.
 - The speed grade's recovery at global route keeps 2 ps of setup margin, so little slack is left on its
   near-critical paths for a later spare change.
