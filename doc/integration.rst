@@ -1608,8 +1608,9 @@ nothing is pending. The checks have the following limits.
   the layouts of release 1.9 the release runs' draw held wholly 4 of the
   block's 14 changed nets and 3 more in part, 1 of the compact derivative's 14
   and 4 in part, none of the speed grade's 20 and 2 in part, and none of the
-  single-port derivative's 14 and 7 in part (``runs/drc_nets.py``). Draws with
-  further seeds are given in the run record "Release 1.9". The further draws of
+  single-port derivative's 14 and 7 in part (``runs/drc_nets.py``). With the
+  draws of seeds 1 to 10 added, all passing, every changed net of every part
+  lay wholly in drawn windows (run record "Release 1.9"). The further draws of
   releases 1.4 and 1.8 were made on layouts that release 1.9 replaces. The rest
   of each layout was checked only in the windows drawn, and the router's own
   check found no violation on the whole layout. LVS traced metal and vias to the
@@ -1711,8 +1712,9 @@ nothing is pending. The checks have the following limits.
   Liberty view leaves undefined.
 - The single-port derivative's supply-pin ECO leaves the top VSS rail in each
   channel joined to M9 through 5 of its 10 stacks (run record "Release 1.7", on
-  the layout of that release). Which of the changed strap ends the sign-off
-  DRC's draws held was counted on that layout alone.
+  the layout of that release; release-1.9-sp removed the same 10 vias). Of
+  its 35 changed strap ends, 11 lay in the windows of the release run's draw
+  and ten more draws of release 1.9, all passing (run record "Release 1.9").
 - The single-port derivative's SLVT share was 28.5% in a trial build with
   uncommitted scripts, whose synthesis missed the SRAM derate (run sp-trial),
   and 25.1% in the committed build (run sp-1), which every later build up to

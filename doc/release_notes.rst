@@ -72,6 +72,11 @@ Known limitations of 1.9, beyond those of 1.8:
   at 941 ps only.
 - The speed grade's recovery leaves 2 ps of setup margin, so a later spare
   change on its near-critical paths has less slack to spend.
+- The sign-off DRC draws 36 of the 96 windows. With ten more draws (seeds 1
+  to 10), all passing, every net of the ID change lay wholly in drawn windows
+  on every part, and 11 of the single-port derivative's 35 changed strap ends
+  (run record "Release 1.9"). The rest of each new layout was checked only in
+  the windows drawn.
 
 Release 1.8
 -----------

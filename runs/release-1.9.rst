@@ -217,4 +217,18 @@ the twelve runs at 888 ps with none failing (run bench-period-1.9), and ``make
 check-sram-port SRAM=sp`` the twelve runs on the single-port RTL with none
 failing (run sram-port-1.9).
 
-DRCDRAWS
+DRC draws
+---------
+
+The sign-off DRC draws 36 of the 96 windows. On the release runs' default draw
+``runs/drc_nets.py`` found wholly drawn 4 of the block's 14 changed nets, 1 of
+the compact derivative's 14, none of the speed grade's 20 and none of the
+single-port derivative's 14. ``signoff run signoff/<part>_id.toml --only drc
+--seed N`` for N = 1 to 10 on every part's release build (run drc-seeds-1.9,
+40 runs) each passed with no violation beyond the stock markers. With the
+default draw and seeds 1 to 10, every changed net of every part lies wholly in
+drawn windows; seeds 1 to 5 were enough on the single-port derivative alone.
+``runs/drc_windows.py`` found 11 of the single-port derivative's 35 changed
+VSS strap ends, all at the die's north edge, in a window of those eleven draws.
+The rest of each new layout was checked only in the windows drawn, and the
+router's own check found no violation on any part.

@@ -110,3 +110,4 @@ rec-1.9-base-compact,657343b (build of release-1.9-compact),sign-off of the base
 rec-1.9-base-fast,657343b (build of release-1.9-fast),sign-off of the base layers (tarawa_pnc_fast),19.2,0.0,6.7,,0,28319,3895,release-1.9.rst
 rec-1.9-base-sp,657343b (build of release-1.9-sp),sign-off of the base layers (tarawa_pnc_sp),30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
 rec-1.9-base-sp-eco,657343b (build of release-1.9-sp),sign-off of the base layers (tarawa_pnc_sp_eco),30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
+drc-seeds-1.9,657343b (builds of release-1.9-block -compact -fast -sp),sign-off drc with seeds 1 to 10,,,,,0,,,release-1.9.rst

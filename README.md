@@ -81,8 +81,8 @@ Limits of the sign-off checks):
   (+19.2 ps) a nearer or stronger spare or a gate moved off the path (specification, section Spare
   cells). A lane register cannot use a spare and keep the slice check. The ID change of 1.9 took six
   spares (speed grade nine) near the register unit.
-- Release 1.8's changed nets lie wholly in windows that 6 draws (block, compact) or 11 draws (speed
-  grade, single-port) of the sign-off DRC held, all passing (run record "Release 1.8").
+- The ID change's nets lie wholly in windows that 11 draws of the sign-off DRC held on every part, all
+  passing (run record "Release 1.9"). The rest of each layout was checked in the windows drawn.
 - Two mutants survive that no port can show, and a held-open SRAM clock gate escapes the testbench.
 - Two parts of the 1.1 change matter only where a synchronizer takes one more edge, which simulation
   cannot show.
@@ -95,8 +95,8 @@ Limits of the sign-off checks):
 - One mutant in the single-port wrapper was set aside by the sign-off command's rule.
 - The single-port rule is checked in RTL simulation, and in the netlists by equivalence alone.
 - The single-port derivative's top VSS rail in each channel joins M9 through 5 of its 10 stacks
-  since the supply-pin ECO, and its DRC covers the changed strap ends only in the draws listed in
-  the run record "Release 1.7".
+  since the supply-pin ECO, and 11 of its 35 changed strap ends lay in the windows of 11 DRC draws
+  (run record "Release 1.9").
 - The single-port derivative's SLVT share was 28.5% in a trial with uncommitted scripts (run sp-trial)
   and 25.1% in the committed build (run sp-1, which every build up to release 1.8 repeats), for a cause
   not isolated.
