@@ -1,5 +1,5 @@
 DESIGN := tarawa_pnc
-RELEASE := 1.9
+RELEASE := 1.10
 SIGNOFF_HOME := /opt/signoff
 FLOW_THREADS ?= 8
 
@@ -32,7 +32,7 @@ STAMPS := $(BUILD)/stamps
 FLOW_CONFIG := flow/$(subst $(DESIGN),config,$(VARIANT)).mk
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 # every part is signed off and handed off as the ID register's metal-only change, first made in
-# release 1.8, on its base layers of release 1.9 (specification, section Metal-only change of
+# release 1.8, on its base layers of release 1.10 (specification, section Metal-only change of
 # release 1.8), and the part's own configuration of its base layers serves the early checks
 PART_SIGNOFF_CONFIG := signoff/$(VARIANT).toml
 PART_SIGNOFF_OUT := build/$(subst $(DESIGN),signoff,$(VARIANT))
@@ -510,7 +510,7 @@ ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
 	sed -e 's/"TARAWA_PART_CODE": "1"/"TARAWA_PART_CODE": "2"/' -e 's/"PART_BLOCK"/"PART_COMPACT"/' \
 		$(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_part.json
 	$(call part_id_fault_files,part)
-	sed "s/PART_SINGLE_PORT = 32'h0000_0104;/PART_SINGLE_PORT = 32'h0000_0105;/" tb/tarawa_pnc_tb.sv > $(PART_ID_FAULTS)/tb.sv
+	sed "s/PART_SINGLE_PORT = 32'h0000_0204;/PART_SINGLE_PORT = 32'h0000_0205;/" tb/tarawa_pnc_tb.sv > $(PART_ID_FAULTS)/tb.sv
 	! cmp -s tb/tarawa_pnc_tb.sv $(PART_ID_FAULTS)/tb.sv
 	sed 's|"tb/tarawa_pnc_tb.sv"|"$(PART_ID_FAULTS)/tb.sv"|' $(ID_DESIGN_FILE) > $(PART_ID_FAULTS)/design_bench.json
 	$(call part_id_fault_files,bench)
@@ -520,7 +520,7 @@ ci-part-id-faults: $(ID_RTL)/rtl/tarawa_id.vh
 	$(call part_id_fault_files,model)
 	@$(call expect_part_id_fault,part,tb/tarawa_pnc_tb.sv,model/tarawa_model.py,gives TARAWA_PART_CODE=2,2)
 	@grep -qF 'names the part PART_COMPACT to the testbench' $(PART_ID_FAULTS)/part.log
-	@$(call expect_part_id_fault,bench,$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,gives PART_SINGLE_PORT 0x0000_0105,1)
+	@$(call expect_part_id_fault,bench,$(PART_ID_FAULTS)/tb.sv,model/tarawa_model.py,gives PART_SINGLE_PORT 0x0000_0205,1)
 	@$(call expect_part_id_fault,model,tb/tarawa_pnc_tb.sv,$(PART_ID_FAULTS)/model.py,model.py gives PART_SINGLE_PORT 0x00000005,1)
 
 $(ID_RTL)/rtl/tarawa_id.vh: rtl/tarawa_ahb_slave.v eco/id_register.patch

@@ -423,13 +423,16 @@ bits   field  value
 11:8   BASE   the base-layer revision: 0 for the base layers of the block of
               release 1.3, the compact derivative of release 1.4, the speed
               grade of release 1.5 and the single-port derivative of release
-              1.6, and 1 for the base layers of release 1.9 of every part; a
-              new set of base layers steps it, and METAL then starts again at 0
+              1.6, 1 for the base layers of release 1.9 and 2 for those of
+              release 1.10 of every part; a new set of base layers steps it,
+              and METAL then starts again at 0
 31:12  --     read as zero
 =====  =====  ==================================================================
 
-So the parts of release 1.9 read 0x0000_0101 (block), 0x0000_0102 (compact),
-0x0000_0103 (speed grade) and 0x0000_0104 (single-port). The parts of release 1.8
+So the parts of release 1.10 read 0x0000_0201 (block), 0x0000_0202 (compact),
+0x0000_0203 (speed grade) and 0x0000_0204 (single-port). The parts of release 1.9
+read 0x0000_0101 (block), 0x0000_0102 (compact), 0x0000_0103 (speed grade) and
+0x0000_0104 (single-port). The parts of release 1.8
 read 0x0000_0001 (block), 0x0000_0002 (compact), 0x0000_0003 (speed grade) and
 0x0000_0004 (single-port).
 
@@ -471,8 +474,8 @@ set bits  spare cells
 ========  =====================================================
 
 A cluster holds one AOI21x1 and one OAI21x1, so each set bit takes one of them.
-The parts of release 1.9 set two bits (block, compact, single-port) or three
-(speed grade), and take six or nine spares. A later step of METAL is a metal-only
+The parts of releases 1.9 and 1.10 set two bits (block, compact, single-port) or
+three (speed grade), and take six or nine spares. A later step of METAL is a metal-only
 change of its own on the part's final layout. Its term is synthesized for the new value
 of ID, and the change returns the spares of the old term to their ties before it
 binds the new one, so that bits can be cleared as well as set.

@@ -1,6 +1,6 @@
 --- a/rtl/tarawa_ahb_slave.v
 +++ b/rtl/tarawa_ahb_slave.v
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    localparam [2:0] INDEX_STATUS   = 3'd3;
    localparam [2:0] INDEX_IQ_W     = 3'd4;
    localparam [2:0] INDEX_PHASE    = 3'd5;
@@ -8,7 +8,7 @@
    localparam [2:0] INDEX_UNMAPPED = 3'd7;
  
    localparam EXTEND = 16 - COEF_WIDTH;
-@@ -151,6 +152,7 @@
+@@ -164,6 +165,7 @@
        INDEX_STATUS: hrdata = {29'd0, status};
        INDEX_IQ_W:   hrdata = {{EXTEND{w_im[COEF_WIDTH-1]}}, w_im, {EXTEND{w_re[COEF_WIDTH-1]}}, w_re};
        INDEX_PHASE:  hrdata = {theta_cur, loop_phase};
@@ -22,7 +22,7 @@
 +// identification register, a constant; the part's code and metal revision come from its build
 +// settings as defines
 +localparam [2:0] INDEX_ID = 3'd6;
-+localparam [3:0] BASE_REVISION = 4'd1;
++localparam [3:0] BASE_REVISION = 4'd2;
 +localparam [3:0] METAL_REVISION = `TARAWA_METAL_REVISION;
 +localparam [3:0] PART_CODE = `TARAWA_PART_CODE;
 +localparam [31:0] ID_VALUE = {20'd0, BASE_REVISION, METAL_REVISION, PART_CODE};
