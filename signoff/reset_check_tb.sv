@@ -9,6 +9,12 @@ module reset_check_tb;
   reg         hsel = 1'b0;
   reg  [7:0]  haddr = 8'd0;
   reg  [1:0]  htrans = 2'd0;
+  reg         hwrite = 1'b0;
+  reg  [31:0] hwdata = 32'd0;
+  reg  [47:0] s_axis_tdata = 48'd0;
+  reg  [1:0]  s_axis_tuser = 2'd0;
+  reg         s_axis_tvalid = 1'b0;
+  reg         m_axis_tready = 1'b1;
   wire        s_axis_tready;
   wire [47:0] m_axis_tdata;
   wire [1:0]  m_axis_tuser;
@@ -22,20 +28,20 @@ module reset_check_tb;
     .rst_n         (rst_n),
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .s_axis_tdata  (48'd0),
-    .s_axis_tuser  (2'd0),
-    .s_axis_tvalid (1'b0),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (1'b1),
+    .m_axis_tready (m_axis_tready),
     .hsel          (hsel),
     .haddr         (haddr),
     .htrans        (htrans),
-    .hwrite        (1'b0),
+    .hwrite        (hwrite),
     .hsize         (3'd2),
-    .hwdata        (32'd0),
+    .hwdata        (hwdata),
     .hready        (1'b1),
     .hrdata        (hrdata),
     .hreadyout     (hreadyout),
@@ -54,14 +60,21 @@ module reset_check_tb;
 
   always #2.5 hclk = ~hclk;
 
-  // the specified minimums are 3 clk cycles of rst_n and one hclk edge of hresetn; each gets 2 more
+  // the specified minimums are 3 clk cycles of rst_n and 3 hclk cycles of hresetn
   localparam int RST_N_CYCLES = 5;
-  localparam int HRESETN_CYCLES = 3;
+  localparam int HRESETN_CYCLES = 4;
   localparam int RUN_CYCLES = 400;
+
+  // a set bit reads back within 2 + 47 clk cycles of its event, a clear within 77 of its write
+  localparam int STATUS_SET_CYCLES = 49;
+  localparam int STATUS_CLEAR_CYCLES = 77;
+  localparam int READY_TIMEOUT = 100;
+  localparam int BEAT_TIMEOUT = 400;
 
   bit clk_checks = 1'b0;
   bit hclk_checks = 1'b0;
   int faults = 0;
+  int status_unknown = 0;
   int clk_samples = 0;
   int hclk_samples = 0;
 
@@ -155,20 +168,84 @@ module reset_check_tb;
     end
   end
 
+  // one read, its address phase on the next hclk edge
+  task automatic read(input bit [7:0] address, input string when, output logic [31:0] data);
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    data = hrdata;
+    $display("read %s: 0x%h = %h", when, address, data);
+    if (^data === 1'bx) begin
+      report($sformatf("hrdata of 0x%h", address), $sformatf("%h", data));
+      if (address == 8'h0c) status_unknown++;
+    end
+  endtask
+
   // reads of every register and one unmapped address, back to back
   task automatic read_all(input string when);
     bit [7:0] addresses [7] = '{8'h00, 8'h04, 8'h08, 8'h0c, 8'h10, 8'h14, 8'h40};
-    foreach (addresses[index]) begin
-      hsel <= 1'b1;
-      haddr <= addresses[index];
-      htrans <= 2'b10;
-      @(posedge hclk);
-      @(negedge hclk);
-      hsel <= 1'b0;
-      htrans <= 2'b00;
-      $display("read %s: 0x%h = %h", when, addresses[index], hrdata);
-      if (^hrdata === 1'bx) report($sformatf("hrdata of 0x%h", addresses[index]), $sformatf("%h", hrdata));
+    logic [31:0] data;
+    foreach (addresses[index]) read(addresses[index], when, data);
+  endtask
+
+  task automatic read_status(input string when, input bit [2:0] expected);
+    logic [31:0] data;
+    read(8'h0c, $sformatf("STATUS %s", when), data);
+    if (^data !== 1'bx && data !== {29'd0, expected}) begin
+      report($sformatf("STATUS %s", when), $sformatf("%h, not %h", data, expected));
     end
+  endtask
+
+  // one write, its address phase on the next hclk edge and its data phase on the one after
+  task automatic write(input bit [7:0] address, input bit [31:0] data);
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    @(posedge hclk);
+    @(negedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hwdata <= data;
+    @(posedge hclk);
+    @(negedge hclk);
+    hwdata <= 32'd0;
+  endtask
+
+  // a lone block start sets LATE as it leaves the ring buffer, and DROP when m_axis_tready is low for it
+  task automatic set_late_and_drop();
+    int cycles = 0;
+    while (s_axis_tready !== 1'b1 && cycles < READY_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (s_axis_tready !== 1'b1) report("s_axis_tready", "low at the end of the wait");
+
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = 2'b11;
+    s_axis_tdata = {4{12'h400}};
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 2'b00;
+    s_axis_tdata = 48'd0;
+
+    cycles = 0;
+    while (m_axis_tvalid !== 1'b1 && cycles < BEAT_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (m_axis_tvalid !== 1'b1 || m_axis_tuser !== 2'b11) begin
+      report("block start on m_axis", $sformatf("valid %b, tuser %b", m_axis_tvalid, m_axis_tuser));
+    end
+    m_axis_tready = 1'b0;
+    @(negedge clk);
+    m_axis_tready = 1'b1;
   endtask
 
   initial begin
@@ -181,16 +258,44 @@ module reset_check_tb;
     repeat (HRESETN_CYCLES) @(posedge hclk);
     #0.1 hresetn = 1'b1;
     hclk_checks = 1'b1;
-    read_all("in the first hclk cycle after reset");
+
+    // STATUS write in the first hclk cycle after reset
+    write(8'h0c, 32'h7);
+    read_all("after the first-cycle STATUS write");
+
+    // set LATE and DROP, then clear them one at a time
     wait (clk_checks);
-    repeat (RUN_CYCLES) @(posedge clk);
-    @(posedge hclk);
-    #0.1 read_all($sformatf("after %0d clk cycles", RUN_CYCLES));
+    set_late_and_drop();
+    repeat (STATUS_SET_CYCLES) @(posedge clk);
+    @(negedge hclk);
+    read_status("with LATE and DROP set", 3'b011);
+    write(8'h0c, 32'h2);
+    repeat (STATUS_CLEAR_CYCLES) @(posedge clk);
+    @(negedge hclk);
+    read_status("after the DROP clear", 3'b001);
+    write(8'h0c, 32'h1);
+    repeat (STATUS_CLEAR_CYCLES) @(posedge clk);
+    @(negedge hclk);
+    read_status("after the LATE clear", 3'b000);
+
+    // hclk reset alone, then a read in its first cycle
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (HRESETN_CYCLES) @(posedge hclk);
+    #0.1 hresetn = 1'b1;
+    read_all("in the first hclk cycle after the hclk reset");
+
+    repeat (STATUS_SET_CYCLES) @(posedge clk);
+    @(negedge hclk);
+    read_all($sformatf("after %0d clk cycles", clk_samples));
     $display("%0d clk, %0d SRAM clock and %0d hclk samples checked", clk_samples, sram_samples, hclk_samples);
+    if (status_unknown != 0) begin
+      $display("reset check FAIL: %0d STATUS reads after the first-cycle STATUS write have unknown bits", status_unknown);
+    end
     if (faults != 0 || clk_samples < RUN_CYCLES || sram_samples < RUN_CYCLES) begin
       $error("reset check FAIL: %0d unknown or wrong values", faults);
     end else begin
-      $display("reset check PASS: no X or Z on the control outputs after reset, %s", SRAM_RULE);
+      $display("reset check PASS: no X or Z on the control outputs after reset, %s, STATUS known and cleared after a first-cycle write", SRAM_RULE);
     end
     $finish;
   end
