@@ -111,12 +111,12 @@ ID_RTL := build/id_rtl
 ID_RTL_COPY := $(ID_RTL)/rtl/tarawa_ahb_slave.v $(ID_RTL)/rtl/tarawa_id.vh
 ID_SYNTHESIZED_NETLIST := $(ID_SYNTH_BUILD)/$(DESIGN).v
 ID_ECO := $(BUILD)/id_eco
-# the final DEFs of the base layers of release 1.9, as the release runs wrote them (integration
-# notes, section Views): release-1.9-block, release-1.9-compact, release-1.9-fast and release-1.9-sp
-START_DEF_MD5_block := ec784aec192ae341da132eb450f19328
-START_DEF_MD5_compact := 8d80dda5ffa2f99453e9db0ed9e474a8
-START_DEF_MD5_fast := 57f281080cec208195a502774a8d7e94
-START_DEF_MD5_sp := 9c381282c1a6e8db7e51891edc46124d
+# the final DEFs of the base layers of release 1.10, as the release runs wrote them (integration
+# notes, section Views): release-1.10-block, release-1.10-compact, release-1.10-fast and release-1.10-sp
+START_DEF_MD5_block := 119f91e82eeccf455df45544ef96a951
+START_DEF_MD5_compact := 008a0138c8a7f9a08c4e8f4347685f27
+START_DEF_MD5_fast := 7571082c14091d56155849f75fb777d4
+START_DEF_MD5_sp := e7124d7d713d6081b069417edfc6fe66
 ID_SPARES_USED := flow/spares_used_$(PART).txt
 # the change that took them, as the spare map names it
 ID_CHANGE := the metal-only change of release 1.8

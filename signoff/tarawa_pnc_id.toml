@@ -1,4 +1,4 @@
-# The block of release 1.9: its base layers of release 1.9 with the ID register added by a metal-
+# The block of release 1.10: its base layers of release 1.10 with the ID register added by a metal-
 # only change through the spare cells (specification, section Metal-only change of release 1.8).
 include = ["signoff/tarawa_pnc.limits.toml", "signoff/tarawa_pnc.common.toml"]
 
@@ -29,7 +29,7 @@ gds = "build/tarawa_pnc/flow/results/asap7/tarawa_pnc/id_register/6_final.gds"
 start = "build/tarawa_pnc/flow/results/asap7/tarawa_pnc/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the ID register is added by a metal-only change through the spare cells: the block's base layers of release 1.9 take spare gates from its clusters, and new signal wires on M2 to M7 join them; the router may move the wires of neighbouring signal nets on those layers, so the netlist and the signal layers are not held, while every cell keeps its master and place and the supply layers V7 to M9 stay as the base layers have them"
+reason = "the ID register is added by a metal-only change through the spare cells: the block's base layers of release 1.10 take spare gates from its clusters, and new signal wires on M2 to M7 join them; the router may move the wires of neighbouring signal nets on those layers, so the netlist and the signal layers are not held, while every cell keeps its master and place and the supply layers V7 to M9 stay as the base layers have them"
 
 # a metal-only change
 [[goal]]
@@ -50,7 +50,7 @@ max = 0
 
 # the nets that the change touches, and no neighbour: the read-index outputs, the released read
 # data of each changed bit, the tie nets of the clusters used and the new nets (run record
-# "Release 1.9")
+# "Release 1.10")
 [[goal]]
 figure = "nets_rerouted"
 max = 14
