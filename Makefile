@@ -115,7 +115,7 @@ ID_ECO := $(BUILD)/id_eco
 # notes, section Views): release-1.10-block, release-1.10-compact, release-1.10-fast and release-1.10-sp
 START_DEF_MD5_block := 119f91e82eeccf455df45544ef96a951
 START_DEF_MD5_compact := 008a0138c8a7f9a08c4e8f4347685f27
-START_DEF_MD5_fast := 7571082c14091d56155849f75fb777d4
+START_DEF_MD5_fast := 1dd00d5d899797979335ddafdb1a0829
 START_DEF_MD5_sp := e7124d7d713d6081b069417edfc6fe66
 ID_SPARES_USED := flow/spares_used_$(PART).txt
 # the change that took them, as the spare map names it
@@ -131,7 +131,7 @@ PLACE_SCRIPTS := $(FLOW_CONFIGS) flow/place_fixed.tcl flow/slices.tcl flow/slice
 	flow/scan_clock.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := $(FLOW_CONFIGS) flow/post_cts.tcl flow/sram_clock_trim.tcl
 # the recovery at global route (specification, section Speed grade)
-ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/recover_vt.tcl
+ROUTE_SCRIPTS := $(FLOW_CONFIGS) flow/recover_vt.tcl $(if $(filter fast,$(PART)),flow/recover_vt_fast.tcl)
 FINISH_SCRIPTS := $(FLOW_CONFIGS) flow/power_layers_rc.tcl
 
 FLOORPLAN_VIEW := $(BUILD)/floorplan/$(DESIGN).def

@@ -5,3 +5,5 @@
 # share of release 1.9 was 32.6% to 33.9% (run slvt-1.9).
 export RECOVER_SETUP_MARGIN = 2
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+# threshold swaps alone ahead of the recovery (run fast-vt-1.10)
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/recover_vt_fast.tcl
