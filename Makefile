@@ -116,7 +116,7 @@ ID_ECO := $(BUILD)/id_eco
 START_DEF_MD5_block := 119f91e82eeccf455df45544ef96a951
 START_DEF_MD5_compact := 008a0138c8a7f9a08c4e8f4347685f27
 START_DEF_MD5_fast := 1dd00d5d899797979335ddafdb1a0829
-START_DEF_MD5_sp := e7124d7d713d6081b069417edfc6fe66
+START_DEF_MD5_sp := a72856c81a8183291326a4267ea6d809
 ID_SPARES_USED := flow/spares_used_$(PART).txt
 # the change that took them, as the spare map names it
 ID_CHANGE := the metal-only change of release 1.8
