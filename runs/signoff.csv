@@ -31,19 +31,19 @@ tarawa_pnc_compact,timed_endpoints,15270
 tarawa_pnc_compact,wire_length_um,115194
 tarawa_pnc_compact_id,bench_latency_cycles,320
 tarawa_pnc_compact_id,bench_samples_per_cycle,2
-tarawa_pnc_compact_id,cell_area_um2,3807.22
+tarawa_pnc_compact_id,cell_area_um2,3819.6
 tarawa_pnc_compact_id,core_area_um2,7621.26
 tarawa_pnc_compact_id,die_area_um2,8573.04
 tarawa_pnc_compact_id,excepted_endpoints,274
 tarawa_pnc_compact_id,exceptions,13
-tarawa_pnc_compact_id,hold_slack_ns,0.007107
+tarawa_pnc_compact_id,hold_slack_ns,0.007512
 tarawa_pnc_compact_id,max_delays_ns,3.941
 tarawa_pnc_compact_id,period_ns,0.941
-tarawa_pnc_compact_id,power_mw,27.2243
-tarawa_pnc_compact_id,setup_slack_ns,0.02671
-tarawa_pnc_compact_id,synth_cells,23228
-tarawa_pnc_compact_id,timed_endpoints,15270
-tarawa_pnc_compact_id,wire_length_um,115256
+tarawa_pnc_compact_id,power_mw,27.0937
+tarawa_pnc_compact_id,setup_slack_ns,0.035557
+tarawa_pnc_compact_id,synth_cells,23179
+tarawa_pnc_compact_id,timed_endpoints,15285
+tarawa_pnc_compact_id,wire_length_um,116895
 tarawa_pnc_fast,bench_latency_cycles,320
 tarawa_pnc_fast,bench_samples_per_cycle,2
 tarawa_pnc_fast,cell_area_um2,3894.77
@@ -61,34 +61,34 @@ tarawa_pnc_fast,timed_endpoints,15270
 tarawa_pnc_fast,wire_length_um,123981
 tarawa_pnc_fast_id,bench_latency_cycles,320
 tarawa_pnc_fast_id,bench_samples_per_cycle,2
-tarawa_pnc_fast_id,cell_area_um2,3894.77
+tarawa_pnc_fast_id,cell_area_um2,3858.87
 tarawa_pnc_fast_id,core_area_um2,8573.04
 tarawa_pnc_fast_id,die_area_um2,9580.81
 tarawa_pnc_fast_id,excepted_endpoints,274
 tarawa_pnc_fast_id,exceptions,13
-tarawa_pnc_fast_id,hold_slack_ns,0.00671
+tarawa_pnc_fast_id,hold_slack_ns,0.008137
 tarawa_pnc_fast_id,max_delays_ns,3.888
 tarawa_pnc_fast_id,period_ns,0.888
-tarawa_pnc_fast_id,power_mw,28.4962
-tarawa_pnc_fast_id,setup_slack_ns,0.019215
-tarawa_pnc_fast_id,synth_cells,23831
-tarawa_pnc_fast_id,timed_endpoints,15270
-tarawa_pnc_fast_id,wire_length_um,124180
+tarawa_pnc_fast_id,power_mw,28.3655
+tarawa_pnc_fast_id,setup_slack_ns,0.012515
+tarawa_pnc_fast_id,synth_cells,23582
+tarawa_pnc_fast_id,timed_endpoints,15285
+tarawa_pnc_fast_id,wire_length_um,118794
 tarawa_pnc_id,bench_latency_cycles,320
 tarawa_pnc_id,bench_samples_per_cycle,2
-tarawa_pnc_id,cell_area_um2,3809.04
+tarawa_pnc_id,cell_area_um2,3854.14
 tarawa_pnc_id,core_area_um2,8573.04
 tarawa_pnc_id,die_area_um2,9580.81
 tarawa_pnc_id,excepted_endpoints,274
 tarawa_pnc_id,exceptions,13
-tarawa_pnc_id,hold_slack_ns,0.007103
+tarawa_pnc_id,hold_slack_ns,0.006874
 tarawa_pnc_id,max_delays_ns,3.941
 tarawa_pnc_id,period_ns,0.941
-tarawa_pnc_id,power_mw,27.2765
-tarawa_pnc_id,setup_slack_ns,0.0227
-tarawa_pnc_id,synth_cells,23496
-tarawa_pnc_id,timed_endpoints,15270
-tarawa_pnc_id,wire_length_um,119885
+tarawa_pnc_id,power_mw,27.3746
+tarawa_pnc_id,setup_slack_ns,0.034824
+tarawa_pnc_id,synth_cells,23270
+tarawa_pnc_id,timed_endpoints,15285
+tarawa_pnc_id,wire_length_um,119906
 tarawa_pnc_sp,bench_latency_cycles,320
 tarawa_pnc_sp,bench_samples_per_cycle,2
 tarawa_pnc_sp,cell_area_um2,3778.73
@@ -121,16 +121,16 @@ tarawa_pnc_sp_eco,timed_endpoints,15202
 tarawa_pnc_sp_eco,wire_length_um,121082
 tarawa_pnc_sp_id,bench_latency_cycles,320
 tarawa_pnc_sp_id,bench_samples_per_cycle,2
-tarawa_pnc_sp_id,cell_area_um2,3778.73
+tarawa_pnc_sp_id,cell_area_um2,3794.74
 tarawa_pnc_sp_id,core_area_um2,8573.04
 tarawa_pnc_sp_id,die_area_um2,9580.81
 tarawa_pnc_sp_id,excepted_endpoints,274
 tarawa_pnc_sp_id,exceptions,13
-tarawa_pnc_sp_id,hold_slack_ns,0.007094
+tarawa_pnc_sp_id,hold_slack_ns,0.007217
 tarawa_pnc_sp_id,max_delays_ns,3.941
 tarawa_pnc_sp_id,period_ns,0.941
-tarawa_pnc_sp_id,power_mw,27.284
-tarawa_pnc_sp_id,setup_slack_ns,0.03005
-tarawa_pnc_sp_id,synth_cells,23317
-tarawa_pnc_sp_id,timed_endpoints,15202
-tarawa_pnc_sp_id,wire_length_um,121240
+tarawa_pnc_sp_id,power_mw,27.2847
+tarawa_pnc_sp_id,setup_slack_ns,0.035572
+tarawa_pnc_sp_id,synth_cells,23386
+tarawa_pnc_sp_id,timed_endpoints,15217
+tarawa_pnc_sp_id,wire_length_um,120827
