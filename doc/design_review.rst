@@ -102,7 +102,12 @@ sign-off check or flow run that covers it.
        lost.
      - ``hresetn`` is used directly as a synchronous reset.
      - ``+test=hclk_reset``: a write and a read in the first hclk cycle after
-       ``hresetn`` rises
+       ``hresetn`` rises. The four-state reset check writes STATUS in the first
+       hclk cycle after the power-up hclk reset, then sets and clears LATE and
+       DROP, and fails on any unknown STATUS bit (``make check-reset`` on the
+       synthesized and final netlists, runs release-1.10-block, -compact, -fast
+       and -sp). It fails on the synthesized netlist of release 1.9 (run
+       reset-status-1.9).
    * - DR-4
      - high
      - Gating the estimator outside guard intervals stopped its pipeline before
@@ -231,15 +236,13 @@ sign-off check or flow run that covers it.
        ``wclk`` of SRAM 1), its writes moved to the falling clk edge. Every word
        is read D cycles after it is written, so at zero delay no port showed it
        and the mutant survived.
-     - The SRAM model raises an error for a write that does not land in the time
-       step of a rising ``rclk``. Each write is judged at the next rising edge of
-       either clock, so the order in which the two clocks wake in one time step
-       does not matter. In release 1.2, whose SRAM ports run on separate gated
-       clocks, a check that both pins rise on one clock grid replaces it (row
-       P-2).
-     - every testbench run and every gate-level simulation through the SRAM
-       model. The sign-off check mutants catches 30 of 30, and ``make
-       check-reset`` and ``make check-scan`` pass with the model.
+     - In release 1.0 the SRAM model raised an error for a write that did not
+       land in the time step of a rising ``rclk``. Since release 1.2 the two
+       ports run on separate gated clocks, and the check is now the one of row P-2,
+       which holds every rise of both pins to a rise of ``clk``.
+     - every testbench run on the RTL, and not the gate-level simulations,
+       whose netlists have no wrapper. The sign-off check mutants catches the
+       mutant that inverts ``wclk`` of SRAM 1 (run release-1.10-block).
    * - V-2
      - medium
      - The specification gave each reset alone. A clk reset that ended while hclk
@@ -396,29 +399,33 @@ sign-off check or flow run that covers it.
        grid at 0.1% of the period, below the simulation's 1 ps precision, so
        1 ps of skew between the two pins gave an error. A glitch set a wrong
        period, and the check used it from then on.
-     - A rise of one pin must lie a whole number of periods, within 2%, after
-       the other pin's last rise. The period is the shortest interval between
-       two rises of one pin, since gating only removes edges. A rise off its own
-       pin's grid (1%) is taken as a change of period or phase, after which the
-       check learns the period again with no error, so a change between shift
-       and functional operation passes, and a glitch is not reported. Right
-       after a change, sparse pulses can still give a false error until one pin
-       has risen on two consecutive edges; no run of the project does this.
-     - the testbench runs ``overlap_reset`` (scan shift at 10 ns, then
-       functional traffic) and ``clk_reset`` (clk resets 798, 987 and 384
-       cycles apart), which the check of release 1.8 fails at 941 ps; a
-       stand-alone run of the model, not kept in the repository: 1 ps and 5 ps
-       of skew pass, a port on the falling edge fails; the sign-off check bench
-       (a port on the falling edge fails the runs)
+     - The check learns no period. It is in the simulation code of the
+       two-port SRAM wrapper and holds each rise of the model's ``rclk`` and
+       ``wclk`` to a rise of ``clk``. A rise while ``clk`` is low is an error
+       at once. A rise while ``clk`` is high must be the pin's only rise in
+       that clk cycle and come in the time step of the clk rise, which is
+       judged at the next fall of ``clk`` or at the end of the simulation. RTL
+       simulation has no delays, so no skew arises, and a stray pulse is
+       reported. The netlists have no wrapper and run without the check.
+     - ``+test=hclk_reset``, which ends with a scan shift at 10 ns with clk out
+       of reset and functional traffic after both resets, and which the check
+       of release 1.9 stops at 941 and 888 ps (run sram-scan-1.9);
+       ``+test=overlap_reset`` and ``+test=clk_reset``; copies of the wrapper
+       with a stray ``wclk`` pulse at a clk fall, a stray pulse in the high
+       phase and a read gate on the inverted clock, each reported (run
+       sram-check-faults); the sign-off check bench
    * - P-3
      - low
      - The clock check cannot see both pins of one SRAM inverted, or a pin a
        whole cycle late, because it relates the two pins only to each other.
-     - None in the model; its comment says that phase and gating are left to the
-       testbench. The locked testbench fails every run with both pins of bank 0
-       on the falling edge, and with a gate held closed.
-     - the sign-off checks bench and mutants (a mutant inverting
-       ``u_sram_1``'s write clock is caught)
+     - The check of row P-2 holds each pin to ``clk``, so a pin on the falling
+       edge is an error at once, whether one pin or both. A missing pulse or a
+       pulse a whole cycle late still passes the check and is left to the
+       testbench's compare with the model, which in the review failed every
+       run with a gate held closed.
+     - the copy of the wrapper with a read gate on the inverted clock (run
+       sram-check-faults); the sign-off checks bench and mutants (a mutant
+       inverting ``u_sram_1``'s write clock is caught, run release-1.10-block)
    * - P-4
      - low
      - The enable timing text rested on unstated conditions: the tree reaching
@@ -473,8 +480,8 @@ sign-off check or flow run that covers it.
        The interface's Scan section states the budget, and the hand-off SDC of
        mode shift carries it.
      - the sign-off check slack in mode shift, and the ``scan_en`` lines of the
-       views' read-back, runs release-1.9-block, release-1.9-compact,
-       release-1.9-fast and release-1.9-sp; the crossings' hold in shift
+       views' read-back, runs release-1.10-block, release-1.10-compact,
+       release-1.10-fast and release-1.10-sp; the crossings' hold in shift
        failed on the four layouts of release 1.8 (runs shift-hold-1.8-block,
        -compact, -fast and -sp)
    * - Q-2

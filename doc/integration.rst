@@ -7,29 +7,31 @@ equalizer and the demapper, which abut its south edge. Behaviour at the ports an
 registers is given in the interface description, and the function, clocking and
 floorplan in the specification.
 
-These notes describe release 1.9, which delivers four parts of the one design
+These notes describe release 1.10, which delivers four parts of the one design
 (section Parts): the block above at 1.0625 GHz, a compact derivative of 113.40
 by 75.60 um at the same clock, a speed grade of the block at 1.125 GHz in the
 block's outline, and a derivative with single-port SRAMs that drops into the
 block's place pin shape for pin shape, supply pins included. Every part holds
 the read-only register ID at 0x18, so that software can tell which part is
-fitted and which revision it is (section Identification). Release 1.9 mends the
-guard sequence, the clear of the STATUS bits and the hold timing of the clock
-crossings in scan shift. Every part therefore has new base layers of release
-1.9, which the flow builds from the release commit, and ID is added on them by
-the metal-only change through the spare cells that release 1.8 introduced
-(section Spare cells). The floorplan, pins, outline and supply grid are those of
-release 1.8, and so is each abstract, byte for byte. A chip that holds release
-1.8 therefore keeps its floorplan, its routing to the pins and its budgets, and
-takes every other view of 1.9 (section Views). Where the notes give a size, a
-pitch, a count or a figure, it is the block's unless it says otherwise, and
-section Parts gives the other parts'. Section Changes in release 1.9 lists what
-an integrator holding 1.8 must take over, and the sections after it what 1.3,
-1.2 and 1.1 changed. The compact derivative was added in release 1.4, the speed
-grade in 1.5 and the single-port derivative in 1.6, and release 1.7 made the
-single-port derivative's supply pins the block's. Releases 1.4 to 1.7 left the
-block's layout of 1.3 as it was, release 1.8 changed it in the metal layers
-alone, and release 1.9 builds it anew.
+fitted and which revision it is (section Identification). Release 1.10 resets
+the flags that hold a STATUS clear until the next configuration snapshot, so
+that a STATUS write in the first hclk cycle after the power-up reset leaves no
+bit unknown in four-state simulation. Every part therefore has new base layers
+of release 1.10, which the flow builds from the release commit, and ID is added
+on them by the metal-only change through the spare cells that release 1.8
+introduced (section Spare cells). The floorplan, pins, outline and supply grid
+are those of release 1.8, and so is each abstract, byte for byte. A chip that
+holds release 1.9 therefore keeps its floorplan, its routing to the pins and its
+budgets, and takes every other view of 1.10 (section Views). Where the notes
+give a size, a pitch, a count or a figure, it is the block's unless it says
+otherwise, and section Parts gives the other parts'. Section Changes in release
+1.10 lists what an integrator holding 1.9 must take over, and the sections
+after it what 1.9, 1.3, 1.2 and 1.1 changed. The compact derivative was added
+in release 1.4, the speed grade in 1.5 and the single-port derivative in 1.6,
+and release 1.7 made the single-port derivative's supply pins the block's.
+Releases 1.4 to 1.7 left the block's layout of 1.3 as it was, release 1.8
+changed it in the metal layers alone, and releases 1.9 and 1.10 build it
+anew.
 
 Parts
 -----
@@ -38,9 +40,9 @@ The four parts have the same function, ports, pin order, port budgets in ns,
 scan and spare-cell plan, and the cell is ``tarawa_pnc`` in each, so a chip
 takes exactly one of them. They differ in the part code that ID reads. The
 first three have the same SRAMs and the same RTL but for that code; the fourth
-differs in its SRAM wrapper and its SRAMs. Every part of release 1.9 is built
+differs in its SRAM wrapper and its SRAMs. Every part of release 1.10 is built
 from the release commit by its own command, which builds the part's base layers
-of release 1.9 from the RTL and scripts and then adds ID on them (``make
+of release 1.10 from the RTL and scripts and then adds ID on them (``make
 id-eco``).
 
 .. list-table::
@@ -52,44 +54,45 @@ id-eco``).
      - commit
      - command, and what it builds
    * - block
-     - 1.9
-     - 657343b
+     - 1.10
+     - 6ac9d15
      - ``make release``: the base layers (``make finish``), then the change
    * - compact derivative
-     - 1.9
-     - 657343b
+     - 1.10
+     - 6ac9d15
      - ``make release OUTLINE=compact``: the base layers in the compact
        outline, then the change
    * - speed grade
-     - 1.9
-     - 657343b
+     - 1.10
+     - 6ac9d15
      - ``make release GRADE=fast``: the base layers from the grade's own
        netlist at 888 ps, then the change
    * - single-port derivative
-     - 1.9
-     - 657343b
+     - 1.10
+     - 6ac9d15
      - ``make release SRAM=sp``: the base layers, whose last step is the
        supply-pin ECO on the routed database (``make supply-eco SRAM=sp``),
        then the change
 
 The base layers are the start of the change, and the stage stops unless a
-start's final DEF has the md5 of the part's base layers of release 1.9 (section
-Views). The release runs of 1.9 (release-1.9-block, release-1.9-compact,
-release-1.9-fast and release-1.9-sp, each from a clean checkout of 657343b)
-built every start to that md5 before the change. A part of an earlier release
-is built by the same command from the commit of that release: the four parts of
-1.8 from b7e5ef0, the block of 1.3 from 757dc88, the compact derivative of 1.4
-from 2caca9f, the speed grade of 1.5 from 4aa3039, and the single-port
-derivative of 1.6 from ecd0d4c and of 1.7 from 8ef071b. At those commits the
-sign-off command's lock check now fails (README, section Releases).
+start's final DEF has the md5 of the part's base layers of release 1.10
+(section Views). The release runs of 1.10 (release-1.10-block,
+release-1.10-compact, release-1.10-fast and release-1.10-sp, each from a clean
+checkout of 6ac9d15) built every start to that md5 before the change. A part of
+an earlier release is built by the same command from the commit of that
+release: the four parts of 1.9 from 657343b and of 1.8 from b7e5ef0, the block
+of 1.3 from 757dc88, the compact derivative of 1.4 from 2caca9f, the speed
+grade of 1.5 from 4aa3039, and the single-port derivative of 1.6 from ecd0d4c
+and of 1.7 from 8ef071b. At the commits before 657343b the sign-off command's
+lock check now fails (README, section Releases).
 
-* The block (base layers of release 1.9, ID 0x0000_0101): ``clk`` at 941 ps in
+* The block (base layers of release 1.10, ID 0x0000_0201): ``clk`` at 941 ps in
   a die of 119.88 by 79.92 um. Take it where the block's views are already in
   use.
-* The compact derivative (base layers of release 1.9, ID 0x0000_0102): ``clk``
+* The compact derivative (base layers of release 1.10, ID 0x0000_0202): ``clk``
   at 941 ps in a die of 113.40 by 75.60 um, 1,007.8 um2 smaller. Take it where
   the area counts.
-* The speed grade (base layers of release 1.9, ID 0x0000_0103): ``clk`` at
+* The speed grade (base layers of release 1.10, ID 0x0000_0203): ``clk`` at
   888 ps (1.125 GHz) in the block's die, with the block's pins. Take it where
   the receiver runs its clock faster. It drops into the block's place: its LEF
   has the block's size and every pin's name, layer and shapes, supply pins
@@ -99,7 +102,7 @@ sign-off command's lock check now fails (README, section Releases).
   spare map and its code in ID. The neighbours' budgets of 376 ps at the stream
   ports and 2.5 ns at the AHB-Lite ports are absolute and do not change with
   the clock.
-* The single-port derivative (base layers of release 1.9, ID 0x0000_0104):
+* The single-port derivative (base layers of release 1.10, ID 0x0000_0204):
   ``clk`` at 941 ps in the block's die, with the block's pins, and four
   single-port ``fakeram7_128x64`` SRAMs in place of the two-port register files.
   Take it where the chip's memory set has no two-port macro of this size. It
@@ -109,8 +112,8 @@ sign-off command's lock check now fails (README, section Releases).
   within the length over which a chip's grid connects to them (``make
   check-dropin SRAM=sp``). Since release 1.7 the supply-pin ECO, a metal-only
   change on the routed database, makes its VSS pin shapes on M9 the block's, so
-  that every pin, supply pins included, has the block's shapes. In release 1.9
-  that ECO is the last step of the part's base layers. What changes is its
+  that every pin, supply pins included, has the block's shapes. From release
+  1.9 that ECO is the last step of the part's base layers. What changes is its
   timing views and SDCs (the same port budgets, its own arcs), its GDS, netlist
   and SPEF, the memories it needs (the chip's library must hold
   ``fakeram7_128x64``'s LEF, Liberty and layout, and none of
@@ -131,10 +134,10 @@ manifest, and a chip that mixes one part's GDS with another's Liberty fails that
 comparison. A GDS or SPEF matches only the manifest of its own build, since
 each holds its write date, and a rebuilt part is told by its final DEF (section
 Views). The block, the speed grade and the single-port derivative have the same
-LEF, byte for byte (md5 ``885c82eb…`` in runs release-1.9-block,
-release-1.9-fast and release-1.9-sp, as in release 1.8). The LEF alone therefore
-cannot tell these three parts apart. Software tells them apart by ID (section
-Identification).
+LEF, byte for byte (md5 ``885c82eb…`` in runs release-1.10-block,
+release-1.10-fast and release-1.10-sp, as in releases 1.8 and 1.9). The LEF
+alone therefore cannot tell these three parts apart. Software tells them apart
+by ID (section Identification).
 
 .. list-table::
    :header-rows: 1
@@ -178,46 +181,43 @@ Identification).
      - the block's
      - the block's (since release 1.7)
    * - setup at SS, hold at FF
-     - +22.7 ps, +7.1 ps
-     - +26.7 ps, +7.1 ps
-     - +19.2 ps, +6.7 ps
-     - +30.1 ps, +7.1 ps
+     - +34.8 ps, +6.9 ps
+     - +35.6 ps, +7.5 ps
+     - +12.5 ps, +8.1 ps
+     - +35.6 ps, +7.2 ps
    * - power, IR drop
-     - 27.28 mW, 0.19%
-     - 27.22 mW, 0.19%
-     - 28.50 mW, 0.19%
+     - 27.37 mW, 0.19%
+     - 27.09 mW, 0.19%
+     - 28.37 mW, 0.19%
      - 27.28 mW, 0.23%
    * - clk arrival at the port registers, SS (mean)
-     - 188 ps
-     - 166 ps
-     - 176 ps
-     - 178 ps
+     - 170 ps
+     - 183 ps
+     - 175 ps
+     - 172 ps
    * - spare clusters
      - 53
      - 51
      - 53
      - 47
    * - ID register
-     - 0x0000_0101
-     - 0x0000_0102
-     - 0x0000_0103
-     - 0x0000_0104
+     - 0x0000_0201
+     - 0x0000_0202
+     - 0x0000_0203
+     - 0x0000_0204
    * - spares taken by the ID change
      - 6: NAND2x2, 2 OAI21x1, 3 INVx2
      - 6: NAND2x2, 2 OAI21x1, 3 INVx2
      - 9: NOR2x2, 3 AOI21x1, 5 INVx2
      - 6: NAND2x2, 2 OAI21x1, 3 INVx2
 
-Each column's figures are those of the part's release run of 1.9 on commit
-657343b: release-1.9-block, release-1.9-compact, release-1.9-fast and
-release-1.9-sp. Runs rec-1.9-block, rec-1.9-compact, rec-1.9-fast and
-rec-1.9-sp, on a working tree with the same RTL, constraints and scripts, built
-the same final DEFs and recorded the same sign-off figures in runs/signoff.csv
-(run record "Release 1.9"). The recovery of setup slack for power at global
-route now runs on every part, so every part has less setup slack than in
-release 1.8 (the block +22.7 ps against +34.5 ps, run release-1.8-block), and
-every part but the speed grade a smaller SLVT share. The tables of each part
-below give the full figures.
+Each column's figures are those of the part's release run of 1.10 on commit
+6ac9d15: release-1.10-block, release-1.10-compact, release-1.10-fast and
+release-1.10-sp. Runs rec-1.10-block, rec-1.10-compact, rec-1.10-fast and
+rec-1.10-sp, on the working tree of commit da8a958, which differs from 6ac9d15
+only in runs/signoff.csv, built the same final DEFs and recorded the same
+sign-off figures there. The tables of each part below give the full
+figures.
 
 The equalizer and the demapper must follow the pins of the part taken: the
 compact derivative's stream pins are 6% closer together, while the speed
@@ -234,10 +234,9 @@ register file's; its floorplan, its routing to the pins and its budgets stay.
 The block
 ~~~~~~~~~
 
-Every figure is of the block's layout of release 1.9, from run
-release-1.9-block on commit 657343b. Where release 1.8's figure is given for
-comparison, it is marked 1.8 and comes from run release-1.8-block. The block's
-layout picture is in the README.
+Every figure is of the block's layout of release 1.10, from run
+release-1.10-block on commit 6ac9d15. The block's layout picture is in the
+README.
 
 .. list-table::
    :header-rows: 1
@@ -249,11 +248,11 @@ layout picture is in the README.
      - check
    * - clk period at SS, 0.63 V, 100 C, with OCV
      - 941 ps, setup uncertainty 28 ps
-     - setup slack +22.7 ps (1.8: +34.5 ps)
+     - setup slack +34.8 ps
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +7.1 ps (1.8: +7.2 ps)
+     - hold slack +6.9 ps
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk
@@ -262,8 +261,8 @@ layout picture is in the README.
    * - scan shift mode
      - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
        crossings between clk and hclk
-     - setup +618.7 ps (1.8: +796.8 ps), hold +7.1 ps; ``scan_en`` setup
-       +6,581.2 ps at SS, hold +24.5 ps at FF
+     - setup +655.2 ps, hold +6.9 ps; ``scan_en`` setup +6,616.8 ps at SS,
+       hold +49.0 ps at FF
      - sign-off slack, ``make views`` read-back
    * - stream ports
      - 376 ps in and out
@@ -287,8 +286,8 @@ layout picture is in the README.
      - ``make check-loop``
    * - outline
      - 3:2, long edge south, 53% at the floorplan
-     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.60% at
-       the floorplan, 58.1% final
+     - die 119.88 x 79.92 µm (9,580.8 µm²), core 113.40 x 75.60 µm, 53.74% at
+       the floorplan, 58.6% final
      - sign-off goals, ``check_floorplan.py``
    * - pins
      - streams south in pin order, the rest west
@@ -300,8 +299,7 @@ layout picture is in the README.
      - sign-off routing
    * - power
      - at most 29.0 mW on the sign-off workload (goal of release 1.2)
-     - 27.28 mW (1.8: 27.35 mW), of which the SRAMs 6.24 mW and their
-       allowance 10 mW
+     - 27.37 mW, of which the SRAMs 6.24 mW and their allowance 10 mW
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
@@ -310,7 +308,7 @@ layout picture is in the README.
    * - SLVT share
      - at most 28% of the placed logic cells, counted with and without the
        spares
-     - 22.3% with the spares, 23.0% without (1.8: 26.0%, 26.9%)
+     - 23.0% with the spares, 23.7% without
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -318,18 +316,18 @@ layout picture is in the README.
      - ``check_slices.py``
    * - scan
      - full scan, chains of at most 500
-     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106
+     - 8 clk chains of 343 to 344, 1 hclk chain of 127, shift simulated; 106
        spare flip-flops apart
      - ``make check-scan``
    * - spare cells
      - the plan of the specification, section Spare cells
-     - 53 clusters, 901 cells (3.3% of placed cells, 132.9 µm²); every register
-       within 9.53 µm of each kind near the slices and 14.55 µm elsewhere
+     - 53 clusters, 901 cells (3.2% of placed cells, 132.9 µm²); every register
+       within 9.29 µm of each kind near the slices and 14.61 µm elsewhere
        (allowed 11 and 15), with the ID change's spares taken
      - ``make check-spares``, spare map of ``make views``
    * - size
      - 50,000 cells in the limits, the corrected plan of 25,000 doubled
-     - 27,492 placed with the spares, 26,591 without, 23,496 in the netlist
+     - 28,067 placed with the spares, 27,166 without, 23,270 in the netlist
        synthesized with ID
      - sign-off size
    * - DRC, LVS
@@ -338,22 +336,22 @@ layout picture is in the README.
      - sign-off drc, lvs
    * - testbench
      - coverage 90%, mutants 26 of 30 and 14 of 20
-     - 99.9% of lines, 99.8% of branches, mutants 29 of 30 and 19 of 20
+     - 99.9% of lines, 99.2% of branches, mutants 29 of 30 and 19 of 20
      - sign-off coverage, mutants
    * - SRAM clocks
      - each pin behind its own gate, enabled by its port's select, within the
        flip-flops' arrivals
-     - 8 of 8; SRAM pins 174.7 to 195.3 ps, flip-flops 168.5 to 199.8 ps at SS
+     - 8 of 8; SRAM pins 173.9 to 178.6 ps, flip-flops 166.9 to 185.8 ps at SS
      - ``make check-sram-gates``, ``make check-clocks``
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 0.6 ps in every mode and corner, the most on hold at FF (section
+     - within 0.6 ps in every mode and corner, the most on hold at SS (section
        Read-back), no unconstrained endpoint
      - ``make views``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
        rects
-     - nearest 0.024 µm (spacing 0.024 µm), of 1,224 M4 shapes at the pin
+     - nearest 0.024 µm (spacing 0.024 µm), of 1,177 M4 shapes at the pin
        edges
      - ``make check-sram-access``
    * - equivalence with the RTL
@@ -364,9 +362,9 @@ layout picture is in the README.
 The compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is of the derivative's layout of release 1.9, from run
-release-1.9-compact on commit 657343b, and the block's figure of run
-release-1.9-block stands in brackets. Targets are the block's but for the
+Every figure is of the derivative's layout of release 1.10, from run
+release-1.10-compact on commit 6ac9d15, and the block's figure of run
+release-1.10-block stands in brackets. Targets are the block's but for the
 outline.
 
 .. image:: images/tarawa_pnc_compact.png
@@ -383,16 +381,16 @@ outline.
    * - outline
      - 3:2, long edge south, die at most 8,622.7 µm² (90% of the block's), 60%
        at the floorplan
-     - die 113.40 x 75.60 µm (8,573.0 µm²), core 106.92 x 71.28 µm, 60.27% at
-       the floorplan, 65.3% final (block: 58.1%)
+     - die 113.40 x 75.60 µm (8,573.0 µm²), core 106.92 x 71.28 µm, 60.43% at
+       the floorplan, 65.5% final (block: 58.6%)
      - sign-off goals, ``check_floorplan.py``
    * - clk period at SS, with OCV
      - 941 ps, setup uncertainty 28 ps
-     - setup slack +26.7 ps (+22.7 ps)
+     - setup slack +35.6 ps (+34.8 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +7.1 ps (+7.1 ps)
+     - hold slack +7.5 ps (+6.9 ps)
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk
@@ -401,13 +399,13 @@ outline.
    * - scan shift mode
      - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
        crossings between clk and hclk
-     - setup +670.3 ps (+618.7 ps), hold +7.1 ps; ``scan_en`` setup +6,599.6 ps
-       at SS (+6,581.2 ps), hold +47.3 ps at FF into 2,966 endpoints (+24.5 ps)
+     - setup +613.9 ps (+655.2 ps), hold +7.5 ps; ``scan_en`` setup +6,602.7 ps
+       at SS (+6,616.8 ps), hold +27.6 ps at FF into 2,984 endpoints (+49.0 ps)
      - sign-off slack, ``make views`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out
-     - met from the mean clock arrival; port skew at SS in mode func 7.6 ps
-       (18.8 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 13.5 ps
+       (6.8 ps)
      - sign-off slack, clocks
    * - throughput, latency
      - 2 samples a cycle, 320 cycles
@@ -425,13 +423,13 @@ outline.
    * - global route
      - no overflow after repair, most crowded region at 100% or less
        (specification, section Compact outline)
-     - 24.40% of the tracks (22.56%); after the last repair 3 gcell edges
-       above their adjusted capacity (4), all with free tracks; most crowded
-       region 88% of what detailed routing can fill (93%)
+     - 24.70% of the tracks (22.71%); after the last repair no gcell edge
+       above its adjusted capacity (1, with free tracks); most crowded region
+       92% of what detailed routing can fill (90%)
      - the router's report
    * - power
      - at most 29.0 mW on the sign-off workload
-     - 27.22 mW (27.28 mW)
+     - 27.09 mW (27.37 mW)
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
@@ -439,7 +437,7 @@ outline.
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 19.7% with the spares, 20.3% without (22.3%, 23.0%)
+     - 21.8% with the spares, 22.5% without (23.0%, 23.7%)
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -447,20 +445,20 @@ outline.
      - ``check_slices.py``
    * - scan
      - full scan, chains of at most 500
-     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 102
+     - 8 clk chains of 343 to 344, 1 hclk chain of 127, shift simulated; 102
        spare flip-flops apart
      - ``make check-scan``
    * - spare cells
      - the plan of the specification, section Spare cells, at the outline's
        count
-     - 51 clusters (53), 867 cells, 127.9 µm²; every register within 10.77 µm
-       of each kind near the slices and 13.04 µm elsewhere (allowed 11 and 15),
+     - 51 clusters (53), 867 cells, 127.9 µm²; every register within 10.99 µm
+       of each kind near the slices and 13.91 µm elsewhere (allowed 11 and 15),
        with the ID change's spares taken
      - ``make check-spares``, spare map of ``make views``
    * - size
      - 50,000 cells in the limits
-     - 27,416 placed with the spares (27,492), 26,549 without; cell area
-       3,807.2 µm² (3,809.0 µm²); wire 115,256 µm (119,885 µm)
+     - 27,700 placed with the spares (28,067), 26,833 without; cell area
+       3,819.6 µm² (3,854.1 µm²); wire 116,895 µm (119,906 µm)
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -468,8 +466,8 @@ outline.
      - sign-off drc, lvs
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
-     - 8 of 8; SRAM pins 166.4 to 174.2 ps, flip-flops 164.1 to 178.5 ps at SS;
-       sign-off clock latency 166 ps (188 ps) and skew 15.4 ps (28.4 ps)
+     - 8 of 8; SRAM pins 183.7 to 188.8 ps, flip-flops 172.0 to 196.5 ps at SS;
+       sign-off clock latency 183 ps (170 ps) and skew 22.8 ps (20.8 ps)
      - ``make check-sram-gates``, ``make check-clocks``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -482,17 +480,17 @@ outline.
      - ``make equivalence-final``
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 2.0 ps in every mode and corner (setup at FF in func 2.0 ps
+     - within 0.5 ps in every mode and corner (setup at FF in func 0.5 ps
        above), no unconstrained endpoint
      - ``make views OUTLINE=compact``
 
 The speed grade
 ~~~~~~~~~~~~~~~
 
-Every figure is of the grade's layout of release 1.9, from run release-1.9-fast
-on commit 657343b, which also built the block's views and held the grade's LEF
-to the block's with the drop-in check. The block's figure of run
-release-1.9-block stands in brackets. Targets are the block's but for the
+Every figure is of the grade's layout of release 1.10, from run
+release-1.10-fast on commit 6ac9d15, which also built the block's views and held
+the grade's LEF to the block's with the drop-in check. The block's figure of run
+release-1.10-block stands in brackets. Targets are the block's but for the
 clock.
 
 .. image:: images/tarawa_pnc_fast.png
@@ -508,11 +506,11 @@ clock.
      - check
    * - clk period at SS, 0.63 V, 100 C, with OCV
      - 888 ps, setup uncertainty 28 ps
-     - setup slack +19.2 ps (941 ps: +22.7 ps)
+     - setup slack +12.5 ps (941 ps: +34.8 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +6.7 ps (+7.1 ps)
+     - hold slack +8.1 ps (+6.9 ps)
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk, crossings bounded to one clk period
@@ -521,13 +519,13 @@ clock.
    * - scan shift mode
      - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
        crossings between clk and hclk
-     - setup +551.0 ps (+618.7 ps), hold +6.7 ps; ``scan_en`` setup +6,628.2 ps
-       at SS (+6,581.2 ps), hold +44.2 ps at FF into 2,954 endpoints (+24.5 ps)
+     - setup +580.5 ps (+655.2 ps), hold +8.1 ps; ``scan_en`` setup +6,625.1 ps
+       at SS (+6,616.8 ps), hold +28.2 ps at FF into 2,937 endpoints (+49.0 ps)
      - sign-off slack, ``make views GRADE=fast`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out, absolute
-     - met from the mean clock arrival; port skew at SS in mode func 5.7 ps
-       (18.8 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 9.8 ps
+       (6.8 ps)
      - sign-off slack, clocks
    * - throughput, latency, loop
      - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
@@ -535,7 +533,7 @@ clock.
      - sign-off bench, ``make check-loop``
    * - outline and pins
      - the block's die and pins, a drop-in
-     - die 119.88 x 79.92 µm, 53.79% at the floorplan (53.60%); the LEF equals
+     - die 119.88 x 79.92 µm, 53.94% at the floorplan (53.74%); the LEF equals
        the block's in size and every pin and supply shape
      - sign-off goals, ``check_floorplan.py``, ``make check-dropin``
    * - layers, grid
@@ -544,7 +542,7 @@ clock.
      - sign-off routing, grid
    * - power
      - at most 29.0 mW on the sign-off workload at 0.888 ns
-     - 28.50 mW (27.28 mW at 941 ps)
+     - 28.37 mW (27.37 mW at 941 ps)
      - sign-off power, goals
    * - static IR drop
      - 3% per rail, SRAMs at 2.5 mW
@@ -552,8 +550,8 @@ clock.
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 26.4% with the spares, 27.3% without (22.3%, 23.0%); without the spares
-       7,490 of 27,418 cells, 187 under the limit
+     - 27.0% with the spares, 27.9% without (23.0%, 23.7%); without the spares
+       7,568 of 27,118 cells, 25 under the limit
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -561,20 +559,20 @@ clock.
      - ``check_slices.py``
    * - scan
      - full scan, chains of at most 500
-     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 106
+     - 8 clk chains of 343 to 344, 1 hclk chain of 127, shift simulated; 106
        spare flip-flops apart
      - ``make check-scan``
    * - spare cells
      - the plan of the specification, section Spare cells
-     - 53 clusters, 901 cells; every register within 9.53 µm near the slices
-       and 14.12 µm elsewhere (allowed 11 and 15), with the ID change's spares
+     - 53 clusters, 901 cells; every register within 10.29 µm near the slices
+       and 13.26 µm elsewhere (allowed 11 and 15), with the ID change's spares
        taken
      - ``make check-spares``
    * - size
      - 50,000 cells in the limits
-     - 28,319 placed with the spares (27,492), 27,418 without, 23,831 in the
-       netlist synthesized at 888 ps with ID (23,496); cell area 3,894.8 µm²
-       (3,809.0 µm²); wire 124,180 µm (119,885 µm)
+     - 28,019 placed with the spares (28,067), 27,118 without, 23,582 in the
+       netlist synthesized at 888 ps with ID (23,270); cell area 3,858.9 µm²
+       (3,854.1 µm²); wire 118,794 µm (119,906 µm)
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -582,8 +580,8 @@ clock.
      - sign-off drc, lvs
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
-     - 8 of 8; SRAM pins 173.9 to 180.1 ps, flip-flops 172.6 to 188.6 ps at SS;
-       sign-off clock latency 176 ps (188 ps) and skew 13.8 ps (28.4 ps)
+     - 8 of 8; SRAM pins 176.6 to 182.0 ps, flip-flops 166.4 to 187.0 ps at SS;
+       sign-off clock latency 175 ps (170 ps) and skew 19.4 ps (20.8 ps)
      - ``make check-sram-gates``, ``make check-clocks``
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -598,18 +596,19 @@ clock.
      - ``make equivalence-final``, sign-off equiv
    * - hand-off SDCs
      - at 888 ps, stand-alone, read back to the signed-off slacks
-     - clk at 888 ps in the func SDC; within 3.0 ps in every mode and corner
-       (setup at FF in func 3.0 ps below), no unconstrained endpoint; manifest
-       names the part and gives each view's md5
+     - clk at 888 ps in the func SDC; within 0.9 ps in every mode and corner
+       (hold at SS 0.9 ps above, setup at FF in func 0.9 ps below), no
+       unconstrained endpoint; manifest names the part and gives each view's
+       md5
      - ``make views GRADE=fast``
 
 The single-port derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is of the derivative's layout of release 1.9, from run
-release-1.9-sp on commit 657343b, which also built the block's views and held
+Every figure is of the derivative's layout of release 1.10, from run
+release-1.10-sp on commit 6ac9d15, which also built the block's views and held
 the derivative's LEF to the block's with the drop-in check. The block's figure
-of run release-1.9-block stands in brackets. Targets are the block's, with the
+of run release-1.10-block stands in brackets. Targets are the block's, with the
 SRAM allowance named for ``fakeram7_128x64``. The part's base layers end with
 the supply-pin ECO of release 1.7, which changes the routed layout in its VSS
 straps on M9 and in the M8-to-M9 vias under some of them, so that its VSS pin
@@ -619,9 +618,9 @@ shapes are the block's.
    :alt: tarawa_pnc_sp layout, the derivative with single-port SRAMs, 119.88 x 79.92 µm
 
 The picture is drawn by ``make picture SRAM=sp`` from the part's final layout,
-the layout with ID (in release 1.9, DEF md5 ``d526d04c…``). It hides M8, M9, V7
-and V8, where the supply-pin ECO's changes lie, and shows M2 to M7, where the
-ID change lies.
+the layout with ID (in release 1.10, DEF md5 ``254bde97…``). It hides M8, M9, V7
+and V8, where the supply-pin ECO's changes lie, and shows M2 to M7, where the ID
+change lies.
 
 .. list-table::
    :header-rows: 1
@@ -633,11 +632,11 @@ ID change lies.
      - check
    * - clk period at SS, 0.63 V, 100 C, with OCV
      - 941 ps, setup uncertainty 28 ps
-     - setup slack +30.1 ps (+22.7 ps)
+     - setup slack +35.6 ps (+34.8 ps)
      - sign-off slack
    * - hold at FF
      - hold uncertainty 8 ps, at least +5 ps
-     - hold slack +7.1 ps (+7.1 ps)
+     - hold slack +7.2 ps (+6.9 ps)
      - sign-off slack
    * - hclk
      - 200 MHz, asynchronous to clk
@@ -646,13 +645,13 @@ ID change lies.
    * - scan shift mode
      - 100 MHz, every port 3 ns, ``scan_en`` timed, hold timed on the
        crossings between clk and hclk
-     - setup +645.7 ps (+618.7 ps), hold +7.1 ps; ``scan_en`` setup +6,620.4 ps
-       at SS (+6,581.2 ps), hold +50.8 ps at FF into 2,951 endpoints (+24.5 ps)
+     - setup +664.7 ps (+655.2 ps), hold +7.2 ps; ``scan_en`` setup +6,654.2 ps
+       at SS (+6,616.8 ps), hold +41.2 ps at FF into 2,960 endpoints (+49.0 ps)
      - sign-off slack, ``make views SRAM=sp`` read-back
    * - stream and AHB ports
      - 376 ps and 2.5 ns in and out
-     - met from the mean clock arrival; port skew at SS in mode func 6.5 ps
-       (18.8 ps)
+     - met from the mean clock arrival; port skew at SS in mode func 6.6 ps
+       (6.8 ps)
      - sign-off slack, clocks
    * - throughput, latency, loop
      - 2 samples a cycle, 320 cycles, loop in at most 11 cycles
@@ -661,13 +660,15 @@ ID change lies.
      - sign-off bench, ``make check-loop``
    * - single-port rule
      - no bank read and written on one edge outside scan shift
-     - never, in the testbench's twelve runs on the derivative's RTL of commit
-       657343b, the reset runs included; each run ends at the wrapper's first
-       error, and with D = 100 all twelve ended so in release 1.7
-     - ``make check-sram-port SRAM=sp``, sign-off faults
+     - never in the sign-off bench's twelve runs on the derivative's RTL, the
+       reset runs included. Their logs hold no error of the wrapper, which the
+       sign-off fault with D = 100 prints. ``make check-sram-port SRAM=sp``,
+       which ends each run at the wrapper's first error, passed its twelve runs
+       at commit 6ac9d15 (run sram-port-1.10)
+     - sign-off bench and faults
    * - outline and pins
      - the block's die and pins, a drop-in
-     - die 119.88 x 79.92 µm, 57.04% at the floorplan (53.60%), the
+     - die 119.88 x 79.92 µm, 57.12% at the floorplan (53.74%), the
        derivative's own 57% ± 1; the LEF is the block's, byte for byte
      - sign-off goals, ``check_floorplan.py``, ``make check-dropin SRAM=sp``
    * - SRAMs
@@ -681,7 +682,7 @@ ID change lies.
      - sign-off routing, grid
    * - power
      - at most 29.0 mW on the sign-off workload
-     - 27.28 mW (27.28 mW), of which the SRAMs 6.25 mW and their allowance 10
+     - 27.28 mW (27.37 mW), of which the SRAMs 6.25 mW and their allowance 10
        mW
      - sign-off power, goals
    * - static IR drop
@@ -690,7 +691,7 @@ ID change lies.
      - sign-off ir
    * - SLVT share
      - at most 28% of the placed logic cells, with and without the spares
-     - 23.6% with the spares, 24.3% without (22.3%, 23.0%)
+     - 22.7% with the spares, 23.4% without (23.0%, 23.7%)
      - ``make check-vt``
    * - bit slices
      - every lane register in its column and bit order after routing
@@ -698,20 +699,20 @@ ID change lies.
      - ``check_slices.py``
    * - scan
      - full scan, chains of at most 500
-     - 8 clk chains of 343 to 344, 1 hclk chain of 124, shift simulated; 94
+     - 8 clk chains of 343 to 344, 1 hclk chain of 127, shift simulated; 94
        spare flip-flops apart
      - ``make check-scan``
    * - spare cells
      - the plan of the specification, section Spare cells
-     - 47 clusters, 799 cells, 117.9 µm²; every register within 9.10 µm near
-       the slices and 14.34 µm elsewhere (allowed 11 and 15), with the ID
+     - 47 clusters, 799 cells, 117.9 µm²; every register within 9.04 µm near
+       the slices and 14.66 µm elsewhere (allowed 11 and 15), with the ID
        change's spares taken
      - ``make check-spares``
    * - size
      - 50,000 cells in the limits
-     - 27,134 placed with the spares (27,492), 26,335 without, 23,317 in the
-       netlist synthesized with ID (23,496); cell area 3,778.7 µm² (3,809.0
-       µm²); wire 121,240 µm (119,885 µm)
+     - 27,319 placed with the spares (28,067), 26,520 without, 23,386 in the
+       netlist synthesized with ID (23,270); cell area 3,794.7 µm² (3,854.1
+       µm²); wire 120,827 µm (119,906 µm)
      - sign-off size
    * - DRC, LVS
      - no error beyond a stock block's
@@ -719,8 +720,8 @@ ID change lies.
      - sign-off drc, lvs
    * - SRAM clocks
      - each pin behind its own gate, within the flip-flops' arrivals
-     - 4 of 4; SRAM pins 181.6 to 184.3 ps, flip-flops 176.9 to 190.0 ps at SS;
-       sign-off clock latency 178 ps (188 ps) and skew 14.8 ps (28.4 ps)
+     - 4 of 4; SRAM pins 173.9 to 177.3 ps, flip-flops 166.8 to 184.4 ps at SS;
+       sign-off clock latency 172 ps (170 ps) and skew 18.9 ps (20.8 ps)
      - ``make check-sram-gates``, ``make check-clocks``, four-state reset check
    * - SRAM pin access
      - no M4 shape of a signal net within the M4 spacing of an SRAM's supply
@@ -734,9 +735,8 @@ ID change lies.
      - ``make equivalence-final``, sign-off equiv
    * - hand-off SDCs
      - stand-alone, read back to the signed-off slacks
-     - within 1.0 ps in every mode and corner (hold at TT 1.0 ps below), no
-       unconstrained endpoint; manifest names the part and gives each view's
-       md5
+     - equal to 0.1 ps in every mode and corner, no unconstrained endpoint;
+       manifest names the part and gives each view's md5
      - ``make views SRAM=sp``
 
 Figures from the flow's own timing after global routing are estimates before
@@ -772,22 +772,68 @@ PART  part                      shortest clk period  views
 4     single-port derivative    941 ps               ``make views SRAM=sp``
 ====  ========================  ===================  ==============================
 
-The parts of release 1.9 read 0x0000_0101 to 0x0000_0104, with BASE at 1 and
-METAL at 0. The parts of release 1.8 read 0x0000_0001 to 0x0000_0004, with BASE
-and METAL at 0, and their views are built at that release's commit (section
-Parts). Only a part that reads PART 3 may run ``clk`` at 1.125 GHz. A speed
-grade of releases 1.5 to 1.7 reads 0 like every other part of those releases,
-so for such a part the chip's own records, not the register, must say which
-part is fitted. A part that reads BASE 0 has the guard sequence and the STATUS
-clear of release 1.8 (section Changes in release 1.9).
+The parts of release 1.10 read 0x0000_0201 to 0x0000_0204, with BASE at 2 and
+METAL at 0. Those of release 1.9 read 0x0000_0101 to 0x0000_0104, with BASE at
+1, and those of release 1.8 read 0x0000_0001 to 0x0000_0004, with BASE and METAL
+at 0. Their views are built at their releases' commits (section Parts). Only a
+part that reads PART 3 may run ``clk`` at 1.125 GHz. A speed grade of releases
+1.5 to 1.7 reads 0 like every other part of those releases, so for such a part
+the chip's own records, not the register, must say which part is fitted. A part
+that reads BASE 0 has the guard sequence and the STATUS clear of release 1.8
+(section Changes in release 1.9), and one that reads BASE 1 the STATUS clear of
+release 1.9 (section Changes in release 1.10).
 
 A later metal-only change of a part steps METAL by one and leaves PART as it
 is, and a new set of base layers steps BASE and starts METAL again at 0. A later
-metal revision of the speed grade of release 1.9 would thus read 0x0000_0113.
+metal revision of the speed grade of release 1.10 would thus read 0x0000_0213.
 Software must therefore select its settings by PART alone and accept any METAL
 and BASE, and must not compare the whole word with the readings of one release.
 Where it needs the revision, for example for a workaround that only some metal
 layers need, it tests METAL and BASE together with PART.
+
+Changes in release 1.10
+-----------------------
+
+Release 1.10 changes how the AHB-Lite slave decides whether a STATUS clear still
+waits for a configuration snapshot (release notes, section Release 1.10), and
+every part is laid out anew from the changed RTL. Port names, pin shapes, pin
+order, outline, supply pins, SRAM placement, slices, every port budget and the
+function at the ports, but for the write below, are those of 1.9. Each part's
+LEF is the one of 1.8 and 1.9, byte for byte, and so are the pin order and the
+slice script with its check. Every other view is new and must be replaced: the
+GDS, the Liberty files, both SDCs, the netlist, the SPEF, ``scan_chains.txt``,
+the spare map and the manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - seen at
+     - release 1.9
+     - release 1.10
+   * - STATUS write whose address phase is on edge H', the first hclk edge
+       that samples ``hresetn`` high
+     - inverts a bit's clear toggle only where the configuration snapshot from
+       before the reset, which has no reset, holds that toggle at zero. In
+       four-state simulation such a write after power-up makes the clear
+       toggles unknown, and STATUS reads 0x0000000X after it (run
+       reset-status-1.9)
+     - inverts the clear toggle of every bit written, and the clears go with
+       the next snapshot
+   * - ID
+     - 0x0000_0101 to 0x0000_0104
+     - 0x0000_0201 to 0x0000_0204
+   * - scan chains
+     - 8 clk chains of 343 to 344, 1 hclk chain of 124
+     - 8 clk chains of 343 to 344, 1 hclk chain of 127, with the flip-flops in
+       another order on every part
+   * - spares taken by the ID change
+     - 6 (speed grade 9)
+     - 6 (speed grade 9), in other places (section Spare cells)
+
+Every rule of the interface description, section hclk reset, holds in both
+releases. The tester's patterns must be generated again from the new
+``scan_chains.txt`` and netlist.
 
 Changes in release 1.9
 ----------------------
@@ -831,19 +877,16 @@ must be replaced: the GDS, the Liberty files, both SDCs, the netlist, the SPEF,
      - the same lengths, with the flip-flops in another order on every part
    * - spares taken by the ID change
      - 3 (speed grade 6)
-     - 6 (speed grade 9), in other places (section Spare cells)
-   * - setup slack at SS, hold slack at FF (block)
-     - +34.5 ps, +7.2 ps
-     - +22.7 ps, +7.1 ps
+     - 6 (speed grade 9), in other places
 
 An equalizer that sends the standard's guard sequence needs a part of release
-1.9. The interface description, section hclk reset, states what an hclk reset
-does to the STATUS bits and to a clear written just before it. In shift and
-capture both clocks are in phase, and the shift-mode SDC now times hold on the
-crossings between them like that of any other path. No capture rule is added,
-so clk and hclk may be pulsed in one capture cycle. On the layouts of release
-1.8 that hold missed by 31.7 to 41.4 ps at FF on 24 endpoints, all in the
-configuration copy and the first synchronizer stages (runs
+1.9 or later. The interface description, section hclk reset, states what an hclk
+reset does to the STATUS bits and to a clear written just before it. In shift
+and capture both clocks are in phase, and from release 1.9 the shift-mode SDC
+times hold on the crossings between them like that of any other path. No capture
+rule is added, so clk and hclk may be pulsed in one capture cycle. On the
+layouts of release 1.8 that hold missed by 31.7 to 41.4 ps at FF on 24
+endpoints, all in the configuration copy and the first synchronizer stages (runs
 shift-hold-1.8-block, shift-hold-1.8-compact, shift-hold-1.8-fast and
 shift-hold-1.8-sp). The tester's patterns must be generated again from the new
 ``scan_chains.txt`` and netlist.
@@ -1062,38 +1105,37 @@ read, and it is not streamed again.
    :widths: 20 40 40
 
    * - part
-     - final DEF md5 of release 1.9
-     - start, the base layers of release 1.9
+     - final DEF md5 of release 1.10
+     - start, the base layers of release 1.10
    * - block
-     - ``f4a68b3851448b94feca3d6857def67b``
-     - ``ec784aec192ae341da132eb450f19328``
+     - ``83460f9612edff4cf839456bd3de158a``
+     - ``119f91e82eeccf455df45544ef96a951``
    * - compact derivative
-     - ``88716606b4ec924d7e392d9d68c8dfb3``
-     - ``8d80dda5ffa2f99453e9db0ed9e474a8``
+     - ``98f281326769227acbaf5993ca28ad4c``
+     - ``008a0138c8a7f9a08c4e8f4347685f27``
    * - speed grade
-     - ``76efc4d85cd8f4f59e50e6504c33139f``
-     - ``57f281080cec208195a502774a8d7e94``
+     - ``6462e3c270d067a106f55b4006c3ad6c``
+     - ``1dd00d5d899797979335ddafdb1a0829``
    * - single-port derivative
-     - ``d526d04c137e7ebfc7bd34e0f716726b``
-     - ``9c381282c1a6e8db7e51891edc46124d`` (the supply-pin ECO), built on
-       ``bc385fbb011998861eb7caa7d41ad197`` (the routed layout in ``base/``)
+     - ``254bde97a5826e1e08b9c721592e8177``
+     - ``a72856c81a8183291326a4267ea6d809`` (the supply-pin ECO), built on
+       ``2afc11fdac5c707d44be292210c5bdaf`` (the routed layout in ``base/``)
 
-The release runs of 1.9 (release-1.9-block, release-1.9-compact,
-release-1.9-fast and release-1.9-sp) gave these md5s, and runs rec-1.9-block,
-rec-1.9-compact, rec-1.9-fast and rec-1.9-sp built the same final DEFs. The
-final DEFs of release 1.8 were ``caf9d534…`` (block), ``9ac7db88…`` (compact
-derivative), ``7212fce5…`` (speed grade) and ``7bb8686e…`` (single-port
-derivative), from runs release-1.8-block, release-1.8-compact, release-1.8-fast
-and release-1.8-sp.
+The release runs of 1.10 (release-1.10-block, release-1.10-compact,
+release-1.10-fast and release-1.10-sp) gave these md5s, and runs
+rec-1.10-block, rec-1.10-compact, rec-1.10-fast and rec-1.10-sp built the same
+final DEFs. The final DEFs of release 1.9 were ``f4a68b38…`` (block),
+``88716606…`` (compact derivative), ``76efc4d8…`` (speed grade) and
+``d526d04c…`` (single-port derivative), from runs release-1.9-block,
+release-1.9-compact, release-1.9-fast and release-1.9-sp.
 
-Against release 1.8, each part's LEF is the same file, byte for byte
+Against releases 1.8 and 1.9, each part's LEF is the same file, byte for byte
 (``885c82eb…`` for the block, the speed grade and the single-port derivative,
 and ``b7377a33…`` for the compact derivative), and the drop-in check of the
 speed grade and the single-port derivative passed with no allowance.
 ``pin_order.txt`` and the slice script with its check are the same files too.
 The GDS, the SPEF, the Liberty files, the netlist, both SDCs,
-``scan_chains.txt``, the spare map and the manifest changed. The shift SDC no
-longer holds a hold false path between the clocks (section Constraints).
+``scan_chains.txt``, the spare map and the manifest changed.
 
 Each timing model is written in a session of its own with only that corner's LVT
 and SLVT libraries and the SRAM's typical view, from the func-mode constraints
@@ -1129,8 +1171,8 @@ timing models are written from this SPEF too.
      - not run
    * - GDS
      - Sign-off DRC with the kit's deck on 36 of the die's 96 windows, with no
-       violation judged and 101,368 markers in 17 rules that stock blocks also
-       break (run release-1.9-block). Sign-off comparison of every wire, via,
+       violation judged and 100,139 markers in 18 rules that stock blocks also
+       break (run release-1.10-block). Sign-off comparison of every wire, via,
        pin and cell with the database, and a trace of metal and vias to the
        cells' pins with no short and no open.
      - DRC on the other 60 windows. LVS with devices, because the kit has no LVS
@@ -1245,28 +1287,28 @@ block) unless ``SIGNOFF_REPORT`` names another.
 input delays moved from 0 to -25 ps, on an unconstrained endpoint, on an
 unparsed figure, on a missing read-back and on a missing report.
 
-On the block's layout of release 1.9 the read-back gave the following (slack
-in ps, run release-1.9-block).
+On the block's layout of release 1.10 the read-back gave the following (slack
+in ps, run release-1.10-block).
 
 ======  ======  ==============  ===============  =============  ==============
 mode    corner  setup read      setup signed     hold read      hold signed
                 back            off              back           off
 ======  ======  ==============  ===============  =============  ==============
-func    SS      22.7            22.7             22.8           22.8
-func    TT      269.0           269.0            13.4           13.4
-func    FF      374.8           374.8            7.7            7.1
-shift   SS      618.7           618.7            22.8           22.8
-shift   TT      720.1           720.1            13.4           13.4
-shift   FF      774.5           774.5            7.7            7.1
+func    SS      34.8            34.8             22.2           22.9
+func    TT      283.3           283.3            12.0           12.0
+func    FF      380.2           380.2            6.9            6.9
+shift   SS      655.2           655.2            22.2           22.9
+shift   TT      742.6           742.6            12.0           12.0
+shift   FF      790.8           790.8            6.9            6.9
 ======  ======  ==============  ===============  =============  ==============
 
-The check gives each difference from the unrounded slacks, as +0.6 ps for hold
-at FF in either mode, and as +0.0 ps for every other slack. In mode shift the
+The check gives each difference from the unrounded slacks, as -0.6 ps for hold
+at SS in either mode, and as +0.0 ps for every other slack. In mode shift the
 hold figures equal those of mode func, so the crossings between the clocks, now
 timed for hold, hold at least as much as the worst path of mode func.
 
-In mode shift the read-back also gives ``scan_en``'s worst slacks, into 3,019
-endpoints: setup +6,581.2 ps at SS and hold +24.5 ps at FF. The other parts'
+In mode shift the read-back also gives ``scan_en``'s worst slacks, into 2,992
+endpoints: setup +6,616.8 ps at SS and hold +49.0 ps at FF. The other parts'
 figures are in their tables (section Parts).
 
 No endpoint was unconstrained.
@@ -1293,17 +1335,18 @@ The supply nets are VDD and VSS. The block's supply pins are its vertical M9
 straps, 0.48 um wide, with a VDD and a VSS strap every 2.09 um (a quarter of the
 SRAM width) across the core, 54 of each (the compact derivative: 51). They run
 the height of the core, VDD from 2.15 to 77.77 um and VSS from 2.12 to 77.77 or
-77.80 um (the compact derivative: VDD to 73.45 um, VSS to 73.45 or 73.48 um), as the
-views' LEF of run release-1.9-block (release-1.9-compact) gives them. Below them the
-block has horizontal M8 straps 0.12 um wide every 1.08 um, cell rails on M1 and
-M2, and via stacks down to the SRAMs' M4 supply pins. Its signals route on M2 to
-M7. The chip's grid must reach every M9 strap of both nets.
+77.80 um (the compact derivative: VDD to 73.45 um, VSS to 73.45 or 73.48 um), as
+the views' LEF of run release-1.10-block (release-1.10-compact) gives them.
+Below them the block has horizontal M8 straps 0.12 um wide every 1.08 um, cell
+rails on M1 and M2, and via stacks down to the SRAMs' M4 supply pins. Its
+signals route on M2 to M7. The chip's grid must reach every M9 strap of both
+nets.
 
 The static IR-drop limit is 3% of the supply on each rail. The block's own drop,
-measured with ideal supplies on its M9 pins at 27.28 mW with each SRAM taken at
+measured with ideal supplies on its M9 pins at 27.37 mW with each SRAM taken at
 its Liberty power plus 2.5 mW, is 0.18% on VDD and 0.19% on VSS (run
-release-1.9-block). The chip's drop to those pins adds to it, so the chip's grid may
-lose no more than 2.81% on each rail up to the pins.
+release-1.10-block). The chip's drop to those pins adds to it, so the chip's
+grid may lose no more than 2.81% on each rail up to the pins.
 
 Clocks and port budgets
 -----------------------
@@ -1329,9 +1372,9 @@ and 3 ns in shift, with no hold check.
 
 Budgets are taken from the mean clock arrival at the block's port registers,
 with a BUFx4_ASAP7_75t_L driver on every input and a 10 fF load on every output.
-Run release-1.9-block gives that arrival on clk as 188 ps at SS, 136 ps at TT
-and 107 ps at FF, with a port skew of 18.8 ps at SS in mode func, and on hclk as
-90, 65 and 51 ps. The report's summary port skew, 18.9 ps, is the worst over
+Run release-1.10-block gives that arrival on clk as 170 ps at SS, 124 ps at TT
+and 99 ps at FF, with a port skew of 6.8 ps at SS in mode func, and on hclk as
+89, 64 and 50 ps. The report's summary port skew, 11.5 ps, is the worst over
 both modes and comes from mode shift, where the 2,748 clk flip-flops that ``scan_en``
 reaches count as port registers. The budgets assume that the chip's clock
 reaches the equalizer's and the demapper's stream registers at the same arrival
@@ -1377,7 +1420,7 @@ scan flip-flop.
 chains  clock     in                  out                  length
 ======  ========  ==================  ===================  ======
 8       ``clk``   ``scan_in[7:0]``    ``scan_out[7:0]``    343 to 344
-1       ``hclk``  ``scan_in[8]``      ``scan_out[8]``      124
+1       ``hclk``  ``scan_in[8]``      ``scan_out[8]``      127
 ======  ========  ==================  ===================  ======
 
 The ASAP7 scan flip-flop has only an inverted output, so every chain inverts at
@@ -1399,7 +1442,7 @@ while ``scan_en`` is high. After scan both domains must be reset before
 functional use. A chip that joins a clk chain to an hclk chain must add its own
 lockup latch. The order of the flip-flops in each chain, from scan input to scan
 output, is in ``scan_chains.txt``. It changes with every new set of base layers,
-and release 1.9 changed it on every part. The scan-shift simulation of ``make
+and release 1.10 changed it on every part. The scan-shift simulation of ``make
 signoff`` shifts a pattern through every chain of the final netlist in that
 order. The SRAMs are on no chain, and their clock
 gates are open while ``scan_en`` is high, so their contents after scan are not
@@ -1419,7 +1462,7 @@ spare flip-flops take no clock and are on no chain. The spares are fixed in
 place and lie within 11 µm of every register in the rows below y = 35.32 µm,
 near the datapath slices and the tracking loop, and within 15 µm elsewhere
 (Manhattan, centre to centre). The specification's section Spare cells derives
-the mix, the count and the distances. The base layers of release 1.9 carry the
+the mix, the count and the distances. The base layers of release 1.10 carry the
 same plan. The ID change takes six of the block's spares (below), and the others
 are free.
 
@@ -1430,8 +1473,8 @@ spare. The inputs of the taken spares name the cells that now drive them. The
 outputs column reads ``open`` for a free spare and ``ties`` for a tie cell that
 drives only spare inputs. For a spare that a change has taken, it gives each
 output pin's net and the pins on that net, as
-``Y=id_eco_hrdata_0>output495/A`` for the block's ``spare_28_oai21_0``, which
-drives the buffer of ``hrdata[0]`` (run release-1.9-block). The header names the
+``Y=id_eco_hrdata_0>output496/A`` for the block's ``spare_28_oai21_0``, which
+drives the buffer of ``hrdata[0]`` (run release-1.10-block). The header names the
 change, by the name of its method (the metal-only change of release 1.8), and
 lists the spares that it took. The map is written from the final DEF, and
 ``make views`` holds it to that DEF. The generator stops unless the spares that
@@ -1446,9 +1489,10 @@ The ID change
 ~~~~~~~~~~~~~
 
 Release 1.8 added ID to every part by the following method, its first use on
-this block, and release 1.9 adds it in the same way to its new base layers. The
-specification's section Metal-only change of release 1.8 gives the plan, and
-the run records "Release 1.8" and "Release 1.9" the runs. ``make release`` runs
+this block, and releases 1.9 and 1.10 add it in the same way to their new base
+layers. The specification's section Metal-only change of release 1.8 gives the
+plan, and the run records "Release 1.8", "Release 1.9" and "Release 1.10" the
+runs. ``make release`` runs
 every step.
 
 1. The RTL change is the patch ``eco/id_register.patch``, which ``make id-rtl``
@@ -1464,10 +1508,12 @@ every step.
    read-index registers as its inputs. ``make id-patch`` synthesizes the term
    alone with the combinational spare kinds that the layout holds, and
    ``eco/spare_kinds.py`` excludes every other LVT cell. The codes of release
-   1.9 set ``hrdata[0]`` and ``hrdata[8]`` (on the speed grade also
-   ``hrdata[1]``), so the term is six gates (speed grade nine).
+   1.10 set ``hrdata[9]`` and the part's own bits: ``hrdata[0]`` on the block,
+   ``hrdata[1]`` on the compact derivative, both on the speed grade and
+   ``hrdata[2]`` on the single-port derivative. The term is therefore six gates
+   (speed grade nine).
 3. ``make id-eco`` checks that the start's final DEF has the md5 of the part's
-   base layers of release 1.9 (section Views) and runs ``eco/id_register.tcl``
+   base layers of release 1.10 (section Views) and runs ``eco/id_register.tcl``
    on the start's database. The script finds by query the read-index registers,
    the port buffers and the free spares, whose every input is on a tie net and
    whose output drives nothing. It binds the term's gates one at a time, the
@@ -1498,12 +1544,12 @@ every step.
    of the final netlist with the new RTL and, for the speed grade and the
    single-port derivative, the drop-in check follow.
 
-On the base layers of release 1.9 each part took the spares below. The change
-touched 14 nets (speed grade 20), and the router rerouted those alone. The
-distances are the largest from a register to the nearest free spare of each
-kind after the change, against the plan's 11 µm in the near zone and 15 µm
-elsewhere (runs release-1.9-block, release-1.9-compact, release-1.9-fast and
-release-1.9-sp).
+On the base layers of release 1.10 each part took the spares below. The router
+rerouted the nets that the change touched and no other. The distances are the
+largest from a register to the nearest free spare of each kind after the
+change, against the plan's 11 µm in the near zone and 15 µm elsewhere (runs
+release-1.10-block, release-1.10-compact, release-1.10-fast and
+release-1.10-sp).
 
 .. list-table::
    :header-rows: 1
@@ -1516,37 +1562,37 @@ release-1.9-sp).
      - largest distance, near and far
    * - block
      - 1
-     - ``spare_28_inv_0``, ``spare_28_inv_1``, ``spare_28_nand2_0``,
+     - ``spare_28_inv_1``, ``spare_28_inv_2``, ``spare_28_nand2_0``,
        ``spare_28_oai21_0``, ``spare_29_inv_0``, ``spare_36_oai21_0``
      - 14
-     - 9.53, 14.55 µm
+     - 9.29, 14.61 µm
    * - compact derivative
      - 2
-     - ``spare_20_inv_1``, ``spare_20_inv_2``, ``spare_20_nand2_0``,
-       ``spare_20_oai21_0``, ``spare_27_inv_0``, ``spare_28_oai21_0``
-     - 14
-     - 10.77, 13.04 µm
+     - ``spare_12_oai21_0``, ``spare_20_inv_0``, ``spare_20_inv_1``,
+       ``spare_20_inv_2``, ``spare_20_nand2_0``, ``spare_20_oai21_0``
+     - 13
+     - 10.99, 13.91 µm
    * - speed grade
      - 3
-     - ``spare_00_aoi21_0``, ``spare_14_inv_1``, ``spare_28_aoi21_0``,
-       ``spare_28_inv_0``, ``spare_28_inv_1``, ``spare_28_inv_2``,
-       ``spare_28_nor2_0``, ``spare_29_inv_3``, ``spare_36_aoi21_0``
+     - ``spare_00_aoi21_0``, ``spare_14_inv_0``, ``spare_14_inv_1``,
+       ``spare_21_inv_1``, ``spare_28_aoi21_0``, ``spare_28_inv_0``,
+       ``spare_28_inv_1``, ``spare_28_nor2_0``, ``spare_30_aoi21_0``
      - 20
-     - 9.53, 14.12 µm
+     - 10.29, 13.26 µm
    * - single-port derivative
      - 4
-     - ``spare_21_inv_2``, ``spare_21_inv_3``, ``spare_28_nand2_0``,
-       ``spare_28_oai21_0``, ``spare_29_inv_0``, ``spare_29_oai21_0``
-     - 14
-     - 9.10, 14.34 µm
+     - ``spare_21_inv_1``, ``spare_21_inv_3``, ``spare_28_oai21_0``,
+       ``spare_29_nand2_0``, ``spare_30_inv_1``, ``spare_37_oai21_0``
+     - 16
+     - 9.04, 14.66 µm
 
 Most of the taken spares lie in the clusters beside the register unit, where a
 later change finds fewer. The block keeps 51 of its 53 OAI21x1 (28 near, 23 far)
-and 52 NAND2x2, and the speed grade 50 AOI21x1 (34 near, 16 far) and 52 NOR2x2.
+and 52 NAND2x2, and the speed grade 50 AOI21x1 (33 near, 17 far) and 52 NOR2x2.
 On trial runs on the layouts of release 1.7 the nearest spares alone broke the
 plan's distances on the speed grade and the single-port derivative, which is
 why the binding passes over the spares that a register needs. The spares that
-it takes instead lie up to 24.7 µm (block) and 34.1 µm (speed grade) from the
+it takes instead lie up to 24.3 µm (block) and 32.6 µm (speed grade) from the
 mean of their gates' placed neighbours, as the stage's logs in the release runs
 give them, which the hclk paths to ``hrdata`` allow.
 
@@ -1564,7 +1610,7 @@ tree, and the next flip-flop's SI from its QN. ``scan_chains.txt`` and the
 chain lengths then change, the scan-shift simulation must run on the new
 chains, and the scan checks hold every listed flip-flop to a chain. A step of
 METAL is a metal-only change of its own on the part's final layout of release
-1.9. Its term is synthesized for the new value of ID, and the change returns the
+1.10. Its term is synthesized for the new value of ID, and the change returns the
 spares of the old term to their ties before it binds the new one, so that bits
 can be cleared as well as set (specification, section Identification).
 
@@ -1575,27 +1621,26 @@ Every target of the specification is met and signed off for the four parts, and
 nothing is pending. The checks have the following limits.
 
 - The sign-off command's RTL check does not prove every register. On the block
-  (run release-1.9-block) it proves the next state of 2,415 of the 2,882
-  registers of the final netlist equal to the RTL and leaves 467: the products,
+  (run release-1.10-block) it proves the next state of 2,403 of the 2,885
+  registers of the final netlist equal to the RTL and leaves 482: the products,
   sums of products, multiply-adds and CORDIC steps of the two tracking lanes
-  (156 and 155), the phase interpolator (41), the pilot estimator (30), the two
+  (157 and 155), the pilot estimator (44), the phase interpolator (41), the two
   IQ correctors (30 each) and the IQ adaptation (25), listed in the run's
-  ``rtl/points.txt``. Of the same kinds it leaves 481 on the compact derivative,
-  469 on the speed grade and 484 of 2,878 on the single-port derivative (runs
-  release-1.9-compact, release-1.9-fast and release-1.9-sp). The check's second
-  proof level, of 3,000 conflicts and 2 minutes, ran out of time on exactly
-  these points, and they rest on 64 random runs of 20,000 cycles, which found no
-  difference. The same proof given 600 s and 50,000 conflicts did not finish
-  either on the layout of release 1.3 (run r4-equivalence). The command's
+  ``rtl/points.txt``. Of the same kinds it leaves 464 on the compact derivative,
+  459 on the speed grade and 477 of 2,881 on the single-port derivative (runs
+  release-1.10-compact, release-1.10-fast and release-1.10-sp). The check's
+  second proof level, of 3,000 conflicts and 2 minutes, ran out of time on
+  exactly these points, and they rest on 64 random runs of 20,000 cycles, which
+  found no difference. The same proof given 600 s and 50,000 conflicts did not
+  finish either on the layout of release 1.3 (run r4-equivalence). The command's
   netlist check proves every register of the final netlist equal to the
   synthesized netlist. The project's own equivalence check proves the final
   netlist equal to the RTL with ID with nothing open (``make equivalence-final``
-  in the four release runs of 1.9), but with the registers free. It holds the 86
-  outputs and the 584 SRAM input pins (296 on the single-port derivative), and
-  so everything that these registers feed where it can be seen, not each
+  in the four release runs of 1.10), but with the registers free. It holds the
+  86 outputs and the 584 SRAM input pins (296 on the single-port derivative),
+  and so everything that these registers feed where it can be seen, not each
   register's next state. A register value that reaches no output or SRAM pin is
-  held by neither proof. The registers' next states are therefore an open
-  limit.
+  held by neither proof. The registers' next states are therefore an open limit.
 - Both equivalence checks compare only with ``scan_en`` at 0, and leave out the
   nine scan outputs, which the RTL ties low. The scan path is tested by the scan
   shift simulation of ``make check-scan`` alone. The nets that the ID change
@@ -1605,28 +1650,30 @@ nothing is pending. The checks have the following limits.
   estimates. The IR drop is the block's own, fed at its M9 strap pins, and the
   chip's grid adds to it.
 - The DRC deck ran on 36 of the die's 96 windows, as the command draws them. On
-  the layouts of release 1.9 the release runs' draw held wholly 4 of the
-  block's 14 changed nets and 3 more in part, 1 of the compact derivative's 14
-  and 4 in part, none of the speed grade's 20 and 2 in part, and none of the
-  single-port derivative's 14 and 7 in part (``runs/drc_nets.py``). With the
-  draws of seeds 1 to 10 added, all passing, every changed net of every part
-  lay wholly in drawn windows (run record "Release 1.9"). The further draws of
-  releases 1.4 and 1.8 were made on layouts that release 1.9 replaces. The rest
-  of each layout was checked only in the windows drawn, and the router's own
-  check found no violation on the whole layout. LVS traced metal and vias to the
-  cells' pins with no device extracted, because the kit has no LVS deck.
+  the layouts of release 1.10 only the release runs' own draw was made. It held
+  wholly 1 of the block's 14 changed nets and 5 more in part, none of the
+  compact derivative's 13, 1 of the speed grade's 20 and 5 in part, and 6 of the
+  single-port derivative's 16 and 7 in part (``runs/drc_nets.py`` on the
+  sign-off output of each release run of 1.10). No draw with further seeds was
+  made on these layouts, so the deck checked many changed nets only in part or
+  not at all, and none of the compact derivative's. The further draws of
+  releases 1.4, 1.8 and 1.9 were made on layouts that release 1.10 replaces. The
+  rest of each layout was checked only in the windows drawn, and the router's
+  own check found no violation on the whole layout. LVS traced metal and vias to
+  the cells' pins with no device extracted, because the kit has no LVS deck.
 - Simulation has no delays, so the crossing tests check the handshake protocol,
-  not metastability. The SRAM model's clock check allows 2% of a period, takes
-  a rise off its own pin's grid as a change of clock period and reports no
-  glitch. Right after such a change, sparse pulses can give a false error until
-  one pin has risen on two consecutive edges. Sign-off power counts no glitches.
-  The testbench's clk-reset cadence catches the clock check of release 1.8 at
-  941 ps only (run sram-before), and at 888 ps its lone pulses fall at other
-  gaps.
+  not metastability. Sign-off power counts no glitches.
+- The SRAM clock check is simulation code in the two-port SRAM wrapper
+  (specification, section Ring buffer), so it runs in RTL simulation only. The
+  netlists have no wrapper, and the gate simulations have no such check. It
+  needs clocks without delay, since a pin's rise must come in the same time
+  step as the rise of clk. It cannot see a missing pulse or a pulse a whole
+  cycle late. The single-port derivative's model has no clock check, only the
+  wrapper's one-access rule.
 - The power figure takes each SRAM's clock-pin energy from its typical view and
   adds the specification's 2.5 mW for each SRAM whatever it does, which is
-  10 mW of the block's 27.28 mW.
-- Hold at the fast corner has 7.1 ps of slack on the block (speed grade 6.7 ps)
+  10 mW of the block's 27.37 mW.
+- Hold at the fast corner has 6.9 ps of slack on the block (speed grade 8.1 ps)
   after sign-off extraction, in both modes. The flow repairs hold to a margin
   of 7 ps, since 5 ps left 4.9 ps on a draft of the 1.2 change (run record
   "Release 1.2").
@@ -1635,14 +1682,16 @@ nothing is pending. The checks have the following limits.
   layouts where this was worked out (run record "Release 1.6"), at the block's
   worst slack of +34.5 ps every kind fitted only within 9 µm, and on the speed
   grade, at +21.0 ps, only within about 3 µm. It was not worked out again on the
-  layouts of 1.9, whose worst slacks are lower (+22.7 ps and +19.2 ps), and the
-  speed grade's recovery at global route keeps only 2 ps of setup margin, so
-  little slack is left on its near-critical paths for a later spare change. A
-  register added to a lane cannot use a spare and keep the slice check (design
-  review, rows S-2 to S-4). The metal-only method has run in releases 1.8 and
-  1.9 alone. In 1.9 it took six spares on the block, the compact derivative and
-  the single-port derivative and nine on the speed grade, all combinational
-  gates on hclk paths to ``hrdata``. No change on a clk path, with a spare
+  layouts of 1.10. There the block's worst slack is +34.8 ps, and the speed
+  grade's +12.5 ps is below the 20.9 ps that a spare 3 µm from a scan flip-flop
+  needs, so a change on the grade's near-critical paths needs a nearer or
+  stronger spare, or a gate moved off those paths. The grade's recovery at
+  global route keeps only 2 ps of setup margin. A register added to a lane
+  cannot use a spare and keep the slice check (design review, rows S-2 to S-4).
+  The metal-only method has run in releases 1.8 to 1.10 alone. In 1.10 it took
+  six spares on the block, the compact derivative and the single-port
+  derivative and nine on the speed grade, all combinational gates on hclk paths
+  to ``hrdata``. No change on a clk path, with a spare
   flip-flop or clock gate, or with a new register in a chain has been run. Most
   of the spares taken lie beside the register unit, so a later change there
   finds one NAND2x2 and two OAI21x1 fewer (on the speed grade one NOR2x2 and
@@ -1659,28 +1708,24 @@ nothing is pending. The checks have the following limits.
   the RTL and both tables. From commit 7625533 it also requires the design file
   to name the testbench, the model and the patched slave that it reads, and
   each table to set each part once. The synthesis of the ID waits on it, CI runs
-  it on the four parts, and the release runs of 1.9 passed it on every part.
+  it on the four parts, and the release runs of 1.10 passed it on every part.
   CI's step ``ci-part-id-faults`` requires it to fail on the block's design file
   naming the compact derivative with code 2, and on each table with one wrong
   code. The locked reference model's part table gives the words of release 1.8
   (BASE 0), so the check holds that table to the specification's words of
-  release 1.8, and the testbench's table and the design files to those of 1.9.
+  release 1.8, and the testbench's table and the design files to those of
+  1.10.
 - Few of the testbench's ID reads fall in the reset windows. In run
-  release-1.9-block the eleven runs other than the workload read ID 2,689
-  times. Of these reads, 63 fall inside a clk reset (19 in ``clk_reset``, 18 in
-  ``config``, 6 in ``drop_freeze``, 19 in ``overlap_reset`` and 1 in
-  ``saturate``). One has its address phase in the first hclk cycle after
-  ``hresetn`` rises (edge H', in ``hclk_reset``). The other parts run the same
-  testbench, and their release runs gave the same counts.
+  release-1.10-block the eleven runs other than the workload read ID 2,743
+  times. Of these reads, 69 fall inside a clk reset (19 in ``clk_reset``, 18 in
+  ``config``, 6 in ``drop_freeze``, 6 in ``hclk_reset``, 19 in
+  ``overlap_reset`` and 1 in ``saturate``). Three have their address phase in
+  the first hclk cycle after ``hresetn`` rises (edge H', in ``hclk_reset``).
+  The other parts run the same testbench, and their release runs gave the same
+  counts.
 - A STATUS clear written after the last snapshot load before an hclk reset is
   lost where its write set the bit's clear toggle to one (interface
   description, section hclk reset).
-- The configuration snapshot has no reset, and a STATUS write decides from it
-  whether a clear is still waiting. In simulation, a STATUS write in the first
-  hclk cycle after the power-up hclk reset therefore meets an unknown snapshot
-  and can leave the clear toggles unknown. On silicon no status bit can be set
-  then, since the stream waits for the first snapshot, so the write changes
-  nothing. This was found by reading the RTL and was not simulated.
 - In the sign-off draw, two mutants survive, and no port can show either: the
   settings delay lines clocked on every edge (``settings_moving[3]`` stuck at
   1), and the clock gate ``u_tracking_1.gate[0]`` held open (design review, row
@@ -1693,17 +1738,22 @@ nothing is pending. The checks have the following limits.
   every part (the speed grade's power workload at 888 ps), and the testbench
   counts the block's crossing bounds in clk cycles. At 888 ps the worst cases take
   one to four cycles more (interface description, section Configuration and
-  readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL of
-  commit 657343b at 888 ps, all passing. Run bench-888 showed the ready bound
-  after ``hresetn`` met at the testbench's 15 cycles (design review, row G-8).
-- The recovery pass at global route, which from release 1.9 runs on every part,
-  rebuilds small cones of logic (107 on the block, 87 on the compact
-  derivative, 240 on the speed grade and none on the single-port derivative in
-  the release runs of 1.9), which only the equivalence checks cover. The speed
-  grade's SLVT share without the spares is 27.3%, 187 cells under the limit.
+  readback). ``make bench-period GRADE=fast`` ran its twelve runs on the RTL at
+  888 ps, all passing, at the release commit 6ac9d15 (run bench-period-1.10).
+  Run bench-888 showed the ready bound after ``hresetn`` met at
+  the testbench's 15 cycles (design review, row G-8).
+- The recovery pass at global route runs on every part. In the release runs of
+  1.10 it changed no cell of the block, the compact derivative and the
+  single-port derivative, and on the speed grade only its pass of threshold
+  swaps changed cells (2,092 to LVT), so it rebuilt no cone of logic on any
+  part. The timing repair after the clock tree rebuilds cones of logic on every
+  part (585 on the block, 295 on the compact derivative, 108 on the speed grade
+  and 470 on the single-port derivative in the same runs), which only the
+  equivalence checks cover. The speed grade's SLVT share without the spares is
+  27.9%, 25 cells under the limit.
 - One mutant in the single-port derivative's SRAM wrapper, bank 0's read enable
   stuck at 1 in its select (``read_enable | write_enable``), was set aside by
-  the sign-off command's rule (run release-1.9-sp). Its extra reads are never
+  the sign-off command's rule (run release-1.10-sp). Its extra reads are never
   selected, so no port shows it. It holds bank 0's clock gate open, which the
   SRAM gate check fails on a netlist.
 - The single-port rule is checked in RTL simulation by the wrapper, on the
@@ -1712,15 +1762,15 @@ nothing is pending. The checks have the following limits.
   Liberty view leaves undefined.
 - The single-port derivative's supply-pin ECO leaves the top VSS rail in each
   channel joined to M9 through 5 of its 10 stacks (run record "Release 1.7", on
-  the layout of that release; release-1.9-sp removed the same 10 vias). Of
-  its 35 changed strap ends, 11 lay in the windows of the release run's draw
-  and ten more draws of release 1.9, all passing (run record "Release 1.9").
+  the layout of that release; release-1.10-sp removed the same 10 vias). Of its
+  35 changed strap ends, 3 lay in the windows of the release run's draw
+  (``runs/drc_windows.py`` on the sign-off output of release-1.10-sp), and no
+  further draw was made on this layout.
 - The single-port derivative's SLVT share was 28.5% in a trial build with
   uncommitted scripts, whose synthesis missed the SRAM derate (run sp-trial),
   and 25.1% in the committed build (run sp-1), which every later build up to
   release 1.8 repeated. The cause of the difference was not isolated. On the
-  base layers of release 1.9, with the recovery at global route, it is 23.6%
-  (run release-1.9-sp).
+  base layers of release 1.10 it is 22.7% (run release-1.10-sp).
 - The only branch never taken is the default of the generated sine table's
   case, which no index reaches.
 
@@ -1733,7 +1783,7 @@ the following.
 - IR drop with the chip's grid, package and the memories' real power, against the
   3% per rail that the block's own 0.19% shares.
 - DRC over the whole block, because the sign-off deck ran only in the windows
-  that its draws took (36 of the 96 in each release run of 1.9). DRC is also
+  that its draws took (36 of the 96 in each release run of 1.10). DRC is also
   needed over the memories' layout once it fills the empty SRAM cells.
 - LVS with devices, because the kit has no LVS deck and the sign-off command
   only traced metal and vias to the cells' pins.
@@ -1744,18 +1794,18 @@ the following.
 Figures
 -------
 
-The block's figures are those of run release-1.9-block and the compact
-derivative's those of run release-1.9-compact, both on commit 657343b. The
+The block's figures are those of run release-1.10-block and the compact
+derivative's those of run release-1.10-compact, both on commit 6ac9d15. The
 slacks and power equal the ones recorded in runs/signoff.csv, which holds no
 placed-cell count or utilization. Section Parts gives the figures of every part.
 
 =========================  =========================  ==========================
 figure                     block                      compact derivative
 =========================  =========================  ==========================
-placed cells               27,492, of which 901       27,416, of which 867 spare
+placed cells               28,067, of which 901       27,700, of which 867 spare
                            spare and tie cells        and tie cells
-core utilization           58.1 %                     65.3 %
-setup slack at SS          +22.7 ps                   +26.7 ps
-hold slack at FF           +7.1 ps                    +7.1 ps
-power                      27.28 mW                   27.22 mW
+core utilization           58.6 %                     65.5 %
+setup slack at SS          +34.8 ps                   +35.6 ps
+hold slack at FF           +6.9 ps                    +7.5 ps
+power                      27.37 mW                   27.09 mW
 =========================  =========================  ==========================

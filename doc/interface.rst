@@ -362,26 +362,26 @@ address  register   access      reset
      - PART
      - The part: 1 the block, 2 the compact derivative, 3 the speed grade at
        888 ps, 4 the single-port derivative. Software reads it to tell which
-       part is fitted, and of the parts of releases 1.8 and 1.9 only one that
+       part is fitted, and of the parts of releases 1.8 to 1.10 only one that
        reads 3 may run ``clk`` at 1.125 GHz. A part of release 1.7 or earlier, the
        speed grade of releases 1.5 to 1.7 among them, reads 0 here.
    * - ID
      - 7:4
      - METAL
-     - Metal revision: 0 for the metal layers of releases 1.8 and 1.9, stepped by
-       one at each later metal-only change of the part.
+     - Metal revision: 0 for the metal layers of releases 1.8 to 1.10, stepped
+       by one at each later metal-only change of the part.
    * - ID
      - 11:8
      - BASE
-     - Base-layer revision: 0 for the base layers of releases 1.3 to 1.6 and 1
-       for those of release 1.9, stepped by a new set of base layers, with METAL
-       starting again at 0.
+     - Base-layer revision: 0 for the base layers of releases 1.3 to 1.6, 1 for
+       those of release 1.9 and 2 for those of release 1.10, stepped by a new
+       set of base layers, with METAL starting again at 0.
 
 ID is a constant: it takes no reset, reads the same before, during and after a
-clk reset and after an hclk reset, and ignores writes. The parts of release 1.9
-read 0x0000_0101 (block), 0x0000_0102 (compact), 0x0000_0103 (speed grade) and
-0x0000_0104 (single-port), and those of release 1.8 read 0x0000_0001 to
-0x0000_0004.
+clk reset and after an hclk reset, and ignores writes. The parts of release
+1.10 read 0x0000_0201 (block), 0x0000_0202 (compact), 0x0000_0203 (speed grade)
+and 0x0000_0204 (single-port). Those of release 1.9 read 0x0000_0101 to
+0x0000_0104, and those of release 1.8 0x0000_0001 to 0x0000_0004.
 
 The STATUS bits are sticky. They are set in the clk domain and cleared by writing
 STATUS with the bit set. Writing a zero bit has no effect. A bit is set at most

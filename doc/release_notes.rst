@@ -1,6 +1,87 @@
 tarawa-pnc release notes
 ========================
 
+Release 1.10
+------------
+
+Release 1.10 mends a fault of the AHB-Lite slave that only four-state
+simulation shows, and the SRAM clock check of RTL simulation. The hclk domain
+gains three flip-flops, so every part is laid out anew and takes the ID
+register again by its metal-only change on its new base layers. All four parts
+build from the release commit 6ac9d15 (runs release-1.10-block,
+release-1.10-compact, release-1.10-fast and release-1.10-sp).
+
+- STATUS clear. The slave keeps a waiting flag for each STATUS bit, which
+  ``hresetn`` resets with the clear toggles. A write that inverts a toggle sets
+  the flag, and the next snapshot load of the configuration crossing clears it.
+  In release 1.9 the flag was the toggle compared with the loaded snapshot,
+  which has no reset, so in four-state simulation a STATUS write in the first
+  hclk cycle after the power-up hclk reset left the toggles unknown and every
+  later STATUS read returned 0x0000000X. STATUS is now known after such a write,
+  which the four-state reset check makes on the synthesized and final netlists.
+  Two-state behaviour is the same: clears within one round trip still act as
+  one, and the rules of the interface, section hclk reset, still hold (a write
+  in the first hclk cycle after an hclk reset now always inverts its toggle).
+- Scan. The hclk chain has 127 flip-flops (124 in release 1.9). The eight clk
+  chains are unchanged, 343 to 344 flip-flops each.
+- ID. The base layers are new, so BASE is 2: the parts read 0x0000_0201
+  (block), 0x0000_0202 (compact derivative), 0x0000_0203 (speed grade) and
+  0x0000_0204 (single-port derivative). The ID's term takes six spare cells
+  (nine on the speed grade) and touches 14, 13, 20 and 16 nets.
+- SRAM clock check. The check is in the simulation code of the two-port SRAM
+  wrapper (``rtl/tarawa_sram.v``, left out of synthesis) and watches the
+  model's ``rclk`` and ``wclk``. A rise while ``clk`` is low is an error at
+  once. A rise while ``clk`` is high must be that pin's only rise in the clk
+  cycle and come in the time step of the clk rise, which is judged at the next
+  fall of ``clk`` or at the end of the simulation. No period is learned. The
+  check sits in the wrapper because the sign-off command reads the SRAM model
+  alone and keeps the testbench out of the design. The model itself now checks
+  nothing, with the same ports and behaviour. Release 1.9's check, in the model,
+  learned a period from the pins and forgot it after a rise off its own pin's
+  grid, so after a change of period (scan shift at 10 ns, then functional
+  traffic) sparse gated pulses could stop a legal simulation, and it took a
+  stray rise for a change of period and reported nothing. The ``hclk_reset``
+  run now ends with such a sequence, which release 1.9's model stops at 941 ps
+  and at 888 ps (run sram-scan-1.9).
+- Speed grade. On the new base layers the recovery at global route took back
+  every step, which mixes sizing, buffering and threshold swaps, and left 34.3%
+  of the cells SLVT against the limit of 28% (run fast-vt-1.10). The grade now
+  runs a pass of threshold swaps alone first, with the same 2 ps of setup
+  margin, and the usual recovery after it. In run release-1.10-fast the swaps
+  turned 2,092 cells to LVT, the recovery changed no cell, and the share is
+  27.0% (27.9% without the spares).
+- Single-port derivative. The SRAM clock trim after the clock tree now puts a
+  BUFx4f ahead of the tree buffer of any SRAM clock pin that arrives before the
+  earliest flip-flop (run sp-clock-1.10). Three pins took one, and the four
+  pins arrive at 173.9 to 177.3 ps at SS against flip-flops at 166.8 to
+  184.4 ps. The other parts have no such pin.
+- Views. The abstracts are release 1.9's, byte for byte (md5 ``885c82eb…``
+  for the block, the speed grade and the single-port derivative, and
+  ``b7377a33…`` for the compact derivative), so a chip's floorplan and its
+  routing to the pins stay. The GDS, SPEF, Liberty files, netlist, SDCs, scan
+  chains, spare map and manifest are built from the new layouts.
+
+Known limitations of 1.10, beyond those of 1.9:
+
+- The SRAM clock check runs in RTL simulation only, since the netlists have no
+  wrapper. It needs zero-delay clocks, in which a clock pin rises in the same
+  time step as ``clk``, and it cannot see a missing pulse or one a whole cycle
+  late. The single-port wrapper has no clock check, only its one-access rule.
+- The sign-off DRC draws 36 of the 96 windows, and the new layouts were
+  checked in its default draw alone. That draw holds wholly 1 of the block's
+  14 nets that the ID change touched, none of the compact derivative's 13, 1
+  of the speed grade's 20 and 6 of the single-port derivative's 16
+  (``runs/drc_nets.py``), and 3 of the single-port derivative's 35 changed
+  strap ends (``runs/drc_windows.py``). The rest of each layout was checked
+  only in the windows drawn.
+- The speed grade's worst setup slack is +12.5 ps, at which not every spare
+  fits even at 3 µm, so a change on its critical paths needs a nearer or
+  stronger spare or a gate moved off the path (specification, section Spare
+  cells). Its SLVT share without the spares is 25 cells under the limit.
+- The locked reference model's part table gives release 1.8's words
+  (BASE_REVISION 0). The ID check holds the testbench's table and the design
+  files to the words of release 1.10.
+
 Release 1.9
 -----------
 
@@ -47,10 +128,10 @@ release-1.9-fast and release-1.9-sp).
   Liberty files, netlist, both SDCs, the scan chains' order, the spare map and
   the manifest. The shift-mode SDC no longer takes the crossings between clk
   and hclk out of hold.
-- The SRAM simulation model's clock check accepts a change of clock period
-  and gated pulses at any gap, and still reports a port clocked on the wrong
-  edge. It no longer stops legal simulations of scan followed by functional
-  operation, or of clk resets that leave a bank lone write pulses.
+- The SRAM simulation model's clock check takes a rise off its own pin's grid
+  as a change of period and learns the period again, where release 1.8's
+  stopped the simulation. The testbench's scan at 10 ns and its clk-reset
+  cadence pass with it, and a port clocked on the wrong edge is still reported.
 
 Known limitations of 1.9, beyond those of 1.8:
 
@@ -61,15 +142,6 @@ Known limitations of 1.9, beyond those of 1.8:
 - A clear written after the last snapshot load before an hclk reset is lost
   where its write set the bit's clear toggle to one (interface, section hclk
   reset).
-- In simulation, a STATUS write in the first hclk cycle after the power-up
-  hclk reset can leave the clear toggles unknown, since it meets the
-  configuration snapshot before its first load. No bit can be set then, so the
-  write changes nothing on silicon (integration notes, section Limits of the
-  sign-off checks).
-- The SRAM model's clock check no longer reports glitches, and right after a
-  change of period a rare pattern of sparse pulses can still give a false
-  error. The testbench's clk-reset cadence catches the released check's fault
-  at 941 ps only.
 - The speed grade's recovery leaves 2 ps of setup margin, so a later spare
   change on its near-critical paths has less slack to spend.
 - The sign-off DRC draws 36 of the 96 windows. With ten more draws (seeds 1

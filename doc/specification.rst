@@ -210,6 +210,14 @@ free-running clocks. The gates do not open in reset: the SRAMs have no reset, an
 the selects are defined there (bank 0 is written and bank 1 read while the write
 address is held at 0). ``scan_en`` opens all eight gates while shifting.
 
+In RTL simulation the two-port SRAM wrapper checks the gated clocks at the
+model's ``rclk`` and ``wclk`` pins. A rise of either pin while clk is low is an
+error at once. A rise while clk is high must be that pin's only rise in the clk
+cycle and come in the same time step as the rise of clk, which the wrapper
+judges at the next fall of clk or at the end of the simulation. The model of the
+register file checks nothing itself. The check is simulation code, which
+synthesis leaves out, so the netlists have no such check.
+
 Phase interpolation
 -------------------
 
@@ -382,12 +390,16 @@ synchronized request, in a reset as well. A flag on hclk (running) follows
 toggle returns to zero one hclk edge after the flag falls, and the clk side copies
 nothing while the synchronized flag is low, so the change of the toggle in a reset
 is acknowledged without a copy. The snapshot is loaded again from the second hclk
-edge after ``hresetn`` rises. Writing STATUS
-with a bit set inverts that bit's clear toggle, unless the toggle still differs
-from its value in the snapshot. Such a clear has not been loaded yet, and the new
-clear joins it, since a second inversion would cancel it. The clk side clears a
-sticky bit when its delivered clear toggle changes. A bit set on the same edge
-stays set.
+edge after ``hresetn`` rises.
+
+The slave keeps a waiting flag for each status bit, which ``hresetn`` resets
+with the clear toggles. Writing STATUS with a bit set inverts that bit's clear
+toggle and sets its flag, unless the flag is already set. The snapshot's load
+strobe clears the flags, so a set flag marks a clear that has not been loaded
+yet, and a second clear of that bit joins it, since a second inversion would
+cancel it. A write on the edge of a load is not in that snapshot, and its flag
+stays set until the next load. The clk side clears a sticky bit when its
+delivered clear toggle changes. A bit set on the same edge stays set.
 
 Readback (clk to hclk). The clk side keeps a snapshot of w, L, θ_cur and the
 status bits, loaded and handed over by the same kind of handshake in the other
@@ -562,13 +574,15 @@ fill, decap and tap cells and the SRAMs are left out of both numerator and
 denominator. It is held twice, and both figures must be at most 28%: once over
 all those cells, the spare cells included, and once over the function's own
 cells, without the spare cells and their tie cells. The spares are all LVT, so
-the second share is the higher one. From release 1.9 every part holds the share
-by the recovery of setup slack at global route (section Speed grade).
+the second share is the higher one. The recovery of setup slack at global route
+runs on every part (section Speed grade). On the layouts of release 1.10 it
+changes no cell of the block and of the two derivatives, whose shares are under
+28% without it, and only the speed grade needs it.
 
 Clocking and test
 -----------------
 
-clk drives about 2,750 flip-flops and 62 clock gates, and hclk about 120
+clk drives about 2,750 flip-flops and 62 clock gates, and hclk 127
 flip-flops. Eight of the clock gates, two in each SRAM wrapper, drive the eight
 SRAM clock pins and nothing else. The two clocks are asynchronous, and every path
 between them is a handshake toggle into a two-stage synchronizer or data held
@@ -576,33 +590,37 @@ stable by that handshake. Each crossing path is bounded to one clk period and ha
 no hold check in mode func.
 
 The flow's tree builder takes the flip-flops and the clock gates as sinks of one
-clk tree, with a non-default rule on its root nets. An SRAM clock pin is the only
-load of its gate, reached through one buffer that the tree builder adds behind the
-gate. The SRAM pins are held to the registers' arrivals: on the final layout, at
-SS and at FF, each SRAM clock pin must arrive within the range of the clk
-flip-flops' clock arrivals. The project's clock-tree check (``make
-check-clocks``) tests this, together with the rule that every SRAM clock pin is
-reached from a clock gate of its own through buffers only. On the block of
-release 1.9 it gives the flip-flops between 168.5 and 199.8 ps at SS and the SRAM
-pins between 174.7 and 195.3 ps, and at FF 96.5 to 116.7 ps and 99.0 to 111.8 ps
-(run release-1.9-block). The sign-off constraints are read again after the
-tree, so that the port budgets count from the built tree's mean arrival.
+clk tree, with a non-default rule on its root nets. An SRAM clock pin is the
+only load of its gate, reached through one buffer that the tree builder adds
+behind the gate. A trim after the tree (``flow/sram_clock_trim.tcl``) compares
+each SRAM pin with the flip-flops' arrivals. It upsizes the gate of a pin that
+arrives in the latest quarter of their range, and puts a BUFx4f ahead of the
+tree buffer of a pin that arrives before the earliest flip-flop, which makes
+that pin about 10 ps later. The SRAM pins are held to the registers' arrivals:
+on the final layout, at SS and at FF, each SRAM clock pin must arrive within the
+range of the clk flip-flops' clock arrivals. The project's clock-tree check
+(``make check-clocks``) tests this, together with the rule that every SRAM clock
+pin is reached from a clock gate of its own through buffers only. On the block
+of release 1.10 it gives the flip-flops between 166.9 and 185.8 ps at SS and the
+SRAM pins between 173.9 and 178.6 ps, and at FF 94.8 to 108.6 ps and 100.9 to
+105.5 ps (run release-1.10-block). The sign-off constraints are read again after
+the tree, so that the port budgets count from the built tree's mean arrival.
 
 The SRAM gates' enables are launched by the write address register at the
-registers' clock arrival, and the gate samples them at its own clock pin. The tree
-builder drives each SRAM pin from its gate through one buffer and reaches the
-gate's clock pin that much earlier than the registers, so that the SRAM pin is
-balanced with them. The enable therefore has one period less the gate and
-buffer delays, the gate's setup and the uncertainty for the address register's
-clock-to-output, the subtraction of D from the address and the bank decode. The
-gate's latch is transparent while clk is low, and its hold is checked against the
-rising edge, where the enable only changes after the register's clock-to-output,
-so the gated clock cannot glitch. The sign-off command times the gates' enable
-checks in mode func, and in mode shift their enables and test enables at the
-shift period. The run
-record of release 1.2 gives the slack of these checks and the edge rate at the
-SRAM pins, and the sign-off command holds the pins' edge rate and pulse width to
-the Liberty limits.
+registers' clock arrival, and the gate samples them at its own clock pin. The
+tree builder drives each SRAM pin from its gate through one buffer (two where
+the trim adds one) and reaches the gate's clock pin that much earlier than the
+registers, so that the SRAM pin is balanced with them. The enable therefore has
+one period less the gate and buffer delays, the gate's setup and the uncertainty
+for the address register's clock-to-output, the subtraction of D from the
+address and the bank decode. The gate's latch is transparent while clk is low,
+and its hold is checked against the rising edge, where the enable only changes
+after the register's clock-to-output, so the gated clock cannot glitch. The
+sign-off command times the gates' enable checks in mode func, and in mode shift
+their enables and test enables at the shift period. The run record of release
+1.2 gives the slack of these checks and the edge rate at the SRAM pins, and the
+sign-off command holds the pins' edge rate and pulse width to the Liberty
+limits.
 
 In scan shift (``scan_en`` at 1) all eight gates are open and the SRAMs are
 clocked on every shift edge, with their selects taken from whatever the chains
@@ -711,9 +729,8 @@ The worst pairings are the two-input NAND and NOR, whose x2 inputs load the old
 driver, and the x1 AOI/OAI. A spare flip-flop's own net adds 15.3 ps at 11 µm and
 20.3 ps at 15 µm. No cluster pitch that the block can afford puts every kind
 within reach of the design's most critical paths. At the block's worst setup
-slack up to release 1.8, +34.5 ps (run release-1.8-block), every pairing fits
-only within 9 µm, and at its +22.7 ps of release 1.9 (run release-1.9-block)
-only within 3 µm. D is therefore a
+slack of release 1.10, +34.8 ps (run release-1.10-block), every pairing fits
+only within 9 µm. D is therefore a
 distance for changes on paths with slack to spare: 11 µm near the datapath
 slices and the tracking loop, where a change is most likely, and 15 µm
 elsewhere. A change on a path with less slack than the table asks for must take
@@ -910,8 +927,8 @@ derivative has 51. In release 1.3 the block dropped 0.19% on its worse rail at
 current is drawn from 5,264 µm² instead of 6,216 µm², so each rail segment between
 two via stacks carries up to 1.18 times the current over the same length, and the
 drop should be about 0.22%, far inside the 3% limit. The pitches stay. In release
-1.9 the derivative and the block both drop 0.185% on their worse rail (runs
-release-1.9-compact and release-1.9-block).
+1.10 the derivative and the block both drop 0.185% on their worse rail (runs
+release-1.10-compact and release-1.10-block).
 
 **Routing demand.** The same nets in an outline 0.943 times as wide
 (√0.889) should need about 0.943 times the wire: 158,900 µm at global route
@@ -1096,8 +1113,8 @@ share at 888 ps         96.5%   95.7%   95.2%   94.7%   94.0%
 
 Up to release 1.8 the grade's worst slack was +21.0 ps (run release-1.8-fast),
 so a change on the most critical paths could take a spare only within about
-3 µm. In release 1.9, with the recovery's margin of 2 ps, it is +19.2 ps (run
-release-1.9-fast), below the 20.9 ps that a spare 3 µm from a scan flip-flop
+3 µm. In release 1.10, with the recovery's margin of 2 ps, it is +12.5 ps (run
+release-1.10-fast), below the 20.9 ps that a spare 3 µm from a scan flip-flop
 needs, so a change on those paths needs a nearer spare, a stronger one or an
 arrangement that moves the new gate off them (section Spare cells). The cluster
 lattice, the near zone and the count stay, and the spare check holds the grade
@@ -1121,19 +1138,28 @@ to the block's 53 clusters.
   200 cells in hand on the function's count. Up to release 1.8 the pass ran on
   the grade alone and kept 10 ps. From release 1.9 it runs on every part with
   the flow's setup margin of 10 ps, and the grade keeps 2 ps
-  (``RECOVER_SETUP_MARGIN``, its only flow setting of its own). On the new base
-  layers the block left 28.3% of its cells SLVT without the pass, and the grade
-  33.2% with the pass at 10 ps (run slvt-1.9, trials on working trees whose
-  logs were not kept). Synthesis leak prices of 0.6 and 0.8 gave the grade
-  32.6% and 33.9%, and no setup margin at placement 29.5%, all over the limit.
+  (``RECOVER_SETUP_MARGIN``). On the base layers of release 1.9 the block left
+  28.3% of its cells SLVT without the pass, and the grade 33.2% with the pass
+  at 10 ps (run slvt-1.9, trials on working trees whose logs were not kept).
+  Synthesis leak prices of 0.6 and 0.8 gave the grade 32.6% and 33.9%, and no
+  setup margin at placement 29.5%, all over the limit.
+* Threshold swaps first. On the grade a pass of threshold swaps alone
+  (``flow/recover_vt_fast.tcl``) runs ahead of the usual recovery. Each step
+  of the usual pass mixes sizing, buffering and threshold swaps, and a step
+  that breaks the setup margin is taken back whole. On the grade's base layers
+  of release 1.10 every step was taken back, so the usual pass alone changed
+  no cell and left 34.3% of the cells SLVT, while swaps alone keep the margin
+  (run fast-vt-1.10). In run release-1.10-fast the swaps move 2,092 cells to
+  LVT, with a worst slack of 7.1 ps at global route, and the usual pass that
+  follows changes no cell.
 * Power. The recovery pass lowers leakage a little (0.61 to 0.60 mW in the
   trials). About 28.3 mW is expected.
 * The tree's variation and useful skew are not planned: the router's repair may
   move leaves of the tree on its own, and a gated group moves as a whole. They
   are the next attempt if the first leaves misses.
 
-The floorplan is the block's. The grade's netlist of release 1.9 fills 53.79% of
-the core by the floorplan check (run release-1.9-fast), which holds it to
+The floorplan is the block's. The grade's netlist of release 1.10 fills 53.94%
+of the core by the floorplan check (run release-1.10-fast), which holds it to
 53% ± 1 as it holds the block.
 
 **Crossings.** ``hclk`` stays at 5 ns, so every crossing bound of the interface
@@ -1168,9 +1194,9 @@ independent review of this derivation (design review, rows G-1 to G-7) added the
 tree's variation, the recovery pass's true moves, the spare shares on the
 grade's own layout and the SRAM gates' figure. The run record "Release 1.5"
 gives these runs and the release's figures against this derivation. On the base
-layers of release 1.9 the grade has 26.4% and 27.3% SLVT, 187 cells under 28%
-on the function's count, +6.7 ps of hold at FF and 28.50 mW (run
-release-1.9-fast).
+layers of release 1.10 the grade has 27.0% and 27.9% SLVT, 25 cells under 28%
+on the function's count, +8.1 ps of hold at FF and 28.37 mW (run
+release-1.10-fast).
 
 Single-port SRAMs
 -----------------
@@ -1207,26 +1233,28 @@ macro pin      driven by
 =============  ================================================================
 
 Outside scan shift exactly two of the four macro clock pins rise on every edge:
-the written bank's, with ``we_in`` high, and the read bank's. Reset does not force
-a gate open (its reset input is tied off, as in the two-port wrapper), but the
-selects are defined in reset: the write address is held at 0, so bank 0 is
+the written bank's, with ``we_in`` high, and the read bank's. Reset does not
+force a gate open (its reset input is tied off, as in the two-port wrapper), but
+the selects are defined in reset: the write address is held at 0, so bank 0 is
 written at row 0 and bank 1 read at row 78 on every edge, and those two clock
 pins rise as the register files' write and read pins did. The four-state reset
 check holds this: exactly two macro clocks rise on each edge after reset, on the
-banks whose ``ce_in`` is high, one of them with ``we_in`` high. In the first D cycles after a clk reset
-the banks hold old or unknown words, and the read side takes every word as not
-valid (section Ring buffer). In scan shift ``scan_en`` opens all four gates, and
-each macro reads or writes at whatever address the chains hold; its contents
-after scan are not defined. A read and a write of one bank on the same edge
-outside scan shift breaks the rule, and the wrapper reports an error on every
-such edge. The simulator would print it and run on to the end (a D of 100 gave
-one on every colliding edge and then ``BENCH FAIL: 7108 mismatches``), so
-``make check-sram-port SRAM=sp`` runs every testbench run on the derivative's
-RTL, the reset runs included, with the simulator told to end a run at its first
-error, and fails on any run that ends so or does not pass. The sign-off fault
-with D = 100 must trip it. The macro's read data after a write are not defined by its
-Liberty view, so the model makes them unknown, and the bank select captured with
-the read picks only the bank that was read.
+banks whose ``ce_in`` is high, one of them with ``we_in`` high. In the first D
+cycles after a clk reset the banks hold old or unknown words, and the read side
+takes every word as not valid (section Ring buffer). In scan shift ``scan_en``
+opens all four gates, and each macro reads or writes at whatever address the
+chains hold; its contents after scan are not defined. A read and a write of one
+bank on the same edge outside scan shift breaks the rule, and the wrapper
+reports an error on every such edge. It has no check of the clock pins like the
+two-port wrapper's (section Ring buffer). The simulator would print the error
+and run on to the end (a D of 100 gave one on every colliding edge and then
+``BENCH FAIL: 7108 mismatches``), so ``make check-sram-port SRAM=sp`` runs every
+testbench run on the derivative's RTL, the reset runs included, with the
+simulator told to end a run at its first error, and fails on any run that ends
+so or does not pass. The sign-off fault with D = 100 must trip it. The macro's
+read data after a write are not defined by its Liberty view, so the model makes
+them unknown, and the bank select captured with the read picks only the bank
+that was read.
 
 **Macro.** The two macros compare as follows (kit LEF and Liberty, typical
 corner only).
@@ -1297,8 +1325,8 @@ edge and the macro.
 µm² of cells with scan flip-flops, 50.7 µm² of taps and 1,444.6 µm² of SRAMs. In
 the block's core of 8,573.0 µm² that is 57.05% at the floorplan, against the
 block's 53.30% by the same count (the floorplan check, which counts the
-floorplan's own cells and taps, gives 57.04% in run release-1.9-sp against the
-block's 53.60% in run release-1.9-block). The larger macros raise the
+floorplan's own cells and taps, gives 57.12% in run release-1.10-sp against the
+block's 53.74% in run release-1.10-block). The larger macros raise the
 utilization in the block's die, so 57% ± 1 is the derivative's own target at the
 floorplan, as 60% is the compact outline's, and the floorplan check holds it.
 
@@ -1312,7 +1340,7 @@ north end, and release 1.7 makes them the block's by a metal-only change
 (below). Each SRAM is taken at 2.5 mW, as in the block, and the rails north of
 56 µm are only those of the channels. The block's static drop was 0.19% on its
 worse rail (run release-1.3), and the derivative's is expected within 0.3%, far
-inside 3%. In release 1.9 it is 0.229% (run release-1.9-sp).
+inside 3%. In release 1.10 it is 0.229% (run release-1.10-sp).
 
 **SRAM paths.** The SRAM clock pins are balanced with the registers, so each
 path has one period less the uncertainty and the macro's 50 ps setup, with its
@@ -1361,7 +1389,10 @@ latency and skew were expected at the block's 180.2 ps and 15.4 ps at SS, and
 the port skew in mode func at its 8.2 ps (run release-1.3). The trial
 contradicts this: its clk sinks span 159.7 to 180.9 ps at SS (21.1 ps), and its
 SRAM2 and SRAM3 pins arrived 1 ps before the earliest flip-flop, which the clock
-check fails. The clock tree is therefore a risk of its own below.
+check fails. The clock tree is therefore a risk of its own below. In run
+release-1.10-sp three of the four pins arrived before the earliest flip-flop
+after the tree was built, and the trim put a BUFx4f ahead of their tree buffers
+(section Clocking and test).
 
 **Power.** Two macro clock pins rise on every edge, as two of the block's eight
 did, at the same 1.345 pJ, so the SRAMs' Liberty power stays near the block's
@@ -1369,8 +1400,9 @@ did, at the same 1.345 pJ, so the SRAMs' Liberty power stays near the block's
 does not need save a little; the longer write and read buses cost a little
 (51 bits over about 40 µm more each). The derivative is expected at 27.3 to
 27.6 mW against the block's 27.35 mW (run release-1.3), of which 10 mW is the
-SRAMs' allowance, under the 29.0 mW goal. In release 1.9 the derivative and the
-block both give 27.28 mW (runs release-1.9-sp and release-1.9-block).
+SRAMs' allowance, under the 29.0 mW goal. In release 1.10 the derivative gives
+27.28 mW and the block 27.37 mW (runs release-1.10-sp and
+release-1.10-block).
 
 **Spare cells.** The placement script's lattice places clusters at the
 farthest uncovered points of free room. The macro row now spans the core's
@@ -1385,9 +1417,10 @@ final layout.
 
 **SLVT share.** The block's final layout of release 1.3 had 26.0% over all logic
 cells and 26.9% over the function's own. The trial had 28.5% and 29.4%, over the
-limit of 28%: 7,777 SLVT cells, 145 and 369 too many on the two counts. From
-release 1.9 the derivative runs the recovery at global route as every part
-does, and it has 23.6% and 24.3% (run release-1.9-sp).
+limit of 28%: 7,777 SLVT cells, 145 and 369 too many on the two counts. The
+derivative runs the recovery at global route as every part does. On its base
+layers of release 1.10 the recovery changes no cell, and it has 22.7% and
+23.4% (run release-1.10-sp).
 
 **Risks and planned fixes.**
 
@@ -1400,9 +1433,9 @@ SLVT share over 28% (trial)                 the speed grade's recovery at global
 hold at FF into SRAM2's and SRAM3's         a hold repair on the routed database at a
 write data under +5 ps (trial +5.4 ps)      10 ps margin on the sign-off extraction,
                                             for the macros' inputs; 5 to 10 ps expected
-SRAM clock pins before the earliest         the clock-tree script's gate upsizing
-flip-flop (trial, by 1 ps)                  (flow/sram_clock_trim.tcl) extended to
-                                            pins early in the range
+SRAM clock pins before the earliest         a BUFx4f ahead of such a pin's tree
+flip-flop (trial, by 1 ps)                  buffer, put in by the trim after the
+                                            tree (flow/sram_clock_trim.tcl)
 the AHB pins north of 56 µm over SRAM0      routing over the macro on M5 to M7, no
                                             change expected
 read data through the bank select           none needed at +150 ps; the bank select's
@@ -1484,26 +1517,26 @@ Metal-only change of release 1.8
 --------------------------------
 
 Release 1.8 added the ID register (section Identification) to all four parts in
-their metal layers alone, and release 1.9 adds it in the same way to its new
-base layers. The change leaves the base layers as the flow builds them, and so
-every cell, its place and its master, the clock tree, the pins, the outline and
-the supply grid on V7 to M9. This section is the plan for the change. Trial runs
-of the stage on the four layouts of release 1.7, with uncommitted scripts, came
-before it and gave the distances below.
+their metal layers alone, and releases 1.9 and 1.10 add it in the same way to
+their new base layers. The change leaves the base layers as the flow builds
+them, and so every cell, its place and its master, the clock tree, the pins, the
+outline and the supply grid on V7 to M9. This section is the plan for the
+change. Trial runs of the stage on the four layouts of release 1.7, with
+uncommitted scripts, came before it and gave the distances below.
 
-**Starts.** Each part starts from its base layers of release 1.9, which the flow
-builds from the RTL in ``rtl/`` and the scripts:
+**Starts.** Each part starts from its base layers of release 1.10, which the
+flow builds from the RTL in ``rtl/`` and the scripts:
 
-============  ========================  ============================  ===================
-part          base layers               built by                      final DEF md5
-============  ========================  ============================  ===================
-block         run release-1.9-block     ``make finish``               ec784aec192a…
-compact       run release-1.9-compact   ``make finish OUTLINE=...``   8d80dda5ffa2…
-speed grade   run release-1.9-fast      ``make finish GRADE=fast``    57f281080cec…
-single-port   run release-1.9-sp, the   ``make supply-eco SRAM=sp``   9c381282c1a6…
+============  =========================  ============================  ===================
+part          base layers                built by                      final DEF md5
+============  =========================  ============================  ===================
+block         run release-1.10-block     ``make finish``               119f91e82eec…
+compact       run release-1.10-compact   ``make finish OUTLINE=...``   008a0138c8a7…
+speed grade   run release-1.10-fast      ``make finish GRADE=fast``    1dd00d5d8997…
+single-port   run release-1.10-sp, the   ``make supply-eco SRAM=sp``   a72856c81a81…
               supply-pin ECO on its
               routed database
-============  ========================  ============================  ===================
+============  =========================  ============================  ===================
 
 The stage stops unless the start's final DEF has the release's md5 (integration
 notes, section Views), so the change is made on the base layers that were
@@ -1580,9 +1613,9 @@ trial runs, the nearest spares alone broke the plan's distances for the speed
 grade (an OAI21x1 14.3 µm from the nearest register) and the single-port
 derivative (an AOI21x1 13.2 µm, a NOR2x2 13.1 µm), so the binding passes over
 the spares that a register needs. The spares that it takes instead lay up to
-about 22 µm from their neighbours on the trial runs, and up to 34 µm on the
-base layers of release 1.9 (the speed grade's third AOI21x1, run
-release-1.9-fast), which the hclk paths allow. The spare check
+about 22 µm from their neighbours on the trial runs, and up to 32.6 µm on the
+base layers of release 1.10 (the speed grade's third AOI21x1, run
+release-1.10-fast), which the hclk paths allow. The spare check
 holds the spares left to the plan's distances, and gives per zone how many of
 each kind remain. A mapping of one shared NOR2x2 and an AO22x2 for each bit, its
 inputs joined in pairs, would take fewer spares and keep the AOI21x1 and OAI21x1,
@@ -1610,14 +1643,14 @@ it draws, so the run record states which changed nets those windows held. The
 taken spares are then no longer available to a later change near the register
 unit.
 
-**Result.** On the base layers of release 1.9 all four parts gave SIGNOFF PASS
-with the release bars on the change (runs release-1.9-block,
-release-1.9-compact, release-1.9-fast and release-1.9-sp, on commit 657343b),
-with 14, 14, 20 and 14 nets rerouted, none beyond those that the change
-touches. The abstracts are those of release 1.8, byte for byte. The run record
-"Release 1.9" gives these runs, and the run record "Release 1.8" gives the
-change on the layouts of release 1.7 (runs release-1.8-block to
-release-1.8-sp).
+**Result.** On the base layers of release 1.10 all four parts gave SIGNOFF PASS
+with the release bars on the change (runs release-1.10-block,
+release-1.10-compact, release-1.10-fast and release-1.10-sp, on commit
+6ac9d15), with 14, 13, 20 and 16 nets rerouted, none beyond those that the
+change touches. The abstracts are those of release 1.8, byte for byte. The run
+record "Release 1.10" gives these runs, the run record "Release 1.9" the change
+on the base layers of that release, and the run record "Release 1.8" the change
+on the layouts of release 1.7 (runs release-1.8-block to release-1.8-sp).
 
 RTL freeze
 ----------
@@ -1632,5 +1665,7 @@ timings of overlapping resets that verification found, and release 1.2 the SRAM
 clocks and the settings delay lines, for the power that the sign-off report
 showed. The outline stayed, and the 1.2 netlist filled 53.51% of the core by the
 floorplan check. Release 1.9 changed the guard constants and the STATUS clear,
-for faults that tests found, and kept the outline. Its netlist fills 53.60% of
-the core by the floorplan check (run release-1.9-block).
+for faults that tests found, and release 1.10 the STATUS clear's waiting flags,
+for unknown STATUS reads in four-state simulation after a write in the first
+hclk cycle after power-up. Both kept the outline. The netlist of release 1.10
+fills 53.74% of the core by the floorplan check (run release-1.10-block).

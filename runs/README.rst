@@ -13,7 +13,9 @@ derivative's supply-pin ECO. From release 1.8 it holds ``tarawa_pnc_id``,
 parts with the ID register, which are the parts signed off. Release 1.9 recorded every one of these
 configurations again on its new layouts: the four ID configurations in the runs rec-1.9-block,
 -compact, -fast and -sp, and the base configurations on the base layers of the release runs (run
-record "Release 1.9"). Up to release 1.1 it also held ``tarawa_pnc_eco``,
+record "Release 1.9"). Release 1.10 recorded the four ID configurations on its layouts in the runs
+rec-1.10-block, -compact, -fast and -sp (run record "Release 1.10"); the base configurations keep the
+figures of release 1.9's base layers. Up to release 1.1 it also held ``tarawa_pnc_eco``,
 the 1.1 layout, whose configuration is at commit 2a96212. ``power_breakdown.py``
 breaks a sign-off run's power down by kind of cell and by unit for the records,
 and ``grade_paths.tcl`` with ``grade_paths.py`` gives the speed grade's tables

@@ -111,3 +111,22 @@ rec-1.9-base-fast,657343b (build of release-1.9-fast),sign-off of the base layer
 rec-1.9-base-sp,657343b (build of release-1.9-sp),sign-off of the base layers (tarawa_pnc_sp),30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
 rec-1.9-base-sp-eco,657343b (build of release-1.9-sp),sign-off of the base layers (tarawa_pnc_sp_eco),30.1,0.0,7.1,,0,27134,3779,release-1.9.rst
 drc-seeds-1.9,657343b (builds of release-1.9-block -compact -fast -sp),sign-off drc with seeds 1 to 10,,,,,0,,,release-1.9.rst
+reset-status-1.9,95738c0 (working tree with the slave and crossing of 1.9),four-state reset check on the synthesized netlist,,,,,,,,release-1.10.rst
+reset-status-1.10,95738c0,four-state reset check on the synthesized netlist,,,,,,,,release-1.10.rst
+sram-scan-1.9,91e1eb8 (working tree with the SRAM model of 1.9),testbench at 941 and 888 ps and sign-off bench,,,,,,,,release-1.10.rst
+sram-scan-1.10,91e1eb8,testbench at 941 and 888 ps and sign-off bench,,,,,,,,release-1.10.rst
+sram-check-faults,ff133c4 (copies of the two-port wrapper under build),testbench,,,,,,,,release-1.10.rst
+s-1.10-fast,547beea (working tree),sign-off (SLVT over the limit),22.7,0.0,8.0,,0,28019,3859,release-1.10.rst
+fast-vt-1.10,547beea (build of s-1.10-fast; hook variants),global route,,,,,,,,release-1.10.rst
+s-1.10-sp,547beea (working tree),sign-off and own checks (SRAM clock pins early),28.2,0.0,7.6,,0,,3789,release-1.10.rst
+sp-clock-1.10,ff133c4 (build of s-1.10-sp; trim variants),clock tree,,,,,,,,release-1.10.rst
+rec-1.10-block,da8a958,sign-off,34.8,0.0,6.9,,0,28067,3854,release-1.10.rst
+rec-1.10-compact,da8a958,sign-off,35.6,0.0,7.5,,0,27700,3820,release-1.10.rst
+rec-1.10-fast,da8a958,sign-off,12.5,0.0,8.1,,0,28019,3859,release-1.10.rst
+rec-1.10-sp,da8a958,sign-off,35.6,0.0,7.2,,0,27319,3795,release-1.10.rst
+release-1.10-block,6ac9d15,sign-off,34.8,0.0,6.9,,0,28067,3854,release-1.10.rst
+release-1.10-compact,6ac9d15,sign-off,35.6,0.0,7.5,,0,27700,3820,release-1.10.rst
+release-1.10-fast,6ac9d15,sign-off,12.5,0.0,8.1,,0,28019,3859,release-1.10.rst
+release-1.10-sp,6ac9d15,sign-off,35.6,0.0,7.2,,0,27319,3795,release-1.10.rst
+bench-period-1.10,6ac9d15,testbench at 888 ps (GRADE=fast),,,,,,,,release-1.10.rst
+sram-port-1.10,6ac9d15,single-port rule on the testbench (SRAM=sp),,,,,,,,release-1.10.rst
